@@ -1,0 +1,308 @@
+.. ============================================================================
+.. interface.rst
+.. Baeza-BMS ports, registers and behaviour
+.. ============================================================================
+
+=====================================
+Baeza-BMS interface specification
+=====================================
+
+1 Function
+==========
+
+Baeza-BMS compares a reference block of RGBA8 texels against a target block
+of the same size and returns, for each of the four channels, the sum of the
+absolute differences (SAD) or of the squared differences (SSD). The block
+fetches both blocks from the texel cache in aligned 8-texel groups, keeps
+recent blocks resident in two footprint buffers, and serves one command
+after another in the order in which they were accepted.
+
+For a command with reference origin (xr, yr), target origin (xt, yt),
+width W, height H and channel c, the result is
+
+.. code-block:: none
+
+   sum[c] = sum over r = 0..H-1, i = 0..W-1 of  d(ref(xr+i, yr+r)[c], tgt(xt+i, yt+r)[c])
+
+   d(a, b) = |a - b|          for SAD
+   d(a, b) = (a - b) * (a - b) for SSD
+
+with a and b unsigned 8-bit channel values. The sums are exact. The largest
+sum, an SSD of 256 texels at 255, is 16,646,400 and fits the 32-bit field.
+Coordinates are 16-bit and all arithmetic on them (xr + i, yr + r and the
+group addresses below) is modulo 2\ :sup:`16`. A coordinate that lies outside
+the texture is resolved by the cache (wrap or clamp), so the block treats
+every 16-bit value alike.
+
+A texel is 32 bits with channel 0 (R) in bits 7:0, channel 1 (G) in 15:8,
+channel 2 (B) in 23:16 and channel 3 (A) in 31:24.
+
+2 Ports
+=======
+
+All ports are synchronous. The table lists every port of ``baeza_bms``.
+
+=====================  =====  =====  ======  ================================================
+Port                   Dir    Width  Clock   Description
+=====================  =====  =====  ======  ================================================
+``clk``                in     1              core clock, 943 ps
+``rst_n``              in     1              core reset, active low, asynchronous assertion
+``cmd_valid``          in     1      clk     command valid
+``cmd_ready``          out    1      clk     command ready
+``cmd_data``           in     96     clk     command word (section 3)
+``res_valid``          out    1      clk     result valid
+``res_ready``          in     1      clk     result ready
+``res_sum``            out    128    clk     channel c sum in bits 32c+31:32c
+``res_tag``            out    16     clk     tag of the command
+``res_error``          out    1      clk     fill or format error, sums are zero
+``fill_req_valid``     out    1      clk     fill request valid
+``fill_req_ready``     in     1      clk     fill request ready
+``fill_req_surface``   out    8      clk     surface
+``fill_req_x``         out    16     clk     x of the first texel of group g (8g), bits 2:0 zero
+``fill_req_y``         out    16     clk     row
+``fill_rsp_valid``     in     1      clk     fill return valid
+``fill_rsp_ready``     out    1      clk     fill return ready, driven by a flip-flop
+``fill_rsp_data``      in     512    clk     groups g and g+1 (section 4)
+``fill_rsp_error``     in     1      clk     the fill failed, data is not used
+``aclk``               in     1              AXI4-Lite clock, 1886 ps, clk divided by 2
+``aresetn``            in     1              AXI reset, active low, asynchronous assertion
+``s_axi_awvalid``      in     1      aclk    write address valid
+``s_axi_awready``      out    1      aclk    write address ready
+``s_axi_awaddr``       in     12     aclk    write byte address
+``s_axi_wvalid``       in     1      aclk    write data valid
+``s_axi_wready``       out    1      aclk    write data ready
+``s_axi_wdata``        in     32     aclk    write data
+``s_axi_wstrb``        in     4      aclk    write byte strobes
+``s_axi_bvalid``       out    1      aclk    write response valid
+``s_axi_bready``       in     1      aclk    write response ready
+``s_axi_bresp``        out    2      aclk    write response, always OKAY (0)
+``s_axi_arvalid``      in     1      aclk    read address valid
+``s_axi_arready``      out    1      aclk    read address ready
+``s_axi_araddr``       in     12     aclk    read byte address
+``s_axi_rvalid``       out    1      aclk    read data valid
+``s_axi_rready``       in     1      aclk    read data ready
+``s_axi_rdata``        out    32     aclk    read data
+``s_axi_rresp``        out    2      aclk    read response, always OKAY (0)
+``irq``                out    1      aclk    interrupt, active high level
+``scan_en``            in     1      clk     scan shift enable, 0 in functional mode
+``scan_mode``          in     1              test mode, 0 in functional mode
+``scan_in``            in     8      clk     scan chain inputs
+``scan_out``           out    8      clk     scan chain outputs
+=====================  =====  =====  ======  ================================================
+
+Every valid/ready channel follows the same rules. A transfer takes place at
+a rising clock edge at which valid and ready are both 1. Once valid is 1 it
+stays 1, with its payload unchanged, until the transfer. Ready may rise and
+fall at any time and may wait for valid. In the RTL ``scan_out`` is tied to
+0; the chains are stitched after placement.
+
+3 Commands
+==========
+
+The command word is given below. Bits that are not listed are reserved.
+
+=========  =====================  ===========================================
+Bits       Field                  Meaning
+=========  =====================  ===========================================
+15:0       ``ref_x``              reference x, texels, signed
+31:16      ``ref_y``              reference y, texels, signed
+47:32      ``tgt_x``              target x, texels, signed
+63:48      ``tgt_y``              target y, texels, signed
+64         ``wide``               0 for a width of 8, 1 for a width of 16
+68:65      ``height_m1``          height minus one (1 to 16 rows)
+69         ``ssd``                0 for SAD, 1 for SSD
+85:70      ``tag``                returned with the result
+95:86      reserved               must be 0
+=========  =====================  ===========================================
+
+A command with a reserved bit set is a format error. It is accepted, makes no
+fill request, leaves the footprint tags alone, and returns a result in its
+place in the order with ``res_error`` set, ``res_sum`` zero and its tag. It
+sets the format error bit of ``STATUS``.
+
+The reference surface and the target surface of a command are the values of
+``REF_SURFACE`` and ``TGT_SURFACE`` one ``clk`` cycle after the command's
+handshake. A register write whose response handshake has completed applies
+to every command accepted after that response.
+
+Results leave in the order in which the commands were accepted. ``res_sum``,
+``res_tag`` and ``res_error`` are valid while ``res_valid`` is 1.
+
+4 Texel cache port
+==================
+
+4.1 Footprints
+--------------
+
+The footprint of a block at (x, y) with width W and height H is the rows y to
+y+H-1 of the groups g0 = floor(x/8) to g0+W/8, so it holds W/8 pairs of
+groups a row: (g0, g0+1) and, for a width of 16, (g0+2, g0+3). The origin of
+the footprint is (8·g0, y), that is (x with bits 2:0 cleared, y).
+
+Two blocks have the same footprint when their surfaces, the x with bits 2:0
+cleared, y, width and height are all equal. Each footprint buffer (one for
+references, one for targets) has two halves, and each half holds one
+footprint with its tag. A command finds its reference in the reference
+buffer and its target in the target buffer. A footprint that is in a valid
+tag is resident and is not fetched again.
+
+A footprint that is not resident takes the half of its buffer that the
+command accepted just before it does not use, and that half's tag is
+replaced at once. After a core reset, and while no command has been accepted,
+half 0 is taken first. A command with a format error uses no half and does
+not count as the command before the next one. Tags are cleared by a core
+reset, an AXI reset, ``INVALIDATE``, a write to the buffer's surface register
+and a failed fill (section 6).
+
+4.2 Requests
+------------
+
+A command fetches its non-resident reference footprint first, then its
+non-resident target footprint. A footprint is fetched row by row from r = 0,
+and within a row from pair k = 0. The request for row r and pair k carries
+
+* ``fill_req_surface``: the command's surface for that footprint,
+* ``fill_req_x``: 8·g0 + 16k modulo 2\ :sup:`16`,
+* ``fill_req_y``: y + r modulo 2\ :sup:`16`.
+
+A command's requests start as soon as it has been accepted, before the
+commands ahead of it have finished, and there is no limit on the number of
+requests outstanding.
+
+4.3 Returns
+-----------
+
+The cache returns exactly one word for each request, in request order. Bits
+255:0 hold the even-numbered group of the pair and bits 511:256 the
+odd-numbered one, and within a group texel j of the group lies in bits
+32j+31:32j. ``fill_rsp_ready`` is driven by a flip-flop. It can stay low for
+any number of cycles while a return waits for a buffer half that an earlier
+command is still reading. A return with ``fill_rsp_error`` set marks the fill
+of its footprint as failed (section 6).
+
+After ``rst_n`` is asserted, the cache must drop every request that it has
+not yet returned (integration notes).
+
+5 Timing of a command
+=====================
+
+With both footprints resident, an 8x8 command accepted into an idle block
+raises ``res_valid`` 19 cycles after the cycle of its handshake (bound 22).
+With the reference resident, a stream of 8x8 commands produces one result
+every 8 cycles, and a stream of 16x16 commands one every 32 cycles, provided
+that ``res_ready`` stays 1 and the cache accepts every request and returns one
+word a cycle with a hit latency of at most 12 cycles. A command of width 8
+compares one row a cycle and one of width 16 one row every two cycles.
+
+6 Errors
+========
+
+A command ends with ``res_error`` set and ``res_sum`` zero when it has a
+format error, or when any return of the fill that delivered one of its two
+footprints had ``fill_rsp_error`` set. That includes a command that found the
+footprint resident while its fill was still in flight. The tag of a failed
+footprint is cleared when the failed return is captured, so a later command
+fetches that footprint again. The error bit of ``STATUS`` is set once for each
+failed return.
+
+7 Registers
+===========
+
+The AXI4-Lite slave decodes byte addresses 11:2 and ignores bits 1:0. Every
+register is 32 bits. Reads of an address not listed return 0 and writes to it
+are ignored; every response is OKAY. The table lists the registers.
+
+=======  ================  ======  ============  ============================================
+Offset   Name              Access  Reset         Fields
+=======  ================  ======  ============  ============================================
+0x000    ``CONTROL``       W       0             bit 0 ``INVALIDATE``: write 1 to clear every
+                                                 footprint tag; bit 1 ``CLEAR_COUNTERS``: write
+                                                 1 to zero the four counters; reads 0
+0x004    ``STATUS``        R/W1C   0             bit 0 ``FILL_ERROR``, bit 1 ``FORMAT_ERROR``;
+                                                 sticky, write 1 to clear
+0x008    ``IRQ_ENABLE``    R/W     0             bits 1:0 enable the ``STATUS`` bits onto ``irq``
+0x00C    ``REF_SURFACE``   R/W     0x00          bits 7:0, reference surface
+0x010    ``TGT_SURFACE``   R/W     0x01          bits 7:0, target surface
+0x014    ``CMD_COUNT``     R       0             commands accepted
+0x018    ``RESULT_COUNT``  R       0             results delivered (``res`` handshakes)
+0x01C    ``FILL_COUNT``    R       0             fill requests sent (``fill_req`` handshakes)
+0x020    ``HIT_COUNT``     R       0             footprints found resident at acceptance
+=======  ================  ======  ============  ============================================
+
+A write takes effect on the bytes whose ``s_axi_wstrb`` bit is 1. Writing
+``REF_SURFACE``, even with an unchanged value, clears both tags of the
+reference buffer, and writing ``TGT_SURFACE`` those of the target buffer. ``irq`` is 1 while ``STATUS & IRQ_ENABLE`` is not zero, and
+is driven by a flip-flop on ``aclk``. The counters are 32 bits and wrap. A
+format-error command counts as accepted, and a fill request counts once
+whether or not its return fails. ``HIT_COUNT`` counts each of the two
+footprints of a command separately.
+
+The AXI channels behave as follows.
+
+* A write needs both the address and the data. ``s_axi_awready`` and
+  ``s_axi_wready`` rise together for one cycle once both valids are 1 and no
+  write response is pending; the response follows in the next cycle.
+* A read is accepted when no read data is pending, and the data follows in
+  the next cycle.
+* At most one write and one read are in progress at a time.
+
+8 Clocks and resets
+===================
+
+``aclk`` is ``clk`` divided by two, with its rising edges on every other
+rising edge of ``clk``, and both clocks are balanced at the block's pins. The
+block times every path between them as synchronous.
+
+``rst_n`` resets the core domain and ``aresetn`` the AXI domain. Each asserts
+asynchronously and is released through a two-stage synchronizer, so the
+logic leaves reset on the second rising edge of its clock after the pin
+rises. While a domain is in reset, and from the moment its reset pin falls,
+none of its ports completes a transfer: its ready and valid outputs are 0.
+The first cycle after the synchronizer releases may carry a transfer.
+
+The table lists what each reset alone does.
+
+===================  ================================================================
+Reset                Effect
+===================  ================================================================
+``rst_n`` alone      Drops every accepted command, queued or outstanding fill and
+                     result. Clears the footprint tags, the ``STATUS`` bits and the
+                     four counters. The AXI registers (``IRQ_ENABLE``, surfaces) keep
+                     their values and the AXI port goes on answering.
+``aresetn`` alone    Returns ``IRQ_ENABLE`` and the surface registers to their reset
+                     values, clears every footprint tag, holds every ``s_axi_*`` ready
+                     and valid output at 0 and ``irq`` at 0. Commands, fills and
+                     results go on, and commands accepted meanwhile use the reset
+                     surfaces. ``STATUS`` and the counters keep their values.
+===================  ================================================================
+
+9 Ordering where requests meet
+==============================
+
+The table gives the outcome wherever two requests meet on one address or
+resource.
+
+====================================================  ====================================================
+Case                                                  Outcome
+====================================================  ====================================================
+Fill write and compare read on one buffer half        Never in the same cycle. A return for a half waits
+                                                      (``fill_rsp_ready`` low) until every earlier
+                                                      command has issued its last read of that half.
+Command whose footprint matches a tag being replaced  The tag is replaced when the replacing command is
+                                                      accepted. A later command compares against the new
+                                                      tag and is resident only if it matches the new
+                                                      footprint, whose data it reads after that fill.
+Command that finds a footprint whose fill is in       Resident. It reads the data after the fill has
+flight                                                completed and carries the fill's error, if any.
+AXI write and read of one register in one cycle       The read returns the value before the write.
+AXI clear of a ``STATUS`` bit against a new error     The error wins: the bit stays set.
+Counter read while it counts                          The read returns the count at the ``clk`` edge
+                                                      one cycle before the read handshake edge.
+Surface write against a queued command                Queued commands keep the surfaces they latched.
+                                                      The tags of that buffer are cleared, so a command
+                                                      accepted after the write response fetches again.
+``INVALIDATE`` against a fill in flight               The fill completes and its commands use it; only
+                                                      later commands see the cleared tags.
+``rst_n`` alone in mid-traffic                        Section 8. Nothing in flight survives.
+``aresetn`` alone in mid-traffic                      Section 8. An AXI transfer in flight is dropped.
+====================================================  ====================================================
