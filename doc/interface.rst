@@ -135,8 +135,10 @@ Results leave in the order in which the commands were accepted. ``res_sum``,
 --------------
 
 The footprint of a block at (x, y) with width W and height H is the rows y to
-y+H-1 of the groups g0 = floor(x/8) to g0+W/8, so it holds W/8 pairs of
-groups a row: (g0, g0+1) and, for a width of 16, (g0+2, g0+3). The origin of
+y+H-1 of the groups g0 = floor(x/8) to g0+W/4-1, so it holds W/8 pairs of
+groups a row: (g0, g0+1) and, for a width of 16, (g0+2, g0+3). For a width
+of 16 the last group, g0+3, is fetched but never read, because x+15 lies in
+group g0+2 at most. The origin of
 the footprint is (8·g0, y), that is (x with bits 2:0 cleared, y).
 
 Two blocks have the same footprint when their surfaces, the x with bits 2:0

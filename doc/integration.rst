@@ -1,0 +1,95 @@
+.. ============================================================================
+.. integration.rst
+.. Notes for instantiating the Baeza-BMS hard macro
+.. ============================================================================
+
+=================================
+Baeza-BMS integration notes
+=================================
+
+1 Block
+=======
+
+Baeza-BMS is delivered as one hard macro, ``baeza_bms``, on ASAP7. The SoC
+instantiates it four times, once per texture unit. Each copy is identical and
+needs its own clocks, resets, texel cache port, command source and AXI4-Lite
+slot.
+
+2 Clocks
+========
+
+``clk`` runs at 943 ps. ``aclk`` must be ``clk`` divided by two, with its
+rising edges on every other rising edge of ``clk``, and both must arrive at
+the macro's pins balanced. The block times every path between the two clocks
+as synchronous and has no synchronizer between them, so a phase error
+between the pins counts against the hold and setup margins of those paths.
+The timing views are written against the clock pins, with the block's own
+insertion delay inside them.
+
+3 Resets
+========
+
+``rst_n`` and ``aresetn`` may be asserted at any time and are released
+through a synchronizer inside the block. The SoC must hold each low for at
+least two cycles of its clock.
+
+When ``rst_n`` is asserted, the texel cache must drop every fill request of
+this block that it has not yet returned. A return that arrives after a core
+reset cannot be told apart from a return for a new request.
+
+In test mode (``scan_mode`` = 1) the reset pins act directly on the logic.
+
+4 Pins
+======
+
+Pins are placed by interface. The table lists the edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Ports
+   * - South
+     - ``fill_req_*`` and ``fill_rsp_*``, along the full length
+   * - West
+     - ``cmd_*``, ``res_*``, ``scan_*``
+   * - North
+     - ``clk``, ``rst_n`` (centre), ``aclk``, ``aresetn``, ``s_axi_*``,
+       ``irq``
+
+Signal pins are on M4 to M7 within the M1 to M7 signal stack. The block's
+supply pins are VDD and VSS on M9. M8 and M9 above the block carry its own
+grid only.
+
+5 Power
+=======
+
+The static drop inside the block is held to 3% of the supply per rail, at SS
+with each SRAM counted at 2 mW. The SoC's own grid adds its drop to that
+figure at the block's M9 pins, so the SoC budget for the path to those pins
+must leave the block's share free.
+
+6 Views
+=======
+
+The hand-off views are listed below. They are built by ``make views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Content
+   * - GDS
+     - full layout with the SRAM abstracts merged
+   * - LEF
+     - abstract with pins and obstructions
+   * - Liberty
+     - timing models at SS and FF, each written with one corner loaded
+   * - Netlist
+     - final Verilog netlist
+   * - SPEF
+     - parasitics at each corner
+   * - SDC
+     - the functional and shift constraints

@@ -1,0 +1,305 @@
+.. ============================================================================
+.. plan.rst
+.. Baeza-BMS block specification and implementation plan
+.. ============================================================================
+
+===============================
+Baeza-BMS block specification
+===============================
+
+1 Design
+========
+
+Baeza-BMS is the block-matching sampler of the GPU texture unit. It compares
+a reference block of RGBA8 texels against a target block and returns the
+four per-channel sums of absolute or squared differences. The block is
+hardened once on ASAP7 as the flat level ``baeza_bms`` and instantiated four
+times by the SoC, one copy per texture unit.
+
+The ports, the command word, the fill protocol, the registers and the
+behaviour at every port are specified in *Baeza-BMS interface
+specification*. This document gives the implementation: the units and their
+pipeline, the clocks and modes, the floorplan, the power grid and the clock
+tree, with the sizes and margins they are derived from.
+
+The targets are given below. All timing is at SS (0.63 V, 100 C) with 5%
+on-chip variation, and hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Core clock ``clk``
+     - 943 ps (1.06 GHz), uncertainty 28 ps setup and 8 ps hold
+   * - AXI4-Lite clock ``aclk``
+     - 1886 ps, ``clk`` divided by two, synchronous
+   * - Scan shift
+     - both clocks at 5.0 ns
+   * - Size
+     - about 50,000 placed cells and eight ``fakeram7_64x256``
+   * - Outline
+     - rectangle at 1.3:1, long edge south, 50% starting utilization
+   * - Layers
+     - signals on M1 to M7, power on M8 and M9
+   * - Threshold voltage
+     - SLVT at most 25% of cells, LVT unrestricted
+   * - Static IR drop
+     - at most 3% per rail, each SRAM counted at 2 mW
+   * - Latency
+     - at most 22 cycles from accept to ``res_valid``, 8x8 resident
+   * - Throughput
+     - one 8x8 every 8 cycles, one 16x16 every 32, reference resident
+
+2 Clocks, resets and modes
+==========================
+
+``clk`` is the core clock. ``aclk`` is divided from it by the SoC and both
+arrive balanced, with rising edges aligned on every other ``clk`` edge. Both
+are created on their ports with waveforms starting at 0, so every path
+between them is timed as synchronous and the crossing needs no
+synchronizer. Registers that the AXI port reads from the core domain (status,
+counters) are read as levels, and events from AXI into the core (clears,
+surface writes, ``INVALIDATE``) are levels that last one ``aclk`` period and
+act at one ``clk`` edge.
+
+Each reset asserts asynchronously and is released through a two-stage
+synchronizer (``bms_reset_sync``) in its own domain. Test mode
+(``scan_mode``) takes the reset straight from the pin, because the
+synchronizer's two flip-flops have an asynchronous reset and no ASAP7 scan
+flip-flop has one. Every other register is a scan flip-flop and resets
+through its D input, so every clock gate's enable is ORed with its domain's
+reset. The handshake outputs are ANDed with the synchronized reset, which
+falls with the pin, so that no port completes a transfer in the cycle in
+which reset is asserted. The path from each reset pin through that gate to
+the port carries a timing exception with its reason in the constraints.
+
+The two modes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - 943 ps and 1886 ps
+     - ``scan_en`` = 0, ``scan_mode`` = 0. Port budgets of section 3.
+   * - ``shift``
+     - both 5.0 ns
+     - ``scan_en`` = 1, ``scan_mode`` = 1. Every port 2.0 ns in and out.
+
+Capture is timed by ``func``. Scan is full: every flip-flop except the four
+of the reset synchronizers is an ``SDFH`` scan flip-flop, in eight chains
+split by clock domain and balanced within each. ``SDFH`` has only a QN
+output, so each chain inverts at every stage.
+
+3 Port budgets
+==============
+
+Port delays count from the mean clock arrival at the block's registers. The
+table gives what is left inside the block for each interface after the
+budget outside it and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 12 15 36
+
+   * - Interface
+     - Edge
+     - Outside
+     - Inside
+     - Consequence
+   * - Texel cache, request and return
+     - south
+     - 615 ps
+     - 300 ps
+     - The 512-bit return is captured by a register row along the south
+       edge (``bms_fill_capture``). Requests leave from flip-flops.
+   * - Command and result
+     - west
+     - 425 ps
+     - 490 ps
+     - Handshake outputs come from flip-flops; inputs reach their first
+       register through a few gates.
+   * - AXI4-Lite and ``irq``
+     - north
+     - 750 ps of 1886 ps
+     - 1108 ps
+     - No constraint on the AXI logic beyond a flip-flop on ``irq``.
+   * - Scan
+     - west
+     - 425 ps
+     - 490 ps
+     - ``scan_en`` is buffered as a tree to every scan flip-flop.
+
+4 Units and pipeline
+====================
+
+4.1 Units
+---------
+
+The block's modules are listed below, one per file in ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Function
+   * - ``baeza_bms``
+     - top level
+   * - ``bms_cmd_queue``
+     - command handshake, decode, format check, four-entry queue with the
+       surfaces latched
+   * - ``bms_fill_seq``
+     - residency tags and allocation, fill requests, fill descriptors, write
+       permission, ``fill_rsp_ready``
+   * - ``bms_fill_capture``
+     - 512-bit return register at the south edge
+   * - ``bms_footprint`` (2)
+     - four SRAM wrappers, write registers, half select and read registers
+   * - ``bms_gather`` (2)
+     - 16-to-8 texel rotate and rotate registers
+   * - ``bms_diff_lane`` (32)
+     - absolute difference, then square for SSD
+   * - ``bms_adder_tree`` (4)
+     - sum of the lanes of one channel
+   * - ``bms_accumulator`` (4)
+     - 32-bit add-and-select loop with pass clear and stall
+   * - ``bms_compare_ctrl``
+     - pass schedule, first and last pass, stage valids, read issue
+   * - ``bms_result``
+     - result buffer, output registers and the registered stall
+   * - ``bms_axi_regs``
+     - AXI4-Lite slave, surfaces, interrupt
+   * - ``bms_counters``
+     - event counters and sticky errors in the core domain
+   * - ``bms_sram_64x256``, ``bms_clock_gate``, ``bms_reset_sync``
+     - wrappers of the SRAM, the clock gate and the synchronizer
+
+4.2 Footprint buffers
+---------------------
+
+A footprint buffer (one for references, one for targets) holds two halves,
+and each half is one even and one odd SRAM of 64 words of 256 bits. Row r
+and pair k of a footprint lie at word 2r+k, the even-numbered group in the
+even SRAM and the odd-numbered group in the odd one, so a footprint of up to
+16 rows and two pairs uses words 0 to 31. Pass p of a row reads the group
+that holds its first texel from one bank and the next group from the other,
+each at its own address, and the gather rotates the 16-texel span to the
+eight texels of the pass.
+
+A fill writes one half while the command ahead of it reads the other. A
+return for a half waits in the capture register, and then in the cache with
+``fill_rsp_ready`` low, until every earlier command has issued its last
+read of that half. ``fill_rsp_ready`` rises one cycle before that happens, so
+the writes are back to back. A command starts its first read in the cycle
+after the last write of its own fills.
+
+4.3 Pipeline and latency
+------------------------
+
+The table gives the stages of an 8x8 with both footprints resident. Cycle 0
+is the command handshake, and each row names the register loaded at the end
+of that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Register loaded
+   * - 0
+     - command register
+   * - 1
+     - decode, residency and start decision
+   * - 2
+     - SRAM address and control registers, row 0
+   * - 3
+     - SRAM access
+   * - 4
+     - read registers, after the half select
+   * - 5
+     - rotate registers
+   * - 6
+     - difference registers
+   * - 7
+     - square registers
+   * - 8, 9
+     - adder tree, partial and final sums
+   * - 10 to 17
+     - accumulators, rows 0 to 7
+   * - 18
+     - result register
+
+``res_valid`` rises in cycle 19, three cycles inside the bound of 22. The
+whole compare pipeline, footprint buffers included, holds on a registered
+stall when the result buffer is full and ``res_ready`` is low. No SRAM is
+clocked during a stall, so a read in flight stays in the SRAM's output until
+the read registers take it.
+
+4.4 Throughput
+--------------
+
+A command of width 8 reads one row a cycle and one of width 16 one row every
+two cycles, so an 8x8 compares in 8 cycles and a 16x16 in 32. Its fill takes
+the same number of returns. With the reference resident, the 8 target writes
+of command k land in the 8 cycles in which command k-1 reads the other half,
+and command k reads in the next cycle. The four-entry queue (one comparing,
+one filled, two filling) sends requests about 16 cycles before their writes
+are due, which covers a hit latency of up to 12 cycles. An alternating stream
+of 16x16 and 8x8 commands needs 32 writes in the 8-cycle window of each 8x8
+and takes about 64 cycles a pair; that figure is measured and reported
+without a bound.
+
+5 Floorplan
+===========
+
+The die is a rectangle at 1.3:1 with the long edge south. Its core is sized
+from the first synthesis so that the synthesized cell area and the eight
+SRAMs (12,449 um\ :sup:`2`) fill 50% of it, and the outline is fixed at RTL
+freeze.
+
+Each SRAM is 33.25 um wide and 46.8 um tall with every pin on its west edge
+on M4. The two footprint buffers stand side by side. In each, the two half-0
+SRAMs form one column and the two half-1 SRAMs another, with their pins
+facing a channel between them. The even SRAM sits above the odd one and the
+lower one is flipped, so the read data pins of all four meet in a band of
+about 25 um at mid-height. The channel holds the write registers beside the
+``wd_in`` pins and the half select, read registers, rotate network and
+rotate registers beside the ``rd_out`` pins. From west to east the columns
+are reference half 0, channel, reference half 1, middle, target half 1,
+channel and target half 0. The middle column holds the lanes, adder trees and
+accumulators. The capture registers line the south edge, the control and AXI
+logic the north band, and the command and result logic the west.
+
+The floorplan script derives the channel and middle widths from the core
+width and stops if the columns do not fit.
+
+6 Power grid and clock tree
+===========================
+
+Signals use M1 to M7. The grid uses M1 and M2 rails, M5 straps over the SRAMs
+to reach their M4 supply pins, and a mesh on M8 and M9 with the block's
+supply pins on M9. Static drop is at most 3% per rail at SS, with each SRAM
+counted at its model's power plus 2 mW. SRAM clocks are gated by their chip
+enables.
+
+The ``clk`` tree starts at the north pin and feeds a trunk to the centre of
+the datapath. The SRAM clock pins hang on the register tree, not on a
+separate macro tree, so that the SRAM outputs and the read registers see the
+same insertion delay. The ``aclk`` registers are balanced to the ``clk``
+registers. SLVT cells are at most 25% of all cells.
+
+7 Verification and sign-off
+===========================
+
+The C model in ``model/`` is bit exact and writes the directed cases in
+``tests/cases/``. The self-checking testbench in ``tb/`` is written from the
+interface specification. Its workload run measures the latency and the
+intervals, and gives the activity for power. Sign-off is the installed
+``signoff`` command, configured in ``signoff/baeza_bms.toml`` with the
+specification's limits.
