@@ -1,0 +1,267 @@
+// ============================================================================
+// bms_footprint.sv
+// Footprint buffer: two SRAM halves and read registers
+// ============================================================================
+
+module bms_footprint (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         stall,
+
+  // read issue
+  input  logic         read_valid,
+  input  logic         read_half,
+  input  logic [5:0]   read_addr_even,
+  input  logic [5:0]   read_addr_odd,
+  input  logic         read_first_odd,
+
+  // write issue
+  input  logic         write_valid,
+  input  logic         write_half,
+  input  logic [5:0]   write_addr,
+  input  logic [511:0] write_data,
+
+  // read registers
+  output logic [255:0] read_first,
+  output logic [255:0] read_second
+);
+
+  // ==========================================================================
+  // Issue decode
+  // ==========================================================================
+
+  logic [1:0] issue_read;
+  logic [1:0] issue_write;
+  logic [1:0] issue_half;
+  logic       issue_any_write;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      issue_read[h] = read_valid && !stall && (read_half == h[0]);
+      issue_write[h] = write_valid && !stall && (write_half == h[0]);
+      issue_half[h] = issue_read[h] || issue_write[h];
+    end
+  end
+
+  assign issue_any_write = write_valid && !stall;
+
+  // one half, one operation
+  always_ff @(posedge clk) begin
+    if (rst_n && read_valid && write_valid && !stall) begin
+      assert (read_half != write_half);
+    end
+  end
+
+  // ==========================================================================
+  // Pipeline control
+  // ==========================================================================
+
+  // Chip enables, write enables and the half and bank order of a read in
+  // flight. The whole group holds during stall, so a read waiting in the
+  // SRAM output is never lost.
+  logic       control_clk;
+  logic [1:0] sram_enable;
+  logic [1:0] sram_write;
+  logic       access_valid;
+  logic       access_half;
+  logic       access_first_odd;
+  logic       output_valid;
+  logic       output_half;
+  logic       output_first_odd;
+
+  bms_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (!stall || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      sram_enable <= '0;
+      sram_write <= '0;
+      access_valid <= 1'b0;
+      access_half <= 1'b0;
+      access_first_odd <= 1'b0;
+      output_valid <= 1'b0;
+      output_half <= 1'b0;
+      output_first_odd <= 1'b0;
+    end else begin
+      sram_enable <= issue_half;
+      sram_write <= issue_write;
+      access_valid <= read_valid;
+      access_half <= read_half;
+      access_first_odd <= read_first_odd;
+      output_valid <= access_valid;
+      output_half <= access_half;
+      output_first_odd <= access_first_odd;
+    end
+  end
+
+  // ==========================================================================
+  // Address registers
+  // ==========================================================================
+
+  logic [1:0][5:0] address_even;
+  logic [1:0][5:0] address_odd;
+
+  for (genvar h = 0; h < 2; h++) begin : g_address
+    logic       address_clk;
+    logic [5:0] even_word;
+    logic [5:0] odd_word;
+
+    bms_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (issue_half[h] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      if (!rst_n) begin
+        even_word <= '0;
+        odd_word <= '0;
+      end else if (issue_write[h]) begin
+        even_word <= write_addr;
+        odd_word <= write_addr;
+      end else begin
+        even_word <= read_addr_even;
+        odd_word <= read_addr_odd;
+      end
+    end
+
+    assign address_even[h] = even_word;
+    assign address_odd[h] = odd_word;
+  end
+
+  // ==========================================================================
+  // Write data registers
+  // ==========================================================================
+
+  // One register per bank, shared by both halves.
+  logic [1:0][255:0] write_bank;
+
+  for (genvar b = 0; b < 2; b++) begin : g_write
+    logic         write_clk;
+    logic [255:0] write_word;
+
+    bms_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (issue_any_write || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      if (!rst_n) begin
+        write_word <= '0;
+      end else begin
+        write_word <= write_data[256*b +: 256];
+      end
+    end
+
+    assign write_bank[b] = write_word;
+  end
+
+  // ==========================================================================
+  // SRAM halves
+  // ==========================================================================
+
+  // An SRAM is clocked only in a cycle without stall, so its output holds
+  // the last word read until the read registers take it.
+  logic [1:0]        ram_enable;
+  logic [1:0][255:0] data_even;
+  logic [1:0][255:0] data_odd;
+
+  assign ram_enable = sram_enable & {2{!stall}};
+
+  bms_sram_64x256 u_half0_even (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (ram_enable[0]),
+    .write      (sram_write[0]),
+    .address    (address_even[0]),
+    .write_data (write_bank[0]),
+    .read_data  (data_even[0])
+  );
+
+  bms_sram_64x256 u_half0_odd (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (ram_enable[0]),
+    .write      (sram_write[0]),
+    .address    (address_odd[0]),
+    .write_data (write_bank[1]),
+    .read_data  (data_odd[0])
+  );
+
+  bms_sram_64x256 u_half1_even (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (ram_enable[1]),
+    .write      (sram_write[1]),
+    .address    (address_even[1]),
+    .write_data (write_bank[0]),
+    .read_data  (data_even[1])
+  );
+
+  bms_sram_64x256 u_half1_odd (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (ram_enable[1]),
+    .write      (sram_write[1]),
+    .address    (address_odd[1]),
+    .write_data (write_bank[1]),
+    .read_data  (data_odd[1])
+  );
+
+  // ==========================================================================
+  // Half select and read registers
+  // ==========================================================================
+
+  logic         load_read;
+  logic [255:0] half_even;
+  logic [255:0] half_odd;
+  logic [255:0] first_next;
+  logic [255:0] second_next;
+  logic         first_clk;
+  logic         second_clk;
+
+  assign load_read = output_valid && !stall;
+  assign half_even = output_half ? data_even[1] : data_even[0];
+  assign half_odd = output_half ? data_odd[1] : data_odd[0];
+  assign first_next = output_first_odd ? half_odd : half_even;
+  assign second_next = output_first_odd ? half_even : half_odd;
+
+  bms_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (load_read || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  bms_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (load_read || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    if (!rst_n) begin
+      read_first <= '0;
+    end else begin
+      read_first <= first_next;
+    end
+  end
+
+  always_ff @(posedge second_clk) begin
+    if (!rst_n) begin
+      read_second <= '0;
+    end else begin
+      read_second <= second_next;
+    end
+  end
+
+endmodule
