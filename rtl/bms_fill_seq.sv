@@ -1,0 +1,725 @@
+// ============================================================================
+// bms_fill_seq.sv
+// Footprint tags, fill requests and return writes
+// ============================================================================
+
+module bms_fill_seq (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // lookup stage
+  input  logic         lookup_valid,
+  input  logic [1:0]   lookup_entry,
+  input  logic         lookup_format_error,
+  input  logic [7:0]   lookup_ref_surface,
+  input  logic [12:0]  lookup_ref_group,
+  input  logic [15:0]  lookup_ref_y,
+  input  logic [7:0]   lookup_tgt_surface,
+  input  logic [12:0]  lookup_tgt_group,
+  input  logic [15:0]  lookup_tgt_y,
+  input  logic         lookup_wide,
+  input  logic [3:0]   lookup_height_m1,
+  output logic [1:0]   hit_increment,
+
+  // start candidate
+  input  logic [1:0]   cand_entry,
+  input  logic         cand_bypass,
+  output logic         cand_ready,
+  output logic         cand_error,
+  output logic         cand_ref_half,
+  output logic         cand_tgt_half,
+
+  // end of a command's reads
+  input  logic         last_read,
+  input  logic [1:0]   last_read_entry,
+
+  // tag clears from the register file
+  input  logic         invalidate,
+  input  logic         ref_surface_written,
+  input  logic         tgt_surface_written,
+  input  logic         axi_rst_n,
+
+  // queue read port
+  output logic [1:0]   fill_entry,
+  output logic         fill_target,
+  input  logic [7:0]   fill_surface,
+  input  logic [12:0]  fill_group,
+  input  logic [15:0]  fill_y,
+
+  // fill request
+  output logic         fill_req_valid,
+  input  logic         fill_req_ready,
+  output logic [7:0]   fill_req_surface,
+  output logic [15:0]  fill_req_x,
+  output logic [15:0]  fill_req_y,
+
+  // fill return
+  input  logic         fill_rsp_valid,
+  output logic         fill_rsp_ready,
+  input  logic         capture_error,
+  output logic         fill_error_event,
+
+  // stall
+  input  logic         stall,
+  input  logic         stall_next,
+
+  // write issue
+  output logic         ref_write_valid,
+  output logic         tgt_write_valid,
+  output logic         write_half,
+  output logic [5:0]   write_addr
+);
+
+  localparam int SLOTS = 8;
+  localparam int ENTRIES = 4;
+  localparam int KEY = 42;
+
+  // ==========================================================================
+  // Declarations
+  // ==========================================================================
+
+  // half state, indexed {buffer, half} with buffer 0 for references
+  logic [KEY-1:0]  tag_key_q [4];
+  logic [3:0]      tag_valid_q;
+  logic [3:0]      fill_busy_q;
+  logic [2:0]      fill_slot_q [4];
+  logic [1:0]      last_user_q [4];
+  logic [3:0]      last_user_live_q;
+  logic [1:0]      last_half_q;
+
+  // fill descriptors
+  logic [3:0]      alloc_ptr_q;
+  logic [1:0]      slot_entry_q [SLOTS];
+  logic [SLOTS-1:0] slot_target_q;
+  logic [SLOTS-1:0] slot_half_q;
+  logic [SLOTS-1:0] slot_wide_q;
+  logic [3:0]      slot_height_m1_q [SLOTS];
+  logic [1:0]      slot_block_entry_q [SLOTS];
+  logic [SLOTS-1:0] slot_blocked_q;
+  logic [SLOTS-1:0] slot_blocked_next;
+  logic [SLOTS-1:0] slot_still_blocked;
+
+  // command entries
+  logic [1:0]      entry_dep_valid_q [ENTRIES];
+  logic [2:0]      entry_dep_slot_q [ENTRIES][2];
+  logic [1:0]      entry_half_q [ENTRIES];
+  logic [ENTRIES-1:0] entry_error_q;
+
+  // requests
+  logic [3:0]      request_ptr_q;
+  logic [3:0]      request_row_q;
+  logic            request_pair_q;
+  logic            request_valid_q;
+  logic [7:0]      request_surface_q;
+  logic [15:0]     request_x_q;
+  logic [15:0]     request_y_q;
+
+  // returns and writes
+  logic [3:0]      write_ptr_q;
+  logic [3:0]      write_row_q;
+  logic            write_pair_q;
+  logic            write_error_q;
+  logic            capture_full_q;
+  logic            capture_new_q;
+  logic            rsp_ready_q;
+
+  // clear levels seen last cycle
+  logic            invalidate_q;
+  logic            ref_written_q;
+  logic            tgt_written_q;
+
+  // ==========================================================================
+  // Tag clears
+  // ==========================================================================
+
+  // The register file holds each clear for one aclk period, two clk cycles,
+  // so only its first cycle counts.
+  logic       invalidate_pulse;
+  logic [1:0] clear_buffer;
+
+  assign invalidate_pulse = invalidate & ~invalidate_q;
+  assign clear_buffer[0] = invalidate_pulse | (ref_surface_written & ~ref_written_q) | ~axi_rst_n;
+  assign clear_buffer[1] = invalidate_pulse | (tgt_surface_written & ~tgt_written_q) | ~axi_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      invalidate_q <= 1'b0;
+      ref_written_q <= 1'b0;
+      tgt_written_q <= 1'b0;
+    end else begin
+      invalidate_q <= invalidate;
+      ref_written_q <= ref_surface_written;
+      tgt_written_q <= tgt_surface_written;
+    end
+  end
+
+  // ==========================================================================
+  // Write issue and fill completion
+  // ==========================================================================
+
+  logic [2:0] write_slot;
+  logic [1:0] write_index;
+  logic       write_ok;
+  logic       write_last;
+  logic       complete;
+  logic       complete_error;
+  logic       error_pulse;
+  logic [3:0] completing;
+  logic [3:0] error_clear;
+
+  assign write_slot = write_ptr_q[2:0];
+  assign write_index = {slot_target_q[write_slot], slot_half_q[write_slot]};
+  assign write_ok = capture_full_q & ~slot_blocked_q[write_slot] & ~stall;
+  assign write_last = (write_pair_q == slot_wide_q[write_slot]) & (write_row_q == slot_height_m1_q[write_slot]);
+  assign complete = write_ok & write_last;
+
+  // The return in the capture register belongs to the descriptor at the
+  // write pointer, so its error is judged in the cycle after its capture.
+  assign error_pulse = capture_new_q & capture_error;
+  assign complete_error = write_error_q | error_pulse;
+  assign fill_error_event = error_pulse;
+
+  for (genvar i = 0; i < 4; i++) begin : g_half_events
+    logic current;
+
+    assign current = fill_busy_q[i] & (fill_slot_q[i] == write_slot);
+    assign completing[i] = complete & current;
+    assign error_clear[i] = error_pulse & current;
+  end
+
+  assign ref_write_valid = write_ok & ~write_index[1];
+  assign tgt_write_valid = write_ok & write_index[1];
+  assign write_half = write_index[0];
+  assign write_addr = {1'b0, write_row_q, write_pair_q};
+
+  // ==========================================================================
+  // Lookup
+  // ==========================================================================
+
+  logic [KEY-1:0] lookup_key [2];
+  logic [1:0]     used;
+  logic [1:0]     hit;
+  logic [1:0]     miss;
+  logic [1:0]     half;
+  logic [1:0]     index [2];
+  logic [2:0]     new_slot [2];
+  logic [1:0]     push_blocked;
+  logic [1:0]     push_block_entry [2];
+  logic [1:0]     dep_new_valid;
+  logic [2:0]     dep_new_slot [2];
+  logic [1:0]     dep_new_error;
+  logic [3:0]     live_now;
+
+  assign lookup_key[0] = {lookup_ref_surface, lookup_ref_group, lookup_ref_y, lookup_wide, lookup_height_m1};
+  assign lookup_key[1] = {lookup_tgt_surface, lookup_tgt_group, lookup_tgt_y, lookup_wide, lookup_height_m1};
+
+  assign new_slot[0] = alloc_ptr_q[2:0];
+  assign new_slot[1] = alloc_ptr_q[2:0] + {2'b00, miss[0]};
+
+  // A reader whose last read issues this cycle no longer blocks a new fill.
+  for (genvar i = 0; i < 4; i++) begin : g_live
+    assign live_now[i] = last_user_live_q[i] & ~(last_read & (last_user_q[i] == last_read_entry));
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_lookup
+    logic [1:0] match;
+
+    for (genvar h = 0; h < 2; h++) begin : g_match
+      assign match[h] = tag_valid_q[2*b+h] & ~error_clear[2*b+h] & (tag_key_q[2*b+h] == lookup_key[b]);
+    end
+
+    assign used[b] = lookup_valid & ~lookup_format_error;
+    assign hit[b] = |match;
+    assign miss[b] = used[b] & ~hit[b];
+    assign half[b] = hit[b] ? match[1] : ~last_half_q[b];
+    assign index[b] = {1'(b), half[b]};
+
+    assign push_blocked[b] = live_now[index[b]];
+    assign push_block_entry[b] = last_user_q[index[b]];
+
+    // A hit on a fill still in flight waits for that fill and takes its error.
+    assign dep_new_valid[b] = miss[b] | (used[b] & hit[b] & fill_busy_q[index[b]] & ~completing[index[b]]);
+    assign dep_new_slot[b] = miss[b] ? new_slot[b] : fill_slot_q[index[b]];
+    assign dep_new_error[b] = used[b] & hit[b] & completing[index[b]] & complete_error;
+  end
+
+  assign hit_increment = {1'b0, used[0] & hit[0]} + {1'b0, used[1] & hit[1]};
+
+  // ==========================================================================
+  // Half state
+  // ==========================================================================
+
+  for (genvar i = 0; i < 4; i++) begin : g_half
+    localparam int B = i / 2;
+    localparam int H = i % 2;
+
+    logic           alloc;
+    logic           user;
+    logic           alloc_clk;
+    logic           user_clk;
+    logic [KEY-1:0] key_q;
+    logic [2:0]     slot_q;
+    logic [1:0]     user_q;
+
+    assign alloc = miss[B] & (half[B] == 1'(H));
+    assign user = used[B] & (half[B] == 1'(H));
+
+    bms_clock_gate u_alloc_gate (
+      .clk         (clk),
+      .enable      (alloc | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (alloc_clk)
+    );
+
+    always_ff @(posedge alloc_clk) begin
+      if (!rst_n) begin
+        key_q <= '0;
+        slot_q <= '0;
+      end else begin
+        key_q <= lookup_key[B];
+        slot_q <= new_slot[B];
+      end
+    end
+
+    assign tag_key_q[i] = key_q;
+    assign fill_slot_q[i] = slot_q;
+
+    bms_clock_gate u_user_gate (
+      .clk         (clk),
+      .enable      (user | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (user_clk)
+    );
+
+    always_ff @(posedge user_clk) begin
+      if (!rst_n) begin
+        user_q <= '0;
+      end else begin
+        user_q <= lookup_entry;
+      end
+    end
+
+    assign last_user_q[i] = user_q;
+
+    // A clear in the cycle of a replacement wins, because that tag may name
+    // a surface that the clear has just changed.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tag_valid_q[i] <= 1'b0;
+      end else if (alloc) begin
+        tag_valid_q[i] <= ~clear_buffer[B];
+      end else if (clear_buffer[B] | error_clear[i]) begin
+        tag_valid_q[i] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_busy_q[i] <= 1'b0;
+      end else if (alloc) begin
+        fill_busy_q[i] <= 1'b1;
+      end else if (completing[i]) begin
+        fill_busy_q[i] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        last_user_live_q[i] <= 1'b0;
+      end else if (user) begin
+        last_user_live_q[i] <= 1'b1;
+      end else if (last_read & (last_user_q[i] == last_read_entry)) begin
+        last_user_live_q[i] <= 1'b0;
+      end
+    end
+  end
+
+  // Half 0 is taken first after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_half_q <= 2'b11;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (used[b]) begin
+          last_half_q[b] <= half[b];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Fill descriptors
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_ptr_q <= '0;
+    end else begin
+      alloc_ptr_q <= alloc_ptr_q + {3'b000, miss[0]} + {3'b000, miss[1]};
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic push_ref;
+    logic push_tgt;
+    logic push;
+    logic unblock;
+    logic slot_clk;
+    logic [1:0] entry_q;
+    logic       target_q;
+    logic       half_q;
+    logic       wide_q;
+    logic [3:0] height_m1_q;
+    logic [1:0] block_entry_q;
+
+    assign push_ref = miss[0] & (new_slot[0] == 3'(s));
+    assign push_tgt = miss[1] & (new_slot[1] == 3'(s));
+    assign push = push_ref | push_tgt;
+    assign unblock = last_read & (slot_block_entry_q[s] == last_read_entry);
+    assign slot_still_blocked[s] = slot_blocked_q[s] & ~unblock;
+
+    bms_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (push | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+        target_q <= 1'b0;
+        half_q <= 1'b0;
+        wide_q <= 1'b0;
+        height_m1_q <= '0;
+        block_entry_q <= '0;
+      end else begin
+        entry_q <= lookup_entry;
+        target_q <= push_tgt;
+        half_q <= push_tgt ? half[1] : half[0];
+        wide_q <= lookup_wide;
+        height_m1_q <= lookup_height_m1;
+        block_entry_q <= push_tgt ? push_block_entry[1] : push_block_entry[0];
+      end
+    end
+
+    assign slot_entry_q[s] = entry_q;
+    assign slot_target_q[s] = target_q;
+    assign slot_half_q[s] = half_q;
+    assign slot_wide_q[s] = wide_q;
+    assign slot_height_m1_q[s] = height_m1_q;
+    assign slot_block_entry_q[s] = block_entry_q;
+
+    always_comb begin
+      if (push) begin
+        slot_blocked_next[s] = push_tgt ? push_blocked[1] : push_blocked[0];
+      end else begin
+        slot_blocked_next[s] = slot_still_blocked[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_blocked_q[s] <= 1'b0;
+      end else begin
+        slot_blocked_q[s] <= slot_blocked_next[s];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Command entries
+  // ==========================================================================
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic       write;
+    logic       entry_clk;
+    logic [1:0] done;
+    logic [2:0] ref_slot_q;
+    logic [2:0] tgt_slot_q;
+    logic [1:0] half_q;
+
+    assign write = lookup_valid & (lookup_entry == 2'(e));
+
+    for (genvar b = 0; b < 2; b++) begin : g_done
+      assign done[b] = complete & entry_dep_valid_q[e][b] & (entry_dep_slot_q[e][b] == write_slot);
+    end
+
+    bms_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        ref_slot_q <= '0;
+        tgt_slot_q <= '0;
+        half_q <= '0;
+      end else begin
+        ref_slot_q <= dep_new_slot[0];
+        tgt_slot_q <= dep_new_slot[1];
+        half_q <= half;
+      end
+    end
+
+    assign entry_dep_slot_q[e][0] = ref_slot_q;
+    assign entry_dep_slot_q[e][1] = tgt_slot_q;
+    assign entry_half_q[e] = half_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_dep_valid_q[e] <= '0;
+        entry_error_q[e] <= 1'b0;
+      end else if (write) begin
+        entry_dep_valid_q[e] <= dep_new_valid;
+        entry_error_q[e] <= |dep_new_error;
+      end else begin
+        entry_dep_valid_q[e] <= entry_dep_valid_q[e] & ~done;
+        entry_error_q[e] <= entry_error_q[e] | (|done & complete_error);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Start candidate
+  // ==========================================================================
+
+  logic [1:0] cand_done;
+  logic [1:0] cand_pending;
+
+  for (genvar b = 0; b < 2; b++) begin : g_cand
+    assign cand_done[b] = complete & (entry_dep_slot_q[cand_entry][b] == write_slot);
+    assign cand_pending[b] = entry_dep_valid_q[cand_entry][b] & ~cand_done[b];
+  end
+
+  always_comb begin
+    if (cand_bypass) begin
+      cand_ready = ~|dep_new_valid;
+      cand_error = |dep_new_error;
+      cand_ref_half = half[0];
+      cand_tgt_half = half[1];
+    end else begin
+      cand_ready = ~|cand_pending;
+      cand_error = entry_error_q[cand_entry] | (|(entry_dep_valid_q[cand_entry] & cand_done) & complete_error);
+      cand_ref_half = entry_half_q[cand_entry][0];
+      cand_tgt_half = entry_half_q[cand_entry][1];
+    end
+  end
+
+  // ==========================================================================
+  // Fill requests
+  // ==========================================================================
+
+  logic [2:0]  request_slot;
+  logic [2:0]  following_slot;
+  logic        request_pending;
+  logic        request_load;
+  logic        request_row_end;
+  logic        request_last;
+  logic        request_advance;
+  logic        request_clk;
+  logic [12:0] request_group;
+  logic [1:0]  request_entry_q;
+  logic        request_target_q;
+  logic        request_wide_q;
+  logic [3:0]  request_height_m1_q;
+  logic [1:0]  following_entry;
+  logic        following_target;
+  logic        following_wide;
+  logic [3:0]  following_height_m1;
+
+  assign request_slot = request_ptr_q[2:0];
+  assign following_slot = request_slot + 3'd1;
+  assign request_pending = request_ptr_q != alloc_ptr_q;
+  assign fill_entry = request_entry_q;
+  assign fill_target = request_target_q;
+  assign fill_req_valid = request_valid_q & rst_n;
+  assign request_load = request_pending & (~request_valid_q | fill_req_ready);
+  assign request_row_end = request_pair_q == request_wide_q;
+  assign request_last = request_row_end & (request_row_q == request_height_m1_q);
+  assign request_advance = request_load & request_last;
+  assign request_group = fill_group + {11'd0, request_pair_q, 1'b0};
+
+  // The descriptor at the request pointer is kept in its own register, so
+  // the slot select is off the path to the request registers. A slot filled
+  // in this cycle is taken from the lookup.
+  always_comb begin
+    if (miss[0] & (new_slot[0] == following_slot)) begin
+      following_entry = lookup_entry;
+      following_target = 1'b0;
+      following_wide = lookup_wide;
+      following_height_m1 = lookup_height_m1;
+    end else if (miss[1] & (new_slot[1] == following_slot)) begin
+      following_entry = lookup_entry;
+      following_target = 1'b1;
+      following_wide = lookup_wide;
+      following_height_m1 = lookup_height_m1;
+    end else begin
+      following_entry = slot_entry_q[following_slot];
+      following_target = slot_target_q[following_slot];
+      following_wide = slot_wide_q[following_slot];
+      following_height_m1 = slot_height_m1_q[following_slot];
+    end
+  end
+
+  // With no descriptor waiting, the first one filled lands at the pointer.
+  // The register is clocked only to advance or to take that first one, so
+  // the fill_req_ready port reaches its clock gate alone.
+  logic first_push;
+
+  assign first_push = ~request_pending & (miss[0] | miss[1]);
+
+  logic descriptor_clk;
+
+  bms_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (request_advance | first_push | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    if (!rst_n) begin
+      request_entry_q <= '0;
+      request_target_q <= 1'b0;
+      request_wide_q <= 1'b0;
+      request_height_m1_q <= '0;
+    end else if (request_pending) begin
+      request_entry_q <= following_entry;
+      request_target_q <= following_target;
+      request_wide_q <= following_wide;
+      request_height_m1_q <= following_height_m1;
+    end else begin
+      request_entry_q <= lookup_entry;
+      request_target_q <= ~miss[0];
+      request_wide_q <= lookup_wide;
+      request_height_m1_q <= lookup_height_m1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+    end else begin
+      request_valid_q <= request_load | (request_valid_q & ~fill_req_ready);
+    end
+  end
+
+  bms_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (!rst_n) begin
+      request_surface_q <= '0;
+      request_x_q <= '0;
+      request_y_q <= '0;
+      request_ptr_q <= '0;
+      request_row_q <= '0;
+      request_pair_q <= 1'b0;
+    end else begin
+      request_surface_q <= fill_surface;
+      request_x_q <= {request_group, 3'b000};
+      request_y_q <= fill_y + {12'd0, request_row_q};
+      if (request_last) begin
+        request_ptr_q <= request_ptr_q + 4'd1;
+        request_row_q <= '0;
+        request_pair_q <= 1'b0;
+      end else if (request_row_end) begin
+        request_row_q <= request_row_q + 4'd1;
+        request_pair_q <= 1'b0;
+      end else begin
+        request_pair_q <= 1'b1;
+      end
+    end
+  end
+
+  assign fill_req_surface = request_surface_q;
+  assign fill_req_x = request_x_q;
+  assign fill_req_y = request_y_q;
+
+  // ==========================================================================
+  // Returns
+  // ==========================================================================
+
+  logic       rsp_fire;
+  logic       capture_full_next;
+  logic [3:0] write_ptr_next;
+  logic       write_clk;
+
+  assign fill_rsp_ready = rsp_ready_q & rst_n;
+  assign rsp_fire = fill_rsp_valid & fill_rsp_ready;
+  assign capture_full_next = rsp_fire | (capture_full_q & ~write_ok);
+  assign write_ptr_next = write_ptr_q + {3'b000, complete};
+
+  // Ready is raised one cycle ahead of the write that frees the capture
+  // register, so that returns are written back to back. A slot filled this
+  // cycle has no return yet, so its new blocked bit is not needed here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_full_q <= 1'b0;
+      capture_new_q <= 1'b0;
+      rsp_ready_q <= 1'b1;
+    end else begin
+      capture_full_q <= capture_full_next;
+      capture_new_q <= rsp_fire;
+      rsp_ready_q <= ~capture_full_next | (~stall_next & ~slot_still_blocked[write_ptr_next[2:0]]);
+    end
+  end
+
+  bms_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_ok | error_pulse | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_n) begin
+      write_ptr_q <= '0;
+      write_row_q <= '0;
+      write_pair_q <= 1'b0;
+      write_error_q <= 1'b0;
+    end else begin
+      write_ptr_q <= write_ptr_next;
+      if (complete) begin
+        write_row_q <= '0;
+        write_pair_q <= 1'b0;
+        write_error_q <= 1'b0;
+      end else begin
+        write_error_q <= complete_error;
+        if (write_ok & (write_pair_q == slot_wide_q[write_slot])) begin
+          write_row_q <= write_row_q + 4'd1;
+          write_pair_q <= 1'b0;
+        end else if (write_ok) begin
+          write_pair_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  logic [3:0] slots_used;
+
+  assign slots_used = alloc_ptr_q - write_ptr_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(rsp_fire && capture_full_q && !write_ok));
+      assert (!(capture_full_q && (write_ptr_q == alloc_ptr_q)));
+      assert (slots_used <= 4'(SLOTS));
+      assert (!request_pending || ({request_entry_q, request_target_q, request_wide_q, request_height_m1_q} == {slot_entry_q[request_slot], slot_target_q[request_slot], slot_wide_q[request_slot], slot_height_m1_q[request_slot]}));
+      assert (!(lookup_valid && !lookup_format_error && (slots_used + {3'b000, miss[0]} + {3'b000, miss[1]} > 4'(SLOTS))));
+    end
+  end
+
+endmodule
