@@ -242,11 +242,33 @@ footprints of a command separately.
 The AXI channels behave as follows.
 
 * A write needs both the address and the data. ``s_axi_awready`` and
-  ``s_axi_wready`` rise together for one cycle once both valids are 1 and no
-  write response is pending; the response follows in the next cycle.
-* A read is accepted when no read data is pending, and the data follows in
-  the next cycle.
+  ``s_axi_wready`` rise together for one cycle, one cycle after both valids
+  are 1 with no write response pending, and the response follows in the
+  next cycle.
+* ``s_axi_arready`` is 1 whenever no read data is pending, and the data
+  follows in the next cycle.
 * At most one write and one read are in progress at a time.
+
+``INVALIDATE``, ``CLEAR_COUNTERS``, the ``STATUS`` clear and the surfaces
+lie in byte 0, so they act only when ``s_axi_wstrb[0]`` is 1. A surface
+write without it leaves the register and the tags alone.
+
+The table gives the ``clk`` edge at which each counter and status bit
+changes.
+
+=====================  ===========================================================
+Event                  Edge
+=====================  ===========================================================
+``CMD_COUNT``          the command handshake edge
+``RESULT_COUNT``       the result handshake edge
+``FILL_COUNT``         the request handshake edge
+``HIT_COUNT``          one edge after the command handshake
+``FORMAT_ERROR``       the command handshake edge
+``FILL_ERROR``         one edge after the failed return's handshake
+Clear from AXI         one ``clk`` edge after the write handshake edge; an event
+                       at that edge wins over ``CLEAR_COUNTERS`` and the
+                       ``STATUS`` clear
+=====================  ===========================================================
 
 8 Clocks and resets
 ===================
