@@ -189,9 +189,9 @@ module baeza_bms #(
 
   // datapath
   logic [255:0]       ref_first;
-  logic [255:0]       ref_second;
+  logic [32*T-33:0]   ref_second;
   logic [255:0]       tgt_first;
-  logic [255:0]       tgt_second;
+  logic [32*T-33:0]   tgt_second;
   logic [32*T-1:0]    ref_rotated;
   logic [32*T-1:0]    tgt_rotated;
   logic [16*LANES-1:0] squares;
@@ -423,7 +423,9 @@ module baeza_bms #(
   // Footprint buffers
   // ==========================================================================
 
-  bms_footprint u_ref_buffer (
+  bms_footprint #(
+    .TEXELS_PER_PASS (T)
+  ) u_ref_buffer (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
@@ -441,7 +443,9 @@ module baeza_bms #(
     .read_second    (ref_second)
   );
 
-  bms_footprint u_tgt_buffer (
+  bms_footprint #(
+    .TEXELS_PER_PASS (T)
+  ) u_tgt_buffer (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),

@@ -3,7 +3,9 @@
 // Footprint buffer: two SRAM halves and read registers
 // ============================================================================
 
-module bms_footprint (
+module bms_footprint #(
+  parameter int TEXELS_PER_PASS = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -24,8 +26,12 @@ module bms_footprint (
 
   // read registers
   output logic [255:0] read_first,
-  output logic [255:0] read_second
+  output logic [32*TEXELS_PER_PASS-33:0] read_second
 );
+
+  // A pass reads at most texels 0 to T-2 of the second group, so the rest
+  // of that word is not registered.
+  localparam int SECOND_BITS = 32 * (TEXELS_PER_PASS - 1);
 
   // ==========================================================================
   // Issue decode
@@ -224,7 +230,7 @@ module bms_footprint (
   logic [255:0] half_even;
   logic [255:0] half_odd;
   logic [255:0] first_next;
-  logic [255:0] second_next;
+  logic [SECOND_BITS-1:0] second_next;
   logic         first_clk;
   logic         second_clk;
 
@@ -232,7 +238,7 @@ module bms_footprint (
   assign half_even = output_half ? data_even[1] : data_even[0];
   assign half_odd = output_half ? data_odd[1] : data_odd[0];
   assign first_next = output_first_odd ? half_odd : half_even;
-  assign second_next = output_first_odd ? half_even : half_odd;
+  assign second_next = output_first_odd ? half_even[SECOND_BITS-1:0] : half_odd[SECOND_BITS-1:0];
 
   bms_clock_gate u_first_gate (
     .clk         (clk),

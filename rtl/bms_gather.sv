@@ -12,7 +12,7 @@ module bms_gather #(
   input  logic                         load,
   input  logic [2:0]                   shift,
   input  logic [255:0]                 first,
-  input  logic [255:0]                 second,
+  input  logic [32*TEXELS_PER_PASS-33:0] second,
   output logic [32*TEXELS_PER_PASS-1:0] rotated
 );
 
@@ -20,7 +20,7 @@ module bms_gather #(
   // Rotate
   // ==========================================================================
 
-  logic [511:0]                  span;
+  logic [255+32*TEXELS_PER_PASS-32:0] span;
   logic [32*TEXELS_PER_PASS-1:0] rotated_next;
 
   assign span = {second, first};
