@@ -1,0 +1,106 @@
+# ============================================================================
+# func.sdc
+# Functional mode constraints of baeza_bms
+# ============================================================================
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# aclk is clk divided by two at the SoC, rising edges aligned, so both start
+# at 0 and every path between them is timed as synchronous
+create_clock -name clk  -period 943  -waveform {0 471.5} [get_ports clk]
+create_clock -name aclk -period 1886 -waveform {0 943}   [get_ports aclk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# The layout flow reads this file with SCAN_ENABLE_FREE set, so that repair
+# also sees the scan enable tree and the shift paths
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+  # Functional mode: no shift
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Functional mode: reset synchronizers in use. Held in the flow too, since
+# scan_mode is constant in both modes and, left free, would reach the
+# handshake outputs through the reset bypass within one cycle.
+set_case_analysis 0 [get_ports scan_mode]
+
+# ============================================================================
+# Environment
+# ============================================================================
+
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM has a typical view only, so it gets 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set axi_edge  [at_mean_arrival aclk]
+
+# Texel cache, south edge
+set fill_in  [get_ports -filter "direction == input"  fill_*]
+set fill_out [get_ports -filter "direction == output" fill_*]
+set_input_delay  {*}$core_edge -max 615 $fill_in
+set_input_delay  {*}$core_edge -min 0   $fill_in
+set_output_delay {*}$core_edge -max 615 $fill_out
+set_output_delay {*}$core_edge -min 0   $fill_out
+
+# Command and result, west edge
+set west_in  [get_ports -filter "direction == input"  {cmd_* res_*}]
+set west_out [get_ports -filter "direction == output" {cmd_* res_*}]
+set_input_delay  {*}$core_edge -max 425 $west_in
+set_input_delay  {*}$core_edge -min 0   $west_in
+set_output_delay {*}$core_edge -max 425 $west_out
+set_output_delay {*}$core_edge -min 0   $west_out
+
+# AXI4-Lite and interrupt, north edge
+set axi_in  [get_ports -filter "direction == input"  s_axi_*]
+set axi_out [get_ports -filter "direction == output" {s_axi_* irq}]
+set_input_delay  {*}$axi_edge -max 750 $axi_in
+set_input_delay  {*}$axi_edge -min 0   $axi_in
+set_output_delay {*}$axi_edge -max 750 $axi_out
+set_output_delay {*}$axi_edge -min 0   $axi_out
+
+# Scan
+set test_in  [get_ports -filter "direction == input"  scan_*]
+set test_out [get_ports -filter "direction == output" scan_*]
+set_input_delay  {*}$core_edge -max 425 $test_in
+set_input_delay  {*}$core_edge -min 0   $test_in
+set_output_delay {*}$core_edge -max 425 $test_out
+set_output_delay {*}$core_edge -min 0   $test_out
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# rst_n asserts asynchronously. Through the clear pins of its synchronizer
+# it reaches the reset of every core register and the AND gates on the core
+# handshake outputs. One clk period bounds the assertion at each of them and,
+# less the output budget, at the handshake pins.
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+# An asynchronous pin has no hold relation to clk
+set_false_path -hold -from [get_ports rst_n]
+
+# aresetn likewise, for one aclk period: it reaches the AXI registers, the
+# footprint tags and the AXI handshake outputs
+set_max_delay 1886 -ignore_clock_latency -from [get_ports aresetn]
+# An asynchronous pin has no hold relation to aclk
+set_false_path -hold -from [get_ports aresetn]

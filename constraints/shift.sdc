@@ -1,0 +1,64 @@
+# ============================================================================
+# shift.sdc
+# Scan shift mode constraints of baeza_bms
+# ============================================================================
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# Both clocks shift at 200 MHz, in phase
+create_clock -name clk  -period 5000 -waveform {0 2500} [get_ports clk]
+create_clock -name aclk -period 5000 -waveform {0 2500} [get_ports aclk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Shift: every flop loads its scan input
+set_case_analysis 1 [get_ports scan_en]
+# Test mode: reset synchronizers bypassed, resets taken from the pins
+set_case_analysis 1 [get_ports scan_mode]
+
+# ============================================================================
+# Environment
+# ============================================================================
+
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM has a typical view only, so it gets 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set axi_edge  [at_mean_arrival aclk]
+
+# Core domain, resets and scan included; 40% of the period each way
+set core_in  [get_ports -filter "direction == input" {rst_n cmd_* res_* fill_* scan_*}]
+set core_out [get_ports -filter "direction == output" {cmd_* res_* fill_* scan_*}]
+set_input_delay  {*}$core_edge -max 2000 $core_in
+set_input_delay  {*}$core_edge -min 0    $core_in
+set_output_delay {*}$core_edge -max 2000 $core_out
+set_output_delay {*}$core_edge -min 0    $core_out
+
+# AXI domain
+set axi_in  [get_ports -filter "direction == input" {aresetn s_axi_*}]
+set axi_out [get_ports -filter "direction == output" {s_axi_* irq}]
+set_input_delay  {*}$axi_edge -max 2000 $axi_in
+set_input_delay  {*}$axi_edge -min 0    $axi_in
+set_output_delay {*}$axi_edge -max 2000 $axi_out
+set_output_delay {*}$axi_edge -min 0    $axi_out
