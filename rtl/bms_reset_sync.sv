@@ -24,7 +24,22 @@ module bms_reset_sync (
   end
 
   // Test mode takes the reset straight from the pin, because these two
-  // flip-flops are not on a scan chain.
-  assign rst_out_n = scan_mode ? rst_in_n : stage2_n;
+  // flip-flops are not on a scan chain. The bypass is built from kit cells
+  // so that synthesis adds no consensus term, which would let the raw pin
+  // reach the registers with scan_mode at 0.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_in_n),
+    .B1 (functional),
+    .B2 (stage2_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule
