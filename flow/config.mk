@@ -1,0 +1,106 @@
+# ============================================================================
+# config.mk
+# Flow settings of the baeza_bms block
+# ============================================================================
+
+FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_SCRIPTS)))
+
+export DESIGN_NAME     = baeza_bms
+export DESIGN_NICKNAME = baeza_bms
+export PLATFORM        = asap7
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+export FLOW_NETLIST        ?= $(PROJECT_ROOT)/build/baeza_bms/synth/baeza_bms.v
+export FLOW_SDC            ?= $(PROJECT_ROOT)/constraints/func.sdc
+export SYNTH_NETLIST_FILES  = $(FLOW_NETLIST)
+export SDC_FILE             = $(FLOW_SDC)
+
+# The SDC leaves scan_en free under this, so that repair also sees the
+# scan enable tree and the shift paths.
+export SCAN_ENABLE_FREE     = 1
+
+# The flavours of synthesis. The first gives taps, ties, fillers and hold
+# buffers.
+export ASAP7_USE_VT        ?= RVT LVT
+
+export SRAM_MASTER          = fakeram7_64x256
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The outline follows the netlist until RTL freeze. The frozen outline is
+# then written here as DIE_AREA and CORE_AREA, which the script keeps.
+export OUTLINE_UTILIZATION  = 0.50
+export OUTLINE_ASPECT       = 1.30
+export OUTLINE_MARGIN       = 2.16
+export DIE_AREA            ?=
+export CORE_AREA           ?=
+
+# Taps, repair and the clock tree add about ten points; a missed clock adds
+# more, which the floorplan check then reports.
+export UTILIZATION_MAX      = 0.65
+
+# SRAM columns
+export SRAM_PIN_HALO        = 1.0
+export CHANNEL_WIDTH_MIN    = 22.0
+export MIDDLE_WIDTH_MIN     = 18.0
+export SOUTH_BAND_SHARE     = 0.40
+
+# West pins run on M4, north and south pins on M5
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL   = M5
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL        = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO     = 0 0
+export TAPCELL_TCL          = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_SCRIPTS)/check_supply.tcl
+
+# Scan flops are swapped in once the netlist is in the floorplan.
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY         = 0.55
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+
+# Slice registers are placed and fixed before the rest, and the chains
+# are stitched by location after global placement.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/slice_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Port budgets count from the built tree, so the SDC is read again after
+# the tree and timing is repaired there instead of in the stock step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

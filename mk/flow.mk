@@ -1,0 +1,85 @@
+# ============================================================================
+# flow.mk
+# Layout flow: floorplan, placement and the CI check
+# ============================================================================
+
+include tools/tools.mk
+
+FLOW_BUILD   ?= build/baeza_bms/flow
+FLOW_NETLIST ?= build/baeza_bms/synth/baeza_bms.v
+FLOW_SDC     ?= constraints/func.sdc
+FLOW_THREADS ?= 4
+FLOW_VIEWER  ?= openroad
+
+FLOW_WORK    := $(abspath $(FLOW_BUILD))
+FLOW_RESULTS := $(FLOW_WORK)/results
+FLOW_REPORTS := $(FLOW_WORK)/reports
+FLOW_VARS    := $(FLOW_WORK)/objects/vars
+
+# The stock flow scripts, with the project's configuration and folders.
+# The netlist comes from synthesis, so the flow is told that its own
+# synthesis results are up to date.
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(FLOW_WORK) \
+  RESULTS_DIR=$(FLOW_RESULTS) \
+  LOG_DIR=$(FLOW_WORK)/logs \
+  REPORTS_DIR=$(FLOW_REPORTS) \
+  OBJECTS_DIR=$(FLOW_WORK)/objects \
+  FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
+  FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  NUM_CORES=$(FLOW_THREADS) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v \
+  -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# Constraint, macro and supply check of a stage's database
+define flow_check
+	FLOW_VARS=$(FLOW_VARS).tcl FLOW_ODB=$(FLOW_RESULTS)/$(1).odb FLOW_REPORT=$(FLOW_REPORTS)/$(2)_design.txt \
+	  $(PNR_EXE) -no_init -exit flow/check_place.tcl
+endef
+
+# DEF from a stage's database, its picture with the given layers (and the
+# power grid or not), and the floorplan check of that DEF
+define flow_outputs
+	FLOW_ODB=$(FLOW_RESULTS)/$(1).odb FLOW_DEF=$(FLOW_RESULTS)/$(1).def \
+	  $(PNR_EXE) -no_init -exit flow/write_def.tcl
+	FLOW_VARS=$(FLOW_VARS).tcl FLOW_DEF=$(FLOW_RESULTS)/$(1).def FLOW_IMAGE=$(FLOW_REPORTS)/$(2).png \
+	  FLOW_IMAGE_LAYERS="$(3)" FLOW_IMAGE_GRID=$(4) QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_VIEWER) -no_init -no_splash -exit flow/image.tcl
+	python3 flow/check_floorplan.py --vars $(FLOW_VARS).sh --stage $(2) \
+	  --report $(FLOW_REPORTS)/$(2)_check.txt $(FLOW_RESULTS)/$(1).def
+endef
+
+.PHONY: floorplan place flow-ci flow-clean
+
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_ORFS) floorplan vars
+	$(call flow_outputs,2_floorplan,floorplan,M4 M5 M9,1)
+
+place: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_ORFS) place vars
+	$(call flow_check,3_place,place)
+	$(call flow_outputs,3_place,place,M4 M5,0)
+
+# Through global placement, with the constraint, macro and supply checks
+flow-ci: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb vars
+	$(call flow_check,3_3_place_gp,global_place)
+	$(call flow_outputs,3_3_place_gp,global_place,M4 M5,0)
+
+# A new netlist or SDC starts the flow again from the top
+FLOW_STAMP := $(FLOW_WORK).inputs
+
+$(FLOW_STAMP): FORCE | $(FLOW_NETLIST)
+	@python3 scripts/stamp.py $@ $(FLOW_NETLIST) $(FLOW_SDC) $(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk)) tools/tools.mk
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMP)
+	@test -n "$(PNR_EXE)" || { echo "No place-and-route binary: PNR_EXE is empty"; exit 1; }
+	rm -rf $(FLOW_WORK)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS)
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_NETLIST) $@
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
