@@ -82,3 +82,14 @@ signoff:
 
 clean:
 	rm -rf build/$(TOP) build/model build/reset_x build/signoff
+
+# ============================================================================
+# Layout picture for the README
+# ============================================================================
+
+# The picture of the latest layout stage, scaled down for the README
+PICTURE_FROM ?= $(firstword $(wildcard $(FLOW_REPORTS)/final.png) $(FLOW_REPORTS)/place.png)
+
+.PHONY: picture
+picture:
+	convert $(PICTURE_FROM) -resize 640x -colors 32 -strip doc/images/layout.png

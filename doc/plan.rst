@@ -38,7 +38,7 @@ on-chip variation, and hold also at FF.
    * - Scan shift
      - both clocks at 5.0 ns
    * - Size
-     - about 50,000 placed cells and eight ``fakeram7_64x256``
+     - about 28,500 placed cells (section 5.1) and eight ``fakeram7_64x256``
    * - Outline
      - rectangle at 1.3:1, long edge south, 50% starting utilization
    * - Layers
@@ -258,10 +258,42 @@ without a bound.
 5 Floorplan
 ===========
 
+5.1 Size and outline
+--------------------
+
 The die is a rectangle at 1.3:1 with the long edge south. Its core is sized
 from the first synthesis so that the synthesized cell area and the eight
 SRAMs (12,449 um\ :sup:`2`) fill 50% of it, and the outline is fixed at RTL
 freeze.
+
+The first estimate of the plan was about 50,000 placed cells and 17,500
+um\ :sup:`2` of cells and macros, for a core near 213 x 164 um. The first
+full synthesis at 8 texels per pass (run 001) gave the figures below, and
+they replace that estimate. At 4 texels per pass the datapath and the count
+would be smaller still, and the 8x8 latency bound could not be met, so 8
+stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Synthesized cells
+     - 22,188, of which 5,857 flip-flops and 150 clock gates
+   * - Synthesized cell area
+     - 3,344 um\ :sup:`2`
+   * - Placed standard cells, taps and buffers included
+     - 28,491
+   * - Core
+     - 203.472 x 155.520 um
+   * - Die
+     - 207.792 x 159.840 um, aspect 1.300
+   * - Utilization after placement
+     - 52.5%, taps included
+
+5.2 Columns
+-----------
 
 Each SRAM is 33.25 um wide and 46.8 um tall with every pin on its west edge
 on M4. The two footprint buffers stand side by side. In each, the two half-0
@@ -277,7 +309,16 @@ accumulators. The capture registers line the south edge, the control and AXI
 logic the north band, and the command and result logic the west.
 
 The floorplan script derives the channel and middle widths from the core
-width and stops if the columns do not fit.
+width and stops if the columns do not fit, that is if a channel would be
+narrower than 22 um or the middle narrower than 18 um. The spare width
+beyond the four SRAM columns is shared 22:22:18. In run 001 this gave
+channels of 24.96 and 25.02 um, a middle column of 20.48 um and a read band
+of 24.65 um, with the SRAM columns 40% of the way up the spare height.
+
+The slice script places the read, rotate, difference and accumulator
+registers (1,856 in all) in bit order beside the ``rd_out`` pins and fixes
+them before the rest of the logic is placed. The capture registers are left
+to the timing-driven placer.
 
 6 Power grid and clock tree
 ===========================
