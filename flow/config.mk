@@ -58,6 +58,8 @@ export UTILIZATION_MAX      = 0.65
 
 # SRAM columns
 export SRAM_PIN_HALO        = 1.0
+export SRAM_SIDE_HALO       = 0.54
+export SRAM_STACK_GAP       = 0.072
 export CHANNEL_WIDTH_MIN    = 22.0
 export MIDDLE_WIDTH_MIN     = 18.0
 export SOUTH_BAND_SHARE     = 0.40
@@ -94,13 +96,47 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Clock tree
 # ============================================================================
 
+# The SRAM gates are hung on the register tree after it is built, so that
+# the SRAM clocks arrive early enough for hold at the SRAM inputs. Times are
+# in ps at the slow corner.
+export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export SRAM_CLOCK_ADVANCE      = 60
+export CLOCK_BALANCE_TOLERANCE = 10
+export CLOCK_BALANCE_MAX_CELLS = 12
+export CLOCK_DELAY_CELL        = BUFx4_ASAP7_75t_R
+export RESET_DELAY_CELLS       = 3
+
 # Port budgets count from the built tree, so the SDC is read again after
 # the tree and timing is repaired there instead of in the stock step.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
+# Hold is repaired at both corners with a margin for the extracted wires
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 0
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_CLK_ROUTING_LAYER  = M4
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export ROUTING_RESERVE_M2     = 0.18
+export ROUTING_RESERVE_UPPER  = 0.10
+
+# The overflow at the read bands still falls after the stock 30 rounds
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_report.tcl
+
+# ASAP7 has no antenna rules
+export SKIP_ANTENNA_REPAIR    = 1
+
 # ============================================================================
 # Reports
 # ============================================================================
 
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
+# Setup and hold by clock and corner after each stage from the tree on
+export TIMING_SUMMARY_TCL    = $(FLOW_SCRIPTS)/timing_summary.tcl
+
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_corners.tcl

@@ -104,7 +104,9 @@ foreach { footprint half x faces } $columns {
     if { [$box yMin] < round($y * $dbu) || ($bank == "odd" && [$box yMin] != round($y * $dbu)) } {
       error "[$inst getName] went to y [expr { double([$box yMin]) / $dbu }], not $y"
     }
-    set y [expr { double([$box yMax]) / $dbu }]
+    # The SRAMs' M4 supply bars are wide metal, which keeps 0.072 um from
+    # the next SRAM's bars, so the upper one stands that far above.
+    set y [expr { double([$box yMax]) / $dbu + $::env(SRAM_STACK_GAP) }]
 
     # The halo is given on the master's sides and turns with the macro.
     set_macro_halo -macro_name [$inst getName] -halo [list $halo 0 0 0]

@@ -1,6 +1,6 @@
 # ============================================================================
 # tapcell.tcl
-# Rows cut back from SRAM pin faces, then taps
+# Rows cut back from SRAM faces, then taps
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -12,8 +12,16 @@ set halo [expr { round($::env(SRAM_PIN_HALO) * $dbu) }]
 set row_height [expr { double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu }]
 cut_rows -endcap_master $::env(TAP_CELL_NAME) -halo_width_x 0 -halo_width_y $row_height
 
-# Rows ending at a pin face are shortened by the halo, which leaves the
-# pins' escape free of cells. The other faces keep rows up to the macro.
+# Rows ending at an SRAM face are shortened: by the pin halo at a pin
+# face, which leaves the pins' escape free of cells, and by the side halo at
+# a face without pins. The M1 and M2 rails follow the rows, and a rail that
+# ends on the edge of the macro's M1 to M4 obstruction breaks the spacing
+# rules there. Rows that start or end within a row of the macro's top or
+# bottom edge are cut back too, since their rail passes its corner. Faces
+# on the core edge need nothing.
+set side_halo [expr { round($::env(SRAM_SIDE_HALO) * $dbu) }]
+set row_margin [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -33,20 +41,22 @@ foreach inst [$block getInsts] {
       set pins_right 1
     }
   }
+  set halo_left [expr { $pins_left ? $halo : $side_halo }]
+  set halo_right [expr { $pins_right ? $halo : $side_halo }]
 
   foreach row [$block getRows] {
     set row_box [$row getBBox]
-    if { [$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax] } {
+    if { [$row_box yMax] <= [$box yMin] - $row_margin || [$row_box yMin] >= [$box yMax] + $row_margin } {
       continue
     }
     set site [$row getSite]
     set site_width [$site getWidth]
     set left [$row_box xMin]
     set right [$row_box xMax]
-    if { $pins_left && $right <= [$box xMin] && $right > [$box xMin] - $halo } {
-      set right [expr { $left + (([$box xMin] - $halo - $left) / $site_width) * $site_width }]
-    } elseif { $pins_right && $left >= [$box xMax] && $left < [$box xMax] + $halo } {
-      set left [expr { $right - (($right - [$box xMax] - $halo) / $site_width) * $site_width }]
+    if { [$box xMin] > [$core xMin] && $right <= [$box xMin] && $right > [$box xMin] - $halo_left } {
+      set right [expr { $left + (([$box xMin] - $halo_left - $left) / $site_width) * $site_width }]
+    } elseif { [$box xMax] < [$core xMax] && $left >= [$box xMax] && $left < [$box xMax] + $halo_right } {
+      set left [expr { $right - (($right - [$box xMax] - $halo_right) / $site_width) * $site_width }]
     } else {
       continue
     }

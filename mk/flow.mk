@@ -1,6 +1,6 @@
 # ============================================================================
 # flow.mk
-# Layout flow: floorplan, placement and the CI check
+# Layout flow: floorplan to GDS, and the CI check
 # ============================================================================
 
 include tools/tools.mk
@@ -10,6 +10,7 @@ FLOW_NETLIST ?= build/baeza_bms/synth/baeza_bms.v
 FLOW_SDC     ?= constraints/func.sdc
 FLOW_THREADS ?= 4
 FLOW_VIEWER  ?= openroad
+FLOW_CORNERS := slow fast
 
 FLOW_WORK    := $(abspath $(FLOW_BUILD))
 FLOW_RESULTS := $(FLOW_WORK)/results
@@ -39,6 +40,17 @@ define flow_check
 	  $(PNR_EXE) -no_init -exit flow/check_place.tcl
 endef
 
+# Skew and insertion delay of each clock, one corner a session, on the
+# stage's SPEF if the second argument is given
+define flow_clocks
+	for corner in $(FLOW_CORNERS); do \
+	  FLOW_VARS=$(FLOW_VARS).tcl FLOW_ODB=$(FLOW_RESULTS)/$(1).odb FLOW_SDC=$(abspath $(FLOW_SDC)) \
+	    FLOW_CORNER=$$corner FLOW_REPORT=$(FLOW_REPORTS)/$(1)_clocks_$$corner.txt \
+	    $(if $(2),FLOW_SPEF=$(FLOW_RESULTS)/$(1)_$$corner.spef) \
+	    $(PNR_EXE) -no_init -exit flow/clock_report.tcl || exit 1; \
+	done
+endef
+
 # DEF from a stage's database, its picture with the given layers (and the
 # power grid or not), and the floorplan check of that DEF
 define flow_outputs
@@ -51,7 +63,7 @@ define flow_outputs
 	  --report $(FLOW_REPORTS)/$(2)_check.txt $(FLOW_RESULTS)/$(1).def
 endef
 
-.PHONY: floorplan place flow-ci flow-clean
+.PHONY: floorplan place cts route final flow-ci flow-clean
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_ORFS) floorplan vars
@@ -61,6 +73,58 @@ place: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_ORFS) place vars
 	$(call flow_check,3_place,place)
 	$(call flow_outputs,3_place,place,M4 M5,0)
+
+# Clock tree, then skew and insertion delay at each corner
+cts: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_ORFS) cts vars
+	$(call flow_clocks,4_cts)
+	$(call flow_outputs,4_cts,cts,M4 M5,0)
+
+# Global and detailed routing with fill cells
+route: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_ORFS) route vars
+	$(call flow_outputs,5_2_route,route,M2 M3 M4 M5 M6 M7,0)
+
+# Final report with a SPEF per corner, the merged GDS and the picture
+final: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_ORFS) finish vars
+	FLOW_VARS=$(FLOW_VARS).tcl FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_REPORTS)/final.png \
+	  FLOW_IMAGE_LAYERS="M1 M2 M3 M4 M5 M6 M7" FLOW_IMAGE_GRID=0 QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_VIEWER) -no_init -no_splash -exit flow/image.tcl
+
+# ============================================================================
+# Post-route checks
+# ============================================================================
+
+.PHONY: route-checks slice-report scan-shift vt-share utilization clock-report
+
+route-checks: slice-report scan-shift vt-share utilization clock-report
+
+slice-report:
+	python3 flow/slice_report.py --sites $(FLOW_RESULTS)/slice_sites.tsv \
+	  --def $(FLOW_RESULTS)/6_final.def --report $(FLOW_REPORTS)/slice_final.txt
+
+scan-shift:
+	python3 scripts/scan_shift_sim.py --netlist $(FLOW_RESULTS)/6_final.v \
+	  --chains $(FLOW_RESULTS)/scan_chains.tsv --work $(FLOW_WORK)/scan_shift \
+	  --command '$(SIM_RUN) -f {filelist} --top {top}'
+
+vt-share:
+	python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def --report $(FLOW_REPORTS)/vt_share.txt
+
+# Utilization of the routed design before fill cells
+utilization:
+	FLOW_ODB=$(FLOW_RESULTS)/5_2_route.odb FLOW_DEF=$(FLOW_RESULTS)/5_2_route.def \
+	  $(PNR_EXE) -no_init -exit flow/write_def.tcl
+	python3 flow/check_floorplan.py --vars $(FLOW_VARS).sh --stage route \
+	  --report $(FLOW_REPORTS)/route_check.txt $(FLOW_RESULTS)/5_2_route.def
+
+clock-report:
+	$(call flow_clocks,6_final,spef)
+
+# ============================================================================
+# CI
+# ============================================================================
 
 # Through global placement, with the constraint, macro and supply checks
 flow-ci: $(FLOW_RESULTS)/1_2_yosys.v
@@ -83,3 +147,5 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMP)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+include mk/views.mk

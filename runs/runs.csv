@@ -1,2 +1,10 @@
 run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 001,2026-12-19,ce52d8b,detailed place,-9.4,-9.4,met,-6.4 (ideal clock),n/a,n/a,4062,28491,first full RTL; outline 207.792 x 159.840 um
+002,2026-12-20,4860e38,clock tree,-45.0,-140.7,88.1,5.3,n/a,n/a,n/a,n/a,SRAM gates left to the tree builder on leaf nets; 5033 hold buffers; aclk 173 ps ahead of clk
+003,2026-12-20,4860e38,clock tree,-51.0,-207.2,148.6,7.2,n/a,n/a,n/a,n/a,SRAM gates beside their SRAMs and hung early; aclk balanced by 7 cells; 1487 hold buffers
+004,2026-12-20,4860e38,global route,-54.1,-220.5,168.9,10.5,2815,n/a,4428,n/a,stock reserve 0.25; overflow in both read bands
+005,2026-12-20,4860e38,global route,-54.7,-177.8,162.7,10.3,78,n/a,4413,n/a,reserve 0.18 on M2 and 0.10 above; one track over at the slice columns
+006,2026-12-20,4860e38,detailed route,n/a,n/a,n/a,n/a,78,19,4413,n/a,side halos on inner SRAM faces; markers at SRAM bottom corners and stacked M4 supply bars
+007,2026-12-20,4860e38,detailed route,n/a,n/a,n/a,n/a,89,33,4490,n/a,rows below each column and 0.072 um stack gap; markers left at the upper SRAM top corners
+008,2026-12-20,4860e38,final,-30.2,-76.5,185.5,5.2,92,0,4470,29945,rows within a row of SRAM top and bottom cut; sign-off setup -29.2 ps and shift removal -47.9 ps
+009,2026-12-20,4860e38,final,-28.8,-102.9,190.2,2.9,72,0,4476,30134,reset pin delays; sign-off setup func SS -27.5 ps (4 ends) and hold +2.3 ps; recorded in runs/signoff.csv
