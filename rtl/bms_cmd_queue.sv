@@ -104,9 +104,13 @@ module bms_cmd_queue (
   // Command register
   // --------------------------------------------------------------------------
 
+  // The register loads whenever ready is 1, and command_valid_q tells a
+  // command from an idle cycle. Its clock gate then sees a flip-flop, not
+  // the valid port, whose budget counts from the registers' clock and not
+  // from the gate's earlier one.
   bms_clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (accept | ~rst_n),
+    .enable      (cmd_ready | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );

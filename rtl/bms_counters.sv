@@ -8,10 +8,13 @@ module bms_counters (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // events
+  // events, and the flip-flop outputs that open their windows
   input  logic         command_event,
   input  logic         result_event,
   input  logic         request_event,
+  input  logic         command_window,
+  input  logic         result_window,
+  input  logic         request_window,
   input  logic [1:0]   hit_increment,
   input  logic         fill_error_event,
   input  logic         format_error_event,
@@ -72,6 +75,7 @@ module bms_counters (
   // ==========================================================================
 
   logic [1:0] increment [4];
+  logic       window [4];
   logic [31:0] count_q [4];
 
   assign increment[0] = {1'b0, command_event};
@@ -79,15 +83,27 @@ module bms_counters (
   assign increment[2] = {1'b0, request_event};
   assign increment[3] = hit_increment;
 
+  // A handshake counter's clock gate opens on the ready or valid flip-flop
+  // of its port, and the handshake itself selects inside. A port never
+  // reaches a clock gate enable, whose clock arrives ahead of the registers
+  // that the port budgets count from.
+  assign window[0] = command_window;
+  assign window[1] = result_window;
+  assign window[2] = request_window;
+  assign window[3] = |hit_increment;
+
   for (genvar i = 0; i < 4; i++) begin : g_counter
     logic        count_clk;
     logic [31:0] value_next;
     logic [31:0] value_q;
 
-    // A single-step counter is clocked only on its event or a clear, so the
-    // event port reaches the clock gate and the clear select, not the carry.
+    // The event selects after the carry, so a port reaches only the last
+    // select of a single-step counter.
     if (i < 3) begin : g_step
-      assign value_next = clear_pulse ? {30'd0, increment[i]} : value_q + 32'd1;
+      logic [31:0] plus_one;
+
+      assign plus_one = value_q + 32'd1;
+      assign value_next = clear_pulse ? {30'd0, increment[i]} : (increment[i][0] ? plus_one : value_q);
     end else begin : g_sum
       logic [31:0] plus_one;
       logic [31:0] plus_two;
@@ -100,7 +116,7 @@ module bms_counters (
 
     bms_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      ((|increment[i]) | clear_pulse | ~rst_n),
+      .enable      (window[i] | clear_pulse | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (count_clk)
     );

@@ -21,9 +21,13 @@ module bms_fill_capture (
 
   logic capture_clk;
 
+  // The register loads whenever ready is 1, valid or not, because ready is
+  // only 1 when the register is empty or written out in this cycle. Its
+  // clock gate then sees a flip-flop, not the valid port, whose budget
+  // counts from the registers' clock and not from the gate's earlier one.
   bms_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      ((fill_rsp_valid & fill_rsp_ready) | ~rst_n),
+    .enable      (fill_rsp_ready | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );

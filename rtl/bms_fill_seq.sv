@@ -574,9 +574,12 @@ module bms_fill_seq (
 
   logic descriptor_clk;
 
+  // The gate opens on the last request of a fill whether or not it is
+  // taken, and the advance selects inside, so fill_req_ready reaches no
+  // clock gate enable.
   bms_clock_gate u_descriptor_gate (
     .clk         (clk),
-    .enable      (request_advance | first_push | ~rst_n),
+    .enable      ((request_pending & request_last) | first_push | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (descriptor_clk)
   );
@@ -588,10 +591,12 @@ module bms_fill_seq (
       request_wide_q <= 1'b0;
       request_height_m1_q <= '0;
     end else if (request_pending) begin
-      request_entry_q <= following_entry;
-      request_target_q <= following_target;
-      request_wide_q <= following_wide;
-      request_height_m1_q <= following_height_m1;
+      if (request_advance) begin
+        request_entry_q <= following_entry;
+        request_target_q <= following_target;
+        request_wide_q <= following_wide;
+        request_height_m1_q <= following_height_m1;
+      end
     end else begin
       request_entry_q <= lookup_entry;
       request_target_q <= ~miss[0];
@@ -608,9 +613,11 @@ module bms_fill_seq (
     end
   end
 
+  // Open while requests are pending, with the load selected inside, so
+  // fill_req_ready reaches no clock gate enable.
   bms_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (request_load | ~rst_n),
+    .enable      (request_pending | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
@@ -623,7 +630,7 @@ module bms_fill_seq (
       request_ptr_q <= '0;
       request_row_q <= '0;
       request_pair_q <= 1'b0;
-    end else begin
+    end else if (request_load) begin
       request_surface_q <= fill_surface;
       request_x_q <= {request_group, 3'b000};
       request_y_q <= fill_y + {12'd0, request_row_q};
@@ -714,7 +721,7 @@ module bms_fill_seq (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(rsp_fire && capture_full_q && !write_ok));
+      assert (!(fill_rsp_ready && capture_full_q && !write_ok));
       assert (!(capture_full_q && (write_ptr_q == alloc_ptr_q)));
       assert (slots_used <= 4'(SLOTS));
       assert (!request_pending || ({request_entry_q, request_target_q, request_wide_q, request_height_m1_q} == {slot_entry_q[request_slot], slot_target_q[request_slot], slot_wide_q[request_slot], slot_height_m1_q[request_slot]}));

@@ -67,10 +67,18 @@ module bms_result (
     end
   end
 
+  // Both gates open on flip-flops and the push alone, and the result
+  // handshake selects inside, so res_ready reaches no clock gate enable.
+  logic out_window;
+  logic hold_window;
+
+  assign out_window = push | out_valid_q;
+  assign hold_window = out_valid_q & ~hold_valid_q & push;
+
   // output register
   bms_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load | ~rst_n),
+    .enable      (out_window | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -80,21 +88,23 @@ module bms_result (
       out_sum_q <= '0;
       out_tag_q <= '0;
       out_error_q <= 1'b0;
-    end else if (hold_valid_q) begin
-      out_sum_q <= hold_sum_q;
-      out_tag_q <= hold_tag_q;
-      out_error_q <= hold_error_q;
-    end else begin
-      out_sum_q <= push_sum_masked;
-      out_tag_q <= push_tag;
-      out_error_q <= push_error;
+    end else if (out_load) begin
+      if (hold_valid_q) begin
+        out_sum_q <= hold_sum_q;
+        out_tag_q <= hold_tag_q;
+        out_error_q <= hold_error_q;
+      end else begin
+        out_sum_q <= push_sum_masked;
+        out_tag_q <= push_tag;
+        out_error_q <= push_error;
+      end
     end
   end
 
   // holding register
   bms_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (hold_load | ~rst_n),
+    .enable      (hold_window | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
@@ -104,7 +114,7 @@ module bms_result (
       hold_sum_q <= '0;
       hold_tag_q <= '0;
       hold_error_q <= 1'b0;
-    end else begin
+    end else if (hold_load) begin
       hold_sum_q <= push_sum_masked;
       hold_tag_q <= push_tag;
       hold_error_q <= push_error;
