@@ -26,7 +26,10 @@ help:
 	@echo "sim        one bench run in the simulator (TEST=, SEED=)"
 	@echo "reset-x    four-state check of control outputs after reset"
 	@echo "synth      synthesis;  equiv  netlist against the RTL"
-	@echo "floorplan  place  flow-ci   layout stages"
+	@echo "floorplan  place  cts  route  final   layout stages"
+	@echo "flow-ci    layout through global placement with its checks"
+	@echo "views      GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC"
+	@echo "route-checks  slices, scan shift, VT share, utilization, clocks"
 	@echo "ci         what CI runs on every landing"
 	@echo "signoff    clean rebuild to GDS and the full sign-off"
 
@@ -70,15 +73,18 @@ reset-x:
 # ============================================================================
 
 ci: model reset-x
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) flow-ci
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early
 
+# A clean rebuild to GDS and views, the project's own checks, then the
+# whole sign-off run
 signoff:
 	rm -rf build/$(TOP)
-	$(MAKE) place
-	$(SIGNOFF)
+	$(MAKE) final views
+	$(MAKE) route-checks check-selftest reset-x model
+	$(SIGNOFF) --out build/signoff/full
 
 clean:
 	rm -rf build/$(TOP) build/model build/reset_x build/signoff
@@ -93,3 +99,27 @@ PICTURE_FROM ?= $(firstword $(wildcard $(FLOW_REPORTS)/final.png) $(FLOW_REPORTS
 .PHONY: picture
 picture:
 	convert $(PICTURE_FROM) -resize 640x -colors 32 -strip doc/images/layout.png
+
+# ============================================================================
+# Self-test of the own checks
+# ============================================================================
+
+# Each own check runs once on a broken copy of the routed layout and must
+# fail there; a check that passes a broken input fails this target.
+SELFTEST := build/selftest
+
+.PHONY: check-selftest
+check-selftest:
+	rm -rf $(SELFTEST)
+	python3 scripts/make_bad_inputs.py --def $(FLOW_RESULTS)/6_final.def \
+	  --netlist $(FLOW_RESULTS)/6_final.v --sites $(FLOW_RESULTS)/slice_sites.tsv \
+	  --order $(FLOW_RESULTS)/scan_chain_order.tsv --out $(SELFTEST)
+	! python3 scripts/check_vt_share.py $(SELFTEST)/bad_vt.def > $(SELFTEST)/vt.txt
+	! python3 flow/slice_report.py --sites $(FLOW_RESULTS)/slice_sites.tsv \
+	  --def $(SELFTEST)/bad_slice.def --report $(SELFTEST)/slice.txt > /dev/null
+	! python3 flow/check_floorplan.py --vars $(FLOW_VARS).sh --stage route \
+	  --report $(SELFTEST)/floorplan.txt $(SELFTEST)/bad_orient.def > /dev/null
+	! python3 scripts/scan_shift_sim.py --netlist $(SELFTEST)/bad_chain.v \
+	  --chains $(FLOW_RESULTS)/scan_chains.tsv --work $(SELFTEST)/scan \
+	  --command '$(SIM_RUN) -f {filelist} --top {top}' > $(SELFTEST)/scan.txt
+	@echo "check-selftest: every own check failed on its broken input"

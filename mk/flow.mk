@@ -8,7 +8,7 @@ include tools/tools.mk
 FLOW_BUILD   ?= build/baeza_bms/flow
 FLOW_NETLIST ?= build/baeza_bms/synth/baeza_bms.v
 FLOW_SDC     ?= constraints/func.sdc
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_VIEWER  ?= openroad
 FLOW_CORNERS := slow fast
 

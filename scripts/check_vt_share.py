@@ -6,7 +6,8 @@
 """Count the standard cells of a DEF by threshold-voltage flavour.
 
 ASAP7 cell names end in _ASAP7_75t_R (RVT), _L (LVT), _SL (SLVT) or _SRAM.
-Fails when SLVT cells exceed the given share of all standard cells, when
+Fill, decap and tap cells are not counted. Fails when SLVT cells exceed the
+given share of all other standard cells, when
 the DEF holds no cells, or when a cell name has no known flavour.
 """
 
@@ -41,7 +42,7 @@ def main():
             if not match:
                 continue
             master = match.group(2)
-            if master.startswith("fakeram"):
+            if master.startswith(("fakeram", "FILLER", "DECAP", "TAPCELL")):
                 continue
             flavour = FLAVOUR.search(master)
             if flavour:
