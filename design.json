@@ -27,7 +27,7 @@
   "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "baeza_bms_tb",
-    "files": ["tb/baeza_bms_tb.sv"],
+    "files": ["tb/bms_tb_pkg.sv", "tb/baeza_bms_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,

@@ -1,0 +1,1434 @@
+// ============================================================================
+// baeza_bms_tb.sv
+// Self-checking top-level testbench of baeza_bms
+// ============================================================================
+
+module baeza_bms_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bms_tb_pkg::*;
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+  logic         clk;
+  logic         rst_n;
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic [95:0]  cmd_data;
+  logic         res_valid;
+  logic         res_ready;
+  logic [127:0] res_sum;
+  logic [15:0]  res_tag;
+  logic         res_error;
+  logic         fill_req_valid;
+  logic         fill_req_ready;
+  logic [7:0]   fill_req_surface;
+  logic [15:0]  fill_req_x;
+  logic [15:0]  fill_req_y;
+  logic         fill_rsp_valid;
+  logic         fill_rsp_ready;
+  logic [511:0] fill_rsp_data;
+  logic         fill_rsp_error;
+  logic         aclk;
+  logic         aresetn;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         irq;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  baeza_bms dut (.*);
+
+  // ==========================================================================
+  // Types
+  // ==========================================================================
+  typedef enum int {
+    MODE_ON,
+    MODE_OFF,
+    MODE_RANDOM
+  } drive_mode_t;
+
+  typedef struct packed {
+    command_t     command;
+    int           gap;
+    longint       not_before;
+    logic         has_record;
+    logic         record_error;
+    logic [127:0] record_sums;
+    int           record_index;
+  } queued_command_t;
+
+  typedef struct packed {
+    command_t     command;
+    logic [7:0]   ref_surface;
+    logic [7:0]   tgt_surface;
+    logic         format_error;
+    int           ref_fill;
+    int           tgt_fill;
+    logic [127:0] sums;
+    logic         has_record;
+    logic         record_error;
+    logic [127:0] record_sums;
+    int           record_index;
+    longint       accept_cycle;
+    longint       visible_cycle;
+  } expected_result_t;
+
+  typedef struct packed {
+    logic [7:0]  surface;
+    logic [15:0] x;
+    logic [15:0] y;
+    int          fill;
+  } expected_request_t;
+
+  typedef struct packed {
+    logic [7:0]  surface;
+    logic [15:0] x;
+    logic [15:0] y;
+    longint      ready_cycle;
+    longint      serial;
+    int          fill;
+  } cache_entry_t;
+
+  localparam int FILL_SLOTS = 4096;
+
+  localparam int STREAM_COMMAND = 0;
+  localparam int STREAM_GAP     = 1;
+  localparam int STREAM_RESULT  = 2;
+  localparam int STREAM_REQUEST = 3;
+  localparam int STREAM_LATENCY = 4;
+  localparam int STREAM_RETURN  = 5;
+  localparam int STREAM_AXI     = 6;
+  localparam int STREAM_NOISE   = 7;
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+  string       test_name = "workload";
+  int          seed = 1;
+  real         period_ns = 0.943;
+  int          period_ps = 943;
+  real         drive_delay_ns = 0.235;
+  real         test_delay_ns = 0.236;
+  longint      cycle = 0;
+  realtime     clk_edge_time = -1.0;
+  realtime     aclk_edge_time = -1.0;
+  realtime     rst_n_change_time = -1.0;
+  realtime     aresetn_change_time = -1.0;
+  int          error_count = 0;
+  longint      watchdog_limit = 60000;
+  longint      last_progress_cycle = 0;
+  bit          verbose = 0;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  // aclk toggles on every clk rising edge, so its rising edges fall on every
+  // other clk rising edge and both are updated in one time step.
+  initial begin : clock_generator
+    int high_ps;
+    int low_ps;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      period_ps = int'(period_ns * 1000.0);
+    end
+    if (period_ps < 4) period_ps = 943;
+    high_ps        = period_ps / 2;
+    low_ps         = period_ps - high_ps;
+    drive_delay_ns = real'(period_ps / 4) / 1000.0;
+    test_delay_ns  = drive_delay_ns + 0.001;
+    clk  = 1'b0;
+    aclk = 1'b0;
+    forever begin
+      #(real'(low_ps) / 1000.0);
+      cycle         = cycle + 1;
+      clk_edge_time = $realtime;
+      aclk          = ~aclk;
+      if (aclk) aclk_edge_time = $realtime;
+      clk           = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk           = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Time steps
+  // ==========================================================================
+  // Drivers act a quarter period after the clk edge and tests 1 ps later, so
+  // every input changes away from the edges and the monitor has finished.
+  task automatic step(input int count = 1);
+    repeat (count) @(posedge clk);
+    #(test_delay_ns);
+  endtask
+
+  task automatic astep(input int count = 1);
+    repeat (count) @(posedge aclk);
+    #(test_delay_ns);
+  endtask
+
+  // From a test point, wait until the given fraction of the current cycle
+  task automatic wait_fraction(input real fraction, input real cycle_ns);
+    #(fraction * cycle_ns - test_delay_ns);
+  endtask
+
+  task automatic align_aclk();
+    if (aclk !== 1'b1) step();
+  endtask
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+  // A private generator keeps the stimulus the same in every simulator.
+  longint unsigned random_state [8];
+
+  function automatic void seed_random(int value);
+    for (int s = 0; s < 8; s++) begin
+      random_state[s] = 64'(value) * 64'h0000_0001_0000_0193 + 64'(s) * 64'h5851_F42D_4C95_7F2D + 64'h1234_5678;
+    end
+  endfunction
+
+  function automatic int unsigned random_word(int stream);
+    longint unsigned z;
+    random_state[stream] = random_state[stream] + 64'h9E37_79B9_7F4A_7C15;
+    z = random_state[stream];
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    z = z ^ (z >> 31);
+    return z[63:32];
+  endfunction
+
+  function automatic int random_range(int stream, int low, int high);
+    return low + int'(random_word(stream) % (high - low + 1));
+  endfunction
+
+  function automatic bit random_chance(int stream, int percent);
+    return (random_word(stream) % 100) < percent;
+  endfunction
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40) begin
+      $error("[cycle %0d] %s", cycle, message);
+    end
+  endfunction
+
+  task automatic fatal(string message);
+    fail(message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Input drivers
+  // ==========================================================================
+  drive_mode_t       res_ready_mode = MODE_ON;
+  int                res_ready_percent = 70;
+  int                res_ready_run = 0;
+  bit                res_ready_level = 1;
+  drive_mode_t       request_ready_mode = MODE_ON;
+  int                request_ready_percent = 75;
+  int                request_ready_run = 0;
+  bit                request_ready_level = 1;
+  drive_mode_t       return_mode = MODE_ON;
+  int                return_gap_percent = 15;
+  int                cache_latency_min = 8;
+  int                cache_latency_max = 8;
+  bit                cache_hold = 0;
+  bit                cache_flush = 0;
+  bit                command_hold = 0;
+  bit                command_flush = 0;
+  bit                input_noise = 0;
+  queued_command_t   command_queue [$];
+  cache_entry_t      cache_queue [$];
+  bit                error_at [longint];
+  longint            request_serial = 0;
+
+  function automatic void drive_command();
+    if (command_flush) begin
+      command_flush = 0;
+      cmd_valid     = 1'b0;
+      return;
+    end
+    if (cmd_valid && !cmd_fire) return;
+    cmd_valid = 1'b0;
+    if (input_noise) begin
+      cmd_data = {random_word(STREAM_NOISE), random_word(STREAM_NOISE), random_word(STREAM_NOISE)};
+    end
+    if (command_queue.size() == 0 || command_hold) return;
+    if (cycle < command_queue[0].not_before) return;
+    if (command_queue[0].gap > 0) begin
+      command_queue[0].gap = command_queue[0].gap - 1;
+      return;
+    end
+    cmd_valid = 1'b1;
+    cmd_data  = command_queue[0].command;
+  endfunction
+
+  function automatic void drive_result_ready();
+    case (res_ready_mode)
+      MODE_ON:  res_ready = 1'b1;
+      MODE_OFF: res_ready = 1'b0;
+      default: begin
+        if (res_ready_run == 0) begin
+          res_ready_level = random_chance(STREAM_RESULT, res_ready_percent);
+          res_ready_run   = random_range(STREAM_RESULT, 1, res_ready_level ? 12 : 7);
+        end
+        res_ready_run = res_ready_run - 1;
+        res_ready     = res_ready_level;
+      end
+    endcase
+  endfunction
+
+  function automatic void drive_cache();
+    case (request_ready_mode)
+      MODE_ON:  fill_req_ready = 1'b1;
+      MODE_OFF: fill_req_ready = 1'b0;
+      default: begin
+        if (request_ready_run == 0) begin
+          request_ready_level = random_chance(STREAM_REQUEST, request_ready_percent);
+          request_ready_run   = random_range(STREAM_REQUEST, 1, request_ready_level ? 10 : 5);
+        end
+        request_ready_run = request_ready_run - 1;
+        fill_req_ready    = request_ready_level;
+      end
+    endcase
+
+    if (cache_flush) begin
+      cache_flush    = 0;
+      fill_rsp_valid = 1'b0;
+      return;
+    end
+    if (fill_rsp_valid && !return_fire) return;
+    fill_rsp_valid = 1'b0;
+    if (input_noise) begin
+      for (int w = 0; w < 16; w++) fill_rsp_data[32 * w +: 32] = random_word(STREAM_NOISE);
+      fill_rsp_error = random_word(STREAM_NOISE) % 2;
+    end
+    if (cache_queue.size() == 0 || cache_hold) return;
+    if (cache_queue[0].ready_cycle > cycle + 1) return;
+    if (return_mode == MODE_RANDOM && random_chance(STREAM_RETURN, return_gap_percent)) return;
+    fill_rsp_valid = 1'b1;
+    fill_rsp_data  = fill_word(cache_queue[0].surface, cache_queue[0].x, cache_queue[0].y);
+    fill_rsp_error = error_at.exists(cache_queue[0].serial);
+  endfunction
+
+  initial begin : input_driver
+    rst_n          = 1'b1;
+    aresetn        = 1'b1;
+    cmd_valid      = 1'b0;
+    cmd_data       = '0;
+    res_ready      = 1'b0;
+    fill_req_ready = 1'b0;
+    fill_rsp_valid = 1'b0;
+    fill_rsp_data  = '0;
+    fill_rsp_error = 1'b0;
+    s_axi_awvalid  = 1'b0;
+    s_axi_awaddr   = '0;
+    s_axi_wvalid   = 1'b0;
+    s_axi_wdata    = '0;
+    s_axi_wstrb    = '0;
+    s_axi_bready   = 1'b0;
+    s_axi_arvalid  = 1'b0;
+    s_axi_araddr   = '0;
+    s_axi_rready   = 1'b0;
+    scan_en        = 1'b0;
+    scan_mode      = 1'b0;
+    scan_in        = '0;
+    forever begin
+      @(posedge clk);
+      #(drive_delay_ns);
+      drive_cache();
+      drive_command();
+      drive_result_ready();
+    end
+  end
+
+  // ==========================================================================
+  // Reference model state
+  // ==========================================================================
+  footprint_t        tag_key [2][2];
+  bit                tag_valid [2][2];
+  int                tag_fill [2][2];
+  bit                tag_in_axi_reset [2][2];
+  int                last_half [2];
+  int                next_fill = 0;
+  bit                fill_failed [FILL_SLOTS];
+  int                fill_buffer [FILL_SLOTS];
+  int                fill_half [FILL_SLOTS];
+  footprint_t        fill_key [FILL_SLOTS];
+  footprint_t        failed_key [2];
+  longint            failed_cycle [2];
+  expected_result_t  expected_results [$];
+  expected_request_t expected_requests [$];
+
+  logic [7:0]        shadow_ref_surface = 8'h00;
+  logic [7:0]        shadow_tgt_surface = 8'h01;
+  logic [1:0]        shadow_irq_enable = 2'b00;
+  logic [1:0]        expected_status = 2'b00;
+  int unsigned       counts [4];
+  int unsigned       count_history [8][4];
+  longint            counter_check_after = 0;
+  longint            hit_event_cycle = 0;
+  longint            status_event_cycle = 0;
+  longint            irq_event_cycle = 0;
+  bit                status_unknown = 0;
+
+  // Windows in which the outcome of an accepted command is not fixed
+  bit                tag_write_open = 0;
+  longint            tag_write_end = -100;
+  bit                counter_clear_open = 0;
+  longint            axi_reset_fall_cycle = -100;
+  longint            axi_reset_release_cycle = -100;
+  bit                pre_reset_default_surfaces = 1;
+  footprint_t        pre_reset_key [2][2];
+  bit                pre_reset_valid [2][2];
+
+  // Statistics and measurements
+  int                results_checked = 0;
+  int                requests_checked = 0;
+  int                format_errors_seen = 0;
+  int                fill_errors_seen = 0;
+  int                hits_seen = 0;
+  int                counter_reads_while_counting = 0;
+  bit                collect_results = 0;
+  longint            result_cycles [$];
+  longint            last_result_latency = -1;
+  logic [127:0]      last_result_sums = '0;
+  logic              last_result_error = 1'b0;
+  longint            last_error_return_cycle = -100;
+  bit                last_error_return_phase = 0;
+  longint            last_format_accept_cycle = -100;
+  bit                last_format_accept_phase = 0;
+  longint            last_cmd_accept_cycle = -100;
+  bit                last_cmd_accept_phase = 0;
+
+  function automatic void clear_tags(int buffer);
+    for (int h = 0; h < 2; h++) tag_valid[buffer][h] = 0;
+  endfunction
+
+  function automatic void note_count_event();
+    last_progress_cycle = cycle;
+    if (counter_clear_open) begin
+      fail("bench timing: a counted event happened while CLEAR_COUNTERS was being written");
+    end
+  endfunction
+
+  // Residency and allocation in command order, at acceptance
+  function automatic int allocate(int buffer, footprint_t key);
+    int half;
+    int fill;
+    if (cycle - failed_cycle[buffer] <= 3 && key == failed_key[buffer]) begin
+      fail($sformatf("bench timing: command accepted %0d cycles after a failed return of the same footprint",
+                     cycle - failed_cycle[buffer]));
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (tag_valid[buffer][h] && tag_key[buffer][h] == key) begin
+        if (tag_in_axi_reset[buffer][h]) begin
+          fail("bench timing: command hits a footprint allocated during an AXI reset, whose tag the specification leaves open");
+        end
+        counts[COUNT_HIT]++;
+        hits_seen++;
+        hit_event_cycle   = cycle;
+        last_half[buffer] = h;
+        return tag_fill[buffer][h];
+      end
+    end
+    half                     = 1 - last_half[buffer];
+    last_half[buffer]        = half;
+    fill                     = next_fill;
+    next_fill                = next_fill + 1;
+    tag_key[buffer][half]    = key;
+    tag_valid[buffer][half]  = 1;
+    tag_fill[buffer][half]   = fill;
+    tag_in_axi_reset[buffer][half] = (aresetn !== 1'b1) || (cycle <= axi_reset_release_cycle + 6);
+    fill_failed[fill % FILL_SLOTS] = 0;
+    fill_buffer[fill % FILL_SLOTS] = buffer;
+    fill_half[fill % FILL_SLOTS]   = half;
+    fill_key[fill % FILL_SLOTS]    = key;
+    for (int r = 0; r <= int'(key.height_m1); r++) begin
+      for (int k = 0; k <= int'(key.wide); k++) begin
+        expected_requests.push_back('{surface: key.surface,
+                                      x:       key.x + 16'(16 * k),
+                                      y:       key.y + 16'(r),
+                                      fill:    fill});
+      end
+    end
+    return fill;
+  endfunction
+
+  function automatic bit hit_before_axi_reset(int buffer, footprint_t key);
+    for (int h = 0; h < 2; h++) begin
+      if (pre_reset_valid[buffer][h] && pre_reset_key[buffer][h] == key) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void model_accept(command_t command, queued_command_t queued);
+    expected_result_t expected;
+    footprint_t       ref_key;
+    footprint_t       tgt_key;
+
+    // Outcome windows around register writes and resets
+    if (tag_write_open || cycle == tag_write_end) begin
+      fail("bench timing: command accepted while a surface, INVALIDATE or CLEAR_COUNTERS write was in progress");
+    end
+    ref_key = footprint_of(shadow_ref_surface, command.ref_x, command.ref_y, command.wide, command.height_m1);
+    tgt_key = footprint_of(shadow_tgt_surface, command.tgt_x, command.tgt_y, command.wide, command.height_m1);
+    if (cycle >= axi_reset_fall_cycle && cycle <= axi_reset_fall_cycle + 3 && command.reserved == 0) begin
+      if (!pre_reset_default_surfaces || hit_before_axi_reset(0, ref_key) || hit_before_axi_reset(1, tgt_key)) begin
+        fail("bench timing: command accepted at the aresetn assertion with an outcome that depends on it");
+      end
+    end
+
+    expected                = '0;
+    expected.command        = command;
+    expected.ref_surface    = shadow_ref_surface;
+    expected.tgt_surface    = shadow_tgt_surface;
+    expected.format_error   = (command.reserved != 0);
+    expected.ref_fill       = -1;
+    expected.tgt_fill       = -1;
+    expected.has_record     = queued.has_record;
+    expected.record_error   = queued.record_error;
+    expected.record_sums    = queued.record_sums;
+    expected.record_index   = queued.record_index;
+    expected.accept_cycle   = cycle;
+    expected.visible_cycle  = -1;
+    if (expected.format_error) begin
+      expected.sums      = '0;
+      expected_status    = expected_status | STATUS_FORMAT_ERROR;
+      status_event_cycle = cycle;
+      irq_event_cycle    = cycle;
+      format_errors_seen++;
+      last_format_accept_cycle = cycle;
+      last_format_accept_phase = aclk;
+    end else begin
+      expected.sums     = golden_sums(command, shadow_ref_surface, shadow_tgt_surface);
+      expected.ref_fill = allocate(0, ref_key);
+      expected.tgt_fill = allocate(1, tgt_key);
+    end
+    if (verbose) begin
+      $display("[%0d] accept tag %04h ref %04h,%04h tgt %04h,%04h %0dx%0d format %b fills %0d %0d surfaces %02h %02h",
+               cycle, command.tag, command.ref_x, command.ref_y, command.tgt_x, command.tgt_y, command.wide ? 16 : 8,
+               command.height_m1 + 1, expected.format_error, expected.ref_fill, expected.tgt_fill,
+               shadow_ref_surface, shadow_tgt_surface);
+    end
+    expected_results.push_back(expected);
+    counts[COUNT_CMD]++;
+    note_count_event();
+    last_cmd_accept_cycle = cycle;
+    last_cmd_accept_phase = aclk;
+  endfunction
+
+  function automatic void model_fill_error(int fill);
+    int slot;
+    int buffer;
+    int half;
+    slot              = fill % FILL_SLOTS;
+    fill_failed[slot] = 1;
+    buffer            = fill_buffer[slot];
+    half              = fill_half[slot];
+    if (tag_valid[buffer][half] && tag_fill[buffer][half] == fill) tag_valid[buffer][half] = 0;
+    failed_key[buffer]   = fill_key[slot];
+    failed_cycle[buffer] = cycle;
+  endfunction
+
+  function automatic void model_core_reset();
+    expected_results.delete();
+    expected_requests.delete();
+    cache_queue.delete();
+    cache_flush = 1;
+    for (int b = 0; b < 2; b++) begin
+      clear_tags(b);
+      last_half[b]    = 1;
+      failed_cycle[b] = -100;
+    end
+    for (int i = 0; i < 4; i++) counts[i] = 0;
+    for (int e = 0; e < 8; e++) for (int i = 0; i < 4; i++) count_history[e][i] = 0;
+    counter_check_after = cycle + 4;
+    expected_status     = 2'b00;
+    status_event_cycle  = cycle;
+    irq_event_cycle     = cycle;
+    hit_event_cycle     = cycle;
+    counter_clear_open  = 0;
+  endfunction
+
+  // ==========================================================================
+  // Register model
+  // ==========================================================================
+  typedef enum int {
+    READ_SKIP,
+    READ_EXACT,
+    READ_COUNTER
+  } read_check_t;
+
+  bit          write_outstanding = 0;
+  bit          read_outstanding = 0;
+  bit          write_address_seen = 0;
+  bit          write_data_seen = 0;
+  logic [11:0] write_address = '0;
+  logic [31:0] write_data = '0;
+  logic [3:0]  write_strobe = '0;
+  bit          clear_counters_pending = 0;
+  read_check_t read_check = READ_SKIP;
+  logic [31:0] read_expect = '0;
+  logic [11:0] read_address = '0;
+  logic [31:0] last_read_data = '0;
+  longint      last_aw_fire_cycle = -100;
+  longint      last_w_fire_cycle = -100;
+  longint      last_b_fire_cycle = -100;
+  longint      last_ar_fire_cycle = -100;
+  longint      last_r_fire_cycle = -100;
+  int          axi_reset_count = 0;
+  int          core_reset_count = 0;
+
+  function automatic void note_tag_write();
+    if (last_cmd_accept_cycle >= cycle - 1) begin
+      fail("bench timing: surface, INVALIDATE or CLEAR_COUNTERS write accepted right after a command");
+    end
+    tag_write_open = 1;
+  endfunction
+
+  function automatic void apply_register_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    case (address[11:2])
+      10'd0: begin
+        if (strobe[0] && data[0]) begin
+          note_tag_write();
+          clear_tags(0);
+          clear_tags(1);
+        end
+        if (strobe[0] && data[1]) begin
+          note_tag_write();
+          clear_counters_pending = 1;
+          counter_clear_open     = 1;
+        end
+      end
+      10'd1: begin
+        if (strobe[0]) begin
+          expected_status    = expected_status & ~data[1:0];
+          status_event_cycle = cycle;
+          irq_event_cycle    = cycle;
+        end
+      end
+      10'd2: begin
+        if (strobe[0]) shadow_irq_enable = data[1:0];
+        irq_event_cycle = cycle;
+      end
+      10'd3: begin
+        note_tag_write();
+        if (strobe[0]) shadow_ref_surface = data[7:0];
+        clear_tags(0);
+      end
+      10'd4: begin
+        note_tag_write();
+        if (strobe[0]) shadow_tgt_surface = data[7:0];
+        clear_tags(1);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // A counter read returns the count after the clk edge one cycle before
+  // the read handshake. HIT_COUNT counts an internal decision, so it is
+  // checked only when it has been still for a while.
+  function automatic void expect_read(logic [11:0] address);
+    int index;
+    read_address = address;
+    read_check   = READ_EXACT;
+    read_expect  = '0;
+    case (address[11:2])
+      10'd0: read_expect = '0;
+      10'd1: begin
+        if (cycle - status_event_cycle > 8 && !status_unknown) read_expect = {30'b0, expected_status};
+        else                                                   read_check  = READ_SKIP;
+      end
+      10'd2: read_expect = {30'b0, shadow_irq_enable};
+      10'd3: read_expect = {24'b0, shadow_ref_surface};
+      10'd4: read_expect = {24'b0, shadow_tgt_surface};
+      10'd5, 10'd6, 10'd7, 10'd8: begin
+        index = int'(address[11:2]) - 5;
+        if (cycle < counter_check_after || counter_clear_open || cycle < 3) begin
+          read_check = READ_SKIP;
+        end else if (index == COUNT_HIT) begin
+          if (cycle - hit_event_cycle > 8) read_expect = counts[COUNT_HIT];
+          else                             read_check  = READ_SKIP;
+        end else begin
+          read_check  = READ_COUNTER;
+          read_expect = count_history[(cycle - 1) % 8][index];
+          if (count_history[(cycle - 1) % 8][index] != count_history[(cycle - 2) % 8][index]) counter_reads_while_counting++;
+        end
+      end
+      default: read_expect = '0;
+    endcase
+  endfunction
+
+  function automatic void check_read(logic [31:0] data);
+    last_read_data = data;
+    case (read_check)
+      READ_EXACT: begin
+        if (data !== read_expect) begin
+          fail($sformatf("AXI read of 0x%03h returned 0x%08h, expected 0x%08h", read_address, data, read_expect));
+        end
+      end
+      READ_COUNTER: begin
+        if (data !== read_expect) begin
+          fail($sformatf("AXI read of counter 0x%03h returned %0d, expected %0d, the count after the clk edge one cycle before the read handshake",
+                         read_address, data, read_expect));
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Monitor
+  // ==========================================================================
+  bit           cmd_fire = 0;
+  bit           res_fire = 0;
+  bit           request_fire = 0;
+  bit           return_fire = 0;
+  bit           aw_fire = 0;
+  bit           w_fire = 0;
+  bit           b_fire = 0;
+  bit           ar_fire = 0;
+  bit           r_fire = 0;
+  int           core_release_edges = 0;
+  int           axi_release_edges = 0;
+  bit           core_quiet = 1;
+  bit           axi_quiet = 1;
+  bit           previous_res_valid = 0;
+  bit           previous_res_fire = 0;
+  logic [144:0] previous_res_payload = '0;
+  bit           previous_request_valid = 0;
+  bit           previous_request_fire = 0;
+  logic [39:0]  previous_request_payload = '0;
+  bit           expect_bvalid = 0;
+  bit           expect_rvalid = 0;
+  bit           previous_bvalid = 0;
+  bit           previous_b_fire = 0;
+  bit           previous_rvalid = 0;
+  bit           previous_r_fire = 0;
+  logic [31:0]  previous_rdata = '0;
+
+  function automatic void sample_core();
+    cmd_fire     = 0;
+    res_fire     = 0;
+    request_fire = 0;
+    return_fire  = 0;
+    if (core_quiet) begin
+      if (cmd_ready !== 1'b0 || res_valid !== 1'b0 || fill_req_valid !== 1'b0 || fill_rsp_ready !== 1'b0) begin
+        fail($sformatf("core handshake outputs not 0 in reset: cmd_ready %b res_valid %b fill_req_valid %b fill_rsp_ready %b",
+                       cmd_ready, res_valid, fill_req_valid, fill_rsp_ready));
+      end
+      previous_res_valid     = 0;
+      previous_res_fire      = 0;
+      previous_request_valid = 0;
+      previous_request_fire  = 0;
+      return;
+    end
+
+    if ($isunknown({cmd_ready, res_valid, fill_req_valid, fill_rsp_ready})) begin
+      fail($sformatf("unknown core control output: cmd_ready %b res_valid %b fill_req_valid %b fill_rsp_ready %b",
+                     cmd_ready, res_valid, fill_req_valid, fill_rsp_ready));
+    end
+    if (res_valid === 1'b1 && $isunknown({res_sum, res_tag, res_error})) fail("unknown result payload while res_valid is 1");
+    if (fill_req_valid === 1'b1 && $isunknown({fill_req_surface, fill_req_x, fill_req_y})) fail("unknown fill request payload");
+
+    cmd_fire     = (cmd_valid === 1'b1 && cmd_ready === 1'b1);
+    res_fire     = (res_valid === 1'b1 && res_ready === 1'b1);
+    request_fire = (fill_req_valid === 1'b1 && fill_req_ready === 1'b1);
+    return_fire  = (fill_rsp_valid === 1'b1 && fill_rsp_ready === 1'b1);
+
+    // Output channels hold valid and payload until the transfer
+    if (previous_res_valid && !previous_res_fire) begin
+      if (res_valid !== 1'b1) fail("res_valid fell before its handshake");
+      else if ({res_sum, res_tag, res_error} !== previous_res_payload) fail("result payload changed while waiting for res_ready");
+    end
+    if (previous_request_valid && !previous_request_fire) begin
+      if (fill_req_valid !== 1'b1) fail("fill_req_valid fell before its handshake");
+      else if ({fill_req_surface, fill_req_x, fill_req_y} !== previous_request_payload) fail("fill request payload changed while waiting for fill_req_ready");
+    end
+    previous_res_valid       = (res_valid === 1'b1);
+    previous_res_fire        = res_fire;
+    previous_res_payload     = {res_sum, res_tag, res_error};
+    previous_request_valid   = (fill_req_valid === 1'b1);
+    previous_request_fire    = request_fire;
+    previous_request_payload = {fill_req_surface, fill_req_x, fill_req_y};
+  endfunction
+
+  function automatic void process_command();
+    if (!cmd_fire) return;
+    if (command_queue.size() == 0 || cmd_data !== command_queue[0].command) begin
+      fail("bench: accepted command is not the one at the head of the queue");
+      return;
+    end
+    model_accept(cmd_data, command_queue[0]);
+    void'(command_queue.pop_front());
+  endfunction
+
+  function automatic void process_request();
+    expected_request_t expected;
+    int                fill;
+    int                latency;
+    if (!request_fire) return;
+    fill = -1;
+    if (fill_req_x[2:0] != 3'b000) fail($sformatf("fill_req_x 0x%04h has bits 2:0 set", fill_req_x));
+    if (expected_requests.size() == 0) begin
+      fail($sformatf("unexpected fill request: surface 0x%02h x 0x%04h y 0x%04h", fill_req_surface, fill_req_x, fill_req_y));
+    end else begin
+      expected = expected_requests.pop_front();
+      fill     = expected.fill;
+      if (fill_req_surface !== expected.surface || fill_req_x !== expected.x || fill_req_y !== expected.y) begin
+        fail($sformatf("fill request surface 0x%02h x 0x%04h y 0x%04h, expected surface 0x%02h x 0x%04h y 0x%04h",
+                       fill_req_surface, fill_req_x, fill_req_y, expected.surface, expected.x, expected.y));
+      end
+      requests_checked++;
+    end
+    latency = random_range(STREAM_LATENCY, cache_latency_min, cache_latency_max);
+    if (latency < 1) latency = 1;
+    cache_queue.push_back('{surface:     fill_req_surface,
+                            x:           fill_req_x,
+                            y:           fill_req_y,
+                            ready_cycle: cycle + latency,
+                            serial:      request_serial,
+                            fill:        fill});
+    request_serial++;
+    counts[COUNT_FILL]++;
+    note_count_event();
+  endfunction
+
+  function automatic void process_return();
+    cache_entry_t entry;
+    if (!return_fire) return;
+    last_progress_cycle = cycle;
+    if (cache_queue.size() == 0) begin
+      fail("bench: a return was accepted with no request outstanding");
+      return;
+    end
+    entry = cache_queue.pop_front();
+    if (fill_rsp_error) begin
+      fill_errors_seen++;
+      last_error_return_cycle = cycle;
+      last_error_return_phase = aclk;
+      expected_status    = expected_status | STATUS_FILL_ERROR;
+      status_event_cycle = cycle;
+      irq_event_cycle    = cycle;
+      if (entry.fill >= 0) model_fill_error(entry.fill);
+    end
+  endfunction
+
+  function automatic void process_result();
+    expected_result_t expected;
+    logic             expected_error;
+    logic [127:0]     expected_sums;
+    if (res_valid === 1'b1 && expected_results.size() > 0 && expected_results[0].visible_cycle < 0) begin
+      expected_results[0].visible_cycle = cycle;
+    end
+    if (!res_fire) return;
+    counts[COUNT_RESULT]++;
+    note_count_event();
+    if (expected_results.size() == 0) begin
+      fail($sformatf("unexpected result: tag 0x%04h error %b", res_tag, res_error));
+      return;
+    end
+    expected       = expected_results.pop_front();
+    expected_error = expected.format_error
+                   || (expected.ref_fill >= 0 && fill_failed[expected.ref_fill % FILL_SLOTS])
+                   || (expected.tgt_fill >= 0 && fill_failed[expected.tgt_fill % FILL_SLOTS]);
+    expected_sums  = expected_error ? '0 : expected.sums;
+    if (expected.has_record) begin
+      if (expected.record_error !== expected_error || expected.record_sums !== expected_sums) begin
+        if (expected.record_index >= 0) begin
+          fail($sformatf("case record %0d disagrees with the texel model: record error %b sums %h, model error %b sums %h",
+                         expected.record_index, expected.record_error, expected.record_sums, expected_error, expected_sums));
+        end else begin
+          fail($sformatf("bench: stated result error %b sums %h disagrees with the texel model: error %b sums %h",
+                         expected.record_error, expected.record_sums, expected_error, expected_sums));
+        end
+      end
+      expected_error = expected.record_error;
+      expected_sums  = expected.record_sums;
+    end
+    if (res_tag !== expected.command.tag || res_error !== expected_error || res_sum !== expected_sums) begin
+      fail($sformatf("result tag 0x%04h error %b sums %h, expected tag 0x%04h error %b sums %h (command %h, surfaces 0x%02h 0x%02h)",
+                     res_tag, res_error, res_sum, expected.command.tag, expected_error, expected_sums,
+                     expected.command, expected.ref_surface, expected.tgt_surface));
+    end
+    results_checked++;
+    last_result_latency = expected.visible_cycle - expected.accept_cycle;
+    last_result_sums    = res_sum;
+    last_result_error   = res_error;
+    if (collect_results) result_cycles.push_back(cycle);
+  endfunction
+
+  function automatic void sample_axi();
+    aw_fire = 0;
+    w_fire  = 0;
+    b_fire  = 0;
+    ar_fire = 0;
+    r_fire  = 0;
+    if (axi_quiet) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
+          s_axi_arready !== 1'b0 || s_axi_rvalid !== 1'b0 || irq !== 1'b0) begin
+        fail($sformatf("AXI outputs not 0 in reset: awready %b wready %b bvalid %b arready %b rvalid %b irq %b",
+                       s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq));
+      end
+      write_outstanding  = 0;
+      read_outstanding   = 0;
+      write_address_seen = 0;
+      write_data_seen    = 0;
+      expect_bvalid      = 0;
+      expect_rvalid      = 0;
+      previous_bvalid    = 0;
+      previous_b_fire    = 0;
+      previous_rvalid    = 0;
+      previous_r_fire    = 0;
+      return;
+    end
+
+    if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq})) begin
+      fail($sformatf("unknown AXI control output: awready %b wready %b bvalid %b arready %b rvalid %b irq %b",
+                     s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq));
+    end
+    aw_fire = (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1);
+    w_fire  = (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1);
+    b_fire  = (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1);
+    ar_fire = (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1);
+    r_fire  = (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1);
+
+    // Write channel rules
+    if (s_axi_awready !== s_axi_wready) fail("s_axi_awready and s_axi_wready differ");
+    if (s_axi_awready === 1'b1 && !(s_axi_awvalid && s_axi_wvalid)) fail("s_axi_awready is 1 without both write valids");
+    if (s_axi_awready === 1'b1 && s_axi_bvalid === 1'b1) fail("write accepted while a write response is pending");
+    if (s_axi_awready === 1'b1 && write_outstanding) fail("second write accepted before the first response");
+    if (expect_bvalid && s_axi_bvalid !== 1'b1) fail("write response did not follow in the cycle after the write handshake");
+    if (previous_bvalid && !previous_b_fire && s_axi_bvalid !== 1'b1) fail("s_axi_bvalid fell before its handshake");
+    if (s_axi_bvalid === 1'b1 && !write_outstanding) fail("s_axi_bvalid without an accepted write");
+    if (s_axi_bvalid === 1'b1 && s_axi_bresp !== 2'b00) fail($sformatf("s_axi_bresp is %b", s_axi_bresp));
+
+    // Read channel rules
+    if (ar_fire && s_axi_rvalid === 1'b1) fail("read accepted while read data is pending");
+    if (ar_fire && read_outstanding && !r_fire) fail("second read accepted before the first data transfer");
+    if (expect_rvalid && s_axi_rvalid !== 1'b1) fail("read data did not follow in the cycle after the read handshake");
+    if (previous_rvalid && !previous_r_fire) begin
+      if (s_axi_rvalid !== 1'b1) fail("s_axi_rvalid fell before its handshake");
+      else if (s_axi_rdata !== previous_rdata) fail("s_axi_rdata changed while waiting for s_axi_rready");
+    end
+    if (s_axi_rvalid === 1'b1 && !read_outstanding) fail("s_axi_rvalid without an accepted read");
+    if (s_axi_rvalid === 1'b1 && $isunknown(s_axi_rdata)) fail("unknown s_axi_rdata while s_axi_rvalid is 1");
+    if (s_axi_rvalid === 1'b1 && s_axi_rresp !== 2'b00) fail($sformatf("s_axi_rresp is %b", s_axi_rresp));
+
+    // A read in the same cycle as a write returns the old value
+    if (r_fire) begin
+      check_read(s_axi_rdata);
+      read_outstanding  = 0;
+      last_r_fire_cycle = cycle;
+    end
+    if (ar_fire) begin
+      expect_read(s_axi_araddr);
+      read_outstanding   = 1;
+      last_ar_fire_cycle = cycle;
+    end
+    if (aw_fire) begin
+      write_address      = s_axi_awaddr;
+      write_address_seen = 1;
+      last_aw_fire_cycle = cycle;
+    end
+    if (w_fire) begin
+      write_data        = s_axi_wdata;
+      write_strobe      = s_axi_wstrb;
+      write_data_seen   = 1;
+      last_w_fire_cycle = cycle;
+    end
+    if (write_address_seen && write_data_seen) begin
+      apply_register_write(write_address, write_data, write_strobe);
+      write_address_seen = 0;
+      write_data_seen    = 0;
+      write_outstanding  = 1;
+    end
+    if (b_fire) begin
+      write_outstanding = 0;
+      last_b_fire_cycle = cycle;
+      if (tag_write_open) begin
+        tag_write_open = 0;
+        tag_write_end  = cycle;
+      end
+      if (clear_counters_pending) begin
+        clear_counters_pending = 0;
+        counter_clear_open     = 0;
+        for (int i = 0; i < 4; i++) counts[i] = 0;
+        counter_check_after = cycle + 1;
+      end
+    end
+
+    // irq follows STATUS and IRQ_ENABLE once both have settled
+    if (cycle - irq_event_cycle > 8 && !status_unknown && irq !== |(expected_status & shadow_irq_enable)) begin
+      fail($sformatf("irq is %b with STATUS %b and IRQ_ENABLE %b", irq, expected_status, shadow_irq_enable));
+    end
+
+    expect_bvalid   = aw_fire;
+    expect_rvalid   = ar_fire;
+    previous_bvalid = (s_axi_bvalid === 1'b1);
+    previous_b_fire = b_fire;
+    previous_rvalid = (s_axi_rvalid === 1'b1);
+    previous_r_fire = r_fire;
+    previous_rdata  = s_axi_rdata;
+  endfunction
+
+  always @(posedge clk) begin : edge_monitor
+    bit aclk_edge;
+    aclk_edge  = (aclk === 1'b1);
+    core_quiet = (rst_n !== 1'b1) || (core_release_edges < 2);
+    if (aclk_edge) axi_quiet = (aresetn !== 1'b1) || (axi_release_edges < 2);
+
+    sample_core();
+    if (aclk_edge) sample_axi();
+
+    process_command();
+    process_request();
+    process_return();
+    process_result();
+
+    for (int i = 0; i < 4; i++) count_history[cycle % 8][i] = counts[i];
+    if (rst_n === 1'b1) begin
+      if (core_release_edges < 1000) core_release_edges++;
+    end else begin
+      core_release_edges = 0;
+    end
+    if (aclk_edge) begin
+      if (aresetn === 1'b1) begin
+        if (axi_release_edges < 1000) axi_release_edges++;
+      end else begin
+        axi_release_edges = 0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Reset assertion checks
+  // ==========================================================================
+  task automatic set_core_reset(input logic level);
+    rst_n_change_time = $realtime;
+    rst_n             = level;
+  endtask
+
+  task automatic set_axi_reset(input logic level);
+    aresetn_change_time = $realtime;
+    aresetn             = level;
+  endtask
+
+  always @(negedge rst_n) begin : core_reset_assertion
+    core_reset_count++;
+    model_core_reset();
+    #0.001;
+    if (cmd_ready !== 1'b0 || res_valid !== 1'b0 || fill_req_valid !== 1'b0 || fill_rsp_ready !== 1'b0) begin
+      fail($sformatf("core handshake outputs not 0 right after rst_n fell: cmd_ready %b res_valid %b fill_req_valid %b fill_rsp_ready %b",
+                     cmd_ready, res_valid, fill_req_valid, fill_rsp_ready));
+    end
+  end
+
+  always @(negedge aresetn) begin : axi_reset_assertion
+    axi_reset_count++;
+    if (clear_counters_pending) fail("bench timing: aresetn asserted during a CLEAR_COUNTERS write");
+    pre_reset_default_surfaces = (shadow_ref_surface == 8'h00 && shadow_tgt_surface == 8'h01);
+    pre_reset_key              = tag_key;
+    pre_reset_valid            = tag_valid;
+    axi_reset_fall_cycle       = cycle;
+    if (last_cmd_accept_cycle >= cycle - 1 && !pre_reset_default_surfaces) begin
+      fail("bench timing: aresetn asserted right after a command that uses written surfaces");
+    end
+    shadow_ref_surface = 8'h00;
+    shadow_tgt_surface = 8'h01;
+    shadow_irq_enable  = 2'b00;
+    irq_event_cycle    = cycle;
+    clear_tags(0);
+    clear_tags(1);
+    tag_write_open     = 0;
+    write_outstanding  = 0;
+    read_outstanding   = 0;
+    write_address_seen = 0;
+    write_data_seen    = 0;
+    #0.001;
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
+        s_axi_arready !== 1'b0 || s_axi_rvalid !== 1'b0 || irq !== 1'b0) begin
+      fail($sformatf("AXI outputs not 0 right after aresetn fell: awready %b wready %b bvalid %b arready %b rvalid %b irq %b",
+                     s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq));
+    end
+  end
+
+  always @(posedge aresetn) axi_reset_release_cycle = cycle;
+
+  always @(posedge cmd_ready or posedge res_valid or posedge fill_req_valid or posedge fill_rsp_ready) begin
+    if (rst_n === 1'b0) fail("a core handshake output rose while rst_n is low");
+  end
+
+  always @(posedge s_axi_awready or posedge s_axi_wready or posedge s_axi_bvalid or
+           posedge s_axi_arready or posedge s_axi_rvalid or posedge irq) begin
+    if (aresetn === 1'b0) fail("an AXI output rose while aresetn is low");
+  end
+
+  // fill_rsp_ready and irq come from flip-flops, so they move only on their
+  // clock edge or on the reset pin.
+  always @(fill_rsp_ready) begin
+    if (rst_n_change_time >= 0.0 && $realtime != clk_edge_time && $realtime != rst_n_change_time) begin
+      fail("fill_rsp_ready changed away from a clk edge");
+    end
+  end
+
+  always @(irq) begin
+    if (aresetn_change_time >= 0.0 && $realtime != aclk_edge_time && $realtime != aresetn_change_time) begin
+      fail("irq changed away from an aclk rising edge");
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+  initial begin : watchdog
+    forever begin
+      @(posedge clk);
+      if (cycle > watchdog_limit) begin
+        fatal($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_limit));
+      end
+      if (rst_n === 1'b1 && (expected_results.size() > 0 || command_queue.size() > 0 || cache_queue.size() > 0)
+          && cycle - last_progress_cycle > 4000) begin
+        fatal($sformatf("watchdog: no transfer for 4000 cycles with %0d results, %0d commands and %0d returns outstanding",
+                        expected_results.size(), command_queue.size(), cache_queue.size()));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // AXI master
+  // ==========================================================================
+  bit          axi_write_ok = 0;
+  bit          axi_read_ok = 0;
+  logic [31:0] axi_read_value = '0;
+
+  task automatic axi_drop_write();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+  endtask
+
+  task automatic axi_drop_read();
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
+  endtask
+
+  task automatic axi_write_timed(
+    input logic [11:0] address,
+    input logic [31:0] data,
+    input logic [3:0]  strobe,
+    input int          address_delay,
+    input int          data_delay,
+    input int          response_delay
+  );
+    int reset_mark;
+    int cycles;
+    bit address_done;
+    bit data_done;
+    align_aclk();
+    reset_mark   = axi_reset_count;
+    axi_write_ok = 0;
+    address_done = 0;
+    data_done    = 0;
+    s_axi_bready = (response_delay == 0);
+    cycles       = 0;
+    while (!(address_done && data_done)) begin
+      if (!address_done && cycles >= address_delay) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr  = address;
+      end
+      if (!data_done && cycles >= data_delay) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata  = data;
+        s_axi_wstrb  = strobe;
+      end
+      astep();
+      cycles++;
+      if (axi_reset_count != reset_mark || aresetn !== 1'b1) begin
+        axi_drop_write();
+        return;
+      end
+      if (aw_fire) begin
+        address_done  = 1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (w_fire) begin
+        data_done    = 1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (cycles > 200) begin
+        fail($sformatf("AXI write to 0x%03h not accepted within 200 aclk cycles", address));
+        axi_drop_write();
+        return;
+      end
+    end
+    cycles = 0;
+    forever begin
+      if (cycles >= response_delay) s_axi_bready = 1'b1;
+      astep();
+      cycles++;
+      if (axi_reset_count != reset_mark || aresetn !== 1'b1) begin
+        axi_drop_write();
+        return;
+      end
+      if (b_fire) break;
+      if (cycles > 200 + response_delay) begin
+        fail($sformatf("no write response for 0x%03h within 200 aclk cycles", address));
+        axi_drop_write();
+        return;
+      end
+    end
+    s_axi_bready = 1'b0;
+    axi_write_ok = 1;
+  endtask
+
+  task automatic axi_read_timed(input logic [11:0] address, input int address_delay, input int data_delay);
+    int reset_mark;
+    int cycles;
+    align_aclk();
+    reset_mark   = axi_reset_count;
+    axi_read_ok  = 0;
+    s_axi_rready = (data_delay == 0);
+    cycles       = 0;
+    forever begin
+      if (cycles >= address_delay) begin
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr  = address;
+      end
+      astep();
+      cycles++;
+      if (axi_reset_count != reset_mark || aresetn !== 1'b1) begin
+        axi_drop_read();
+        return;
+      end
+      if (ar_fire) begin
+        s_axi_arvalid = 1'b0;
+        break;
+      end
+      if (cycles > 200 + address_delay) begin
+        fail($sformatf("AXI read of 0x%03h not accepted within 200 aclk cycles", address));
+        axi_drop_read();
+        return;
+      end
+    end
+    cycles = 0;
+    forever begin
+      if (cycles >= data_delay) s_axi_rready = 1'b1;
+      astep();
+      cycles++;
+      if (axi_reset_count != reset_mark || aresetn !== 1'b1) begin
+        axi_drop_read();
+        return;
+      end
+      if (r_fire) break;
+      if (cycles > 200 + data_delay) begin
+        fail($sformatf("no read data for 0x%03h within 200 aclk cycles", address));
+        axi_drop_read();
+        return;
+      end
+    end
+    s_axi_rready   = 1'b0;
+    axi_read_value = last_read_data;
+    axi_read_ok    = 1;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    axi_write_timed(address, data, strobe, 0, 0, 0);
+    if (!axi_write_ok) fail($sformatf("AXI write to 0x%03h did not complete", address));
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    axi_read_timed(address, 0, 0);
+    if (!axi_read_ok) fail($sformatf("AXI read of 0x%03h did not complete", address));
+    data = axi_read_value;
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    axi_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, value, expected));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+  function automatic void send(command_t command, int gap = 0);
+    command_queue.push_back('{command:      command,
+                              gap:          gap,
+                              not_before:   0,
+                              has_record:   1'b0,
+                              record_error: 1'b0,
+                              record_sums:  '0,
+                              record_index: -1});
+  endfunction
+
+  function automatic void send_expecting(command_t command, logic error, logic [127:0] sums, int index);
+    command_queue.push_back('{command:      command,
+                              gap:          0,
+                              not_before:   0,
+                              has_record:   1'b1,
+                              record_error: error,
+                              record_sums:  sums,
+                              record_index: index});
+  endfunction
+
+  function automatic void send_not_before(command_t command, longint first_cycle);
+    command_queue.push_back('{command:      command,
+                              gap:          0,
+                              not_before:   first_cycle,
+                              has_record:   1'b0,
+                              record_error: 1'b0,
+                              record_sums:  '0,
+                              record_index: -1});
+  endfunction
+
+  function automatic bit bench_idle();
+    return command_queue.size() == 0 && cmd_valid !== 1'b1 && expected_results.size() == 0 &&
+           expected_requests.size() == 0 && cache_queue.size() == 0 && fill_rsp_valid !== 1'b1;
+  endfunction
+
+  task automatic wait_idle(input int timeout = 20000);
+    int waited;
+    waited = 0;
+    while (!bench_idle()) begin
+      step();
+      waited++;
+      if (waited > timeout) begin
+        fatal($sformatf("timed out after %0d cycles with %0d commands queued, %0d results, %0d requests and %0d returns outstanding",
+                        timeout, command_queue.size(), expected_results.size(), expected_requests.size(), cache_queue.size()));
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(input int timeout = 20000);
+    int waited;
+    waited = 0;
+    while (command_queue.size() != 0 || cmd_valid === 1'b1) begin
+      step();
+      waited++;
+      if (waited > timeout) fatal("timed out waiting for commands to be accepted");
+    end
+  endtask
+
+  // Commands are held around the write so that no command is accepted
+  // while the outcome of the write is still open.
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    wait_accepted();
+    command_hold = 1;
+    step();
+    axi_write(address, data, strobe);
+    step();
+    command_hold = 0;
+  endtask
+
+  task automatic check_counters(input string where);
+    logic [31:0] value;
+    wait_idle();
+    step(8);
+    axi_read(REG_CMD_COUNT, value);
+    if (value !== counts[COUNT_CMD]) fail($sformatf("%s: CMD_COUNT %0d, expected %0d", where, value, counts[COUNT_CMD]));
+    axi_read(REG_RESULT_COUNT, value);
+    if (value !== counts[COUNT_RESULT]) fail($sformatf("%s: RESULT_COUNT %0d, expected %0d", where, value, counts[COUNT_RESULT]));
+    axi_read(REG_FILL_COUNT, value);
+    if (value !== counts[COUNT_FILL]) fail($sformatf("%s: FILL_COUNT %0d, expected %0d", where, value, counts[COUNT_FILL]));
+    axi_read(REG_HIT_COUNT, value);
+    if (value !== counts[COUNT_HIT]) fail($sformatf("%s: HIT_COUNT %0d, expected %0d", where, value, counts[COUNT_HIT]));
+  endtask
+
+  task automatic check_status(input logic [1:0] expected, input string where);
+    logic [31:0] value;
+    step(10);
+    axi_read(REG_STATUS, value);
+    if (value !== {30'b0, expected}) fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h", where, value, {30'b0, expected}));
+  endtask
+
+  task automatic check_irq(input logic expected, input string where);
+    step(10);
+    if (irq !== expected) fail($sformatf("%s: irq %b, expected %b", where, irq, expected));
+  endtask
+
+  task automatic reset_both();
+    #0.1;
+    set_core_reset(1'b0);
+    set_axi_reset(1'b0);
+    step(8);
+    set_core_reset(1'b1);
+    set_axi_reset(1'b1);
+    step(10);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  `include "baeza_bms_tests.svh"
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    seed_random(seed);
+    for (int b = 0; b < 2; b++) begin
+      last_half[b]    = 1;
+      failed_cycle[b] = -100;
+      for (int h = 0; h < 2; h++) begin
+        tag_valid[b][h] = 0;
+        tag_fill[b][h]  = -1;
+      end
+    end
+    for (int i = 0; i < 4; i++) counts[i] = 0;
+    $display("run %s seed %0d clk period %0d ps", test_name, seed, period_ps);
+
+    reset_both();
+    case (test_name)
+      "workload":    test_workload();
+      "random":      test_random();
+      "corners":     test_corners();
+      "cases":       test_cases();
+      "surfaces":    test_surfaces();
+      "errors":      test_errors();
+      "axi":         test_axi();
+      "reset_core":  test_reset_core();
+      "reset_axi":   test_reset_axi();
+      "reset_edges": test_reset_edges();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    check_counters("end of run");
+    if (results_checked == 0) fail("no result was checked");
+    $display("checked %0d results and %0d fill requests, %0d fill errors, %0d format errors, %0d cycles",
+             results_checked, requests_checked, fill_errors_seen, format_errors_seen, cycle);
+    $display("%0d footprints resident at acceptance, %0d counter reads while the count moved",
+             hits_seen, counter_reads_while_counting);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    else                  $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

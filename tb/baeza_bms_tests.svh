@@ -1,0 +1,1340 @@
+// ============================================================================
+// baeza_bms_tests.svh
+// Test sequences of the top-level testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Shared helpers
+  // ==========================================================================
+  int fresh_index = 0;
+  bit background_reads = 0;
+  bit background_reader_running = 0;
+
+  // Every call gives footprints that no earlier call used
+  function automatic command_t fresh_command(int width, int height, bit ssd);
+    fresh_index++;
+    return make_command(16'h4000 + 16'(fresh_index * 40) + 16'(fresh_index % 8),
+                        16'h1000 + 16'(fresh_index * 17),
+                        16'hC000 + 16'(fresh_index * 56) + 16'((fresh_index * 3) % 8),
+                        16'h9000 + 16'(fresh_index * 19),
+                        width, height, ssd, 16'hA000 + 16'(fresh_index));
+  endfunction
+
+  function automatic void inject_error(longint serial);
+    error_at[serial] = 1;
+  endfunction
+
+  function automatic void expect_fills(int unsigned start_count, int unsigned expected, string what);
+    if (counts[COUNT_FILL] - start_count != expected) begin
+      fail($sformatf("%s: %0d fill requests, expected %0d", what, counts[COUNT_FILL] - start_count, expected));
+    end
+  endfunction
+
+  task automatic wait_requests(input int count);
+    int waited;
+    waited = 0;
+    while (cache_queue.size() < count) begin
+      step();
+      waited++;
+      if (waited > 2000) fatal($sformatf("timed out waiting for %0d fill requests", count));
+    end
+  endtask
+
+  task automatic background_reader();
+    logic [11:0] addresses [6];
+    addresses = '{REG_IRQ_ENABLE, REG_REF_SURFACE, REG_TGT_SURFACE, REG_CMD_COUNT, REG_RESULT_COUNT, REG_FILL_COUNT};
+    background_reader_running = 1;
+    while (background_reads) begin
+      axi_read_timed(addresses[random_range(STREAM_AXI, 0, 5)], random_range(STREAM_AXI, 0, 1), random_range(STREAM_AXI, 0, 2));
+      astep(random_range(STREAM_AXI, 0, 2));
+    end
+    background_reader_running = 0;
+  endtask
+
+  task automatic start_background_reads();
+    background_reads = 1;
+    fork
+      background_reader();
+    join_none
+    step();
+  endtask
+
+  task automatic stop_background_reads();
+    background_reads = 0;
+    while (background_reader_running) step();
+  endtask
+
+  // ==========================================================================
+  // workload
+  // ==========================================================================
+  task automatic measure_stream(
+    input  int          count,
+    input  int          first_width,
+    input  int          second_width,
+    input  logic [15:0] target_y,
+    input  logic [15:0] base_tag,
+    output real         interval
+  );
+    int          width;
+    logic [15:0] ref_x;
+    logic [15:0] ref_y;
+
+    // Warm the references, then change the target every command
+    send(make_command(16'h0405, 16'h0100, 16'h7001, target_y - 16'h0100, 8, 8, 0, base_tag));
+    send(make_command(16'h0611, 16'h0180, 16'h7103, target_y - 16'h0200, 16, 16, 0, base_tag + 16'h1));
+    wait_idle();
+    step(4);
+
+    result_cycles.delete();
+    collect_results = 1;
+    for (int i = 0; i < count; i++) begin
+      width = (i % 2 == 0) ? first_width : second_width;
+      ref_x = (width == 16) ? 16'h0611 : 16'h0405;
+      ref_y = (width == 16) ? 16'h0180 : 16'h0100;
+      send(make_command(ref_x, ref_y, 16'h2000 + 16'(40 * i) + 16'(i % 8), target_y + 16'(3 * i),
+                        width, width, (i % 3 == 0), base_tag + 16'(2 + i)));
+    end
+    wait_idle();
+    collect_results = 0;
+    if (result_cycles.size() != count) begin
+      fail($sformatf("stream of %0d commands gave %0d results", count, result_cycles.size()));
+      interval = 0.0;
+    end else begin
+      interval = real'(result_cycles[count - 1] - result_cycles[0]) / real'(count - 1);
+    end
+  endtask
+
+  task automatic test_workload();
+    command_t command;
+    longint   latency_8x8;
+    real      interval_8x8;
+    real      interval_16x16;
+    real      interval_mixed;
+    int       texels_per_pass;
+
+    watchdog_limit     = 20000;
+    cache_latency_min  = 8;
+    cache_latency_max  = 8;
+    res_ready_mode     = MODE_ON;
+    request_ready_mode = MODE_ON;
+    return_mode        = MODE_ON;
+
+    // Latency of a resident 8x8 accepted into an idle block, once per aclk phase
+    latency_8x8 = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      command = make_command(16'h0103 + 16'(phase), 16'h0040, 16'h0235, 16'h0051 + 16'(phase), 8, 8, phase, 16'h0100 + 16'(phase));
+      send(command);
+      wait_idle();
+      step(24 + phase);
+      command.tag = command.tag + 16'h0010;
+      send(command);
+      wait_idle();
+      $display("resident 8x8 accepted with aclk %0d: res_valid after %0d cycles", last_cmd_accept_phase, last_result_latency);
+      if (last_result_latency > latency_8x8) latency_8x8 = last_result_latency;
+      step(20);
+    end
+    if (latency_8x8 > 22) fail($sformatf("8x8 latency %0d cycles exceeds the bound of 22", latency_8x8));
+    if (latency_8x8 != 19) fail($sformatf("8x8 latency %0d cycles, the specification gives 19", latency_8x8));
+
+    // Streams with the reference resident
+    measure_stream(33, 8, 8, 16'h0300, 16'h1000, interval_8x8);
+    measure_stream(20, 16, 16, 16'h0500, 16'h2000, interval_16x16);
+    measure_stream(33, 16, 8, 16'h0700, 16'h3000, interval_mixed);
+    if (interval_8x8 > 8.0) fail($sformatf("8x8 stream gives one result every %.2f cycles, not 8", interval_8x8));
+    if (interval_16x16 > 32.0) fail($sformatf("16x16 stream gives one result every %.2f cycles, not 32", interval_16x16));
+
+    // Block search around one reference, both sizes, for sustained activity
+    for (int dy = -4; dy < 4; dy++) begin
+      for (int dx = -4; dx < 4; dx++) begin
+        send(make_command(16'h0805, 16'h0200, 16'h0845 + 16'(dx), 16'h0240 + 16'(dy), 8, 8, 0, 16'h4000 + 16'(8 * (dy + 4) + dx + 4)));
+      end
+    end
+    for (int dy = -2; dy < 2; dy++) begin
+      for (int dx = -2; dx < 2; dx++) begin
+        send(make_command(16'h0A02, 16'h0300, 16'h0A42 + 16'(dx), 16'h0340 + 16'(dy), 16, 16, 1, 16'h4100 + 16'(4 * (dy + 2) + dx + 2)));
+      end
+    end
+    wait_idle();
+
+    // 64 texels of an 8x8 take 8 passes at 8 texels a pass and 16 at 4, so a
+    // slower 8x8 stream is reported as the next lower legal setting.
+    if (interval_8x8 <= 8.0)       texels_per_pass = 8;
+    else if (interval_8x8 <= 16.0) texels_per_pass = 4;
+    else                           texels_per_pass = int'($floor(64.0 / interval_8x8));
+
+    $display("FIGURE texels_per_pass %0d", texels_per_pass);
+    $display("FIGURE match_interval_8x8 %.2f", interval_8x8);
+    $display("FIGURE match_interval_16x16 %.2f", interval_16x16);
+    $display("FIGURE match_interval_mixed %.2f", interval_mixed);
+    $display("FIGURE latency_8x8 %0d", latency_8x8);
+  endtask
+
+  // ==========================================================================
+  // random
+  // ==========================================================================
+  typedef struct packed {
+    logic [15:0] ref_x;
+    logic [15:0] ref_y;
+    logic [15:0] tgt_x;
+    logic [15:0] tgt_y;
+    logic        wide;
+    logic [3:0]  height_m1;
+  } geometry_t;
+
+  geometry_t geometry_pool [4];
+  int        geometry_count = 0;
+
+  function automatic logic [15:0] random_coordinate();
+    logic [15:0] edges [8];
+    edges = '{16'h7FF0, 16'h8000, 16'hFFF0, 16'h0000, 16'h7FF8, 16'hFFF8, 16'h8008, 16'h0008};
+    if (random_chance(STREAM_COMMAND, 20)) return edges[random_range(STREAM_COMMAND, 0, 7)] + 16'(random_range(STREAM_COMMAND, 0, 15));
+    return 16'(random_word(STREAM_COMMAND));
+  endfunction
+
+  function automatic logic [15:0] with_offset(logic [15:0] value);
+    return {value[15:3], 3'(random_range(STREAM_COMMAND, 0, 7))};
+  endfunction
+
+  // Commands reuse earlier footprints often, so residency is exercised
+  function automatic command_t random_command();
+    command_t  command;
+    geometry_t geometry;
+    int        slot;
+    command = '0;
+    if (geometry_count > 0 && random_chance(STREAM_COMMAND, 70)) begin
+      slot     = random_range(STREAM_COMMAND, 0, geometry_count - 1);
+      geometry = geometry_pool[slot];
+      if (random_chance(STREAM_COMMAND, 35)) begin
+        geometry.tgt_x = random_coordinate();
+        geometry.tgt_y = random_coordinate();
+        if (random_chance(STREAM_COMMAND, 30)) geometry_pool[slot] = geometry;
+      end
+    end else begin
+      geometry.ref_x     = random_coordinate();
+      geometry.ref_y     = random_coordinate();
+      geometry.tgt_x     = random_coordinate();
+      geometry.tgt_y     = random_coordinate();
+      geometry.wide      = random_word(STREAM_COMMAND) % 2;
+      geometry.height_m1 = 4'(random_word(STREAM_COMMAND) % 16);
+      if (geometry_count < 4) begin
+        geometry_pool[geometry_count] = geometry;
+        geometry_count++;
+      end else begin
+        geometry_pool[random_range(STREAM_COMMAND, 0, 3)] = geometry;
+      end
+    end
+    command.ref_x     = with_offset(geometry.ref_x);
+    command.ref_y     = geometry.ref_y;
+    command.tgt_x     = with_offset(geometry.tgt_x);
+    command.tgt_y     = geometry.tgt_y;
+    command.wide      = geometry.wide;
+    command.height_m1 = geometry.height_m1;
+    command.ssd       = random_word(STREAM_COMMAND) % 2;
+    command.tag       = 16'(random_word(STREAM_COMMAND));
+    if (random_chance(STREAM_COMMAND, 4)) command.reserved = 10'(random_range(STREAM_COMMAND, 1, 1023));
+    return command;
+  endfunction
+
+  task automatic random_register_write();
+    logic [7:0] surfaces [6];
+    int         choice;
+    surfaces = '{8'h00, 8'h01, 8'h02, 8'h80, 8'hFF, 8'hFE};
+    choice   = random_range(STREAM_AXI, 0, 5);
+    case (choice)
+      0: write_register(REG_REF_SURFACE, {24'b0, surfaces[random_range(STREAM_AXI, 0, 5)]});
+      1: write_register(REG_TGT_SURFACE, {24'b0, surfaces[random_range(STREAM_AXI, 0, 5)]});
+      2: write_register(REG_CONTROL, CONTROL_INVALIDATE);
+      3: begin
+        stop_background_reads();
+        check_counters("random traffic");
+        write_register(REG_CONTROL, CONTROL_CLEAR_COUNTERS);
+        start_background_reads();
+      end
+      4: begin
+        // A format error sets its bit at a time the specification leaves
+        // open, so STATUS is cleared only at rest.
+        wait_idle();
+        step(10);
+        axi_write(REG_STATUS, {30'b0, 2'(random_range(STREAM_AXI, 0, 3))});
+      end
+      default: axi_write(REG_IRQ_ENABLE, {30'b0, 2'(random_range(STREAM_AXI, 0, 3))});
+    endcase
+  endtask
+
+  task automatic test_random();
+    int commands;
+    watchdog_limit     = 40000;
+    cache_latency_min  = 0;
+    cache_latency_max  = 12;
+    res_ready_mode     = MODE_RANDOM;
+    request_ready_mode = MODE_RANDOM;
+    return_mode        = MODE_RANDOM;
+    input_noise        = 1;
+    commands           = 120;
+
+    start_background_reads();
+    for (int i = 0; i < commands; i++) begin
+      if (i % 24 == 23) random_register_write();
+      if (random_chance(STREAM_GAP, 5)) res_ready_percent = random_range(STREAM_GAP, 10, 100);
+      send(random_command(), random_chance(STREAM_GAP, 60) ? 0 : random_range(STREAM_GAP, 1, 6));
+      while (command_queue.size() > 3) step();
+    end
+    wait_idle();
+    stop_background_reads();
+
+    check_status(expected_status, "random traffic");
+    axi_write(REG_STATUS, 32'h3);
+    check_status(2'b00, "random traffic after clearing STATUS");
+    check_counters("random traffic end");
+  endtask
+
+  // ==========================================================================
+  // corners
+  // ==========================================================================
+  task automatic test_corners();
+    logic [15:0] ends [12];
+    int          index;
+    ends = '{16'h7FF1, 16'h7FF8, 16'h7FFF, 16'h8000, 16'h8005, 16'hFFF0,
+             16'hFFF9, 16'hFFFF, 16'h0000, 16'h0007, 16'h7FF7, 16'h800F};
+    watchdog_limit    = 30000;
+    cache_latency_min = 2;
+    cache_latency_max = 10;
+
+    // Every offset pair, every height with both widths
+    for (int ref_offset = 0; ref_offset < 8; ref_offset++) begin
+      for (int tgt_offset = 0; tgt_offset < 8; tgt_offset++) begin
+        index = 8 * ref_offset + tgt_offset;
+        send(make_command(16'h1230 + 16'(ref_offset), 16'h0020 + 16'(index % 5),
+                          16'h4560 + 16'(tgt_offset) + 16'(8 * (index % 3)), 16'h0030 + 16'(index),
+                          ((index / 16) % 2 == 1) ? 16 : 8, index % 16 + 1, (index % 3 == 1), 16'h0C00 + 16'(index)));
+      end
+    end
+
+    // Rows that wrap from 32767 to -32768 and from -1 to 0
+    send(make_command(16'h0100, 16'h7FF8, 16'h0203, 16'h7FF8, 16, 16, 1, 16'h0D00));
+    send(make_command(16'h0106, 16'h7FF9, 16'h0201, 16'hFFF8, 8, 16, 0, 16'h0D01));
+    send(make_command(16'h0101, 16'hFFF1, 16'h0207, 16'h7FFF, 16, 16, 0, 16'h0D02));
+    send(make_command(16'h0100, 16'h7FF8, 16'h0203, 16'h7FF8, 8, 16, 1, 16'h0D03));
+
+    // x at both ends of the 16-bit range
+    for (int i = 0; i < 12; i++) begin
+      send(make_command(ends[i], 16'h0044 + 16'(i), ends[11 - i], 16'h0050 + 16'(i),
+                        (i % 2 == 1) ? 16 : 8, 1 + (i * 5) % 16, (i % 2 == 0), 16'h0E00 + 16'(i)));
+      send(make_command(ends[i], 16'h8000 - 16'(i), ends[(i + 5) % 12], 16'hFFFF - 16'(i),
+                        (i % 2 == 0) ? 16 : 8, 16 - i, (i % 3 == 0), 16'h0E80 + 16'(i)));
+    end
+    wait_idle();
+
+    // Largest sums, both ways round
+    if (golden_sums(make_command(0, 0, 0, 0, 16, 16, 1, 0), 8'hFF, 8'hFE) !== {4{LARGEST_SSD}}) begin
+      fail("bench: golden model disagrees with the largest SSD");
+    end
+    for (int way = 0; way < 2; way++) begin
+      write_register(REG_REF_SURFACE, (way == 0) ? 32'hFF : 32'hFE);
+      write_register(REG_TGT_SURFACE, (way == 0) ? 32'hFE : 32'hFF);
+      send_expecting(make_command(16'h0013, 16'h0400, 16'h0027, 16'h0410, 16, 16, 1, 16'h0F00 + 16'(way)), 1'b0, {4{LARGEST_SSD}}, -1);
+      send_expecting(make_command(16'h0013, 16'h0400, 16'h0027, 16'h0410, 16, 16, 0, 16'h0F10 + 16'(way)), 1'b0, {4{LARGEST_SAD}}, -1);
+      send_expecting(make_command(16'h0015, 16'h0401, 16'h0021, 16'h0411, 8, 1, 1, 16'h0F20 + 16'(way)), 1'b0, {4{32'd520_200}}, -1);
+      wait_idle();
+    end
+    write_register(REG_REF_SURFACE, 32'h00);
+    write_register(REG_TGT_SURFACE, 32'h01);
+  endtask
+
+  // ==========================================================================
+  // cases
+  // ==========================================================================
+  localparam int CASE_RECORDS = 8192;
+  logic [247:0] case_records [CASE_RECORDS];
+
+  task automatic test_cases();
+    string      files [$];
+    string      file;
+    int         handle;
+    int         replayed;
+    int         total;
+    bit         ended;
+    command_t   command;
+    logic [7:0] ref_surface;
+    logic [7:0] tgt_surface;
+
+    watchdog_limit    = 400000;
+    cache_latency_min = 1;
+    cache_latency_max = 12;
+    files.push_back("tests/cases/directed.hex");
+    if ($value$plusargs("cases=%s", file)) begin
+      files.delete();
+      files.push_back(file);
+    end
+
+    total = 0;
+    foreach (files[f]) begin
+      handle = $fopen(files[f], "r");
+      if (handle == 0) begin
+        fail($sformatf("case file %s is missing", files[f]));
+        continue;
+      end
+      $fclose(handle);
+
+      // An all-ones word marks the end, because bits 135:129 of a record are 0
+      for (int i = 0; i < CASE_RECORDS; i++) case_records[i] = '1;
+      $readmemh(files[f], case_records);
+      replayed = 0;
+      ended    = 0;
+      for (int i = 0; i < CASE_RECORDS; i++) begin
+        if (case_records[i][135:129] != 7'b0) begin
+          if (case_records[i] !== '1) fail($sformatf("%s: record %0d is malformed", files[f], i));
+          ended = 1;
+          continue;
+        end
+        if (ended) begin
+          fail($sformatf("%s: record %0d follows a malformed record", files[f], i));
+          continue;
+        end
+        command     = case_records[i][247:152];
+        ref_surface = case_records[i][151:144];
+        tgt_surface = case_records[i][143:136];
+        if (ref_surface != shadow_ref_surface) write_register(REG_REF_SURFACE, {24'b0, ref_surface});
+        if (tgt_surface != shadow_tgt_surface) write_register(REG_TGT_SURFACE, {24'b0, tgt_surface});
+        send_expecting(command, case_records[i][128], case_records[i][127:0], i);
+        while (command_queue.size() > 4) step();
+        replayed++;
+      end
+      wait_idle();
+      $display("%s: %0d records replayed", files[f], replayed);
+      if (replayed == 0) fail($sformatf("%s holds no record", files[f]));
+      total += replayed;
+    end
+    if (total == 0) fail("no case record was replayed");
+  endtask
+
+  // ==========================================================================
+  // surfaces
+  // ==========================================================================
+  task automatic test_surfaces();
+    command_t     command;
+    command_t     follower;
+    logic [127:0] first_sums;
+    int unsigned  fills;
+    int unsigned  hits;
+
+    watchdog_limit    = 30000;
+    cache_latency_min = 8;
+    cache_latency_max = 8;
+
+    // Same coordinates on two target surfaces, then two reference surfaces
+    command = make_command(16'h0501, 16'h0010, 16'h0606, 16'h0020, 8, 8, 0, 16'h5000);
+    write_register(REG_REF_SURFACE, 32'h02);
+    write_register(REG_TGT_SURFACE, 32'h03);
+    send(command);
+    wait_idle();
+    first_sums = last_result_sums;
+    write_register(REG_TGT_SURFACE, 32'h04);
+    fills = counts[COUNT_FILL];
+    command.tag++;
+    send(command);
+    wait_idle();
+    if (last_result_sums == first_sums) fail("two target surfaces gave the same sums");
+    expect_fills(fills, 8, "after a TGT_SURFACE write only the target is fetched");
+    first_sums = last_result_sums;
+    write_register(REG_REF_SURFACE, 32'h05);
+    fills = counts[COUNT_FILL];
+    command.tag++;
+    send(command);
+    wait_idle();
+    if (last_result_sums == first_sums) fail("two reference surfaces gave the same sums");
+    expect_fills(fills, 8, "after a REF_SURFACE write only the reference is fetched");
+
+    // A write of an unchanged value still clears the tags
+    write_register(REG_REF_SURFACE, 32'h05);
+    fills = counts[COUNT_FILL];
+    command.tag++;
+    send(command);
+    wait_idle();
+    expect_fills(fills, 8, "REF_SURFACE rewritten with its own value");
+    write_register(REG_TGT_SURFACE, 32'h04);
+    fills = counts[COUNT_FILL];
+    command.tag++;
+    send(command);
+    wait_idle();
+    expect_fills(fills, 8, "TGT_SURFACE rewritten with its own value");
+    fills = counts[COUNT_FILL];
+    command.tag++;
+    send(command);
+    wait_idle();
+    expect_fills(fills, 0, "both footprints resident");
+
+    // Surface write while an accepted command has sent no request yet
+    request_ready_mode = MODE_OFF;
+    command = make_command(16'h0A03, 16'h0100, 16'h0B05, 16'h0120, 16, 16, 1, 16'h5100);
+    send(command);
+    wait_accepted();
+    step(4);
+    write_register(REG_TGT_SURFACE, 32'h09);
+    request_ready_mode = MODE_ON;
+    wait_idle();
+    fills = counts[COUNT_FILL];
+    command.tag++;
+    send(command);
+    wait_idle();
+    expect_fills(fills, 32, "target fetched again with the new surface");
+
+    // Surface write while returns are held, with a follower that hit the
+    // fill before the write and a command after it that must miss
+    cache_hold = 1;
+    command  = make_command(16'h0C02, 16'h0140, 16'h0D07, 16'h0160, 16, 16, 0, 16'h5200);
+    follower = command;
+    follower.ref_x = 16'h0C05;
+    follower.tag   = 16'h5201;
+    hits = counts[COUNT_HIT];
+    send(command);
+    send(follower);
+    wait_accepted();
+    wait_requests(64);
+    if (counts[COUNT_HIT] - hits != 2) fail("a command queued behind a fill in flight did not find both footprints resident");
+    write_register(REG_REF_SURFACE, 32'h0A);
+    fills = counts[COUNT_FILL];
+    command.tag = 16'h5202;
+    send(command);
+    wait_accepted();
+    step(4);
+    cache_hold = 0;
+    wait_idle();
+    expect_fills(fills, 32, "reference fetched again after a REF_SURFACE write in mid-fill");
+
+    // INVALIDATE clears both buffers
+    command = make_command(16'h0E01, 16'h0180, 16'h0F04, 16'h01A0, 8, 8, 1, 16'h5300);
+    send(command);
+    wait_idle();
+    fills = counts[COUNT_FILL];
+    hits  = counts[COUNT_HIT];
+    command.tag++;
+    send(command);
+    wait_idle();
+    expect_fills(fills, 0, "repeat of a resident command");
+    if (counts[COUNT_HIT] - hits != 2) fail("a repeated command did not count two hits");
+    write_register(REG_CONTROL, CONTROL_INVALIDATE);
+    fills = counts[COUNT_FILL];
+    command.tag++;
+    send(command);
+    wait_idle();
+    expect_fills(fills, 16, "INVALIDATE makes both footprints fetch again");
+
+    // INVALIDATE against a fill in flight: its commands still use it
+    cache_hold = 1;
+    command  = make_command(16'h1002, 16'h01C0, 16'h1106, 16'h01E0, 16, 16, 1, 16'h5400);
+    follower = command;
+    follower.tgt_x = 16'h1101;
+    follower.tag   = 16'h5401;
+    send(command);
+    send(follower);
+    wait_accepted();
+    wait_requests(64);
+    write_register(REG_CONTROL, CONTROL_INVALIDATE);
+    step(4);
+    cache_hold = 0;
+    wait_idle();
+    fills = counts[COUNT_FILL];
+    command.tag = 16'h5402;
+    send(command);
+    wait_idle();
+    expect_fills(fills, 64, "INVALIDATE during a fill clears the tags for later commands");
+
+    write_register(REG_REF_SURFACE, 32'h00);
+    write_register(REG_TGT_SURFACE, 32'h01);
+  endtask
+
+  // ==========================================================================
+  // errors
+  // ==========================================================================
+  task automatic error_clear_sweep();
+    command_t    command;
+    logic [31:0] value;
+    longint      offsets [$];
+    bit          kept [$];
+    longint      offset;
+    longint      threshold;
+
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+    for (int delay = 0; delay < 14; delay++) begin
+      wait_idle();
+      step(3);
+      cache_hold = 1;
+      command = fresh_command(8, 8, 0);
+      inject_error(request_serial);
+      send(command);
+      wait_accepted();
+      wait_requests(16);
+      align_aclk();
+      status_unknown = 1;
+      fork
+        axi_write(REG_STATUS, {30'b0, STATUS_FILL_ERROR});
+        begin
+          step(delay);
+          cache_hold = 0;
+        end
+      join
+      wait_idle();
+      step(10);
+      axi_read(REG_STATUS, value);
+      offset = last_error_return_cycle - last_w_fire_cycle;
+      offsets.push_back(offset);
+      kept.push_back(value[0]);
+      if (last_error_return_cycle > last_b_fire_cycle && value[0] !== 1'b1) begin
+        fail($sformatf("fill error %0d cycles after the STATUS clear, after its response, was lost", offset));
+      end
+      if (last_error_return_cycle + 6 < last_w_fire_cycle && value[0] !== 1'b0) begin
+        fail($sformatf("STATUS clear did not clear a fill error %0d cycles before it", -offset));
+      end
+      axi_write(REG_STATUS, {30'b0, STATUS_FILL_ERROR});
+      step(10);
+      expected_status = 2'b00;
+      status_unknown  = 0;
+      expect_register(REG_STATUS, 32'h0, "STATUS after the sweep clear");
+    end
+
+    // The bit must stay set for every error from some offset on
+    threshold = 1000;
+    foreach (offsets[i]) begin
+      if (kept[i] && offsets[i] < threshold) threshold = offsets[i];
+    end
+    foreach (offsets[i]) begin
+      if (offsets[i] >= threshold && !kept[i]) begin
+        fail($sformatf("fill error %0d cycles after the STATUS clear handshake was lost, one at %0d was kept", offsets[i], threshold));
+      end
+    end
+    if (threshold == 1000) fail("no fill error in the sweep survived the STATUS clear");
+    foreach (offsets[i]) $display("fill error %0d clk cycles after the STATUS clear handshake: FILL_ERROR %0d", offsets[i], kept[i]);
+    $display("fill error against STATUS clear: kept when the failed return is accepted %0d or more clk cycles after the write handshake", threshold);
+  endtask
+
+  task automatic test_errors();
+    command_t    command;
+    command_t    second;
+    command_t    format;
+    bit          fill_phase_seen [2];
+    bit          format_phase_seen [2];
+    int unsigned fills;
+    int unsigned hits;
+
+    watchdog_limit    = 40000;
+    cache_latency_min = 4;
+    cache_latency_max = 4;
+    fill_phase_seen   = '{0, 0};
+    format_phase_seen = '{0, 0};
+    write_register(REG_IRQ_ENABLE, 32'h3);
+
+    // Fill errors on both aclk phases, in each buffer
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      wait_idle();
+      step(4 + attempt / 2);
+      command = fresh_command(8, 8, attempt % 2);
+      cache_hold = 1;
+      inject_error(request_serial + ((attempt % 2 == 0) ? 2 : 10));
+      send(command);
+      wait_accepted();
+      wait_requests(16);
+      cache_hold = 0;
+      wait_idle();
+      fill_phase_seen[last_error_return_phase] = 1;
+      if (last_result_error !== 1'b1) fail("command with a failed fill did not end with res_error");
+      check_status(STATUS_FILL_ERROR, "after a fill error");
+      check_irq(1'b1, "after a fill error");
+      axi_write(REG_STATUS, {30'b0, STATUS_FILL_ERROR});
+      check_status(2'b00, "after clearing FILL_ERROR");
+      check_irq(1'b0, "after clearing FILL_ERROR");
+      fills = counts[COUNT_FILL];
+      command.tag++;
+      send(command);
+      wait_idle();
+      expect_fills(fills, 8, "the failed footprint alone is fetched again");
+      if (last_result_error !== 1'b0) fail("refetch of a failed footprint still ended with res_error");
+    end
+    if (!fill_phase_seen[0] || !fill_phase_seen[1]) fail("fill errors were not seen on both aclk phases");
+
+    // Format errors on both aclk phases
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      wait_idle();
+      step(3 + attempt);
+      format = fresh_command(attempt % 2 == 0 ? 8 : 16, 4 + attempt, 0);
+      format.reserved = 10'(1 << (3 * attempt));
+      fills = counts[COUNT_FILL];
+      send(format);
+      wait_idle();
+      format_phase_seen[last_format_accept_phase] = 1;
+      expect_fills(fills, 0, "a format error makes no fill request");
+      if (last_result_error !== 1'b1 || last_result_sums !== '0) fail("format error did not end with res_error and zero sums");
+      check_status(STATUS_FORMAT_ERROR, "after a format error");
+      check_irq(1'b1, "after a format error");
+      axi_write(REG_STATUS, {30'b0, STATUS_FORMAT_ERROR});
+      check_status(2'b00, "after clearing FORMAT_ERROR");
+      check_irq(1'b0, "after clearing FORMAT_ERROR");
+    end
+    if (!format_phase_seen[0] || !format_phase_seen[1]) fail("format errors were not seen on both aclk phases");
+
+    // A format error uses no half and is not the command before the next
+    command = fresh_command(8, 8, 0);
+    second  = fresh_command(8, 8, 1);
+    format  = command;
+    format.reserved = 10'h001;
+    format.tag      = 16'hF000;
+    hits = counts[COUNT_HIT];
+    send(command);
+    send(format);
+    send(second);
+    command.tag++;
+    send(command);
+    wait_idle();
+    if (counts[COUNT_HIT] - hits != 2) fail("a format error disturbed the footprint halves or counted a hit");
+    axi_write(REG_STATUS, 32'h3);
+
+    // IRQ_ENABLE masks each STATUS bit, W1C clears only the bits written
+    axi_write(REG_IRQ_ENABLE, 32'h1);
+    format = fresh_command(8, 2, 0);
+    format.reserved = 10'h3FF;
+    send(format);
+    wait_idle();
+    check_status(STATUS_FORMAT_ERROR, "format error with its interrupt masked");
+    check_irq(1'b0, "format error with its interrupt masked");
+    axi_write(REG_IRQ_ENABLE, 32'h2);
+    check_irq(1'b1, "format error interrupt enabled later");
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+    check_irq(1'b0, "interrupts disabled");
+    axi_write(REG_STATUS, {30'b0, STATUS_FILL_ERROR});
+    check_status(STATUS_FORMAT_ERROR, "W1C of the other bit");
+    axi_write(REG_STATUS, 32'h3, 4'b0000);
+    check_status(STATUS_FORMAT_ERROR, "W1C without byte strobes");
+    command = fresh_command(8, 3, 1);
+    cache_hold = 1;
+    inject_error(request_serial);
+    send(command);
+    wait_accepted();
+    wait_requests(6);
+    cache_hold = 0;
+    wait_idle();
+    check_status(2'b11, "both error bits");
+    axi_write(REG_IRQ_ENABLE, 32'h1);
+    check_irq(1'b1, "fill error interrupt");
+    axi_write(REG_STATUS, {30'b0, STATUS_FILL_ERROR});
+    check_status(STATUS_FORMAT_ERROR, "FILL_ERROR cleared alone");
+    check_irq(1'b0, "FILL_ERROR cleared with only its interrupt enabled");
+    axi_write(REG_STATUS, {30'b0, STATUS_FORMAT_ERROR});
+    check_status(2'b00, "both bits cleared");
+    axi_write(REG_IRQ_ENABLE, 32'h3);
+
+    // A command that finds the failing footprint resident while its fill is
+    // in flight ends with the error too, and the next one fetches again
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      wait_idle();
+      command = fresh_command(8, 8, buffer);
+      second  = fresh_command(8, 8, 0);
+      if (buffer == 0) begin
+        second.ref_x = {command.ref_x[15:3], 3'd6};
+        second.ref_y = command.ref_y;
+      end else begin
+        second.tgt_x = {command.tgt_x[15:3], 3'd1};
+        second.tgt_y = command.tgt_y;
+      end
+      cache_hold = 1;
+      inject_error(request_serial + ((buffer == 0) ? 5 : 13));
+      hits = counts[COUNT_HIT];
+      send(command);
+      send(second);
+      wait_accepted();
+      wait_requests(24);
+      if (counts[COUNT_HIT] - hits != 1) fail("second command did not find the footprint in flight resident");
+      step(3);
+      cache_hold = 0;
+      wait_idle();
+      if (last_result_error !== 1'b1) fail("command that hit a failing fill in flight did not report the error");
+      fills = counts[COUNT_FILL];
+      second.tag++;
+      send(second);
+      wait_idle();
+      expect_fills(fills, 8, "footprint of a failed fill fetched again by a later command");
+      if (last_result_error !== 1'b0) fail("refetched footprint still reports the error");
+      check_status(STATUS_FILL_ERROR, "fill error seen through a resident footprint");
+      axi_write(REG_STATUS, {30'b0, STATUS_FILL_ERROR});
+    end
+
+    // Errors every cycle of a whole fill: the result fails once, the bit is sticky
+    command = fresh_command(16, 16, 1);
+    for (int r = 0; r < 64; r++) inject_error(request_serial + r);
+    send(command);
+    wait_idle();
+    if (last_result_error !== 1'b1) fail("command whose every return failed did not report the error");
+    check_status(STATUS_FILL_ERROR, "after a fill with every return failing");
+    axi_write(REG_STATUS, {30'b0, STATUS_FILL_ERROR});
+    fills = counts[COUNT_FILL];
+    command.tag++;
+    send(command);
+    wait_idle();
+    expect_fills(fills, 64, "both failed footprints fetched again");
+
+    error_clear_sweep();
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // axi
+  // ==========================================================================
+  task automatic same_cycle_write_read(input logic [11:0] address, input logic [31:0] old_value, input logic [31:0] new_value);
+    bit checked;
+    checked = 0;
+    for (int attempt = 0; attempt < 4 && !checked; attempt++) begin
+      write_register(address, old_value);
+      command_hold = 1;
+      step(2);
+      align_aclk();
+      fork
+        axi_write_timed(address, new_value, 4'hF, 0, 0, 0);
+        axi_read_timed(address, attempt / 2, attempt % 2);
+      join
+      step();
+      command_hold = 0;
+      if (last_aw_fire_cycle == last_ar_fire_cycle) begin
+        checked = 1;
+        if (axi_read_value !== old_value) begin
+          fail($sformatf("read in the cycle of a write to 0x%03h returned 0x%08h, not the old 0x%08h", address, axi_read_value, old_value));
+        end
+      end
+    end
+    if (!checked) fail($sformatf("could not place a write and a read of 0x%03h in one cycle", address));
+    expect_register(address, new_value, "after a write and read in one cycle");
+  endtask
+
+  task automatic axi_traffic(input int count);
+    command_t command;
+    command_t repeat_command;
+    repeat_command = fresh_command(8, 8, 0);
+    for (int i = 0; i < count; i++) begin
+      if (i % 3 == 0) begin
+        repeat_command.tag++;
+        command = repeat_command;
+      end else begin
+        command = fresh_command((i % 2 == 0) ? 16 : 8, 1 + i % 16, i % 2);
+      end
+      if (i % 5 == 4) command.reserved = 10'h010;
+      send(command);
+    end
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [11:0] unmapped [12];
+    command_t    command;
+    int unsigned fills;
+    int unsigned hits;
+    unmapped = '{12'h024, 12'h028, 12'h03C, 12'h040, 12'h04C, 12'h08C,
+                 12'h10C, 12'h20C, 12'h40C, 12'h80C, 12'hFFC, 12'h100};
+    watchdog_limit = 30000;
+
+    // Reset values
+    expect_register(REG_CONTROL, 32'h0, "reset value");
+    expect_register(REG_STATUS, 32'h0, "reset value");
+    expect_register(REG_IRQ_ENABLE, 32'h0, "reset value");
+    expect_register(REG_REF_SURFACE, 32'h00, "reset value");
+    expect_register(REG_TGT_SURFACE, 32'h01, "reset value");
+    expect_register(REG_CMD_COUNT, 32'h0, "reset value");
+    expect_register(REG_RESULT_COUNT, 32'h0, "reset value");
+    expect_register(REG_FILL_COUNT, 32'h0, "reset value");
+    expect_register(REG_HIT_COUNT, 32'h0, "reset value");
+
+    // Fields read back, other bits read 0
+    axi_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE fields");
+    axi_write(REG_IRQ_ENABLE, 32'h2);
+    expect_register(REG_IRQ_ENABLE, 32'h2, "IRQ_ENABLE write");
+    write_register(REG_REF_SURFACE, 32'hFFFF_FF5A);
+    expect_register(REG_REF_SURFACE, 32'h5A, "REF_SURFACE fields");
+    write_register(REG_TGT_SURFACE, 32'h1234_5678);
+    expect_register(REG_TGT_SURFACE, 32'h78, "TGT_SURFACE fields");
+    axi_write(REG_CONTROL, 32'hFFFF_FFFC);
+    expect_register(REG_CONTROL, 32'h0, "CONTROL reads 0");
+    write_register(REG_CONTROL, CONTROL_INVALIDATE);
+    expect_register(REG_CONTROL, 32'h0, "CONTROL reads 0 after INVALIDATE");
+    axi_write(REG_STATUS, 32'h3);
+    expect_register(REG_STATUS, 32'h0, "STATUS is not set by a write");
+
+    // Byte strobes, while no footprint is resident
+    write_register(REG_REF_SURFACE, 32'h0000_00A5, 4'b0001);
+    expect_register(REG_REF_SURFACE, 32'hA5, "REF_SURFACE byte 0");
+    write_register(REG_REF_SURFACE, 32'h3C3C_3C3C, 4'b1110);
+    expect_register(REG_REF_SURFACE, 32'hA5, "REF_SURFACE without byte 0");
+    write_register(REG_REF_SURFACE, 32'h0000_003C, 4'b0000);
+    expect_register(REG_REF_SURFACE, 32'hA5, "REF_SURFACE without strobes");
+    write_register(REG_TGT_SURFACE, 32'h3C3C_3C3C, 4'b1110);
+    expect_register(REG_TGT_SURFACE, 32'h78, "TGT_SURFACE without byte 0");
+    write_register(REG_TGT_SURFACE, 32'h0000_00C3, 4'b0001);
+    expect_register(REG_TGT_SURFACE, 32'hC3, "TGT_SURFACE byte 0");
+    axi_write(REG_IRQ_ENABLE, 32'h1, 4'b0000);
+    expect_register(REG_IRQ_ENABLE, 32'h2, "IRQ_ENABLE without strobes");
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0101, 4'b0010);
+    expect_register(REG_IRQ_ENABLE, 32'h2, "IRQ_ENABLE byte 1");
+    axi_write(REG_IRQ_ENABLE, 32'h1, 4'b0001);
+    expect_register(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE byte 0");
+
+    // Address bits 1:0 are ignored
+    expect_register(12'h00D, 32'hA5, "REF_SURFACE at offset 0x00D");
+    expect_register(12'h00E, 32'hA5, "REF_SURFACE at offset 0x00E");
+    expect_register(12'h00F, 32'hA5, "REF_SURFACE at offset 0x00F");
+    write_register(12'h013, 32'h66);
+    expect_register(REG_TGT_SURFACE, 32'h66, "TGT_SURFACE written at 0x013");
+
+    // Unmapped addresses read 0
+    foreach (unmapped[i]) expect_register(unmapped[i], 32'h0, "unmapped address");
+
+    // Counters while they count, then exactly at rest
+    write_register(REG_REF_SURFACE, 32'h00);
+    write_register(REG_TGT_SURFACE, 32'h01);
+    res_ready_mode    = MODE_RANDOM;
+    cache_latency_min = 2;
+    cache_latency_max = 9;
+    start_background_reads();
+    axi_traffic(16);
+    wait_idle();
+    stop_background_reads();
+    res_ready_mode = MODE_ON;
+    check_counters("after traffic");
+
+    // Both footprints of a command count as hits
+    command = fresh_command(16, 4, 1);
+    send(command);
+    wait_idle();
+    hits  = counts[COUNT_HIT];
+    fills = counts[COUNT_FILL];
+    command.tag++;
+    send(command);
+    wait_idle();
+    step(8);
+    axi_read(REG_HIT_COUNT, value);
+    if (value != hits + 2) fail($sformatf("HIT_COUNT went from %0d to %0d for a command with both footprints resident", hits, value));
+    expect_fills(fills, 0, "command with both footprints resident");
+
+    // Writes to unmapped addresses and counters change nothing
+    foreach (unmapped[i]) axi_write(unmapped[i], 32'hFFFF_FFFF);
+    axi_write(REG_CMD_COUNT, 32'h0);
+    axi_write(REG_RESULT_COUNT, 32'h0);
+    axi_write(REG_FILL_COUNT, 32'h0);
+    axi_write(REG_HIT_COUNT, 32'h0);
+    expect_register(REG_IRQ_ENABLE, 32'h1, "after unmapped writes");
+    expect_register(REG_REF_SURFACE, 32'h00, "after unmapped writes");
+    expect_register(REG_TGT_SURFACE, 32'h01, "after unmapped writes");
+    expect_register(REG_STATUS, {30'b0, expected_status}, "after unmapped writes");
+    fills = counts[COUNT_FILL];
+    command.tag++;
+    send(command);
+    wait_idle();
+    expect_fills(fills, 0, "resident footprints after unmapped writes");
+    check_counters("after writes to counters and unmapped addresses");
+
+    // CONTROL without byte 0 neither invalidates nor clears
+    write_register(REG_CONTROL, CONTROL_INVALIDATE | CONTROL_CLEAR_COUNTERS, 4'b1110);
+    fills = counts[COUNT_FILL];
+    command.tag++;
+    send(command);
+    wait_idle();
+    expect_fills(fills, 0, "CONTROL written without byte 0");
+    check_counters("after CONTROL without byte 0");
+
+    // CLEAR_COUNTERS
+    write_register(REG_CONTROL, CONTROL_CLEAR_COUNTERS);
+    expect_register(REG_CMD_COUNT, 32'h0, "CLEAR_COUNTERS");
+    expect_register(REG_RESULT_COUNT, 32'h0, "CLEAR_COUNTERS");
+    expect_register(REG_FILL_COUNT, 32'h0, "CLEAR_COUNTERS");
+    expect_register(REG_HIT_COUNT, 32'h0, "CLEAR_COUNTERS");
+    axi_traffic(7);
+    check_counters("after CLEAR_COUNTERS and traffic");
+    axi_write(REG_STATUS, 32'h3);
+
+    // A write and a read of one register in one cycle
+    same_cycle_write_read(REG_IRQ_ENABLE, 32'h1, 32'h2);
+    same_cycle_write_read(REG_REF_SURFACE, 32'h11, 32'h22);
+    same_cycle_write_read(REG_TGT_SURFACE, 32'h33, 32'h44);
+
+    // Address before data, data before address, held response and data
+    axi_write_timed(REG_IRQ_ENABLE, 32'h3, 4'hF, 0, 5, 0);
+    expect_register(REG_IRQ_ENABLE, 32'h3, "write with data 5 cycles after the address");
+    axi_write_timed(REG_IRQ_ENABLE, 32'h1, 4'hF, 6, 0, 0);
+    expect_register(REG_IRQ_ENABLE, 32'h1, "write with the address 6 cycles after the data");
+    axi_write_timed(REG_IRQ_ENABLE, 32'h2, 4'hF, 0, 0, 7);
+    expect_register(REG_IRQ_ENABLE, 32'h2, "write with the response held 7 cycles");
+    axi_read_timed(REG_IRQ_ENABLE, 2, 6);
+    if (axi_read_value !== 32'h2) fail("read with its data held 6 cycles");
+
+    // A second write waits for the first response
+    align_aclk();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = REG_IRQ_ENABLE;
+    s_axi_wvalid  = 1'b1;
+    s_axi_wdata   = 32'h3;
+    s_axi_wstrb   = 4'hF;
+    s_axi_bready  = 1'b0;
+    for (int t = 0; t < 20 && !aw_fire; t++) astep();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    astep();
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    s_axi_wdata   = 32'h1;
+    for (int t = 0; t < 5; t++) begin
+      astep();
+      if (aw_fire || w_fire) fail("second write accepted while the first response waits");
+    end
+    s_axi_bready = 1'b1;
+    for (int t = 0; t < 20 && !aw_fire; t++) astep();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    for (int t = 0; t < 20 && !b_fire; t++) astep();
+    s_axi_bready = 1'b0;
+    expect_register(REG_IRQ_ENABLE, 32'h1, "second of two back-to-back writes");
+
+    // A second read waits for the first data
+    align_aclk();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = REG_IRQ_ENABLE;
+    s_axi_rready  = 1'b0;
+    for (int t = 0; t < 20 && !ar_fire; t++) astep();
+    s_axi_araddr = REG_TGT_SURFACE;
+    for (int t = 0; t < 5; t++) begin
+      astep();
+      if (ar_fire) fail("second read accepted while the first data waits");
+    end
+    if (s_axi_rdata !== 32'h1) fail("held read data is not IRQ_ENABLE");
+    s_axi_rready = 1'b1;
+    for (int t = 0; t < 20 && !ar_fire; t++) astep();
+    s_axi_arvalid = 1'b0;
+    for (int t = 0; t < 20 && !r_fire; t++) astep();
+    if (s_axi_rdata !== 32'h44 && last_read_data !== 32'h44) fail("second of two back-to-back reads");
+    s_axi_rready = 1'b0;
+
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+    write_register(REG_REF_SURFACE, 32'h00);
+    write_register(REG_TGT_SURFACE, 32'h01);
+  endtask
+
+  // ==========================================================================
+  // reset_core
+  // ==========================================================================
+  task automatic core_reset_release(output longint release_cycle);
+    set_core_reset(1'b1);
+    release_cycle = cycle;
+  endtask
+
+  task automatic test_reset_core();
+    command_t command;
+    command_t resident;
+    command_t    format;
+    longint      release_cycle;
+    longint      waited;
+    int unsigned fills;
+
+    watchdog_limit    = 30000;
+    cache_latency_min = 10;
+    cache_latency_max = 10;
+
+    write_register(REG_IRQ_ENABLE, 32'h3);
+    write_register(REG_REF_SURFACE, 32'h21);
+    write_register(REG_TGT_SURFACE, 32'h42);
+
+    // Resident footprints and a sticky format error
+    resident = make_command(16'h3003, 16'h0500, 16'h3105, 16'h0510, 16, 8, 0, 16'h7000);
+    send(resident);
+    format = fresh_command(8, 8, 0);
+    format.reserved = 10'h200;
+    send(format);
+    wait_idle();
+    check_irq(1'b1, "format error before the core reset");
+
+    // Traffic with a result held and fills outstanding
+    res_ready_mode = MODE_OFF;
+    for (int i = 0; i < 10; i++) begin
+      if (i % 3 == 0) begin
+        command = resident;
+        command.tgt_y = 16'h0600 + 16'(i);
+        command.tag   = 16'h7100 + 16'(i);
+      end else begin
+        command = fresh_command((i % 2 == 0) ? 16 : 8, 16, i % 2);
+      end
+      send(command);
+    end
+    waited = 0;
+    while (!(res_valid === 1'b1 && cache_queue.size() > 0 && expected_results.size() >= 3)) begin
+      step();
+      waited++;
+      if (waited > 3000) fatal("reset_core: traffic never reached a held result with fills outstanding");
+    end
+    step(3);
+
+    // Core reset alone
+    wait_fraction(0.3, period_ns);
+    set_core_reset(1'b0);
+    command_queue.delete();
+    command_flush  = 1;
+    res_ready_mode = MODE_ON;
+    step(2);
+    expect_register(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE kept through the core reset");
+    expect_register(REG_REF_SURFACE, 32'h21, "REF_SURFACE kept through the core reset");
+    expect_register(REG_TGT_SURFACE, 32'h42, "TGT_SURFACE kept through the core reset");
+    expect_register(REG_STATUS, 32'h0, "STATUS in the core reset");
+    expect_register(REG_CMD_COUNT, 32'h0, "CMD_COUNT in the core reset");
+    expect_register(REG_RESULT_COUNT, 32'h0, "RESULT_COUNT in the core reset");
+    expect_register(REG_FILL_COUNT, 32'h0, "FILL_COUNT in the core reset");
+    expect_register(REG_HIT_COUNT, 32'h0, "HIT_COUNT in the core reset");
+    check_irq(1'b0, "irq after STATUS was cleared by the core reset");
+
+    // Release, with a command and an AXI read in the first cycle after the
+    // synchronizer, which releases on the second clk edge
+    core_reset_release(release_cycle);
+    command = resident;
+    command.tag = 16'h7200;
+    fills = counts[COUNT_FILL];
+    send_not_before(command, release_cycle + 2);
+    step(2);
+    fork
+      axi_read_timed(REG_CMD_COUNT, 0, 0);
+    join_none
+    wait_accepted();
+    $display("first command after rst_n rose accepted at clk edge %0d after the release", last_cmd_accept_cycle - release_cycle);
+    if (last_cmd_accept_cycle - release_cycle < 3) fail("command accepted before the core synchronizer released");
+    wait_idle();
+    expect_fills(fills, 32, "footprints resident before the core reset fetched again");
+    check_counters("after the core reset");
+    check_status(2'b00, "after the core reset");
+
+    // Normal traffic afterwards
+    for (int i = 0; i < 8; i++) begin
+      command = (i % 2 == 0) ? resident : fresh_command((i % 4 == 1) ? 16 : 8, 1 + 2 * i, i % 2);
+      command.tag = 16'h7300 + 16'(i);
+      send(command);
+    end
+    wait_idle();
+    check_counters("traffic after the core reset");
+    write_register(REG_REF_SURFACE, 32'h00);
+    write_register(REG_TGT_SURFACE, 32'h01);
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // reset_axi
+  // ==========================================================================
+  task automatic test_reset_axi();
+    command_t command;
+    command_t warm;
+    longint   release_cycle;
+    longint   waited;
+    longint   fall_cycle;
+    int       accepted;
+
+    watchdog_limit    = 30000;
+    cache_latency_min = 8;
+    cache_latency_max = 8;
+
+    // The reference surface stays at its reset value, so a reference that is
+    // fetched again after the reset shows that the tags were cleared.
+    write_register(REG_IRQ_ENABLE, 32'h3);
+    write_register(REG_TGT_SURFACE, 32'h44);
+    command = fresh_command(8, 8, 0);
+    command.reserved = 10'h100;
+    send(command);
+    wait_idle();
+    check_irq(1'b1, "format error before the AXI reset");
+
+    // Long commands with a resident reference keep the core busy
+    warm = make_command(16'h5002, 16'h0700, 16'h5104, 16'h0710, 16, 16, 1, 16'h8000);
+    send(warm);
+    wait_idle();
+    for (int i = 0; i < 5; i++) begin
+      command = warm;
+      command.tgt_y = 16'h0720 + 16'(i);
+      command.tag   = 16'h8001 + 16'(i);
+      send(command);
+    end
+    wait_accepted();
+    step(3);
+
+    // A write response and read data held when aresetn falls
+    fork
+      axi_write_timed(REG_IRQ_ENABLE, 32'h0, 4'hF, 0, 0, 40);
+      axi_read_timed(REG_TGT_SURFACE, 0, 40);
+    join_none
+    waited = 0;
+    while (!(s_axi_bvalid === 1'b1 && s_axi_rvalid === 1'b1 && aclk === 1'b1)) begin
+      step();
+      waited++;
+      if (waited > 200) fatal("reset_axi: no held write response and read data");
+    end
+    if (expected_results.size() < 2 || cache_queue.size() == 0) fail("reset_axi: the core was idle when aresetn fell");
+    wait_fraction(0.3, 2.0 * period_ns);
+    set_axi_reset(1'b0);
+    fall_cycle = cycle;
+    step(5);
+
+    // Commands accepted in the AXI reset use the reset surfaces. The first
+    // reuses the resident reference, which must be fetched again.
+    command = warm;
+    command.tgt_y = 16'h0730;
+    command.tag   = 16'h8010;
+    send(command);
+    for (int i = 0; i < 3; i++) begin
+      command = fresh_command(16, 16, i % 2);
+      send(command);
+    end
+    astep(12);
+    accepted = counts[COUNT_CMD];
+    if (last_cmd_accept_cycle <= fall_cycle) fail("reset_axi: no command was accepted during the AXI reset");
+
+    // Release, and access the AXI port in its first cycle
+    align_aclk();
+    set_axi_reset(1'b1);
+    release_cycle = cycle;
+    astep(2);
+    fork
+      axi_write_timed(REG_IRQ_ENABLE, 32'h2, 4'hF, 0, 0, 0);
+      axi_read_timed(REG_TGT_SURFACE, 0, 0);
+    join
+    if (!axi_write_ok || !axi_read_ok) fail("AXI access in the first cycle after the AXI reset did not complete");
+    if (axi_read_value !== 32'h01) fail($sformatf("TGT_SURFACE reads 0x%08h after the AXI reset", axi_read_value));
+    $display("first AXI write after aresetn rose accepted at clk edge %0d after the release", last_aw_fire_cycle - release_cycle);
+    if (last_aw_fire_cycle - release_cycle < 6) fail("AXI write accepted before the AXI synchronizer released");
+
+    wait_idle();
+    expect_register(REG_REF_SURFACE, 32'h00, "REF_SURFACE after the AXI reset");
+    expect_register(REG_IRQ_ENABLE, 32'h2, "IRQ_ENABLE written after the AXI reset");
+    check_status(STATUS_FORMAT_ERROR, "STATUS kept through the AXI reset");
+    check_irq(1'b1, "irq after the AXI reset with FORMAT_ERROR enabled again");
+    check_counters("counters kept through the AXI reset");
+
+    // Footprints allocated after the release are resident as usual
+    command = fresh_command(8, 8, 1);
+    send(command);
+    command.tag++;
+    send(command);
+    wait_idle();
+    axi_write(REG_STATUS, 32'h3);
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // reset_edges
+  // ==========================================================================
+  function automatic bit core_channel_open(int channel);
+    case (channel)
+      0:       return cmd_valid === 1'b1 && cmd_ready === 1'b1;
+      1:       return res_valid === 1'b1 && res_ready === 1'b1;
+      2:       return fill_req_valid === 1'b1 && fill_req_ready === 1'b1;
+      default: return fill_rsp_valid === 1'b1 && fill_rsp_ready === 1'b1;
+    endcase
+  endfunction
+
+  function automatic bit axi_channel_open(int channel);
+    case (channel)
+      0:       return s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_awready === 1'b1;
+      1:       return s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
+      2:       return s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1;
+      default: return s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1;
+    endcase
+  endfunction
+
+  task automatic core_reset_against(input int channel, input real fraction);
+    longint release_cycle;
+    bit     caught;
+    string  names [4];
+    names = '{"cmd", "res", "fill_req", "fill_rsp"};
+
+    start_background_reads();
+    for (int i = 0; i < 8; i++) send(fresh_command((i % 2 == 0) ? 16 : 8, 4 + i, i % 2));
+    caught = 0;
+    for (int t = 0; t < 3000 && !caught; t++) begin
+      step();
+      wait_fraction(fraction, period_ns);
+      if (core_channel_open(channel)) begin
+        $display("rst_n asserted %0d%% into a cycle with %s open (cmd %b%b res %b%b fill_req %b%b fill_rsp %b%b arvalid %b)",
+                 int'(fraction * 100.0), names[channel], cmd_valid, cmd_ready, res_valid, res_ready,
+                 fill_req_valid, fill_req_ready, fill_rsp_valid, fill_rsp_ready, s_axi_arvalid);
+        set_core_reset(1'b0);
+        command_queue.delete();
+        command_flush = 1;
+        caught = 1;
+      end
+    end
+    if (!caught) begin
+      fail($sformatf("could not catch the %s channel open for a core reset", names[channel]));
+      stop_background_reads();
+      return;
+    end
+    step(4);
+    core_reset_release(release_cycle);
+    send_not_before(fresh_command(8, 8, 1), release_cycle + 2);
+    wait_idle();
+    stop_background_reads();
+    if (last_cmd_accept_cycle - release_cycle < 3) fail("command accepted before the core synchronizer released");
+    check_counters($sformatf("after a core reset against %s", names[channel]));
+  endtask
+
+  task automatic axi_reset_against(input int channel, input real fraction);
+    bit       caught;
+    string    names [4];
+    command_t format;
+    names = '{"aw/w", "ar", "b", "r"};
+
+    // A sticky bit that an AXI transfer completed in reset would clear
+    format = fresh_command(8, 2, 0);
+    format.reserved = 10'h004;
+    send(format);
+    wait_idle();
+    step(10);
+
+    for (int i = 0; i < 8; i++) send(fresh_command((i % 2 == 0) ? 16 : 8, 8 + i, i % 2));
+    align_aclk();
+    fork
+      case (channel)
+        0:       axi_write_timed(REG_STATUS, {30'b0, STATUS_FORMAT_ERROR}, 4'hF, 0, 0, 0);
+        1:       axi_read_timed(REG_IRQ_ENABLE, 0, 0);
+        2:       axi_write_timed(REG_IRQ_ENABLE, 32'h3, 4'hF, 0, 0, 0);
+        default: axi_read_timed(REG_REF_SURFACE, 0, 0);
+      endcase
+    join_none
+    caught = 0;
+    for (int t = 0; t < 200 && !caught; t++) begin
+      if (t > 0) astep();
+      wait_fraction(fraction, 2.0 * period_ns);
+      if (axi_channel_open(channel)) begin
+        $display("aresetn asserted %0d%% into an aclk cycle with %s open (cmd_valid %b fill_req_ready %b fill_rsp_valid %b res_ready %b)",
+                 int'(fraction * 100.0), names[channel], cmd_valid, fill_req_ready, fill_rsp_valid, res_ready);
+        set_axi_reset(1'b0);
+        caught = 1;
+      end
+    end
+    if (!caught) fail($sformatf("could not catch the AXI %s channel open for an AXI reset", names[channel]));
+    astep(4);
+
+    // Release, then a write and a read in the first aclk cycle
+    align_aclk();
+    set_axi_reset(1'b1);
+    astep(2);
+    fork
+      axi_write_timed(REG_IRQ_ENABLE, 32'h0, 4'hF, 0, 0, 0);
+      axi_read_timed(REG_TGT_SURFACE, 0, 0);
+    join
+    if (!axi_write_ok || !axi_read_ok) fail("AXI access in the first cycle after the AXI reset did not complete");
+    wait_idle();
+    check_status(STATUS_FORMAT_ERROR, $sformatf("STATUS after an AXI reset against %s", names[channel]));
+    check_counters($sformatf("after an AXI reset against %s", names[channel]));
+    axi_write(REG_STATUS, 32'h3);
+  endtask
+
+  task automatic test_reset_edges();
+    watchdog_limit    = 40000;
+    cache_latency_min = 6;
+    cache_latency_max = 6;
+
+    for (int channel = 0; channel < 4; channel++) begin
+      core_reset_against(channel, 0.3);
+      core_reset_against(channel, 0.7);
+    end
+
+    for (int channel = 0; channel < 4; channel++) begin
+      axi_reset_against(channel, (channel % 2 == 0) ? 0.3 : 0.7);
+    end
+  endtask
