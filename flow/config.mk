@@ -44,13 +44,14 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ============================================================================
 
-# The outline follows the netlist until RTL freeze. The frozen outline is
-# then written here as DIE_AREA and CORE_AREA, which the script keeps.
+# The outline followed the netlist until RTL freeze. The frozen outline of
+# run 010, sized from 3,379 um2 of cells and 12,449 um2 of SRAMs at 50%,
+# is kept here and the script takes it as given.
 export OUTLINE_UTILIZATION  = 0.50
 export OUTLINE_ASPECT       = 1.30
 export OUTLINE_MARGIN       = 2.16
-export DIE_AREA            ?=
-export CORE_AREA           ?=
+export DIE_AREA            ?= 0 0 208.170 160.110
+export CORE_AREA           ?= 2.160 2.160 206.010 157.950
 
 # Taps, repair and the clock tree add about ten points; a missed clock adds
 # more, which the floorplan check then reports.
