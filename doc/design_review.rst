@@ -101,7 +101,10 @@ Bench runs are named by their plusargs in design.json.
      - high
      - Channels of about 24 um (band about 70% full) and a middle column of
        about 20 um over the full SRAM height.
-     - Floorplan check in CI, placement run and the slice placement report.
+     - Floorplan check in CI. Run 010: channels of 25 um, middle of
+       20.5 um, slice report with 1,856 registers at 0 um from their sites.
+       Global routing still overflows by 92 tracks at the slice columns,
+       which detailed routing clears.
    * - 10
      - The seven columns took exactly the 213 um core width, with no room
        for halos, while the outline follows the synthesized area.
@@ -110,7 +113,8 @@ Bench runs are named by their plusargs in design.json.
        floorplan script derives the widths from the outline and stops if
        the columns do not fit. Fallback: reference B and target B back to
        back with the lanes in the band above.
-     - Floorplan check in CI on every landing.
+     - Floorplan check in CI on every landing, and its self-test with a
+       turned SRAM. Run 010: the columns fit a core of 203.85 um.
    * - 11
      - The SRAM model charges 1.345 pJ per clock edge, and sign-off adds the
        specified 2 mW on top, so an ungated grid plan under-counts SRAM
@@ -118,4 +122,5 @@ Bench runs are named by their plusargs in design.json.
      - medium
      - SRAM clocks are gated by their chip enables, and the grid is sized
        for the model's power plus 2 mW per SRAM.
-     - Sign-off power and ir checks of the first full pass.
+     - Sign-off power and ir checks, run 010: 41.4 mW at the workload and
+       1.07% static drop.

@@ -292,6 +292,25 @@ stays.
    * - Utilization after placement
      - 52.5%, taps included
 
+The RTL was frozen at commit cd08955, after the sign-off of run 010, and
+the outline of that run is fixed in the flow settings. The table gives the
+frozen outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Die
+     - 208.170 x 160.110 um, 33,330 um\ :sup:`2`, aspect 1.300
+   * - Core
+     - 203.850 x 155.790 um at a margin of 2.16 um
+   * - Starting utilization
+     - 49.8% (3,379 um\ :sup:`2` of cells and 12,449 um\ :sup:`2` of SRAMs)
+
+Later RTL changes need a reason from a report, a review or a failing test.
+
 5.2 Columns
 -----------
 

@@ -6,34 +6,55 @@ wide, 1 to 16 rows) and returns the four per-channel sums of absolute or
 squared differences, exactly. It is one hard macro on ASAP7 at 1.06 GHz
 with eight 64x256 SRAMs, instantiated four times by the SoC.
 
-![Layout of baeza_bms after placement](doc/images/layout.png)
+![Layout of baeza_bms after routing](doc/images/layout.png)
 
-*Placed layout of run 001 (commit ce52d8b): reference buffer on the west,
-target buffer on the east, lanes in the middle column.*
+*Routed layout of run 011: reference buffer on the west, target buffer on
+the east, lanes, adder trees and accumulators in the middle column, the
+fill capture along the south edge.*
 
-**Status: not signed off.** The block is placed with timing inside 5% of
-the period. Clock tree, routing, GDS and the full sign-off run are open.
+**Status: SIGNOFF PASS** in run 011 (commit 09d2231), the whole sign-off
+of a rebuild from an empty build folder, with the project's own checks
+passing. The RTL and the outline are frozen. What remains open is listed
+below the table.
 
 ## Targets and results
 
-Each figure names the run that made it; runs are listed in `runs/`.
+Each figure names the run that made it; runs are listed in `runs/`, and
+sign-off's figures of run 011 are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` at SS | 943 ps | -9.4 ps WNS after placement, ideal clock | 001 |
-| AXI clock `aclk` | 1886 ps | met after placement | 001 |
-| Hold at FF | met | open (no clock tree yet) | |
-| Latency, 8x8 resident | at most 22 cycles | 19 cycles | bench `test=workload` |
-| Interval, 8x8 stream | at most 8 cycles | 8.00 | bench `test=workload` |
-| Interval, 16x16 stream | at most 32 cycles | 32.00 | bench `test=workload` |
-| Interval, mixed stream | reported | 31.23 | bench `test=workload` |
+| Core clock `clk`, setup at SS | 943 ps | +15.7 ps slack | 011 |
+| AXI clock `aclk`, setup at SS | 1886 ps | +152.8 ps slack (flow) | 011 |
+| Hold at SS, TT and FF | met | +20.8, +11.7, +4.9 ps | 011 |
+| Scan shift at 200 MHz | met | +587.4 ps setup at SS | 011 |
+| Latency, 8x8 resident | at most 22 cycles | 19 cycles | 011 (bench `test=workload`) |
+| Interval, 8x8 stream | at most 8 cycles | 8.00 | 011 (bench `test=workload`) |
+| Interval, 16x16 stream | at most 32 cycles | 32.00 | 011 (bench `test=workload`) |
+| Interval, mixed stream | reported | 32.00 | 011 (bench `test=workload`) |
 | Texels per pass | 4 to 8 | 8 | RTL parameter |
-| Placed cells | about 50,000 (estimate) | 28,491 | 001 |
-| Outline | 1.3:1, 50% start | 207.792 x 159.840 um, 1.300, 52.5% | 001 |
-| SLVT share | at most 25% | 0% | 001 |
-| Signal layers | M1 to M7 | M2 to M7 set, not yet routed | 001 |
-| Static IR drop | at most 3% per rail | open | |
-| Slice displacement | at most 2 um | 0 um after placement | 001 |
+| Placed cells | about 50,000 (plan estimate, corrected) | 28,826 | 011 |
+| Outline | 1.3:1, 50% start | 208.170 x 160.110 um, 1.300, 49.8% start | 010 |
+| Utilization after routing | | 53.4% | 011 |
+| SLVT share | at most 25% | 0% | 011 |
+| Signal layers | M1 to M7 | M2 to M7 | 011 |
+| Static IR drop, SRAMs at 2 mW | at most 3% per rail | 1.07% (estimate) | 011 |
+| Slice displacement after routing | at most 2 um | 0 um, 0 bit-order breaks | 011 |
+| Router and DRC markers | none | 0 and 0 | 011 |
+
+Open and unchecked items:
+
+- Global routing ends with 92 tracks of overflow on single gcell edges at
+  the slice columns of the read bands. Detailed routing clears them with no
+  marker, but routing went ahead against the rule of starting it only
+  without overflow (run 010).
+- Hold at FF has 4.9 ps of margin.
+- The SRAM has a typical-only timing view and no power model beyond its
+  Liberty, so paths through it, power and IR drop are estimates.
+- Flat timing across a hierarchy does not apply: the block is one flat
+  level.
+- Mutant survivors that no test can reach are listed in `runs/` with
+  their reason; the rest are answered by tests.
 
 ## Build
 
