@@ -10,6 +10,10 @@ SHELL := /bin/bash
 TOP     := baeza_bms
 SIGNOFF := signoff run signoff/$(TOP).toml
 
+# Installed flow scripts and kits, where the environment does not name them
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
 include tools/tools.mk
 include mk/synth.mk
 include mk/flow.mk

@@ -58,7 +58,8 @@ Pins are placed by interface. The table lists the edges.
      - ``clk``, ``rst_n`` (centre), ``aclk``, ``aresetn``, ``s_axi_*``,
        ``irq``
 
-Signal pins are on M4 to M7 within the M1 to M7 signal stack. The block's
+Signal pins are on M4 along the west edge and on M5 along the north and
+south edges, within the M1 to M7 signal stack. The block's
 supply pins are VDD and VSS on M9. M8 and M9 above the block carry its own
 grid only.
 
@@ -73,23 +74,32 @@ must leave the block's share free.
 6 Views
 =======
 
-The hand-off views are listed below. They are built by ``make views``.
+The hand-off views are built by ``make views`` from the routed database
+into ``build/baeza_bms/views``. The table lists them.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - full layout with the SRAM abstracts merged
-   * - LEF
+   * - ``baeza_bms.gds``
+     - full layout; the eight ``fakeram7_64x256`` are references to empty
+       cells, to be replaced by the SRAM layout at the SoC's merge
+   * - ``baeza_bms.lef``
      - abstract with pins and obstructions
-   * - Liberty
-     - timing models at SS and FF, each written with one corner loaded
-   * - Netlist
-     - final Verilog netlist
-   * - SPEF
-     - parasitics at each corner
-   * - SDC
-     - the functional and shift constraints
+   * - ``baeza_bms_ss.lib``, ``baeza_bms_ff.lib``
+     - timing models at SS and FF, each written in a session with only its
+       corner loaded, from the functional constraints without the driving
+       cells
+   * - ``baeza_bms.v``
+     - final netlist, scan chains stitched
+   * - ``baeza_bms_ss.spef``, ``baeza_bms_ff.spef``
+     - parasitics; ASAP7 has one set of extraction rules, so both are equal
+   * - ``func.sdc``, ``shift.sdc``
+     - the functional and shift constraints of the block
+
+Paths through the SRAMs rest on their typical-only timing view and are
+estimates. The scan chains are listed in ``scan_chains.rpt`` beside the
+flow's reports, eight chains of up to 828 flip-flops, which invert at
+every stage because the scan flip-flops have only an inverted output.
