@@ -108,8 +108,9 @@ picture:
 # Self-test of the own checks
 # ============================================================================
 
-# Each own check runs once on a broken copy of the routed layout and must
-# fail there; a check that passes a broken input fails this target.
+# Each own check runs once on a broken copy of the routed layout, and the
+# clock report on the placed database, which has no tree, and each must
+# fail there. A check that passes a broken input fails this target.
 SELFTEST := build/selftest
 
 .PHONY: check-selftest
@@ -126,4 +127,7 @@ check-selftest:
 	! python3 scripts/scan_shift_sim.py --netlist $(SELFTEST)/bad_chain.v \
 	  --chains $(FLOW_RESULTS)/scan_chains.tsv --work $(SELFTEST)/scan \
 	  --command '$(SIM_RUN) -f {filelist} --top {top}' > $(SELFTEST)/scan.txt
+	! FLOW_VARS=$(FLOW_VARS).tcl FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_SDC=$(abspath $(FLOW_SDC)) \
+	  FLOW_CORNER=slow FLOW_REPORT=$(SELFTEST)/clocks.txt \
+	  $(PNR_EXE) -no_init -exit flow/clock_report.tcl > $(SELFTEST)/clocks.log 2>&1
 	@echo "check-selftest: every own check failed on its broken input"
