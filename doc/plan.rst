@@ -334,6 +334,11 @@ beyond the four SRAM columns is shared 22:22:18. In run 001 this gave
 channels of 24.96 and 25.02 um, a middle column of 20.48 um and a read band
 of 24.65 um, with the SRAM columns 40% of the way up the spare height.
 
+After routing in run 011, standard cells fill 71.0% of the reference
+channel's read band, 72.1% of the target channel's and 67.4% of the middle
+column over the same height (``make read-band``), against the plan's
+target of about 70%.
+
 The slice script places the read, rotate, difference and accumulator
 registers (1,856 in all) in bit order beside the ``rd_out`` pins and fixes
 them before the rest of the logic is placed. The capture registers are left

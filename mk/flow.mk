@@ -96,9 +96,16 @@ final: $(FLOW_RESULTS)/1_2_yosys.v
 # Post-route checks
 # ============================================================================
 
-.PHONY: route-checks slice-report scan-shift vt-share utilization clock-report
+.PHONY: route-checks slice-report scan-shift vt-share utilization clock-report read-band
 
-route-checks: slice-report scan-shift vt-share utilization clock-report
+route-checks: slice-report scan-shift vt-share utilization clock-report read-band
+
+# Cell use of the read bands in the channels and the middle column
+read-band:
+	FLOW_VARS=$(FLOW_VARS).tcl FLOW_DEF=$(FLOW_RESULTS)/5_2_route.def \
+	  FLOW_REPORT=$(FLOW_REPORTS)/read_band.txt \
+	  $(FLOW_VIEWER) -no_init -no_splash -exit flow/read_band_report.tcl
+	cat $(FLOW_REPORTS)/read_band.txt
 
 slice-report:
 	python3 flow/slice_report.py --sites $(FLOW_RESULTS)/slice_sites.tsv \
