@@ -284,6 +284,11 @@ rises. While a domain is in reset, and from the moment its reset pin falls,
 none of its ports completes a transfer: its ready and valid outputs are 0.
 The first cycle after the synchronizer releases may carry a transfer.
 
+In test mode (``scan_mode`` at 1, ``scan_en`` at 0 for capture) the
+synchronizers are bypassed and each reset pin acts on its domain directly.
+The domain is in reset while its pin is 0, and its ports may complete a
+transfer at the first rising edge of its clock at which the pin is 1.
+
 The table lists what each reset alone does.
 
 ===================  ================================================================
@@ -297,7 +302,9 @@ Reset                Effect
                      values, clears every footprint tag, holds every ``s_axi_*`` ready
                      and valid output at 0 and ``irq`` at 0. Commands, fills and
                      results go on, and commands accepted meanwhile use the reset
-                     surfaces. ``STATUS`` and the counters keep their values.
+                     surfaces. The tags are cleared at every ``clk`` edge while
+                     the reset lasts, so no footprint fetched then stays
+                     resident. ``STATUS`` and the counters keep their values.
 ===================  ================================================================
 
 9 Ordering where requests meet
@@ -325,6 +332,17 @@ Counter read while it counts                          The read returns the count
 Surface write against a queued command                Queued commands keep the surfaces they latched.
                                                       The tags of that buffer are cleared, so a command
                                                       accepted after the write response fetches again.
+Surface write or ``INVALIDATE`` against a command     Let W be the write handshake edge and C the
+accepted near it                                      command handshake edge. The register changes at W
+                                                      and the tags are cleared at the ``clk`` edge W+1. A
+                                                      command with C at or after W uses the new surface.
+                                                      Its residency is decided at C+1 against the tags
+                                                      as they stand before that edge, and a tag that it
+                                                      writes at C+1 is cleared if C+1 is at or before
+                                                      W+1 and stays if C+1 is later. So a command with C
+                                                      = W may find resident a footprint that the write
+                                                      then clears, and a command with C after W fetches
+                                                      its footprints, which then stay resident.
 ``INVALIDATE`` against a fill in flight               The fill completes and its commands use it; only
                                                       later commands see the cleared tags.
 ``rst_n`` alone in mid-traffic                        Section 8. Nothing in flight survives.
