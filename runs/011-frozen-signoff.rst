@@ -93,3 +93,42 @@ What stays open is listed in the README: 92 tracks of global-route overflow
 that detailed routing clears, a hold margin of 4.9 ps at FF, and the SRAM
 timing and power, which rest on the typical-only SRAM model and are
 estimates.
+
+Excerpts of the own reports of this run follow. The slice report
+(``make slice-report`` on the final DEF):
+
+.. code-block:: none
+
+   registers          1856
+   max displacement   0.000 um (-)
+   over 2.0 um          0
+   bit order breaks   0
+   PASS
+
+The clock report at each corner (``make clock-report``, latencies in ps):
+
+.. code-block:: none
+
+   corner clock  sinks      min     mean      max    skew  verdict
+   slow   clk     5794    299.5    320.4    357.6    58.1  PASS
+   slow   aclk      63    331.2    334.2    337.8     6.7  PASS
+   slow   mean latency clk minus aclk: -13.8 ps  PASS
+   fast   clk     5794    152.6    167.2    178.1    25.5  PASS
+   fast   aclk      63    170.4    173.2    174.7     4.3  PASS
+   fast   mean latency clk minus aclk: -6.0 ps  PASS
+
+The SRAM clock pins arrive 40 to 84 ps ahead of the flip-flop mean at SS,
+on purpose, so that the SRAM outputs leave early for the read registers.
+The scan chains (``scan_chains.rpt``):
+
+.. code-block:: none
+
+   chain domain   length  invert
+   0     clk         828      no
+   1     clk         828      no
+   2     clk         828      no
+   3     clk         827     yes
+   4     clk         827     yes
+   5     clk         827     yes
+   6     clk         827     yes
+   7     aclk         61     yes
