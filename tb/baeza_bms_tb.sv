@@ -245,6 +245,8 @@ module baeza_bms_tb;
   // ==========================================================================
   drive_mode_t       res_ready_mode = MODE_ON;
   int                res_ready_percent = 70;
+  int                res_ready_stretch_percent = 0;
+  int                res_ready_stretches = 0;
   int                res_ready_run = 0;
   bit                res_ready_level = 1;
   drive_mode_t       request_ready_mode = MODE_ON;
@@ -260,6 +262,7 @@ module baeza_bms_tb;
   bit                command_hold = 0;
   bit                command_flush = 0;
   bit                input_noise = 0;
+  bit                error_return_hold = 0;
   queued_command_t   command_queue [$];
   cache_entry_t      cache_queue [$];
   bit                error_at [longint];
@@ -278,6 +281,10 @@ module baeza_bms_tb;
     end
     if (command_queue.size() == 0 || command_hold) return;
     if (cycle < command_queue[0].not_before) return;
+
+    // No new command near a failing return, whose tag clear has no fixed edge
+    if (error_return_hold && ((fill_rsp_valid === 1'b1 && fill_rsp_error === 1'b1) ||
+                              cycle <= last_error_return_cycle + 4)) return;
     if (command_queue[0].gap > 0) begin
       command_queue[0].gap = command_queue[0].gap - 1;
       return;
@@ -291,6 +298,14 @@ module baeza_bms_tb;
       MODE_ON:  res_ready = 1'b1;
       MODE_OFF: res_ready = 1'b0;
       default: begin
+        // A long low stretch fills the result registers and stalls the
+        // compare pipeline with commands still in it.
+        if (res_ready_run == 0 && res_ready_stretch_percent > 0 &&
+            random_chance(STREAM_RESULT, res_ready_stretch_percent)) begin
+          res_ready_level = 0;
+          res_ready_run   = random_range(STREAM_RESULT, 20, 80);
+          if (expected_results.size() >= 2) res_ready_stretches++;
+        end
         if (res_ready_run == 0) begin
           res_ready_level = random_chance(STREAM_RESULT, res_ready_percent);
           res_ready_run   = random_range(STREAM_RESULT, 1, res_ready_level ? 12 : 7);
@@ -332,6 +347,11 @@ module baeza_bms_tb;
     fill_rsp_valid = 1'b1;
     fill_rsp_data  = fill_word(cache_queue[0].surface, cache_queue[0].x, cache_queue[0].y);
     fill_rsp_error = error_at.exists(cache_queue[0].serial);
+
+    // A failing return is sent clean while a command of the same footprint
+    // waits, because it could be accepted in the cycles where the tag clear
+    // lands.
+    if (error_return_hold && fill_rsp_error && waiting_command_uses(cache_queue[0].fill)) fill_rsp_error = 1'b0;
   endfunction
 
   initial begin : input_driver
@@ -394,6 +414,8 @@ module baeza_bms_tb;
   longint            status_event_cycle = 0;
   longint            irq_event_cycle = 0;
   bit                status_unknown = 0;
+  longint            tag_clear_cycle [2] = '{-100, -100};
+  bit                test_mode = 0;
 
   // Windows in which the outcome of an accepted command is not fixed
   bit                tag_write_open = 0;
@@ -492,7 +514,7 @@ module baeza_bms_tb;
 
     // Outcome windows around register writes and resets
     if (tag_write_open || cycle == tag_write_end) begin
-      fail("bench timing: command accepted while a surface, INVALIDATE or CLEAR_COUNTERS write was in progress");
+      fail("bench timing: command accepted while a CLEAR_COUNTERS write was in progress");
     end
     ref_key = footprint_of(shadow_ref_surface, command.ref_x, command.ref_y, command.wide, command.height_m1);
     tgt_key = footprint_of(shadow_tgt_surface, command.tgt_x, command.tgt_y, command.wide, command.height_m1);
@@ -554,6 +576,19 @@ module baeza_bms_tb;
     failed_cycle[buffer] = cycle;
   endfunction
 
+  function automatic bit waiting_command_uses(int fill);
+    command_t   command;
+    footprint_t key;
+    if (fill < 0 || cmd_valid !== 1'b1 || cmd_fire) return 0;
+    command = cmd_data;
+    if (fill_buffer[fill % FILL_SLOTS] == 0) begin
+      key = footprint_of(shadow_ref_surface, command.ref_x, command.ref_y, command.wide, command.height_m1);
+    end else begin
+      key = footprint_of(shadow_tgt_surface, command.tgt_x, command.tgt_y, command.wide, command.height_m1);
+    end
+    return key == fill_key[fill % FILL_SLOTS];
+  endfunction
+
   function automatic void model_core_reset();
     expected_results.delete();
     expected_requests.delete();
@@ -605,18 +640,28 @@ module baeza_bms_tb;
 
   function automatic void note_tag_write();
     if (last_cmd_accept_cycle >= cycle - 1) begin
-      fail("bench timing: surface, INVALIDATE or CLEAR_COUNTERS write accepted right after a command");
+      fail("bench timing: CLEAR_COUNTERS write accepted right after a command");
     end
     tag_write_open = 1;
+  endfunction
+
+  // INVALIDATE and surface writes clear the tags one clk edge after the
+  // write handshake, so every command around them has a fixed outcome. The
+  // surface of a command accepted the cycle before a surface write is not
+  // fixed, so that case is left out.
+  function automatic void note_tag_clear(int buffer, bit surface_write);
+    if (surface_write && last_cmd_accept_cycle == cycle - 1) begin
+      fail("bench timing: surface write accepted one cycle after a command");
+    end
+    tag_clear_cycle[buffer] = cycle + 1;
   endfunction
 
   function automatic void apply_register_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
     case (address[11:2])
       10'd0: begin
         if (strobe[0] && data[0]) begin
-          note_tag_write();
-          clear_tags(0);
-          clear_tags(1);
+          note_tag_clear(0, 0);
+          note_tag_clear(1, 0);
         end
         if (strobe[0] && data[1]) begin
           note_tag_write();
@@ -636,14 +681,16 @@ module baeza_bms_tb;
         irq_event_cycle = cycle;
       end
       10'd3: begin
-        note_tag_write();
-        if (strobe[0]) shadow_ref_surface = data[7:0];
-        clear_tags(0);
+        if (strobe[0]) begin
+          note_tag_clear(0, 1);
+          shadow_ref_surface = data[7:0];
+        end
       end
       10'd4: begin
-        note_tag_write();
-        if (strobe[0]) shadow_tgt_surface = data[7:0];
-        clear_tags(1);
+        if (strobe[0]) begin
+          note_tag_clear(1, 1);
+          shadow_tgt_surface = data[7:0];
+        end
       end
       default: ;
     endcase
@@ -999,8 +1046,13 @@ module baeza_bms_tb;
   always @(posedge clk) begin : edge_monitor
     bit aclk_edge;
     aclk_edge  = (aclk === 1'b1);
-    core_quiet = (rst_n !== 1'b1) || (core_release_edges < 2);
-    if (aclk_edge) axi_quiet = (aresetn !== 1'b1) || (axi_release_edges < 2);
+    core_quiet = (rst_n !== 1'b1) || (!test_mode && core_release_edges < 2);
+    if (aclk_edge) axi_quiet = (aresetn !== 1'b1) || (!test_mode && axi_release_edges < 2);
+
+    // Tag clears of a register write land before this edge's command
+    for (int b = 0; b < 2; b++) begin
+      if (tag_clear_cycle[b] == cycle) clear_tags(b);
+    end
 
     sample_core();
     if (aclk_edge) sample_axi();

@@ -251,8 +251,8 @@
         start_background_reads();
       end
       4: begin
-        // A format error sets its bit at a time the specification leaves
-        // open, so STATUS is cleared only at rest.
+        // STATUS is cleared only at rest, because a format error may set
+        // its bit some cycles after the command is accepted.
         wait_idle();
         step(10);
         axi_write(REG_STATUS, {30'b0, 2'(random_range(STREAM_AXI, 0, 3))});
@@ -270,17 +270,25 @@
     request_ready_mode = MODE_RANDOM;
     return_mode        = MODE_RANDOM;
     input_noise        = 1;
-    commands           = 120;
+    commands           = 240;
+    error_return_hold  = 1;
+    res_ready_stretch_percent = 6;
 
     start_background_reads();
     for (int i = 0; i < commands; i++) begin
       if (i % 24 == 23) random_register_write();
       if (random_chance(STREAM_GAP, 5)) res_ready_percent = random_range(STREAM_GAP, 10, 100);
+      if (random_chance(STREAM_GAP, 8)) inject_error(request_serial + longint'(random_range(STREAM_GAP, 0, 24)));
       send(random_command(), random_chance(STREAM_GAP, 60) ? 0 : random_range(STREAM_GAP, 1, 6));
       while (command_queue.size() > 3) step();
     end
     wait_idle();
     stop_background_reads();
+    res_ready_stretch_percent = 0;
+    error_return_hold         = 0;
+    $display("res_ready held low for 20 to 80 cycles %0d times with results waiting", res_ready_stretches);
+    if (res_ready_stretches < 10) fail($sformatf("only %0d long res_ready stalls with results waiting", res_ready_stretches));
+    if (fill_errors_seen == 0) fail("random traffic saw no fill error");
 
     check_status(expected_status, "random traffic");
     axi_write(REG_STATUS, 32'h3);
@@ -411,6 +419,112 @@
   // ==========================================================================
   // surfaces
   // ==========================================================================
+  task automatic read_hit_count(output int unsigned value);
+    logic [31:0] data;
+    wait_idle();
+    step(8);
+    axi_read(REG_HIT_COUNT, data);
+    value = data;
+  endtask
+
+  // Operation 0 is INVALIDATE, 1 a REF_SURFACE write of a new value and 2 a
+  // TGT_SURFACE write of its own value. The command is accepted offset clk
+  // edges after the write handshake, then repeated. The repeat fetches again
+  // exactly the footprints whose tags the write cleared after the command.
+  task automatic clear_near_command(input int operation, input int offset);
+    command_t    command;
+    logic [11:0] address;
+    logic [31:0] data;
+    longint      start;
+    longint      handshake;
+    int unsigned fills;
+    int unsigned hits;
+    int unsigned hits_after;
+    int          near_fills;
+    int          near_hits;
+    int          repeat_fills;
+    int          repeat_hits;
+    string       name;
+
+    case (operation)
+      0: begin
+        address = REG_CONTROL;
+        data    = CONTROL_INVALIDATE;
+        name    = "INVALIDATE";
+      end
+      1: begin
+        address = REG_REF_SURFACE;
+        data    = {24'b0, shadow_ref_surface ^ 8'h40};
+        name    = "REF_SURFACE write";
+      end
+      default: begin
+        address = REG_TGT_SURFACE;
+        data    = {24'b0, shadow_tgt_surface};
+        name    = "TGT_SURFACE rewrite";
+      end
+    endcase
+
+    // Expected fill requests and hits of the command and of its repeat
+    case (operation)
+      0: begin
+        near_fills   = (offset <= 0) ? 0 : 16;
+        near_hits    = (offset <= 0) ? 2 : 0;
+        repeat_fills = (offset <= 0) ? 16 : 0;
+        repeat_hits  = (offset <= 0) ? 0 : 2;
+      end
+      1: begin
+        near_fills   = 8;
+        near_hits    = 1;
+        repeat_fills = (offset == 0) ? 8 : 0;
+        repeat_hits  = (offset == 0) ? 1 : 2;
+      end
+      default: begin
+        near_fills   = (offset == 0) ? 0 : 8;
+        near_hits    = (offset == 0) ? 2 : 1;
+        repeat_fills = (offset == 0) ? 8 : 0;
+        repeat_hits  = (offset == 0) ? 1 : 2;
+      end
+    endcase
+
+    command = fresh_command(8, 8, offset % 2 == 0);
+    send(command);
+    wait_idle();
+    step(3);
+
+    // Valids at an aclk edge give the write handshake two aclk edges later
+    read_hit_count(hits);
+    fills = counts[COUNT_FILL];
+    align_aclk();
+    start     = cycle;
+    handshake = start + 4;
+    command.tag++;
+    send_not_before(command, handshake + offset - 1);
+    axi_write_timed(address, data, 4'hF, 0, 0, 0);
+    if (!axi_write_ok) fail($sformatf("%s near a command did not complete", name));
+    wait_idle();
+    if (last_aw_fire_cycle != handshake || last_cmd_accept_cycle != handshake + offset) begin
+      fail($sformatf("bench timing: %s handshake at %0d and command at %0d, planned %0d and %0d",
+                     name, last_aw_fire_cycle, last_cmd_accept_cycle, handshake, handshake + offset));
+    end
+    read_hit_count(hits_after);
+    expect_fills(fills, near_fills, $sformatf("command accepted %0d edges after %s", offset, name));
+    if (hits_after - hits != near_hits) begin
+      fail($sformatf("command accepted %0d edges after %s: HIT_COUNT rose by %0d, expected %0d",
+                     offset, name, hits_after - hits, near_hits));
+    end
+
+    hits  = hits_after;
+    fills = counts[COUNT_FILL];
+    command.tag++;
+    send(command);
+    read_hit_count(hits_after);
+    expect_fills(fills, repeat_fills, $sformatf("repeat of a command accepted %0d edges after %s", offset, name));
+    if (hits_after - hits != repeat_hits) begin
+      fail($sformatf("repeat of a command accepted %0d edges after %s: HIT_COUNT rose by %0d, expected %0d",
+                     offset, name, hits_after - hits, repeat_hits));
+    end
+  endtask
+
   task automatic test_surfaces();
     command_t     command;
     command_t     follower;
@@ -539,6 +653,12 @@
     send(command);
     wait_idle();
     expect_fills(fills, 64, "INVALIDATE during a fill clears the tags for later commands");
+
+    // Clears against a command accepted at edges around the write handshake
+    for (int offset = -1; offset <= 2; offset++) clear_near_command(0, offset);
+    for (int operation = 1; operation <= 2; operation++) begin
+      for (int offset = 0; offset <= 2; offset++) clear_near_command(operation, offset);
+    end
 
     write_register(REG_REF_SURFACE, 32'h00);
     write_register(REG_TGT_SURFACE, 32'h01);
@@ -1113,6 +1233,95 @@
     write_register(REG_REF_SURFACE, 32'h00);
     write_register(REG_TGT_SURFACE, 32'h01);
     axi_write(REG_IRQ_ENABLE, 32'h0);
+
+    test_mode_resets();
+  endtask
+
+  // In test mode each reset pin acts directly, so a transfer waiting at the
+  // release completes at the first clock edge with the pin at 1.
+  task automatic test_mode_resets();
+    command_t command;
+    longint   release_cycle;
+    longint   fall_cycle;
+
+    wait_idle();
+    step(4);
+    scan_en   = 1'b0;
+    scan_mode = 1'b1;
+    test_mode = 1;
+    step(4);
+
+    // Core reset, with a command waiting across the release
+    wait_fraction(0.4, period_ns);
+    set_core_reset(1'b0);
+    step(2);
+    command = fresh_command(16, 8, 1);
+    send(command);
+    step(6);
+    if (counts[COUNT_CMD] != 0) fail("test mode: command accepted while rst_n is 0");
+    wait_fraction(0.6, period_ns);
+    core_reset_release(release_cycle);
+    step(3);
+    if (counts[COUNT_CMD] == 0) fatal("test mode: no command accepted within 3 clk edges after rst_n rose");
+    $display("test mode: command accepted at clk edge %0d after rst_n rose", last_cmd_accept_cycle - release_cycle);
+    if (last_cmd_accept_cycle != release_cycle + 1) begin
+      fail($sformatf("test mode: command accepted at clk edge %0d after rst_n rose, not the first", last_cmd_accept_cycle - release_cycle));
+    end
+    for (int i = 0; i < 4; i++) send(fresh_command((i % 2 == 0) ? 8 : 16, 3 + 4 * i, i % 2));
+    command.tag = command.tag + 16'h0100;
+    send(command);
+    wait_idle();
+    check_counters("test mode after the core reset");
+
+    // AXI reset, with a read waiting across the release
+    align_aclk();
+    write_register(REG_TGT_SURFACE, 32'h37);
+    align_aclk();
+    wait_fraction(0.3, 2.0 * period_ns);
+    set_axi_reset(1'b0);
+    fall_cycle = cycle;
+    astep(2);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = REG_TGT_SURFACE;
+    s_axi_rready  = 1'b1;
+    astep(3);
+    if (last_ar_fire_cycle >= fall_cycle) fail("test mode: AXI read accepted while aresetn is 0");
+    wait_fraction(0.3, 2.0 * period_ns);
+    set_axi_reset(1'b1);
+    release_cycle = cycle;
+    astep();
+    if (last_ar_fire_cycle != release_cycle + 2) begin
+      fail($sformatf("test mode: AXI read not accepted at the first aclk edge after aresetn rose (last at %0d, release %0d)",
+                     last_ar_fire_cycle, release_cycle));
+    end
+    s_axi_arvalid = 1'b0;
+    astep(2);
+    s_axi_rready = 1'b0;
+    if (last_r_fire_cycle != release_cycle + 4 || last_read_data !== 32'h01) begin
+      fail($sformatf("test mode: read after the AXI reset returned 0x%08h at %0d, expected TGT_SURFACE 0x01 at %0d",
+                     last_read_data, last_r_fire_cycle, release_cycle + 4));
+    end
+    axi_write(REG_IRQ_ENABLE, 32'h2);
+    expect_register(REG_IRQ_ENABLE, 32'h2, "test mode after the AXI reset");
+    for (int i = 0; i < 3; i++) send(fresh_command(8, 5 + i, i % 2));
+    wait_idle();
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Back to functional mode through a normal reset
+    #0.1;
+    set_core_reset(1'b0);
+    set_axi_reset(1'b0);
+    step(2);
+    scan_mode = 1'b0;
+    test_mode = 0;
+    step(6);
+    set_core_reset(1'b1);
+    set_axi_reset(1'b1);
+    step(10);
+    command.tag = command.tag + 16'h0100;
+    send(command);
+    send(fresh_command(16, 16, 0));
+    wait_idle();
   endtask
 
   // ==========================================================================
