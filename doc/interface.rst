@@ -121,8 +121,10 @@ place in the order with ``res_error`` set, ``res_sum`` zero and its tag. It
 sets the format error bit of ``STATUS``.
 
 The reference surface and the target surface of a command are the values of
-``REF_SURFACE`` and ``TGT_SURFACE`` one ``clk`` cycle after the command's
-handshake. A register write whose response handshake has completed applies
+``REF_SURFACE`` and ``TGT_SURFACE`` that stand just before the ``clk`` edge
+one cycle after the command's handshake edge, so a command whose handshake
+edge is at or after a register write's handshake edge uses the new value and
+an earlier one the old value. A register write whose response handshake has completed applies
 to every command accepted after that response.
 
 Results leave in the order in which the commands were accepted. ``res_sum``,
@@ -345,6 +347,11 @@ accepted near it                                      command handshake edge. Th
                                                       its footprints, which then stay resident.
 ``INVALIDATE`` against a fill in flight               The fill completes and its commands use it; only
                                                       later commands see the cleared tags.
+Failed return against a command for that footprint    A command accepted within four cycles after the
+                                                      failed return's handshake may find the footprint
+                                                      resident, and then reports the error, or fetch it
+                                                      again; the order is free. A command accepted later
+                                                      fetches it again.
 ``rst_n`` alone in mid-traffic                        Section 8. Nothing in flight survives.
 ``aresetn`` alone in mid-traffic                      Section 8. An AXI transfer in flight is dropped.
 ====================================================  ====================================================
