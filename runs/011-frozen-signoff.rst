@@ -133,7 +133,7 @@ The scan chains (``scan_chains.rpt``):
    6     clk         827     yes
    7     aclk         61     yes
 
-Run 012 repeated this from a clean clone of commit 0bb97f4 with an empty
+Run 012 repeated this from a clean clone of commit f4408ee with an empty
 ``HOME``, by ``make signoff`` alone (18 minutes on this machine). It gave
 SIGNOFF PASS with 29 checks passed, ``record`` among them, so every
 recorded figure was reproduced.

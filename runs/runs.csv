@@ -10,4 +10,5 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 009,2026-12-20,4860e38,final,-28.8,-102.9,190.2,2.9,72,0,4476,30134,reset pin delays; sign-off setup func SS -27.5 ps (4 ends) and hold +2.3 ps; recorded in runs/signoff.csv
 010,2026-12-20,cd08955,sign-off,15.7,0,152.8,4.9,92,0,4424,28826,gate enables off the ports; sign-off passes all but a stale pending row and record
 011,2026-12-20,09d2231,sign-off,15.7,0,152.8,4.9,92,0,4424,28826,frozen RTL and outline; SIGNOFF PASS; figures recorded in runs/signoff.csv
-012,2026-12-20,0bb97f4,sign-off,15.7,0,152.8,4.9,92,0,4424,28826,make signoff in a clean clone with an empty HOME; SIGNOFF PASS (29 passed); figures equal to run 011
+012,2026-12-20,f4408ee,sign-off,15.7,0,152.8,4.9,92,0,4424,28826,make signoff in a clean clone with an empty HOME; SIGNOFF PASS (29 passed); figures equal to run 011
+013,2026-12-20,6c37068,sign-off,15.7,0,152.8,4.9,92,0,4424,28826,make signoff in a clean clone after the bench answered the mutant survivors; SIGNOFF PASS; mutants 96.7% and 100%

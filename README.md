@@ -12,15 +12,16 @@ with eight 64x256 SRAMs, instantiated four times by the SoC.
 the east, lanes, adder trees and accumulators in the middle column, the
 fill capture along the south edge.*
 
-**Status: SIGNOFF PASS** in run 011 (commit 09d2231), the whole sign-off
-of a rebuild from an empty build folder, with the project's own checks
-passing. The RTL and the outline are frozen. What remains open is listed
-below the table.
+**Status: SIGNOFF PASS** in run 013: `make signoff` in a clean clone of
+commit 6c37068 rebuilt the block to GDS, ran the project's own checks and
+the whole sign-off, and passed. The RTL and the outline are frozen. What
+remains open is listed below the table.
 
 ## Targets and results
 
 Each figure names the run that made it; runs are listed in `runs/`, and
-sign-off's figures of run 011 are in `runs/signoff.csv`.
+sign-off's figures of run 011 are in `runs/signoff.csv`. Runs 012 and 013
+rebuilt the layout of run 011 figure for figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,8 +54,10 @@ Open and unchecked items:
   Liberty, so paths through it, power and IR drop are estimates.
 - Flat timing across a hierarchy does not apply: the block is one flat
   level.
-- Mutant survivors that no test can reach are listed in `runs/` with
-  their reason; the rest are answered by tests.
+- One mutant of sign-off's draw survives (run 013): the lost reset of
+  the target buffer's internal read-valid flag, which any reset of two or
+  more clock edges clears anyway, so no port shows it. This is reasoned,
+  not proved.
 
 ## Build
 
