@@ -12,3 +12,4 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 011,2026-12-20,09d2231,sign-off,15.7,0,152.8,4.9,92,0,4424,28826,frozen RTL and outline; SIGNOFF PASS; figures recorded in runs/signoff.csv
 012,2026-12-20,f4408ee,sign-off,15.7,0,152.8,4.9,92,0,4424,28826,make signoff in a clean clone with an empty HOME; SIGNOFF PASS (29 passed); figures equal to run 011
 013,2026-12-20,6c37068,sign-off,15.7,0,152.8,4.9,92,0,4424,28826,make signoff in a clean clone after the bench answered the mutant survivors; SIGNOFF PASS; mutants 96.7% and 100%
+014,2026-12-20,436b6c8+fence,final (scratch),-58.5,-1446.7,136.1,5.6,n/a,0,n/a,n/a,capture and request registers fenced to the south band; worse; not kept
