@@ -7,8 +7,8 @@
 Run 014: capture registers fenced, not kept
 ==============================================
 
-In run 011 the timing-driven placer left 488 of the 512 capture
-flip-flops within 40 um of the south edge, but pulled 14 of them up to
+In run 011 the timing-driven placer left 498 of the 512 capture
+flip-flops below y = 50 um, near the south edge, but pulled 14 of them up to
 y = 122 um, toward the write registers beside the upper SRAMs' ``wd_in``
 pins. Their input paths still met timing. To hold every capture register
 at the edge, as the plan draws it, a scratch run fenced them in the band

@@ -10,7 +10,7 @@ with eight 64x256 SRAMs, instantiated four times by the SoC.
 
 *Routed layout of run 011: reference buffer on the west, target buffer on
 the east, lanes, adder trees and accumulators in the middle column, the
-fill capture along the south edge.*
+fill capture mostly along the south edge.*
 
 **Status: SIGNOFF PASS** in run 013: `make signoff` in a clean clone of
 commit 6c37068 rebuilt the block to GDS, ran the project's own checks and
@@ -50,6 +50,10 @@ Open and unchecked items:
   marker, but routing went ahead against the rule of starting it only
   without overflow (run 010).
 - Hold at FF has 4.9 ps of margin.
+- 498 of the 512 capture flip-flops lie below y = 50 um, near the south edge,
+  and 14 were pulled up to 122 um toward the write registers; their
+  615 ps input budget is met. Fencing them to the edge cost 40 to 58 ps of
+  setup and was not kept (run 014).
 - The SRAM has a typical-only timing view and no power model beyond its
   Liberty, so paths through it, power and IR drop are estimates.
 - Flat timing across a hierarchy does not apply: the block is one flat
