@@ -77,8 +77,11 @@ sign-off and must be installed.
 | `make sim TEST=random SEED=2` | one bench run in the simulator |
 | `make reset-x` | four-state check that no control output is unknown after reset |
 | `make synth`, `make equiv` | synthesis, and its proof against the RTL |
-| `make floorplan`, `make place` | layout through the floorplan or detailed placement |
-| `make signoff` | clean rebuild and the full sign-off run |
+| `make floorplan`, `make place`, `make final` | layout through the floorplan, detailed placement or the final GDS |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make route-checks` | slice report, scan shift, VT share, utilization, clock report, read-band use |
+| `make check-selftest` | each own layout check run on a broken copy, where it must fail |
+| `make signoff` | clean rebuild to GDS and views, the own checks, and the full sign-off |
 
 The test command is `.ci/run`, which runs `make ci`: the model, the reset
 check, sign-off's lock, design, bench and mutant checks, the flow through
