@@ -38,7 +38,8 @@ on-chip variation, and hold also at FF.
    * - Scan shift
      - both clocks at 5.0 ns
    * - Size
-     - about 28,500 placed cells (section 5.1) and eight ``fakeram7_64x256``
+     - about 29,000 placed cells (28,826 in run 011, section 5.1) and
+       eight ``fakeram7_64x256``
    * - Outline
      - rectangle at 1.3:1, long edge south, 50% starting utilization
    * - Layers
