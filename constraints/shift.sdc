@@ -14,6 +14,15 @@ create_clock -name aclk -period 5000 -waveform {0 2500} [get_ports aclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# The SoC delivers aclk apart from clk, with up to 25 ps between their rising
+# edges at the pins (integration notes). Paths between the two clocks carry
+# that skew on top of their own uncertainty.
+set pin_skew 25
+foreach {launch capture} {clk aclk aclk clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {28 + $pin_skew}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold  [expr {8 + $pin_skew}]
+}
+
 # ============================================================================
 # Mode
 # ============================================================================

@@ -19,12 +19,27 @@ slot.
 ========
 
 ``clk`` runs at 943 ps. ``aclk`` must be ``clk`` divided by two, with its
-rising edges on every other rising edge of ``clk``, and both must arrive at
-the macro's pins balanced. The block times every path between the two clocks
-as synchronous and has no synchronizer between them, so a phase error
-between the pins counts against the hold and setup margins of those paths.
-The timing views are written against the clock pins, with the block's own
-insertion delay inside them.
+rising edges on every other rising edge of ``clk``. The block times every
+path between the two clocks as synchronous and has no synchronizer between
+them, so the SoC must balance the two pins. The table gives the limit on the
+skew between them, which the block's constraints carry as extra setup and
+hold uncertainty on every path between the clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Limit at the macro's pins
+     - Slow corner (SS)
+     - Fast corner (FF)
+   * - Skew between the rising edges of ``clk`` and ``aclk``, either sign
+     - 25 ps
+     - 25 ps
+
+The limit covers the separate delay of the two clocks outside the block,
+including its on-chip variation (for example 5% of 250 ps of unshared
+insertion delay). The timing views are written against the clock pins, with
+the block's own insertion delay inside them.
 
 3 Resets
 ========
