@@ -88,13 +88,19 @@ set_input_delay  {*}$axi_edge -min 0   $axi_in
 set_output_delay {*}$axi_edge -max 750 $axi_out
 set_output_delay {*}$axi_edge -min 0   $axi_out
 
-# Scan
-set test_in  [get_ports -filter "direction == input"  scan_*]
-set test_out [get_ports -filter "direction == output" scan_*]
+# Scan. The stitching gives the aclk registers the last chain, so its
+# ports count from aclk and the rest from clk.
+set test_in  [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set test_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core_edge -max 425 $test_in
 set_input_delay  {*}$core_edge -min 0   $test_in
 set_output_delay {*}$core_edge -max 425 $test_out
 set_output_delay {*}$core_edge -min 0   $test_out
+
+set_input_delay  {*}$axi_edge -max 425 [get_ports {scan_in[7]}]
+set_input_delay  {*}$axi_edge -min 0   [get_ports {scan_in[7]}]
+set_output_delay {*}$axi_edge -max 425 [get_ports {scan_out[7]}]
+set_output_delay {*}$axi_edge -min 0   [get_ports {scan_out[7]}]
 
 # ============================================================================
 # Resets

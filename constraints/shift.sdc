@@ -56,17 +56,19 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set axi_edge  [at_mean_arrival aclk]
 
-# Core domain, resets and scan included; 40% of the period each way
-set core_in  [get_ports -filter "direction == input" {rst_n cmd_* res_* fill_* scan_*}]
-set core_out [get_ports -filter "direction == output" {cmd_* res_* fill_* scan_*}]
+# Core domain, resets and the clk chains; 40% of the period each way
+set core_in  [concat [get_ports -filter "direction == input" {rst_n cmd_* res_* fill_* scan_en scan_mode}] \
+  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]]
+set core_out [concat [get_ports -filter "direction == output" {cmd_* res_* fill_*}] \
+  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]]
 set_input_delay  {*}$core_edge -max 2000 $core_in
 set_input_delay  {*}$core_edge -min 0    $core_in
 set_output_delay {*}$core_edge -max 2000 $core_out
 set_output_delay {*}$core_edge -min 0    $core_out
 
-# AXI domain
-set axi_in  [get_ports -filter "direction == input" {aresetn s_axi_*}]
-set axi_out [get_ports -filter "direction == output" {s_axi_* irq}]
+# AXI domain and the aclk chain, which the stitching puts last
+set axi_in  [get_ports -filter "direction == input" {aresetn s_axi_* scan_in[7]}]
+set axi_out [get_ports -filter "direction == output" {s_axi_* irq scan_out[7]}]
 set_input_delay  {*}$axi_edge -max 2000 $axi_in
 set_input_delay  {*}$axi_edge -min 0    $axi_in
 set_output_delay {*}$axi_edge -max 2000 $axi_out

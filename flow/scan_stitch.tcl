@@ -237,6 +237,11 @@ while {$allotted != $chain_count} {
   incr allotted $step
 }
 
+# The constraints time the last chain's ports against aclk
+if {[lindex $names end] ne "aclk" || [lindex [dict get $shares aclk] 0] != 1} {
+  error "scan_stitch: the last chain must be the only aclk chain"
+}
+
 # ============================================================================
 # Chain order
 # ============================================================================
