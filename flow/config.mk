@@ -113,7 +113,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # Hold is repaired at both corners with a margin for the extracted wires
-export HOLD_SLACK_MARGIN      = 5
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ============================================================================
@@ -132,6 +132,12 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_report.tcl
 # ASAP7 has no antenna rules
 export SKIP_ANTENNA_REPAIR    = 1
 
+# Repair on the routed and extracted design (tools.mk names the hook). The
+# setup margin covers the extraction and the detailed routing of the repair,
+# the hold margin the fill and the wires that it adds.
+export ROUTED_SETUP_MARGIN    = 20
+export ROUTED_HOLD_MARGIN     = 8
+
 # ============================================================================
 # Reports
 # ============================================================================
@@ -139,5 +145,6 @@ export SKIP_ANTENNA_REPAIR    = 1
 # Setup and hold by clock and corner after each stage from the tree on
 export TIMING_SUMMARY_TCL    = $(FLOW_SCRIPTS)/timing_summary.tcl
 
-export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/layer_rc.tcl
+export LAYER_RC_TCL          = $(FLOW_SCRIPTS)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL  = $(LAYER_RC_TCL)
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_corners.tcl

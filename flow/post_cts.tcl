@@ -151,6 +151,79 @@ puts [format "post_cts: %d delay cells on aclk, mean latency clk %.1f ps, aclk %
   $delays $clk_latency $aclk_latency]
 
 # ============================================================================
+# Gates of port registers
+# ============================================================================
+
+# Port budgets count from the mean flip-flop latency. A clock gate whose
+# branch is shallower than the rest clocks its registers early, which takes
+# the difference from every input path into them, so a gate that clocks a
+# port register ahead of the mean gets delay cells on its clock input. The
+# aim is the mean itself, without the tolerance, because after routing such
+# small gated branches came out about 15 ps earlier against the mean than
+# estimated here (runs 017 to 020).
+proc gate_sinks { gate } {
+  set sinks {}
+  foreach item [tree_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [[lindex $item 0] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isInputSignal] && [$iterm getMTerm] == [$master findMTerm CLK] } {
+        lappend sinks [$iterm getInst]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Registers behind the budgeted ports; scan and reset pins have no budget
+set budget_inputs [get_ports -filter "direction == input" {cmd_* res_* fill_* s_axi_*}]
+set budget_outputs [get_ports -filter "direction == output" {cmd_* res_* fill_* s_axi_* irq}]
+set port_registers {}
+# Names are compared without the escapes that the database keeps
+foreach register [get_fanout -from $budget_inputs -endpoints_only -only_cells] {
+  dict set port_registers [string map {\\ ""} [get_full_name $register]] 1
+}
+foreach register [get_fanin -to $budget_outputs -startpoints_only -only_cells] {
+  dict set port_registers [string map {\\ ""} [get_full_name $register]] 1
+}
+
+set gate_delays 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] == "NULL" } {
+    continue
+  }
+  set sinks [gate_sinks $gate]
+  set ported 0
+  foreach sink $sinks {
+    if { [dict exists $port_registers [string map {\\ ""} [$sink getName]]] } {
+      incr ported
+    }
+  }
+  if { $ported == 0 } {
+    continue
+  }
+  set clock [get_property [lindex [get_property [get_pins [$gate getName]/CLK] clocks] 0] name]
+  set target [mean_flop_latency $clock]
+  set pins [lmap sink $sinks { get_pins [$sink getName]/CLK }]
+  for { set cells 0 } { $cells <= $::env(CLOCK_BALANCE_MAX_CELLS) } { incr cells } {
+    set latency [expr { [tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins] }]
+    if { $latency >= $target } {
+      break
+    }
+    if { $cells == $::env(CLOCK_BALANCE_MAX_CELLS) } {
+      error [format "post_cts: %s is still %.1f ps ahead after %d delay cells" [$gate getName] \
+        [expr { $target - $latency }] $cells]
+    }
+    insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $::env(CLOCK_DELAY_CELL) \
+      -buffer_name gate_delay -net_name gate_delay
+    estimate_parasitics -placement
+    incr gate_delays
+  }
+  puts [format "post_cts: %-45s %4d registers, %3d on ports, %d delay cells, latency %6.1f, target %6.1f" \
+    [$gate getName] [llength $sinks] $ported $cells $latency $target]
+}
+puts "post_cts: $gate_delays delay cells before gates of port registers"
+
+# ============================================================================
 # Reset synchronizer pins
 # ============================================================================
 
