@@ -45,6 +45,12 @@ EQUIV_BUDGET_S := 1800
 PNR_CMD := laypnr
 PNR_EXE := $(shell command -v $(PNR_CMD))
 
+# Settings of the timing repairs, sourced by the flow's repair steps
+export REPAIR_SETTINGS_TCL := $(abspath tools/repair_settings.tcl)
+
+# Timing repair on the routed design, as a hook after detailed routing
+export POST_DETAIL_ROUTE_TCL := $(abspath tools/routed_repair.tcl)
+
 # ============================================================================
 # Simulation
 # ============================================================================
