@@ -12,3 +12,6 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # it keep a smaller one, as the SRAM pins are reached on M4 at the faces.
 set_global_routing_layer_adjustment M2 $::env(ROUTING_RESERVE_M2)
 set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_RESERVE_UPPER)
+
+# The repair after global routing takes the same settings as the others
+source $::env(REPAIR_SETTINGS_TCL)

@@ -257,6 +257,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(REPAIR_SETTINGS_TCL)
 repair_timing_helper
 
 detailed_placement

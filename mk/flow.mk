@@ -143,7 +143,7 @@ flow-ci: $(FLOW_RESULTS)/1_2_yosys.v
 FLOW_STAMP := $(FLOW_WORK).inputs
 
 $(FLOW_STAMP): FORCE | $(FLOW_NETLIST)
-	@python3 scripts/stamp.py $@ $(FLOW_NETLIST) $(FLOW_SDC) $(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk)) tools/tools.mk
+	@python3 scripts/stamp.py $@ $(FLOW_NETLIST) $(FLOW_SDC) $(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk)) tools/tools.mk tools/routed_repair.tcl tools/repair_settings.tcl
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMP)
 	@test -n "$(PNR_EXE)" || { echo "No place-and-route binary: PNR_EXE is empty"; exit 1; }
