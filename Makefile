@@ -33,7 +33,7 @@ help:
 	@echo "floorplan  place  cts  route  final   layout stages"
 	@echo "flow-ci    layout through global placement with its checks"
 	@echo "views      GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC"
-	@echo "route-checks  slices, scan shift, VT share, utilization, clocks"
+	@echo "route-checks  slices, scan shift, VT share, utilization, clocks, reset reach"
 	@echo "ci         what CI runs on every landing"
 	@echo "signoff    clean rebuild to GDS and the full sign-off"
 
@@ -79,6 +79,7 @@ reset-x:
 ci: model reset-x
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) flow-ci
+	$(MAKE) reset-reach REACH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early
 
@@ -130,4 +131,5 @@ check-selftest:
 	! FLOW_VARS=$(FLOW_VARS).tcl FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_SDC=$(abspath $(FLOW_SDC)) \
 	  FLOW_CORNER=slow FLOW_REPORT=$(SELFTEST)/clocks.txt \
 	  $(PNR_EXE) -no_init -exit flow/clock_report.tcl > $(SELFTEST)/clocks.log 2>&1
+	! $(call flow_reset_reach,$(SELFTEST)/bad_reset.v,$(SELFTEST)/reset_reach.txt) > $(SELFTEST)/reset_reach.log 2>&1
 	@echo "check-selftest: every own check failed on its broken input"

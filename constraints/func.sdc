@@ -106,16 +106,18 @@ set_output_delay {*}$axi_edge -min 0   [get_ports {scan_out[7]}]
 # Resets
 # ============================================================================
 
-# rst_n asserts asynchronously. Through the clear pins of its synchronizer
-# it reaches the reset of every core register and the AND gates on the core
-# handshake outputs. One clk period bounds the assertion at each of them and,
-# less the output budget, at the handshake pins.
+# rst_n is asynchronous and reaches only the first flip-flop of its
+# synchronizer. Everything behind the second flip-flop (register resets, tag
+# clears, handshake masks) is timed on clk as ordinary paths.
+# The input delay of 0 only makes that D pin a constrained endpoint, whose
+# setup check the bound below replaces.
+set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous pin has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
 
-# aresetn likewise, for one aclk period: it reaches the AXI registers, the
-# footprint tags and the AXI handshake outputs
+# aresetn likewise, on aclk
+set_input_delay {*}$axi_edge 0 [get_ports aresetn]
 set_max_delay 1886 -ignore_clock_latency -from [get_ports aresetn]
 # An asynchronous pin has no hold relation to aclk
 set_false_path -hold -from [get_ports aresetn]

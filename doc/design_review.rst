@@ -74,9 +74,9 @@ Bench runs are named by their plusargs in design.json.
        completes during reset. The same holds for ``fill_req_valid`` and the
        AXI readies.
      - high
-     - The handshake outputs are ANDed with the domain's synchronized reset,
-       which asserts asynchronously, under a timing exception with its
-       reason.
+     - The handshake outputs are ANDed with the domain's synchronized reset.
+       Since finding 13 that reset asserts at a clock edge too, so the masks
+       are timed as ordinary paths.
      - ``test=reset_edges``.
    * - 7
      - A one-cycle error pulse launched on the ``clk`` edge that coincides
@@ -124,3 +124,68 @@ Bench runs are named by their plusargs in design.json.
        for the model's power plus 2 mW per SRAM.
      - Sign-off power and ir checks, run 010: 41.4 mW at the workload and
        1.07% static drop.
+
+2 Second review
+===============
+
+A second reading of the plan against the requirements gave four more cases,
+after the RTL freeze. Each was run on the design as it stood. The table
+gives the outcome, and the check that now covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Case
+     - Severity
+     - Outcome and fix
+     - Covered by
+   * - 12
+     - A command misses its reference and replaces the tag, three more
+       commands hit that tag while the fill is in flight, and the last row
+       returns with ``fill_rsp_error``. If only the owner of the fill sees
+       the error, the three others return sums of bad data with
+       ``res_error`` low.
+     - high
+     - Already handled. A hit on a fill in flight waits for that fill and
+       takes its error, so all four commands end with ``res_error``, and the
+       tag is cleared when the failed return is captured.
+     - ``test=review_cases`` (error on the first and last row, on either
+       footprint, with the hits swept around the failed return).
+   * - 13
+     - ``aresetn`` falls just before a ``clk`` edge. The synchronizer output
+       falls at once and reaches the tag clears, clock gate enables and D
+       inputs of running core logic between edges, so a tag can load and
+       stay valid over other data. Likewise ``rst_n`` changed
+       ``cmd_ready`` and ``fill_req_valid`` in mid-cycle. Timing analysis
+       does not check an asynchronous assertion.
+     - high
+     - Fixed. Both synchronizers now assert as well as release at a clock
+       edge, from two ordinary flip-flops, and the reset exception covers
+       only the first flip-flop's input. The domain enters reset at the
+       second edge after the pin is sampled low.
+     - Reset reach check (each reset pin reaches only its first stage), in
+       CI and after routing; it fails on the earlier netlist. Bench runs
+       ``test=reset_core``, ``test=reset_axi`` and ``test=reset_edges``.
+   * - 14
+     - A ``STATUS`` clear lasts one ``aclk`` period, that is two ``clk``
+       cycles. A new error in the first cycle wins, but the clear in the
+       second cycle would erase it before software or ``irq`` sees it.
+     - medium
+     - Already handled. The clear is applied at the first ``clk`` edge of
+       its ``aclk`` period only, and a new error at that edge wins.
+     - ``test=review_cases`` (errors at the clear edge, the edge after it
+       and well away, with ``STATUS`` read back and ``irq`` checked).
+   * - 15
+     - ``aclk`` is delivered apart from ``clk``. With 5% variation on
+       250 ps of unshared delay the pins can be 25 ps apart, and a path
+       between the clocks that closed with little hold margin fails. On
+       the routed block of run 013, ``clk`` to ``aclk`` hold at FF fell
+       from +17.2 to -7.8 ps with ``aclk`` 25 ps late.
+     - high
+     - Fixed. The integration notes limit the pin skew to 25 ps at both
+       corners, and the constraints add it to the setup and hold
+       uncertainty of every path between the two clocks.
+     - Sign-off timing at SS and FF from run 015 on. The pin skew script of
+       run 015 shows the miss on run 013.

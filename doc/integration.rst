@@ -44,12 +44,16 @@ the block's own insertion delay inside them.
 3 Resets
 ========
 
-``rst_n`` and ``aresetn`` may be asserted at any time and are released
-through a synchronizer inside the block. The SoC must hold each low for at
-least two cycles of its clock.
+``rst_n`` and ``aresetn`` may be asserted and released at any time. Each
+passes a two-stage synchronizer inside the block in both directions, so the
+block enters reset at the second rising edge of its clock after the pin is
+sampled low and leaves it likewise. Until then its ports go on completing
+transfers, which the reset then drops. The SoC must hold each pin low for at
+least two rising edges of its clock, with the clock running.
 
 When ``rst_n`` is asserted, the texel cache must drop every fill request of
-this block that it has not yet returned. A return that arrives after a core
+this block that it has not yet returned, including those that it accepts
+until the block enters reset. A return that arrives after a core
 reset cannot be told apart from a return for a new request.
 
 In test mode (``scan_mode`` = 1) the reset pins act directly on the logic.

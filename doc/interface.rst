@@ -185,7 +185,8 @@ command is still reading. A return with ``fill_rsp_error`` set marks the fill
 of its footprint as failed (section 6).
 
 After ``rst_n`` is asserted, the cache must drop every request that it has
-not yet returned (integration notes).
+not yet returned, including those made at E1 and E2 (section 8 and the
+integration notes).
 
 5 Timing of a command
 =====================
@@ -279,12 +280,29 @@ Clear from AXI         one ``clk`` edge after the write handshake edge; an event
 rising edge of ``clk``, and both clocks are balanced at the block's pins. The
 block times every path between them as synchronous.
 
-``rst_n`` resets the core domain and ``aresetn`` the AXI domain. Each asserts
-asynchronously and is released through a two-stage synchronizer, so the
-logic leaves reset on the second rising edge of its clock after the pin
-rises. While a domain is in reset, and from the moment its reset pin falls,
-none of its ports completes a transfer: its ready and valid outputs are 0.
-The first cycle after the synchronizer releases may carry a transfer.
+``rst_n`` resets the core domain and ``aresetn`` the AXI domain. Each pin
+passes a two-stage synchronizer on its domain's clock, when it falls as well
+as when it rises, so the logic sees a reset change only at a clock edge. The
+table gives the edges, where E1 is the first rising edge of the domain's clock
+at which the synchronizer samples the pin low, and R1 the first at which it
+samples the pin high again. Because the pins are asynchronous, E1 and R1 can
+each fall one edge later than the first edge at which the pin has changed.
+
+==============================  ==============================================
+Edge                            Effect
+==============================  ==============================================
+E1 and E2                       Transfers still complete at these edges.
+E2 to R2                        The domain's ready and valid outputs are 0
+                                from just after E2 until just after R2, so no
+                                transfer completes at E3 to R2.
+E3 to R2, edges included        Every register of the domain is loaded with
+                                its reset value, so a transfer made at E1 or
+                                E2 is dropped.
+R3                              The first edge that may carry a transfer.
+==============================  ==============================================
+
+A reset pin must stay low for at least two rising edges of its clock, and the
+clock must run while it is low.
 
 In test mode (``scan_mode`` at 1, ``scan_en`` at 0 for capture) the
 synchronizers are bypassed and each reset pin acts on its domain directly.

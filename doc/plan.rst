@@ -65,16 +65,20 @@ counters) are read as levels, and events from AXI into the core (clears,
 surface writes, ``INVALIDATE``) are levels that last one ``aclk`` period and
 act at one ``clk`` edge.
 
-Each reset asserts asynchronously and is released through a two-stage
-synchronizer (``bms_reset_sync``) in its own domain. Test mode
-(``scan_mode``) takes the reset straight from the pin, because the
-synchronizer's two flip-flops have an asynchronous reset and no ASAP7 scan
-flip-flop has one. Every other register is a scan flip-flop and resets
-through its D input, so every clock gate's enable is ORed with its domain's
-reset. The handshake outputs are ANDed with the synchronized reset, which
-falls with the pin, so that no port completes a transfer in the cycle in
-which reset is asserted. The path from each reset pin through that gate to
-the port carries a timing exception with its reason in the constraints.
+Each reset passes a two-stage synchronizer (``bms_reset_sync``) in its own
+domain, when it is asserted as well as when it is released, so the logic
+sees a reset change only at a clock edge, and only the first flip-flop's
+input is asynchronous. Its two flip-flops are kept off the scan chains, and
+test mode (``scan_mode``) takes the reset straight from the pin instead.
+Every other register is a scan flip-flop and resets through its D input,
+so every clock gate's enable is ORed with its domain's reset. The handshake
+outputs are ANDed with the synchronized reset, so that no port completes a
+transfer once its domain is in reset. These are ordinary timed paths from
+the second flip-flop.
+
+The SoC delivers ``aclk`` apart from ``clk``. Its pins may be up to 25 ps
+apart at either corner, and every path between the two clocks carries that
+skew as extra setup and hold uncertainty.
 
 The two modes are listed below.
 
@@ -294,7 +298,9 @@ stays.
      - 52.5%, taps included
 
 The RTL was frozen at commit cd08955, after the sign-off of run 010, and
-the outline of that run is fixed in the flow settings. The table gives the
+the outline of that run is fixed in the flow settings. One change followed
+the freeze: the reset synchronizer asserts at a clock edge (design review,
+finding 13), which changed the synchronizer module alone. The table gives the
 frozen outline.
 
 .. list-table::

@@ -228,22 +228,25 @@ puts "post_cts: $gate_delays delay cells before gates of port registers"
 # ============================================================================
 
 # In shift mode the synchronizers are bypassed, and each reset port is timed
-# at its synchronizer's reset pins for removal against the built tree. The
-# flow repairs in functional mode, where those pins have no hold check, so
-# they get a fixed delay here, kept from later repair. The functional bound
-# on the reset pins has over 800 ps to spare.
-set reset_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"] -filter "name == RESETN"]
-if { [llength $reset_pins] == 0 } {
-  error "No reset synchronizer flip-flop found"
+# as an input at its synchronizer's first stage, with a hold check there.
+# The flow repairs in functional mode, where that input has no hold check,
+# so the D pin gets a fixed delay here, kept from later repair. The
+# functional bound on the reset inputs has over 800 ps to spare.
+set reset_pins {}
+foreach domain {core axi} {
+  set first_stage [get_cells -quiet "u_${domain}_reset.stage1_n*"]
+  if { [llength $first_stage] != 1 } {
+    error "post_cts: expected one first stage in u_${domain}_reset, found [llength $first_stage]"
+  }
+  lappend reset_pins [get_full_name [get_pins -of_objects $first_stage -filter "name == D"]]
 }
-foreach pin $reset_pins {
-  set name [get_full_name $pin]
+foreach name $reset_pins {
   for { set i 0 } { $i < $::env(RESET_DELAY_CELLS) } { incr i } {
     set_dont_touch [insert_buffer -load_pins [get_pins $name] -buffer_cell $::env(CLOCK_DELAY_CELL) \
       -buffer_name reset_delay -net_name reset_delay]
   }
 }
-puts "post_cts: $::env(RESET_DELAY_CELLS) delay cells before each of [llength $reset_pins] synchronizer reset pins"
+puts "post_cts: $::env(RESET_DELAY_CELLS) delay cells before each of [llength $reset_pins] synchronizer first stages"
 estimate_parasitics -placement
 
 # ============================================================================

@@ -160,7 +160,7 @@ foreach inst [$block getInsts] {
       error "scan_stitch: [$inst getName] is not placed"
     }
     lappend flops $inst
-  } elseif {[string match DFFASRHQN* $master_name]} {
+  } elseif {[regexp {^u_(core|axi)_reset\.stage[12]_n} [$inst getName]]} {
     lappend unscanned [$inst getName]
   } elseif {![string match ICG* $master_name]} {
     error "scan_stitch: [$inst getName] ($master_name) is neither a scan flop nor a synchronizer"
@@ -361,7 +361,7 @@ set report [open "$::env(REPORTS_DIR)/scan_chains.rpt" w]
 set table [open "$::env(RESULTS_DIR)/scan_chains.tsv" w]
 set listing [open "$::env(RESULTS_DIR)/scan_chain_order.tsv" w]
 puts $report "Scan chains: [llength $flops] scan flops in $chain_count chains"
-puts $report "Off scan (asynchronous reset): [llength $unscanned]"
+puts $report "Off scan (reset synchronizers): [llength $unscanned]"
 foreach name $unscanned {
   puts $report "  [scan_stitch::plain_name $name]"
 }

@@ -18,8 +18,9 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Classify registers
-# The reset synchronizers keep DFFASRHQN, because no scan flop has an
-# asynchronous reset. Any other register or latch stops the run.
+# The reset synchronizers stay off the chains. Test mode takes the resets
+# from the pins, and a chain through a first stage would give that stage a
+# second load. Any other register or latch without a scan twin stops the run.
 set plain {}
 set kept {}
 set refused {}
@@ -29,13 +30,17 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "BLOCK" || [$master findMTerm CLK] eq "NULL"} {
     continue
   }
-  if {[regexp {^DFFHQNx[0-9]+_ASAP7_75t_} $master_name]} {
-    lappend plain $inst
-  } elseif {[string match DFFASRHQN* $master_name]} {
+  set synchronizer [regexp {^u_(core|axi)_reset\.stage[12]_n} [$inst getName]]
+  if {[regexp {^DFFHQNx[0-9]+_ASAP7_75t_} $master_name] && $synchronizer} {
     lappend kept $inst
+  } elseif {[regexp {^DFFHQNx[0-9]+_ASAP7_75t_} $master_name]} {
+    lappend plain $inst
   } elseif {![string match ICG* $master_name]} {
     lappend refused "[$inst getName] ($master_name)"
   }
+}
+if {[llength $kept] != 4} {
+  error "scan_swap: found [llength $kept] reset synchronizer flip-flops, expected 4"
 }
 if {[llength $refused] > 0} {
   foreach line [lrange $refused 0 19] {
@@ -112,7 +117,7 @@ puts "scan_swap: [llength $plain] flip-flops replaced by scan flip-flops"
 foreach key [lsort [array names swapped]] {
   puts [format "scan_swap:   %-50s %6d" $key $swapped($key)]
 }
-puts "scan_swap: [llength $kept] flip-flops with asynchronous reset left off scan"
+puts "scan_swap: [llength $kept] reset synchronizer flip-flops left off scan"
 foreach inst $kept {
   puts "scan_swap:   [$inst getName] ([[$inst getMaster] getName])"
 }

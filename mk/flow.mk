@@ -96,9 +96,21 @@ final: $(FLOW_RESULTS)/1_2_yosys.v
 # Post-route checks
 # ============================================================================
 
-.PHONY: route-checks slice-report scan-shift vt-share utilization clock-report read-band
+.PHONY: route-checks slice-report scan-shift vt-share utilization clock-report read-band reset-reach
 
-route-checks: slice-report scan-shift vt-share utilization clock-report read-band
+route-checks: slice-report scan-shift vt-share utilization clock-report read-band reset-reach
+
+# Timing endpoints of the reset pins in functional mode, on a netlist
+REACH_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+define flow_reset_reach
+	FLOW_VARS=$(FLOW_VARS).tcl REACH_NETLIST=$(1) REACH_SDC=$(abspath constraints/func.sdc) \
+	  REACH_REPORT=$(2) $(FLOW_VIEWER) -no_init -no_splash -exit flow/reset_reach.tcl
+endef
+
+reset-reach:
+	$(call flow_reset_reach,$(REACH_NETLIST),$(FLOW_REPORTS)/reset_reach.txt) > $(FLOW_REPORTS)/reset_reach.log 2>&1 \
+	  || { cat $(FLOW_REPORTS)/reset_reach.txt; exit 1; }
+	cat $(FLOW_REPORTS)/reset_reach.txt
 
 # Cell use of the read bands in the channels and the middle column
 read-band:

@@ -1,6 +1,6 @@
 // ============================================================================
 // bms_reset_sync.sv
-// Reset synchronizer, asynchronous assertion
+// Reset synchronizer for assertion and release
 // ============================================================================
 
 module bms_reset_sync (
@@ -13,14 +13,12 @@ module bms_reset_sync (
   logic stage1_n;
   logic stage2_n;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
-    end else begin
-      stage1_n <= 1'b1;
-      stage2_n <= stage1_n;
-    end
+  // Assertion passes both flip-flops too, so the registers, tag clears and
+  // handshake masks behind rst_out_n see it only at a clock edge, where it
+  // is timed. Only the first flip-flop's D input is asynchronous.
+  always_ff @(posedge clk) begin
+    stage1_n <= rst_in_n;
+    stage2_n <= stage1_n;
   end
 
   // Test mode takes the reset straight from the pin, because these two

@@ -13,6 +13,8 @@ catch:
   bad_orient.def   one SRAM turned to the wrong orientation (floorplan check)
   bad_chain.v      the scan inputs of two neighbours in a chain swapped
                    (scan shift simulation)
+  bad_reset.v      the core reset pin wired past its synchronizer to the
+                   functional input of the bypass (reset reach)
 
 A fault that cannot be planted is an error, never a silent skip.
 """
@@ -122,6 +124,14 @@ def bad_chain(netlist_text, order_path):
     return text[:first_start] + second_net + text[first_end:]
 
 
+def bad_reset(netlist_text):
+    pattern = re.compile(r"(u_core_reset\.u_bypass\s*\([^;]*?\.B2\()\s*[^)]*?\s*(\))", re.S)
+    changed, count = pattern.subn(r"\1rst_n\2", netlist_text, count=1)
+    if count != 1:
+        sys.exit("make_bad_inputs: the core reset bypass has no B2 pin in the netlist")
+    return changed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -137,6 +147,7 @@ def main():
     write(os.path.join(args.out, "bad_slice.def"), bad_slice(def_text, args.sites))
     write(os.path.join(args.out, "bad_orient.def"), bad_orient(def_text))
     write(os.path.join(args.out, "bad_chain.v"), bad_chain(read(args.netlist), args.order))
+    write(os.path.join(args.out, "bad_reset.v"), bad_reset(read(args.netlist)))
     return 0
 
 

@@ -27,13 +27,13 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
-# Resets assert asynchronously and are released by bms_reset_sync. In shift
-# the synchronizers are bypassed and the pins are timed as inputs.
+# Each reset pin passes its two-flop synchronizer on assertion and release.
+# In shift the synchronizers are bypassed and the pins are timed as inputs.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "aresetn"]
 modes  = ["func"]
-reason = "outside reset pins, each released through its two-flop synchronizer"
+reason = "outside reset pins, each asserted and released through its two-flop synchronizer"
 
 # Scan flops and chains come from the layout flow
 [[inserted]]

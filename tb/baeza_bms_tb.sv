@@ -263,6 +263,8 @@ module baeza_bms_tb;
   bit                command_flush = 0;
   bit                input_noise = 0;
   bit                error_return_hold = 0;
+  longint            return_hold_serial = -1;
+  longint            return_release_cycle = 0;
   queued_command_t   command_queue [$];
   cache_entry_t      cache_queue [$];
   bit                error_at [longint];
@@ -343,6 +345,7 @@ module baeza_bms_tb;
     end
     if (cache_queue.size() == 0 || cache_hold) return;
     if (cache_queue[0].ready_cycle > cycle + 1) return;
+    if (cache_queue[0].serial == return_hold_serial && cycle < return_release_cycle) return;
     if (return_mode == MODE_RANDOM && random_chance(STREAM_RETURN, return_gap_percent)) return;
     fill_rsp_valid = 1'b1;
     fill_rsp_data  = fill_word(cache_queue[0].surface, cache_queue[0].x, cache_queue[0].y);
@@ -352,6 +355,10 @@ module baeza_bms_tb;
     // waits, because it could be accepted in the cycles where the tag clear
     // lands.
     if (error_return_hold && fill_rsp_error && waiting_command_uses(cache_queue[0].fill)) fill_rsp_error = 1'b0;
+
+    // A failed return carries wrong texels, so a command that used them
+    // without the error flag would show a wrong sum.
+    if (fill_rsp_error) fill_rsp_data = ~fill_rsp_data;
   endfunction
 
   initial begin : input_driver
@@ -391,15 +398,28 @@ module baeza_bms_tb;
   footprint_t        tag_key [2][2];
   bit                tag_valid [2][2];
   int                tag_fill [2][2];
-  bit                tag_in_axi_reset [2][2];
   int                last_half [2];
   int                next_fill = 0;
   bit                fill_failed [FILL_SLOTS];
   int                fill_buffer [FILL_SLOTS];
   int                fill_half [FILL_SLOTS];
   footprint_t        fill_key [FILL_SLOTS];
+  int                fill_requests_left [FILL_SLOTS];
+  int                fill_resident_on [FILL_SLOTS];
   footprint_t        failed_key [2];
   longint            failed_cycle [2];
+  int                failed_fill [2];
+
+  // A command accepted at the failed return's handshake edge or up to four
+  // cycles after it, for that footprint, may use the failed fill or fetch
+  // again. Its new fill stays open until a request or its result shows
+  // which, and the halves are kept to be put back.
+  int                open_fill [2] = '{-1, -1};
+  int                open_alternative [2] = '{-1, -1};
+  footprint_t        open_saved_key [2][2];
+  bit                open_saved_valid [2][2];
+  int                open_saved_fill [2][2];
+  int                open_saved_last_half [2] = '{1, 1};
   expected_result_t  expected_results [$];
   expected_request_t expected_requests [$];
 
@@ -421,11 +441,6 @@ module baeza_bms_tb;
   bit                tag_write_open = 0;
   longint            tag_write_end = -100;
   bit                counter_clear_open = 0;
-  longint            axi_reset_fall_cycle = -100;
-  longint            axi_reset_release_cycle = -100;
-  bit                pre_reset_default_surfaces = 1;
-  footprint_t        pre_reset_key [2][2];
-  bit                pre_reset_valid [2][2];
 
   // Statistics and measurements
   int                results_checked = 0;
@@ -433,9 +448,12 @@ module baeza_bms_tb;
   int                format_errors_seen = 0;
   int                fill_errors_seen = 0;
   int                hits_seen = 0;
+  int                open_fetched = 0;
+  int                open_resident = 0;
   int                counter_reads_while_counting = 0;
   bit                collect_results = 0;
   longint            result_cycles [$];
+  logic [144:0]      result_log [$];
   longint            last_result_latency = -1;
   logic [127:0]      last_result_sums = '0;
   logic              last_result_error = 1'b0;
@@ -460,23 +478,45 @@ module baeza_bms_tb;
   // Residency and allocation in command order, at acceptance
   function automatic int allocate(int buffer, footprint_t key);
     int half;
+    int hit_half;
     int fill;
-    if (cycle - failed_cycle[buffer] <= 3 && key == failed_key[buffer]) begin
-      fail($sformatf("bench timing: command accepted %0d cycles after a failed return of the same footprint",
-                     cycle - failed_cycle[buffer]));
+    int alternative;
+
+    // A failed return of this footprint at this edge or up to four before
+    alternative = -1;
+    if (return_fire && fill_rsp_error === 1'b1 && cache_queue.size() > 0 && cache_queue[0].fill >= 0) begin
+      fill = cache_queue[0].fill;
+      half = fill_half[fill % FILL_SLOTS];
+      if (fill_buffer[fill % FILL_SLOTS] == buffer && fill_key[fill % FILL_SLOTS] == key &&
+          tag_valid[buffer][half] && tag_fill[buffer][half] == fill) alternative = fill;
     end
+    if (cycle - failed_cycle[buffer] >= 1 && cycle - failed_cycle[buffer] <= 4 && key == failed_key[buffer]) begin
+      alternative = failed_fill[buffer];
+    end
+
+    hit_half = -1;
     for (int h = 0; h < 2; h++) begin
-      if (tag_valid[buffer][h] && tag_key[buffer][h] == key) begin
-        if (tag_in_axi_reset[buffer][h]) begin
-          fail("bench timing: command hits a footprint allocated during an AXI reset, whose tag the specification leaves open");
-        end
-        counts[COUNT_HIT]++;
-        hits_seen++;
-        hit_event_cycle   = cycle;
-        last_half[buffer] = h;
-        return tag_fill[buffer][h];
-      end
+      if (tag_valid[buffer][h] && tag_key[buffer][h] == key) hit_half = h;
     end
+    if (hit_half >= 0 && tag_fill[buffer][hit_half] != alternative) alternative = -1;
+
+    if (alternative < 0 && hit_half >= 0) begin
+      counts[COUNT_HIT]++;
+      hits_seen++;
+      hit_event_cycle   = cycle;
+      last_half[buffer] = hit_half;
+      return tag_fill[buffer][hit_half];
+    end
+
+    if (alternative >= 0) begin
+      if (open_fill[0] >= 0 || open_fill[1] >= 0) fail("bench timing: two commands with an open outcome at once");
+      open_alternative[buffer]     = alternative;
+      open_saved_key[buffer]       = tag_key[buffer];
+      open_saved_valid[buffer]     = tag_valid[buffer];
+      open_saved_fill[buffer]      = tag_fill[buffer];
+      open_saved_last_half[buffer] = last_half[buffer];
+    end
+
     half                     = 1 - last_half[buffer];
     last_half[buffer]        = half;
     fill                     = next_fill;
@@ -484,11 +524,13 @@ module baeza_bms_tb;
     tag_key[buffer][half]    = key;
     tag_valid[buffer][half]  = 1;
     tag_fill[buffer][half]   = fill;
-    tag_in_axi_reset[buffer][half] = (aresetn !== 1'b1) || (cycle <= axi_reset_release_cycle + 6);
-    fill_failed[fill % FILL_SLOTS] = 0;
-    fill_buffer[fill % FILL_SLOTS] = buffer;
-    fill_half[fill % FILL_SLOTS]   = half;
-    fill_key[fill % FILL_SLOTS]    = key;
+    fill_failed[fill % FILL_SLOTS]        = 0;
+    fill_buffer[fill % FILL_SLOTS]        = buffer;
+    fill_half[fill % FILL_SLOTS]          = half;
+    fill_key[fill % FILL_SLOTS]           = key;
+    fill_requests_left[fill % FILL_SLOTS] = (int'(key.height_m1) + 1) * (int'(key.wide) + 1);
+    fill_resident_on[fill % FILL_SLOTS]   = -1;
+    if (alternative >= 0) open_fill[buffer] = fill;
     for (int r = 0; r <= int'(key.height_m1); r++) begin
       for (int k = 0; k <= int'(key.wide); k++) begin
         expected_requests.push_back('{surface: key.surface,
@@ -500,11 +542,42 @@ module baeza_bms_tb;
     return fill;
   endfunction
 
-  function automatic bit hit_before_axi_reset(int buffer, footprint_t key);
-    for (int h = 0; h < 2; h++) begin
-      if (pre_reset_valid[buffer][h] && pre_reset_key[buffer][h] == key) return 1;
+  // An open fill is settled as fetched by its first request, or as the
+  // failed fill found resident when another request or the result comes
+  // first. Resident, its requests are dropped and the halves put back.
+  function automatic void settle_open_fill(int buffer, bit fetched);
+    int fill;
+    int alternative;
+    fill        = open_fill[buffer];
+    alternative = open_alternative[buffer];
+    open_fill[buffer] = -1;
+    if (fetched) begin
+      open_fetched++;
+      return;
     end
-    return 0;
+    open_resident++;
+    for (int i = expected_requests.size() - 1; i >= 0; i--) begin
+      if (expected_requests[i].fill == fill) expected_requests.delete(i);
+    end
+    fill_requests_left[fill % FILL_SLOTS] = 0;
+    fill_resident_on[fill % FILL_SLOTS]   = alternative;
+    tag_key[buffer]   = open_saved_key[buffer];
+    tag_valid[buffer] = open_saved_valid[buffer];
+    tag_fill[buffer]  = open_saved_fill[buffer];
+    for (int h = 0; h < 2; h++) begin
+      if (tag_fill[buffer][h] == alternative) tag_valid[buffer][h] = 0;
+    end
+    last_half[buffer] = fill_half[alternative % FILL_SLOTS];
+    counts[COUNT_HIT]++;
+    hits_seen++;
+    hit_event_cycle = cycle;
+  endfunction
+
+  function automatic int open_buffer_of(int fill);
+    for (int b = 0; b < 2; b++) begin
+      if (fill >= 0 && open_fill[b] == fill) return b;
+    end
+    return -1;
   endfunction
 
   function automatic void model_accept(command_t command, queued_command_t queued);
@@ -512,17 +585,15 @@ module baeza_bms_tb;
     footprint_t       ref_key;
     footprint_t       tgt_key;
 
-    // Outcome windows around register writes and resets
+    // Outcome windows around register writes and failed returns
     if (tag_write_open || cycle == tag_write_end) begin
       fail("bench timing: command accepted while a CLEAR_COUNTERS write was in progress");
     end
+    if (open_fill[0] >= 0 || open_fill[1] >= 0) begin
+      fail("bench timing: command accepted while the residency of an earlier one is open");
+    end
     ref_key = footprint_of(shadow_ref_surface, command.ref_x, command.ref_y, command.wide, command.height_m1);
     tgt_key = footprint_of(shadow_tgt_surface, command.tgt_x, command.tgt_y, command.wide, command.height_m1);
-    if (cycle >= axi_reset_fall_cycle && cycle <= axi_reset_fall_cycle + 3 && command.reserved == 0) begin
-      if (!pre_reset_default_surfaces || hit_before_axi_reset(0, ref_key) || hit_before_axi_reset(1, tgt_key)) begin
-        fail("bench timing: command accepted at the aresetn assertion with an outcome that depends on it");
-      end
-    end
 
     expected                = '0;
     expected.command        = command;
@@ -571,9 +642,12 @@ module baeza_bms_tb;
     fill_failed[slot] = 1;
     buffer            = fill_buffer[slot];
     half              = fill_half[slot];
-    if (tag_valid[buffer][half] && tag_fill[buffer][half] == fill) tag_valid[buffer][half] = 0;
-    failed_key[buffer]   = fill_key[slot];
-    failed_cycle[buffer] = cycle;
+    if (tag_valid[buffer][half] && tag_fill[buffer][half] == fill) begin
+      tag_valid[buffer][half] = 0;
+      failed_key[buffer]      = fill_key[slot];
+      failed_cycle[buffer]    = cycle;
+      failed_fill[buffer]     = fill;
+    end
   endfunction
 
   function automatic bit waiting_command_uses(int fill);
@@ -598,6 +672,7 @@ module baeza_bms_tb;
       clear_tags(b);
       last_half[b]    = 1;
       failed_cycle[b] = -100;
+      open_fill[b]    = -1;
     end
     for (int i = 0; i < 4; i++) counts[i] = 0;
     for (int e = 0; e < 8; e++) for (int i = 0; i < 4; i++) count_history[e][i] = 0;
@@ -749,6 +824,51 @@ module baeza_bms_tb;
   endfunction
 
   // ==========================================================================
+  // Reset synchronizers
+  // ==========================================================================
+  // Reset synchronizers as seen from the pins. Stage 1 takes the pin at
+  // every rising edge of the domain's clock and stage 2 takes stage 1, so
+  // the domain's registers are reset at the edges E3 to R2 and its
+  // handshake outputs are 0 in the cycles between. Reset pins change only
+  // between clock edges, at a fraction of the cycle that each test picks,
+  // so E1 and R1 are the first edges after the pin changes.
+  bit     core_stage1 = 0;
+  bit     core_stage2 = 0;
+  int     core_edges = 0;
+  int     core_low_run = 0;
+  bit     core_started = 0;
+  longint core_e1_cycle = -100;
+  longint core_r1_cycle = -100;
+  bit     axi_stage1 = 0;
+  bit     axi_stage2 = 0;
+  int     axi_edges = 0;
+  int     axi_low_run = 0;
+  bit     axi_started = 0;
+  longint axi_e1_cycle = -100;
+  longint axi_r1_cycle = -100;
+  int     core_edge_transfers [4] = '{0, 0, 0, 0};
+  int     axi_edge_transfers [4] = '{0, 0, 0, 0};
+  logic [3:0] core_reset_fires [2] = '{4'b0000, 4'b0000};
+  logic [3:0] axi_reset_fires [2] = '{4'b0000, 4'b0000};
+  longint last_cmd_fire_cycle = -100;
+  longint last_res_fire_cycle = -100;
+  longint last_request_fire_cycle = -100;
+  longint last_return_fire_cycle = -100;
+
+  // True at an edge where the domain's registers take their reset values,
+  // and, once that edge has passed, while its handshake outputs must be 0.
+  // In test mode the pin acts directly.
+  function automatic bit core_in_reset();
+    if (test_mode) return rst_n !== 1'b1;
+    return core_edges >= 2 && !core_stage2;
+  endfunction
+
+  function automatic bit axi_in_reset();
+    if (test_mode) return aresetn !== 1'b1;
+    return axi_edges >= 2 && !axi_stage2;
+  endfunction
+
+  // ==========================================================================
   // Monitor
   // ==========================================================================
   bit           cmd_fire = 0;
@@ -760,8 +880,6 @@ module baeza_bms_tb;
   bit           b_fire = 0;
   bit           ar_fire = 0;
   bit           r_fire = 0;
-  int           core_release_edges = 0;
-  int           axi_release_edges = 0;
   bit           core_quiet = 1;
   bit           axi_quiet = 1;
   bit           previous_res_valid = 0;
@@ -783,11 +901,12 @@ module baeza_bms_tb;
     res_fire     = 0;
     request_fire = 0;
     return_fire  = 0;
-    if (core_quiet) begin
-      if (cmd_ready !== 1'b0 || res_valid !== 1'b0 || fill_req_valid !== 1'b0 || fill_rsp_ready !== 1'b0) begin
-        fail($sformatf("core handshake outputs not 0 in reset: cmd_ready %b res_valid %b fill_req_valid %b fill_rsp_ready %b",
+    if (core_quiet || !core_started) begin
+      if (core_quiet && (cmd_ready !== 1'b0 || res_valid !== 1'b0 || fill_req_valid !== 1'b0 || fill_rsp_ready !== 1'b0)) begin
+        fail($sformatf("core handshake outputs not 0 at a clk edge from E3 to R2: cmd_ready %b res_valid %b fill_req_valid %b fill_rsp_ready %b",
                        cmd_ready, res_valid, fill_req_valid, fill_rsp_ready));
       end
+      if (core_quiet) model_core_reset();
       previous_res_valid     = 0;
       previous_res_fire      = 0;
       previous_request_valid = 0;
@@ -806,6 +925,20 @@ module baeza_bms_tb;
     res_fire     = (res_valid === 1'b1 && res_ready === 1'b1);
     request_fire = (fill_req_valid === 1'b1 && fill_req_ready === 1'b1);
     return_fire  = (fill_rsp_valid === 1'b1 && fill_rsp_ready === 1'b1);
+    if (cmd_fire) last_cmd_fire_cycle = cycle;
+    if (res_fire) last_res_fire_cycle = cycle;
+    if (request_fire) last_request_fire_cycle = cycle;
+    if (return_fire) last_return_fire_cycle = cycle;
+
+    // Transfers at E1 and E2 complete, and the reset drops them at E3
+    if (!test_mode && rst_n !== 1'b1 && core_low_run < 2) begin
+      if (core_low_run == 0) core_reset_fires = '{4'b0000, 4'b0000};
+      core_reset_fires[core_low_run] = {return_fire, request_fire, res_fire, cmd_fire};
+      core_edge_transfers[0] += int'(cmd_fire);
+      core_edge_transfers[1] += int'(res_fire);
+      core_edge_transfers[2] += int'(request_fire);
+      core_edge_transfers[3] += int'(return_fire);
+    end
 
     // Output channels hold valid and payload until the transfer
     if (previous_res_valid && !previous_res_fire) begin
@@ -841,11 +974,19 @@ module baeza_bms_tb;
     if (!request_fire) return;
     fill = -1;
     if (fill_req_x[2:0] != 3'b000) fail($sformatf("fill_req_x 0x%04h has bits 2:0 set", fill_req_x));
+
+    // An open fill that is next but not requested was found resident
+    while (expected_requests.size() > 0 && open_buffer_of(expected_requests[0].fill) >= 0 &&
+           {fill_req_surface, fill_req_x, fill_req_y} !== {expected_requests[0].surface, expected_requests[0].x, expected_requests[0].y}) begin
+      settle_open_fill(open_buffer_of(expected_requests[0].fill), 0);
+    end
     if (expected_requests.size() == 0) begin
       fail($sformatf("unexpected fill request: surface 0x%02h x 0x%04h y 0x%04h", fill_req_surface, fill_req_x, fill_req_y));
     end else begin
       expected = expected_requests.pop_front();
       fill     = expected.fill;
+      if (open_buffer_of(fill) >= 0) settle_open_fill(open_buffer_of(fill), 1);
+      fill_requests_left[fill % FILL_SLOTS]--;
       if (fill_req_surface !== expected.surface || fill_req_x !== expected.x || fill_req_y !== expected.y) begin
         fail($sformatf("fill request surface 0x%02h x 0x%04h y 0x%04h, expected surface 0x%02h x 0x%04h y 0x%04h",
                        fill_req_surface, fill_req_x, fill_req_y, expected.surface, expected.x, expected.y));
@@ -885,10 +1026,17 @@ module baeza_bms_tb;
     end
   endfunction
 
+  function automatic int fill_used(int fill);
+    if (fill >= 0 && fill_resident_on[fill % FILL_SLOTS] >= 0) return fill_resident_on[fill % FILL_SLOTS];
+    return fill;
+  endfunction
+
   function automatic void process_result();
     expected_result_t expected;
     logic             expected_error;
     logic [127:0]     expected_sums;
+    int               ref_fill;
+    int               tgt_fill;
     if (res_valid === 1'b1 && expected_results.size() > 0 && expected_results[0].visible_cycle < 0) begin
       expected_results[0].visible_cycle = cycle;
     end
@@ -899,10 +1047,19 @@ module baeza_bms_tb;
       fail($sformatf("unexpected result: tag 0x%04h error %b", res_tag, res_error));
       return;
     end
-    expected       = expected_results.pop_front();
+    expected = expected_results.pop_front();
+    for (int b = 0; b < 2; b++) begin
+      if (open_fill[b] >= 0 && (open_fill[b] == expected.ref_fill || open_fill[b] == expected.tgt_fill)) settle_open_fill(b, 0);
+    end
+    ref_fill = fill_used(expected.ref_fill);
+    tgt_fill = fill_used(expected.tgt_fill);
+    if ((ref_fill >= 0 && fill_requests_left[ref_fill % FILL_SLOTS] > 0) ||
+        (tgt_fill >= 0 && fill_requests_left[tgt_fill % FILL_SLOTS] > 0)) begin
+      fail($sformatf("result with tag 0x%04h came before every fill request of its footprints", res_tag));
+    end
     expected_error = expected.format_error
-                   || (expected.ref_fill >= 0 && fill_failed[expected.ref_fill % FILL_SLOTS])
-                   || (expected.tgt_fill >= 0 && fill_failed[expected.tgt_fill % FILL_SLOTS]);
+                   || (ref_fill >= 0 && fill_failed[ref_fill % FILL_SLOTS])
+                   || (tgt_fill >= 0 && fill_failed[tgt_fill % FILL_SLOTS]);
     expected_sums  = expected_error ? '0 : expected.sums;
     if (expected.has_record) begin
       if (expected.record_error !== expected_error || expected.record_sums !== expected_sums) begin
@@ -926,7 +1083,10 @@ module baeza_bms_tb;
     last_result_latency = expected.visible_cycle - expected.accept_cycle;
     last_result_sums    = res_sum;
     last_result_error   = res_error;
-    if (collect_results) result_cycles.push_back(cycle);
+    if (collect_results) begin
+      result_cycles.push_back(cycle);
+      result_log.push_back({res_error, res_tag, res_sum});
+    end
   endfunction
 
   function automatic void sample_axi();
@@ -935,11 +1095,19 @@ module baeza_bms_tb;
     b_fire  = 0;
     ar_fire = 0;
     r_fire  = 0;
-    if (axi_quiet) begin
-      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
-          s_axi_arready !== 1'b0 || s_axi_rvalid !== 1'b0 || irq !== 1'b0) begin
-        fail($sformatf("AXI outputs not 0 in reset: awready %b wready %b bvalid %b arready %b rvalid %b irq %b",
+    if (axi_quiet || !axi_started) begin
+      if (axi_quiet && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
+                        s_axi_arready !== 1'b0 || s_axi_rvalid !== 1'b0 || irq !== 1'b0)) begin
+        fail($sformatf("AXI outputs not 0 at an aclk edge from E3 to R2: awready %b wready %b bvalid %b arready %b rvalid %b irq %b",
                        s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq));
+      end
+      if (axi_quiet) begin
+        if (clear_counters_pending) fail("bench timing: AXI reset during a CLEAR_COUNTERS write");
+        shadow_ref_surface = 8'h00;
+        shadow_tgt_surface = 8'h01;
+        shadow_irq_enable  = 2'b00;
+        irq_event_cycle    = cycle;
+        tag_write_open     = 0;
       end
       write_outstanding  = 0;
       read_outstanding   = 0;
@@ -963,6 +1131,14 @@ module baeza_bms_tb;
     b_fire  = (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1);
     ar_fire = (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1);
     r_fire  = (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1);
+    if (!test_mode && aresetn !== 1'b1 && axi_low_run < 2) begin
+      if (axi_low_run == 0) axi_reset_fires = '{4'b0000, 4'b0000};
+      axi_reset_fires[axi_low_run] = {r_fire, b_fire, ar_fire, aw_fire && w_fire};
+      axi_edge_transfers[0] += int'(aw_fire && w_fire);
+      axi_edge_transfers[1] += int'(ar_fire);
+      axi_edge_transfers[2] += int'(b_fire);
+      axi_edge_transfers[3] += int'(r_fire);
+    end
 
     // Write channel rules
     if (s_axi_awready !== s_axi_wready) fail("s_axi_awready and s_axi_wready differ");
@@ -1046,12 +1222,17 @@ module baeza_bms_tb;
   always @(posedge clk) begin : edge_monitor
     bit aclk_edge;
     aclk_edge  = (aclk === 1'b1);
-    core_quiet = (rst_n !== 1'b1) || (!test_mode && core_release_edges < 2);
-    if (aclk_edge) axi_quiet = (aresetn !== 1'b1) || (!test_mode && axi_release_edges < 2);
+    core_quiet = core_in_reset();
+    if (core_quiet) core_started = 1;
+    if (aclk_edge) begin
+      axi_quiet = axi_in_reset();
+      if (axi_quiet) axi_started = 1;
+    end
 
-    // Tag clears of a register write land before this edge's command
+    // Tag clears of a register write land before this edge's command, and
+    // the AXI reset clears the tags at every clk edge while it holds.
     for (int b = 0; b < 2; b++) begin
-      if (tag_clear_cycle[b] == cycle) clear_tags(b);
+      if (tag_clear_cycle[b] == cycle || axi_in_reset()) clear_tags(b);
     end
 
     sample_core();
@@ -1063,16 +1244,28 @@ module baeza_bms_tb;
     process_result();
 
     for (int i = 0; i < 4; i++) count_history[cycle % 8][i] = counts[i];
+
+    // Synchronizers
+    core_stage2 = core_stage1;
+    core_stage1 = (rst_n === 1'b1);
+    if (core_edges < 1000) core_edges++;
     if (rst_n === 1'b1) begin
-      if (core_release_edges < 1000) core_release_edges++;
+      if (core_low_run > 0) core_r1_cycle = cycle;
+      core_low_run = 0;
     end else begin
-      core_release_edges = 0;
+      if (core_low_run == 0) core_e1_cycle = cycle;
+      if (core_low_run < 1000) core_low_run++;
     end
     if (aclk_edge) begin
+      axi_stage2 = axi_stage1;
+      axi_stage1 = (aresetn === 1'b1);
+      if (axi_edges < 1000) axi_edges++;
       if (aresetn === 1'b1) begin
-        if (axi_release_edges < 1000) axi_release_edges++;
+        if (axi_low_run > 0) axi_r1_cycle = cycle;
+        axi_low_run = 0;
       end else begin
-        axi_release_edges = 0;
+        if (axi_low_run == 0) axi_e1_cycle = cycle;
+        if (axi_low_run < 1000) axi_low_run++;
       end
     end
   end
@@ -1090,66 +1283,70 @@ module baeza_bms_tb;
     aresetn             = level;
   endtask
 
+  // In test mode the pins mask the handshake outputs at once
   always @(negedge rst_n) begin : core_reset_assertion
     core_reset_count++;
-    model_core_reset();
-    #0.001;
-    if (cmd_ready !== 1'b0 || res_valid !== 1'b0 || fill_req_valid !== 1'b0 || fill_rsp_ready !== 1'b0) begin
-      fail($sformatf("core handshake outputs not 0 right after rst_n fell: cmd_ready %b res_valid %b fill_req_valid %b fill_rsp_ready %b",
-                     cmd_ready, res_valid, fill_req_valid, fill_rsp_ready));
+    if (test_mode) begin
+      #0.001;
+      if (cmd_ready !== 1'b0 || res_valid !== 1'b0 || fill_req_valid !== 1'b0 || fill_rsp_ready !== 1'b0) begin
+        fail($sformatf("test mode: core handshake outputs not 0 right after rst_n fell: cmd_ready %b res_valid %b fill_req_valid %b fill_rsp_ready %b",
+                       cmd_ready, res_valid, fill_req_valid, fill_rsp_ready));
+      end
     end
   end
 
   always @(negedge aresetn) begin : axi_reset_assertion
     axi_reset_count++;
     if (clear_counters_pending) fail("bench timing: aresetn asserted during a CLEAR_COUNTERS write");
-    pre_reset_default_surfaces = (shadow_ref_surface == 8'h00 && shadow_tgt_surface == 8'h01);
-    pre_reset_key              = tag_key;
-    pre_reset_valid            = tag_valid;
-    axi_reset_fall_cycle       = cycle;
-    if (last_cmd_accept_cycle >= cycle - 1 && !pre_reset_default_surfaces) begin
-      fail("bench timing: aresetn asserted right after a command that uses written surfaces");
+    if (test_mode) begin
+      #0.001;
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
+          s_axi_arready !== 1'b0 || s_axi_rvalid !== 1'b0 || irq !== 1'b0) begin
+        fail($sformatf("test mode: AXI outputs not 0 right after aresetn fell: awready %b wready %b bvalid %b arready %b rvalid %b irq %b",
+                       s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq));
+      end
     end
-    shadow_ref_surface = 8'h00;
-    shadow_tgt_surface = 8'h01;
-    shadow_irq_enable  = 2'b00;
-    irq_event_cycle    = cycle;
-    clear_tags(0);
-    clear_tags(1);
-    tag_write_open     = 0;
-    write_outstanding  = 0;
-    read_outstanding   = 0;
-    write_address_seen = 0;
-    write_data_seen    = 0;
+  end
+
+  // Outputs are 0 from just after E2 until R2, checked 1 ps after every
+  // edge and at every rise in between.
+  always @(posedge clk) begin : reset_mask_check
     #0.001;
-    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
-        s_axi_arready !== 1'b0 || s_axi_rvalid !== 1'b0 || irq !== 1'b0) begin
-      fail($sformatf("AXI outputs not 0 right after aresetn fell: awready %b wready %b bvalid %b arready %b rvalid %b irq %b",
+    if (core_in_reset() && {cmd_ready, res_valid, fill_req_valid, fill_rsp_ready} !== 4'b0000) begin
+      fail($sformatf("core handshake outputs not 0 after E2 of a core reset: cmd_ready %b res_valid %b fill_req_valid %b fill_rsp_ready %b",
+                     cmd_ready, res_valid, fill_req_valid, fill_rsp_ready));
+    end
+    if (axi_in_reset() && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq} !== 6'b000000) begin
+      fail($sformatf("AXI outputs not 0 after E2 of an AXI reset: awready %b wready %b bvalid %b arready %b rvalid %b irq %b",
                      s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq));
     end
   end
 
-  always @(posedge aresetn) axi_reset_release_cycle = cycle;
-
   always @(posedge cmd_ready or posedge res_valid or posedge fill_req_valid or posedge fill_rsp_ready) begin
-    if (rst_n === 1'b0) fail("a core handshake output rose while rst_n is low");
+    #0.001;
+    if (core_in_reset() && {cmd_ready, res_valid, fill_req_valid, fill_rsp_ready} !== 4'b0000) begin
+      fail("a core handshake output rose in a core reset");
+    end
   end
 
   always @(posedge s_axi_awready or posedge s_axi_wready or posedge s_axi_bvalid or
            posedge s_axi_arready or posedge s_axi_rvalid or posedge irq) begin
-    if (aresetn === 1'b0) fail("an AXI output rose while aresetn is low");
+    #0.001;
+    if (axi_in_reset() && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq} !== 6'b000000) begin
+      fail("an AXI output rose in an AXI reset");
+    end
   end
 
-  // fill_rsp_ready and irq come from flip-flops, so they move only on their
-  // clock edge or on the reset pin.
+  // fill_rsp_ready and irq come from flip-flops and the synchronizers, so
+  // they move only on their clock edge, or on the reset pin in test mode.
   always @(fill_rsp_ready) begin
-    if (rst_n_change_time >= 0.0 && $realtime != clk_edge_time && $realtime != rst_n_change_time) begin
+    if (core_edges > 0 && $realtime != clk_edge_time && !(test_mode && $realtime == rst_n_change_time)) begin
       fail("fill_rsp_ready changed away from a clk edge");
     end
   end
 
   always @(irq) begin
-    if (aresetn_change_time >= 0.0 && $realtime != aclk_edge_time && $realtime != aresetn_change_time) begin
+    if (axi_edges > 0 && $realtime != aclk_edge_time && !(test_mode && $realtime == aresetn_change_time)) begin
       fail("irq changed away from an aclk rising edge");
     end
   end
@@ -1425,6 +1622,73 @@ module baeza_bms_tb;
     if (irq !== expected) fail($sformatf("%s: irq %b, expected %b", where, irq, expected));
   endtask
 
+  // From a test point, a reset pin changes at the given fraction of the
+  // domain's clock cycle, clear of both edges, so that E1 or R1 is the next
+  // rising edge of that clock. The fraction must lie after the test point.
+  task automatic core_reset_pin(input logic level, input real fraction, output longint first_edge);
+    wait_fraction(fraction, period_ns);
+    set_core_reset(level);
+    first_edge = cycle + 1;
+  endtask
+
+  task automatic axi_reset_pin(input logic level, input real fraction, output longint first_edge);
+    align_aclk();
+    wait_fraction(fraction, 2.0 * period_ns);
+    set_axi_reset(level);
+    first_edge = (aclk === 1'b1) ? cycle + 2 : cycle + 1;
+  endtask
+
+  // A write and a read whose valids wait across the release of an AXI
+  // reset. The read is accepted at R3, and the write at R4, because its
+  // ready rises one cycle after the port first sees both valids.
+  task automatic axi_access_at_release(
+    input  logic [11:0] write_address,
+    input  logic [31:0] write_value,
+    input  logic [11:0] read_address,
+    input  real         fraction,
+    output logic [31:0] read_value
+  );
+    longint release_edge;
+    bit     wrote;
+    bit     read;
+    bit     responded;
+    align_aclk();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = write_address;
+    s_axi_wvalid  = 1'b1;
+    s_axi_wdata   = write_value;
+    s_axi_wstrb   = 4'hF;
+    s_axi_bready  = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = read_address;
+    s_axi_rready  = 1'b1;
+    axi_reset_pin(1'b1, fraction, release_edge);
+    wrote     = 0;
+    read      = 0;
+    responded = 0;
+    for (int t = 0; t < 12 && !(wrote && read && responded); t++) begin
+      astep();
+      if (aw_fire) begin
+        wrote         = 1;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+      end
+      if (ar_fire) s_axi_arvalid = 1'b0;
+      if (b_fire) responded = 1;
+      if (r_fire) begin
+        read       = 1;
+        read_value = last_read_data;
+      end
+    end
+    axi_drop_write();
+    axi_drop_read();
+    if (!(wrote && read && responded)) fail("AXI write and read waiting across the release of an AXI reset did not complete");
+    $display("AXI reset released: read accepted at aclk edge R%0d, write at R%0d",
+             (last_ar_fire_cycle - release_edge) / 2 + 1, (last_aw_fire_cycle - release_edge) / 2 + 1);
+    if (last_ar_fire_cycle != release_edge + 4) fail("AXI read waiting across the release not accepted at R3");
+    if (last_aw_fire_cycle != release_edge + 6) fail("AXI write waiting across the release not accepted at R4");
+  endtask
+
   task automatic reset_both();
     #0.1;
     set_core_reset(1'b0);
@@ -1448,6 +1712,7 @@ module baeza_bms_tb;
     for (int b = 0; b < 2; b++) begin
       last_half[b]    = 1;
       failed_cycle[b] = -100;
+      failed_fill[b]  = -1;
       for (int h = 0; h < 2; h++) begin
         tag_valid[b][h] = 0;
         tag_fill[b][h]  = -1;
@@ -1464,6 +1729,7 @@ module baeza_bms_tb;
       "cases":       test_cases();
       "surfaces":    test_surfaces();
       "errors":      test_errors();
+      "review_cases": review_cases();
       "axi":         test_axi();
       "reset_core":  test_reset_core();
       "reset_axi":   test_reset_axi();

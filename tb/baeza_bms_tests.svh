@@ -728,6 +728,258 @@
     $display("fill error against STATUS clear: kept when the failed return is accepted %0d or more clk cycles after the write handshake", threshold);
   endtask
 
+  // Command 0 misses on the footprint under test, and commands 1 to 3,
+  // accepted in the next cycles, find it resident while its fill is in
+  // flight. The first or the last return of that fill fails, with wrong
+  // texels, so all four must end with the error and zero sums.
+  task automatic in_flight_error_group(input int buffer, input bit last_row);
+    command_t    commands [4];
+    command_t    again;
+    longint      serial;
+    int unsigned fills;
+    int unsigned hits;
+    longint      span;
+    int          errors;
+    string       where;
+    string       footprint;
+    string       row;
+    footprint = (buffer == 0) ? "reference" : "target";
+    row       = last_row ? "last" : "first";
+    where     = $sformatf("%s return of a %s fill with three commands resident on it", row, footprint);
+
+    wait_idle();
+    step(4);
+    commands[0] = fresh_command(8, 8, 0);
+    for (int i = 1; i < 4; i++) begin
+      commands[i] = fresh_command(8, 8, i % 2);
+      if (buffer == 0) begin
+        commands[i].ref_x = {commands[0].ref_x[15:3], 3'(2 * i)};
+        commands[i].ref_y = commands[0].ref_y;
+      end else begin
+        commands[i].tgt_x = {commands[0].tgt_x[15:3], 3'(2 * i + 1)};
+        commands[i].tgt_y = commands[0].tgt_y;
+      end
+    end
+    serial = request_serial + ((buffer == 0) ? 0 : 8) + (last_row ? 7 : 0);
+    inject_error(serial);
+    fills = counts[COUNT_FILL];
+    hits  = counts[COUNT_HIT];
+    cache_hold = 1;
+    result_log.delete();
+    collect_results = 1;
+    foreach (commands[i]) send(commands[i]);
+    wait_accepted();
+    span = expected_results[3].accept_cycle - expected_results[0].accept_cycle;
+    for (int i = 1; i < 4; i++) begin
+      if (expected_results[i].accept_cycle != expected_results[0].accept_cycle + i) begin
+        fail($sformatf("%s: command %0d accepted %0d cycles after command 0, planned %0d",
+                       where, i, expected_results[i].accept_cycle - expected_results[0].accept_cycle, i));
+      end
+    end
+    if (counts[COUNT_HIT] - hits != 3) fail($sformatf("%s: %0d commands found the footprint resident, expected 3", where, counts[COUNT_HIT] - hits));
+    step(4);
+    cache_hold = 0;
+    wait_idle();
+    collect_results = 0;
+    expect_fills(fills, 40, where);
+    if (result_log.size() != 4) begin
+      fail($sformatf("%s: %0d results, expected 4", where, result_log.size()));
+    end else begin
+      foreach (result_log[i]) begin
+        if (result_log[i][144] !== 1'b1 || result_log[i][127:0] !== '0 || result_log[i][143:128] !== commands[i].tag) begin
+          fail($sformatf("%s: command %0d returned tag 0x%04h error %b sums %h, expected tag 0x%04h with the error and zero sums",
+                         where, i, result_log[i][143:128], result_log[i][144], result_log[i][127:0], commands[i].tag));
+        end
+      end
+    end
+    errors = 0;
+    foreach (result_log[i]) errors += int'(result_log[i][144]);
+    $display("%s: commands accepted at edges +0 to +%0d, %0d of %0d results with the error", where, span, errors, result_log.size());
+    check_status(STATUS_FILL_ERROR, where);
+    check_irq(1'b1, where);
+    axi_write(REG_STATUS, {30'b0, STATUS_FILL_ERROR});
+
+    // The failed footprint is fetched again, with good texels
+    again = fresh_command(8, 8, 1);
+    if (buffer == 0) begin
+      again.ref_x = commands[0].ref_x;
+      again.ref_y = commands[0].ref_y;
+    end else begin
+      again.tgt_x = commands[0].tgt_x;
+      again.tgt_y = commands[0].tgt_y;
+    end
+    fills = counts[COUNT_FILL];
+    send(again);
+    wait_idle();
+    expect_fills(fills, 16, $sformatf("%s, then a command for that footprint", where));
+    if (last_result_error !== 1'b0) fail($sformatf("%s: the footprint fetched again still reports the error", where));
+  endtask
+
+  // Command 0 misses on the footprint under test and another command for it
+  // is accepted offset cycles after the failed return's handshake. Before
+  // that edge it is resident and takes the error. From that edge to four
+  // cycles after it either outcome is allowed, and later it fetches again.
+  // The bench's model checks the result in every case.
+  task automatic in_flight_error_offset(input int buffer, input bit last_row, input int offset, output bit resident);
+    command_t    first;
+    command_t    hitting;
+    longint      serial;
+    longint      base;
+    longint      release_cycle;
+    longint      drive_cycle;
+    int          waited;
+
+    wait_idle();
+    step(4);
+    first   = fresh_command(8, 8, 0);
+    hitting = fresh_command(8, 8, 1);
+    if (buffer == 0) begin
+      hitting.ref_x = {first.ref_x[15:3], 3'd5};
+      hitting.ref_y = first.ref_y;
+    end else begin
+      hitting.tgt_x = {first.tgt_x[15:3], 3'd2};
+      hitting.tgt_y = first.tgt_y;
+    end
+    serial = request_serial + ((buffer == 0) ? 0 : 8) + (last_row ? 7 : 0);
+    inject_error(serial);
+    return_hold_serial   = serial;
+    return_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    send(first);
+    wait_accepted();
+    waited = 0;
+    while (!(cache_queue.size() > 0 && cache_queue[0].serial == serial && cache_queue[0].ready_cycle <= cycle + 1 &&
+             fill_rsp_valid !== 1'b1 && fill_rsp_ready === 1'b1)) begin
+      step();
+      waited++;
+      if (waited > 500) fatal("in-flight error sweep: the failing return never reached the head of the cache");
+    end
+
+    // A return or command driven after clk edge N completes at N + 1
+    base          = cycle + 2;
+    release_cycle = (offset >= 0) ? base : base - offset;
+    drive_cycle   = (offset >= 0) ? base + offset : base;
+    return_release_cycle = release_cycle;
+    send_not_before(hitting, drive_cycle);
+    wait_idle();
+    return_hold_serial = -1;
+    if (last_error_return_cycle != release_cycle + 1 || last_cmd_accept_cycle != drive_cycle + 1) begin
+      fail($sformatf("bench timing: failed return at %0d and command at %0d, planned %0d and %0d",
+                     last_error_return_cycle, last_cmd_accept_cycle, release_cycle + 1, drive_cycle + 1));
+    end
+    resident = (last_result_error === 1'b1);
+    if (offset < 0 && last_result_error !== 1'b1) fail($sformatf("command accepted %0d cycles before a failed return of its footprint did not report the error", -offset));
+    if (offset > 4 && last_result_error !== 1'b0) fail($sformatf("command accepted %0d cycles after a failed return of its footprint reported the error", offset));
+    axi_write(REG_STATUS, {30'b0, STATUS_FILL_ERROR});
+  endtask
+
+  task automatic in_flight_error_sweep(input int buffer, input bit last_row);
+    bit    resident;
+    string outcome;
+    string outcomes;
+    string footprint;
+    string row;
+    outcomes  = "";
+    footprint = (buffer == 0) ? "reference" : "target";
+    row       = last_row ? "last" : "first";
+    for (int offset = -8; offset <= 7; offset++) begin
+      in_flight_error_offset(buffer, last_row, offset, resident);
+      outcome  = resident ? "error" : "fetched";
+      outcomes = {outcomes, $sformatf(" %0d:%s", offset, outcome)};
+    end
+    $display("%s fill failing on its %s return, outcome by acceptance cycle after the failed return:%s", footprint, row, outcomes);
+  endtask
+
+  // A STATUS clear is applied at the clk edge after the write handshake. A
+  // new error whose bit is set at that edge, at the next one or well after
+  // must stay set and show on irq.
+  task automatic status_clear_against(input int kind, input int placement);
+    command_t    command;
+    logic [1:0]  mask;
+    logic [31:0] value;
+    longint      serial;
+    longint      start;
+    longint      handshake;
+    longint      event_edge;
+    longint      set_edge;
+    int          waited;
+    string       name;
+    mask = (kind == 0) ? STATUS_FILL_ERROR : STATUS_FORMAT_ERROR;
+    name = (kind == 0) ? "FILL_ERROR" : "FORMAT_ERROR";
+
+    // The bit is set beforehand, so a clear that won would show
+    wait_idle();
+    command = fresh_command(8, 2, 0);
+    if (kind == 0) inject_error(request_serial);
+    else           command.reserved = 10'h020;
+    send(command);
+    wait_idle();
+    check_status(mask, $sformatf("%s set before the clear", name));
+
+    command = fresh_command(8, 2, 1);
+    if (kind == 0) begin
+      serial = request_serial;
+      inject_error(serial);
+      return_hold_serial   = serial;
+      return_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      send(command);
+      wait_accepted();
+      waited = 0;
+      while (!(cache_queue.size() > 0 && cache_queue[0].serial == serial && cache_queue[0].ready_cycle <= cycle + 1 &&
+               fill_rsp_ready === 1'b1)) begin
+        step();
+        waited++;
+        if (waited > 500) fatal("STATUS clear placement: the failing return never reached the head of the cache");
+      end
+    end else begin
+      command.reserved = 10'h040;
+    end
+
+    // Valids at an aclk edge give the write handshake two aclk edges later
+    align_aclk();
+    start      = cycle;
+    handshake  = start + 4;
+    event_edge = handshake + placement;
+    if (kind == 0) return_release_cycle = event_edge - 2;
+    else           send_not_before(command, event_edge - 1);
+    axi_write_timed(REG_STATUS, {30'b0, mask}, 4'hF, 0, 0, 0);
+    if (!axi_write_ok) fail("STATUS clear did not complete");
+    wait_idle();
+    return_hold_serial = -1;
+    set_edge = (kind == 0) ? last_error_return_cycle + 1 : last_format_accept_cycle;
+    if (last_w_fire_cycle != handshake || set_edge != event_edge) begin
+      fail($sformatf("bench timing: STATUS clear at %0d and %s set at %0d, planned %0d and %0d",
+                     last_w_fire_cycle, name, set_edge, handshake, event_edge));
+    end
+    step(10);
+    axi_read(REG_STATUS, value);
+    $display("%s set %0d clk edges after the STATUS clear handshake, clear applied at edge 1: STATUS 0x%08h irq %b",
+             name, placement, value, irq);
+    if ((value[1:0] & mask) != mask) fail($sformatf("%s set %0d clk edges after the STATUS clear handshake was lost", name, placement));
+    if (irq !== 1'b1) fail($sformatf("irq not raised by %s set %0d clk edges after the STATUS clear handshake", name, placement));
+    axi_write(REG_STATUS, 32'h3);
+    check_status(2'b00, $sformatf("STATUS cleared after the %s placement", name));
+  endtask
+
+  // Cases found in the review of the plan
+  task automatic review_cases();
+    axi_write(REG_IRQ_ENABLE, 32'h3);
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      in_flight_error_group(buffer, 1);
+      in_flight_error_group(buffer, 0);
+    end
+    in_flight_error_sweep(0, 1);
+    in_flight_error_sweep(0, 0);
+    in_flight_error_sweep(1, 1);
+    $display("commands accepted near a failed return: %0d found it resident, %0d fetched again", open_resident, open_fetched);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      status_clear_against(kind, 1);
+      status_clear_against(kind, 2);
+      status_clear_against(kind, 12);
+    end
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
   task automatic test_errors();
     command_t    command;
     command_t    second;
@@ -892,7 +1144,7 @@
     expect_fills(fills, 64, "both failed footprints fetched again");
 
     error_clear_sweep();
-    axi_write(REG_IRQ_ENABLE, 32'h0);
+    review_cases();
   endtask
 
   // ==========================================================================
@@ -1142,12 +1394,14 @@
   endtask
 
   task automatic test_reset_core();
-    command_t command;
-    command_t resident;
+    command_t    command;
+    command_t    resident;
     command_t    format;
-    longint      release_cycle;
+    longint      first_edge;
+    longint      release_edge;
     longint      waited;
     int unsigned fills;
+    int unsigned count_before;
 
     watchdog_limit    = 30000;
     cache_latency_min = 10;
@@ -1186,13 +1440,27 @@
     end
     step(3);
 
-    // Core reset alone
-    wait_fraction(0.3, period_ns);
-    set_core_reset(1'b0);
-    command_queue.delete();
-    command_flush  = 1;
+    // Core reset alone. The held result is taken at E2, and a CMD_COUNT
+    // read accepted at E3 returns the count after E2, because the registers
+    // take their reset values only from E3 on.
+    align_aclk();
+    step();
     res_ready_mode = MODE_ON;
-    step(2);
+    core_reset_pin(1'b0, 0.3, first_edge);
+    command_queue.delete();
+    command_flush = 1;
+    step();
+    fork
+      axi_read_timed(REG_CMD_COUNT, 0, 0);
+    join_none
+    step();
+    count_before = counts[COUNT_CMD];
+    step(4);
+    if (last_res_fire_cycle != first_edge + 1) fail("held result not taken at E2 of the core reset");
+    if (last_ar_fire_cycle != first_edge + 2 || last_read_data !== count_before) begin
+      fail($sformatf("CMD_COUNT read accepted at clk edge %0d returned %0d, expected E3 at %0d and the count %0d after E2",
+                     last_ar_fire_cycle, last_read_data, first_edge + 2, count_before));
+    end
     expect_register(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE kept through the core reset");
     expect_register(REG_REF_SURFACE, 32'h21, "REF_SURFACE kept through the core reset");
     expect_register(REG_TGT_SURFACE, 32'h42, "TGT_SURFACE kept through the core reset");
@@ -1203,20 +1471,20 @@
     expect_register(REG_HIT_COUNT, 32'h0, "HIT_COUNT in the core reset");
     check_irq(1'b0, "irq after STATUS was cleared by the core reset");
 
-    // Release, with a command and an AXI read in the first cycle after the
-    // synchronizer, which releases on the second clk edge
-    core_reset_release(release_cycle);
+    // Release with a command waiting, which must be accepted at R3, and a
+    // counter read around it
     command = resident;
     command.tag = 16'h7200;
     fills = counts[COUNT_FILL];
-    send_not_before(command, release_cycle + 2);
+    send(command);
     step(2);
+    core_reset_pin(1'b1, 0.6, release_edge);
     fork
       axi_read_timed(REG_CMD_COUNT, 0, 0);
     join_none
     wait_accepted();
-    $display("first command after rst_n rose accepted at clk edge %0d after the release", last_cmd_accept_cycle - release_cycle);
-    if (last_cmd_accept_cycle - release_cycle < 3) fail("command accepted before the core synchronizer released");
+    $display("command waiting across the core reset release accepted at clk edge R%0d", last_cmd_accept_cycle - release_edge + 1);
+    if (last_cmd_accept_cycle != release_edge + 2) fail("command waiting across the core reset release not accepted at R3");
     wait_idle();
     expect_fills(fills, 32, "footprints resident before the core reset fetched again");
     check_counters("after the core reset");
@@ -1328,12 +1596,11 @@
   // reset_axi
   // ==========================================================================
   task automatic test_reset_axi();
-    command_t command;
-    command_t warm;
-    longint   release_cycle;
-    longint   waited;
-    longint   fall_cycle;
-    int       accepted;
+    command_t    command;
+    command_t    warm;
+    longint      first_edge;
+    longint      waited;
+    logic [31:0] value;
 
     watchdog_limit    = 30000;
     cache_latency_min = 8;
@@ -1374,9 +1641,7 @@
       if (waited > 200) fatal("reset_axi: no held write response and read data");
     end
     if (expected_results.size() < 2 || cache_queue.size() == 0) fail("reset_axi: the core was idle when aresetn fell");
-    wait_fraction(0.3, 2.0 * period_ns);
-    set_axi_reset(1'b0);
-    fall_cycle = cycle;
+    axi_reset_pin(1'b0, 0.3, first_edge);
     step(5);
 
     // Commands accepted in the AXI reset use the reset surfaces. The first
@@ -1390,22 +1655,11 @@
       send(command);
     end
     astep(12);
-    accepted = counts[COUNT_CMD];
-    if (last_cmd_accept_cycle <= fall_cycle) fail("reset_axi: no command was accepted during the AXI reset");
+    if (last_cmd_accept_cycle <= first_edge + 4) fail("reset_axi: no command was accepted during the AXI reset");
 
-    // Release, and access the AXI port in its first cycle
-    align_aclk();
-    set_axi_reset(1'b1);
-    release_cycle = cycle;
-    astep(2);
-    fork
-      axi_write_timed(REG_IRQ_ENABLE, 32'h2, 4'hF, 0, 0, 0);
-      axi_read_timed(REG_TGT_SURFACE, 0, 0);
-    join
-    if (!axi_write_ok || !axi_read_ok) fail("AXI access in the first cycle after the AXI reset did not complete");
-    if (axi_read_value !== 32'h01) fail($sformatf("TGT_SURFACE reads 0x%08h after the AXI reset", axi_read_value));
-    $display("first AXI write after aresetn rose accepted at clk edge %0d after the release", last_aw_fire_cycle - release_cycle);
-    if (last_aw_fire_cycle - release_cycle < 6) fail("AXI write accepted before the AXI synchronizer released");
+    // Release with a read and a write waiting
+    axi_access_at_release(REG_IRQ_ENABLE, 32'h2, REG_TGT_SURFACE, 0.3, value);
+    if (value !== 32'h01) fail($sformatf("TGT_SURFACE reads 0x%08h after the AXI reset", value));
 
     wait_idle();
     expect_register(REG_REF_SURFACE, 32'h00, "REF_SURFACE after the AXI reset");
@@ -1427,106 +1681,189 @@
   // ==========================================================================
   // reset_edges
   // ==========================================================================
-  function automatic bit core_channel_open(int channel);
+  // The bench holds its own side of a channel open and lets it go at a test
+  // point, which gives the transfer at the second clk edge after it (the
+  // next clk edge takes the driver's change). The pin then falls so that
+  // the transfer lands on E1 or E2.
+  task automatic release_core_side(input int channel);
     case (channel)
-      0:       return cmd_valid === 1'b1 && cmd_ready === 1'b1;
-      1:       return res_valid === 1'b1 && res_ready === 1'b1;
-      2:       return fill_req_valid === 1'b1 && fill_req_ready === 1'b1;
-      default: return fill_rsp_valid === 1'b1 && fill_rsp_ready === 1'b1;
+      0:       command_hold = 0;
+      1:       res_ready_mode = MODE_ON;
+      2:       request_ready_mode = MODE_ON;
+      default: cache_hold = 0;
     endcase
-  endfunction
-
-  function automatic bit axi_channel_open(int channel);
-    case (channel)
-      0:       return s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_awready === 1'b1;
-      1:       return s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
-      2:       return s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1;
-      default: return s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1;
-    endcase
-  endfunction
-
-  task automatic core_reset_against(input int channel, input real fraction);
-    longint release_cycle;
-    bit     caught;
-    string  names [4];
-    names = '{"cmd", "res", "fill_req", "fill_rsp"};
-
-    start_background_reads();
-    for (int i = 0; i < 8; i++) send(fresh_command((i % 2 == 0) ? 16 : 8, 4 + i, i % 2));
-    caught = 0;
-    for (int t = 0; t < 3000 && !caught; t++) begin
-      step();
-      wait_fraction(fraction, period_ns);
-      if (core_channel_open(channel)) begin
-        $display("rst_n asserted %0d%% into a cycle with %s open (cmd %b%b res %b%b fill_req %b%b fill_rsp %b%b arvalid %b)",
-                 int'(fraction * 100.0), names[channel], cmd_valid, cmd_ready, res_valid, res_ready,
-                 fill_req_valid, fill_req_ready, fill_rsp_valid, fill_rsp_ready, s_axi_arvalid);
-        set_core_reset(1'b0);
-        command_queue.delete();
-        command_flush = 1;
-        caught = 1;
-      end
-    end
-    if (!caught) begin
-      fail($sformatf("could not catch the %s channel open for a core reset", names[channel]));
-      stop_background_reads();
-      return;
-    end
-    step(4);
-    core_reset_release(release_cycle);
-    send_not_before(fresh_command(8, 8, 1), release_cycle + 2);
-    wait_idle();
-    stop_background_reads();
-    if (last_cmd_accept_cycle - release_cycle < 3) fail("command accepted before the core synchronizer released");
-    check_counters($sformatf("after a core reset against %s", names[channel]));
   endtask
 
-  task automatic axi_reset_against(input int channel, input real fraction);
-    bit       caught;
+  function automatic bit core_side_ready(int channel);
+    case (channel)
+      0:       return cmd_ready === 1'b1 && cmd_valid !== 1'b1 && command_queue.size() > 0;
+      1:       return res_valid === 1'b1;
+      2:       return fill_req_valid === 1'b1;
+      default: return fill_rsp_ready === 1'b1 && cache_queue.size() > 0 && cache_queue[0].ready_cycle <= cycle + 1;
+    endcase
+  endfunction
+
+  task automatic core_reset_against(input int channel, input int edge_index, input real fraction);
+    command_t first;
+    command_t command;
+    longint   first_edge;
+    longint   release_edge;
+    int       waited;
     string    names [4];
-    command_t format;
+    names = '{"cmd", "res", "fill_req", "fill_rsp"};
+
+    // Traffic, with the AXI port answering reads throughout
+    start_background_reads();
+    case (channel)
+      1:       res_ready_mode = MODE_OFF;
+      2:       request_ready_mode = MODE_OFF;
+      3:       cache_hold = 1;
+      default: ;
+    endcase
+    first = fresh_command(16, 8, 0);
+    send(first);
+    for (int i = 0; i < 5; i++) send(fresh_command((i % 2 == 0) ? 8 : 16, 4 + i, i % 2));
+    if (channel == 0) begin
+      while (counts[COUNT_CMD] < 3) step();
+      command_hold = 1;
+    end
+    waited = 0;
+    while (!core_side_ready(channel)) begin
+      step();
+      waited++;
+      if (waited > 3000) fatal($sformatf("reset_edges: the %s channel never waited on the bench", names[channel]));
+    end
+
+    // Transfer at E1 or E2
+    release_core_side(channel);
+    if (edge_index == 1) step();
+    core_reset_pin(1'b0, fraction, first_edge);
+    step(3);
+    $display("rst_n fell %0d%% into a cycle, %s released for E%0d: transfers at E1 %b and E2 %b (fill_rsp fill_req res cmd)",
+             int'(fraction * 100.0), names[channel], edge_index, core_reset_fires[0], core_reset_fires[1]);
+    if (core_reset_fires[edge_index - 1][channel] !== 1'b1) begin
+      fail($sformatf("%s transfer released for E%0d of a core reset did not complete there", names[channel], edge_index));
+    end
+
+    // Nothing started before E3 survives: the bench's inputs stop, and a
+    // command for the first footprints waits across the release and must
+    // be accepted at R3 and fetch them again.
+    command_queue.delete();
+    command_flush      = 1;
+    command_hold       = 0;
+    res_ready_mode     = MODE_ON;
+    request_ready_mode = MODE_ON;
+    cache_hold         = 0;
+    step(2);
+    command = first;
+    command.tag = command.tag + 16'h0100;
+    send(command);
+    step(3);
+    core_reset_pin(1'b1, 1.0 - fraction, release_edge);
+    wait_accepted();
+    if (last_cmd_accept_cycle != release_edge + 2) begin
+      fail($sformatf("command waiting across the core reset release accepted at clk edge R%0d, not R3", last_cmd_accept_cycle - release_edge + 1));
+    end
+    send(fresh_command(8, 8, 1));
+    wait_idle();
+    stop_background_reads();
+    check_counters($sformatf("after a core reset against %s at E%0d", names[channel], edge_index));
+  endtask
+
+  // Same for the AXI port. The latency from the bench's side to the
+  // transfer is two aclk edges for a write, whose ready follows the valids,
+  // and one for the other channels.
+  task automatic release_axi_side(input int channel);
+    case (channel)
+      0: begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr  = REG_IRQ_ENABLE;
+        s_axi_wvalid  = 1'b1;
+        s_axi_wdata   = 32'h3;
+        s_axi_wstrb   = 4'hF;
+        s_axi_bready  = 1'b1;
+      end
+      1: begin
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr  = REG_IRQ_ENABLE;
+        s_axi_rready  = 1'b1;
+      end
+      2:       s_axi_bready = 1'b1;
+      default: s_axi_rready = 1'b1;
+    endcase
+  endtask
+
+  task automatic axi_reset_against(input int channel, input int edge_index, input real fraction);
+    command_t    format;
+    longint      first_edge;
+    logic [31:0] value;
+    int          lead;
+    string       names [4];
     names = '{"aw/w", "ar", "b", "r"};
 
-    // A sticky bit that an AXI transfer completed in reset would clear
+    // A sticky bit that the AXI reset must keep, and a register value that
+    // it must drop
     format = fresh_command(8, 2, 0);
     format.reserved = 10'h004;
     send(format);
     wait_idle();
+    axi_write(REG_IRQ_ENABLE, 32'h1);
     step(10);
 
+    // Core traffic throughout, and a response or read data held for b and r
     for (int i = 0; i < 8; i++) send(fresh_command((i % 2 == 0) ? 16 : 8, 8 + i, i % 2));
     align_aclk();
-    fork
-      case (channel)
-        0:       axi_write_timed(REG_STATUS, {30'b0, STATUS_FORMAT_ERROR}, 4'hF, 0, 0, 0);
-        1:       axi_read_timed(REG_IRQ_ENABLE, 0, 0);
-        2:       axi_write_timed(REG_IRQ_ENABLE, 32'h3, 4'hF, 0, 0, 0);
-        default: axi_read_timed(REG_REF_SURFACE, 0, 0);
-      endcase
-    join_none
-    caught = 0;
-    for (int t = 0; t < 200 && !caught; t++) begin
-      if (t > 0) astep();
-      wait_fraction(fraction, 2.0 * period_ns);
-      if (axi_channel_open(channel)) begin
-        $display("aresetn asserted %0d%% into an aclk cycle with %s open (cmd_valid %b fill_req_ready %b fill_rsp_valid %b res_ready %b)",
-                 int'(fraction * 100.0), names[channel], cmd_valid, fill_req_ready, fill_rsp_valid, res_ready);
-        set_axi_reset(1'b0);
-        caught = 1;
-      end
+    if (channel == 2) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr  = REG_IRQ_ENABLE;
+      s_axi_wvalid  = 1'b1;
+      s_axi_wdata   = 32'h2;
+      s_axi_wstrb   = 4'hF;
+      s_axi_bready  = 1'b0;
+      for (int t = 0; t < 20 && !aw_fire; t++) astep();
+      axi_drop_write();
+      astep();
+      if (s_axi_bvalid !== 1'b1) fail("reset_edges: no write response held");
     end
-    if (!caught) fail($sformatf("could not catch the AXI %s channel open for an AXI reset", names[channel]));
+    if (channel == 3) begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr  = REG_REF_SURFACE;
+      s_axi_rready  = 1'b0;
+      for (int t = 0; t < 20 && !ar_fire; t++) astep();
+      s_axi_arvalid = 1'b0;
+      astep();
+      if (s_axi_rvalid !== 1'b1) fail("reset_edges: no read data held");
+    end
+
+    // Transfer at E1 or E2
+    lead = edge_index - ((channel == 0) ? 2 : 1);
+    if (lead <= 0) release_axi_side(channel);
+    if (lead < 0) astep();
+    axi_reset_pin(1'b0, fraction, first_edge);
+    if (lead > 0) begin
+      astep();
+      release_axi_side(channel);
+    end
+    while (cycle < first_edge + 3) step();
+    $display("aresetn fell %0d%% into an aclk cycle, %s released for E%0d: transfers at E1 %b and E2 %b (r b ar aw/w)",
+             int'(fraction * 100.0), names[channel], edge_index, axi_reset_fires[0], axi_reset_fires[1]);
+    if (axi_reset_fires[edge_index - 1][channel] !== 1'b1) begin
+      fail($sformatf("AXI %s transfer released for E%0d of an AXI reset did not complete there", names[channel], edge_index));
+    end
+
+    // The master stops its requests but stays ready, so any response to a
+    // dropped transfer after the reset would be seen.
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready  = 1'b1;
+    s_axi_rready  = 1'b1;
     astep(4);
 
-    // Release, then a write and a read in the first aclk cycle
-    align_aclk();
-    set_axi_reset(1'b1);
-    astep(2);
-    fork
-      axi_write_timed(REG_IRQ_ENABLE, 32'h0, 4'hF, 0, 0, 0);
-      axi_read_timed(REG_TGT_SURFACE, 0, 0);
-    join
-    if (!axi_write_ok || !axi_read_ok) fail("AXI access in the first cycle after the AXI reset did not complete");
+    // IRQ_ENABLE has its reset value at R3, whatever was written at E1 or E2
+    axi_access_at_release(REG_IRQ_ENABLE, 32'h2, REG_IRQ_ENABLE, fraction, value);
+    if (value !== 32'h0) fail($sformatf("IRQ_ENABLE reads 0x%08h at R3 of an AXI reset, not its reset value", value));
+    check_irq(1'b1, "FORMAT_ERROR enabled onto irq after an AXI reset");
     wait_idle();
     check_status(STATUS_FORMAT_ERROR, $sformatf("STATUS after an AXI reset against %s", names[channel]));
     check_counters($sformatf("after an AXI reset against %s", names[channel]));
@@ -1539,11 +1876,16 @@
     cache_latency_max = 6;
 
     for (int channel = 0; channel < 4; channel++) begin
-      core_reset_against(channel, 0.3);
-      core_reset_against(channel, 0.7);
+      core_reset_against(channel, 1, 0.3);
+      core_reset_against(channel, 2, 0.7);
     end
+    $display("core transfers at E1 and E2: cmd %0d res %0d fill_req %0d fill_rsp %0d",
+             core_edge_transfers[0], core_edge_transfers[1], core_edge_transfers[2], core_edge_transfers[3]);
 
     for (int channel = 0; channel < 4; channel++) begin
-      axi_reset_against(channel, (channel % 2 == 0) ? 0.3 : 0.7);
+      axi_reset_against(channel, 1, (channel % 2 == 0) ? 0.3 : 0.7);
+      axi_reset_against(channel, 2, (channel % 2 == 0) ? 0.7 : 0.3);
     end
+    $display("AXI transfers at E1 and E2: aw/w %0d ar %0d b %0d r %0d",
+             axi_edge_transfers[0], axi_edge_transfers[1], axi_edge_transfers[2], axi_edge_transfers[3]);
   endtask
