@@ -13,3 +13,11 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 012,2026-12-20,f4408ee,sign-off,15.7,0,152.8,4.9,92,0,4424,28826,make signoff in a clean clone with an empty HOME; SIGNOFF PASS (29 passed); figures equal to run 011
 013,2026-12-20,6c37068,sign-off,15.7,0,152.8,4.9,92,0,4424,28826,make signoff in a clean clone after the bench answered the mutant survivors; SIGNOFF PASS; mutants 96.7% and 100%
 014,2026-12-20,436b6c8+fence,final (scratch),-58.5,-1446.7,136.1,5.6,n/a,0,n/a,n/a,capture and request registers fenced to the south band; worse; not kept
+015,2026-12-20,14a1d04+wip,sign-off slack,-16.1,-174.0,132.1 (flow),6.0,n/a,n/a,n/a,n/a,reset synchronizers assert at an edge; 25 ps pin skew in the constraints; fill_req_ready paths miss (runs/015 and runs/022)
+016,2026-12-20,14a1d04+wip,sign-off slack,8.4,0,120.7 (flow),-0.4,n/a,n/a,n/a,n/a,gates of port registers delayed to the mean less 10 ps; scan_in[7] timed against clk misses hold
+017,2026-12-20,14a1d04+wip,sign-off slack,-14.7,-116.9,133.9 (flow),6.0,n/a,n/a,n/a,n/a,scan chain 7 against aclk; hold repair margin 10 ps
+018,2026-12-20,14a1d04+wip,sign-off slack,-9.5,-28.2,133.9 (flow),6.6,n/a,n/a,n/a,n/a,via cuts with the kit's resistance; repair on the routed design
+019,2026-12-20,14a1d04+wip,sign-off slack,-2.7,-2.7,67.7 (flow),6.8,n/a,n/a,n/a,n/a,repair settings: area priced at 20% and ends within reach closed
+020,2026-12-20,14a1d04+wip,sign-off slack,-2.7,-2.7,n/a,6.8,n/a,n/a,n/a,n/a,more rounds of the routed repair; no change
+021,2026-12-20,14a1d04+wip,sign-off slack,0.8,0,n/a,6.5,n/a,n/a,n/a,n/a,gates of port registers aimed at the mean itself
+022,2026-12-20,feb8381,sign-off,14.4,0,112.8 (flow),6.9,75,0,4420,28736,all 13 gates of port registers judged; SIGNOFF PASS (28 passed) with --record; figures in runs/signoff.csv
