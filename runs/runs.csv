@@ -21,3 +21,4 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 020,2026-12-20,14a1d04+wip,sign-off slack,-2.7,-2.7,n/a,6.8,n/a,n/a,n/a,n/a,more rounds of the routed repair; no change
 021,2026-12-20,14a1d04+wip,sign-off slack,0.8,0,n/a,6.5,n/a,n/a,n/a,n/a,gates of port registers aimed at the mean itself
 022,2026-12-20,feb8381,sign-off,14.4,0,112.8 (flow),6.9,75,0,4420,28736,all 13 gates of port registers judged; SIGNOFF PASS (28 passed) with --record; figures in runs/signoff.csv
+023,2026-12-20,3abb424,sign-off,14.4,0,112.8 (flow),6.9,75,0,4420,28736,make signoff in a clean clone with an empty HOME; SIGNOFF PASS (29 passed); figures equal to run 022
