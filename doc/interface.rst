@@ -322,9 +322,13 @@ Reset                Effect
                      values, clears every footprint tag, holds every ``s_axi_*`` ready
                      and valid output at 0 and ``irq`` at 0. Commands, fills and
                      results go on, and commands accepted meanwhile use the reset
-                     surfaces. The tags are cleared at every ``clk`` edge while
-                     the reset lasts, so no footprint fetched then stays
-                     resident. ``STATUS`` and the counters keep their values.
+                     surfaces. The tags are cleared at every ``clk`` edge from
+                     the one after ``aclk`` edge E2 through ``aclk`` edge R2, so
+                     no footprint fetched then stays resident. ``STATUS`` and
+                     the counters keep their values. An AXI write completed at
+                     E1 or E2 still takes its effect in the core domain (a
+                     clear, ``INVALIDATE``) one ``clk`` edge after its
+                     handshake.
 ===================  ================================================================
 
 9 Ordering where requests meet
@@ -365,11 +369,11 @@ accepted near it                                      command handshake edge. Th
                                                       its footprints, which then stay resident.
 ``INVALIDATE`` against a fill in flight               The fill completes and its commands use it; only
                                                       later commands see the cleared tags.
-Failed return against a command for that footprint    A command accepted within four cycles after the
-                                                      failed return's handshake may find the footprint
-                                                      resident, and then reports the error, or fetch it
-                                                      again; the order is free. A command accepted later
-                                                      fetches it again.
+Failed return against a command for that footprint    A command accepted at the failed return's handshake
+                                                      edge or up to four edges after it may find the
+                                                      footprint resident, and then reports the error, or
+                                                      fetch it again; the order is free. A command
+                                                      accepted later fetches it again.
 ``rst_n`` alone in mid-traffic                        Section 8. Nothing in flight survives.
 ``aresetn`` alone in mid-traffic                      Section 8. An AXI transfer in flight is dropped.
 ====================================================  ====================================================

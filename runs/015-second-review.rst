@@ -53,6 +53,44 @@ the raw pin (5,927 endpoints).
 Fill errors and the ``STATUS`` clear
 ====================================
 
-Both cases are handled by the design as it stood. The directed bench test
-``test=review_cases`` shows it, and fails on broken copies of the RTL (the
-bench's own record of those runs is in the README's list of checks).
+Both cases are handled by the design as it stood, and the directed part of
+``test=errors`` shows it. For the fill error it fails three commands
+resident on a fill whose first or last return fails, on either buffer, and
+sweeps the acceptance of a hitting command from 8 cycles before to 7 after
+the failed return: each command ends with ``res_error`` or fetches the
+footprint again, and the failing return carries corrupted texels, so a
+command that read them without the error would show a wrong sum. For the
+``STATUS`` clear it places a new fill or format error at the clear's edge,
+at the next edge and 12 edges later, and reads ``STATUS`` and ``irq``.
+
+The tests were run on broken copies of the RTL in a scratch folder, with
+these outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Copy
+     - Outcome
+   * - A fill's error not kept for the commands that wait on it
+       (``entry_error_q`` never set on completion)
+     - the review cases and all three ``test=random`` runs fail (a result
+       with error 0 and wrong sums)
+   * - A candidate not taking the error of a fill that completes as it
+       starts
+     - the three ``test=random`` runs fail
+   * - The hand-over of the error to a hit in the completion cycle
+       (``dep_new_error``) forced to 0
+     - every run passes
+   * - The ``STATUS`` clear applied in both ``clk`` cycles of its
+       ``aclk`` period
+     - the review cases fail: a new error at the clear's edge is lost and
+       ``irq`` stays 0 (the earlier ``test=errors`` did not catch this)
+   * - The reset synchronizers with asynchronous assertion
+     - ``test=reset_core``, ``test=reset_axi`` and ``test=reset_edges``
+       fail (outputs change away from a clock edge)
+
+The third copy is not caught. In that cycle the failing return also clears
+the tag, so no command can hit it then, and an earlier failing return has
+cleared it already: the term looks unreachable. This is reasoned, not
+proved, and is listed in the README.

@@ -3,9 +3,9 @@
 .. Clean rebuild and sign-off after the second review
 .. ============================================================================
 
-==============================================
+===============================================
 Run 023: clean sign-off after the second review
-==============================================
+===============================================
 
 ``make signoff`` ran in a fresh clone of commit 3abb424 with an empty HOME
 (20 minutes 48 seconds at 8 layout threads). It rebuilt the block to GDS

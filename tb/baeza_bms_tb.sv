@@ -826,7 +826,7 @@ module baeza_bms_tb;
   // ==========================================================================
   // Reset synchronizers
   // ==========================================================================
-  // Reset synchronizers as seen from the pins. Stage 1 takes the pin at
+  // The synchronizers as the pins drive them. Stage 1 takes the pin at
   // every rising edge of the domain's clock and stage 2 takes stage 1, so
   // the domain's registers are reset at the edges E3 to R2 and its
   // handshake outputs are 0 in the cycles between. Reset pins change only
@@ -837,23 +837,18 @@ module baeza_bms_tb;
   int     core_edges = 0;
   int     core_low_run = 0;
   bit     core_started = 0;
-  longint core_e1_cycle = -100;
-  longint core_r1_cycle = -100;
   bit     axi_stage1 = 0;
   bit     axi_stage2 = 0;
   int     axi_edges = 0;
   int     axi_low_run = 0;
   bit     axi_started = 0;
-  longint axi_e1_cycle = -100;
-  longint axi_r1_cycle = -100;
-  int     core_edge_transfers [4] = '{0, 0, 0, 0};
-  int     axi_edge_transfers [4] = '{0, 0, 0, 0};
+  longint last_res_fire_cycle = -100;
+
+  // Transfers at E1 and E2, per channel, in pin order from bit 0
+  int         core_edge_transfers [4] = '{0, 0, 0, 0};
+  int         axi_edge_transfers [4] = '{0, 0, 0, 0};
   logic [3:0] core_reset_fires [2] = '{4'b0000, 4'b0000};
   logic [3:0] axi_reset_fires [2] = '{4'b0000, 4'b0000};
-  longint last_cmd_fire_cycle = -100;
-  longint last_res_fire_cycle = -100;
-  longint last_request_fire_cycle = -100;
-  longint last_return_fire_cycle = -100;
 
   // True at an edge where the domain's registers take their reset values,
   // and, once that edge has passed, while its handshake outputs must be 0.
@@ -925,10 +920,7 @@ module baeza_bms_tb;
     res_fire     = (res_valid === 1'b1 && res_ready === 1'b1);
     request_fire = (fill_req_valid === 1'b1 && fill_req_ready === 1'b1);
     return_fire  = (fill_rsp_valid === 1'b1 && fill_rsp_ready === 1'b1);
-    if (cmd_fire) last_cmd_fire_cycle = cycle;
     if (res_fire) last_res_fire_cycle = cycle;
-    if (request_fire) last_request_fire_cycle = cycle;
-    if (return_fire) last_return_fire_cycle = cycle;
 
     // Transfers at E1 and E2 complete, and the reset drops them at E3
     if (!test_mode && rst_n !== 1'b1 && core_low_run < 2) begin
@@ -1249,24 +1241,14 @@ module baeza_bms_tb;
     core_stage2 = core_stage1;
     core_stage1 = (rst_n === 1'b1);
     if (core_edges < 1000) core_edges++;
-    if (rst_n === 1'b1) begin
-      if (core_low_run > 0) core_r1_cycle = cycle;
-      core_low_run = 0;
-    end else begin
-      if (core_low_run == 0) core_e1_cycle = cycle;
-      if (core_low_run < 1000) core_low_run++;
-    end
+    if (rst_n === 1'b1) core_low_run = 0;
+    else if (core_low_run < 1000) core_low_run++;
     if (aclk_edge) begin
       axi_stage2 = axi_stage1;
       axi_stage1 = (aresetn === 1'b1);
       if (axi_edges < 1000) axi_edges++;
-      if (aresetn === 1'b1) begin
-        if (axi_low_run > 0) axi_r1_cycle = cycle;
-        axi_low_run = 0;
-      end else begin
-        if (axi_low_run == 0) axi_e1_cycle = cycle;
-        if (axi_low_run < 1000) axi_low_run++;
-      end
+      if (aresetn === 1'b1) axi_low_run = 0;
+      else if (axi_low_run < 1000) axi_low_run++;
     end
   end
 

@@ -69,6 +69,13 @@ Open and unchecked items:
   Liberty, so paths through it, power and IR drop are estimates.
 - Flat timing across a hierarchy does not apply: the block is one flat
   level.
+- Forcing to 0 the hand-over of a fill's error to a command that hits the
+  footprint in the cycle the fill completes is caught by no bench run
+  (run 015). In that cycle the failing return also hides the tag, so the
+  term looks unreachable; this is reasoned, not proved.
+- The bench changes reset pins only between clock edges, so the case in
+  which a synchronizer samples a change one edge later is not exercised.
+  The directed fill-error cases use 8x8 blocks only.
 - One mutant of sign-off's draw survives: the lost reset of the target
   buffer's internal read-valid flag, which any reset of two or more clock
   edges clears anyway, so no port shows it. This is reasoned, not proved.
