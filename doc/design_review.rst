@@ -151,8 +151,8 @@ gives the outcome, and the check that now covers the case.
      - Already handled. A hit on a fill in flight waits for that fill and
        takes its error, so all four commands end with ``res_error``, and the
        tag is cleared when the failed return is captured.
-     - ``test=review_cases`` (error on the first and last row, on either
-       footprint, with the hits swept around the failed return).
+     - ``test=errors``, its review part (error on the first and last row,
+       on either footprint, with the hits swept around the failed return).
    * - 13
      - ``aresetn`` falls just before a ``clk`` edge. The synchronizer output
        falls at once and reaches the tag clears, clock gate enables and D
@@ -175,8 +175,9 @@ gives the outcome, and the check that now covers the case.
      - medium
      - Already handled. The clear is applied at the first ``clk`` edge of
        its ``aclk`` period only, and a new error at that edge wins.
-     - ``test=review_cases`` (errors at the clear edge, the edge after it
-       and well away, with ``STATUS`` read back and ``irq`` checked).
+     - ``test=errors``, its review part (errors at the clear edge, the edge
+       after it and well away, with ``STATUS`` read back and ``irq``
+       checked).
    * - 15
      - ``aclk`` is delivered apart from ``clk``. With 5% variation on
        250 ps of unshared delay the pins can be 25 ps apart, and a path
