@@ -274,7 +274,9 @@ freeze.
 The first estimate of the plan was about 50,000 placed cells and 17,500
 um\ :sup:`2` of cells and macros, for a core near 213 x 164 um. The first
 full synthesis at 8 texels per pass (run 001) gave the figures below, and
-they replace that estimate. At 4 texels per pass the datapath and the count
+they replace that estimate. The planned size is therefore about 29,000
+placed cells, and the specification's ceiling is twice that, 58,000. At 4
+texels per pass the datapath and the count
 would be smaller still, and the 8x8 latency bound could not be met, so 8
 stays.
 

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size: twice the estimate of 50,000 placed cells, as a ceiling
-cells = 100000
+# Planned size: twice the corrected estimate of 29,000 placed cells, as a ceiling
+cells = 58000
 
 [limits]
 ir_drop_pct = 3
@@ -118,3 +118,10 @@ figure = "outline_aspect"
 value = "die_width_um / die_height_um"
 min = 1.29
 max = 1.31
+
+# Outline frozen at RTL freeze: 208.170 x 160.110 um at 50% starting utilization
+[[goal]]
+figure = "frozen_die_area"
+value = "die_area_um2"
+min = 33330.0
+max = 33330.2

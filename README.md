@@ -36,7 +36,7 @@ the layout of run 022 from a clean clone, figure for figure.
 | Interval, 16x16 stream | at most 32 cycles | 32.00 | 022 (bench `test=workload`) |
 | Interval, mixed stream | reported | 32.00 | 022 (bench `test=workload`) |
 | Texels per pass | 4 to 8 | 8 | RTL parameter |
-| Placed cells | about 50,000 (plan estimate, corrected) | 28,736 | 022 |
+| Placed cells | about 29,000 (corrected plan estimate), at most 58,000 | 28,736 | 022 |
 | Outline | 1.3:1, 50% start | 208.170 x 160.110 um, 1.300, 49.8% start | 010 |
 | Utilization after routing | | 53.4% | 022 |
 | SLVT share | at most 25% | 0% | 022 |
