@@ -11,6 +11,7 @@
     "rtl/bms_accumulator.sv",
     "rtl/bms_fill_capture.sv",
     "rtl/bms_cmd_queue.sv",
+    "rtl/bms_fill_request_port.sv",
     "rtl/bms_fill_seq.sv",
     "rtl/bms_compare_ctrl.sv",
     "rtl/bms_result.sv",

@@ -264,7 +264,7 @@ Event                  Edge
 =====================  ===========================================================
 ``CMD_COUNT``          the command handshake edge
 ``RESULT_COUNT``       the result handshake edge
-``FILL_COUNT``         the request handshake edge
+``FILL_COUNT``         one edge after the request handshake
 ``HIT_COUNT``          one edge after the command handshake
 ``FORMAT_ERROR``       the command handshake edge
 ``FILL_ERROR``         one edge after the failed return's handshake

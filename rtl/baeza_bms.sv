@@ -149,6 +149,7 @@ module baeza_bms #(
   logic         cand_ref_half;
   logic         cand_tgt_half;
   logic         fill_error_event;
+  logic         request_sent;
   logic         ref_write_valid;
   logic         tgt_write_valid;
   logic         write_half;
@@ -244,10 +245,10 @@ module baeza_bms #(
     .scan_en            (scan_en),
     .command_event      (accept),
     .result_event       (res_valid & res_ready),
-    .request_event      (fill_req_valid & fill_req_ready),
+    .request_event      (request_sent),
     .command_window     (cmd_ready),
     .result_window      (res_valid),
-    .request_window     (fill_req_valid),
+    .request_window     (request_sent),
     .hit_increment      (hit_increment),
     .fill_error_event   (fill_error_event),
     .format_error_event (format_event),
@@ -347,6 +348,7 @@ module baeza_bms #(
     .fill_req_surface    (fill_req_surface),
     .fill_req_x          (fill_req_x),
     .fill_req_y          (fill_req_y),
+    .request_sent        (request_sent),
     .fill_rsp_valid      (fill_rsp_valid),
     .fill_rsp_ready      (fill_rsp_ready),
     .capture_error       (capture_error),

@@ -84,9 +84,10 @@ module bms_counters (
   assign increment[3] = hit_increment;
 
   // A handshake counter's clock gate opens on the ready or valid flip-flop
-  // of its port, and the handshake itself selects inside. A port never
-  // reaches a clock gate enable, whose clock arrives ahead of the registers
-  // that the port budgets count from.
+  // of its port, and the handshake itself selects inside. The request
+  // counter takes the handshake as registered at the south edge, as both
+  // event and window. A port never reaches a clock gate enable, whose clock
+  // arrives ahead of the registers that the port budgets count from.
   assign window[0] = command_window;
   assign window[1] = result_window;
   assign window[2] = request_window;

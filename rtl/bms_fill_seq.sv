@@ -53,6 +53,7 @@ module bms_fill_seq (
   output logic [7:0]   fill_req_surface,
   output logic [15:0]  fill_req_x,
   output logic [15:0]  fill_req_y,
+  output logic         request_sent,
 
   // fill return
   input  logic         fill_rsp_valid,
@@ -110,10 +111,6 @@ module bms_fill_seq (
   logic [3:0]      request_ptr_q;
   logic [3:0]      request_row_q;
   logic            request_pair_q;
-  logic            request_valid_q;
-  logic [7:0]      request_surface_q;
-  logic [15:0]     request_x_q;
-  logic [15:0]     request_y_q;
 
   // returns and writes
   logic [3:0]      write_ptr_q;
@@ -516,12 +513,15 @@ module bms_fill_seq (
   logic [2:0]  request_slot;
   logic [2:0]  following_slot;
   logic        request_pending;
+  logic        request_ready;
   logic        request_load;
   logic        request_row_end;
   logic        request_last;
   logic        request_advance;
   logic        request_clk;
   logic [12:0] request_group;
+  logic [15:0] request_x;
+  logic [15:0] request_y;
   logic [1:0]  request_entry_q;
   logic        request_target_q;
   logic        request_wide_q;
@@ -536,12 +536,13 @@ module bms_fill_seq (
   assign request_pending = request_ptr_q != alloc_ptr_q;
   assign fill_entry = request_entry_q;
   assign fill_target = request_target_q;
-  assign fill_req_valid = request_valid_q & rst_n;
-  assign request_load = request_pending & (~request_valid_q | fill_req_ready);
+  assign request_load = request_pending & request_ready;
   assign request_row_end = request_pair_q == request_wide_q;
   assign request_last = request_row_end & (request_row_q == request_height_m1_q);
   assign request_advance = request_load & request_last;
   assign request_group = fill_group + {11'd0, request_pair_q, 1'b0};
+  assign request_x = {request_group, 3'b000};
+  assign request_y = fill_y + {12'd0, request_row_q};
 
   // The descriptor at the request pointer is kept in its own register, so
   // the slot select is off the path to the request registers. A slot filled
@@ -566,8 +567,6 @@ module bms_fill_seq (
   end
 
   // With no descriptor waiting, the first one filled lands at the pointer.
-  // The register is clocked only to advance or to take that first one, so
-  // the fill_req_ready port reaches its clock gate alone.
   logic first_push;
 
   assign first_push = ~request_pending & (miss[0] | miss[1]);
@@ -575,8 +574,8 @@ module bms_fill_seq (
   logic descriptor_clk;
 
   // The gate opens on the last request of a fill whether or not it is
-  // taken, and the advance selects inside, so fill_req_ready reaches no
-  // clock gate enable.
+  // taken, and the advance selects inside. The ready of the port stage
+  // comes from the south edge, so it ends at data pins and not at a gate.
   bms_clock_gate u_descriptor_gate (
     .clk         (clk),
     .enable      ((request_pending & request_last) | first_push | ~rst_n),
@@ -605,16 +604,7 @@ module bms_fill_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_valid_q <= 1'b0;
-    end else begin
-      request_valid_q <= request_load | (request_valid_q & ~fill_req_ready);
-    end
-  end
-
-  // Open while requests are pending, with the load selected inside, so
-  // fill_req_ready reaches no clock gate enable.
+  // Open while requests are pending, with the load selected inside
   bms_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (request_pending | ~rst_n),
@@ -624,16 +614,10 @@ module bms_fill_seq (
 
   always_ff @(posedge request_clk) begin
     if (!rst_n) begin
-      request_surface_q <= '0;
-      request_x_q <= '0;
-      request_y_q <= '0;
       request_ptr_q <= '0;
       request_row_q <= '0;
       request_pair_q <= 1'b0;
     end else if (request_load) begin
-      request_surface_q <= fill_surface;
-      request_x_q <= {request_group, 3'b000};
-      request_y_q <= fill_y + {12'd0, request_row_q};
       if (request_last) begin
         request_ptr_q <= request_ptr_q + 4'd1;
         request_row_q <= '0;
@@ -647,9 +631,24 @@ module bms_fill_seq (
     end
   end
 
-  assign fill_req_surface = request_surface_q;
-  assign fill_req_x = request_x_q;
-  assign fill_req_y = request_y_q;
+  // The engine runs up to one request ahead of the port, while the skid
+  // register holds a request that the cache has not yet taken.
+  bms_fill_request_port u_request_port (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .request_valid    (request_pending),
+    .request_ready    (request_ready),
+    .request_surface  (fill_surface),
+    .request_x        (request_x),
+    .request_y        (request_y),
+    .fill_req_valid   (fill_req_valid),
+    .fill_req_ready   (fill_req_ready),
+    .fill_req_surface (fill_req_surface),
+    .fill_req_x       (fill_req_x),
+    .fill_req_y       (fill_req_y),
+    .request_sent     (request_sent)
+  );
 
   // ==========================================================================
   // Returns

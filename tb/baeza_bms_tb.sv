@@ -797,7 +797,7 @@ module baeza_bms_tb;
           else                             read_check  = READ_SKIP;
         end else begin
           read_check  = READ_COUNTER;
-          read_expect = count_history[(cycle - 1) % 8][index];
+          read_expect = (index == COUNT_FILL) ? count_history[(cycle - 2) % 8][index] : count_history[(cycle - 1) % 8][index];
           if (count_history[(cycle - 1) % 8][index] != count_history[(cycle - 2) % 8][index]) counter_reads_while_counting++;
         end
       end
