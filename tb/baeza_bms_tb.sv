@@ -459,6 +459,8 @@ module baeza_bms_tb;
   logic              last_result_error = 1'b0;
   longint            last_error_return_cycle = -100;
   bit                last_error_return_phase = 0;
+  logic [15:0]       last_error_return_x = '0;
+  logic [15:0]       last_error_return_y = '0;
   longint            last_format_accept_cycle = -100;
   bit                last_format_accept_phase = 0;
   longint            last_cmd_accept_cycle = -100;
@@ -829,9 +831,12 @@ module baeza_bms_tb;
   // The synchronizers as the pins drive them. Stage 1 takes the pin at
   // every rising edge of the domain's clock and stage 2 takes stage 1, so
   // the domain's registers are reset at the edges E3 to R2 and its
-  // handshake outputs are 0 in the cycles between. Reset pins change only
-  // between clock edges, at a fraction of the cycle that each test picks,
-  // so E1 and R1 are the first edges after the pin changes.
+  // handshake outputs are 0 in the cycles between. A pin that changes
+  // between edges is taken at the next edge. A pin that changes exactly at
+  // an edge may be taken there or one edge later, so the model takes it
+  // late and decides at the edge after next, from the handshake outputs,
+  // which way the design went. Until then nothing is checked against the
+  // mask.
   bit     core_stage1 = 0;
   bit     core_stage2 = 0;
   int     core_edges = 0;
@@ -844,6 +849,20 @@ module baeza_bms_tb;
   bit     axi_started = 0;
   longint last_res_fire_cycle = -100;
 
+  // Pin changes exactly at a rising edge of the domain's clock
+  logic       rst_n_before = 1'b1;
+  logic       aresetn_before = 1'b1;
+  bit         core_pin = 1;
+  bit         axi_pin = 1;
+  longint     core_edge_change_cycle = -100;
+  longint     axi_edge_change_cycle = -100;
+  bit         core_undecided = 0;
+  bit         axi_undecided = 0;
+  int         core_edge_lag = -1;
+  int         axi_edge_lag = -1;
+  logic [3:0] core_fire_history [4];
+  logic [3:0] axi_fire_history [4];
+
   // Transfers at E1 and E2, per channel, in pin order from bit 0
   int         core_edge_transfers [4] = '{0, 0, 0, 0};
   int         axi_edge_transfers [4] = '{0, 0, 0, 0};
@@ -855,12 +874,59 @@ module baeza_bms_tb;
   // In test mode the pin acts directly.
   function automatic bit core_in_reset();
     if (test_mode) return rst_n !== 1'b1;
+    if (core_undecided) return 0;
     return core_edges >= 2 && !core_stage2;
   endfunction
 
   function automatic bit axi_in_reset();
     if (test_mode) return aresetn !== 1'b1;
+    if (axi_undecided) return 0;
     return axi_edges >= 2 && !axi_stage2;
+  endfunction
+
+  // At the second edge after a change at an edge, stage 2 holds the new
+  // level if the change was taken at its own edge (lag 0). A falling pin
+  // taken there has masked every handshake output since the last edge, and
+  // a rising one has let them go, so an output at 1 decides it. With every
+  // output at 0 both ways look alike from the ports, and the model takes
+  // the one that matches.
+  function automatic void decide_core_edge();
+    bit active;
+    bit level;
+    active = (cmd_ready === 1'b1 || res_valid === 1'b1 || fill_req_valid === 1'b1 || fill_rsp_ready === 1'b1);
+    level  = core_stage1;
+    core_undecided = 0;
+    core_edge_lag  = (level ? active : !active) ? 0 : 1;
+    if (core_edge_lag == 0) begin
+      core_stage2 = level;
+      if (!level) begin
+        core_reset_fires = '{core_fire_history[(cycle - 2) % 4], core_fire_history[(cycle - 1) % 4]};
+        for (int i = 0; i < 4; i++) core_edge_transfers[i] += int'(core_fire_history[(cycle - 2) % 4][i]);
+        core_low_run = 2;
+      end
+    end
+    if (core_edge_lag == 0) $display("[cycle %0d] rst_n changed exactly at clk edge %0d and was taken at that edge", cycle, core_edge_change_cycle);
+    else                    $display("[cycle %0d] rst_n changed exactly at clk edge %0d and was taken at the next edge", cycle, core_edge_change_cycle);
+  endfunction
+
+  function automatic void decide_axi_edge();
+    bit active;
+    bit level;
+    active = (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_bvalid === 1'b1 ||
+              s_axi_arready === 1'b1 || s_axi_rvalid === 1'b1 || irq === 1'b1);
+    level  = axi_stage1;
+    axi_undecided = 0;
+    axi_edge_lag  = (level ? active : !active) ? 0 : 1;
+    if (axi_edge_lag == 0) begin
+      axi_stage2 = level;
+      if (!level) begin
+        axi_reset_fires = '{axi_fire_history[(cycle / 2 - 2) % 4], axi_fire_history[(cycle / 2 - 1) % 4]};
+        for (int i = 0; i < 4; i++) axi_edge_transfers[i] += int'(axi_fire_history[(cycle / 2 - 2) % 4][i]);
+        axi_low_run = 2;
+      end
+    end
+    if (axi_edge_lag == 0) $display("[cycle %0d] aresetn changed exactly at the aclk edge of clk edge %0d and was taken at that edge", cycle, axi_edge_change_cycle);
+    else                   $display("[cycle %0d] aresetn changed exactly at the aclk edge of clk edge %0d and was taken at the next aclk edge", cycle, axi_edge_change_cycle);
   endfunction
 
   // ==========================================================================
@@ -923,7 +989,8 @@ module baeza_bms_tb;
     if (res_fire) last_res_fire_cycle = cycle;
 
     // Transfers at E1 and E2 complete, and the reset drops them at E3
-    if (!test_mode && rst_n !== 1'b1 && core_low_run < 2) begin
+    core_fire_history[cycle % 4] = {return_fire, request_fire, res_fire, cmd_fire};
+    if (!test_mode && !core_pin && core_low_run < 2) begin
       if (core_low_run == 0) core_reset_fires = '{4'b0000, 4'b0000};
       core_reset_fires[core_low_run] = {return_fire, request_fire, res_fire, cmd_fire};
       core_edge_transfers[0] += int'(cmd_fire);
@@ -1011,6 +1078,8 @@ module baeza_bms_tb;
       fill_errors_seen++;
       last_error_return_cycle = cycle;
       last_error_return_phase = aclk;
+      last_error_return_x     = entry.x;
+      last_error_return_y     = entry.y;
       expected_status    = expected_status | STATUS_FILL_ERROR;
       status_event_cycle = cycle;
       irq_event_cycle    = cycle;
@@ -1123,7 +1192,8 @@ module baeza_bms_tb;
     b_fire  = (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1);
     ar_fire = (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1);
     r_fire  = (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1);
-    if (!test_mode && aresetn !== 1'b1 && axi_low_run < 2) begin
+    axi_fire_history[(cycle / 2) % 4] = {r_fire, b_fire, ar_fire, aw_fire && w_fire};
+    if (!test_mode && !axi_pin && axi_low_run < 2) begin
       if (axi_low_run == 0) axi_reset_fires = '{4'b0000, 4'b0000};
       axi_reset_fires[axi_low_run] = {r_fire, b_fire, ar_fire, aw_fire && w_fire};
       axi_edge_transfers[0] += int'(aw_fire && w_fire);
@@ -1214,6 +1284,12 @@ module baeza_bms_tb;
   always @(posedge clk) begin : edge_monitor
     bit aclk_edge;
     aclk_edge  = (aclk === 1'b1);
+    core_pin   = ((rst_n_change_time == $realtime) ? rst_n_before : rst_n) === 1'b1;
+    if (core_undecided && cycle == core_edge_change_cycle + 2) decide_core_edge();
+    if (aclk_edge) begin
+      axi_pin = ((aresetn_change_time == $realtime) ? aresetn_before : aresetn) === 1'b1;
+      if (axi_undecided && cycle == axi_edge_change_cycle + 4) decide_axi_edge();
+    end
     core_quiet = core_in_reset();
     if (core_quiet) core_started = 1;
     if (aclk_edge) begin
@@ -1239,30 +1315,48 @@ module baeza_bms_tb;
 
     // Synchronizers
     core_stage2 = core_stage1;
-    core_stage1 = (rst_n === 1'b1);
+    core_stage1 = core_pin;
     if (core_edges < 1000) core_edges++;
-    if (rst_n === 1'b1) core_low_run = 0;
+    if (core_pin) core_low_run = 0;
     else if (core_low_run < 1000) core_low_run++;
+    if (cycle == core_edge_change_cycle + 1 && core_stage1 != core_stage2) core_undecided = 1;
     if (aclk_edge) begin
       axi_stage2 = axi_stage1;
-      axi_stage1 = (aresetn === 1'b1);
+      axi_stage1 = axi_pin;
       if (axi_edges < 1000) axi_edges++;
-      if (aresetn === 1'b1) axi_low_run = 0;
+      if (axi_pin) axi_low_run = 0;
       else if (axi_low_run < 1000) axi_low_run++;
+      if (cycle == axi_edge_change_cycle + 2 && axi_stage1 != axi_stage2) axi_undecided = 1;
     end
   end
 
   // ==========================================================================
   // Reset assertion checks
   // ==========================================================================
-  task automatic set_core_reset(input logic level);
+  // A change at an edge made with a nonblocking assignment is meant to land
+  // after the synchronizer has sampled, as a pin that the flip-flop takes
+  // one edge later. The simulator's scheduling decides whether it does, and
+  // the model accepts either.
+  task automatic set_core_reset(input logic level, input bit after_sample = 0);
+    if ($realtime == clk_edge_time) begin
+      if (core_undecided || cycle - core_edge_change_cycle < 4) fail("bench timing: rst_n changed at an edge before the last change was decided");
+      core_edge_change_cycle = cycle;
+    end
+    rst_n_before      = rst_n;
     rst_n_change_time = $realtime;
-    rst_n             = level;
+    if (after_sample) rst_n <= level;
+    else              rst_n = level;
   endtask
 
-  task automatic set_axi_reset(input logic level);
+  task automatic set_axi_reset(input logic level, input bit after_sample = 0);
+    if ($realtime == aclk_edge_time) begin
+      if (axi_undecided || cycle - axi_edge_change_cycle < 8) fail("bench timing: aresetn changed at an edge before the last change was decided");
+      axi_edge_change_cycle = cycle;
+    end
+    aresetn_before      = aresetn;
     aresetn_change_time = $realtime;
-    aresetn             = level;
+    if (after_sample) aresetn <= level;
+    else              aresetn = level;
   endtask
 
   // In test mode the pins mask the handshake outputs at once
@@ -1620,15 +1714,33 @@ module baeza_bms_tb;
     first_edge = (aclk === 1'b1) ? cycle + 2 : cycle + 1;
   endtask
 
+  // The pin changes exactly at the next rising edge of the domain's clock,
+  // which may take it or leave it to the edge after. The given edge is the
+  // earlier one, and the model decides two edges later.
+  task automatic core_reset_pin_at_edge(input logic level, input bit after_sample, output longint first_edge);
+    @(posedge clk);
+    set_core_reset(level, after_sample);
+    first_edge = cycle;
+  endtask
+
+  task automatic axi_reset_pin_at_edge(input logic level, input bit after_sample, output longint first_edge);
+    @(posedge aclk);
+    set_axi_reset(level, after_sample);
+    first_edge = cycle;
+  endtask
+
   // A write and a read whose valids wait across the release of an AXI
   // reset. The read is accepted at R3, and the write at R4, because its
-  // ready rises one cycle after the port first sees both valids.
+  // ready rises one cycle after the port first sees both valids. A release
+  // exactly at an aclk edge moves both by the lag that the model decides.
   task automatic axi_access_at_release(
     input  logic [11:0] write_address,
     input  logic [31:0] write_value,
     input  logic [11:0] read_address,
     input  real         fraction,
-    output logic [31:0] read_value
+    output logic [31:0] read_value,
+    input  bit          at_edge = 0,
+    input  bit          after_sample = 0
   );
     longint release_edge;
     bit     wrote;
@@ -1644,7 +1756,8 @@ module baeza_bms_tb;
     s_axi_arvalid = 1'b1;
     s_axi_araddr  = read_address;
     s_axi_rready  = 1'b1;
-    axi_reset_pin(1'b1, fraction, release_edge);
+    if (at_edge) axi_reset_pin_at_edge(1'b1, after_sample, release_edge);
+    else         axi_reset_pin(1'b1, fraction, release_edge);
     wrote     = 0;
     read      = 0;
     responded = 0;
@@ -1665,6 +1778,7 @@ module baeza_bms_tb;
     axi_drop_write();
     axi_drop_read();
     if (!(wrote && read && responded)) fail("AXI write and read waiting across the release of an AXI reset did not complete");
+    if (at_edge) release_edge = release_edge + 2 * axi_edge_lag;
     $display("AXI reset released: read accepted at aclk edge R%0d, write at R%0d",
              (last_ar_fire_cycle - release_edge) / 2 + 1, (last_aw_fire_cycle - release_edge) / 2 + 1);
     if (last_ar_fire_cycle != release_edge + 4) fail("AXI read waiting across the release not accepted at R3");

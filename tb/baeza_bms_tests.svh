@@ -8,6 +8,7 @@
   // ==========================================================================
   int fresh_index = 0;
   bit background_reads = 0;
+  bit background_writes = 0;
   bit background_reader_running = 0;
 
   // Every call gives footprints that no earlier call used
@@ -18,6 +19,12 @@
                         16'hC000 + 16'(fresh_index * 56) + 16'((fresh_index * 3) % 8),
                         16'h9000 + 16'(fresh_index * 19),
                         width, height, ssd, 16'hA000 + 16'(fresh_index));
+  endfunction
+
+  // String operands keep their own lengths, where literals in a ?: would
+  // be padded to the longer one
+  function automatic string choose(bit condition, string if_true, string if_false);
+    return condition ? if_true : if_false;
   endfunction
 
   function automatic void inject_error(longint serial);
@@ -45,7 +52,16 @@
     addresses = '{REG_IRQ_ENABLE, REG_REF_SURFACE, REG_TGT_SURFACE, REG_CMD_COUNT, REG_RESULT_COUNT, REG_FILL_COUNT};
     background_reader_running = 1;
     while (background_reads) begin
-      axi_read_timed(addresses[random_range(STREAM_AXI, 0, 5)], random_range(STREAM_AXI, 0, 1), random_range(STREAM_AXI, 0, 2));
+      if (aresetn !== 1'b1 || axi_in_reset()) begin
+        astep();
+        continue;
+      end
+      if (background_writes && random_chance(STREAM_AXI, 30)) begin
+        axi_write_timed(REG_IRQ_ENABLE, 32'(random_range(STREAM_AXI, 0, 3)), 4'hF,
+                        random_range(STREAM_AXI, 0, 1), random_range(STREAM_AXI, 0, 1), random_range(STREAM_AXI, 0, 2));
+      end else begin
+        axi_read_timed(addresses[random_range(STREAM_AXI, 0, 5)], random_range(STREAM_AXI, 0, 1), random_range(STREAM_AXI, 0, 2));
+      end
       astep(random_range(STREAM_AXI, 0, 2));
     end
     background_reader_running = 0;
@@ -728,6 +744,97 @@
     $display("fill error against STATUS clear: kept when the failed return is accepted %0d or more clk cycles after the write handshake", threshold);
   endtask
 
+  // A 16x16 command whose reference or target fill fails on its first
+  // return (row 0, pair 0, which both passes of row 0 read) or on its last
+  // (row 15, pair 1, which only the second pass of row 15 reads). A second
+  // command for the failing footprint, accepted while the fill waits in the
+  // cache, finds it resident. Both end with the error and zero sums, and
+  // only the failed footprint is fetched again.
+  task automatic wide_fill_error(input int buffer, input bit last_return);
+    command_t    failing;
+    command_t    sharing;
+    command_t    again;
+    int unsigned fills;
+    int unsigned hits;
+    int          errors;
+    logic [15:0] corner_x;
+    logic [15:0] corner_y;
+    string       where;
+    where = $sformatf("16x16 %s fill failing on its %s return", choose(buffer == 0, "reference", "target"),
+                      choose(last_return, "last", "first"));
+
+    wait_idle();
+    step(4);
+    failing = fresh_command(16, 16, buffer);
+    sharing = fresh_command(16, 16, 1 - buffer);
+    if (buffer == 0) begin
+      failing.ref_x[2:0] = 3'd5;
+      sharing.ref_x      = {failing.ref_x[15:3], 3'd2};
+      sharing.ref_y      = failing.ref_y;
+    end else begin
+      failing.tgt_x[2:0] = 3'd3;
+      sharing.tgt_x      = {failing.tgt_x[15:3], 3'd7};
+      sharing.tgt_y      = failing.tgt_y;
+    end
+
+    // Requests go reference first, row by row, two pairs a row
+    inject_error(request_serial + ((buffer == 0) ? 0 : 32) + (last_return ? 31 : 0));
+    fills = counts[COUNT_FILL];
+    hits  = counts[COUNT_HIT];
+    cache_hold = 1;
+    result_log.delete();
+    collect_results = 1;
+    send(failing);
+    send(sharing);
+    wait_accepted();
+    if (counts[COUNT_HIT] - hits != 1) fail($sformatf("%s: the second command did not find the failing footprint resident", where));
+    step(4);
+    cache_hold = 0;
+    wait_idle();
+    collect_results = 0;
+    expect_fills(fills, 96, where);
+    corner_x = (buffer == 0) ? {failing.ref_x[15:3], 3'b000} : {failing.tgt_x[15:3], 3'b000};
+    corner_y = (buffer == 0) ? failing.ref_y : failing.tgt_y;
+    if (last_return) begin
+      corner_x = corner_x + 16'd16;
+      corner_y = corner_y + 16'd15;
+    end
+    if (last_error_return_x !== corner_x || last_error_return_y !== corner_y) begin
+      fail($sformatf("%s: bench: the failed return was x 0x%04h y 0x%04h, planned x 0x%04h y 0x%04h",
+                     where, last_error_return_x, last_error_return_y, corner_x, corner_y));
+    end
+    errors = 0;
+    if (result_log.size() != 2) begin
+      fail($sformatf("%s: %0d results, expected 2", where, result_log.size()));
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (result_log[i][144] !== 1'b1 || result_log[i][127:0] !== '0 ||
+            result_log[i][143:128] !== ((i == 0) ? failing.tag : sharing.tag)) begin
+          fail($sformatf("%s: result %0d has tag 0x%04h error %b sums %h, expected the error and zero sums",
+                         where, i, result_log[i][143:128], result_log[i][144], result_log[i][127:0]));
+        end
+        errors += int'(result_log[i][144]);
+      end
+    end
+    $display("%s: %0d of %0d results with the error", where, errors, result_log.size());
+    check_status(STATUS_FILL_ERROR, where);
+    check_irq(1'b1, where);
+    axi_write(REG_STATUS, {30'b0, STATUS_FILL_ERROR});
+    check_status(2'b00, $sformatf("%s, after the STATUS clear", where));
+    check_irq(1'b0, $sformatf("%s, after the STATUS clear", where));
+
+    // The other footprint stays resident
+    again     = failing;
+    again.tag = failing.tag + 16'h0800;
+    fills     = counts[COUNT_FILL];
+    hits      = counts[COUNT_HIT];
+    send(again);
+    wait_idle();
+    expect_fills(fills, 32, $sformatf("%s, then the same command again", where));
+    if (counts[COUNT_HIT] - hits != 1) fail($sformatf("%s: the footprint that did not fail was not found resident", where));
+    if (last_result_error !== 1'b0) fail($sformatf("%s: the footprint fetched again still reports the error", where));
+  endtask
+
   // Command 0 misses on the footprint under test, and commands 1 to 3,
   // accepted in the next cycles, find it resident while its fill is in
   // flight. The first or the last return of that fill fails, with wrong
@@ -1143,6 +1250,12 @@
     wait_idle();
     expect_fills(fills, 64, "both failed footprints fetched again");
 
+    // 16x16 fills failing on the first or the last return
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      wide_fill_error(buffer, 0);
+      wide_fill_error(buffer, 1);
+    end
+
     error_clear_sweep();
     review_cases();
   endtask
@@ -1402,10 +1515,12 @@
     longint      waited;
     int unsigned fills;
     int unsigned count_before;
+    int          read_offsets [4];
 
     watchdog_limit    = 30000;
     cache_latency_min = 10;
     cache_latency_max = 10;
+    read_offsets      = '{4, 18, 32, 36};
 
     write_register(REG_IRQ_ENABLE, 32'h3);
     write_register(REG_REF_SURFACE, 32'h21);
@@ -1502,7 +1617,79 @@
     write_register(REG_TGT_SURFACE, 32'h01);
     axi_write(REG_IRQ_ENABLE, 32'h0);
 
+    foreach (read_offsets[i]) shortest_reset_mid_read(0, read_offsets[i]);
+    shortest_reset_mid_read(1, 40);
     test_mode_resets();
+  endtask
+
+  // The shortest legal core reset, with rst_n low at exactly two rising
+  // clk edges, lands while resident 16x16 commands read both buffers, with
+  // the compare running or held by a full result stage. The registers are
+  // then reset at E3 and R2 only. E1 falls offset + 1 edges after the
+  // first of them is accepted, and its 32 reads run from about 2 to 33
+  // edges after, so the offsets put E3 in its first rows, its middle and
+  // its last read, and with the last rows still in the compare pipeline.
+  // Nothing in flight may survive, a command waiting across the release is
+  // accepted at R3, and the footprints that were resident are fetched
+  // again.
+  task automatic shortest_reset_mid_read(input bit stalled, input int offset);
+    command_t    warm;
+    command_t    command;
+    longint      first_edge;
+    longint      release_edge;
+    int unsigned accepted;
+    int          waited;
+    string       where;
+    where = $sformatf("shortest core reset %0d edges after a resident 16x16 command%s", offset,
+                      choose(stalled, ", with the compare stalled", ""));
+
+    wait_idle();
+    step(4);
+    warm = fresh_command(16, 16, 1);
+    warm.ref_x[2:0] = 3'd5;
+    warm.tgt_x[2:0] = 3'd2;
+    send(warm);
+    wait_idle();
+
+    // Resident commands back to back, so both buffers are read every cycle
+    accepted = counts[COUNT_CMD];
+    res_ready_mode = stalled ? MODE_OFF : MODE_ON;
+    for (int i = 0; i < 4; i++) begin
+      command = warm;
+      command.tgt_x[2:0] = 3'(i + 1);
+      command.ssd        = i % 2;
+      command.tag        = warm.tag + 16'(16'h0100 + i);
+      send(command);
+    end
+    waited = 0;
+    while (stalled ? !(res_valid === 1'b1 && counts[COUNT_CMD] - accepted >= 3) : counts[COUNT_CMD] == accepted) begin
+      step();
+      waited++;
+      if (waited > 2000) fatal($sformatf("%s: the resident commands never started", where));
+    end
+    step(offset);
+    if (stalled && res_valid !== 1'b1) fail($sformatf("%s: no result held when rst_n fell", where));
+
+    // Low at E1 and E2 only, so R1 is E3
+    core_reset_pin(1'b0, 0.4, first_edge);
+    step(2);
+    command_queue.delete();
+    command_flush  = 1;
+    res_ready_mode = MODE_ON;
+    command        = warm;
+    command.tag    = warm.tag + 16'h0200;
+    send(command);
+    core_reset_pin(1'b1, 0.6, release_edge);
+    if (release_edge != first_edge + 2) fail($sformatf("%s: bench timing: R1 at %0d, planned E3 at %0d", where, release_edge, first_edge + 2));
+    wait_accepted();
+    $display("%s: transfers at E1 %b and E2 %b (fill_rsp fill_req res cmd), command waiting across the release accepted at R%0d",
+             where, core_reset_fires[0], core_reset_fires[1], last_cmd_accept_cycle - release_edge + 1);
+    if (last_cmd_accept_cycle != release_edge + 2) fail($sformatf("%s: command waiting across the release not accepted at R3", where));
+    wait_idle();
+    expect_fills(0, 64, $sformatf("%s: footprints resident before it fetched again", where));
+    if (last_result_error !== 1'b0) fail($sformatf("%s: the first command after it ended with the error", where));
+    check_counters(where);
+    check_status(2'b00, where);
   endtask
 
   // In test mode each reset pin acts directly, so a transfer waiting at the
@@ -1870,6 +2057,176 @@
     axi_write(REG_STATUS, 32'h3);
   endtask
 
+  // rst_n asserted and released in a clk cycle in which aclk is high or
+  // low, or exactly at a clk edge at which aclk rises or falls, while
+  // commands, fills and results move on the core side and reads and
+  // writes on the AXI side. The four edge-timed runs give each change
+  // both ways of being sampled.
+  task automatic core_reset_phase(input bit assert_high, input bit release_high, input bit at_edge);
+    command_t first;
+    longint   first_edge;
+    longint   release_edge;
+    longint   third_edge;
+    int       waited;
+    string    where;
+    if (at_edge) where = $sformatf("core reset at a clk edge with aclk %s, released at a clk edge with aclk %s",
+                                   choose(assert_high, "rising", "falling"), choose(release_high, "rising", "falling"));
+    else         where = $sformatf("core reset with aclk %s, released with aclk %s",
+                                   choose(assert_high, "high", "low"), choose(release_high, "high", "low"));
+
+    background_writes  = 1;
+    start_background_reads();
+    res_ready_mode     = MODE_RANDOM;
+    request_ready_mode = MODE_RANDOM;
+    return_mode        = MODE_RANDOM;
+    first = fresh_command(16, 8, 0);
+    send(first);
+    for (int i = 0; i < 7; i++) send(fresh_command((i % 2 == 0) ? 8 : 16, 3 + i, i % 2));
+    waited = 0;
+    while (!(counts[COUNT_CMD] >= 3 && cache_queue.size() > 0 && expected_results.size() > 0)) begin
+      step();
+      waited++;
+      if (waited > 3000) fatal($sformatf("%s: traffic never reached fills and results in flight", where));
+    end
+
+    // An edge-timed change goes at an edge that sets aclk to the level
+    if (at_edge) begin
+      while (aclk === assert_high) step();
+      core_reset_pin_at_edge(1'b0, release_high, first_edge);
+    end else begin
+      while (aclk !== assert_high) step();
+      core_reset_pin(1'b0, 0.5, first_edge);
+    end
+    step(4);
+    if (at_edge) first_edge = first_edge + core_edge_lag;
+    $display("%s: E1 at clk edge %0d, at which aclk %s, transfers at E1 %b and E2 %b (fill_rsp fill_req res cmd)",
+             where, first_edge, choose(first_edge % 2 == 1, "rises", "falls"), core_reset_fires[0], core_reset_fires[1]);
+
+    // The AXI port goes on answering in the core reset
+    stop_background_reads();
+    axi_write(REG_IRQ_ENABLE, 32'h2);
+    expect_register(REG_IRQ_ENABLE, 32'h2, $sformatf("%s: IRQ_ENABLE written in the core reset", where));
+    if (!core_in_reset()) fail($sformatf("%s: bench timing: the core reset ended before the AXI accesses", where));
+    start_background_reads();
+
+    // A command for the first footprints waits across the release
+    command_queue.delete();
+    command_flush      = 1;
+    res_ready_mode     = MODE_ON;
+    request_ready_mode = MODE_ON;
+    return_mode        = MODE_ON;
+    step(2);
+    first.tag = first.tag + 16'h0100;
+    send(first);
+    step(2);
+    if (at_edge) begin
+      while (aclk === release_high) step();
+      core_reset_pin_at_edge(1'b1, assert_high, release_edge);
+    end else begin
+      while (aclk !== release_high) step();
+      core_reset_pin(1'b1, 0.5, release_edge);
+    end
+    wait_accepted();
+    if (at_edge) release_edge = release_edge + core_edge_lag;
+    third_edge = release_edge + 2;
+    $display("%s: R1 at clk edge %0d, at which aclk %s, command waiting across the release accepted at R%0d",
+             where, release_edge, choose(release_edge % 2 == 1, "rises", "falls"), last_cmd_accept_cycle - release_edge + 1);
+    if (last_cmd_accept_cycle != third_edge) fail($sformatf("%s: command waiting across the release not accepted at R3", where));
+    send(fresh_command(8, 8, 1));
+    wait_idle();
+    stop_background_reads();
+    background_writes = 0;
+    check_counters(where);
+    check_status(2'b00, where);
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // aresetn asserted and released at a fraction of the aclk cycle at which
+  // clk is high (0.15, 0.6) or low (0.3, 0.85), or exactly at an aclk
+  // edge, while commands and fills run on the core side and reads and
+  // writes on the AXI side. Edge-timed runs keep the surfaces at their
+  // reset values, because the surface of a command accepted near E3 would
+  // follow the lag.
+  task automatic axi_reset_phase(input real assert_fraction, input real release_fraction, input bit at_edge, input bit after_sample = 0);
+    command_t    format;
+    command_t    command;
+    longint      first_edge;
+    logic [31:0] value;
+    logic [7:0]  surface;
+    int          waited;
+    string       where;
+    if (at_edge) where = "AXI reset at aclk edges";
+    else         where = $sformatf("AXI reset at %0d%% with clk %s, released at %0d%% with clk %s of an aclk cycle",
+                                   int'(assert_fraction * 100.0), choose(int'($floor(assert_fraction * 4.0)) % 2 == 0, "high", "low"),
+                                   int'(release_fraction * 100.0), choose(int'($floor(release_fraction * 4.0)) % 2 == 0, "high", "low"));
+
+    // A sticky bit that the reset keeps, and a surface that it drops
+    format = fresh_command(8, 2, 0);
+    format.reserved = 10'h010;
+    send(format);
+    wait_idle();
+    surface = at_edge ? 8'h00 : 8'h5A;
+    write_register(REG_REF_SURFACE, {24'b0, surface});
+
+    background_writes  = 1;
+    start_background_reads();
+    request_ready_mode = MODE_RANDOM;
+    return_mode        = MODE_RANDOM;
+    for (int i = 0; i < 4; i++) send(fresh_command((i % 2 == 0) ? 16 : 8, 6 + i, i % 2));
+    waited = 0;
+    while (!(counts[COUNT_CMD] >= 2 && cache_queue.size() > 0)) begin
+      step();
+      waited++;
+      if (waited > 3000) fatal($sformatf("%s: core traffic never started", where));
+    end
+    // Reads and writes back to back through E1 and E2. The master then
+    // stops its requests but stays ready, so a response to a dropped
+    // transfer would be seen.
+    stop_background_reads();
+    background_writes = 0;
+    align_aclk();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = REG_IRQ_ENABLE;
+    s_axi_wvalid  = 1'b1;
+    s_axi_wdata   = 32'h3;
+    s_axi_wstrb   = 4'hF;
+    s_axi_bready  = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = REG_IRQ_ENABLE;
+    s_axi_rready  = 1'b1;
+    astep(2);
+    if (at_edge) axi_reset_pin_at_edge(1'b0, after_sample, first_edge);
+    else         axi_reset_pin(1'b0, assert_fraction, first_edge);
+    astep(3);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    if (at_edge) first_edge = first_edge + 2 * axi_edge_lag;
+    if (axi_reset_fires[0] == 4'b0000 && axi_reset_fires[1] == 4'b0000) fail($sformatf("%s: no AXI transfer at E1 or E2", where));
+    $display("%s: E1 at clk edge %0d, transfers at E1 %b and E2 %b (r b ar aw/w)",
+             where, first_edge, axi_reset_fires[0], axi_reset_fires[1]);
+
+    // Commands accepted in the reset use the reset surfaces
+    for (int i = 0; i < 3; i++) send(fresh_command(16, 2 + i, i % 2));
+    waited = 0;
+    while (last_cmd_accept_cycle <= first_edge + 4 && waited < 400) begin
+      step();
+      waited++;
+    end
+    if (last_cmd_accept_cycle <= first_edge + 4) fail($sformatf("%s: no command was accepted during the AXI reset", where));
+
+    axi_access_at_release(REG_IRQ_ENABLE, 32'h2, REG_REF_SURFACE, release_fraction, value, at_edge, after_sample);
+    if (value !== 32'h0) fail($sformatf("%s: REF_SURFACE reads 0x%08h at R3, not its reset value", where, value));
+    request_ready_mode = MODE_ON;
+    return_mode        = MODE_ON;
+    wait_idle();
+    check_status(STATUS_FORMAT_ERROR, where);
+    check_irq(1'b1, $sformatf("%s, FORMAT_ERROR enabled at R4", where));
+    check_counters(where);
+    axi_write(REG_STATUS, 32'h3);
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
   task automatic test_reset_edges();
     watchdog_limit    = 40000;
     cache_latency_min = 6;
@@ -1888,4 +2245,19 @@
     end
     $display("AXI transfers at E1 and E2: aw/w %0d ar %0d b %0d r %0d",
              axi_edge_transfers[0], axi_edge_transfers[1], axi_edge_transfers[2], axi_edge_transfers[3]);
+
+    // Each reset at each phase of the other clock, with traffic on both ports
+    cache_latency_min = 3;
+    cache_latency_max = 9;
+    for (int at_edge = 0; at_edge < 2; at_edge++) begin
+      for (int assert_high = 0; assert_high < 2; assert_high++) begin
+        for (int release_high = 0; release_high < 2; release_high++) core_reset_phase(assert_high, release_high, at_edge);
+      end
+    end
+    axi_reset_phase(0.15, 0.6, 0);
+    axi_reset_phase(0.15, 0.3, 0);
+    axi_reset_phase(0.85, 0.6, 0);
+    axi_reset_phase(0.85, 0.3, 0);
+    axi_reset_phase(0.0, 0.0, 1, 0);
+    axi_reset_phase(0.0, 0.0, 1, 1);
   endtask
