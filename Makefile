@@ -29,11 +29,12 @@ help:
 	@echo "bench      sign-off's design and bench checks on the RTL"
 	@echo "sim        one bench run in the simulator (TEST=, SEED=)"
 	@echo "reset-x    four-state check of control outputs after reset"
+	@echo "formal     proof that no lookup takes a failed fill's error"
 	@echo "synth      synthesis;  equiv  netlist against the RTL"
 	@echo "floorplan  place  cts  route  final   layout stages"
 	@echo "flow-ci    layout through global placement with its checks"
 	@echo "views      GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC"
-	@echo "route-checks  slices, scan shift, VT share, utilization, clocks, reset reach"
+	@echo "route-checks  slices, scan shift, VT share, utilization, clocks, reset reach, port registers"
 	@echo "ci         what CI runs on every landing"
 	@echo "signoff    clean rebuild to GDS and the full sign-off"
 
@@ -73,10 +74,33 @@ reset-x:
 	@echo "reset-x: PASS (and the broken check failed as intended)"
 
 # ============================================================================
+# Formal
+# ============================================================================
+
+# The hand-over proof runs on the RTL, then on a copy whose error clear no
+# longer masks the tag match. That copy must fail, or the proof is vacuous.
+FORMAL        := build/formal
+FORMAL_BROKEN := $(FORMAL)/broken
+
+.PHONY: formal
+formal:
+	rm -rf $(FORMAL)
+	sby -f --prefix $(FORMAL)/hand_over tests/formal/hand_over.sby prove cover
+	mkdir -p $(FORMAL_BROKEN)/tb
+	cp -r rtl tests $(FORMAL_BROKEN)/
+	cp -r tb/models $(FORMAL_BROKEN)/tb/
+	sed -i 's/ & ~error_clear\[2\*b+h\]//' $(FORMAL_BROKEN)/rtl/bms_fill_seq.sv
+	! grep -q 'error_clear\[2\*b+h\]' $(FORMAL_BROKEN)/rtl/bms_fill_seq.sv
+	cd $(FORMAL_BROKEN) && sby -f -d run tests/formal/hand_over.sby prove > run.log 2>&1 || true
+	grep -q 'DONE (FAIL' $(FORMAL_BROKEN)/run.log
+	grep 'failed assertion' $(FORMAL_BROKEN)/run.log
+	@echo "formal: PASS under the environment's assumptions (and the broken copy failed as intended)"
+
+# ============================================================================
 # CI and sign-off
 # ============================================================================
 
-ci: model reset-x
+ci: model reset-x formal
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) flow-ci
 	$(MAKE) reset-reach REACH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
@@ -119,7 +143,8 @@ check-selftest:
 	rm -rf $(SELFTEST)
 	python3 scripts/make_bad_inputs.py --def $(FLOW_RESULTS)/6_final.def \
 	  --netlist $(FLOW_RESULTS)/6_final.v --sites $(FLOW_RESULTS)/slice_sites.tsv \
-	  --order $(FLOW_RESULTS)/scan_chain_order.tsv --out $(SELFTEST)
+	  --order $(FLOW_RESULTS)/scan_chain_order.tsv --lef $(VIEWS_DIR)/baeza_bms.lef \
+	  --liberty $(VIEWS_DIR)/baeza_bms_ss.lib --out $(SELFTEST)
 	! python3 scripts/check_vt_share.py $(SELFTEST)/bad_vt.def > $(SELFTEST)/vt.txt
 	! python3 flow/slice_report.py --sites $(FLOW_RESULTS)/slice_sites.tsv \
 	  --def $(SELFTEST)/bad_slice.def --report $(SELFTEST)/slice.txt > /dev/null
@@ -132,4 +157,7 @@ check-selftest:
 	  FLOW_CORNER=slow FLOW_REPORT=$(SELFTEST)/clocks.txt \
 	  $(PNR_EXE) -no_init -exit flow/clock_report.tcl > $(SELFTEST)/clocks.log 2>&1
 	! $(call flow_reset_reach,$(SELFTEST)/bad_reset.v,$(SELFTEST)/reset_reach.txt) > $(SELFTEST)/reset_reach.log 2>&1
+	! $(call flow_port_registers,$(SELFTEST)/bad_port.def,$(SELFTEST)/port_registers.txt) > $(SELFTEST)/port_registers.log 2>&1
+	grep -qE ", [1-9][0-9]* beyond" $(SELFTEST)/port_registers.txt
+	$(MAKE) --no-print-directory views-selftest
 	@echo "check-selftest: every own check failed on its broken input"

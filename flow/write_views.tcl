@@ -12,8 +12,10 @@ read_db $::env(VIEW_ODB)
 
 # One corner a session: with both loaded, the fast view took the slow
 # clock-to-output times. The SDC has no driving cells, which the model
-# would otherwise count into every arc.
+# would otherwise count into every arc. The views are of functional mode,
+# with scan_en held at 0 as the SoC holds it there.
 set ::clock_tree_built 1
+unset -nocomplain ::env(SCAN_ENABLE_FREE)
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)

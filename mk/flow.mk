@@ -63,7 +63,7 @@ define flow_outputs
 	  --report $(FLOW_REPORTS)/$(2)_check.txt $(FLOW_RESULTS)/$(1).def
 endef
 
-.PHONY: floorplan place cts route final flow-ci flow-clean
+.PHONY: floorplan place cts grt congestion-map route final flow-ci flow-clean
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_ORFS) floorplan vars
@@ -79,6 +79,19 @@ cts: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_ORFS) cts vars
 	$(call flow_clocks,4_cts)
 	$(call flow_outputs,4_cts,cts,M4 M5,0)
+
+# Global routing alone, to judge a change before detailed routing
+grt: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_ORFS) grt vars
+
+# Track use of the global route, with the edges that overflow
+congestion-map:
+	python3 scripts/congestion_map.py --guide $(FLOW_RESULTS)/route.guide \
+	  --def $(FLOW_RESULTS)/6_final.def --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+	  $(if $(wildcard $(FLOW_REPORTS)/congestion_final.rpt),--overflow $(FLOW_REPORTS)/congestion_final.rpt) \
+	  --reserve-m2 $$(sed -n 's/^export ROUTING_RESERVE_M2="\(.*\)"/\1/p' $(FLOW_VARS).sh) \
+	  --reserve-upper $$(sed -n 's/^export ROUTING_RESERVE_UPPER="\(.*\)"/\1/p' $(FLOW_VARS).sh) \
+	  --png $(FLOW_REPORTS)/congestion.png --summary $(FLOW_REPORTS)/congestion_map.txt
 
 # Global and detailed routing with fill cells
 route: $(FLOW_RESULTS)/1_2_yosys.v
@@ -96,9 +109,22 @@ final: $(FLOW_RESULTS)/1_2_yosys.v
 # Post-route checks
 # ============================================================================
 
-.PHONY: route-checks slice-report scan-shift vt-share utilization clock-report read-band reset-reach
+.PHONY: route-checks slice-report scan-shift vt-share utilization clock-report read-band reset-reach port-registers
 
-route-checks: slice-report scan-shift vt-share utilization clock-report read-band reset-reach
+route-checks: slice-report scan-shift vt-share utilization clock-report read-band reset-reach port-registers
+
+# Registers of the texel cache port, by distance from the south edge
+PORT_REGISTER_REACH ?= 20.0
+define flow_port_registers
+	FLOW_VARS=$(FLOW_VARS).tcl PORT_DEF=$(1) PORT_SDC=$(abspath constraints/func.sdc) \
+	  PORT_REGISTER_REACH=$(PORT_REGISTER_REACH) PORT_REPORT=$(2) \
+	  $(FLOW_VIEWER) -no_init -no_splash -exit scripts/port_registers.tcl
+endef
+
+port-registers:
+	$(call flow_port_registers,$(FLOW_RESULTS)/6_final.def,$(FLOW_REPORTS)/port_registers.txt) \
+	  > $(FLOW_REPORTS)/port_registers.log 2>&1 || { cat $(FLOW_REPORTS)/port_registers.txt; exit 1; }
+	cat $(FLOW_REPORTS)/port_registers.txt
 
 # Timing endpoints of the reset pins in functional mode, on a netlist
 REACH_NETLIST ?= $(FLOW_RESULTS)/6_final.v

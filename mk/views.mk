@@ -13,9 +13,11 @@ VIEW_CORNER_fast := ff
 VIEWS_FINAL := $(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.gds 6_final.def 6_final.v \
                  $(foreach corner,$(FLOW_CORNERS),6_final_$(corner).spef))
 
-.PHONY: views
+.PHONY: views views-check
 
-views: $(VIEWS_FINAL)
+# The views, with the slice placement script and its report on the routed
+# layout, then their read-back
+views: $(VIEWS_FINAL) slice-report
 	mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/baeza_bms.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/baeza_bms.v
@@ -31,5 +33,81 @@ views: $(VIEWS_FINAL)
 	    $(if $(filter slow,$(corner)),VIEW_LEF=$(VIEWS_DIR)/baeza_bms.lef) \
 	    $(PNR_EXE) -no_init -exit flow/write_views.tcl > $(VIEWS_DIR)/write_views_$(corner).log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/write_views_$(corner).log; exit 1; };)
+	cp flow/slice_place.tcl $(FLOW_RESULTS)/slice_sites.tsv $(VIEWS_DIR)/
+	cp $(FLOW_REPORTS)/slice_final.txt $(VIEWS_DIR)/slice_report.txt
 	cd $(VIEWS_DIR) && ls -l baeza_bms.gds baeza_bms.lef baeza_bms_ss.lib baeza_bms_ff.lib baeza_bms.v \
-	  baeza_bms_ss.spef baeza_bms_ff.spef func.sdc shift.sdc baeza_bms_views.sdc
+	  baeza_bms_ss.spef baeza_bms_ff.spef func.sdc shift.sdc baeza_bms_views.sdc \
+	  slice_place.tcl slice_sites.tsv slice_report.txt
+	$(MAKE) --no-print-directory views-check
+
+# ============================================================================
+# Read-back
+# ============================================================================
+
+# The views as the SoC reads them, each in a fresh session: the LEF in the
+# layout tool, and each Liberty view, netlist and SPEF in the timer
+VIEWS_TIMER := sta
+VIEWS_CHECK := $(VIEWS_DIR)/check
+VIEWS_WRAPPER_TOP := views_top
+VIEWS_INSTANCE := u_block
+
+views-check:
+	rm -rf $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_CHECK)
+	FLOW_VARS=$(FLOW_VARS).tcl VIEW_LEF=$(VIEWS_DIR)/baeza_bms.lef VIEW_PINS=$(VIEWS_CHECK)/pins.tsv \
+	  $(PNR_EXE) -no_init -exit scripts/view_pins.tcl > $(VIEWS_CHECK)/pins.log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK)/pins.log; exit 1; }
+	python3 scripts/check_views.py pins --pins $(VIEWS_CHECK)/pins.tsv --netlist $(VIEWS_DIR)/baeza_bms.v \
+	  --module $(TOP) --report $(VIEWS_CHECK)/pins.txt
+	python3 scripts/check_views.py wrapper --netlist $(VIEWS_DIR)/baeza_bms.v --module $(TOP) \
+	  --top $(VIEWS_WRAPPER_TOP) --instance $(VIEWS_INSTANCE) --out $(VIEWS_CHECK)/wrapper.v
+	$(foreach corner,$(FLOW_CORNERS), \
+	  mkdir -p $(VIEWS_CHECK)/$(VIEW_CORNER_$(corner)); \
+	  FLOW_VARS=$(FLOW_VARS).tcl VIEW_CORNER=$(corner) VIEW_LIB=$(VIEWS_DIR)/baeza_bms_$(VIEW_CORNER_$(corner)).lib \
+	    VIEW_WRAPPER=$(VIEWS_CHECK)/wrapper.v VIEW_WRAPPER_TOP=$(VIEWS_WRAPPER_TOP) VIEW_INSTANCE=$(VIEWS_INSTANCE) \
+	    VIEW_SDC=$(VIEWS_DIR)/func.sdc VIEW_SDC_OUT=$(VIEWS_CHECK)/$(VIEW_CORNER_$(corner))/ports.sdc \
+	    VIEW_TIMING=$(VIEWS_CHECK)/$(VIEW_CORNER_$(corner))/timing.tsv \
+	    $(VIEWS_TIMER) -no_init -exit scripts/view_timing.tcl > $(VIEWS_CHECK)/$(VIEW_CORNER_$(corner))/timing.log 2>&1 \
+	    || { tail -20 $(VIEWS_CHECK)/$(VIEW_CORNER_$(corner))/timing.log; exit 1; }; \
+	  FLOW_VARS=$(FLOW_VARS).tcl VIEW_CORNER=$(corner) VIEW_NETLIST=$(VIEWS_DIR)/baeza_bms.v \
+	    VIEW_SDC=$(VIEWS_SDC) VIEW_SPEF=$(VIEWS_DIR)/baeza_bms_$(VIEW_CORNER_$(corner)).spef \
+	    VIEW_LATENCY=$(VIEWS_CHECK)/$(VIEW_CORNER_$(corner))/latency.tsv \
+	    $(VIEWS_TIMER) -no_init -exit scripts/view_netlist.tcl > $(VIEWS_CHECK)/$(VIEW_CORNER_$(corner))/netlist.log 2>&1 \
+	    || { tail -20 $(VIEWS_CHECK)/$(VIEW_CORNER_$(corner))/netlist.log; exit 1; };)
+	python3 scripts/check_views.py timing --views $(VIEWS_DIR) --work $(VIEWS_CHECK) \
+	  --corners $(foreach corner,$(FLOW_CORNERS),$(VIEW_CORNER_$(corner))) --netlist $(VIEWS_DIR)/baeza_bms.v \
+	  --module $(TOP) --config signoff/$(TOP).toml --sram fakeram7_64x256 \
+	  --kit-libraries $(FLOW_HOME)/platforms/asap7/lib --report $(VIEWS_CHECK)/timing.txt
+
+# The read-back on the broken copies that check-selftest writes, where each
+# check must fail with its own message
+VIEWS_SELFTEST = $(SELFTEST)/views
+
+.PHONY: views-selftest
+views-selftest:
+	test -n "$(SELFTEST)"
+	rm -rf $(VIEWS_SELFTEST)
+	mkdir -p $(VIEWS_SELFTEST)/ss
+	$(foreach fault,pin_edge pin_missing, \
+	  FLOW_VARS=$(FLOW_VARS).tcl VIEW_LEF=$(SELFTEST)/bad_$(fault).lef VIEW_PINS=$(VIEWS_SELFTEST)/$(fault).tsv \
+	    $(PNR_EXE) -no_init -exit scripts/view_pins.tcl > $(VIEWS_SELFTEST)/$(fault).log 2>&1;)
+	! python3 scripts/check_views.py pins --pins $(VIEWS_SELFTEST)/pin_edge.tsv --netlist $(VIEWS_DIR)/baeza_bms.v \
+	  --module $(TOP) > $(VIEWS_SELFTEST)/pin_edge.txt
+	grep -q '^FAIL pin cmd_data\[0\] is on the east edge' $(VIEWS_SELFTEST)/pin_edge.txt
+	! python3 scripts/check_views.py pins --pins $(VIEWS_SELFTEST)/pin_missing.tsv --netlist $(VIEWS_DIR)/baeza_bms.v \
+	  --module $(TOP) > $(VIEWS_SELFTEST)/pin_missing.txt
+	grep -q '^FAIL port res_valid has no LEF pin' $(VIEWS_SELFTEST)/pin_missing.txt
+	! python3 scripts/check_views.py pins --pins $(VIEWS_CHECK)/pins.tsv --netlist $(SELFTEST)/bad_view_port.v \
+	  --module $(TOP) > $(VIEWS_SELFTEST)/port.txt
+	grep -q '^FAIL port spare_in has no LEF pin' $(VIEWS_SELFTEST)/port.txt
+	cp $(SELFTEST)/bad_arc.lib $(VIEWS_SELFTEST)/baeza_bms_ss.lib
+	cp $(VIEWS_CHECK)/ss/netlist.log $(VIEWS_CHECK)/ss/latency.tsv $(VIEWS_SELFTEST)/ss/
+	FLOW_VARS=$(FLOW_VARS).tcl VIEW_CORNER=slow VIEW_LIB=$(VIEWS_SELFTEST)/baeza_bms_ss.lib \
+	  VIEW_WRAPPER=$(VIEWS_CHECK)/wrapper.v VIEW_WRAPPER_TOP=$(VIEWS_WRAPPER_TOP) VIEW_INSTANCE=$(VIEWS_INSTANCE) \
+	  VIEW_SDC=$(VIEWS_DIR)/func.sdc VIEW_SDC_OUT=$(VIEWS_SELFTEST)/ss/ports.sdc VIEW_TIMING=$(VIEWS_SELFTEST)/ss/timing.tsv \
+	  $(VIEWS_TIMER) -no_init -exit scripts/view_timing.tcl > $(VIEWS_SELFTEST)/ss/timing.log 2>&1 || true
+	! python3 scripts/check_views.py timing --views $(VIEWS_SELFTEST) --work $(VIEWS_SELFTEST) --corners ss \
+	  --netlist $(VIEWS_DIR)/baeza_bms.v --module $(TOP) --config signoff/$(TOP).toml --sram fakeram7_64x256 \
+	  --kit-libraries $(FLOW_HOME)/platforms/asap7/lib > $(VIEWS_SELFTEST)/arc.txt
+	grep -q '^FAIL ss: port cmd_valid has no setup arc' $(VIEWS_SELFTEST)/arc.txt
+	@echo "views-selftest: the pin and timing read-back failed on each broken view"

@@ -15,6 +15,15 @@ catch:
                    (scan shift simulation)
   bad_reset.v      the core reset pin wired past its synchronizer to the
                    functional input of the bypass (reset reach)
+  bad_port.def     one fill capture register moved to the middle of the
+                   die (port register distance)
+
+With --lef and --liberty, for the read-back of the hand-off views:
+
+  bad_pin_edge.lef     cmd_data[0] moved from the west to the east edge
+  bad_pin_missing.lef  res_valid left out
+  bad_view_port.v      the netlist with one more input port
+  bad_arc.lib          the setup arcs of cmd_valid left out
 
 A fault that cannot be planted is an error, never a silent skip.
 """
@@ -132,6 +141,84 @@ def bad_reset(netlist_text):
     return changed
 
 
+def bad_port(def_text):
+    match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", def_text)
+    if not match:
+        sys.exit("make_bad_inputs: no DIEAREA in DEF")
+    middle = (int(match.group(2)) + int(match.group(4))) // 2
+    pattern = re.compile(r"^(\s*-\s+u_fill_capture\.data\S*\s+\S+\s+\+\s+\S+\s+\(\s*-?\d+\s+)(-?\d+)(\s*\))", re.M)
+    match = pattern.search(def_text)
+    if not match:
+        sys.exit("make_bad_inputs: no fill capture register in DEF")
+    return def_text[:match.start(2)] + str(middle) + def_text[match.end(2):]
+
+
+def lef_pin(lef_text, name):
+    pattern = re.compile(r"^  PIN " + re.escape(name) + r"\n.*?^  END " + re.escape(name) + r"\n", re.M | re.S)
+    match = pattern.search(lef_text)
+    if not match:
+        sys.exit("make_bad_inputs: pin %s not found in LEF" % name)
+    return match
+
+
+def bad_pin_edge(lef_text):
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", lef_text, re.M)
+    if not size:
+        sys.exit("make_bad_inputs: LEF has no SIZE")
+    width = float(size.group(1))
+    match = lef_pin(lef_text, "cmd_data[0]")
+    block = match.group(0)
+    rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", block)
+    if not rect or float(rect.group(1)) != 0.0:
+        sys.exit("make_bad_inputs: cmd_data[0] is not on the west edge")
+    depth = float(rect.group(3)) - float(rect.group(1))
+    moved = "RECT  %.3f %s %.3f %s ;" % (width - depth, rect.group(2), width, rect.group(4))
+    return lef_text[:match.start()] + block.replace(rect.group(0), moved) + lef_text[match.end():]
+
+
+def bad_pin_missing(lef_text):
+    match = lef_pin(lef_text, "res_valid")
+    return lef_text[:match.start()] + lef_text[match.end():]
+
+
+def bad_view_port(netlist_text):
+    header = re.search(r"^module\s+\S+\s*\(", netlist_text, re.M)
+    declaration = re.search(r"^(\s*)input\s+clk;", netlist_text, re.M)
+    if not header or not declaration:
+        sys.exit("make_bad_inputs: netlist has no module header or clk input")
+    text = netlist_text[:declaration.start()] + declaration.group(1) + "input spare_in;\n" + netlist_text[declaration.start():]
+    return text[:header.end()] + "spare_in,\n    " + text[header.end():]
+
+
+def bad_arc(liberty_text):
+    start = liberty_text.find('pin("cmd_valid")')
+    end = liberty_text.find("\n    pin(", start + 1)
+    if start < 0 or end < 0:
+        sys.exit("make_bad_inputs: no pin cmd_valid in Liberty")
+    group = liberty_text[start:end]
+
+    # Cut each setup group from its opening to its matching brace
+    removed = 0
+    while True:
+        at = group.find("timing_type : setup_rising;")
+        if at < 0:
+            break
+        open_at = group.rfind("timing() {", 0, at)
+        depth = 0
+        for index in range(open_at + len("timing() "), len(group)):
+            if group[index] == "{":
+                depth += 1
+            elif group[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+        group = group[:open_at] + group[index + 1:]
+        removed += 1
+    if removed == 0:
+        sys.exit("make_bad_inputs: cmd_valid has no setup arc")
+    return liberty_text[:start] + group + liberty_text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -139,6 +226,8 @@ def main():
     parser.add_argument("--sites", required=True)
     parser.add_argument("--order", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--lef")
+    parser.add_argument("--liberty")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -148,6 +237,13 @@ def main():
     write(os.path.join(args.out, "bad_orient.def"), bad_orient(def_text))
     write(os.path.join(args.out, "bad_chain.v"), bad_chain(read(args.netlist), args.order))
     write(os.path.join(args.out, "bad_reset.v"), bad_reset(read(args.netlist)))
+    write(os.path.join(args.out, "bad_port.def"), bad_port(def_text))
+    if args.lef:
+        write(os.path.join(args.out, "bad_pin_edge.lef"), bad_pin_edge(read(args.lef)))
+        write(os.path.join(args.out, "bad_pin_missing.lef"), bad_pin_missing(read(args.lef)))
+        write(os.path.join(args.out, "bad_view_port.v"), bad_view_port(read(args.netlist)))
+    if args.liberty:
+        write(os.path.join(args.out, "bad_arc.lib"), bad_arc(read(args.liberty)))
     return 0
 
 
