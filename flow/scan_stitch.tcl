@@ -148,7 +148,6 @@ set dbu [$block getDbUnitsPerMicron]
 set strip_width 5.0
 
 set flops {}
-set unscanned {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
@@ -160,10 +159,8 @@ foreach inst [$block getInsts] {
       error "scan_stitch: [$inst getName] is not placed"
     }
     lappend flops $inst
-  } elseif {[regexp {^u_(core|axi)_reset\.stage[12]_n} [$inst getName]]} {
-    lappend unscanned [$inst getName]
   } elseif {![string match ICG* $master_name]} {
-    error "scan_stitch: [$inst getName] ($master_name) is neither a scan flop nor a synchronizer"
+    error "scan_stitch: [$inst getName] ($master_name) is not a scan flop"
   }
 }
 if {[llength $flops] == 0} {
@@ -265,7 +262,16 @@ foreach name $names {
     set order [concat \
       [scan_stitch::serpentine [lrange $members 0 [expr {$half - 1}]] $strip_width 1] \
       [scan_stitch::serpentine [lrange $members $half end] $strip_width -1]]
-    dict set chains $chain [dict create domain $name order [lmap item $order {lindex $item 0}]]
+    set order [lmap item $order {lindex $item 0}]
+
+    # A synchronizer's first stage never drives a scan_out port, so that its
+    # only timed load outside shift stays the second stage. It trades places
+    # with the flop before it.
+    set last [lindex $order end]
+    if {[regexp {^u_(core|axi)_reset\.stage1_n} [$last getName]]} {
+      set order [lreplace $order end-1 end $last [lindex $order end-1]]
+    }
+    dict set chains $chain [dict create domain $name order $order]
     incr chain
   }
 }
@@ -361,9 +367,17 @@ set report [open "$::env(REPORTS_DIR)/scan_chains.rpt" w]
 set table [open "$::env(RESULTS_DIR)/scan_chains.tsv" w]
 set listing [open "$::env(RESULTS_DIR)/scan_chain_order.tsv" w]
 puts $report "Scan chains: [llength $flops] scan flops in $chain_count chains"
-puts $report "Off scan (reset synchronizers): [llength $unscanned]"
-foreach name $unscanned {
-  puts $report "  [scan_stitch::plain_name $name]"
+set synchronizers {}
+dict for {chain data} $chains {
+  foreach inst [dict get $data order] {
+    if {[regexp {^u_(core|axi)_reset\.stage[12]_n} [$inst getName]]} {
+      lappend synchronizers "[scan_stitch::plain_name [$inst getName]] (chain $chain)"
+    }
+  }
+}
+puts $report "Reset synchronizer flops on the chains: [llength $synchronizers]"
+foreach line $synchronizers {
+  puts $report "  $line"
 }
 puts $report ""
 puts $report [format "%-5s %-8s %6s %7s  %-40s %s" chain domain length invert first last]

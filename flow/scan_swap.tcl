@@ -18,11 +18,11 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Classify registers
-# The reset synchronizers stay off the chains. Test mode takes the resets
-# from the pins, and a chain through a first stage would give that stage a
-# second load. Any other register or latch without a scan twin stops the run.
+# The reset synchronizers go on the chains of their domains like every other
+# flop; they are counted so that a renamed synchronizer stops the run. Any
+# other register or latch without a scan twin stops it too.
 set plain {}
-set kept {}
+set synchronizers {}
 set refused {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -30,17 +30,17 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "BLOCK" || [$master findMTerm CLK] eq "NULL"} {
     continue
   }
-  set synchronizer [regexp {^u_(core|axi)_reset\.stage[12]_n} [$inst getName]]
-  if {[regexp {^DFFHQNx[0-9]+_ASAP7_75t_} $master_name] && $synchronizer} {
-    lappend kept $inst
-  } elseif {[regexp {^DFFHQNx[0-9]+_ASAP7_75t_} $master_name]} {
+  if {[regexp {^DFFHQNx[0-9]+_ASAP7_75t_} $master_name]} {
     lappend plain $inst
+    if {[regexp {^u_(core|axi)_reset\.stage[12]_n} [$inst getName]]} {
+      lappend synchronizers [$inst getName]
+    }
   } elseif {![string match ICG* $master_name]} {
     lappend refused "[$inst getName] ($master_name)"
   }
 }
-if {[llength $kept] != 4} {
-  error "scan_swap: found [llength $kept] reset synchronizer flip-flops, expected 4"
+if {[llength $synchronizers] != 4} {
+  error "scan_swap: found [llength $synchronizers] reset synchronizer flip-flops, expected 4"
 }
 if {[llength $refused] > 0} {
   foreach line [lrange $refused 0 19] {
@@ -117,10 +117,7 @@ puts "scan_swap: [llength $plain] flip-flops replaced by scan flip-flops"
 foreach key [lsort [array names swapped]] {
   puts [format "scan_swap:   %-50s %6d" $key $swapped($key)]
 }
-puts "scan_swap: [llength $kept] reset synchronizer flip-flops left off scan"
-foreach inst $kept {
-  puts "scan_swap:   [$inst getName] ([[$inst getMaster] getName])"
-}
+puts "scan_swap: [llength $synchronizers] of them are reset synchronizer flip-flops"
 if {[llength $plain] == 0} {
   error "scan_swap: no flip-flop found to replace"
 }

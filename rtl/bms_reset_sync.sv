@@ -22,7 +22,7 @@ module bms_reset_sync (
   end
 
   // Test mode takes the reset straight from the pin, because these two
-  // flip-flops are not on a scan chain. The bypass is built from kit cells
+  // flip-flops hold chain data there. The bypass is built from kit cells
   // so that synthesis adds no consensus term, which would let the raw pin
   // reach the registers with scan_mode at 0.
   logic functional;
