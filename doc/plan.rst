@@ -68,9 +68,11 @@ act at one ``clk`` edge.
 Each reset passes a two-stage synchronizer (``bms_reset_sync``) in its own
 domain, when it is asserted as well as when it is released, so the logic
 sees a reset change only at a clock edge, and only the first flip-flop's
-input is asynchronous. Its two flip-flops are kept off the scan chains, and
-test mode (``scan_mode``) takes the reset straight from the pin instead.
-Every other register is a scan flip-flop and resets through its D input,
+input is asynchronous. Its two flip-flops are scan flip-flops on their
+domain's chain, and no chain ends on a first stage, so that the first
+stage's only load outside shift stays the second. In test mode
+(``scan_mode``) the reset comes straight from the pin, so the chain data in
+these flip-flops never resets the logic. Every other register is a scan flip-flop and resets through its D input,
 so every clock gate's enable is ORed with its domain's reset. The handshake
 outputs are ANDed with the synchronized reset, so that no port completes a
 transfer once its domain is in reset. These are ordinary timed paths from
@@ -96,8 +98,8 @@ The two modes are listed below.
      - both 5.0 ns
      - ``scan_en`` = 1, ``scan_mode`` = 1. Every port 2.0 ns in and out.
 
-Capture is timed by ``func``. Scan is full: every flip-flop except the four
-of the reset synchronizers is an ``SDFH`` scan flip-flop, in eight chains
+Capture is timed by ``func``. Scan is full: every flip-flop, the four of
+the reset synchronizers included, is an ``SDFH`` scan flip-flop, in eight chains
 split by clock domain and balanced within each. ``SDFH`` has only a QN
 output, so each chain inverts at every stage.
 
@@ -162,6 +164,9 @@ The block's modules are listed below, one per file in ``rtl/``.
    * - ``bms_fill_seq``
      - residency tags and allocation, fill requests, fill descriptors, write
        permission, ``fill_rsp_ready``
+   * - ``bms_fill_request_port``
+     - fill request output and skid registers at the south edge, so that
+       ``fill_req_ready`` ends there
    * - ``bms_fill_capture``
      - 512-bit return register at the south edge
    * - ``bms_footprint`` (2)
@@ -300,9 +305,15 @@ stays.
      - 52.5%, taps included
 
 The RTL was frozen at commit cd08955, after the sign-off of run 010, and
-the outline of that run is fixed in the flow settings. One change followed
-the freeze: the reset synchronizer asserts at a clock edge (design review,
-finding 13), which changed the synchronizer module alone. The table gives the
+the outline of that run is fixed in the flow settings. Two changes followed
+the freeze. The reset synchronizer asserts at a clock edge (design review,
+finding 13), which changed the synchronizer module alone. The fill request
+registers moved into a port stage of their own with a skid register
+(``bms_fill_request_port``), because ``fill_req_ready`` reached every
+request register, the descriptor registers and the fill counter, about
+120 um north of the pins, and set the block's critical paths (runs 015, 022
+and 025). Requests on the port are unchanged cycle for cycle, and
+``FILL_COUNT`` now counts one edge after the handshake. The table gives the
 frozen outline.
 
 .. list-table::
@@ -350,8 +361,18 @@ target of about 70%.
 
 The slice script places the read, rotate, difference and accumulator
 registers (1,856 in all) in bit order beside the ``rd_out`` pins and fixes
-them before the rest of the logic is placed. The capture registers are left
-to the timing-driven placer.
+them before the rest of the logic is placed. Each read and rotate register
+has 0.54 um beside it for its select cell, which the script places there and
+frees after global placement, and the rotate column is 1.5 times as tall as
+the read band, so that its outputs cross the inner SRAM over more rows
+(run 024).
+
+Every register that a ``fill_*`` input reaches through logic alone, or whose
+output reaches a ``fill_*`` output through logic alone, is held in a band
+17.8 um deep along the south edge (560 registers: the capture registers,
+the request port stage, the return handshake registers and the core reset
+synchronizer, whose second stage masks the handshake outputs). The port
+check after routing holds them within 20 um of the south core edge.
 
 6 Power grid and clock tree
 ===========================
@@ -366,7 +387,10 @@ The ``clk`` tree starts at the north pin and feeds a trunk to the centre of
 the datapath. The SRAM clock pins hang on the register tree, not on a
 separate macro tree, so that the SRAM outputs and the read registers see the
 same insertion delay. The ``aclk`` registers are balanced to the ``clk``
-registers. SLVT cells are at most 25% of all cells.
+registers. After detailed routing the trees are evened out again on the
+routed and extracted design, and the delay cells on the ``aclk`` root are
+trimmed until the two clocks' mean flip-flop latencies are within 10 ps
+(run 025). SLVT cells are at most 25% of all cells.
 
 7 Verification and sign-off
 ===========================

@@ -85,13 +85,30 @@ export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
 # ============================================================================
 
 export PLACE_DENSITY         = 0.55
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
+export ROUTE_LOWEST_LAYER    = M2
+export ROUTE_HIGHEST_LAYER   = M7
+export MIN_ROUTING_LAYER     = $(ROUTE_LOWEST_LAYER)
+export MAX_ROUTING_LAYER     = $(ROUTE_HIGHEST_LAYER)
 
 # Slice registers are placed and fixed before the rest, and the chains
 # are stitched by location after global placement.
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/slice_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Each read and rotate register keeps a gap beside it for its select cell,
+# which the slice placement puts there. The rotate column is half again as
+# tall as the read band, between the write bands of the faces.
+export SLICE_READ_GAP        = 0.54
+export SLICE_ROTATE_GAP      = 0.54
+export SLICE_ROTATE_SPAN     = 1.5
+
+# The texel cache port's registers are held in a band along the south
+# edge, 2 um inside the 20 um that the port check allows.
+export PORT_BAND_TCL         = $(FLOW_SCRIPTS)/port_band.tcl
+export PORT_BAND_HEIGHT      = 18.0
+
+# Select cells are freed and the chains stitched after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export SCAN_STITCH_TCL       = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # ============================================================================
 # Clock tree
@@ -120,14 +137,25 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing
 # ============================================================================
 
-export MIN_CLK_ROUTING_LAYER  = M4
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export ROUTE_LOWEST_CLOCK_LAYER = M4
+export MIN_CLK_ROUTING_LAYER  = $(ROUTE_LOWEST_CLOCK_LAYER)
+export ROUTE_LAYERS_TCL       = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(ROUTE_LAYERS_TCL)
 export ROUTING_RESERVE_M2     = 0.18
 export ROUTING_RESERVE_UPPER  = 0.10
+export ROUTING_RESERVE_SLICE  = 1.0
 
 # The overflow at the read bands still falls after the stock 30 rounds
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+export ROUTE_ARGS             = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+export GLOBAL_ROUTE_ARGS      = $(ROUTE_ARGS)
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_report.tcl
+
+# The stock repair after global routing resizes every cell for setup and
+# then buffers over a thousand hold ends, and its incremental reroute
+# leaves the read bands over capacity. Timing is repaired after the tree
+# and on the routed design instead, so detailed routing follows the first
+# global route, which ends without overflow.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ASAP7 has no antenna rules
 export SKIP_ANTENNA_REPAIR    = 1
@@ -137,6 +165,8 @@ export SKIP_ANTENNA_REPAIR    = 1
 # the hold margin the fill and the wires that it adds.
 export ROUTED_SETUP_MARGIN    = 20
 export ROUTED_HOLD_MARGIN     = 8
+export ROUTED_CLOCK_SKEW      = 40
+export ROUTED_CLOCK_BALANCE_TCL = $(FLOW_SCRIPTS)/routed_clock_balance.tcl
 
 # ============================================================================
 # Reports

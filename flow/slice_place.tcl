@@ -9,6 +9,7 @@ namespace eval slice_place {
   variable levels
   variable occupied
   variable centres
+  variable companions {}
 }
 
 # ============================================================================
@@ -96,11 +97,13 @@ proc slice_place::nearest_level {x y} {
 # Place the registers of one slice row by row. Each entry of bits is
 # {index inst target_x target_y}. The run of one row is centred on anchor
 # (align 0), starts at it (align 1) or ends at it (align -1), keeps bit order
-# in +x and steps over cells that are already there.
-proc slice_place::place_column {slice bits anchor align column_dir sites_var} {
+# in +x and steps over cells that are already there. A gap (um) is left
+# after each register for the logic that feeds it.
+proc slice_place::place_column {slice bits anchor align column_dir sites_var {gap 0.0}} {
   variable levels
   variable occupied
   variable dbu
+  variable companions
   upvar $sites_var sites
 
   set by_level {}
@@ -112,9 +115,9 @@ proc slice_place::place_column {slice bits anchor align column_dir sites_var} {
   set extent_lo 1e9
   set extent_hi -1e9
   dict for {level entries} $by_level {
-    set run 0.0
+    set run [expr {-$gap}]
     foreach entry $entries {
-      set run [expr {$run + [um [[[lindex $entry 1] getMaster] getWidth]]}]
+      set run [expr {$run + [um [[[lindex $entry 1] getMaster] getWidth]] + $gap}]
     }
     dict with levels $level {
       set start [switch -- $align {
@@ -153,8 +156,11 @@ proc slice_place::place_column {slice bits anchor align column_dir sites_var} {
         }
         lappend placed [list $entry $x $width]
         set x [expr {$x + $width}]
+        if {$gap > 0.0} {
+          set x [expr {$x0 + ceil(($x + $gap - $x0) / $site_width - 1e-6) * $site_width}]
+        }
       }
-      set spill [expr {$x - $x1}]
+      set spill [expr {$x - $gap - $x1}]
       if {$spill <= 1e-6} {
         break
       }
@@ -176,11 +182,69 @@ proc slice_place::place_column {slice bits anchor align column_dir sites_var} {
       $inst setPlacementStatus FIRM
       dict lappend occupied $level [list $x [expr {$x + $width}]]
       lappend sites [list $slice $index [$inst getName] $x $y $column_dir $target_x $target_y]
+
+      # The register's select cell goes into the gap beside it, so that
+      # the SRAM and select nets end inside the column and do not cross it
+      # twice. It is held there through global placement only.
+      set select [select_cell $inst]
+      if {$gap > 0.0 && $select ne ""} {
+        set select_x [expr {$x + $width}]
+        set select_width [um [[$select getMaster] getWidth]]
+        set free [expr {$select_width <= $gap + 1e-6}]
+        foreach interval [dict get $occupied $level] {
+          lassign $interval o0 o1
+          if {$select_x < $o1 - 1e-6 && $select_x + $select_width > $o0 + 1e-6} {
+            set free 0
+          }
+        }
+        if {$free} {
+          $select setOrient $row_orient
+          $select setLocation [expr {round($select_x * $dbu)}] [expr {round($y * $dbu)}]
+          $select setPlacementStatus FIRM
+          dict lappend occupied $level [list $select_x [expr {$select_x + $select_width}]]
+          lappend companions [$select getName]
+        }
+      }
       set extent_lo [expr {min($extent_lo, $x)}]
       set extent_hi [expr {max($extent_hi, $x + $width)}]
     }
   }
   return [list $extent_lo $extent_hi]
+}
+
+# The cell that drives a register's D pin, if it is a single-output gate
+# whose output goes to that pin alone; else "".
+proc slice_place::select_cell {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads != 1} {
+    return ""
+  }
+  set master [$driver getMaster]
+  if {[$master getType] ne "CORE" || [$master findMTerm CLK] ne "NULL" || [$driver isFixed]} {
+    return ""
+  }
+  set outputs 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  if {$outputs != 1} {
+    return ""
+  }
+  return $driver
 }
 
 proc slice_place::report_match {slice found} {
@@ -218,6 +282,13 @@ set sram_master         fakeram7_64x256
 # Gaps between columns, in um, for the logic between them
 set column_gap          1.0
 set accumulator_gap     2.0
+
+# Gaps beside each read and rotate register, in um, for its select logic
+set read_gap            $::env(SLICE_READ_GAP)
+set rotate_gap          $::env(SLICE_ROTATE_GAP)
+
+# Height of the rotate column against the read band's
+set rotate_span         $::env(SLICE_ROTATE_SPAN)
 
 # Row levels and their free segments
 set slice_place::levels {}
@@ -364,6 +435,7 @@ foreach {footprint prefix} $footprints {
   set read_lo 1e9
   set read_hi -1e9
   set mean_y {}
+
   foreach {register bank} {read_first even read_second odd} {
     set slice "${footprint}_$register"
     set found [slice_place::match "^${prefix}\[./\]${register}\\\[(\[0-9\]+)\\\]"]
@@ -379,7 +451,7 @@ foreach {footprint prefix} $footprints {
     set low_y [lindex [slice_place::pin_xy [dict get $data $bank] 0] 1]
     set high_y [lindex [slice_place::pin_xy [dict get $data $bank] 255] 1]
     set column_dir [expr {$high_y > $low_y ? 1 : -1}]
-    lassign [slice_place::place_column $slice $bits $channel 0 $column_dir sites] lo hi
+    lassign [slice_place::place_column $slice $bits $channel 0 $column_dir sites $read_gap] lo hi
     set read_lo [expr {min($read_lo, $lo)}]
     set read_hi [expr {max($read_hi, $hi)}]
   }
@@ -407,11 +479,11 @@ foreach {footprint prefix} $footprints {
     if {$descending} {
       set fraction [expr {1.0 - $fraction}]
     }
-    set y [expr {$band_lo + $fraction * ($band_hi - $band_lo)}]
+    set y [expr {($band_lo + $band_hi) / 2.0 + ($fraction - 0.5) * ($band_hi - $band_lo) * $rotate_span}]
     lappend bits [list $index $inst $anchor $y]
     dict set rotate_rows $footprint $index $y
   }
-  slice_place::place_column $slice $bits $anchor $align $column_dir sites
+  slice_place::place_column $slice $bits $anchor $align $column_dir sites $rotate_gap
 }
 
 # ============================================================================
@@ -491,3 +563,18 @@ foreach site $sites {
 }
 close $stream
 puts "slice_place: [llength $sites] registers fixed, sites in $path"
+
+# Select cells held beside their registers, freed after global placement
+set path "$::env(RESULTS_DIR)/slice_selects.txt"
+set stream [open $path w]
+foreach name $slice_place::companions {
+  puts $stream $name
+}
+close $stream
+puts "slice_place: [llength $slice_place::companions] select cells held beside their registers"
+
+# ============================================================================
+# Texel cache port
+# ============================================================================
+
+source $::env(PORT_BAND_TCL)
