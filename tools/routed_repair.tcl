@@ -11,6 +11,19 @@ source $::env(LAYER_RC_TCL)
 source $::env(REPAIR_SETTINGS_TCL)
 write_db $::env(RESULTS_DIR)/5_2_route_before_repair.odb
 
+# The tree builder spends skew on data paths, and the delay cells that
+# bring the gates of port registers up to the mean latency come in steps of
+# about 40 ps. laypnr's repair_clock_tree evens the routed trees out to
+# ROUTED_CLOCK_SKEW first, and reroutes and extracts them.
+repair_clock_tree \
+  -max_skew $::env(ROUTED_CLOCK_SKEW) \
+  -judge_by skew \
+  -more_rounds \
+  -extract_args "-ext_model_file $::env(RCX_RULES)" \
+  -route_args $::all_args
+
+source $::env(ROUTED_CLOCK_BALANCE_TCL)
+
 repair_routed_timing \
   -setup_margin $::env(ROUTED_SETUP_MARGIN) \
   -hold_margin $::env(ROUTED_HOLD_MARGIN) \
