@@ -167,6 +167,7 @@ export ROUTED_SETUP_MARGIN    = 20
 export ROUTED_HOLD_MARGIN     = 8
 export ROUTED_CLOCK_SKEW      = 40
 export ROUTED_CLOCK_BALANCE_TCL = $(FLOW_SCRIPTS)/routed_clock_balance.tcl
+export ROUTED_CLEANUP_TCL     = $(FLOW_SCRIPTS)/routed_cleanup.tcl
 
 # ============================================================================
 # Reports

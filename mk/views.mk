@@ -33,11 +33,11 @@ views: $(VIEWS_FINAL) slice-report
 	    $(if $(filter slow,$(corner)),VIEW_LEF=$(VIEWS_DIR)/baeza_bms.lef) \
 	    $(PNR_EXE) -no_init -exit flow/write_views.tcl > $(VIEWS_DIR)/write_views_$(corner).log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/write_views_$(corner).log; exit 1; };)
-	cp flow/slice_place.tcl $(FLOW_RESULTS)/slice_sites.tsv $(VIEWS_DIR)/
+	cp flow/slice_place.tcl flow/port_band.tcl $(FLOW_RESULTS)/slice_sites.tsv $(VIEWS_DIR)/
 	cp $(FLOW_REPORTS)/slice_final.txt $(VIEWS_DIR)/slice_report.txt
 	cd $(VIEWS_DIR) && ls -l baeza_bms.gds baeza_bms.lef baeza_bms_ss.lib baeza_bms_ff.lib baeza_bms.v \
 	  baeza_bms_ss.spef baeza_bms_ff.spef func.sdc shift.sdc baeza_bms_views.sdc \
-	  slice_place.tcl slice_sites.tsv slice_report.txt
+	  slice_place.tcl port_band.tcl slice_sites.tsv slice_report.txt
 	$(MAKE) --no-print-directory views-check
 
 # ============================================================================
