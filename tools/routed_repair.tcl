@@ -31,3 +31,6 @@ repair_routed_timing \
   -more_rounds \
   -extract_args "-ext_model_file $::env(RCX_RULES)" \
   -route_args $::all_args
+
+# Buffers and inverters that the repairs left without a load
+source $::env(ROUTED_CLEANUP_TCL)
