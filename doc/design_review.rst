@@ -103,8 +103,8 @@ Bench runs are named by their plusargs in design.json.
        about 20 um over the full SRAM height.
      - Floorplan check in CI. Run 010: channels of 25 um, middle of
        20.5 um, slice report with 1,856 registers at 0 um from their sites.
-       Global routing still overflows by 92 tracks at the slice columns,
-       which detailed routing clears.
+       Run 024 found why global routing overflowed at the slice columns;
+       run 026 ends global routing with no edge over capacity.
    * - 10
      - The seven columns took exactly the 213 um core width, with no room
        for halos, while the outline follows the synthesized area.
@@ -122,8 +122,8 @@ Bench runs are named by their plusargs in design.json.
      - medium
      - SRAM clocks are gated by their chip enables, and the grid is sized
        for the model's power plus 2 mW per SRAM.
-     - Sign-off power and ir checks, run 010: 41.4 mW at the workload and
-       1.07% static drop.
+     - Sign-off power and ir checks: 41.4 mW at the workload and 1.07%
+       static drop in run 010, 41.5 mW and 0.99% in run 026.
 
 2 Second review
 ===============
@@ -152,7 +152,11 @@ gives the outcome, and the check that now covers the case.
        takes its error, so all four commands end with ``res_error``, and the
        tag is cleared when the failed return is captured.
      - ``test=errors``, its review part (error on the first and last row,
-       on either footprint, with the hits swept around the failed return).
+       on either footprint, 8x8 and 16x16, with the hits swept around the
+       failed return). ``make formal`` proves that no lookup hits a fill in
+       the cycle in which it completes with an error, on the fill
+       sequencer alone with two of its own checks assumed (not proved at
+       the block level).
    * - 13
      - ``aresetn`` falls just before a ``clk`` edge. The synchronizer output
        falls at once and reaches the tag clears, clock gate enables and D
@@ -167,7 +171,9 @@ gives the outcome, and the check that now covers the case.
        second edge after the pin is sampled low.
      - Reset reach check (each reset pin reaches only its first stage), in
        CI and after routing; it fails on the earlier netlist. Bench runs
-       ``test=reset_core``, ``test=reset_axi`` and ``test=reset_edges``.
+       ``test=reset_core`` (with the shortest legal reset in mid-read),
+       ``test=reset_axi`` and ``test=reset_edges`` (each reset asserted and
+       released with ``aclk`` high and low, and exactly at clock edges).
    * - 14
      - A ``STATUS`` clear lasts one ``aclk`` period, that is two ``clk``
        cycles. A new error in the first cycle wins, but the clear in the

@@ -13,9 +13,166 @@ Baeza-BMS integration notes
 Baeza-BMS is delivered as one hard macro, ``baeza_bms``, on ASAP7. The SoC
 instantiates it four times, once per texture unit. Each copy is identical and
 needs its own clocks, resets, texel cache port, command source and AXI4-Lite
-slot.
+slot. The table lists what each instance must be given.
 
-2 Clocks
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Each instance
+   * - Clocks
+     - ``clk`` at 943 ps and ``aclk`` at 1886 ps, divided from the same
+       ``clk`` and in phase with it at the pins (section 4)
+   * - Resets
+     - ``rst_n`` and ``aresetn``, each held low for two rising edges of its
+       running clock (section 5)
+   * - Texel cache
+     - one request and return port on the south edge
+   * - Commands and results
+     - one command source and one result sink on the west edge
+   * - Registers
+     - one AXI4-Lite slave slot and one interrupt line on the north edge
+   * - Test
+     - eight scan inputs and outputs, ``scan_en`` and ``scan_mode`` on the
+       west edge, the last two held at 0 in functional use
+   * - Power
+     - VDD and VSS on the M9 straps of the block (section 3)
+
+2 Outline and pins
+==================
+
+The block is a rectangle of 208.170 x 160.110 um with its long edge south.
+Its rows and straps stop 2.16 um inside the outline. Signal pins are on M4
+along the west edge and on M5 along the north and south edges, within the
+M1 to M7 signal stack, and each lies on the outline with 0.084 um of depth.
+The abstract obstructs M1 to M9 over the whole outline, so the SoC routes no
+wire across the block.
+
+Pins are placed by interface and, within a bus, in bit order. The table
+gives each edge from its start: south and north from west to east, west from
+north to south. The spans are those of the LEF read back by ``make
+views-check`` in run 026.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 15 15
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Pins
+     - Span (um)
+   * - South
+     - M5
+     - ``fill_rsp_data[0]`` to ``[255]``
+     - 256
+     - 2.364 to 95.676
+   * - South
+     - M5
+     - ``fill_req_valid``, ``fill_req_ready``, ``fill_req_surface``,
+       ``fill_req_x``, ``fill_req_y``, ``fill_rsp_valid``,
+       ``fill_rsp_ready``, ``fill_rsp_error``
+     - 45
+     - 96.012 to 112.140
+   * - South
+     - M5
+     - ``fill_rsp_data[256]`` to ``[511]``
+     - 256
+     - 112.524 to 205.836
+   * - West
+     - M4
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+     - 98
+     - 157.644 to 100.188
+   * - West
+     - M4
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - 99.612 to 89.532
+   * - West
+     - M4
+     - ``res_valid``, ``res_ready``, ``res_error``, ``res_tag``,
+       ``res_sum``
+     - 147
+     - 88.956 to 2.460
+   * - North
+     - M5
+     - AXI write channels: ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``
+     - 56
+     - 3.036 to 99.228
+   * - North
+     - M5
+     - ``aresetn``, ``aclk``, ``clk``, ``rst_n`` at the centre
+     - 4
+     - 102.108 to 105.084
+   * - North
+     - M5
+     - AXI read channels: ``s_axi_ar*``, ``s_axi_r*``, then ``irq``
+     - 51
+     - 109.068 to 205.068
+
+No standard cell or other macro may be placed within 2.16 um of the outline,
+the block's own margin, so that the SoC's wires can reach every pin from
+outside. Two copies therefore stand at least 4.32 um apart. The 263 pins of
+the west edge and the 557 of the south edge leave on one layer each, so the
+routing channels in front of those edges must be sized for them.
+
+3 Power
+=======
+
+The supply pins are VDD and VSS on M9, as straps that run north to south
+over the core. The table gives their positions. The SoC connects by running
+its own M9 straps over these, at the same positions and pitch, or by landing
+on them from its M9 grid, and never through M8, which the block obstructs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 15 40
+
+   * - Pin
+     - Straps
+     - Width
+     - Pitch
+     - Position
+   * - VDD
+     - 10
+     - 1.6 um
+     - 21.6 um
+     - x = 6.76 um + n x 21.6 um, y = 2.151 to 157.959 um
+   * - VSS
+     - 9
+     - 1.6 um
+     - 21.6 um
+     - x = 17.56 um + n x 21.6 um, y = 2.151 to 157.959 um
+
+The block has its own grid of M1 and M2 rails, M5, M6 and M7 straps and an
+M8 and M9 mesh, and M8 and M9 above it carry that grid only. Static drop is
+limited to 3% of the supply per rail, at SS with each SRAM counted at 2 mW,
+and the drop inside the block adds to the drop of the SoC's grid up to the
+M9 pins. The table gives the block's own share, measured by sign-off with
+ideal supplies on the M9 pins, and the share left to the SoC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Rail
+     - Inside the block
+     - Left to the SoC
+     - Run
+   * - VDD
+     - 0.92% (5.8 mV)
+     - 2.08% (13.1 mV)
+     - 026
+   * - VSS
+     - 0.99% (6.3 mV)
+     - 2.01% (12.6 mV)
+     - 026
+
+These figures rest on the SRAM's typical-only model and are estimates.
+
+4 Clocks
 ========
 
 ``clk`` runs at 943 ps. ``aclk`` must be ``clk`` divided by two, with its
@@ -38,10 +195,59 @@ hold uncertainty on every path between the clocks.
 
 The limit covers the separate delay of the two clocks outside the block,
 including its on-chip variation (for example 5% of 250 ps of unshared
-insertion delay). The timing views are written against the clock pins, with
-the block's own insertion delay inside them.
+insertion delay).
 
-3 Resets
+The timing views are written against the clock pins, with the block's own
+insertion delay inside them. Each view gives it as the maximum clock tree
+path of the clock pin, and the tree builder balances the pin by the mean of
+its rise and fall values at zero slew. The table gives those values and,
+for comparison, the mean latency of the block's registers from the netlist
+and SPEF. Port budgets count from that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Corner
+     - Clock
+     - Balanced insertion delay
+     - Clock tree path, min to max
+     - Register mean, netlist
+     - Run
+   * - SS
+     - ``clk``
+     - 313.0 ps
+     - 166.8 to 317.9 ps
+     - 262.9 ps
+     - 026
+   * - SS
+     - ``aclk``
+     - 319.0 ps
+     - 252.6 to 341.1 ps
+     - 282.6 ps
+     - 026
+   * - FF
+     - ``clk``
+     - 184.4 ps
+     - 92.8 to 188.0 ps
+     - 150.5 ps
+     - 026
+   * - FF
+     - ``aclk``
+     - 160.3 ps
+     - 132.5 to 163.7 ps
+     - 149.1 ps
+     - 026
+
+Balancing each pin by its own insertion delay puts ``aclk`` 6.0 ps after
+``clk`` at SS and 24.1 ps ahead of it at FF, which uses most of the 25 ps
+limit at FF. Balancing ``aclk`` to the same pin arrival as ``clk`` leaves
+the whole limit to the SoC. The balanced insertion delay of ``clk`` is
+50.1 ps (SS) and 33.9 ps (FF) above the register mean, so a SoC register
+balanced to the view is clocked that much after the block's registers on
+average. Section 7 counts this in.
+
+5 Resets
 ========
 
 ``rst_n`` and ``aresetn`` may be asserted and released at any time. Each
@@ -49,76 +255,322 @@ passes a two-stage synchronizer inside the block in both directions, so the
 block enters reset at the second rising edge of its clock after the pin is
 sampled low and leaves it likewise. Until then its ports go on completing
 transfers, which the reset then drops. The SoC must hold each pin low for at
-least two rising edges of its clock, with the clock running.
+least two rising edges of its clock, with the clock running. The table
+gives the resulting minimum pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Pin
+     - Clock
+     - Minimum low pulse
+   * - ``rst_n``
+     - ``clk``
+     - two periods, 1886 ps
+   * - ``aresetn``
+     - ``aclk``
+     - two periods, 3772 ps
+
+Each pin reaches only the first flip-flop of its synchronizer, within one
+period of its clock (943 ps and 1886 ps, with no hold relation).
 
 When ``rst_n`` is asserted, the texel cache must drop every fill request of
 this block that it has not yet returned, including those that it accepts
-until the block enters reset. A return that arrives after a core
-reset cannot be told apart from a return for a new request.
+until the block enters reset. A return that arrives after a core reset
+cannot be told apart from a return for a new request.
 
 In test mode (``scan_mode`` = 1) the reset pins act directly on the logic.
 
-4 Pins
-======
+6 Port budgets
+==============
 
-Pins are placed by interface. The table lists the edges.
+Port delays count from the mean clock arrival at the block's registers. The
+table gives the delay outside the block that each interface may use and
+what is left inside after the setup uncertainty of 28 ps. Hold is
+constrained with 0 ps outside and 8 ps of uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 35 10 10 15 15 15
 
-   * - Edge
-     - Ports
-   * - South
-     - ``fill_req_*`` and ``fill_rsp_*``, along the full length
-   * - West
-     - ``cmd_*``, ``res_*``, ``scan_*``
-   * - North
-     - ``clk``, ``rst_n`` (centre), ``aclk``, ``aresetn``, ``s_axi_*``,
-       ``irq``
+   * - Interface
+     - Edge
+     - Clock
+     - Period
+     - Outside
+     - Inside
+   * - Texel cache, request and return
+     - south
+     - ``clk``
+     - 943 ps
+     - 615 ps
+     - 300 ps
+   * - Command and result
+     - west
+     - ``clk``
+     - 943 ps
+     - 425 ps
+     - 490 ps
+   * - Scan, chains 0 to 6 and ``scan_en``
+     - west
+     - ``clk``
+     - 943 ps
+     - 425 ps
+     - 490 ps
+   * - Scan, chain 7
+     - west
+     - ``aclk``
+     - 1886 ps
+     - 425 ps
+     - 1433 ps
+   * - AXI4-Lite and ``irq``
+     - north
+     - ``aclk``
+     - 1886 ps
+     - 750 ps
+     - 1108 ps
 
-Signal pins are on M4 along the west edge and on M5 along the north and
-south edges, within the M1 to M7 signal stack. The block's
-supply pins are VDD and VSS on M9. M8 and M9 above the block carry its own
-grid only.
+Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF in these
+budgets. ``rst_n`` and ``aresetn`` are bounded to one period of their clock
+instead.
 
-5 Power
-=======
+7 Port timing of the views
+==========================
 
-The static drop inside the block is held to 3% of the supply per rail, at SS
-with each SRAM counted at 2 mW. The SoC's own grid adds its drop to that
-figure at the block's M9 pins, so the SoC budget for the path to those pins
-must leave the block's share free.
+``make views-check`` times each Liberty view in a fresh session of the
+timer, one corner a session, with the block in a wrapper under its own
+functional constraints. The block's clock pins are taken as clocked ahead
+of the SoC's registers by the balanced insertion delay of section 4, and
+``aclk`` ports are judged with both its own and that of ``clk``. The table
+gives the worst port of each group and its margin against the budget of
+section 6, in ps. For an input, the margin is the budget less the setup
+that the view needs, or the hold that it needs less the hold budget; for an
+output, the budget less the clock-to-output, or the earliest
+clock-to-output less the hold budget.
 
-6 Views
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 12 12 28
+
+   * - Group
+     - Check
+     - SS margin
+     - FF margin
+     - Worst port at SS
+   * - Fill request, out
+     - clock-to-output max
+     - 113.3
+     - 224.8
+     - ``fill_req_y[11]``
+   * - Fill request, out
+     - clock-to-output min
+     - 109.8
+     - 39.9
+     - ``fill_req_x[13]``
+   * - Fill request, in
+     - setup
+     - 21.8
+     - 134.7
+     - ``fill_req_ready``
+   * - Fill request, in
+     - hold
+     - 83.3
+     - 48.4
+     - ``fill_req_ready``
+   * - Fill return, in
+     - setup
+     - 25.3
+     - 144.6
+     - ``fill_rsp_data[487]``
+   * - Fill return, in
+     - hold
+     - 100.1
+     - 56.7
+     - ``fill_rsp_valid``
+   * - Fill return, out
+     - clock-to-output max
+     - 124.5
+     - 223.3
+     - ``fill_rsp_ready``
+   * - Fill return, out
+     - clock-to-output min
+     - 130.6
+     - 50.6
+     - ``fill_rsp_ready``
+   * - Command, in
+     - setup
+     - 63.7
+     - 252.7
+     - ``cmd_valid``
+   * - Command, in
+     - hold
+     - 114.9
+     - 63.9
+     - ``cmd_data[14]``
+   * - Command, out
+     - clock-to-output max
+     - 189.5
+     - 340.7
+     - ``cmd_ready``
+   * - Command, out
+     - clock-to-output min
+     - 153.4
+     - 51.8
+     - ``cmd_ready``
+   * - Result, out
+     - clock-to-output max
+     - 153.2
+     - 337.6
+     - ``res_sum[32]``
+   * - Result, out
+     - clock-to-output min
+     - 126.5
+     - 50.1
+     - ``res_sum[25]``
+   * - Result, in
+     - setup
+     - 24.3
+     - 233.7
+     - ``res_ready``
+   * - Result, in
+     - hold
+     - 119.8
+     - 63.2
+     - ``res_ready``
+   * - AXI4-Lite, in
+     - setup
+     - 516.3
+     - 793.4
+     - ``s_axi_araddr[9]``
+   * - AXI4-Lite, in
+     - hold
+     - 86.7
+     - 33.5
+     - ``s_axi_wdata[1]``
+   * - AXI4-Lite and ``irq``, out
+     - clock-to-output max
+     - 759.3
+     - 936.3
+     - ``s_axi_awready``
+   * - AXI4-Lite and ``irq``, out
+     - clock-to-output min
+     - 104.5
+     - 27.0
+     - ``s_axi_arready``
+   * - Scan, in
+     - setup
+     - 227.4
+     - 349.3
+     - ``scan_in[3]``
+   * - Scan, in
+     - hold
+     - 89.6
+     - 35.4
+     - ``scan_in[7]``
+   * - Scan, out
+     - clock-to-output max
+     - 257.4
+     - 402.7
+     - ``scan_out[4]``
+   * - Scan, out
+     - clock-to-output min
+     - 96.6
+     - 21.3
+     - ``scan_out[7]``
+   * - Resets, in
+     - setup, against one period
+     - 668.0
+     - 789.2
+     - ``rst_n``
+
+The figures are from run 026. ``scan_en`` and ``scan_mode`` carry no arc,
+because both are held at 0 in functional mode, and neither do the constant
+responses ``s_axi_bresp`` and ``s_axi_rresp`` or the unread address, strobe
+and data bits that the interface specification names. The resets carry no
+hold arc.
+
+The fill port has the least margin at SS: 21.8 ps on ``fill_req_ready``
+and 25.3 ps on the return data. Its registers stand within 17.8 um of the
+south edge, and each of them is counted from the balanced insertion delay
+of section 4, so the SoC's tree must not clock the block's pin further
+ahead of its own registers than that.
+
+8 Estimates
+===========
+
+The ``fakeram7_64x256`` SRAM has a typical-only timing view and no power
+model beyond its Liberty. The block derates it by 10% early and late at
+every corner. Every path into or out of an SRAM, the SRAM clock arrivals
+inside the views, the block's power and the static drop of section 3 rest
+on that model and are estimates.
+
+9 Views
 =======
 
 The hand-off views are built by ``make views`` from the routed database
-into ``build/baeza_bms/views``. The table lists them.
+into ``build/baeza_bms/views``, which ``make views-check`` then reads back.
+The table lists them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 44 14 14
 
    * - File
      - Content
+     - Corner
+     - Run
    * - ``baeza_bms.gds``
      - full layout; the eight ``fakeram7_64x256`` are references to empty
        cells, to be replaced by the SRAM layout at the SoC's merge
+     - none
+     - 026
    * - ``baeza_bms.lef``
-     - abstract with pins and obstructions
-   * - ``baeza_bms_ss.lib``, ``baeza_bms_ff.lib``
-     - timing models at SS and FF, each written in a session with only its
-       corner loaded, from the functional constraints without the driving
-       cells
+     - abstract with pins, supply straps and obstructions on M1 to M9
+     - none
+     - 026
+   * - ``baeza_bms_ss.lib``
+     - timing model, written in a session with only its corner loaded,
+       from the functional constraints without the driving cells
+     - SS, 0.63 V, 100 C
+     - 026
+   * - ``baeza_bms_ff.lib``
+     - timing model, written likewise
+     - FF
+     - 026
    * - ``baeza_bms.v``
      - final netlist, scan chains stitched
+     - none
+     - 026
    * - ``baeza_bms_ss.spef``, ``baeza_bms_ff.spef``
      - parasitics; ASAP7 has one set of extraction rules, so both are equal
+     - SS, FF
+     - 026
    * - ``func.sdc``, ``shift.sdc``
      - the functional and shift constraints of the block
+     - all
+     - 026
+   * - ``slice_place.tcl``, ``port_band.tcl``, ``slice_sites.tsv``
+     - the script that places the slice registers, the script that it
+       sources to hold the texel cache port registers at the south edge,
+       and the sites that the first gave
+     - none
+     - 026
+   * - ``slice_report.txt``
+     - displacement and bit order of the 1,856 slice registers after
+       routing: 0.000 um at most, no bit-order break
+     - none
+     - 026
 
-Paths through the SRAMs rest on their typical-only timing view and are
-estimates. The scan chains are listed in ``scan_chains.rpt`` beside the
-flow's reports, eight chains of up to 828 flip-flops, which invert at
-every stage because the scan flip-flops have only an inverted output.
+The scan chains are listed in ``scan_chains.rpt`` beside the flow's
+reports: seven chains of 833 or 834 flip-flops on ``clk`` and one of 63 on
+``aclk`` (chain 7), every flip-flop of the block included, the reset
+synchronizers too. Chains 0 to 4 keep their polarity and chains 5 to 7
+invert it, because each scan flip-flop has only an inverted output.
+
+The read-back loads the LEF with the kit's technology and cell LEFs and
+without the SRAM, compares its 931 signal pins with the netlist's ports,
+their edges, layers and order with section 2, and the supply pins with
+section 3. It loads each Liberty view, and the netlist with each SPEF. The
+SPEF leaves 2 drivers without parasitics, the unused carry outputs of two
+full adders, which the report lists.

@@ -374,6 +374,64 @@ the request port stage, the return handshake registers and the core reset
 synchronizer, whose second stage masks the handshake outputs). The port
 check after routing holds them within 20 um of the south core edge.
 
+5.3 Final sizes
+---------------
+
+The table gives the block's sizes and margins as built, with the run that
+measured each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Value
+     - Run
+   * - Die (frozen, a locked goal)
+     - 208.170 x 160.110 um, 33,330 um\ :sup:`2`, aspect 1.300
+     - 010, 026
+   * - Core
+     - 203.850 x 155.790 um at a margin of 2.16 um
+     - 010
+   * - Utilization, starting and after routing
+     - 49.8% and 54.0%
+     - 010, 026
+   * - Cells, synthesized and placed
+     - 22,433 and 31,702
+     - 026
+   * - SRAM columns, west edges
+     - 2.160, 60.480, 114.372 and 172.746 um
+     - 026
+   * - Channels and middle column
+     - 25.070 and 25.124 um; 20.642 um
+     - 026
+   * - Read band and its cell use
+     - y 61.488 to 86.184 um; 71.7% reference channel, 68.4% target
+       channel, 63.9% middle
+     - 026
+   * - Read columns
+     - x 42.55 to 53.35 um and 154.82 to 165.62 um, y 62.91 to 86.40 um
+     - 026
+   * - Rotate columns
+     - x 54.38 to 57.62 um and 150.61 to 153.85 um, y 55.35 to 92.34 um
+     - 026
+   * - Difference and accumulator columns
+     - x 102.71 to 105.41 um, y 55.35 to 92.34 um; four of 32 rows at
+       x 96.01 to 112.21 um
+     - 026
+   * - Port band
+     - 560 registers within 17.8 um of the south core edge
+     - 026
+   * - ``clk`` mean latency and skew among flip-flops
+     - 318.8 ps and 59.0 ps at SS, 174.5 ps and 41.9 ps at FF
+     - 026
+   * - ``aclk`` mean latency
+     - 308.4 ps at SS, 161.7 ps at FF
+     - 026
+   * - Port skew at the port registers (sign-off)
+     - 38.0 ps at SS against 47.15 ps
+     - 026
+
 6 Power grid and clock tree
 ===========================
 
