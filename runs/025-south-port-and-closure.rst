@@ -126,8 +126,8 @@ reset check, model).
      - +27.4 / +115.0 / +153.4 ps
    * - Hold, func, SS / TT / FF
      - +18.1 / +12.3 / +8.1 ps
-   * - Setup, shift, SS
-     - +2,053 ps
+   * - Setup, shift, SS (worst, ``rst_n`` to ``cmd_ready``)
+     - +542.1 ps
    * - Port skew, ``clk``, SS / FF
      - 38.0 / 26.6 ps
    * - Power at the workload, SS

@@ -24,3 +24,5 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 023,2026-12-20,3abb424,sign-off,14.4,0,112.8 (flow),6.9,75,0,4420,28736,make signoff in a clean clone with an empty HOME; SIGNOFF PASS (29 passed); figures equal to run 022
 024,2026-12-20,7dc7a84+wip,global route,-17.8 to +25.5 (flow),n/a,n/a,n/a,0 to 538,n/a,n/a,n/a,"trials a to n of global routing alone: read and rotate register gaps, select cells beside them, M2 out of the count over the slice columns, rotate column heights, without the stock repair after global routing; see runs/024"
 025,2026-12-20,78aa9ff,sign-off,27.4,0,45.4 (flow),8.1,0,0,4590.8,31719,"fill request port stage, south port band, full scan, routed clock trees evened; all checks pass but record, figures then written with --record"
+026,2026-12-20,72dbc56,sign-off,27.4,0,45.4 (flow),8.1,0,0,4590.0,31702,"make signoff in a clean clone with an empty HOME; SIGNOFF PASS (29 passed, record included); CI passed in another clean clone"
+027,2026-12-20,72dbc56,sign-off,27.4,0,45.4 (flow),8.1,0,0,4590.0,31702,"signoff --release on the build of run 026; SIGNOFF PASS (29 passed), nothing open: release 1.0"

@@ -3,15 +3,8 @@
 # check_views.py
 # Hand-off views against the netlist and port budgets
 # ============================================================================
-"""Read-back checks of the hand-off views.
-
-  wrapper  a top that holds the block once, with the netlist's ports
-  pins     the LEF's pins against the netlist's ports and the pin plan
-  timing   each Liberty view's port timing against the port budgets
-
-Every failure is printed and gives exit status 1. A file, section or line
-that cannot be read is a failure.
-"""
+# A file, section or line that cannot be read is a failure, as is every
+# mismatch, and either gives exit status 1.
 
 import argparse
 import math
@@ -720,7 +713,7 @@ def report(path, title, lines, failures):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
 
     wrapper = commands.add_parser("wrapper")

@@ -3,15 +3,9 @@
 # congestion_map.py
 # Picture of global-route track use and overflow
 # ============================================================================
-"""Draws the horizontal and vertical track use of a global route, one
-picture side by side, from the route guides, with the SRAM outlines and the
-gcell edges that the router's congestion report lists as over capacity.
-
-Use is the number of guide wires that cross a gcell edge on the layers of one
-direction, against the tracks of those layers in the gcell, less the
-reserve of each layer. Blockages are not counted, so the colour shows demand
-and the marked edges show where the router found too little room.
-"""
+# Use counts the guide wires across a gcell edge against the tracks less the
+# reserves. Blockages are not counted, so the colour shows demand, and the
+# marked edges show where the router found too little room.
 
 import argparse
 import re

@@ -12,21 +12,21 @@ with eight 64x256 SRAMs, instantiated four times by the SoC.
 the east, lanes, adder trees and accumulators in the middle column, the
 texel cache port registers in a band along the south edge.*
 
-**Status: release candidate for 1.0.** Its layout passed the whole
-sign-off in run 025 (commit 78aa9ff, working build, figures written with
-`--record`), before the inverters that the repairs leave without a load
-were taken out. The closing runs are `make signoff` in a clean clone with an
-empty `HOME` (run 026) and sign-off's release bars on that build (run 027);
-their records in `runs/` name the commit that they built. The outline is
-frozen; the RTL changed twice after its freeze, each time with a run as the
-reason (the plan, section 5.1). What remains open is listed below the
-table.
+**Status: Release 1.0**, commit 72dbc56 (tag `v1.0`). Run 026 was `make
+signoff` in a clean clone of that commit with an empty `HOME`: it rebuilt
+the block to GDS and the hand-off views, ran the project's own checks and
+the whole sign-off, and passed (SIGNOFF PASS, 29 checks). Run 027 applied
+sign-off's release bars to that build, with nothing open, and passed. Later
+commits change only documents, comments and the help text of one script. What is signed off is the
+block at the targets below; the outline is frozen, and the RTL changed twice
+after its freeze, each time with a run as the reason (the plan, section
+5.1). What remains open is listed below the table.
 
 ## Targets and results
 
 Each figure names the run that made it; runs are listed in `runs/`, and
 sign-off's figures are in `runs/signoff.csv` (written with `--record` from
-run 025's layout). Run 026 rebuilt the final layout from a clean clone.
+run 025's layout, which runs 026 and 027 matched within 2%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ run 025's layout). Run 026 rebuilt the final layout from a clean clone.
 | Hold at SS, TT and FF | met | +18.1, +12.3, +8.1 ps | 026 |
 | Port skew at the port registers, `clk` | 47.15 ps (sign-off) | 38.0 ps at SS | 026 |
 | Pin skew between `clk` and `aclk` | 25 ps at SS and FF (integration notes) | in the setup and hold uncertainty of every path between them | 026 |
-| Scan shift at 200 MHz | met | +2,053 ps setup at SS | 026 |
+| Scan shift at 200 MHz | met | +542.1 ps setup at SS (worst, an output) | 026 |
 | Full scan | every flip-flop on a chain | 5,899 of 5,899, in 8 chains | 026 |
 | Latency, 8x8 resident | at most 22 cycles | 19 cycles | 026 (bench `test=workload`) |
 | Interval, 8x8 stream | at most 8 cycles | 8.00 | 026 (bench `test=workload`) |
