@@ -17,10 +17,10 @@ signoff` in a clean clone of that commit with an empty `HOME`: it rebuilt
 the block to GDS and the hand-off views, ran the project's own checks and
 the whole sign-off, and passed (SIGNOFF PASS, 29 checks). Run 027 applied
 sign-off's release bars to that build, with nothing open, and passed. Later
-commits change only documents, comments and the help text of one script. What is signed off is the
-block at the targets below; the outline is frozen, and the RTL changed twice
-after its freeze, each time with a run as the reason (the plan, section
-5.1). What remains open is listed below the table.
+commits change only documents, comments and the help text of one script.
+What is signed off is the block at the targets below; the outline is frozen,
+and the RTL changed twice after its freeze, each time with a run as the
+reason (the plan, section 5.1). What remains open is listed below the table.
 
 ## Targets and results
 
