@@ -85,7 +85,10 @@ builder moved the hold buffers and brought global-route overflow back
 (trial n), so the trees are evened out on the routed design instead: the
 layout tool's clock-tree repair with a 40 ps bound, judged by skew, and
 ``routed_clock_balance.tcl``, which took two of the six ``aclk`` delay cells
-out (35.1 ps each). The table gives the clock reports.
+out (35.1 ps each). The repair's own measure, which counts the SRAM clock
+pins that are advanced on purpose, ended at 125 ps against its bound (138
+ps before); among the flip-flops alone the skew came to 59.0 ps. The table
+gives the clock reports.
 
 .. list-table::
    :header-rows: 1
