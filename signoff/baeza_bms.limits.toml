@@ -125,3 +125,9 @@ figure = "frozen_die_area"
 value = "die_area_um2"
 min = 33330.0
 max = 33330.2
+
+# Release 1.1 power recovery: workload power at SS at most 40.0 mW,
+# 3.6% below release 1.0's 41.49 mW (of which 16 mW is the SRAMs' fixed 2 mW each)
+[[goal]]
+figure = "power_mw"
+max = 40.0
