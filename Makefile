@@ -36,6 +36,8 @@ help:
 	@echo "views      GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC"
 	@echo "route-checks  slices, scan shift, VT share, utilization, clocks, reset reach, port registers"
 	@echo "ci         what CI runs on every landing"
+	@echo "activity   workload counts of SRAM accesses and register loads"
+	@echo "power      sign-off's power check, by unit and cell class"
 	@echo "signoff    clean rebuild to GDS and the full sign-off"
 
 # ============================================================================
@@ -72,6 +74,30 @@ reset-x:
 	  --top bms_reset_x_tb --seed 1 +break_check > build/reset_x/broken.log 2>&1 || true
 	! grep -q "^RESET X CHECK PASS" build/reset_x/broken.log
 	@echo "reset-x: PASS (and the broken check failed as intended)"
+
+# Counts of what the workload's SRAM edges and register loads carry, from
+# a monitor bound in beside the bench
+.PHONY: activity
+activity:
+	mkdir -p build/activity
+	$(SIM_RUN) $(SIM_MODELS) $(RTL_FILES) tests/power/activity_monitor.sv $(BENCH_FILES) \
+	  -Itb --top $(TOP)_tb --seed 1 +test=workload +seed=1 > build/activity/run.log
+	grep -q "^BENCH PASS" build/activity/run.log
+	grep "^ACTIVITY" build/activity/run.log
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Sign-off's power check on the final layout, then its instances by unit
+POWER_OUT ?= build/signoff/power
+
+.PHONY: power
+power:
+	$(SIGNOFF) --only power --out $(POWER_OUT)
+	python3 scripts/power_breakdown.py $(POWER_OUT)/power/instances.tsv $(FLOW_RESULTS)/6_final.v \
+	  --activity $(POWER_OUT)/activity/activity.tcl > $(POWER_OUT)/breakdown.txt
+	head -n 24 $(POWER_OUT)/breakdown.txt
 
 # ============================================================================
 # Formal

@@ -26,3 +26,4 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 025,2026-12-20,78aa9ff,sign-off,27.4,0,45.4 (flow),8.1,0,0,4590.8,31719,"fill request port stage, south port band, full scan, routed clock trees evened; all checks pass but record, figures then written with --record"
 026,2026-12-20,72dbc56,sign-off,27.4,0,45.4 (flow),8.1,0,0,4590.0,31702,"make signoff in a clean clone with an empty HOME; SIGNOFF PASS (29 passed, record included); CI passed in another clean clone"
 027,2026-12-20,72dbc56,sign-off,27.4,0,45.4 (flow),8.1,0,0,4590.0,31702,"signoff --release on the build of run 026; SIGNOFF PASS (29 passed), nothing open: release 1.0"
+028,2026-12-20,9b4378f,sign-off (power only),27.4 (run 026),0,45.4 (flow),8.1 (run 026),0,n/a,4590.0,31702,"release 1.0 rebuilt; workload power 41.494 mW at SS against the new 40.0 mW goal; power by class and unit, workload activity counts and candidate fixes"

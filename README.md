@@ -12,7 +12,8 @@ with eight 64x256 SRAMs, instantiated four times by the SoC.
 the east, lanes, adder trees and accumulators in the middle column, the
 texel cache port registers in a band along the south edge.*
 
-**Status: Release 1.0**, commit 72dbc56 (tag `v1.0`). Run 026 was `make
+**Status: Release 1.0**, commit 72dbc56, which names the release (the
+repository carries no tags). Run 026 was `make
 signoff` in a clean clone of that commit with an empty `HOME`: it rebuilt
 the block to GDS and the hand-off views, ran the project's own checks and
 the whole sign-off, and passed (SIGNOFF PASS, 29 checks). Run 027 applied
