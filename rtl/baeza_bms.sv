@@ -153,6 +153,7 @@ module baeza_bms #(
   logic         ref_write_valid;
   logic         tgt_write_valid;
   logic         write_half;
+  logic [1:0]   write_banks;
   logic [5:0]   write_addr;
   logic [511:0] capture_data;
   logic         capture_error;
@@ -166,10 +167,14 @@ module baeza_bms #(
   logic [5:0]   ref_read_addr_even;
   logic [5:0]   ref_read_addr_odd;
   logic         ref_read_first_odd;
+  logic         ref_read_first_held;
+  logic [2:0]   ref_read_shift;
   logic         tgt_read_half;
   logic [5:0]   tgt_read_addr_even;
   logic [5:0]   tgt_read_addr_odd;
   logic         tgt_read_first_odd;
+  logic         tgt_read_first_held;
+  logic [2:0]   tgt_read_shift;
   logic         gather_load;
   logic [2:0]   ref_shift;
   logic [2:0]   tgt_shift;
@@ -358,6 +363,7 @@ module baeza_bms #(
     .ref_write_valid     (ref_write_valid),
     .tgt_write_valid     (tgt_write_valid),
     .write_half          (write_half),
+    .write_banks         (write_banks),
     .write_addr          (write_addr)
   );
 
@@ -405,10 +411,14 @@ module baeza_bms #(
     .ref_read_addr_even (ref_read_addr_even),
     .ref_read_addr_odd  (ref_read_addr_odd),
     .ref_read_first_odd (ref_read_first_odd),
+    .ref_read_first_held (ref_read_first_held),
+    .ref_read_shift     (ref_read_shift),
     .tgt_read_half      (tgt_read_half),
     .tgt_read_addr_even (tgt_read_addr_even),
     .tgt_read_addr_odd  (tgt_read_addr_odd),
     .tgt_read_first_odd (tgt_read_first_odd),
+    .tgt_read_first_held (tgt_read_first_held),
+    .tgt_read_shift     (tgt_read_shift),
     .gather_load        (gather_load),
     .ref_shift          (ref_shift),
     .tgt_shift          (tgt_shift),
@@ -440,8 +450,11 @@ module baeza_bms #(
     .read_addr_even (ref_read_addr_even),
     .read_addr_odd  (ref_read_addr_odd),
     .read_first_odd (ref_read_first_odd),
+    .read_first_held (ref_read_first_held),
+    .read_shift     (ref_read_shift),
     .write_valid    (ref_write_valid),
     .write_half     (write_half),
+    .write_banks    (write_banks),
     .write_addr     (write_addr),
     .write_data     (capture_data),
     .read_first     (ref_first),
@@ -460,8 +473,11 @@ module baeza_bms #(
     .read_addr_even (tgt_read_addr_even),
     .read_addr_odd  (tgt_read_addr_odd),
     .read_first_odd (tgt_read_first_odd),
+    .read_first_held (tgt_read_first_held),
+    .read_shift     (tgt_read_shift),
     .write_valid    (tgt_write_valid),
     .write_half     (write_half),
+    .write_banks    (write_banks),
     .write_addr     (write_addr),
     .write_data     (capture_data),
     .read_first     (tgt_first),

@@ -37,10 +37,14 @@ module bms_compare_ctrl #(
   output logic [5:0]   ref_read_addr_even,
   output logic [5:0]   ref_read_addr_odd,
   output logic         ref_read_first_odd,
+  output logic         ref_read_first_held,
+  output logic [2:0]   ref_read_shift,
   output logic         tgt_read_half,
   output logic [5:0]   tgt_read_addr_even,
   output logic [5:0]   tgt_read_addr_odd,
   output logic         tgt_read_first_odd,
+  output logic         tgt_read_first_held,
+  output logic [2:0]   tgt_read_shift,
 
   // stage loads
   output logic         gather_load,
@@ -176,6 +180,8 @@ module bms_compare_ctrl #(
   logic [4:0] pass_offset;
   logic [4:0] ref_position;
   logic [4:0] tgt_position;
+  logic [2:0] ref_previous;
+  logic [2:0] tgt_previous;
   logic [5:0] ref_addr_first;
   logic [5:0] ref_addr_second;
   logic [5:0] tgt_addr_first;
@@ -184,6 +190,12 @@ module bms_compare_ctrl #(
   assign pass_offset = {3'b000, pass_q} << PASS_SHIFT;
   assign ref_position = {2'b00, ref_x_q[2:0]} + pass_offset;
   assign tgt_position = {2'b00, tgt_x_q[2:0]} + pass_offset;
+
+  // The previous pass of the row started T texels earlier. Where it read a
+  // second group, that group is this pass's first, and its bank's output
+  // still holds it.
+  assign ref_previous = ref_position[2:0] - 3'(TEXELS_PER_PASS);
+  assign tgt_previous = tgt_position[2:0] - 3'(TEXELS_PER_PASS);
 
   assign ref_addr_first = {1'b0, row_q, ref_position[4]};
   assign ref_addr_second = {1'b0, row_q, ref_position[4] | ref_position[3]};
@@ -195,10 +207,14 @@ module bms_compare_ctrl #(
   assign ref_read_first_odd = ref_x_q[3] ^ ref_position[3];
   assign ref_read_addr_even = ref_read_first_odd ? ref_addr_second : ref_addr_first;
   assign ref_read_addr_odd = ref_read_first_odd ? ref_addr_first : ref_addr_second;
+  assign ref_read_shift = ref_position[2:0];
+  assign ref_read_first_held = (pass_q != 2'd0) && (int'(ref_previous) + TEXELS_PER_PASS > 8);
   assign tgt_read_half = tgt_half_q;
   assign tgt_read_first_odd = tgt_x_q[3] ^ tgt_position[3];
   assign tgt_read_addr_even = tgt_read_first_odd ? tgt_addr_second : tgt_addr_first;
   assign tgt_read_addr_odd = tgt_read_first_odd ? tgt_addr_first : tgt_addr_second;
+  assign tgt_read_shift = tgt_position[2:0];
+  assign tgt_read_first_held = (pass_q != 2'd0) && (int'(tgt_previous) + TEXELS_PER_PASS > 8);
 
   // ==========================================================================
   // Stage control, stage 2 (address registers) to stage 10 (accumulators)

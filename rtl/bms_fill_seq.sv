@@ -69,6 +69,7 @@ module bms_fill_seq (
   output logic         ref_write_valid,
   output logic         tgt_write_valid,
   output logic         write_half,
+  output logic [1:0]   write_banks,
   output logic [5:0]   write_addr
 );
 
@@ -95,6 +96,7 @@ module bms_fill_seq (
   logic [SLOTS-1:0] slot_target_q;
   logic [SLOTS-1:0] slot_half_q;
   logic [SLOTS-1:0] slot_wide_q;
+  logic [SLOTS-1:0] slot_group_odd_q;
   logic [3:0]      slot_height_m1_q [SLOTS];
   logic [1:0]      slot_block_entry_q [SLOTS];
   logic [SLOTS-1:0] slot_blocked_q;
@@ -188,6 +190,16 @@ module bms_fill_seq (
   assign ref_write_valid = write_ok & ~write_index[1];
   assign tgt_write_valid = write_ok & write_index[1];
   assign write_half = write_index[0];
+
+  // The second pair of a 16-wide row holds groups g0+2 and g0+3, and no
+  // pass reads g0+3, so only the bank of g0+2 is written.
+  always_comb begin
+    if (slot_wide_q[write_slot] & write_pair_q) begin
+      write_banks = slot_group_odd_q[write_slot] ? 2'b10 : 2'b01;
+    end else begin
+      write_banks = 2'b11;
+    end
+  end
   assign write_addr = {1'b0, write_row_q, write_pair_q};
 
   // ==========================================================================
@@ -367,6 +379,7 @@ module bms_fill_seq (
     logic       target_q;
     logic       half_q;
     logic       wide_q;
+    logic       group_odd_q;
     logic [3:0] height_m1_q;
     logic [1:0] block_entry_q;
 
@@ -389,6 +402,7 @@ module bms_fill_seq (
         target_q <= 1'b0;
         half_q <= 1'b0;
         wide_q <= 1'b0;
+        group_odd_q <= 1'b0;
         height_m1_q <= '0;
         block_entry_q <= '0;
       end else begin
@@ -396,6 +410,7 @@ module bms_fill_seq (
         target_q <= push_tgt;
         half_q <= push_tgt ? half[1] : half[0];
         wide_q <= lookup_wide;
+        group_odd_q <= push_tgt ? lookup_tgt_group[0] : lookup_ref_group[0];
         height_m1_q <= lookup_height_m1;
         block_entry_q <= push_tgt ? push_block_entry[1] : push_block_entry[0];
       end
@@ -405,6 +420,7 @@ module bms_fill_seq (
     assign slot_target_q[s] = target_q;
     assign slot_half_q[s] = half_q;
     assign slot_wide_q[s] = wide_q;
+    assign slot_group_odd_q[s] = group_odd_q;
     assign slot_height_m1_q[s] = height_m1_q;
     assign slot_block_entry_q[s] = block_entry_q;
 

@@ -17,10 +17,13 @@ module bms_footprint #(
   input  logic [5:0]   read_addr_even,
   input  logic [5:0]   read_addr_odd,
   input  logic         read_first_odd,
+  input  logic         read_first_held,
+  input  logic [2:0]   read_shift,
 
   // write issue
   input  logic         write_valid,
   input  logic         write_half,
+  input  logic [1:0]   write_banks,
   input  logic [5:0]   write_addr,
   input  logic [511:0] write_data,
 
@@ -37,20 +40,36 @@ module bms_footprint #(
   // Issue decode
   // ==========================================================================
 
-  logic [1:0] issue_read;
-  logic [1:0] issue_write;
-  logic [1:0] issue_half;
-  logic       issue_any_write;
+  logic [1:0]      issue_read;
+  logic [1:0]      issue_write;
+  logic [1:0]      issue_half;
+  logic [1:0]      issue_bank_write;
+  logic [1:0][1:0] issue_bank;
+  logic            read_second_used;
+  logic            read_first_needed;
+  logic [1:0]      read_banks;
+
+  // A pass reads its second group only where the rotate takes texels from
+  // it. Its first group is not read again where the previous pass of the
+  // row read it as its second, since that bank's output still holds it. A
+  // write stores only the groups that the fill marks as read.
+  assign read_second_used = int'(read_shift) + TEXELS_PER_PASS > 8;
+  assign read_first_needed = !read_first_held;
+  assign read_banks[0] = read_first_odd ? read_second_used : read_first_needed;
+  assign read_banks[1] = read_first_odd ? read_first_needed : read_second_used;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       issue_read[h] = read_valid && !stall && (read_half == h[0]);
       issue_write[h] = write_valid && !stall && (write_half == h[0]);
       issue_half[h] = issue_read[h] || issue_write[h];
+      for (int b = 0; b < 2; b++) begin
+        issue_bank[h][b] = (issue_read[h] && read_banks[b]) || (issue_write[h] && write_banks[b]);
+      end
     end
   end
 
-  assign issue_any_write = write_valid && !stall;
+  assign issue_bank_write = {2{write_valid && !stall}} & write_banks;
 
   // one half, one operation
   always_ff @(posedge clk) begin
@@ -66,15 +85,15 @@ module bms_footprint #(
   // Chip enables, write enables and the half and bank order of a read in
   // flight. The whole group holds during stall, so a read waiting in the
   // SRAM output is never lost.
-  logic       control_clk;
-  logic [1:0] sram_enable;
-  logic [1:0] sram_write;
-  logic       access_valid;
-  logic       access_half;
-  logic       access_first_odd;
-  logic       output_valid;
-  logic       output_half;
-  logic       output_first_odd;
+  logic            control_clk;
+  logic [1:0][1:0] sram_enable;
+  logic [1:0]      sram_write;
+  logic            access_valid;
+  logic            access_half;
+  logic            access_first_odd;
+  logic            output_valid;
+  logic            output_half;
+  logic            output_first_odd;
 
   bms_clock_gate u_control_gate (
     .clk         (clk),
@@ -94,7 +113,7 @@ module bms_footprint #(
       output_half <= 1'b0;
       output_first_odd <= 1'b0;
     end else begin
-      sram_enable <= issue_half;
+      sram_enable <= issue_bank;
       sram_write <= issue_write;
       access_valid <= read_valid;
       access_half <= read_half;
@@ -154,7 +173,7 @@ module bms_footprint #(
 
     bms_clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (issue_any_write || !rst_n),
+      .enable      (issue_bank_write[b] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
     );
@@ -176,16 +195,16 @@ module bms_footprint #(
 
   // An SRAM is clocked only in a cycle without stall, so its output holds
   // the last word read until the read registers take it.
-  logic [1:0]        ram_enable;
+  logic [1:0][1:0]   ram_enable;
   logic [1:0][255:0] data_even;
   logic [1:0][255:0] data_odd;
 
-  assign ram_enable = sram_enable & {2{!stall}};
+  assign ram_enable = sram_enable & {4{!stall}};
 
   bms_sram_64x256 u_half0_even (
     .clk        (clk),
     .scan_en    (scan_en),
-    .enable     (ram_enable[0]),
+    .enable     (ram_enable[0][0]),
     .write      (sram_write[0]),
     .address    (address_even[0]),
     .write_data (write_bank[0]),
@@ -195,7 +214,7 @@ module bms_footprint #(
   bms_sram_64x256 u_half0_odd (
     .clk        (clk),
     .scan_en    (scan_en),
-    .enable     (ram_enable[0]),
+    .enable     (ram_enable[0][1]),
     .write      (sram_write[0]),
     .address    (address_odd[0]),
     .write_data (write_bank[1]),
@@ -205,7 +224,7 @@ module bms_footprint #(
   bms_sram_64x256 u_half1_even (
     .clk        (clk),
     .scan_en    (scan_en),
-    .enable     (ram_enable[1]),
+    .enable     (ram_enable[1][0]),
     .write      (sram_write[1]),
     .address    (address_even[1]),
     .write_data (write_bank[0]),
@@ -215,7 +234,7 @@ module bms_footprint #(
   bms_sram_64x256 u_half1_odd (
     .clk        (clk),
     .scan_en    (scan_en),
-    .enable     (ram_enable[1]),
+    .enable     (ram_enable[1][1]),
     .write      (sram_write[1]),
     .address    (address_odd[1]),
     .write_data (write_bank[1]),

@@ -118,6 +118,39 @@ module bms_write_monitor (
 
 endmodule
 
+module bms_sram_monitor (
+  input logic clk,
+  input logic enable,
+  input logic write
+);
+
+  longint reads;
+  longint writes;
+
+  initial begin
+    reads = 0;
+    writes = 0;
+  end
+
+  always @(posedge clk) begin
+    if (enable === 1'b1) begin
+      reads <= reads + longint'(write !== 1'b1);
+      writes <= writes + longint'(write === 1'b1);
+    end
+  end
+
+  final begin
+    $display("ACTIVITY sram %m reads %0d writes %0d", reads, writes);
+  end
+
+endmodule
+
+bind bms_sram_64x256 bms_sram_monitor u_sram_monitor (
+  .clk    (clk),
+  .enable (enable),
+  .write  (write)
+);
+
 bind bms_compare_ctrl bms_read_monitor u_read_monitor (
   .clk         (clk),
   .rst_n       (rst_n),
