@@ -28,7 +28,10 @@ proc routed_mean_latency { clock } {
 set block [ord::get_db_block]
 set chain {}
 foreach inst [$block getInsts] {
-  if { [regexp {^aclk_delay_([0-9]+)} [$inst getName] -> index] } {
+  # The insertion appends its own serial number to each name, which can
+  # start with a zero, so the digits are read as a decimal number.
+  if { [regexp {^aclk_delay_([0-9]+)} [$inst getName] -> digits] } {
+    scan $digits %d index
     lappend chain [list $index [$inst getName]]
   }
 }
