@@ -142,7 +142,7 @@ export MIN_CLK_ROUTING_LAYER  = $(ROUTE_LOWEST_CLOCK_LAYER)
 export ROUTE_LAYERS_TCL       = $(FLOW_SCRIPTS)/global_route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(ROUTE_LAYERS_TCL)
 export ROUTING_RESERVE_M2     = 0.18
-export ROUTING_RESERVE_UPPER  = 0.10
+export ROUTING_RESERVE_UPPER  = 0.05
 export ROUTING_RESERVE_SLICE  = 1.0
 
 # The overflow at the read bands still falls after the stock 30 rounds
@@ -168,6 +168,9 @@ export ROUTED_HOLD_MARGIN     = 8
 export ROUTED_CLOCK_SKEW      = 40
 export ROUTED_CLOCK_BALANCE_TCL = $(FLOW_SCRIPTS)/routed_clock_balance.tcl
 export ROUTED_CLEANUP_TCL     = $(FLOW_SCRIPTS)/routed_cleanup.tcl
+
+# Hold buffers of the repair after the tree become delay cells in place
+export ROUTED_HOLD_CELLS_TCL  = $(FLOW_SCRIPTS)/routed_hold_cells.tcl
 
 # ============================================================================
 # Reports

@@ -1,0 +1,33 @@
+# ============================================================================
+# routed_hold_cells.tcl
+# Hold buffers swapped for delay cells on the routed design
+# ============================================================================
+
+# The repair after the tree pads hold with BUFx2 and BUFx4, because the
+# platform bars the delay cells there. Letting them into that repair moves
+# the hold cells in the read bands and overflows global routing, so they are
+# swapped in here, in place, once the routed trees are even. Each buffer
+# gets the delay cell of about its delay at FF and no more width: HB1xp67
+# for BUFx2, HB2xp67 for BUFx4. The delay cells switch about half and a
+# quarter of the energy, and the repair that follows mends any slack lost.
+set swaps {
+  BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+  BUFx4_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+}
+set block [ord::get_db_block]
+set swapped 0
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match hold* [$inst getName]] || ![dict exists $swaps $master] } {
+    continue
+  }
+  if { ![replace_cell [$inst getName] [dict get $swaps $master]] } {
+    error "routed_hold_cells: [$inst getName] kept $master"
+  }
+  incr swapped
+}
+global_route -end_incremental
+detailed_route {*}$::all_args
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "routed_hold_cells: $swapped hold buffers swapped for delay cells"
