@@ -23,6 +23,7 @@ repair_clock_tree \
   -route_args $::all_args
 
 source $::env(ROUTED_CLOCK_BALANCE_TCL)
+source $::env(ROUTED_HOLD_CELLS_TCL)
 
 repair_routed_timing \
   -setup_margin $::env(ROUTED_SETUP_MARGIN) \
