@@ -196,3 +196,77 @@ gives the outcome, and the check that now covers the case.
        uncertainty of every path between the two clocks.
      - Sign-off timing at SS and FF from run 015 on. The pin skew script of
        run 015 shows the miss on run 013.
+
+3 Review of the release 1.1 power changes
+==========================================
+
+The changes of release 1.1 to the footprint buffer's read and write scheme
+were given, with the requirements and the changed plan alone, to two
+reviewers in turn: the first saw per-bank enables, the offset-0 read, the
+16-wide write without g0+3, per-texel read register gates and a held SSD
+operand; the second saw a general rule that no SRAM is clocked for a word
+its output holds. The final design keeps the first three and, of the
+second, only the case in which the two passes of a 16-wide row read one
+word in turn. The table gives the findings and what became of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Case
+     - Severity
+     - Outcome and fix
+     - Covered by
+   * - 16
+     - The plan claims the 40.0 mW target without a power figure, a
+       saving per change or the workload's mix of offsets, widths and
+       modes, so the claim cannot be checked from it.
+     - medium
+     - Fixed. The plan gives the target among its targets and the power
+       by class before and after, with the runs that measured them
+       (section 6).
+     - Run 028 (analysis, ``make activity``) and the sign-off runs of
+       release 1.1.
+   * - 17
+     - The plan's cell count points to a run whose count is stale, and
+       the new enables add cells.
+     - low
+     - Fixed. Section 1 points to section 5.3, which gives the count of
+       the release 1.1 run.
+     - Sign-off size check of release 1.1.
+   * - 18
+     - The plan says every clock gate's enable is ORed with reset, which
+       would clock each SRAM through a reset with stale addresses.
+     - low
+     - Wording only. Register clock gates are ORed with reset, SRAM gates
+       follow their chip enables alone (section 2). Every footprint is
+       written before it is read after a reset.
+     - Bench runs ``test=reset_core``, ``test=reset_axi`` and
+       ``test=reset_edges``.
+   * - 19
+     - The first reviewer proposed a further saving: at offsets 1 to 7
+       the second pass of a 16-wide row reads again the word that the
+       first pass read from the same bank.
+     - none
+     - Taken. That bank is not clocked in the second pass, since its
+       output still holds the word (section 4.2). It saves 1,600 of the
+       workload's SRAM clocks.
+     - ``make activity`` and ``make gating-check`` (held passes checked
+       against a shadow of the SRAM contents in all 12 bench runs).
+   * - 20
+     - The second reviewer found the plan's account of the second pass
+       wrong at offset 0, where the first pass does not read g0+1.
+     - low
+     - Fixed in the text; the clock count per row was right.
+     - ``make gating-check`` (every offset at both widths).
+   * - 21
+     - The held SSD operand needs the difference stage to pick its
+       register by the mode of the pass it loads, and the square stage
+       by the mode that travelled with that pass.
+     - low
+     - Not built. An AND of the operand with the SSD bit was removed by
+       synthesis, and a separate operand register was left out with the
+       per-texel read gates, because layouts with them overflowed global
+       routing (runs 030 to 039).
+     - None needed.

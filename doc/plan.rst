@@ -38,8 +38,8 @@ on-chip variation, and hold also at FF.
    * - Scan shift
      - both clocks at 5.0 ns
    * - Size
-     - about 29,000 placed cells (28,826 in run 011, section 5.1) and
-       eight ``fakeram7_64x256``
+     - about 29,000 placed cells (the corrected estimate of section 5.1;
+       section 5.3 gives the final count) and eight ``fakeram7_64x256``
    * - Outline
      - rectangle at 1.3:1, long edge south, 50% starting utilization
    * - Layers
@@ -52,6 +52,9 @@ on-chip variation, and hold also at FF.
      - at most 22 cycles from accept to ``res_valid``, 8x8 resident
    * - Throughput
      - one 8x8 every 8 cycles, one 16x16 every 32, reference resident
+   * - Power
+     - at most 40.0 mW on the bench's workload at SS, by sign-off's power
+       check (release 1.1)
 
 2 Clocks, resets and modes
 ==========================
@@ -72,8 +75,10 @@ input is asynchronous. Its two flip-flops are scan flip-flops on their
 domain's chain, and no chain ends on a first stage, so that the first
 stage's only load outside shift stays the second. In test mode
 (``scan_mode``) the reset comes straight from the pin, so the chain data in
-these flip-flops never resets the logic. Every other register is a scan flip-flop and resets through its D input,
-so every clock gate's enable is ORed with its domain's reset. The handshake
+these flip-flops never resets the logic. Every other register is a scan
+flip-flop and resets through its D input, so every register's clock gate
+has its enable ORed with its domain's reset. An SRAM's clock gate follows
+its chip enable alone, since the SRAM holds no reset state. The handshake
 outputs are ANDed with the synchronized reset, so that no port completes a
 transfer once its domain is in reset. These are ordinary timed paths from
 the second flip-flop.
@@ -201,6 +206,35 @@ even SRAM and the odd-numbered group in the odd one, so a footprint of up to
 that holds its first texel from one bank and the next group from the other,
 each at its own address, and the gather rotates the 16-texel span to the
 eight texels of the pass.
+
+Each SRAM is clocked only for an access whose data is used. A pass at
+offset o uses texels o to 7 of its first group and texels 0 to o-1 of its
+second, so a pass at offset 0 does not clock its second group's bank. At
+offsets 1 to 7 the second pass of a 16-wide row starts with group g0+1 at
+word 2r, which the first pass read from the same bank as its second group.
+That bank is not clocked again, because an SRAM's output does not change
+without a clock edge, and the two passes follow each other with only stalls
+between them, in which no SRAM is clocked. The table gives the SRAM clocks
+of one row for each footprint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Row
+     - Offset 0
+     - Offset 1 to 7
+   * - 8 wide, one pass
+     - 1
+     - 2
+   * - 16 wide, two passes
+     - 2
+     - 3
+
+A 16-wide footprint fetches groups g0 to g0+3, and its passes read g0 to
+g0+2 at most, so the second write of each row stores g0+2 alone and leaves
+the bank of g0+3 unclocked. Each fill descriptor keeps the parity of g0 for
+this. The write register of a bank loads only when its bank is written.
 
 A fill writes one half while the command ahead of it reads the other. A
 return for a half waits in the capture register, and then in the cache with
@@ -331,6 +365,14 @@ frozen outline.
 
 Later RTL changes need a reason from a report, a review or a failing test.
 
+For release 1.1 the RTL changed again, with the power analysis of run 028
+as the reason, to bring the workload power under the specification's
+40.0 mW (section 4.2). The SRAM banks have their own enables, a pass clocks
+only the banks whose data it uses and that do not already hold it, and a
+16-wide fill leaves out the group that no pass reads. Every port shows the
+same values cycle for cycle, the latency stays 19 cycles and the rates
+hold.
+
 5.2 Columns
 -----------
 
@@ -439,7 +481,7 @@ Signals use M1 to M7. The grid uses M1 and M2 rails, M5 straps over the SRAMs
 to reach their M4 supply pins, and a mesh on M8 and M9 with the block's
 supply pins on M9. Static drop is at most 3% per rail at SS, with each SRAM
 counted at its model's power plus 2 mW. SRAM clocks are gated by their chip
-enables.
+enables, one for each bank (section 4.2).
 
 The ``clk`` tree starts at the north pin and feeds a trunk to the centre of
 the datapath. The SRAM clock pins hang on the register tree, not on a
@@ -449,6 +491,44 @@ registers. After detailed routing the trees are evened out again on the
 routed and extracted design, and the delay cells on the ``aclk`` root are
 trimmed until the two clocks' mean flip-flop latencies are within 10 ps
 (run 025). SLVT cells are at most 25% of all cells.
+
+The workload power at SS is given below by class, for release 1.0 (run
+028) and release 1.1 (run 042), from sign-off's power check. The SRAMs'
+share includes the specification's 2 mW each (16.0 mW) and their Liberty
+clock energy of 2.69 pJ a cycle, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - 1.0, mW
+     - 1.1, mW
+     - Change
+   * - SRAMs
+     - 29.02
+     - 26.85
+     - -2.17
+   * - Flip-flops
+     - 5.24
+     - 5.23
+     - -0.01
+   * - Logic, hold and repair buffers
+     - 5.47
+     - 4.83
+     - -0.65
+   * - Clock tree and gates
+     - 1.76
+     - 1.89
+     - +0.12
+   * - Total
+     - 41.49
+     - 38.80
+     - -2.70
+
+The workload clocks the SRAMs 12,296 times instead of 15,120 (section
+4.2), which saves about 2.1 mW, and the hold padding on delay cells saves
+about 0.45 mW (run 029).
 
 7 Verification and sign-off
 ===========================

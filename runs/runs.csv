@@ -27,3 +27,17 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 026,2026-12-20,72dbc56,sign-off,27.4,0,45.4 (flow),8.1,0,0,4590.0,31702,"make signoff in a clean clone with an empty HOME; SIGNOFF PASS (29 passed, record included); CI passed in another clean clone"
 027,2026-12-20,72dbc56,sign-off,27.4,0,45.4 (flow),8.1,0,0,4590.0,31702,"signoff --release on the build of run 026; SIGNOFF PASS (29 passed), nothing open: release 1.0"
 028,2026-12-20,9b4378f,sign-off (power only),27.4 (run 026),0,45.4 (flow),8.1 (run 026),0,n/a,4590.0,31702,"release 1.0 rebuilt; workload power 41.494 mW at SS against the new 40.0 mW goal; power by class and unit, workload activity counts and candidate fixes"
+029,2026-12-20,0763e40+wip,sign-off (power slack clocks electrical),30.1,0,n/a,9.9,0,n/a,n/a,n/a,"per-bank SRAM enables (offset-0 second bank, 16-wide g0+3 write left out), per-bank write register gates, per-texel read gates, SSD operand AND (folded away by synthesis); 39.395 mW"
+030,2026-12-20,0763e40+wip,global route,n/a,n/a,n/a,n/a,21,n/a,n/a,n/a,"run 029 with held-word compare per SRAM and a lane operand register; 12,296 SRAM clocks on the workload; flow stopped on overflow"
+031,2026-12-20,0763e40+wip,global route,n/a,n/a,n/a,n/a,20,n/a,n/a,n/a,"one eight-texel read register, column spread over the read band"
+032,2026-12-20,0763e40+wip,global route,n/a,n/a,n/a,n/a,32,n/a,n/a,n/a,"merged read register at the even SRAMs' pins"
+033,2026-12-20,0763e40+wip,global route,n/a,n/a,n/a,n/a,35,n/a,n/a,n/a,"bank selected within each half before the half select"
+034,2026-12-20,0763e40+wip,global route,n/a,n/a,n/a,n/a,31,n/a,n/a,n/a,"run 033 without the lane operand register"
+035,2026-12-20,0763e40+wip,global route,n/a,n/a,n/a,n/a,18,n/a,n/a,n/a,"even and odd texels at their own SRAMs' pins as two slices"
+036,2026-12-20,0763e40+wip,global route,n/a,n/a,n/a,n/a,44,n/a,n/a,n/a,"run 035 with the bank selects placed beside the SRAM pins"
+037,2026-12-20,0763e40+wip,global route,n/a,n/a,n/a,n/a,25,n/a,n/a,n/a,"run 035 with the half selected first (experiment copy)"
+038,2026-12-20,0763e40+wip,global route,n/a,n/a,n/a,n/a,13,n/a,n/a,n/a,"release 1.0's two read registers with per-texel gates, held-bank flag from the pass sequencer"
+039,2026-12-20,0763e40+wip,global route,n/a,n/a,n/a,n/a,17,n/a,n/a,n/a,"run 038 with release 1.0's two read register gates"
+040,2026-12-20,0763e40+wip,GDS (power),n/a,n/a,n/a,n/a,0,0,n/a,n/a,"run 039 with the upper-layer reserve at 0.05; 38.952 mW"
+041,2026-12-20,0763e40+wip,global route,n/a,n/a,n/a,n/a,9,n/a,n/a,n/a,"run 038 with the upper-layer reserve at 0.05 (experiment copy)"
+042,2026-12-20,22f6159,sign-off (power slack clocks electrical),see 043,0,n/a,see 043,0,0,n/a,n/a,"run 040 with the hold buffers swapped for delay cells on the routed design; 38.796 mW"
