@@ -17,6 +17,7 @@ export PDK_ROOT  ?= /opt/pdk
 include tools/tools.mk
 include mk/synth.mk
 include mk/flow.mk
+include mk/checks.mk
 
 .PHONY: FORCE all help model bench sim reset-x ci signoff clean
 
@@ -30,6 +31,8 @@ help:
 	@echo "sim        one bench run in the simulator (TEST=, SEED=)"
 	@echo "reset-x    four-state check of control outputs after reset"
 	@echo "formal     proof that no lookup takes a failed fill's error"
+	@echo "gating-proof  proofs that gated SRAM reads feed only used texels"
+	@echo "gating-check  checker of gated SRAM reads and writes in every bench run"
 	@echo "synth      synthesis;  equiv  netlist against the RTL"
 	@echo "floorplan  place  cts  route  final   layout stages"
 	@echo "flow-ci    layout through global placement with its checks"
@@ -126,7 +129,7 @@ formal:
 # CI and sign-off
 # ============================================================================
 
-ci: model reset-x formal
+ci: model reset-x formal checks
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) flow-ci
 	$(MAKE) reset-reach REACH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
