@@ -52,7 +52,7 @@ wire across the block.
 Pins are placed by interface and, within a bus, in bit order. The table
 gives each edge from its start: south and north from west to east, west from
 north to south. The spans are those of the LEF read back by ``make
-views-check`` in run 026.
+views-check`` in run 043.
 
 .. list-table::
    :header-rows: 1
@@ -162,15 +162,17 @@ ideal supplies on the M9 pins, and the share left to the SoC.
      - Left to the SoC
      - Run
    * - VDD
-     - 0.92% (5.8 mV)
-     - 2.08% (13.1 mV)
-     - 026
+     - 0.89% (5.6 mV)
+     - 2.11% (13.3 mV)
+     - 043
    * - VSS
-     - 0.99% (6.3 mV)
-     - 2.01% (12.6 mV)
-     - 026
+     - 0.98% (6.2 mV)
+     - 2.02% (12.7 mV)
+     - 043
 
-These figures rest on the SRAM's typical-only model and are estimates.
+The block draws 38.80 mW on the testbench's workload at SS (run 043), of
+which 16.0 mW is the SRAMs' specified 2 mW each. These figures rest on the
+SRAM's typical-only model and are estimates.
 
 4 Clocks
 ========
@@ -216,34 +218,34 @@ and SPEF. Port budgets count from that mean.
      - Run
    * - SS
      - ``clk``
-     - 313.0 ps
-     - 166.8 to 317.9 ps
-     - 262.9 ps
-     - 026
+     - 315.0 ps
+     - 153.0 to 320.8 ps
+     - 269.6 ps
+     - 043
    * - SS
      - ``aclk``
-     - 319.0 ps
-     - 252.6 to 341.1 ps
-     - 282.6 ps
-     - 026
+     - 364.3 ps
+     - 279.7 to 391.1 ps
+     - 306.8 ps
+     - 043
    * - FF
      - ``clk``
-     - 184.4 ps
-     - 92.8 to 188.0 ps
-     - 150.5 ps
-     - 026
+     - 174.7 ps
+     - 85.5 to 177.3 ps
+     - 150.6 ps
+     - 043
    * - FF
      - ``aclk``
-     - 160.3 ps
-     - 132.5 to 163.7 ps
-     - 149.1 ps
-     - 026
+     - 178.1 ps
+     - 144.2 to 182.3 ps
+     - 158.0 ps
+     - 043
 
-Balancing each pin by its own insertion delay puts ``aclk`` 6.0 ps after
-``clk`` at SS and 24.1 ps ahead of it at FF, which uses most of the 25 ps
-limit at FF. Balancing ``aclk`` to the same pin arrival as ``clk`` leaves
-the whole limit to the SoC. The balanced insertion delay of ``clk`` is
-50.1 ps (SS) and 33.9 ps (FF) above the register mean, so a SoC register
+Balancing each pin by its own insertion delay puts ``aclk`` 49.3 ps after
+``clk`` at SS and 3.4 ps after it at FF, which breaks the 25 ps limit at
+SS. Balancing ``aclk`` to the same pin arrival as ``clk`` leaves the whole
+limit to the SoC. The balanced insertion delay of ``clk`` is 45.4 ps (SS)
+and 24.1 ps (FF) above the register mean, so a SoC register
 balanced to the view is clocked that much after the block's registers on
 average. Section 7 counts this in.
 
@@ -360,138 +362,138 @@ clock-to-output less the hold budget.
      - Worst port at SS
    * - Fill request, out
      - clock-to-output max
-     - 113.3
-     - 224.8
-     - ``fill_req_y[11]``
+     - 108.1
+     - 207.9
+     - ``fill_req_valid``
    * - Fill request, out
      - clock-to-output min
-     - 109.8
-     - 39.9
-     - ``fill_req_x[13]``
+     - 85.8
+     - 40.2
+     - ``fill_req_x[0]``
    * - Fill request, in
      - setup
-     - 21.8
-     - 134.7
+     - 7.5
+     - 147.8
      - ``fill_req_ready``
    * - Fill request, in
      - hold
-     - 83.3
-     - 48.4
+     - 102.3
+     - 46.8
      - ``fill_req_ready``
    * - Fill return, in
      - setup
-     - 25.3
-     - 144.6
-     - ``fill_rsp_data[487]``
+     - 20.9
+     - 164.7
+     - ``fill_rsp_data[482]``
    * - Fill return, in
      - hold
-     - 100.1
-     - 56.7
-     - ``fill_rsp_valid``
+     - 116.1
+     - 43.1
+     - ``fill_rsp_data[492]``
    * - Fill return, out
      - clock-to-output max
-     - 124.5
-     - 223.3
+     - 107.9
+     - 205.5
      - ``fill_rsp_ready``
    * - Fill return, out
      - clock-to-output min
-     - 130.6
-     - 50.6
+     - 136.1
+     - 61.0
      - ``fill_rsp_ready``
    * - Command, in
      - setup
-     - 63.7
-     - 252.7
+     - 95.6
+     - 268.2
      - ``cmd_valid``
    * - Command, in
      - hold
-     - 114.9
-     - 63.9
-     - ``cmd_data[14]``
+     - 90.6
+     - 44.1
+     - ``cmd_valid``
    * - Command, out
      - clock-to-output max
-     - 189.5
-     - 340.7
+     - 184.1
+     - 329.5
      - ``cmd_ready``
    * - Command, out
      - clock-to-output min
-     - 153.4
-     - 51.8
+     - 127.2
+     - 51.3
      - ``cmd_ready``
    * - Result, out
      - clock-to-output max
-     - 153.2
-     - 337.6
-     - ``res_sum[32]``
+     - 161.7
+     - 317.9
+     - ``res_valid``
    * - Result, out
      - clock-to-output min
-     - 126.5
-     - 50.1
-     - ``res_sum[25]``
+     - 116.9
+     - 45.7
+     - ``res_valid``
    * - Result, in
      - setup
-     - 24.3
-     - 233.7
+     - 84.4
+     - 260.6
      - ``res_ready``
    * - Result, in
      - hold
-     - 119.8
-     - 63.2
+     - 107.3
+     - 62.1
      - ``res_ready``
    * - AXI4-Lite, in
      - setup
-     - 516.3
-     - 793.4
+     - 478.1
+     - 806.6
      - ``s_axi_araddr[9]``
    * - AXI4-Lite, in
      - hold
-     - 86.7
-     - 33.5
-     - ``s_axi_wdata[1]``
+     - 55.7
+     - 36.3
+     - ``s_axi_wdata[0]``
    * - AXI4-Lite and ``irq``, out
      - clock-to-output max
-     - 759.3
-     - 936.3
-     - ``s_axi_awready``
+     - 789.6
+     - 967.7
+     - ``irq``
    * - AXI4-Lite and ``irq``, out
      - clock-to-output min
-     - 104.5
-     - 27.0
-     - ``s_axi_arready``
+     - 102.3
+     - 50.0
+     - ``s_axi_bvalid``
    * - Scan, in
      - setup
-     - 227.4
-     - 349.3
-     - ``scan_in[3]``
+     - 245.9
+     - 371.7
+     - ``scan_in[0]``
    * - Scan, in
      - hold
-     - 89.6
-     - 35.4
+     - 65.9
+     - 43.2
      - ``scan_in[7]``
    * - Scan, out
      - clock-to-output max
-     - 257.4
-     - 402.7
-     - ``scan_out[4]``
+     - 280.2
+     - 382.6
+     - ``scan_out[6]``
    * - Scan, out
      - clock-to-output min
-     - 96.6
-     - 21.3
+     - 82.5
+     - 27.5
      - ``scan_out[7]``
    * - Resets, in
      - setup, against one period
-     - 668.0
-     - 789.2
+     - 657.6
+     - 797.4
      - ``rst_n``
 
-The figures are from run 026. ``scan_en`` and ``scan_mode`` carry no arc,
+The figures are from run 043. ``scan_en`` and ``scan_mode`` carry no arc,
 because both are held at 0 in functional mode, and neither do the constant
 responses ``s_axi_bresp`` and ``s_axi_rresp`` or the unread address, strobe
 and data bits that the interface specification names. The resets carry no
 hold arc.
 
-The fill port has the least margin at SS: 21.8 ps on ``fill_req_ready``
-and 25.3 ps on the return data. Its registers stand within 17.8 um of the
+The fill port has the least margin at SS: 7.5 ps on ``fill_req_ready``
+and 20.9 ps on the return data. Its registers stand within 17.8 um of the
 south edge, and each of them is counted from the balanced insertion delay
 of section 4, so the SoC's tree must not clock the block's pin further
 ahead of its own registers than that.
@@ -524,48 +526,48 @@ The table lists them.
      - full layout; the eight ``fakeram7_64x256`` are references to empty
        cells, to be replaced by the SRAM layout at the SoC's merge
      - none
-     - 026
+     - 043
    * - ``baeza_bms.lef``
      - abstract with pins, supply straps and obstructions on M1 to M9
      - none
-     - 026
+     - 043
    * - ``baeza_bms_ss.lib``
      - timing model, written in a session with only its corner loaded,
        from the functional constraints without the driving cells
      - SS, 0.63 V, 100 C
-     - 026
+     - 043
    * - ``baeza_bms_ff.lib``
      - timing model, written likewise
      - FF
-     - 026
+     - 043
    * - ``baeza_bms.v``
      - final netlist, scan chains stitched
      - none
-     - 026
+     - 043
    * - ``baeza_bms_ss.spef``, ``baeza_bms_ff.spef``
      - parasitics; ASAP7 has one set of extraction rules, so both are equal
      - SS, FF
-     - 026
+     - 043
    * - ``func.sdc``, ``shift.sdc``
      - the functional and shift constraints of the block
      - all
-     - 026
+     - 043
    * - ``slice_place.tcl``, ``port_band.tcl``, ``slice_sites.tsv``
      - the script that places the slice registers, the script that it
        sources to hold the texel cache port registers at the south edge,
        and the sites that the first gave
      - none
-     - 026
+     - 043
    * - ``slice_report.txt``
      - displacement and bit order of the 1,856 slice registers after
        routing: 0.000 um at most, no bit-order break
      - none
-     - 026
+     - 043
 
 The scan chains are listed in ``scan_chains.rpt`` beside the flow's
-reports: seven chains of 833 or 834 flip-flops on ``clk`` and one of 63 on
+reports: seven chains of 835 or 836 flip-flops on ``clk`` and one of 63 on
 ``aclk`` (chain 7), every flip-flop of the block included, the reset
-synchronizers too. Chains 0 to 4 keep their polarity and chains 5 to 7
+synchronizers too. Chains 0 to 2 keep their polarity and chains 3 to 7
 invert it, because each scan flip-flop has only an inverted output.
 
 The read-back loads the LEF with the kit's technology and cell LEFs and

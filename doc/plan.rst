@@ -436,11 +436,11 @@ measured each.
      - 203.850 x 155.790 um at a margin of 2.16 um
      - 010
    * - Utilization, starting and after routing
-     - 49.8% and 54.0%
-     - 010, 026
+     - 49.8% and 53.0%
+     - 010, 043
    * - Cells, synthesized and placed
-     - 22,433 and 31,702
-     - 026
+     - 22,283 and 27,521
+     - 043
    * - SRAM columns, west edges
      - 2.160, 60.480, 114.372 and 172.746 um
      - 026
@@ -448,9 +448,9 @@ measured each.
      - 25.070 and 25.124 um; 20.642 um
      - 026
    * - Read band and its cell use
-     - y 61.488 to 86.184 um; 71.7% reference channel, 68.4% target
-       channel, 63.9% middle
-     - 026
+     - y 61.488 to 86.184 um; 71.4% reference channel, 67.8% target
+       channel, 60.4% middle
+     - 043
    * - Read columns
      - x 42.55 to 53.35 um and 154.82 to 165.62 um, y 62.91 to 86.40 um
      - 026
@@ -463,16 +463,16 @@ measured each.
      - 026
    * - Port band
      - 560 registers within 17.8 um of the south core edge
-     - 026
+     - 043
    * - ``clk`` mean latency and skew among flip-flops
-     - 318.8 ps and 59.0 ps at SS, 174.5 ps and 41.9 ps at FF
-     - 026
+     - 324.9 ps and 59.0 ps at SS, 174.4 ps and 38.5 ps at FF
+     - 043
    * - ``aclk`` mean latency
-     - 308.4 ps at SS, 161.7 ps at FF
-     - 026
+     - 334.2 ps at SS, 171.1 ps at FF
+     - 043
    * - Port skew at the port registers (sign-off)
-     - 38.0 ps at SS against 47.15 ps
-     - 026
+     - 31.1 ps at SS against 47.15 ps
+     - 043
 
 6 Power grid and clock tree
 ===========================
