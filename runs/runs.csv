@@ -40,4 +40,6 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 039,2026-12-20,0763e40+wip,global route,n/a,n/a,n/a,n/a,17,n/a,n/a,n/a,"run 038 with release 1.0's two read register gates"
 040,2026-12-20,0763e40+wip,GDS (power),n/a,n/a,n/a,n/a,0,0,n/a,n/a,"run 039 with the upper-layer reserve at 0.05; 38.952 mW"
 041,2026-12-20,0763e40+wip,global route,n/a,n/a,n/a,n/a,9,n/a,n/a,n/a,"run 038 with the upper-layer reserve at 0.05 (experiment copy)"
-042,2026-12-20,22f6159,sign-off (power slack clocks electrical),see 043,0,n/a,see 043,0,0,n/a,n/a,"run 040 with the hold buffers swapped for delay cells on the routed design; 38.796 mW"
+042,2026-12-20,22f6159,sign-off,11.9,0,141.2 (flow),7.3,0,0,4276.7,27521,"run 040 with the hold buffers swapped for delay cells on the routed design; 38.796 mW"
+043,2026-12-20,b552e79,sign-off,11.9,0,141.2 (flow),7.3,0,0,4276.7,27521,"make signoff in a clean clone with an empty HOME; SIGNOFF PASS (29 passed, record included), 38.796 mW; CI passed in another clean clone"
+044,2026-12-20,b552e79,sign-off,11.9,0,141.2 (flow),7.3,0,0,4276.7,27521,"signoff --release on the build of run 043; SIGNOFF PASS (29 passed), nothing open: release 1.1"

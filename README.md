@@ -12,13 +12,17 @@ with eight 64x256 SRAMs, instantiated four times by the SoC.
 the east, lanes, adder trees and accumulators in the middle column, the
 texel cache port registers in a band along the south edge.*
 
-**Status: Release 1.1 candidate.** This commit is to be rebuilt by `make
-signoff` in a clean clone with an empty `HOME` (run 043) and judged by
-sign-off's release bars (run 044); the figures below are those of run 042,
-whose layout run 043 rebuilds. Release 1.0 is commit 72dbc56 and still
-builds from it. The outline is frozen, and the RTL changed three times after
-its freeze, each time with a run as the reason (the plan, section 5.1).
-What remains open is listed below the table.
+**Status: Release 1.1**, commit b552e79, which names the release (the
+repository carries no tags). Run 043 was `make signoff` in a clean clone of
+that commit with an empty `HOME`: it rebuilt the block to GDS and the
+hand-off views, ran the project's own checks and the whole sign-off, and
+passed (SIGNOFF PASS, 29 checks). Run 044 applied sign-off's release bars
+to that build, with nothing open, and passed. Later commits change only
+run records and documents. Release 1.0 is commit 72dbc56 and still builds
+from it. What is signed off is the block at the targets below; the outline
+is frozen, and the RTL changed three times after its freeze, each time with
+a run as the reason (the plan, section 5.1). What remains open is listed
+below the table.
 
 Release 1.1 lowers the workload power from 41.49 to 38.80 mW (runs 028 and
 043), against the specification's new limit of 40.0 mW:
