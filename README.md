@@ -111,10 +111,16 @@ Open and unchecked items:
   which the synchronizer samples it one edge later.
 - The SRAM has a typical-only timing view and no power model beyond its
   Liberty, so paths through it, power and IR drop are estimates.
-- The gated SRAM reads are checked in all 12 bench runs and proved on the
-  footprints with the pass sequencer, but no run shifts scan chains and
-  then returns to functional operation; a reset follows any scan test, and
-  every footprint is written before it is read after a reset.
+- The gated SRAM reads and writes are checked against a shadow of the
+  SRAM contents in all 12 bench runs (`make gating-check`). The proof that
+  every used group comes from an SRAM last clocked by a read of its word
+  (`make gating-proof`) covers the pass sequencer and both footprints with
+  free commands, but assumes that no fill writes into a half that the
+  running command reads, which only the bench runs check, and uses SRAMs
+  without contents. That no pass reads g0+3 of a 16-wide footprint is
+  checked in the bench runs only. No run shifts scan chains and then
+  returns to functional operation; a reset follows any scan test, and every
+  footprint is written before it is read after a reset.
 - Flat timing across a hierarchy does not apply: the block is one flat
   level.
 
