@@ -39,6 +39,7 @@ views: $(VIEWS_FINAL) slice-report
 	  baeza_bms_ss.spef baeza_bms_ff.spef func.sdc shift.sdc baeza_bms_views.sdc \
 	  slice_place.tcl port_band.tcl slice_sites.tsv slice_report.txt
 	$(MAKE) --no-print-directory views-check
+	$(MAKE) --no-print-directory views-compare
 
 # ============================================================================
 # Read-back
@@ -79,6 +80,16 @@ views-check:
 	  --module $(TOP) --config signoff/$(TOP).toml --sram fakeram7_64x256 \
 	  --kit-libraries $(FLOW_HOME)/platforms/asap7/lib --report $(VIEWS_CHECK)/timing.txt
 
+# Port timing of the views against release 1.1's, which the SoC holds
+PORT_TIMING_TABLE     := signoff/frozen/port_timing_1.1.tsv
+PORT_TIMING_TOLERANCE := 5.0
+
+.PHONY: views-compare
+views-compare:
+	python3 scripts/port_timing.py compare --work $(VIEWS_CHECK) \
+	  --corners $(foreach corner,$(FLOW_CORNERS),$(VIEW_CORNER_$(corner))) --table $(PORT_TIMING_TABLE) \
+	  --tolerance $(PORT_TIMING_TOLERANCE) --report $(VIEWS_CHECK)/port_timing.txt
+
 # The read-back on the broken copies that check-selftest writes, where each
 # check must fail with its own message
 VIEWS_SELFTEST = $(SELFTEST)/views
@@ -110,4 +121,9 @@ views-selftest:
 	  --netlist $(VIEWS_DIR)/baeza_bms.v --module $(TOP) --config signoff/$(TOP).toml --sram fakeram7_64x256 \
 	  --kit-libraries $(FLOW_HOME)/platforms/asap7/lib > $(VIEWS_SELFTEST)/arc.txt
 	grep -q '^FAIL ss: port cmd_valid has no setup arc' $(VIEWS_SELFTEST)/arc.txt
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "ss" && $$2 == "fill_req_ready" && $$3 == "setup" { $$5 -= 20 } 1' \
+	  $(PORT_TIMING_TABLE) > $(VIEWS_SELFTEST)/port_timing.tsv
+	! python3 scripts/port_timing.py compare --work $(VIEWS_CHECK) --corners ss ff \
+	  --table $(VIEWS_SELFTEST)/port_timing.tsv --tolerance $(PORT_TIMING_TOLERANCE) > $(VIEWS_SELFTEST)/port_timing.txt
+	grep -q '^FAIL ss fill_req_ready setup (clk)' $(VIEWS_SELFTEST)/port_timing.txt
 	@echo "views-selftest: the pin and timing read-back failed on each broken view"
