@@ -43,3 +43,10 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 042,2026-12-20,22f6159,sign-off,11.9,0,141.2 (flow),7.3,0,0,4276.7,27521,"run 040 with the hold buffers swapped for delay cells on the routed design; 38.796 mW"
 043,2026-12-20,b552e79,sign-off,11.9,0,141.2 (flow),7.3,0,0,4276.7,27521,"make signoff in a clean clone with an empty HOME; SIGNOFF PASS (29 passed, record included), 38.796 mW; CI passed in another clean clone"
 044,2026-12-20,b552e79,sign-off,11.9,0,141.2 (flow),7.3,0,0,4276.7,27521,"signoff --release on the build of run 043; SIGNOFF PASS (29 passed), nothing open: release 1.1"
+045,2026-12-20,cbbfabb+reserve,global route,n/a,n/a,n/a,n/a,17,n/a,n/a,n/a,"release 1.1 with the upper-layer reserve at 0.10: 29 edges at the first route, 17 after the second (experiment copy)"
+046,2026-12-20,cbbfabb+wip,global route,n/a,n/a,n/a,n/a,30,n/a,n/a,n/a,"run 045 with the result registers held south of the reference SRAMs: 17, then 30 (experiment copy)"
+047,2026-12-20,cbbfabb+wip,global route,n/a,n/a,n/a,n/a,33,n/a,n/a,n/a,"run 045 with the rotate column against the inner SRAM face: 18, then 33 (experiment copy)"
+048,2026-12-20,cbbfabb+wip,global route,n/a,n/a,n/a,n/a,25,n/a,n/a,n/a,"run 047 with the rotate registers in the rows between the read and write pin bands: 22, then 25 (experiment copy)"
+049,2026-12-20,cbbfabb+wip,global route,n/a,n/a,n/a,n/a,32,n/a,n/a,n/a,"runs 046 and 048 together: 24, then 32 (experiment copy)"
+050,2026-12-20,c7a908f,GDS,21.4 (flow),0,141.2 (flow),8.0 (flow),0,0,n/a,n/a,"release 1.1 with hold buffers kept on paths short of setup slack (16 of 2,233); fill_req_ready +16.1 to +20.4 ps (timer on the final netlist)"
+051,2026-12-20,72dbc56,sign-off (slack),27.4,0,n/a,8.1,0,0,n/a,n/a,"release 1.0 rebuilt at 8 threads for the setup analysis; equals run 026's slack figures"
