@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ============================================
-Runs 045 to 049: global routing at 0.10
+Runs 045 to 052: global routing at 0.10
 ============================================
 
 Release 1.1 routes globally without overflow only with the reserve on M3
@@ -109,10 +109,28 @@ baseline.
      - 24
      - 32
      - (60.4, 71.8)
+   * - 052
+     - Write registers of each bank placed in bit order beside their
+       ``wd_in`` pins in their own channel, as the read registers are
+     - 17
+     - 22
+     - (60.4, 71.8)
 
 In run 046 the overflow moved from the read registers to the rotate column
 and the face. In runs 047 and 048 the
 tightest area followed the rotate outputs to their new rows at the face.
+Run 052 came from a further count over the whole SRAM height: in run
+045, 343 of the 835 nets across the middle of the reference inner SRAM are
+``wd_in`` nets, because the placer had pulled 298 of the 1,024 write
+registers into the other footprint's channel or the middle column, toward
+their capture registers. With the write registers beside their pins no
+``wd_in`` net crosses it, but the capture data to both footprints and
+their buffers do instead (805 other nets), and the overflow stays at the
+face. Holding the write registers by a region over each channel instead
+(run 052's first try) pushed the other channel logic out and doubled the
+placed wire length (654,199 against 350,727 um), and its global route
+failed with 8,519 edges over.
+
 The first and second routes of one placement differ by up to 15 edges, so
 single figures within that spread say little. No attempt gained beyond it.
 

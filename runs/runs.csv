@@ -50,3 +50,4 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 049,2026-12-20,cbbfabb+wip,global route,n/a,n/a,n/a,n/a,32,n/a,n/a,n/a,"runs 046 and 048 together: 24, then 32 (experiment copy)"
 050,2026-12-20,c7a908f,GDS,21.4 (flow),0,141.2 (flow),8.0 (flow),0,0,n/a,n/a,"release 1.1 with hold buffers kept on paths short of setup slack (16 of 2,233); fill_req_ready +16.1 to +20.4 ps (timer on the final netlist)"
 051,2026-12-20,72dbc56,sign-off (slack),27.4,0,n/a,8.1,0,0,n/a,n/a,"release 1.0 rebuilt at 8 threads for the setup analysis; equals run 026's slack figures"
+052,2026-12-20,9464dec+wip,global route,n/a,n/a,n/a,n/a,22,n/a,n/a,n/a,"run 045 with the write registers in bit order beside their wd_in pins: 17, then 22; a region over each channel instead failed global routing with 8,519 edges over (experiment copies)"
