@@ -172,10 +172,6 @@ export ROUTED_CLEANUP_TCL     = $(FLOW_SCRIPTS)/routed_cleanup.tcl
 # Hold buffers of the repair after the tree become delay cells in place
 export ROUTED_HOLD_CELLS_TCL  = $(FLOW_SCRIPTS)/routed_hold_cells.tcl
 
-# A buffer is kept where the setup slack through it is below the routed
-# margin plus this, in ps, as the delay cell is slower at SS too
-export ROUTED_HOLD_SWAP_COST  = 30
-
 # ============================================================================
 # Reports
 # ============================================================================

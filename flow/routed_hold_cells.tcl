@@ -14,21 +14,12 @@ set swaps {
   BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R
   BUFx4_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 }
-# A delay cell is slower than the buffer at SS as well, so a buffer on a
-# path with less setup slack than the routed margin and that cost stays.
-set slack_floor [expr {$::env(ROUTED_SETUP_MARGIN) + $::env(ROUTED_HOLD_SWAP_COST)}]
 set block [ord::get_db_block]
 set swapped 0
-set kept 0
 global_route -start_incremental
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { ![string match hold* [$inst getName]] || ![dict exists $swaps $master] } {
-    continue
-  }
-  set slack [get_property [get_pins [$inst getName]/Y] slack_max]
-  if { $slack ne "INF" && $slack < $slack_floor } {
-    incr kept
     continue
   }
   if { ![replace_cell [$inst getName] [dict get $swaps $master]] } {
@@ -39,4 +30,4 @@ foreach inst [$block getInsts] {
 global_route -end_incremental
 detailed_route {*}$::all_args
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "routed_hold_cells: $swapped hold buffers swapped for delay cells, $kept kept below [format %.0f $slack_floor] ps of setup slack"
+puts "routed_hold_cells: $swapped hold buffers swapped for delay cells"
