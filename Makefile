@@ -37,7 +37,8 @@ help:
 	@echo "floorplan  place  cts  route  final   layout stages"
 	@echo "flow-ci    layout through global placement with its checks"
 	@echo "views      GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC"
-	@echo "route-checks  slices, scan shift, VT share, utilization, clocks, reset reach, port registers"
+	@echo "route-checks  slices, scan shift, VT share, utilization, clocks, reset reach, port registers, spares"
+	@echo "spare-check  spare-report  spare-map   spare groups: check, report, picture"
 	@echo "ci         what CI runs on every landing"
 	@echo "activity   workload counts of SRAM accesses and register loads"
 	@echo "power      sign-off's power check, by unit and cell class"
@@ -188,5 +189,11 @@ check-selftest:
 	! $(call flow_reset_reach,$(SELFTEST)/bad_reset.v,$(SELFTEST)/reset_reach.txt) > $(SELFTEST)/reset_reach.log 2>&1
 	! $(call flow_port_registers,$(SELFTEST)/bad_port.def,$(SELFTEST)/port_registers.txt) > $(SELFTEST)/port_registers.log 2>&1
 	grep -qE ", [1-9][0-9]* beyond" $(SELFTEST)/port_registers.txt
+	! python3 scripts/spare_cells.py check --vars $(FLOW_VARS).sh $(SELFTEST)/bad_spare_size.def > $(SELFTEST)/spare_size.txt
+	grep -q '^FAIL  groups .*is XOR2x2_ASAP7_75t_R, not XOR2x1_ASAP7_75t_R' $(SELFTEST)/spare_size.txt
+	! python3 scripts/spare_cells.py check --vars $(FLOW_VARS).sh $(SELFTEST)/bad_spare_tie.def > $(SELFTEST)/spare_tie.txt
+	grep -q '^FAIL  inputs .* 1 not on a' $(SELFTEST)/spare_tie.txt
+	! python3 scripts/spare_cells.py check --vars $(FLOW_VARS).sh $(SELFTEST)/bad_spare_gap.def > $(SELFTEST)/spare_gap.txt
+	grep -q '^FAIL  coverage     middle  *0 groups' $(SELFTEST)/spare_gap.txt
 	$(MAKE) --no-print-directory views-selftest
 	@echo "check-selftest: every own check failed on its broken input"

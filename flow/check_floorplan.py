@@ -214,8 +214,9 @@ def check(args):
                  f"at ({core[0]:.3f}, {core[1]:.3f})")
 
     # Utilization
-    cell_area = tap_area = macro_area = 0.0
-    for component in design["components"].values():
+    # Spare cells count as cells: they take rows like any other
+    cell_area = tap_area = macro_area = spare_area = 0.0
+    for name, component in design["components"].items():
         master = masters[component["master"]]
         area = master["width"] * master["height"]
         if master["class"].startswith("BLOCK"):
@@ -224,12 +225,14 @@ def check(args):
             tap_area += area
         else:
             cell_area += area
+            if name.startswith("spare_"):
+                spare_area += area
     utilization = (cell_area + tap_area + macro_area) / core_area
     start = (cell_area + macro_area) / core_area
     target = setting(settings, "OUTLINE_UTILIZATION", float)
     ceiling = setting(settings, "UTILIZATION_MAX", float)
     detail = (f"{100 * utilization:.1f}% with taps, {100 * start:.1f}% of cells and macros "
-              f"(cells {cell_area:.0f}, taps {tap_area:.0f}, macros {macro_area:.0f} um2)")
+              f"(cells {cell_area:.0f} with {spare_area:.0f} of spares, taps {tap_area:.0f}, macros {macro_area:.0f} um2)")
     if args.stage == "floorplan" and not settings.get("DIE_AREA"):
         ok = start >= target - 0.01 and utilization <= ceiling
         detail += f", start {100 * target:.0f}% at least, ceiling {100 * ceiling:.0f}%"
@@ -333,9 +336,10 @@ def check(args):
         report(not bad_rows, "keep-outs", f"{len(bad_rows)} rows on an SRAM or its {halo} um pin face halo; "
                "cells are judged only once legalized")
     else:
+        spares = sum(1 for name in bad_cells if name.startswith("spare_"))
         report(not bad_rows and not bad_cells, "keep-outs",
-               f"{len(bad_rows)} rows and {len(bad_cells)} of {placed} placed cells on an SRAM or its "
-               f"{halo} um pin face halo{': ' + ' '.join(bad_cells[:5]) if bad_cells else ''}")
+               f"{len(bad_rows)} rows and {len(bad_cells)} of {placed} placed cells ({spares} spares) on an SRAM "
+               f"or its {halo} um pin face halo{': ' + ' '.join(bad_cells[:5]) if bad_cells else ''}")
 
     # Pins by edge
     horizontal = setting(settings, "PIN_LAYER_HORIZONTAL")

@@ -35,6 +35,7 @@ foreach clock [all_clocks] {
   set name [get_property $clock name]
   set latencies {}
   set gate_latencies {}
+  set spare_latencies {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set instance [get_property $pin instance]
     set cell [get_property $instance ref_name]
@@ -43,6 +44,9 @@ foreach clock [all_clocks] {
       lappend gate_latencies [list [get_full_name $pin] $arrival]
     } else {
       lappend latencies $arrival
+    }
+    if { [string match spare_* [get_full_name $instance]] } {
+      lappend spare_latencies $arrival
     }
   }
   if { [llength $latencies] == 0 } {
@@ -66,6 +70,12 @@ foreach clock [all_clocks] {
   }
   lappend lines [format "%-6s %-5s %6d %8.1f %8.1f %8.1f %7.1f  %s" $corner $name [llength $latencies] \
     $low $mean $high $skew $verdict]
+  # Spare flip-flops are sinks of the tree, so an ECO that uses one needs
+  # no clock change, and they count in the skew like any other.
+  if { [llength $spare_latencies] > 0 } {
+    lappend lines [format "       of which %d spare flip-flops, %.1f to %.1f ps" [llength $spare_latencies] \
+      [tcl::mathfunc::min {*}$spare_latencies] [tcl::mathfunc::max {*}$spare_latencies]]
+  }
   foreach entry $gate_latencies {
     lassign $entry pin arrival
     lappend lines [format "       SRAM clock %-40s %8.1f, %+6.1f from the flip-flop mean" $pin $arrival \

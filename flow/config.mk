@@ -110,6 +110,22 @@ export PORT_BAND_HEIGHT      = 18.0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export SCAN_STITCH_TCL       = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# Spare groups go into free sites of the routed and repaired design, ahead
+# of fill, so that the placement, clock tree and routes of release 1.1, and
+# with them the views' port timing, stay as they were
+export SPARE_CELLS_TCL       = $(FLOW_SCRIPTS)/spare_cells.tcl
+
+# Spare groups for metal-only changes, one in each tile of at most
+# SPARE_PITCH um a side over every logic region, each MASTER:COUNT in the
+# free sites nearest the tile's aim, with its own tie cell. NAND2, NOR2 and
+# the inverter come twice, as most small fixes need them. The flip-flop and
+# clock gate are those of the scan netlist.
+export SPARE_PITCH           = 28.0
+export SPARE_GROUP           = NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 INVx1_ASAP7_75t_R:2 \
+                               BUFx2_ASAP7_75t_R:1 AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 \
+                               XOR2x1_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:1 ICGx2_ASAP7_75t_R:1
+export SPARE_TIE             = $(TIELO_CELL_AND_PORT)
+
 # ============================================================================
 # Clock tree
 # ============================================================================

@@ -48,10 +48,11 @@ proc tree_nets { root } {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if { ![string match BUF* $master] && ![string match INV* $master] } {
+        # The tree builder may build with clock inverters (CKINVDC) too
+        if { ![regexp {^(BUF|INV|CKINV)} $master] } {
           continue
         }
-        set flip [string match INV* $master]
+        set flip [regexp {^(INV|CKINV)} $master]
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
             lappend next [list [$output getNet] [expr { $parity ^ $flip }]]

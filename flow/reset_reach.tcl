@@ -22,6 +22,7 @@ read_sdc $::env(REACH_SDC)
 # The timer also ends a path at a gate input that case analysis blocks (the
 # test-mode bypass); such an internal end is listed but is no reach.
 set failures 0
+set every_reached {}
 set report [open $::env(REACH_REPORT) w]
 foreach {port domain} {rst_n core aresetn axi} {
   set reached {}
@@ -38,6 +39,7 @@ foreach {port domain} {rst_n core aresetn axi} {
     }
   }
   set reached [lsort -unique $reached]
+  lappend every_reached {*}$reached
   set expected [regexp "^u_${domain}_reset\\.stage1_n\[^/\]*/D\$" [lindex $reached 0]]
   if { [llength $reached] == 1 && $expected } {
     set verdict pass
@@ -53,6 +55,13 @@ foreach {port domain} {rst_n core aresetn axi} {
     puts $report "  stops at $name"
   }
 }
+
+# Spares are counted for the record. A reset path into one would already
+# fail above, as the only allowed end is the first synchronizer stage.
+set spares [get_cells -quiet spare_*]
+set spare_flops [get_cells -quiet -filter "ref_name =~ SDF*" spare_*]
+set spare_ends [llength [lsearch -all -glob $every_reached spare_*]]
+puts $report "spare and tie cells: [llength $spares], of which [llength $spare_flops] flip-flops; reset paths into them: $spare_ends"
 close $report
 if { $failures > 0 } {
   error "reset_reach: $failures reset pins reach past their synchronizer"

@@ -5,12 +5,13 @@
 
 # The repairs leave a few inverters and buffers whose loads moved to other
 # drivers. They drive nothing, so they are taken out, and the nets that fed
-# them are routed again without the stub.
+# them are routed again without the stub. Spare buffers and inverters drive
+# nothing either and are kept, by their dont_touch.
 proc unloaded_drivers { block } {
   set found {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { [$master getType] ne "CORE" || ![regexp {^(BUF|INV)x} [$master getName]] } {
+    if { [$master getType] ne "CORE" || ![regexp {^(BUF|INV)x} [$master getName]] || [$inst isDoNotTouch] } {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -73,4 +74,10 @@ global_route -end_incremental
 if { $removed > 0 } {
   detailed_route {*}$::all_args
 }
-puts "routed_cleanup: $removed buffers and inverters without a load taken out, [llength [lsort -unique $changed]] nets routed again"
+set kept 0
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] && [regexp {^(BUF|INV)x} [[$inst getMaster] getName]] } {
+    incr kept
+  }
+}
+puts "routed_cleanup: $removed buffers and inverters without a load taken out, [llength [lsort -unique $changed]] nets routed again, $kept dont_touch ones kept"

@@ -44,6 +44,7 @@ def read_sites(path):
 def read_components(path, wanted):
     units = None
     placed = {}
+    spares = 0
     in_components = False
     statement = []
     with open(path) as stream:
@@ -70,6 +71,8 @@ def read_components(path, wanted):
             if not match:
                 raise SystemExit(f"{path}: unparsed component: {component[:80]}")
             name = plain(match.group(1))
+            if name.startswith("spare_"):
+                spares += 1
             if name not in wanted:
                 continue
             location = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", component)
@@ -78,7 +81,7 @@ def read_components(path, wanted):
         raise SystemExit(f"{path}: no UNITS DISTANCE MICRONS line")
     if in_components:
         raise SystemExit(f"{path}: COMPONENTS section does not end")
-    return units, placed
+    return units, placed, spares
 
 
 def main():
@@ -89,7 +92,7 @@ def main():
     arguments = parser.parse_args()
 
     sites = read_sites(arguments.sites)
-    units, placed = read_components(arguments.def_file, {site["instance"] for site in sites})
+    units, placed, spares = read_components(arguments.def_file, {site["instance"] for site in sites})
 
     lines = []
     failures = []
@@ -150,6 +153,7 @@ def main():
     lines.append(f"max displacement   {worst:.3f} um ({worst_name})")
     lines.append(f"over {LIMIT_UM:.1f} um          {total_over}")
     lines.append(f"bit order breaks   {total_order}")
+    lines.append(f"spare and tie cells {spares}, placed around the fixed registers and not judged here")
     if order_lines:
         lines.append("")
         lines.append("Bit order breaks:")

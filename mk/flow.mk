@@ -109,9 +109,11 @@ final: $(FLOW_RESULTS)/1_2_yosys.v
 # Post-route checks
 # ============================================================================
 
-.PHONY: route-checks slice-report scan-shift vt-share utilization clock-report read-band reset-reach port-registers
+.PHONY: route-checks slice-report scan-shift vt-share utilization clock-report read-band reset-reach port-registers \
+  spare-check spare-report spare-map
 
-route-checks: slice-report scan-shift vt-share utilization clock-report read-band reset-reach port-registers
+route-checks: slice-report scan-shift vt-share utilization clock-report read-band reset-reach port-registers \
+  spare-check spare-report
 
 # Registers of the texel cache port, by distance from the south edge
 PORT_REGISTER_REACH ?= 20.0
@@ -166,6 +168,24 @@ utilization:
 
 clock-report:
 	$(call flow_clocks,6_final,spef)
+
+# Spare groups: complete, tied, open, covering every logic region, 1 to 2%
+# of the placed cells
+spare-check:
+	python3 scripts/spare_cells.py check --vars $(FLOW_VARS).sh \
+	  --report $(FLOW_REPORTS)/spare_check.txt $(FLOW_RESULTS)/6_final.def
+
+# Spares by kind and region, with area and leakage at SS, and with their
+# workload power if SPARE_POWER names the instances.tsv of a sign-off power
+# check of the same layout
+SPARE_POWER ?=
+spare-report:
+	python3 scripts/spare_cells.py report --vars $(FLOW_VARS).sh $(if $(SPARE_POWER),--power $(SPARE_POWER)) \
+	  --report $(FLOW_REPORTS)/spare_cells.txt $(FLOW_RESULTS)/6_final.def
+
+# Picture of the spare groups for the integration notes
+spare-map:
+	python3 scripts/spare_map.py --vars $(FLOW_VARS).sh --png doc/images/spare_map.png $(FLOW_RESULTS)/6_final.def
 
 # ============================================================================
 # CI

@@ -6,9 +6,11 @@
 """Count the standard cells of a DEF by threshold-voltage flavour.
 
 ASAP7 cell names end in _ASAP7_75t_R (RVT), _L (LVT), _SL (SLVT) or _SRAM.
-Fill, decap and tap cells are not counted. Fails when SLVT cells exceed the
-given share of all other standard cells, when
-the DEF holds no cells, or when a cell name has no known flavour.
+Fill, decap and tap cells are not counted. Spare cells (spare_*) are counted
+like the others, since an ECO that uses one keeps its flavour, and their
+flavours are also listed apart. Fails when SLVT cells exceed the given share
+of all other standard cells, when the DEF holds no cells, or when a cell
+name has no known flavour.
 """
 
 import argparse
@@ -27,6 +29,7 @@ def main():
     args = parser.parse_args()
 
     counts = {"R": 0, "L": 0, "SL": 0, "SRAM": 0}
+    spares = {"R": 0, "L": 0, "SL": 0, "SRAM": 0}
     unknown = []
     in_components = False
     with open(args.def_file) as handle:
@@ -47,6 +50,8 @@ def main():
             flavour = FLAVOUR.search(master)
             if flavour:
                 counts[flavour.group(1)] += 1
+                if match.group(1).startswith("spare_"):
+                    spares[flavour.group(1)] += 1
             else:
                 unknown.append(master)
 
@@ -61,6 +66,8 @@ def main():
         lines.append("cells %d  RVT %d  LVT %d  SLVT %d  SRAM-Vt %d"
                      % (total, counts["R"], counts["L"], counts["SL"], counts["SRAM"]))
         lines.append("slvt_share_pct %.2f  limit %.2f" % (share, args.max_slvt_pct))
+        lines.append("spare and tie cells (spare_*) %d, counted above  RVT %d  LVT %d  SLVT %d"
+                     % (sum(spares.values()), spares["R"], spares["L"], spares["SL"]))
         if share > args.max_slvt_pct:
             lines.append("FAIL SLVT share over the limit")
             failed = True

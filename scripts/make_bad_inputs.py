@@ -17,6 +17,11 @@ catch:
                    functional input of the bypass (reset reach)
   bad_port.def     one fill capture register moved to the middle of the
                    die (port register distance)
+  bad_spare_size.def  the first spare XOR2 resized (spare check, groups)
+  bad_spare_tie.def   the first spare NAND2's input A moved from its tie
+                      net onto clk (spare check, inputs)
+  bad_spare_gap.def   every spare group of the middle column moved up into
+                      the north band (spare check, coverage)
 
 With --lef and --liberty, for the read-back of the hand-off views:
 
@@ -153,6 +158,51 @@ def bad_port(def_text):
     return def_text[:match.start(2)] + str(middle) + def_text[match.end(2):]
 
 
+def spare_components(def_text, pattern):
+    found = list(re.finditer(r"^(\s*-\s+(" + pattern + r")\s+(\S+)\s.*?\+\s+PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\).*?;)",
+                             def_text, re.M))
+    if not found:
+        sys.exit("make_bad_inputs: no component matches %s" % pattern)
+    return found
+
+
+def bad_spare_size(def_text):
+    match = spare_components(def_text, r"spare_\S+_xor2_0")[0]
+    master = match.group(3)
+    if "x1_" not in master:
+        sys.exit("make_bad_inputs: spare %s is %s, not a x1 cell" % (match.group(2), master))
+    line = match.group(1).replace(" " + master + " ", " " + master.replace("x1_", "x2_") + " ", 1)
+    return def_text[:match.start(1)] + line + def_text[match.end(1):]
+
+
+def bad_spare_tie(def_text):
+    name = spare_components(def_text, r"spare_\S+_nand2_0")[0].group(2)
+    connection = re.compile(r"\(\s*" + re.escape(name) + r"\s+A\s*\)")
+    match = connection.search(def_text)
+    if not match:
+        sys.exit("make_bad_inputs: %s/A is on no net" % name)
+    text = def_text[:match.start()] + def_text[match.end():]
+    clock = re.search(r"^\s*-\s+clk\s+\(\s*PIN\s+clk\s*\)", text, re.M)
+    if not clock:
+        sys.exit("make_bad_inputs: no clk net in DEF")
+    return text[:clock.end()] + " ( %s A )" % name + text[clock.end():]
+
+
+def bad_spare_gap(def_text, rise_um=100.0):
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text)
+    if not units:
+        sys.exit("make_bad_inputs: no UNITS in DEF")
+    rise = int(rise_um * int(units.group(1)))
+    pieces = []
+    last = 0
+    for match in spare_components(def_text, r"spare_middle_\S+"):
+        pieces.append(def_text[last:match.start(5)])
+        pieces.append(str(int(match.group(5)) + rise))
+        last = match.end(5)
+    pieces.append(def_text[last:])
+    return "".join(pieces)
+
+
 def lef_pin(lef_text, name):
     pattern = re.compile(r"^  PIN " + re.escape(name) + r"\n.*?^  END " + re.escape(name) + r"\n", re.M | re.S)
     match = pattern.search(lef_text)
@@ -238,6 +288,9 @@ def main():
     write(os.path.join(args.out, "bad_chain.v"), bad_chain(read(args.netlist), args.order))
     write(os.path.join(args.out, "bad_reset.v"), bad_reset(read(args.netlist)))
     write(os.path.join(args.out, "bad_port.def"), bad_port(def_text))
+    write(os.path.join(args.out, "bad_spare_size.def"), bad_spare_size(def_text))
+    write(os.path.join(args.out, "bad_spare_tie.def"), bad_spare_tie(def_text))
+    write(os.path.join(args.out, "bad_spare_gap.def"), bad_spare_gap(def_text))
     if args.lef:
         write(os.path.join(args.out, "bad_pin_edge.lef"), bad_pin_edge(read(args.lef)))
         write(os.path.join(args.out, "bad_pin_missing.lef"), bad_pin_missing(read(args.lef)))

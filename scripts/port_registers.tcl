@@ -79,6 +79,23 @@ foreach cell [dict keys $registers] {
 }
 set rows [lsort -real -decreasing -index 0 $rows]
 
+# Spare cells in the band join its group but are no port registers: their
+# inputs are tied and their outputs open, so no fill port reaches them.
+set spares_in_band 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] \
+      && double([[$inst getBBox] yMax]) / $dbu - $core_bottom <= $limit} {
+    incr spares_in_band
+  }
+}
+set spare_registers 0
+foreach cell [dict keys $registers] {
+  if {[string match spare_* [get_full_name $cell]]} {
+    lappend problems "[get_full_name $cell] is a spare cell on a port path"
+    incr spare_registers
+  }
+}
+
 set beyond 0
 foreach row $rows {
   if {[lindex $row 0] > $limit} {
@@ -90,6 +107,8 @@ set largest [lindex $rows 0 0]
 set report [open $::env(PORT_REPORT) w]
 puts $report [format "Port registers: %d, largest distance from the south core edge %.2f um, %d beyond %.1f um" \
   [llength $rows] $largest $beyond $limit]
+puts $report [format "Spare and tie cells within %.1f um of the south edge: %d, of them port registers: %d" \
+  $limit $spares_in_band $spare_registers]
 foreach problem [lrange $problems 0 19] {
   puts $report "  problem: $problem"
 }

@@ -22,6 +22,7 @@ CELL_FILES = [
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
 ]
 CELL_NAME = re.compile(r"\b([A-Za-z0-9]+)_ASAP7_75t_(R|L|SL)\b")
+SCAN_FLOP = re.compile(r"^\s*(SDF\w+)\s+\\?(\S+)\s*\(", re.M)
 
 
 def read_chains(path):
@@ -38,6 +39,18 @@ def read_chains(path):
     if not chains or [chain["chain"] for chain in chains] != list(range(len(chains))):
         sys.exit(f"{path}: chains are not numbered 0 to n-1")
     return chains
+
+
+def count_flops(netlist):
+    """Scan flip-flops of the netlist: functional ones and spares."""
+    functional = 0
+    spares = []
+    for _, name in SCAN_FLOP.findall(netlist.read_text()):
+        if name.startswith("spare_"):
+            spares.append(name)
+        else:
+            functional += 1
+    return functional, spares
 
 
 def cell_ports(models):
@@ -103,6 +116,19 @@ def main():
     work = arguments.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
     chains = read_chains(arguments.chains)
+
+    # Every functional flip-flop must be on a chain. Spare flip-flops are
+    # added after the stitch and stay off the chains: they hold no logic, so
+    # shifting through them tests nothing, and an ECO can take one into use
+    # without restitching a chain.
+    functional, spares = count_flops(arguments.netlist)
+    stitched = sum(chain["length"] for chain in chains)
+    print(f"scan shift: {functional} functional flip-flops, {stitched} on the {len(chains)} chains")
+    print(f"scan shift: {len(spares)} spare flip-flops (spare_*) off the chains: added after the stitch, "
+          f"they hold no logic to test, and an ECO takes one into use without restitching")
+    if functional == 0 or functional != stitched:
+        print(f"scan shift: FAIL ({functional} functional flip-flops against {stitched} chain stages)")
+        return 1
 
     # Chain figures for the bench
     lengths = ", ".join(f"32'd{chain['length']}" for chain in reversed(chains))
