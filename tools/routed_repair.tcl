@@ -35,3 +35,6 @@ repair_routed_timing \
 
 # Buffers and inverters that the repairs left without a load
 source $::env(ROUTED_CLEANUP_TCL)
+
+# Spare groups into free sites, once no repair can touch them
+source $::env(SPARE_CELLS_TCL)
