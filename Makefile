@@ -18,6 +18,7 @@ include tools/tools.mk
 include mk/synth.mk
 include mk/flow.mk
 include mk/checks.mk
+include mk/eco.mk
 
 .PHONY: FORCE all help model bench sim reset-x ci signoff clean
 
@@ -43,6 +44,8 @@ help:
 	@echo "activity   workload counts of SRAM accesses and register loads"
 	@echo "power      sign-off's power check, by unit and cell class"
 	@echo "signoff    clean rebuild to GDS and the full sign-off"
+	@echo "eco        metal-only ECO of the routed block on its spares (ECO_CHANGES=)"
+	@echo "eco-test   the ECO test case from the release build, to sign-off"
 
 # ============================================================================
 # Model and cases

@@ -200,8 +200,9 @@ flow-ci: $(FLOW_RESULTS)/1_2_yosys.v
 # A new netlist or SDC starts the flow again from the top
 FLOW_STAMP := $(FLOW_WORK).inputs
 
+# The ECO stage runs on a finished build and is no input of it
 $(FLOW_STAMP): FORCE | $(FLOW_NETLIST)
-	@python3 scripts/stamp.py $@ $(FLOW_NETLIST) $(FLOW_SDC) $(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk)) tools/tools.mk tools/routed_repair.tcl tools/repair_settings.tcl
+	@python3 scripts/stamp.py $@ $(FLOW_NETLIST) $(FLOW_SDC) $(sort $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl flow/*.py flow/*.mk))) tools/tools.mk tools/routed_repair.tcl tools/repair_settings.tcl
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMP)
 	@test -n "$(PNR_EXE)" || { echo "No place-and-route binary: PNR_EXE is empty"; exit 1; }
