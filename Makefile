@@ -198,5 +198,7 @@ check-selftest:
 	grep -q '^FAIL  inputs .* 1 not on a' $(SELFTEST)/spare_tie.txt
 	! python3 scripts/spare_cells.py check --vars $(FLOW_VARS).sh $(SELFTEST)/bad_spare_gap.def > $(SELFTEST)/spare_gap.txt
 	grep -q '^FAIL  coverage     middle  *0 groups' $(SELFTEST)/spare_gap.txt
+	! python3 scripts/layout_digest.py check $(SELFTEST)/bad_slice.def $(ECO_RELEASE_DIGEST) > $(SELFTEST)/digest.txt
+	grep -q '^layout_digest: FAIL' $(SELFTEST)/digest.txt
 	$(MAKE) --no-print-directory views-selftest
 	@echo "check-selftest: every own check failed on its broken input"

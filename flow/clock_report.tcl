@@ -70,8 +70,8 @@ foreach clock [all_clocks] {
   }
   lappend lines [format "%-6s %-5s %6d %8.1f %8.1f %8.1f %7.1f  %s" $corner $name [llength $latencies] \
     $low $mean $high $skew $verdict]
-  # Spare flip-flops are sinks of the tree, so an ECO that uses one needs
-  # no clock change, and they count in the skew like any other.
+  # Spare flip-flops have their clocks tied low and are no sinks. One that
+  # an ECO has wired to a leaf counts in the skew like any other.
   if { [llength $spare_latencies] > 0 } {
     lappend lines [format "       of which %d spare flip-flops, %.1f to %.1f ps" [llength $spare_latencies] \
       [tcl::mathfunc::min {*}$spare_latencies] [tcl::mathfunc::max {*}$spare_latencies]]

@@ -268,6 +268,8 @@ proc is_taken_spare_pin { iterm } {
 # Edits
 # ============================================================================
 
+# The flow's routing layers and reserves, as for the release's routes
+source $::env(ROUTE_LAYERS_TCL)
 global_route -start_incremental
 
 foreach statement $statements {

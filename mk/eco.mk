@@ -11,6 +11,10 @@ ECO_BUILD         := build/baeza_bms/eco
 ECO_CHANGES       ?= tests/cases/eco/cmd_ready_release.eco
 ECO_SPARE_PATTERN ?= spare_.+_([a-z0-9]+)_[0-9]+
 
+# A metal-only change starts from the released layout itself, so the start
+# must have the released cells, places, fill, pins and outline
+ECO_RELEASE_DIGEST ?= signoff/frozen/baeza_bms_1.2.digest
+
 # Files of the release build that the variant takes over unchanged
 ECO_KEEP := 6_1_fill.sdc slice_sites.tsv slice_selects.txt scan_chains.tsv scan_chain_order.tsv
 
@@ -21,9 +25,10 @@ ECO_KEEP := 6_1_fill.sdc slice_sites.tsv slice_selects.txt scan_chains.tsv scan_
 # ============================================================================
 
 eco:
-	@for file in 6_1_fill.odb $(ECO_KEEP); do \
+	@for file in 6_final.def 6_1_fill.odb $(ECO_KEEP); do \
 	  test -f $(ECO_START)/$$file || { echo "eco: no $(ECO_START)/$$file"; exit 1; }; \
 	done
+	python3 scripts/layout_digest.py check $(ECO_START)/6_final.def $(ECO_RELEASE_DIGEST)
 	$(MAKE) --no-print-directory eco-stage FLOW_BUILD=$(ECO_BUILD)
 
 # Spares rewired and their nets routed, then the final report with a SPEF
