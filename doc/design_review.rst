@@ -270,3 +270,100 @@ word in turn. The table gives the findings and what became of them.
        per-texel read gates, because layouts with them overflowed global
        routing (runs 030 to 039).
      - None needed.
+
+4 Review of the release 1.2 ECO readiness
+=========================================
+
+The plan's section 8, the spare stage, the ECO stage and its example were
+given with the requirements to one reviewer, who ran nothing. The table
+gives the findings and what became of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Case
+     - Severity
+     - Outcome and fix
+     - Covered by
+   * - 22
+     - A spare flip-flop that a fix takes into use adds a load to a leaf of
+       the tree, which changed one leaf by 19 ps in run 053, and the plan
+       said it changes only routing. The groups hold no delay cell.
+     - high
+     - Fixed in the text (section 8.1). Sign-off times every ECO variant,
+       and the example's slack is unchanged (run 055). A group's buffer and
+       inverters serve as hold padding; no delay cell was added.
+     - Sign-off's slack and clocks checks on the variant.
+   * - 23
+     - One flip-flop a group is thin for a fix of several register bits.
+     - low
+     - Not taken. 38 flip-flops within 28 um of every row point; a second
+       one a group would bring the spares near 2%.
+     - None.
+   * - 24
+     - A spare flip-flop taken into use stays off the chains, and the
+       change list has no statement to restitch one.
+     - medium
+     - Open. The plan and the integration notes say so; the example's
+       variant has 5,911 of 5,912 flip-flops on chains (run 055).
+     - None yet.
+   * - 25
+     - Nothing ties the ECO's start to the released layout, and a global
+       route from the start is not repeatable near the read bands.
+     - high
+     - Fixed. ``make eco`` checks the start against a digest of release
+       1.2's cells, places, fill, pins and outline (``signoff/frozen``).
+       The flow repeats at a fixed thread count: run 056 in a clean clone
+       gave the same DEF, byte for byte, as run 054.
+     - ``make eco``; ``make check-selftest`` shows the check failing on a
+       moved register.
+   * - 26
+     - The example adds gates on ``cmd_ready``'s path, so its views could
+       fail the port timing comparison.
+     - medium
+     - Measured: ``cmd_ready``'s clock-to-output at SS is 637.8 ps against
+       639.4 ps, and every port figure of the variant lies within 0.6 ps
+       of release 1.1's (run 055).
+     - ``make views-compare`` in ``make eco-test``.
+   * - 27
+     - The ECO stage routed without the flow's routing layers and
+       reserves.
+     - medium
+     - Fixed. The stage sources the flow's layer script before it routes.
+     - Sign-off's routing and DRC checks on the variant.
+   * - 28
+     - The plan does not say what the small routing margin means for an
+       ECO near the read bands.
+     - medium
+     - Fixed in the text (section 8.3).
+     - None needed.
+   * - 29
+     - The setup section leaves out the path's hold margin and the
+       reverted hold-buffer change, and "open" reads as a failed check.
+     - low
+     - Fixed in the text (section 8.4): the +11.9 ps margin is accepted,
+       and the loss against release 1.0 is listed as open.
+     - None needed.
+   * - 30
+     - The records of runs 053 to 056 were missing.
+     - medium
+     - Fixed. ``runs/`` holds them and ``runs.csv`` lists them.
+     - None needed.
+   * - 31
+     - The ECO variant never gets a whole sign-off, and the project's own
+       checks do not run on it.
+     - medium
+     - Open by design: the locked bench judges release 1.1's function, so
+       the function group cannot pass on a changed RTL. Run 055 lists what
+       ran and what did not.
+     - The case's own test in ``make eco-test``.
+   * - 32
+     - The case's notes point to an integration section that did not
+       exist, a clock report comment calls the spare flip-flops sinks, and
+       a 40 um grid reaches 28.3 um, not 28.
+     - low
+     - Fixed. The integration notes have section 10, the comment is
+       corrected, and the plan gives the 28.3 um.
+     - None needed.

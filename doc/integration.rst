@@ -52,7 +52,7 @@ wire across the block.
 Pins are placed by interface and, within a bus, in bit order. The table
 gives each edge from its start: south and north from west to east, west from
 north to south. The spans are those of the LEF read back by ``make
-views-check`` in run 043.
+views-check`` in run 056.
 
 .. list-table::
    :header-rows: 1
@@ -164,13 +164,13 @@ ideal supplies on the M9 pins, and the share left to the SoC.
    * - VDD
      - 0.89% (5.6 mV)
      - 2.11% (13.3 mV)
-     - 043
+     - 056
    * - VSS
      - 0.98% (6.2 mV)
      - 2.02% (12.7 mV)
-     - 043
+     - 056
 
-The block draws 38.80 mW on the testbench's workload at SS (run 043), of
+The block draws 38.80 mW on the testbench's workload at SS (run 056), of
 which 16.0 mW is the SRAMs' specified 2 mW each. These figures rest on the
 SRAM's typical-only model and are estimates.
 
@@ -221,25 +221,25 @@ and SPEF. Port budgets count from that mean.
      - 315.0 ps
      - 153.0 to 320.8 ps
      - 269.6 ps
-     - 043
+     - 056
    * - SS
      - ``aclk``
      - 364.3 ps
      - 279.7 to 391.1 ps
      - 306.8 ps
-     - 043
+     - 056
    * - FF
      - ``clk``
      - 174.7 ps
      - 85.5 to 177.3 ps
      - 150.6 ps
-     - 043
+     - 056
    * - FF
      - ``aclk``
      - 178.1 ps
      - 144.2 to 182.3 ps
      - 158.0 ps
-     - 043
+     - 056
 
 Balancing each pin by its own insertion delay puts ``aclk`` 49.3 ps after
 ``clk`` at SS and 3.4 ps after it at FF, which breaks the 25 ps limit at
@@ -427,7 +427,7 @@ clock-to-output less the hold budget.
      - ``res_valid``
    * - Result, out
      - clock-to-output min
-     - 116.9
+     - 117.0
      - 45.7
      - ``res_valid``
    * - Result, in
@@ -486,7 +486,7 @@ clock-to-output less the hold budget.
      - 797.4
      - ``rst_n``
 
-The figures are from run 043. ``scan_en`` and ``scan_mode`` carry no arc,
+The figures are from run 056. ``scan_en`` and ``scan_mode`` carry no arc,
 because both are held at 0 in functional mode, and neither do the constant
 responses ``s_axi_bresp`` and ``s_axi_rresp`` or the unread address, strobe
 and data bits that the interface specification names. The resets carry no
@@ -526,43 +526,43 @@ The table lists them.
      - full layout; the eight ``fakeram7_64x256`` are references to empty
        cells, to be replaced by the SRAM layout at the SoC's merge
      - none
-     - 043
+     - 056
    * - ``baeza_bms.lef``
      - abstract with pins, supply straps and obstructions on M1 to M9
      - none
-     - 043
+     - 056
    * - ``baeza_bms_ss.lib``
      - timing model, written in a session with only its corner loaded,
        from the functional constraints without the driving cells
      - SS, 0.63 V, 100 C
-     - 043
+     - 056
    * - ``baeza_bms_ff.lib``
      - timing model, written likewise
      - FF
-     - 043
+     - 056
    * - ``baeza_bms.v``
      - final netlist, scan chains stitched
      - none
-     - 043
+     - 056
    * - ``baeza_bms_ss.spef``, ``baeza_bms_ff.spef``
      - parasitics; ASAP7 has one set of extraction rules, so both are equal
      - SS, FF
-     - 043
+     - 056
    * - ``func.sdc``, ``shift.sdc``
      - the functional and shift constraints of the block
      - all
-     - 043
+     - 056
    * - ``slice_place.tcl``, ``port_band.tcl``, ``slice_sites.tsv``
      - the script that places the slice registers, the script that it
        sources to hold the texel cache port registers at the south edge,
        and the sites that the first gave
      - none
-     - 043
+     - 056
    * - ``slice_report.txt``
      - displacement and bit order of the 1,856 slice registers after
        routing: 0.000 um at most, no bit-order break
      - none
-     - 043
+     - 056
 
 The scan chains are listed in ``scan_chains.rpt`` beside the flow's
 reports: seven chains of 835 or 836 flip-flops on ``clk`` and one of 63 on
@@ -576,3 +576,122 @@ their edges, layers and order with section 2, and the supply pins with
 section 3. It loads each Liberty view, and the netlist with each SPEF. The
 SPEF leaves 2 drivers without parasitics, the unused carry outputs of two
 full adders, which the report lists.
+
+10 Spare cells and metal-only ECOs
+==================================
+
+Release 1.2 carries spare cells, so that a functional fix can be made in
+the metal layers alone. Its outline, pins, pin order and port timing are
+release 1.1's: sign-off's frozen check holds the outline and pins to
+release 1.1's layout, and the views' 3,564 port figures lie within 0.5 ps of
+release 1.1's (run 056, ``make views-compare``). The SoC's floorplan and
+timing of release 1.1 therefore hold for release 1.2.
+
+10.1 Spares
+-----------
+
+The spares stand in 38 groups, one in each tile of at most 28 um a side
+over the logic regions, placed into free sites of the routed block. The
+map shows the groups as crosses over the cell area, with the SRAMs in
+green and the port band outlined at the south edge
+(``doc/images/spare_map.png``, drawn by ``make spare-map`` from the final
+DEF of run 056).
+
+.. image:: images/spare_map.png
+   :width: 100%
+
+Each group holds two NAND2, two NOR2 and two inverters, a buffer, an AOI22,
+an OAI22, an XOR2, a scan flip-flop (``SDFHx1``) and a clock gate
+(``ICGx2``), with a tie cell that holds every input low, the flip-flop's
+clock included. Outputs are open. The spare flip-flops are on no scan
+chain. The table gives the spares by region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region
+     - Groups
+     - Spare cells
+     - Area, um\ :sup:`2`
+   * - South band, with the texel cache port registers
+     - 8
+     - 96
+     - 13.30
+   * - Reference channel
+     - 4
+     - 48
+     - 6.65
+   * - Middle column: lanes, trees, accumulators
+     - 4
+     - 48
+     - 6.65
+   * - Target channel
+     - 4
+     - 48
+     - 6.65
+   * - North band, west part: command and result logic
+     - 8
+     - 96
+     - 13.30
+   * - North band, east part: AXI logic
+     - 10
+     - 120
+     - 16.62
+   * - Total
+     - 38
+     - 456, and 38 tie cells
+     - 63.16
+
+The spares are 1.63% of the 28,015 placed cells and 1.46% of their area.
+Their leakage at SS with the inputs low is 0.68 uW, 0.66% of the block's
+cells, from Liberty (``make spare-report``). They switch nothing in
+functional use.
+
+10.2 Ordering a metal-only ECO
+------------------------------
+
+The SoC team states the behaviour that it wants as a change to the
+interface specification, and the release to which it applies. The block
+team writes the RTL change as a patch, a test of the new behaviour that
+fails on the released RTL, and a change list that maps the new logic onto
+spares near the logic that it joins (``tests/cases/eco`` holds an example).
+A change fits in metal when it needs no new port, no more spares of a kind
+than the groups near its logic hold, and, for a register, a spare flip-flop
+whose clock can take a leaf of the ``clk`` tree. A change on ``aclk`` takes
+a leaf of that tree. A new register is not on a scan chain unless the fix
+restitches one.
+
+``make eco`` reads the released routed database, wires the spares as the
+change list says, routes again only the nets whose pins changed, and writes
+a variant with its final report, SPEF at each corner, GDS and views.
+Sign-off judges the variant with the changed RTL's netlist for the
+equivalence check and the released DEF as the frozen start, so the base
+layers, the pins, their order and the outline must be unchanged. The locked
+testbench judges the released function, so the change is tested by its own
+test. The SoC receives a new GDS, netlist, SPEF and Liberty views, and its
+LEF and floorplan stay.
+
+The table gives the time that each step of the example took at four
+threads (run 055). Sign-off takes most of it. What the ECO saves is the base
+layers: wafers held before the first metal can be finished with new metal
+and via masks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Time
+   * - Copy of the project, patch, the test on both RTLs
+     - 4 s
+   * - Synthesis of the changed RTL
+     - 15 s
+   * - ECO stage, final report and GDS
+     - 28 s
+   * - Views and their read-back
+     - 1 min 21 s
+   * - Sign-off: logic, timing, layout and decks
+     - 9 min 1 s
+   * - Total, ``make eco-test``
+     - 11 min 8 s

@@ -373,6 +373,10 @@ only the banks whose data it uses and that do not already hold it, and a
 same values cycle for cycle, the latency stays 19 cycles and the rates
 hold.
 
+Release 1.2 keeps release 1.1's RTL. Its flow adds spare groups to the
+routed design for metal-only fixes (section 8), and its outline, pins and
+port timing are release 1.1's.
+
 5.2 Columns
 -----------
 
@@ -436,11 +440,11 @@ measured each.
      - 203.850 x 155.790 um at a margin of 2.16 um
      - 010
    * - Utilization, starting and after routing
-     - 49.8% and 53.0%
-     - 010, 043
+     - 49.8% and 53.2%
+     - 010, 056
    * - Cells, synthesized and placed
-     - 22,283 and 27,521
-     - 043
+     - 22,283 and 28,015, of which 456 spare and 38 tie cells
+     - 056
    * - SRAM columns, west edges
      - 2.160, 60.480, 114.372 and 172.746 um
      - 026
@@ -449,8 +453,8 @@ measured each.
      - 026
    * - Read band and its cell use
      - y 61.488 to 86.184 um; 71.4% reference channel, 67.8% target
-       channel, 60.4% middle
-     - 043
+       channel, 60.7% middle, spares included
+     - 056
    * - Read columns
      - x 42.55 to 53.35 um and 154.82 to 165.62 um, y 62.91 to 86.40 um
      - 026
@@ -463,16 +467,16 @@ measured each.
      - 026
    * - Port band
      - 560 registers within 17.8 um of the south core edge
-     - 043
+     - 056
    * - ``clk`` mean latency and skew among flip-flops
      - 324.9 ps and 59.0 ps at SS, 174.4 ps and 38.5 ps at FF
-     - 043
+     - 056
    * - ``aclk`` mean latency
      - 334.2 ps at SS, 171.1 ps at FF
-     - 043
+     - 056
    * - Port skew at the port registers (sign-off)
      - 31.1 ps at SS against 47.15 ps
-     - 043
+     - 056
 
 6 Power grid and clock tree
 ===========================
@@ -539,3 +543,129 @@ interface specification. Its workload run measures the latency and the
 intervals, and gives the activity for power. Sign-off is the installed
 ``signoff`` command, configured in ``signoff/baeza_bms.toml`` with the
 specification's limits.
+
+8 ECO readiness
+===============
+
+Release 1.2 makes the block ready for a functional fix in metal only, so
+that the base layers and the SoC's floorplan stay as they are. The RTL and
+its function are release 1.1's. The outline, the pins with their layers and
+order, and the views' port timing are held to release 1.1's: sign-off's
+frozen check compares the outline and pins with a pins-and-outline DEF of
+release 1.1 (``signoff/frozen``, written by ``scripts/outline_def.py``),
+and ``make views-compare`` fails on any port figure of the views that is
+more than 5 ps worse than release 1.1's table.
+
+8.1 Spare cells
+---------------
+
+The flow adds groups of spare cells to the routed and repaired design,
+ahead of fill (``flow/spare_cells.tcl``, at the end of the routed repair
+hook). The script finds the logic regions from the SRAM boxes, the core and
+the port band: the south band below the SRAMs, which holds the port band,
+the two channels and the middle column over the SRAMs' height, and the
+north band, split at the middle column's west edge into the command and
+result logic (west) and the AXI logic (north). Each region is cut into
+tiles of at most 28 um a side, and each tile gets one group, aimed at the
+emptiest spot near its centre. Every cell of a group goes into the free
+site nearest that aim, so no placed cell moves, and only the tie nets are
+routed. Added after global placement instead, the groups moved the tree
+and the repairs, and with them the views' port timing by up to 45 ps, and
+no such layout routed globally without overflow (run 053).
+
+The table lists the cells of one group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 48
+
+   * - Kind
+     - Cell
+     - Count
+     - Connections
+   * - ``nand2``, ``nor2``, ``inv``
+     - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 2 each
+     - inputs tied low, output open
+   * - ``buf``, ``aoi22``, ``oai22``, ``xor2``
+     - ``BUFx2``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 1 each
+     - inputs tied low, output open
+   * - ``sdfh``
+     - ``SDFHx1``, the scan flip-flop of the netlist
+     - 1
+     - ``CLK``, ``D``, ``SI`` and ``SE`` tied low, ``QN`` open
+   * - ``icg``
+     - ``ICGx2``, the clock gate of the netlist
+     - 1
+     - ``CLK``, ``ENA`` and ``SE`` tied low, ``GCLK`` open
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+     - drives every input of the group
+
+Every cell is named ``spare_<region>_<column>_<row>_<kind>_<index>`` and
+the tie cell ``spare_<region>_<column>_<row>_tie``. Spares and tie nets are
+dont_touch. The spare flip-flops' clocks are tied low: a flip-flop on a
+leaf of the tree lengthened that leaf by 19 ps and failed hold at SS (run
+053). A fix that uses one wires its clock to the leaf that its logic needs,
+which adds a load to that leaf, so sign-off times the fix. Each group's
+buffer and inverters serve as delay where such a fix needs hold padding. The spare flip-flops are on no scan
+chain, since they hold no logic, and the full-scan figure counts the
+functional flip-flops alone. A flip-flop taken into use by a fix stays off
+the chains unless the fix restitches one.
+
+``make spare-check`` reads the final DEF and fails unless every group is
+complete, every input is on its tie net, no output drives a load, a spare
+in the port band belongs to its group, every row point of a region lies
+within 28 um of a group, about what a square grid of 40 um gives (28.3
+um), and the spares are 1% to 2% of the placed cells.
+
+8.2 Metal-only ECO stage
+------------------------
+
+``make eco`` starts from the routed database of the release build. It reads
+a change list that takes free spares by name or as the nearest of a kind
+to a given cell, puts their inputs on existing nets or on new ones, and
+moves loads onto their outputs. It routes again only the nets whose pins
+changed, by incremental global routing and detailed routing, and stops if
+fill would place a cell or a routing violation is left. It then writes a
+flow variant with its final report, SPEF at each corner, GDS and views.
+Sign-off judges the variant in a copy of the project with the RTL patch,
+with the synthesized netlist of the changed RTL for the equivalence check
+and the release DEF as the frozen start for the base layers, the pins,
+their order and the outline. ``make eco-test`` runs the case in
+``tests/cases/eco`` end to end (run 055).
+
+8.3 Routing room
+----------------
+
+The plan's reserve on M3 to M7 for global routing is 0.10. The release
+layout routes globally without overflow at 0.05 only, as release 1.1 did,
+and at 0.10 leaves 17 edges one track over. The limit is the inner SRAM
+faces, where an ``rd_out`` or ``wd_in`` pin stands on every M4 track over 49
+um of the 94 um height and M6 carries both the pins' escapes and every net
+to the middle column. Four attempts at the channel crossings missed (runs
+045 to 052), so the reserve stays 0.05. Even at 0.05 the margin is small:
+release 1.1's own database, routed a second time from the start, leaves 12
+edges one track over. An ECO routes only its own nets, incrementally, and
+its changes near the read bands should be kept to a few nets; one that
+does not route there takes spares farther away, or waits for a release
+with a new floorplan.
+
+8.4 Setup margin
+----------------
+
+Release 1.0's worst setup path at SS was in the adder tree (+27.4 ps).
+Release 1.1's is ``fill_req_ready`` into the fill request port stage
+(+11.9 ps), which lost 23.5 ps against release 1.0 because its clock gate
+took no delay cell after the tree in release 1.1, where release 1.0's took
+one (run 050). The same path has +0.9 ps of hold at FF on the flow's
+timer, so its data path cannot be made faster either. The stage launches
+the ``fill_req_*`` outputs, so clocking it later would lengthen their
+clock-to-output in the views, which section 8 holds to release 1.1's.
+Keeping 16 hold buffers on short paths instead of delay cells gained 4.3
+ps on the port path, but moved 12 port figures of the views by up to 29 ps,
+so it was reverted (runs 050 and 053). Release 1.2 keeps release 1.1's
+clocking and its +11.9 ps, a positive margin that is accepted, and the loss
+against release 1.0 is listed as open.

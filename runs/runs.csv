@@ -51,3 +51,7 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 050,2026-12-20,c7a908f,GDS,21.4 (flow),0,141.2 (flow),8.0 (flow),0,0,n/a,n/a,"release 1.1 with hold buffers kept on paths short of setup slack (16 of 2,233); fill_req_ready +16.1 to +20.4 ps (timer on the final netlist)"
 051,2026-12-20,72dbc56,sign-off (slack),27.4,0,n/a,8.1,0,0,n/a,n/a,"release 1.0 rebuilt at 8 threads for the setup analysis; equals run 026's slack figures"
 052,2026-12-20,9464dec+wip,global route,n/a,n/a,n/a,n/a,22,n/a,n/a,n/a,"run 045 with the write registers in bit order beside their wd_in pins: 17, then 22; a region over each channel instead failed global routing with 8,519 edges over (experiment copies)"
+053,2026-12-20,c7a908f+wip,GDS,21.4 (flow),0,141.2 (flow),8.0 (flow),0,0,n/a,n/a,"spare groups in free sites of the routed design with the hold-buffer keep of run 050: 12 port figures of the views moved by up to 29 ps, so that keep was reverted; a first build with the spare flip-flops on clock leaves failed hold by 3.7 ps (experiment copies)"
+054,2026-12-20,fa286fb,GDS and views,17.1 (flow),0,141.2 (flow),8.3 (flow),0,0,4339.8,28015,"release candidate: release 1.1's flow with 38 spare groups after the routed repair; views within 0.5 ps of release 1.1's; route checks and check-selftest passed"
+055,2026-12-20,fa286fb,ECO variant sign-off,11.9,0,n/a,7.3,n/a,0,4339.8,28015,"make eco-test on run 054: 0 cells added or moved, 7 nets rerouted, SIGNOFF PARTIAL with 22 checks passed (function group not run), 11 min 8 s"
+056,2026-12-20,fa286fb,sign-off,11.9,0,141.2 (flow),7.3,0,0,4339.8,28015,"make signoff in a clean clone with an empty HOME: SIGNOFF PASS, 30 passed, 38.797 mW; the same DEF as run 054, byte for byte"
