@@ -645,8 +645,8 @@ layout routes globally without overflow at 0.05 only, as release 1.1 did,
 and at 0.10 leaves 17 edges one track over. The limit is the inner SRAM
 faces, where an ``rd_out`` or ``wd_in`` pin stands on every M4 track over 49
 um of the 94 um height and M6 carries both the pins' escapes and every net
-to the middle column. Four attempts at the channel crossings missed (runs
-045 to 052), so the reserve stays 0.05. Even at 0.05 the margin is small:
+to the middle column. Seven attempts at the channel crossings missed (runs
+045 to 052b), so the reserve stays 0.05. Even at 0.05 the margin is small:
 release 1.1's own database, routed a second time from the start, leaves 12
 edges one track over. An ECO routes only its own nets, incrementally, and
 its changes near the read bands should be kept to a few nets; one that

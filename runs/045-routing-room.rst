@@ -143,6 +143,40 @@ crossing capacity of the inner SRAM faces, where pin escapes and the
 traffic to the middle column share M6. At 0.05 the release layout routes
 globally with no overflow, and detailed routing leaves no marker.
 
+4 Further experiments
+=====================
+
+Two more changes were built in experiment copies after run 052, each at
+three placement densities (0.545, 0.55, 0.555) to see past the spread of a
+single layout. Neither reached 0, so neither was taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 20 20
+
+   * - Run
+     - Change
+     - At 0.10, first/second route
+     - At 0.05 with spares after placement
+   * - 052a
+     - The M6 power straps moved out of the SRAM pin bands, in VDD and VSS
+       pairs at a 32.4 um pitch (the face gcells lose about 6 tracks to
+       each strap)
+     - 12/11, 9/9, 3/5
+     - 6/4, 6/11, 3/4
+   * - 052b
+     - Run 052a with each read register's half select placed beside it
+       (the half-1 read bits crossed the read registers twice, to a half
+       select by the other face and back)
+     - 1/2, 9/11, 5/5
+     - 6/6, 7/11, 2/7
+
+With the straps moved, the overflow left the inner faces for the rotate
+column and the east end of the read registers, where the 512 half-1 read
+bits of a channel cross the rotate column on M4 at one pin per track.
+Both changes alter the floorplan and the routes, and with them the views
+that the SoC holds.
+
 Two larger changes were reasoned about and not run. Read registers taken
 by bank (even and odd) in place of first and second group would halve the
 fan-out of each SRAM read bit in the channel, but every rotate output would

@@ -55,3 +55,5 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 054,2026-12-20,fa286fb,GDS and views,17.1 (flow),0,141.2 (flow),8.3 (flow),0,0,4339.8,28015,"release candidate: release 1.1's flow with 38 spare groups after the routed repair; views within 0.5 ps of release 1.1's; route checks and check-selftest passed"
 055,2026-12-20,fa286fb,ECO variant sign-off,11.9,0,n/a,7.3,n/a,0,4339.8,28015,"make eco-test on run 054: 0 cells added or moved, 7 nets rerouted, SIGNOFF PARTIAL with 22 checks passed (function group not run), 11 min 8 s"
 056,2026-12-20,fa286fb,sign-off,11.9,0,141.2 (flow),7.3,0,0,4339.8,28015,"make signoff in a clean clone with an empty HOME: SIGNOFF PASS, 30 passed, 38.797 mW; the same DEF as run 054, byte for byte"
+052a,2026-12-20,5785a9d+wip,global route,n/a,n/a,n/a,n/a,11,n/a,n/a,n/a,"M6 straps out of the SRAM pin bands at a 32.4 um pitch: 12/11, 9/9, 3/5 at 0.10 over three densities; not taken (experiment copies)"
+052b,2026-12-20,5785a9d+wip,global route,n/a,n/a,n/a,n/a,2,n/a,n/a,n/a,"run 052a with the half selects beside the read registers: 1/2, 9/11, 5/5 at 0.10; not taken (experiment copies)"
