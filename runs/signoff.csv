@@ -5,7 +5,7 @@ baeza_bms,bench_match_interval_16x16,32
 baeza_bms,bench_match_interval_8x8,8
 baeza_bms,bench_match_interval_mixed,32
 baeza_bms,bench_texels_per_pass,8
-baeza_bms,cell_area_um2,4276.68
+baeza_bms,cell_area_um2,4339.84
 baeza_bms,core_area_um2,31757.8
 baeza_bms,die_area_um2,33330.1
 baeza_bms,excepted_endpoints,8
@@ -17,8 +17,8 @@ baeza_bms,interval_8x8_at_8_texels,8
 baeza_bms,max_delays_ns,2.829
 baeza_bms,outline_aspect,1.30017
 baeza_bms,period_ns,0.943
-baeza_bms,power_mw,38.7958
+baeza_bms,power_mw,38.7968
 baeza_bms,setup_slack_ns,0.011876
 baeza_bms,synth_cells,22283
 baeza_bms,timed_endpoints,28622
-baeza_bms,wire_length_um,419080
+baeza_bms,wire_length_um,419335
