@@ -3,9 +3,9 @@
 .. The metal-only ECO test case, from the release build to sign-off
 .. ============================================================================
 
-===================================
-Run 055: metal-only ECO test case
-===================================
+============================================
+Runs 055 and 058: metal-only ECO test case
+============================================
 
 Run 055 is ``make eco-test FLOW_THREADS=4`` on the build of run 054
 (commit fa286fb), the release candidate with spare groups. The case in
@@ -38,6 +38,12 @@ that clocks ``ready_q``, its D input to the copy of the synchronized core
 reset nearest it, and the three functional loads of ``ready_q`` to the new
 inverter. Seven nets were routed again: the three new ones, ``ready_q``'s
 output, the clock leaf, the reset copy and the group's tie net.
+
+Run 058 repeated the case at commit 1fc70db, where the stage sources the
+flow's routing layer script before it routes and checks the start against
+the release layout's digest. It chose the same spares, made the same edits
+and rerouted the same 7 nets, with the same verdicts and figures below. Its
+views lie within 2.3 ps of release 1.1's table.
 
 2 Verdicts
 ==========
@@ -81,8 +87,9 @@ chains.
 4 Time
 ======
 
-The table gives the wall time of each step, at 4 threads, while run 056
-used 8 more.
+The table gives the wall time of each step of run 055, at 4 threads,
+while run 056 used 8 more. Run 058 took 15 min 6 s in all, with two
+sign-off runs beside it.
 
 .. list-table::
    :header-rows: 1

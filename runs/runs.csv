@@ -58,3 +58,4 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 052a,2026-12-20,5785a9d+wip,global route,n/a,n/a,n/a,n/a,11,n/a,n/a,n/a,"M6 straps out of the SRAM pin bands at a 32.4 um pitch: 12/11, 9/9, 3/5 at 0.10 over three densities; not taken (experiment copies)"
 052b,2026-12-20,5785a9d+wip,global route,n/a,n/a,n/a,n/a,2,n/a,n/a,n/a,"run 052a with the half selects beside the read registers: 1/2, 9/11, 5/5 at 0.10; not taken (experiment copies)"
 057,2026-12-20,fa286fb,sign-off (record),11.9,0,n/a,7.3,0,0,4339.8,28015,"sign-off with --record on run 056's build: SIGNOFF PASS, 29 passed; runs/signoff.csv now holds release 1.2's figures"
+058,2026-12-20,1fc70db,ECO variant sign-off,11.9,0,n/a,7.3,n/a,0,4339.8,28015,"make eco-test again with the flow's routing layers in the stage and the digest check: same spares, edits and 7 nets, SIGNOFF PARTIAL with 22 checks passed, 15 min 6 s beside two sign-off runs"
