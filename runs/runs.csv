@@ -59,3 +59,5 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 052b,2026-12-20,5785a9d+wip,global route,n/a,n/a,n/a,n/a,2,n/a,n/a,n/a,"run 052a with the half selects beside the read registers: 1/2, 9/11, 5/5 at 0.10; not taken (experiment copies)"
 057,2026-12-20,fa286fb,sign-off (record),11.9,0,n/a,7.3,0,0,4339.8,28015,"sign-off with --record on run 056's build: SIGNOFF PASS, 29 passed; runs/signoff.csv now holds release 1.2's figures"
 058,2026-12-20,1fc70db,ECO variant sign-off,11.9,0,n/a,7.3,n/a,0,4339.8,28015,"make eco-test again with the flow's routing layers in the stage and the digest check: same spares, edits and 7 nets, SIGNOFF PARTIAL with 22 checks passed, 15 min 6 s beside two sign-off runs"
+059,2026-12-20,2177107,sign-off,11.9,0,141.2 (flow),7.3,0,0,4339.8,28015,"make signoff in a clean clone with an empty HOME: SIGNOFF PASS (30 passed, record included), 38.797 mW, 15 min 15 s; the same DEF as runs 054 and 056; .ci/run passed in another clean clone in 6 min 21 s"
+060,2026-12-20,2177107,sign-off,11.9,0,141.2 (flow),7.3,0,0,4339.8,28015,"signoff --release on the build of run 059: SIGNOFF PASS (30 passed), nothing open: release 1.2"
