@@ -70,12 +70,14 @@ port timing must stay within a few ps (``make views-compare``), so the
 stage's clock stays where release 1.1 put it. Hold at FF, at +0.9 ps on the
 same path, leaves the data path no room to be faster at SS either.
 
-The swap of hold buffers for delay cells now keeps the buffer where the
-setup slack through it is less than the routed margin plus 30 ps
-(``ROUTED_HOLD_SWAP_COST``). In run 050, the release layout with that
-change alone, 16 of 2,233 hold buffers are kept, and the port path's slack
-rises from +16.1 to +20.4 ps on the same timer. The flow's own report at
-SS reads +21.4 ps for ``clk`` against +17.1 ps.
+Run 050 tried a smaller change: the swap of hold buffers for delay cells
+kept the buffer where the setup slack through it was less than the routed
+margin plus 30 ps. On the release layout that kept 16 of 2,233 hold
+buffers, and the port path's slack rose from +16.1 to +20.4 ps on the same
+timer (the flow's own report at SS read +21.4 ps for ``clk`` against +17.1
+ps). Run 053 then showed that the change moves 12 port figures of the views
+by up to 29 ps, on the paths of the kept buffers, so it was reverted.
 
-The rest of the loss stays open: the port path keeps about 19 ps less
-setup than in release 1.0, because its clocking is fixed by the views.
+The loss stays open: the port path keeps 23.5 ps less setup than in
+release 1.0, because its clocking and its data path are fixed by the views
+and by hold at FF. Its margin of +11.9 ps at SS is positive and accepted.
