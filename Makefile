@@ -8,7 +8,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP     := baeza_bms
-SIGNOFF := signoff run signoff/$(TOP).toml
+
+include mk/grade.mk
+
+SIGNOFF := signoff run $(GRADE_CONFIG)
 
 # Installed flow scripts and kits, where the environment does not name them
 export FLOW_HOME ?= /opt/orfs/flow
@@ -97,7 +100,7 @@ activity:
 # ============================================================================
 
 # Sign-off's power check on the final layout, then its instances by unit
-POWER_OUT ?= build/signoff/power
+POWER_OUT ?= $(GRADE_SIGNOFF)/power
 
 .PHONY: power
 power:
@@ -133,7 +136,7 @@ formal:
 # CI and sign-off
 # ============================================================================
 
-ci: model reset-x formal checks
+ci: model reset-x formal checks grade-check
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) flow-ci
 	$(MAKE) reset-reach REACH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
@@ -143,13 +146,20 @@ ci: model reset-x formal checks
 # A clean rebuild to GDS and views, the project's own checks, then the
 # whole sign-off run
 signoff:
-	rm -rf build/$(TOP)
+	rm -rf $(GRADE_BUILD)
 	$(MAKE) final views
+	$(MAKE) release-digest
 	$(MAKE) route-checks check-selftest reset-x model
-	$(SIGNOFF) --out build/signoff/full
+	$(SIGNOFF) --out $(GRADE_SIGNOFF)/full
+
+# The grade's released layout, where it has one: cells, places, pins and
+# wiring of the final DEF
+.PHONY: release-digest
+release-digest:
+	$(if $(wildcard $(GRADE_DIGEST)),python3 scripts/layout_digest.py check $(FLOW_RESULTS)/6_final.def $(GRADE_DIGEST),@echo "release-digest: $(GRADE_DIGEST) not written yet")
 
 clean:
-	rm -rf build/$(TOP) build/model build/reset_x build/signoff
+	rm -rf build/$(TOP) build/$(TOP)_fast build/model build/reset_x build/signoff
 
 # ============================================================================
 # Layout picture for the README
@@ -198,7 +208,13 @@ check-selftest:
 	grep -q '^FAIL  inputs .* 1 not on a' $(SELFTEST)/spare_tie.txt
 	! python3 scripts/spare_cells.py check --vars $(FLOW_VARS).sh $(SELFTEST)/bad_spare_gap.def > $(SELFTEST)/spare_gap.txt
 	grep -q '^FAIL  coverage     middle  *0 groups' $(SELFTEST)/spare_gap.txt
-	! python3 scripts/layout_digest.py check $(SELFTEST)/bad_slice.def $(ECO_RELEASE_DIGEST) > $(SELFTEST)/digest.txt
-	grep -q '^layout_digest: FAIL' $(SELFTEST)/digest.txt
+	python3 scripts/layout_digest.py write $(FLOW_RESULTS)/6_final.def $(SELFTEST)/layout.digest --source "self-test"
+	python3 scripts/layout_digest.py check $(FLOW_RESULTS)/6_final.def $(SELFTEST)/layout.digest > $(SELFTEST)/digest_good.txt
+	! python3 scripts/layout_digest.py check $(SELFTEST)/bad_slice.def $(SELFTEST)/layout.digest > $(SELFTEST)/digest.txt
+	grep -q '^layout_digest: FAIL .* is not the layout of' $(SELFTEST)/digest.txt
+	! python3 scripts/layout_digest.py check $(SELFTEST)/bad_wire.def $(SELFTEST)/layout.digest > $(SELFTEST)/digest_wire.txt
+	grep -q '^layout_digest: FAIL .* but not its wiring' $(SELFTEST)/digest_wire.txt
+	! python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def --max-cells 1000 > $(SELFTEST)/cells.txt
+	grep -q '^FAIL .* over the limit of 1000' $(SELFTEST)/cells.txt
 	$(MAKE) --no-print-directory views-selftest
 	@echo "check-selftest: every own check failed on its broken input"

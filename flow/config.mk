@@ -198,3 +198,12 @@ export TIMING_SUMMARY_TCL    = $(FLOW_SCRIPTS)/timing_summary.tcl
 export LAYER_RC_TCL          = $(FLOW_SCRIPTS)/layer_rc.tcl
 export PRE_FINAL_REPORT_TCL  = $(LAYER_RC_TCL)
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_corners.tcl
+
+# ============================================================================
+# Speed grade
+# ============================================================================
+
+# The 1.20 GHz grade's own settings, over the ones above
+ifneq ($(GRADE),)
+include $(FLOW_SCRIPTS)/grades/$(GRADE).mk
+endif

@@ -6,14 +6,14 @@
 # The stage starts from the routed database of the release build and writes
 # a flow variant of its own. Spares are found by name, which the spare stage
 # gives as spare_GROUP_KIND_INDEX.
-ECO_START         ?= build/baeza_bms/flow/results
-ECO_BUILD         := build/baeza_bms/eco
+ECO_START         ?= $(GRADE_BUILD)/flow/results
+ECO_BUILD         := $(GRADE_BUILD)/eco
 ECO_CHANGES       ?= tests/cases/eco/cmd_ready_release.eco
 ECO_SPARE_PATTERN ?= spare_.+_([a-z0-9]+)_[0-9]+
 
 # A metal-only change starts from the released layout itself, so the start
 # must have the released cells, places, fill, pins and outline
-ECO_RELEASE_DIGEST ?= signoff/frozen/baeza_bms_1.2.digest
+ECO_RELEASE_DIGEST ?= $(GRADE_DIGEST)
 
 # Files of the release build that the variant takes over unchanged
 ECO_KEEP := 6_1_fill.sdc slice_sites.tsv slice_selects.txt scan_chains.tsv scan_chain_order.tsv
@@ -59,10 +59,10 @@ ECO_CASE      := tests/cases/eco
 ECO_PATCH     ?= $(ECO_CASE)/cmd_ready_release.patch
 ECO_TB_TOP    ?= cmd_ready_release_tb
 ECO_EXPECT    ?= PASS
-ECO_FUNCTION  := build/eco_function
-ECO_TEST      := build/eco_test
+ECO_FUNCTION  := $(GRADE_BUILD)/eco_function
+ECO_TEST      := $(GRADE_BUILD)/eco_test
 ECO_COPY      := $(ECO_TEST)/project
-ECO_SIGNOFF   := signoff run signoff/$(TOP)_eco.toml --only logic,timing,layout,decks --out build/signoff/eco
+ECO_SIGNOFF   := signoff run signoff/$(GRADE_NAME)_eco.toml --only logic,timing,layout,decks --out $(GRADE_SIGNOFF)/eco
 
 # The case's own test on this checkout's RTL. It must end with its summary
 # line, and with the simulator's exit status that goes with it.
@@ -91,8 +91,8 @@ eco-test:
 	mkdir -p $(ECO_COPY)
 	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(ECO_COPY)
 	cd $(ECO_COPY) && patch -p1 --batch < $(ECO_PATCH)
-	mkdir -p $(ECO_COPY)/build/baeza_bms/flow/results
-	cp $(addprefix $(FLOW_RESULTS)/,6_final.def 6_1_fill.odb $(ECO_KEEP)) $(ECO_COPY)/build/baeza_bms/flow/results/
+	mkdir -p $(ECO_COPY)/$(GRADE_BUILD)/flow/results
+	cp $(addprefix $(FLOW_RESULTS)/,6_final.def 6_1_fill.odb $(ECO_KEEP)) $(ECO_COPY)/$(GRADE_BUILD)/flow/results/
 	$(MAKE) --no-print-directory eco-function ECO_EXPECT=FAIL
 	$(MAKE) --no-print-directory -C $(ECO_COPY) eco-function ECO_EXPECT=PASS
 	$(MAKE) --no-print-directory -C $(ECO_COPY) synth

@@ -5,8 +5,8 @@
 
 include tools/tools.mk
 
-FLOW_BUILD   ?= build/baeza_bms/flow
-FLOW_NETLIST ?= build/baeza_bms/synth/baeza_bms.v
+FLOW_BUILD   ?= $(GRADE_BUILD)/flow
+FLOW_NETLIST ?= $(GRADE_BUILD)/synth/baeza_bms.v
 FLOW_SDC     ?= constraints/func.sdc
 FLOW_THREADS ?= 8
 FLOW_VIEWER  ?= openroad
@@ -30,6 +30,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
   FLOW_SDC=$(abspath $(FLOW_SDC)) \
   NUM_CORES=$(FLOW_THREADS) \
+  GRADE=$(GRADE) \
   OPENROAD_EXE=$(PNR_EXE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v \
   -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -202,7 +203,7 @@ FLOW_STAMP := $(FLOW_WORK).inputs
 
 # The ECO stage runs on a finished build and is no input of it
 $(FLOW_STAMP): FORCE | $(FLOW_NETLIST)
-	@python3 scripts/stamp.py $@ $(FLOW_NETLIST) $(FLOW_SDC) $(sort $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl flow/*.py flow/*.mk))) tools/tools.mk tools/routed_repair.tcl tools/repair_settings.tcl
+	@python3 scripts/stamp.py $@ $(FLOW_NETLIST) $(FLOW_SDC) $(sort $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl flow/*.py flow/*.mk))) tools/tools.mk tools/routed_repair.tcl tools/repair_settings.tcl $(if $(GRADE),flow/grades/$(GRADE).mk) =$(CLK_PERIOD_PS)
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMP)
 	@test -n "$(PNR_EXE)" || { echo "No place-and-route binary: PNR_EXE is empty"; exit 1; }

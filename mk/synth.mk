@@ -6,7 +6,7 @@
 include tools/tools.mk
 
 TOP           := baeza_bms
-SYNTH_DIR     := build/$(TOP)/synth
+SYNTH_DIR     := $(GRADE_BUILD)/synth
 SYNTH_SDC     := constraints/func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_THREADS := 4
@@ -20,7 +20,7 @@ synth: $(SYNTH_NETLIST)
 SYNTH_STAMP := $(SYNTH_DIR).inputs
 
 $(SYNTH_STAMP): FORCE
-	@python3 scripts/stamp.py $@ $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk =$(SYNTH_LIBS)
+	@python3 scripts/stamp.py $@ $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk =$(SYNTH_LIBS) =$(CLK_PERIOD_PS)
 
 # Netlist, stages for the proof, reports
 $(SYNTH_NETLIST): $(SYNTH_STAMP)

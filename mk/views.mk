@@ -3,7 +3,7 @@
 # Hand-off views of the routed block
 # ============================================================================
 
-VIEWS_DIR := build/baeza_bms/views
+VIEWS_DIR := $(GRADE_BUILD)/views
 VIEWS_SDC := $(VIEWS_DIR)/baeza_bms_views.sdc
 
 # Liberty corner names of the flow corners
@@ -23,8 +23,9 @@ views: $(VIEWS_FINAL) slice-report
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/baeza_bms.v
 	$(foreach corner,$(FLOW_CORNERS), \
 	  cp $(FLOW_RESULTS)/6_final_$(corner).spef $(VIEWS_DIR)/baeza_bms_$(VIEW_CORNER_$(corner)).spef;)
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_SDC)
+	{ echo 'set ::CLK_PERIOD_PS $(CLK_PERIOD_PS)'; cat constraints/func.sdc; } > $(VIEWS_DIR)/func.sdc
+	cp constraints/shift.sdc $(VIEWS_DIR)/
+	grep -v '^set_driving_cell' $(VIEWS_DIR)/func.sdc > $(VIEWS_SDC)
 	@! grep -q 'set_driving_cell' $(VIEWS_SDC)
 	$(foreach corner,$(FLOW_CORNERS), \
 	  FLOW_VARS=$(FLOW_VARS).tcl VIEW_CORNER=$(corner) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
@@ -39,7 +40,7 @@ views: $(VIEWS_FINAL) slice-report
 	  baeza_bms_ss.spef baeza_bms_ff.spef func.sdc shift.sdc baeza_bms_views.sdc \
 	  slice_place.tcl port_band.tcl slice_sites.tsv slice_report.txt
 	$(MAKE) --no-print-directory views-check
-	$(MAKE) --no-print-directory views-compare
+	$(if $(GRADE),,$(MAKE) --no-print-directory views-compare)
 
 # ============================================================================
 # Read-back
@@ -77,7 +78,7 @@ views-check:
 	    || { tail -20 $(VIEWS_CHECK)/$(VIEW_CORNER_$(corner))/netlist.log; exit 1; };)
 	python3 scripts/check_views.py timing --views $(VIEWS_DIR) --work $(VIEWS_CHECK) \
 	  --corners $(foreach corner,$(FLOW_CORNERS),$(VIEW_CORNER_$(corner))) --netlist $(VIEWS_DIR)/baeza_bms.v \
-	  --module $(TOP) --config signoff/$(TOP).toml --sram fakeram7_64x256 \
+	  --module $(TOP) --config $(GRADE_CONFIG) --sram fakeram7_64x256 \
 	  --kit-libraries $(FLOW_HOME)/platforms/asap7/lib --report $(VIEWS_CHECK)/timing.txt
 
 # Port timing of the views against release 1.1's, which the SoC holds
@@ -118,12 +119,24 @@ views-selftest:
 	  VIEW_SDC=$(VIEWS_DIR)/func.sdc VIEW_SDC_OUT=$(VIEWS_SELFTEST)/ss/ports.sdc VIEW_TIMING=$(VIEWS_SELFTEST)/ss/timing.tsv \
 	  $(VIEWS_TIMER) -no_init -exit scripts/view_timing.tcl > $(VIEWS_SELFTEST)/ss/timing.log 2>&1 || true
 	! python3 scripts/check_views.py timing --views $(VIEWS_SELFTEST) --work $(VIEWS_SELFTEST) --corners ss \
-	  --netlist $(VIEWS_DIR)/baeza_bms.v --module $(TOP) --config signoff/$(TOP).toml --sram fakeram7_64x256 \
+	  --netlist $(VIEWS_DIR)/baeza_bms.v --module $(TOP) --config $(GRADE_CONFIG) --sram fakeram7_64x256 \
 	  --kit-libraries $(FLOW_HOME)/platforms/asap7/lib > $(VIEWS_SELFTEST)/arc.txt
 	grep -q '^FAIL ss: port cmd_valid has no setup arc' $(VIEWS_SELFTEST)/arc.txt
+	mkdir -p $(VIEWS_SELFTEST)/budget/ss
+	cp $(SELFTEST)/bad_budget.lib $(VIEWS_SELFTEST)/budget/baeza_bms_ss.lib
+	cp $(VIEWS_CHECK)/ss/netlist.log $(VIEWS_CHECK)/ss/latency.tsv $(VIEWS_SELFTEST)/budget/ss/
+	FLOW_VARS=$(FLOW_VARS).tcl VIEW_CORNER=slow VIEW_LIB=$(VIEWS_SELFTEST)/budget/baeza_bms_ss.lib \
+	  VIEW_WRAPPER=$(VIEWS_CHECK)/wrapper.v VIEW_WRAPPER_TOP=$(VIEWS_WRAPPER_TOP) VIEW_INSTANCE=$(VIEWS_INSTANCE) \
+	  VIEW_SDC=$(VIEWS_DIR)/func.sdc VIEW_SDC_OUT=$(VIEWS_SELFTEST)/budget/ss/ports.sdc \
+	  VIEW_TIMING=$(VIEWS_SELFTEST)/budget/ss/timing.tsv \
+	  $(VIEWS_TIMER) -no_init -exit scripts/view_timing.tcl > $(VIEWS_SELFTEST)/budget/ss/timing.log 2>&1
+	! python3 scripts/check_views.py timing --views $(VIEWS_SELFTEST)/budget --work $(VIEWS_SELFTEST)/budget --corners ss \
+	  --netlist $(VIEWS_DIR)/baeza_bms.v --module $(TOP) --config $(GRADE_CONFIG) --sram fakeram7_64x256 \
+	  --kit-libraries $(FLOW_HOME)/platforms/asap7/lib > $(VIEWS_SELFTEST)/budget.txt
+	grep -qE '^FAIL ss: .* misses its budget by [0-9.]+ ps at cmd_valid$$' $(VIEWS_SELFTEST)/budget.txt
 	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "ss" && $$2 == "fill_req_ready" && $$3 == "setup" { $$5 -= 20 } 1' \
 	  $(PORT_TIMING_TABLE) > $(VIEWS_SELFTEST)/port_timing.tsv
 	! python3 scripts/port_timing.py compare --work $(VIEWS_CHECK) --corners ss ff \
 	  --table $(VIEWS_SELFTEST)/port_timing.tsv --tolerance $(PORT_TIMING_TOLERANCE) > $(VIEWS_SELFTEST)/port_timing.txt
 	grep -q '^FAIL ss fill_req_ready setup (clk)' $(VIEWS_SELFTEST)/port_timing.txt
-	@echo "views-selftest: the pin and timing read-back failed on each broken view"
+	@echo "views-selftest: the pin, arc, budget and port timing read-back failed on each broken view"

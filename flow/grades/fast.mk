@@ -1,0 +1,14 @@
+# ============================================================================
+# fast.mk
+# Flow settings of the 1.20 GHz speed grade
+# ============================================================================
+
+# ============================================================================
+# Scan enable
+# ============================================================================
+
+# The free scan enable is timed from the clock edge in the flow (see the
+# functional SDC), as at 833 ps its functional budget would leave the clock
+# gates' SE pins 100 to 190 ps short, which no mode asks for
+export SCAN_ENABLE_INPUT_PS = 0
+
