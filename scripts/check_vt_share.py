@@ -9,8 +9,8 @@ ASAP7 cell names end in _ASAP7_75t_R (RVT), _L (LVT), _SL (SLVT) or _SRAM.
 Fill, decap and tap cells are not counted. Spare cells (spare_*) are counted
 like the others, since an ECO that uses one keeps its flavour, and their
 flavours are also listed apart. Fails when SLVT cells exceed the given share
-of all other standard cells, when the DEF holds no cells, or when a cell
-name has no known flavour.
+of all other standard cells, when the counted cells exceed the size limit,
+when the DEF holds no cells, or when a cell name has no known flavour.
 """
 
 import argparse
@@ -25,6 +25,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--max-slvt-pct", type=float, default=25.0)
+    parser.add_argument("--max-cells", type=int, default=58000)
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -70,6 +71,9 @@ def main():
                      % (sum(spares.values()), spares["R"], spares["L"], spares["SL"]))
         if share > args.max_slvt_pct:
             lines.append("FAIL SLVT share over the limit")
+            failed = True
+        if total > args.max_cells:
+            lines.append("FAIL %d cells, over the limit of %d" % (total, args.max_cells))
             failed = True
     if unknown:
         lines.append("FAIL %d cells of unknown flavour, e.g. %s" % (len(unknown), unknown[0]))

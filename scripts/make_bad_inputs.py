@@ -15,6 +15,7 @@ catch:
                    (scan shift simulation)
   bad_reset.v      the core reset pin wired past its synchronizer to the
                    functional input of the bypass (reset reach)
+  bad_wire.def     one routed wire of the first net moved by one track
   bad_port.def     one fill capture register moved to the middle of the
                    die (port register distance)
   bad_spare_size.def  the first spare XOR2 resized (spare check, groups)
@@ -29,6 +30,7 @@ With --lef and --liberty, for the read-back of the hand-off views:
   bad_pin_missing.lef  res_valid left out
   bad_view_port.v      the netlist with one more input port
   bad_arc.lib          the setup arcs of cmd_valid left out
+  bad_budget.lib       the setup arcs of cmd_valid 300 ps longer (port budget)
 
 A fault that cannot be planted is an error, never a silent skip.
 """
@@ -144,6 +146,16 @@ def bad_reset(netlist_text):
     if count != 1:
         sys.exit("make_bad_inputs: the core reset bypass has no B2 pin in the netlist")
     return changed
+
+
+def bad_wire(def_text):
+    start = def_text.find("\nNETS ")
+    match = re.compile(r"\( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)").search(def_text, start)
+    if start < 0 or not match:
+        sys.exit("make_bad_inputs: no routed wire in the NETS section")
+    moved = "( %s %d ) ( %s %s )" % (match.group(1), int(match.group(2)) + 48, match.group(3),
+                                     match.group(4) if match.group(4) == "*" else str(int(match.group(4)) + 48))
+    return def_text[:match.start()] + moved + def_text[match.end():]
 
 
 def bad_port(def_text):
@@ -269,6 +281,43 @@ def bad_arc(liberty_text):
     return liberty_text[:start] + group + liberty_text[end:]
 
 
+def bad_budget(liberty_text, extra_ps=300.0):
+    start = liberty_text.find('pin("cmd_valid")')
+    end = liberty_text.find("\n    pin(", start + 1)
+    if start < 0 or end < 0:
+        sys.exit("make_bad_inputs: no pin cmd_valid in Liberty")
+    group = liberty_text[start:end]
+
+    # Every value of each setup group's tables, raised
+    pieces = []
+    at = 0
+    raised = 0
+    while True:
+        found = group.find("timing_type : setup_rising;", at)
+        if found < 0:
+            break
+        open_at = group.rfind("timing() {", 0, found)
+        depth = 0
+        for index in range(open_at + len("timing() "), len(group)):
+            if group[index] == "{":
+                depth += 1
+            elif group[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+        arc = group[open_at:index + 1]
+        arc = re.sub(r"values\((.*?)\);", lambda table: "values(" + re.sub(
+            r"-?\d+\.?\d*", lambda number: "%.2f" % (float(number.group(0)) + extra_ps), table.group(1)) + ");",
+            arc, flags=re.S)
+        pieces.append(group[at:open_at] + arc)
+        at = index + 1
+        raised += 1
+    if raised == 0:
+        sys.exit("make_bad_inputs: cmd_valid has no setup arc")
+    group = "".join(pieces) + group[at:]
+    return liberty_text[:start] + group + liberty_text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -288,6 +337,7 @@ def main():
     write(os.path.join(args.out, "bad_chain.v"), bad_chain(read(args.netlist), args.order))
     write(os.path.join(args.out, "bad_reset.v"), bad_reset(read(args.netlist)))
     write(os.path.join(args.out, "bad_port.def"), bad_port(def_text))
+    write(os.path.join(args.out, "bad_wire.def"), bad_wire(def_text))
     write(os.path.join(args.out, "bad_spare_size.def"), bad_spare_size(def_text))
     write(os.path.join(args.out, "bad_spare_tie.def"), bad_spare_tie(def_text))
     write(os.path.join(args.out, "bad_spare_gap.def"), bad_spare_gap(def_text))
@@ -297,6 +347,7 @@ def main():
         write(os.path.join(args.out, "bad_view_port.v"), bad_view_port(read(args.netlist)))
     if args.liberty:
         write(os.path.join(args.out, "bad_arc.lib"), bad_arc(read(args.liberty)))
+        write(os.path.join(args.out, "bad_budget.lib"), bad_budget(read(args.liberty)))
     return 0
 
 
