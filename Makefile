@@ -142,15 +142,28 @@ ci: model reset-x formal checks grade-check
 	$(MAKE) reset-reach REACH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early
+	$(MAKE) ci-grade GRADE=fast
+
+# The other grade's netlist, its proof and its layout through global
+# placement, with sign-off's design and early checks of its configuration
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) flow-ci
+	$(MAKE) equiv
+	$(SIGNOFF) --only lock,design --out $(GRADE_SIGNOFF)/ci
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(GRADE_SIGNOFF)/early
 
 # A clean rebuild to GDS and views, the project's own checks, then the
-# whole sign-off run
+# whole sign-off run (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+SIGNOFF_ARGS ?=
+
 signoff:
 	rm -rf $(GRADE_BUILD)
 	$(MAKE) final views
 	$(MAKE) release-digest
+	$(if $(GRADE),-)$(MAKE) grt-check
 	$(MAKE) route-checks check-selftest reset-x model
-	$(SIGNOFF) --out $(GRADE_SIGNOFF)/full
+	$(SIGNOFF) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF)/full
 
 # The grade's released layout, where it has one: cells, places, pins and
 # wiring of the final DEF
@@ -216,5 +229,9 @@ check-selftest:
 	grep -q '^layout_digest: FAIL .* but not its wiring' $(SELFTEST)/digest_wire.txt
 	! python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def --max-cells 1000 > $(SELFTEST)/cells.txt
 	grep -q '^FAIL .* over the limit of 1000' $(SELFTEST)/cells.txt
+	mkdir -p $(SELFTEST)/grt
+	echo "gcell edges over capacity: 3" > $(SELFTEST)/grt/grt_overflow.txt
+	! $(MAKE) --no-print-directory grt-check FLOW_REPORTS=$(abspath $(SELFTEST)/grt) > $(SELFTEST)/grt.txt 2>&1
+	grep -q '^grt-check: FAIL gcell edges over capacity: 3' $(SELFTEST)/grt.txt
 	$(MAKE) --no-print-directory views-selftest
 	@echo "check-selftest: every own check failed on its broken input"

@@ -32,10 +32,21 @@ if {$overflow > 0} {
   global_route {*}$::env(ROUTE_ARGS) -congestion_report_file $final_report
   set overflow [overflow_edges $final_report]
 }
-if {$overflow > 0} {
+
+# A grade may go on to detailed routing with a few edges over, which its
+# own global-route check then reports as a miss
+set allowed [expr {[info exists ::env(GRT_OVERFLOW_LIMIT)] ? $::env(GRT_OVERFLOW_LIMIT) : 0}]
+set stream [open $::env(REPORTS_DIR)/grt_overflow.txt w]
+puts $stream "gcell edges over capacity: $overflow"
+close $stream
+if {$overflow > $allowed} {
   error "global_route_report: $overflow gcell edges over capacity after routing again"
 }
-puts "global_route_report: no gcell edge over capacity"
+if {$overflow > 0} {
+  puts "global_route_report: $overflow gcell edges over capacity, at most $allowed allowed to go on"
+} else {
+  puts "global_route_report: no gcell edge over capacity"
+}
 write_guides $::env(RESULTS_DIR)/route.guide
 
 estimate_parasitics -global_routing

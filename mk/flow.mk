@@ -110,11 +110,20 @@ final: $(FLOW_RESULTS)/1_2_yosys.v
 # Post-route checks
 # ============================================================================
 
-.PHONY: route-checks slice-report scan-shift vt-share utilization clock-report read-band reset-reach port-registers \
+.PHONY: grt-check route-checks slice-report scan-shift vt-share utilization clock-report read-band reset-reach port-registers \
   spare-check spare-report spare-map
 
 route-checks: slice-report scan-shift vt-share utilization clock-report read-band reset-reach port-registers \
   spare-check spare-report
+
+# Global route at the flow's reserves: no gcell edge over capacity
+grt-check:
+	@test -f $(FLOW_REPORTS)/grt_overflow.txt || { echo "grt-check: FAIL no global-route report"; exit 1; }
+	@if grep -q "^gcell edges over capacity: 0$$" $(FLOW_REPORTS)/grt_overflow.txt; then \
+	  echo "grt-check: PASS no gcell edge over capacity"; \
+	else \
+	  echo "grt-check: FAIL $$(cat $(FLOW_REPORTS)/grt_overflow.txt)"; exit 1; \
+	fi
 
 # Registers of the texel cache port, by distance from the south edge
 PORT_REGISTER_REACH ?= 20.0

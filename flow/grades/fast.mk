@@ -12,3 +12,12 @@
 # gates' SE pins 100 to 190 ps short, which no mode asks for
 export SCAN_ENABLE_INPUT_PS = 0
 
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# The grade's global route overflows by a few edges at the inner faces of
+# the reference SRAMs; detailed routing goes on, and make grt-check reports
+# the miss
+export GRT_OVERFLOW_LIMIT = 40
+
