@@ -367,3 +367,88 @@ gives the findings and what became of them.
      - Fixed. The integration notes have section 10, the comment is
        corrected, and the plan gives the 28.3 um.
      - None needed.
+
+5 Review of the 1.20 GHz grade's plan
+=====================================
+
+Plan section 9 was given with the requirements to one reviewer who had no
+part in it, after run 061 and the grade's first runs (062a to 062d) and
+before the grade's closing runs. The reviewer read the plan, the locked
+limits, the run records and the scripts, and ran no flow. The table lists
+each finding with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Case
+     - Severity
+     - Outcome and fix
+     - Covered by
+   * - 33
+     - With SLVT loaded, the repair after the tree changed the threshold
+       voltage of 5,689 cells (in both directions, RVT to LVT among them)
+       to mend 38 endpoints (run 062c); the repair's swap has no limit to
+       the failing cones, and the plan stated none.
+     - high
+     - Fixed. The grade's flow loads RVT and LVT only, as the 1.06 GHz
+       part's does. SLVT is used only where a path still fails after
+       routing, and ``make vt-share`` holds it to 25% (plan section 9.3).
+       The grade closed with 0 SLVT cells.
+     - ``make vt-share`` on the grade's final layout.
+   * - 34
+     - The grade's repaired netlist overflows the global route at the
+       0.05 reserve by 3 to 5 edges at the reference SRAMs' inner face
+       (runs 062a to 062d), where runs 045 to 052 found no room; the plan
+       claimed that keeping the placement keeps the routing room.
+     - high
+     - Open. Six changes with a measured cause moved the overflow but took
+       no run to 0 (run 062). The grade goes on to detailed routing, which
+       ends without violations, and ``make grt-check`` reports the global
+       route's edges as a miss.
+     - The flow's global-route check (0 edges), in the grade's runs.
+   * - 35
+     - The release digest covers cells, places and pins but not the
+       wiring, and only ``make eco`` checks it, so a rerouted 1.06 GHz
+       build would pass.
+     - medium
+     - Fixed. The digest gains the wiring of run 059's DEF, and
+       ``make signoff`` checks the grade's release digest.
+     - ``make check-selftest`` (a moved wire fails); the 1.06 GHz
+       rebuild of run 062 matches it.
+   * - 36
+     - ``make signoff GRADE=fast`` stops in ``check-selftest``, which
+       checks against the grade's release digest before one exists; for
+       the 1.06 GHz part the same step fails on any build but release 1.2.
+     - medium
+     - Fixed. The self-test writes a digest of the build's own DEF and
+       checks that it passes and that the broken copies fail.
+     - ``make check-selftest`` in both grades.
+   * - 37
+     - CI never synthesizes, proves or places the grade, nor runs the
+       grade's sign-off configuration.
+     - medium
+     - Fixed. ``make ci`` also runs the grade's synthesis, equivalence
+       proof, layout through global placement, and sign-off's lock,
+       design and early checks with the grade's configuration.
+     - ``.ci/run``.
+   * - 38
+     - Step 5 of the plan (an RTL change) left out what it does to the
+       1.06 GHz part: a new layout, a refused ECO start, views that may
+       move.
+     - medium
+     - Fixed in the text (section 9.3, item 6).
+     - None needed unless the RTL changes.
+   * - 39
+     - The SRAM path slacks are not marked as estimates, and the power
+       figures name no run.
+     - low
+     - Fixed in the text.
+     - None needed.
+   * - 40
+     - The 58,000-cell ceiling has no check that can fail: sign-off's
+       size bar is wider.
+     - low
+     - Fixed. ``make vt-share`` fails above 58,000 placed cells.
+     - ``make check-selftest`` (a limit of 1,000 fails).

@@ -669,3 +669,201 @@ ps on the port path, but moved 12 port figures of the views by up to 29 ps,
 so it was reverted (runs 050 and 053). Release 1.2 keeps release 1.1's
 clocking and its +11.9 ps, a positive margin that is accepted, and the loss
 against release 1.0 is listed as open.
+
+9 The 1.20 GHz speed grade
+==========================
+
+The same macro is also closed at an 833 ps core clock, as a second speed
+grade that an SoC can order to run its texture units faster without a new
+floorplan. The 1.06 GHz part stays as released, since the SoC's views and
+the ECO stage's start digest depend on it.
+
+9.1 Specification
+-----------------
+
+The grade's targets are listed below. Everything not listed is as for the
+1.06 GHz part in section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Core clock ``clk``
+     - 833 ps (1.20 GHz), uncertainty 28 ps setup and 8 ps hold
+   * - AXI4-Lite clock ``aclk``
+     - 1,666 ps, ``clk`` divided by two, in phase
+   * - Scan shift
+     - both clocks at 5.0 ns
+   * - Corners
+     - setup at SS (0.63 V, 100 C) with 5% on-chip variation, hold at SS
+       and FF
+   * - Port budgets
+     - the 1.06 GHz part's share of the period, rounded up: ``fill_*``
+       544 ps, ``cmd_*`` and ``res_*`` 376 ps, AXI4-Lite and ``irq`` 663 ps
+       of ``aclk``
+   * - Held from the 1.06 GHz part
+     - outline, pins, their order, layers and names (sign-off's frozen check
+       against release 1.1's pins-and-outline DEF); the RTL, its function and
+       cycle counts
+   * - Power
+     - at most 45.0 mW on the bench's workload at SS
+   * - Static IR drop
+     - at most 3% per rail, each SRAM counted at 2 mW
+   * - Layers
+     - signals on M1 to M7
+   * - Threshold voltage
+     - SLVT at most 25% of all standard cells by ``make vt-share``, which
+       counts every placed cell but fill, decap and tap cells, spares
+       included; LVT unrestricted
+   * - Size
+     - at most 58,000 placed cells
+
+The own targets are those of the 1.06 GHz part: slice registers within 2 um
+of their sites in bit order after routing, the port registers at the south
+edge, own ``clk`` skew at most 60 ps, the two clocks' mean latencies within
+10 ps, full scan with the spares named apart, reset reach, the spare groups
+with ``make spare-check``, global routing without overflow at the reserve
+that the release uses (0.05), DRC 0 and LVS.
+
+9.2 Measured paths
+------------------
+
+Release 1.2's routed layout, timed at the grade's clocks by sign-off's
+timing group (run 061), misses setup at SS by 79.2 ps on 294 endpoints.
+Hold at SS and FF, setup at TT and FF and the shift mode all pass. The
+failing classes are listed below with their worst path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 14 32
+
+   * - Class
+     - Failing
+     - Worst, ps
+     - Data path, ps
+     - Where the time goes
+   * - Lanes
+     - 145
+     - -79.2
+     - 781
+     - seven RVT FAx1 carries (400 ps); launch 78.5 ps after capture
+   * - Adder tree
+     - 29
+     - -68.0
+     - 837
+     - carry chains in RVT
+   * - Clock gate enables
+     - 6
+     - -67.7
+     - 657
+     - captured at the gate, about 125 ps ahead of the registers
+   * - Pass and fill sequencers
+     - 21
+     - -57.5
+     - 806
+     - pointer compare into the response and request registers
+   * - Half select and rotate
+     - 10
+     - -42.0
+     - 787
+     - the select fans out through two 41-load buffers into three RVT
+       AO32x1 (420 ps)
+   * - Accumulator loop
+     - 31
+     - -38.1
+     - 777
+     - 32-bit add in RVT
+   * - Command queue, result, counters
+     - 8
+     - -33.7
+     - 759
+     - counter increments from the command word
+   * - Port paths (``fill_req_ready``)
+     - 41
+     - -26.8
+     - 204
+     - input buffer and enable mux after a 544 ps budget
+   * - Reset synchronizer outputs
+     - 1
+     - -18.0
+     - 679
+     - the request port's output gate enable
+
+The SRAM read (+50.7 ps) and the SRAM write path (+56.6 ps), which are
+estimates since the SRAM has a typical view only, the command and
+result ports (+31.5 ps), the AXI port (+566.2 ps), the scan data and
+``aclk``-to-``clk`` paths (over +300 ps) pass as they stand.
+
+9.3 Path budgets and changes
+----------------------------
+
+At 833 ps a register-to-register path has the period less 28 ps of
+uncertainty, 22 to 35 ps of setup and about 15 ps of on-chip variation on
+the clock branches, so about 755 ps from the launch clock pin, of which
+clock-to-output takes 90 to 120 ps. A gate enable has about 125 ps less. The
+changes are made in the order below, each only where the path reports of
+run 061 and of the grade's own runs give the reason.
+
+1. Cell choice. The failing classes are carry chains and compares built of
+   RVT cells. The grade's flow, like the 1.06 GHz part's, loads RVT and LVT
+   cells, and repair swaps RVT to LVT where it mends a path (LVT is
+   unrestricted). SLVT cells are not loaded there: with SLVT loaded, the
+   repair after the tree changed the threshold voltage of 5,689 cells, in
+   both directions and RVT to LVT among them, to mend 38 endpoints (run
+   062c), and it has no limit to the failing cones. SLVT was to be taken
+   only where a path still failed after routing, from the path reports,
+   with ``make vt-share`` holding it to 25%; the grade closed without it
+   (0 SLVT cells). An SLVT full adder has about 0.63 of an RVT one's delay
+   at SS (0.77 for LVT, by the kit's SS tables).
+2. Sizing and buffering, by the same repair, with synthesis at the grade's
+   clock.
+3. Placement: the slice script, channels, middle column and south band stay
+   as in the 1.06 GHz part.
+4. Routing room. The grade's repaired netlist overflows the global route at
+   the 0.05 reserve by a few edges, one track each, at the reference
+   channel where the stacked SRAMs' read pin bands meet (x 42 to 61 um, y
+   64 to 98 um). Changes with a measured cause (M6 straps out of the band,
+   scan chains along the slice columns, a taller rotate column, routing
+   without timing weights, the 1.06 GHz netlist, regions for the write
+   registers) moved the overflow but took no run to 0 (run 062). The grade
+   goes on to detailed routing with the global route's count reported,
+   and detailed routing ends without violations. The global-route target
+   is listed as missed (``make grt-check``).
+5. Clock arrival. The lane launch register sits 78.5 ps after the capture
+   register; the tree's own skew limit (60 ps) and the port-register skew
+   check (30 ps) bound any useful skew. None was needed. After routing,
+   the grade's ``clk`` tree came out 13.5 ps later than ``aclk``, so the
+   routed balance step now adds delay cells at the ``aclk`` port as well
+   as taking them out.
+6. RTL only with a path report as the reason, and then in both grades. An
+   RTL change moves the 1.06 GHz part's layout too: it is then a new
+   release of that part, rebuilt and signed off at all its targets (power
+   at most 40.0 mW included), with ``make views-compare`` against release
+   1.1's port table, a new release digest for the ECO stage, and a review.
+   None was needed.
+
+Synthesis runs at the grade's clock, and the flow's free scan enable is
+timed from the clock edge in the grade's flow, since the functional budget
+of 376 ps left the clock gates' SE pins 100 to 190 ps short in the flow,
+a target of neither mode (sign-off holds ``scan_en`` at 0 in ``func``, and
+shift gives it 2 ns of 5).
+
+The workload power of release 1.2, 38.797 mW (run 059), holds 16.0 mW of
+fixed SRAM power, the specification's 2 mW for each SRAM. The rest (22.8 mW) scales with the clock to 25.8 mW at 833 ps, so
+the grade starts at about 41.8 mW against 45.0 mW, which leaves about 3 mW
+for the repair's cells and the leakage of SLVT.
+
+9.4 Two grades from one checkout
+--------------------------------
+
+``make GRADE=fast`` builds the grade into ``build/baeza_bms_fast`` and
+signs it off with ``signoff/baeza_bms_fast.toml``, which includes the
+grade's locked limits; without ``GRADE`` the 1.06 GHz part is built as
+before. The functional SDC is one file for both grades, with the period in
+``CLK_PERIOD_PS`` and the port budgets derived from it. The grade's design
+file (``designs/baeza_bms_fast.json``) is written from ``design.json`` by
+``scripts/grade_design.py``, and its flow settings are in
+``flow/grades/fast.mk``. The 1.06 GHz build's final DEF stays equal to
+release 1.2's, which the release digest checks.
