@@ -95,7 +95,7 @@ views-compare:
 # check must fail with its own message
 VIEWS_SELFTEST = $(SELFTEST)/views
 
-.PHONY: views-selftest
+.PHONY: views-selftest views-compare-selftest
 views-selftest:
 	test -n "$(SELFTEST)"
 	rm -rf $(VIEWS_SELFTEST)
@@ -134,9 +134,16 @@ views-selftest:
 	  --netlist $(VIEWS_DIR)/baeza_bms.v --module $(TOP) --config $(GRADE_CONFIG) --sram fakeram7_64x256 \
 	  --kit-libraries $(FLOW_HOME)/platforms/asap7/lib > $(VIEWS_SELFTEST)/budget.txt
 	grep -qE '^FAIL ss: .* misses its budget by [0-9.]+ ps at cmd_valid$$' $(VIEWS_SELFTEST)/budget.txt
+	$(if $(GRADE),,$(MAKE) --no-print-directory views-compare-selftest)
+	@echo "views-selftest: the pin, arc, budget and port timing read-back failed on each broken view"
+
+# The comparison with release 1.1's port table, which holds the 1.06 GHz
+# part only, on a table with one figure made 20 ps better
+views-compare-selftest:
+	test -n "$(SELFTEST)"
+	mkdir -p $(VIEWS_SELFTEST)
 	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "ss" && $$2 == "fill_req_ready" && $$3 == "setup" { $$5 -= 20 } 1' \
 	  $(PORT_TIMING_TABLE) > $(VIEWS_SELFTEST)/port_timing.tsv
 	! python3 scripts/port_timing.py compare --work $(VIEWS_CHECK) --corners ss ff \
 	  --table $(VIEWS_SELFTEST)/port_timing.tsv --tolerance $(PORT_TIMING_TOLERANCE) > $(VIEWS_SELFTEST)/port_timing.txt
 	grep -q '^FAIL ss fill_req_ready setup (clk)' $(VIEWS_SELFTEST)/port_timing.txt
-	@echo "views-selftest: the pin, arc, budget and port timing read-back failed on each broken view"
