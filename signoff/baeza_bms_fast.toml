@@ -8,12 +8,12 @@
 include = "signoff/baeza_bms_fast.limits.toml"
 design  = "designs/baeza_bms_fast.json"
 
+# aclk is clk divided by two at the SoC, in phase, so the two are one domain
+related_clocks = [["clk", "aclk"]]
+
 # The grade's build; -D build=... judges another layout with these limits
 [vars]
 build = "build/baeza_bms_fast"
-
-# aclk is clk divided by two at the SoC, in phase, so the two are one domain
-related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "$build/synth/baeza_bms.v"
