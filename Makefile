@@ -183,7 +183,7 @@ PICTURE_FROM ?= $(firstword $(wildcard $(FLOW_REPORTS)/final.png) $(FLOW_REPORTS
 
 .PHONY: picture
 picture:
-	convert $(PICTURE_FROM) -resize 640x -colors 32 -strip doc/images/layout.png
+	convert $(PICTURE_FROM) -resize 640x -colors 32 -strip doc/images/layout$(if $(GRADE),_$(GRADE)).png
 
 # ============================================================================
 # Self-test of the own checks

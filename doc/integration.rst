@@ -695,3 +695,338 @@ and via masks.
      - 9 min 1 s
    * - Total, ``make eco-test``
      - 11 min 8 s
+
+11 The 1.20 GHz speed grade
+===========================
+
+The block is also delivered as a 1.20 GHz speed grade: the same macro, with
+the same outline, pins, function and cycle counts as the 1.06 GHz part and
+its own layout and views. An SoC orders one of the two. Both carry the
+cell name ``baeza_bms``, so one SoC cannot hold both.
+
+11.1 Which grade to order
+-------------------------
+
+The table gives the differences that bear on the choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.06 GHz part
+     - 1.20 GHz grade
+   * - ``clk`` and ``aclk``
+     - 943 ps and 1,886 ps
+     - 833 ps and 1,666 ps
+   * - Outline, pins, pin order, layers
+     - release 1.1's
+     - the same (sign-off's frozen check)
+   * - Function, latency, intervals
+     - 19 cycles, 8 and 32
+     - the same
+   * - Workload power at SS
+     - 38.80 mW
+     - 41.70 mW
+   * - Static drop inside the block, VDD and VSS
+     - 0.89% and 0.98%
+     - 0.99% VDD, 1.06% VSS
+   * - Worst port margin at SS (``fill_req_ready`` setup)
+     - 7.5 ps
+     - 30.2 ps
+   * - Views
+     - ``build/baeza_bms/views``
+     - ``build/baeza_bms_fast/views``
+   * - ECO start digest
+     - ``signoff/frozen/baeza_bms_1.2.digest``
+     - ``signoff/frozen/baeza_bms_fast_1.3.digest``
+
+Sections 1 to 10 hold for the grade but for the figures of this section.
+
+11.2 Clocks and port budgets
+----------------------------
+
+``clk`` runs at 833 ps and ``aclk`` at 1,666 ps, divided by two and in
+phase, with the same 25 ps limit on the skew between the pins (section 4).
+The port budgets keep the 1.06 GHz part's share of the period, rounded up,
+as the table gives. Hold is constrained as in section 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 10 10 15 15 15
+
+   * - Interface
+     - Edge
+     - Clock
+     - Period
+     - Outside
+     - Inside
+   * - Texel cache, request and return
+     - south
+     - ``clk``
+     - 833 ps
+     - 544 ps
+     - 261 ps
+   * - Command and result
+     - west
+     - ``clk``
+     - 833 ps
+     - 376 ps
+     - 429 ps
+   * - Scan, chains 0 to 6 and ``scan_en``
+     - west
+     - ``clk``
+     - 833 ps
+     - 376 ps
+     - 429 ps
+   * - Scan, chain 7
+     - west
+     - ``aclk``
+     - 1,666 ps
+     - 376 ps
+     - 1,262 ps
+   * - AXI4-Lite and ``irq``
+     - north
+     - ``aclk``
+     - 1,666 ps
+     - 663 ps
+     - 975 ps
+
+The views' clock insertion delays are given below, as in section 4 (run
+063). ``aclk`` balanced to the same pin arrival as ``clk`` again leaves
+the whole skew limit to the SoC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Corner
+     - Clock
+     - Balanced insertion delay
+     - Clock tree path, min to max
+     - Register mean, netlist
+     - Run
+   * - SS
+     - ``clk``
+     - 317.5 ps
+     - 187.0 to 320.5 ps
+     - 284.5 ps
+     - 063
+   * - SS
+     - ``aclk``
+     - 366.2 ps
+     - 282.1 to 390.9 ps
+     - 308.6 ps
+     - 063
+   * - FF
+     - ``clk``
+     - 173.8 ps
+     - 108.2 to 176.7 ps
+     - 152.0 ps
+     - 063
+   * - FF
+     - ``aclk``
+     - 181.0 ps
+     - 148.0 to 184.4 ps
+     - 160.9 ps
+     - 063
+
+11.3 Port timing of the grade's views
+-------------------------------------
+
+``make views GRADE=fast`` reads the grade's views back as section 7
+describes, against the budgets of section 11.2, and fails if a port figure
+misses its budget (``make check-selftest`` shows it failing on a view whose
+``cmd_valid`` setup is 300 ps longer). Every figure fits (run 063). The
+table gives the worst port of each group and its margin, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 12 12 28
+
+   * - Group
+     - Check
+     - SS margin
+     - FF margin
+     - Worst port at SS
+   * - Fill request, out
+     - clock-to-output max
+     - 75.8
+     - 176.7
+     - ``fill_req_x[15]``
+   * - Fill request, out
+     - clock-to-output min
+     - 109.2
+     - 41.2
+     - ``fill_req_x[1]``
+   * - Fill request, in
+     - setup
+     - 30.2
+     - 131.6
+     - ``fill_req_ready``
+   * - Fill request, in
+     - hold
+     - 72.1
+     - 43.9
+     - ``fill_req_ready``
+   * - Fill return, in
+     - setup
+     - 28.8
+     - 134.0
+     - ``fill_rsp_data[24]``
+   * - Fill return, in
+     - hold
+     - 88.8
+     - 38.4
+     - ``fill_rsp_valid``
+   * - Fill return, out
+     - clock-to-output max
+     - 85.4
+     - 177.8
+     - ``fill_rsp_ready``
+   * - Fill return, out
+     - clock-to-output min
+     - 124.5
+     - 49.1
+     - ``fill_rsp_ready``
+   * - Command, in
+     - setup
+     - 32.3
+     - 208.5
+     - ``cmd_valid``
+   * - Command, in
+     - hold
+     - 102.0
+     - 57.5
+     - ``cmd_valid``
+   * - Command, out
+     - clock-to-output max
+     - 107.4
+     - 263.1
+     - ``cmd_ready``
+   * - Command, out
+     - clock-to-output min
+     - 142.4
+     - 63.5
+     - ``cmd_ready``
+   * - Result, out
+     - clock-to-output max
+     - 161.0
+     - 291.5
+     - ``res_sum[109]``
+   * - Result, out
+     - clock-to-output min
+     - 145.6
+     - 61.5
+     - ``res_tag[1]``
+   * - Result, in
+     - setup
+     - 36.4
+     - 208.1
+     - ``res_ready``
+   * - Result, in
+     - hold
+     - 91.0
+     - 58.2
+     - ``res_ready``
+   * - AXI4-Lite, in
+     - setup
+     - 317.0
+     - 656.7
+     - ``s_axi_araddr[9]``
+   * - AXI4-Lite, in
+     - hold
+     - 66.4
+     - 37.9
+     - ``s_axi_arvalid``
+   * - AXI4-Lite, out
+     - clock-to-output max
+     - 603.4
+     - 797.4
+     - ``s_axi_awready``
+   * - AXI4-Lite, out
+     - clock-to-output min
+     - 90.7
+     - 45.5
+     - ``s_axi_rdata[3]``
+   * - Scan, in
+     - setup
+     - 139.3
+     - 287.4
+     - ``scan_in[0]``
+   * - Scan, in
+     - hold
+     - 99.9
+     - 54.0
+     - ``scan_in[7]``
+   * - Scan, out
+     - clock-to-output max
+     - 192.1
+     - 322.0
+     - ``scan_out[1]``
+   * - Scan, out
+     - clock-to-output min
+     - 79.7
+     - 40.8
+     - ``scan_out[7]``
+   * - Resets, in
+     - setup
+     - 550.1
+     - 685.4
+     - ``rst_n``
+
+The SPEF leaves 480 drivers without parasitics: the open outputs of the
+456 spare cells and 24 unused carry outputs of full adders.
+
+11.4 Power and drop
+-------------------
+
+The grade draws 41.70 mW on the testbench's workload at SS (run 065),
+against its limit of 45.0 mW, of which 16.0 mW is the SRAMs' specified
+2 mW each; the 1.06 GHz part draws 38.80 mW. The static drop inside the
+block, with ideal supplies on the M9 pins, is 0.99% VDD, 1.06% VSS (run 065), which
+leaves 2.01% (VDD) and 1.94% (VSS) of the 3% to the SoC's grid. The
+supply pins are those of section 3. These figures rest on the SRAM's
+typical-only model and are estimates. The table gives the workload power by
+class, from sign-off's power check (runs 064 and 065); leakage at SS is
+1.11 and 1.12 mW of the totals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - 1.06 GHz, mW
+     - 1.20 GHz, mW
+     - Change
+   * - SRAMs, with 16.0 mW specified
+     - 26.85
+     - 28.16
+     - +1.31
+   * - Flip-flops
+     - 5.23
+     - 5.83
+     - +0.60
+   * - Logic, hold and repair buffers
+     - 4.83
+     - 5.72
+     - +0.89
+   * - Clock tree and gates
+     - 1.88
+     - 1.99
+     - +0.11
+   * - Total
+     - 38.80
+     - 41.70
+     - +2.90
+
+11.5 Views
+----------
+
+The grade's views are built by ``make views GRADE=fast`` into
+``build/baeza_bms_fast/views``, with the file names of section 9. The
+functional SDC there begins with ``set ::CLK_PERIOD_PS 833``, which gives
+the grade's clocks and budgets; the 1.06 GHz part's is the same file with
+943. The spare groups are those of section 10, in the grade's
+own free sites, and ``make eco GRADE=fast`` starts from the grade's release
+layout.

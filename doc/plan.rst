@@ -867,3 +867,55 @@ file (``designs/baeza_bms_fast.json``) is written from ``design.json`` by
 ``scripts/grade_design.py``, and its flow settings are in
 ``flow/grades/fast.mk``. The 1.06 GHz build's final DEF stays equal to
 release 1.2's, which the release digest checks.
+
+9.5 Final figures
+-----------------
+
+The grade closed without a change to the RTL, the floorplan or the slice
+placement (runs 063 and 065). Against the plan of section 9.3 three things
+changed after the plan was reviewed, each for the reason given:
+
+* SLVT was not needed. Synthesis at 833 ps and the repairs with RVT and
+  LVT cells closed every class, so no cell was swapped to SLVT.
+* The global-route target is missed by 3 edges (section 9.3, item 4), and
+  the grade's flow goes on to detailed routing, which ends clean.
+* The routed balance step gained a branch for ``aclk`` ahead of ``clk``,
+  which the 1.06 GHz part never needed.
+
+The table below gives the grade's final figures beside the 1.06 GHz
+part's, from sign-off (runs 064 and 065) and the own checks (run 063).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.06 GHz part
+     - 1.20 GHz grade
+   * - Setup at SS, TT, FF (func)
+     - +11.9, +105.3, +154.4 ps
+     - +19.3, +96.8, +134.2 ps
+   * - Hold at SS, TT, FF (func)
+     - +17.7, +11.5, +7.3 ps
+     - +26.6, +18.3, +6.6 ps
+   * - Shift setup at SS
+     - +530.4 ps
+     - +529.7 ps
+   * - Workload power at SS
+     - 38.80 mW
+     - 41.70 mW
+   * - Static drop, VDD and VSS
+     - 0.89% and 0.98%
+     - 0.99% VDD, 1.06% VSS
+   * - Placed cells, cell area, utilization
+     - 28,015, 4,339.8 um2, 53.2%
+     - 29,838, 4,438.8 um2, 53.2%
+   * - SLVT and LVT cells
+     - 0 and 3,331
+     - 0 and 5,809
+   * - Global route, gcell edges over at 0.05
+     - 0
+     - 3
+   * - Wire length
+     - 419,335 um
+     - 426,554 um

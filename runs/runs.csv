@@ -61,3 +61,13 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 058,2026-12-20,1fc70db,ECO variant sign-off,11.9,0,n/a,7.3,n/a,0,4339.8,28015,"make eco-test again with the flow's routing layers in the stage and the digest check: same spares, edits and 7 nets, SIGNOFF PARTIAL with 22 checks passed, 15 min 6 s beside two sign-off runs"
 059,2026-12-20,2177107,sign-off,11.9,0,141.2 (flow),7.3,0,0,4339.8,28015,"make signoff in a clean clone with an empty HOME: SIGNOFF PASS (30 passed, record included), 38.797 mW, 15 min 15 s; the same DEF as runs 054 and 056; .ci/run passed in another clean clone in 6 min 21 s"
 060,2026-12-20,2177107,sign-off,11.9,0,141.2 (flow),7.3,0,0,4339.8,28015,"signoff --release on the build of run 059: SIGNOFF PASS (30 passed), nothing open: release 1.2"
+061,2026-12-20,22bb99f,sign-off timing (grade's clocks on release 1.2),-79.2,n/a,n/a,7.3,n/a,n/a,4339.8,28015,"release 1.2's layout timed at 833 ps with the grade's configuration: 294 endpoints fail setup at SS (lanes -79.2, adder tree -68.0, gate enables -67.7); hold and other corners pass"
+062a,2026-12-20,22bb99f+wip,global route (grade),-96.7 (flow),n/a,n/a,n/a,5,n/a,n/a,n/a,"grade's synthesis at 833 ps, flow as the 1.06 GHz part: repair chased the free scan enable at the clock gates' SE pins"
+062c,2026-12-20,22bb99f+wip,global route (grade),5.9 (flow),n/a,n/a,n/a,3,n/a,n/a,n/a,"scan enable timed from the edge, SLVT loaded: 5,689 threshold changes after the tree"
+062d,2026-12-20,22bb99f+wip,global route (grade),12.0 (flow),n/a,n/a,n/a,3,n/a,n/a,n/a,"scan enable timed from the edge, RVT and LVT only"
+062f-062y,2026-12-20,22bb99f+wip,global route (grade),n/a,n/a,n/a,n/a,6 to 26,n/a,n/a,n/a,"M6 gap, untimed routing, column scan chains, taller rotate column, 1.06 GHz netlist, write-register regions: none reached 0 edges (run 062's record)"
+062z1,2026-12-20,22bb99f+wip,sign-off timing and layout (grade),18.9,0,n/a,7.8,3,0,4437.4,29822,"run 062d routed past 3 global-route edges: 0 DRT markers, 41.7 mW, 0 SLVT; clk 13.5 ps after aclk"
+063,2026-12-20,a8fc625,final and own checks (grade),20.5 (flow),0,n/a,9.1 (flow),3,0,n/a,29838,"make final GRADE=fast with the routed aclk balance (gap -3.3 ps); own route checks pass but grt-check (3 edges); views read back within budget"
+064,2026-12-20,24d9706,sign-off (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"make signoff --record in a clean clone: SIGNOFF PASS (29 passed), release 1.2's DEF byte for byte, views within 0.5 ps of 1.1, 21 min 50 s beside another run"
+068,2026-12-20,24d9706,ECO variant sign-off (grade),20.3,0,n/a,7.9,n/a,0,4438.8,29838,"make eco-test GRADE=fast: 0 cells added or moved, 7 nets rerouted, frozen 4 of 4, SIGNOFF PARTIAL with 22 checks passed, 16 min 18 s"
+065,2026-12-20,6a18734,sign-off (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"make signoff GRADE=fast --record in a clean clone, third attempt: SIGNOFF PASS (29 passed), run 063's DEF by the release digest, 41.70 mW, 17 min 2 s; grt-check fails (3 edges), the listed miss"

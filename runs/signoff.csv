@@ -22,3 +22,26 @@ baeza_bms,setup_slack_ns,0.011876
 baeza_bms,synth_cells,22283
 baeza_bms,timed_endpoints,28622
 baeza_bms,wire_length_um,419335
+baeza_bms_fast,bench_cycles,3813
+baeza_bms_fast,bench_latency_8x8,19
+baeza_bms_fast,bench_match_interval_16x16,32
+baeza_bms_fast,bench_match_interval_8x8,8
+baeza_bms_fast,bench_match_interval_mixed,32
+baeza_bms_fast,bench_texels_per_pass,8
+baeza_bms_fast,cell_area_um2,4438.79
+baeza_bms_fast,core_area_um2,31757.8
+baeza_bms_fast,die_area_um2,33330.1
+baeza_bms_fast,excepted_endpoints,8
+baeza_bms_fast,exceptions,8
+baeza_bms_fast,frozen_die_area,33330.1
+baeza_bms_fast,hold_slack_ns,0.006644
+baeza_bms_fast,interval_16x16_at_8_texels,32
+baeza_bms_fast,interval_8x8_at_8_texels,8
+baeza_bms_fast,max_delays_ns,2.499
+baeza_bms_fast,outline_aspect,1.30017
+baeza_bms_fast,period_ns,0.833
+baeza_bms_fast,power_mw,41.7042
+baeza_bms_fast,setup_slack_ns,0.019306
+baeza_bms_fast,synth_cells,22550
+baeza_bms_fast,timed_endpoints,28622
+baeza_bms_fast,wire_length_um,426554

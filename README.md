@@ -3,85 +3,106 @@
 Baeza-BMS is the block-matching sampler of a mobile GPU's texture unit. It
 compares a reference block of RGBA8 texels with a target block (8 or 16
 wide, 1 to 16 rows) and returns the four per-channel sums of absolute or
-squared differences, exactly. It is one hard macro on ASAP7 at 1.06 GHz
-with eight 64x256 SRAMs, instantiated four times by the SoC.
+squared differences, exactly. It is one hard macro on ASAP7 with eight
+64x256 SRAMs, instantiated four times by the SoC, in two speed grades of
+the same outline, pins and function: 1.06 GHz and 1.20 GHz.
 
 ![Layout of baeza_bms after routing](doc/images/layout.png)
 
-*Routed layout of run 054, which run 056 rebuilt byte for byte: reference
-buffer on the west, target buffer on the east, lanes, adder trees and
-accumulators in the middle column, the texel cache port registers in a band
-along the south edge. The spare groups are drawn in the integration notes,
-section 10.*
+*Routed layout of the 1.06 GHz part, run 054, which runs 056, 059 and 064
+rebuilt byte for byte: reference buffer on the west, target buffer on the
+east, lanes, adder trees and accumulators in the middle column, the texel
+cache port registers in a band along the south edge. The spare groups are
+drawn in the integration notes, section 10. The 1.20 GHz grade's layout
+(run 063) is [doc/images/layout_fast.png](doc/images/layout_fast.png).*
 
-**Status: Release 1.2**, commit 2177107, which names the release (the
-repository carries no tags). Run 059 was `make signoff` in a clean clone of
-that commit with an empty `HOME`: it rebuilt the block to GDS and the
-hand-off views, ran the project's own checks and the whole sign-off, and passed
-(SIGNOFF PASS, 30 checks, 15 min 15 s). Run 060 applied sign-off's release
-bars to that build, with nothing open, and passed. `.ci/run` passed in
-another clean clone of that commit. Release 1.1 is commit b552e79 and
-release 1.0 is commit 72dbc56; both still build from their commits. The
-block's function, outline, pins and port timing are release 1.1's.
+**Status: Release 1.3**, commit RELEASE_COMMIT, which names the release
+(the repository carries no tags). Runs RUN_BASE_SO and RUN_FAST_SO were
+`make signoff` in clean clones of that commit with an empty `HOME`, one for
+each grade: each rebuilt its block to GDS and the hand-off views, ran the
+project's own checks and the whole sign-off, and passed (SIGNOFF PASS).
+Runs RUN_BASE_REL and RUN_FAST_REL applied sign-off's release bars to those
+builds, with nothing open, and passed. `.ci/run` passed in another clean
+clone (run RUN_CI). Release 1.2 is commit 2177107, release 1.1 is commit
+b552e79 and release 1.0 is commit 72dbc56; each still builds from its
+commit.
 
-Release 1.2 makes the block ready for a functional fix in metal only:
+`make` builds the 1.06 GHz part and `make GRADE=fast` the 1.20 GHz grade,
+each in its own build folder and against its own sign-off configuration
+(`signoff/baeza_bms.toml`, `signoff/baeza_bms_fast.toml`). The 1.06 GHz
+part is release 1.2's, unchanged: its rebuild gives release 1.2's final
+DEF byte for byte, which `make signoff` checks against the release digest.
 
-- 38 groups of spare cells (456 cells, 1.63% of the placed cells) stand on
-  a 28 um grid over every logic region, in free sites of the routed
-  design, so that no cell moved: two NAND2, two NOR2 and two inverters, a
-  buffer, an AOI22, an OAI22, an XOR2, a scan flip-flop and a clock gate
-  each, with every input tied low (run 054).
-- `make eco` makes a metal-only change from a change list on the released
-  layout, and `make eco-test` runs an example from an RTL patch to sign-off
-  of the variant: 0 cells added or moved, 7 nets rerouted, 22 checks passed
-  (run 058).
-- Sign-off's frozen check holds the outline and pins to release 1.1's
-  layout, and `make views-compare` holds every port figure of the views to
-  within 5 ps of release 1.1's; the largest change is 0.5 ps (run 059).
-- Global routing at the plan's reserve of 0.10 and the setup margin lost
-  against release 1.0 were analysed (runs 045 to 053); neither changed
-  the release, and both are listed below.
+Release 1.3 adds the 1.20 GHz grade:
+
+- The same RTL, outline, pins, pin order, function and cycle counts, closed
+  at 833 ps (`aclk` 1,666 ps) with port budgets at the 1.06 GHz part's
+  share of the period. No RTL changed.
+- Closed by synthesis at the grade's clock and the flow's own repairs with
+  RVT and LVT cells; no SLVT cell was needed. Release 1.2's layout at 833
+  ps missed by 79.2 ps on 294 endpoints (run 061); the grade's own layout
+  meets with +19.3 ps (run RUN_FAST_SO).
+- One functional SDC for both grades, with the period as a variable; the
+  grade's design file is generated from `design.json`.
+- The grade's flow times the free scan enable from the clock edge, goes on
+  to detailed routing past 3 global-route edges one track over (a listed
+  miss), and balances `aclk` after routing in either direction.
+- The grade's views, with their read-back against its budgets, the same
+  spare groups, and `make eco GRADE=fast` from its own release digest; the
+  ECO test passes 22 checks on the grade (run 068).
+- The release digest now covers the wiring too, and `make ci` also
+  synthesizes, proves and places the grade.
 
 ## Targets and results
 
 Each figure names the run that made it; runs are listed in `runs/`, and
 sign-off's figures are in `runs/signoff.csv` (written with `--record` by
-run 057 on run 056's build, which run 059 rebuilt exactly).
+runs 064 and 065). Where the grade's limit is the same as the part's, its
+column gives only the result.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Workload power at SS | at most 40.0 mW | 38.80 mW (estimate) | 059 |
-| Core clock `clk`, setup at SS | 943 ps | +11.9 ps slack | 059 |
-| Setup at TT and FF | met | +105.3, +154.4 ps | 059 |
-| AXI clock `aclk`, setup at SS | 1886 ps | +141.2 ps slack (flow) | 059 |
-| Hold at SS, TT and FF | met | +17.7, +11.5, +7.3 ps | 059 |
-| Port skew at the port registers, `clk` | 47.15 ps (sign-off) | 31.1 ps at SS | 059 |
-| Pin skew between `clk` and `aclk` | 25 ps at SS and FF (integration notes) | in the setup and hold uncertainty of every path between them | 059 |
-| Scan shift at 200 MHz | met | +530.4 ps setup at SS (worst, an output) | 059 |
-| Full scan | every flip-flop on a chain | 5,911 of 5,911 functional flip-flops, in 8 chains; the 38 spare flip-flops are on none | 059 |
-| Latency, 8x8 resident | at most 22 cycles | 19 cycles | 059 (bench `test=workload`) |
-| Interval, 8x8 stream | at most 8 cycles | 8.00 | 059 (bench `test=workload`) |
-| Interval, 16x16 stream | at most 32 cycles | 32.00 | 059 (bench `test=workload`) |
-| Interval, mixed stream | reported | 32.00 | 059 (bench `test=workload`) |
-| Texels per pass | 4 to 8 | 8 | RTL parameter |
-| Placed cells | about 29,000 (corrected plan estimate), at most 58,000 | 28,015, of which 494 spare and tie cells | 059 |
-| Outline | 1.3:1, 50% start, frozen | 208.170 x 160.110 um, 1.300, 49.8% start | 010, 059 (locked goal) |
-| Outline and pins | release 1.1's | 0 changes (sign-off's frozen check) | 059 |
-| Port timing of the views | within a few ps of release 1.1's | every figure within 0.5 ps (`make views-compare`, 5 ps bound) | 059 |
-| Spare cells | groups on a grid of about 40 um or finer, 1% to 2% of cells | 38 groups, 456 cells, 1.63%; every row point within 24.1 um of a group | 059 (`make spare-check`) |
-| Metal-only ECO | scripted, tested | example: 0 cells added or moved, 7 nets rerouted, 22 checks passed | 058 (`make eco-test`) |
-| Utilization after routing | | 53.2% | 059 |
-| SLVT share | at most 25% | 0% | 059 |
-| Signal layers | M1 to M7 | M2 to M7 | 059 |
-| Static IR drop, SRAMs at 2 mW | at most 3% per rail | 0.89% VDD, 0.98% VSS (estimate) | 059 |
-| Slice displacement after routing | at most 2 um | 0 um, 0 bit-order breaks | 059 |
-| Texel cache port registers | captured at the south edge | all 560 within 17.8 um of it | 059 (`make port-registers`) |
-| Global routing before detailed routing | no overflow | 0 gcell edges over capacity at the 0.05 reserve | 059 |
-| Router and DRC markers | none | 0 and 0 | 059 |
-| Reset pins reach only their synchronizer's first stage | in functional mode | 1 endpoint each | 059 (`make reset-reach`) |
+| Target | 1.06 GHz limit | 1.06 GHz result | 1.20 GHz limit | 1.20 GHz result | Run |
+|---|---|---|---|---|---|
+| Core clock `clk`, setup at SS | 943 ps | +11.9 ps | 833 ps | +19.3 ps | 064, 065 |
+| AXI clock `aclk` | 1886 ps | met | 1666 ps | met | 064, 065 |
+| Setup at TT and FF | met | +105.3, +154.4 ps | met | +96.8, +134.2 ps | 064, 065 |
+| Hold at SS, TT and FF | met | +17.7, +11.5, +7.3 ps | met | +26.6, +18.3, +6.6 ps | 064, 065 |
+| Scan shift at 200 MHz, setup at SS | met | +530.4 ps | met | +529.7 ps | 064, 065 |
+| Port skew at the port registers, `clk` | 47.15 ps | 31.1 ps | 41.65 ps | 25.8 ps | 064, 065 |
+| Own `clk` skew at SS | at most 60 ps | 59.0 ps | | 47.3 ps | 064, 063 |
+| Mean latencies of `clk` and `aclk` at SS | within 10 ps | -9.4 ps | | -3.3 ps | 064, 063 |
+| Port figures of the views | within budget | release 1.1's, within 0.5 ps | within budget | every figure, worst margin 28.8 ps | 064, 063 |
+| Workload power at SS | at most 40.0 mW | 38.80 mW (estimate) | at most 45.0 mW | 41.70 mW (estimate) | 064, 065 |
+| Static IR drop, SRAMs at 2 mW | at most 3% per rail | 0.89% VDD, 0.98% VSS | | 0.99% VDD, 1.06% VSS | 064, 065 |
+| Latency, 8x8 resident | at most 22 cycles | 19 cycles | | 19 cycles | 064, 065 (bench) |
+| Interval, 8x8 and 16x16 streams | at most 8 and 32 cycles | 8.00 and 32.00 | | 8.00 and 32.00 | 064, 065 (bench) |
+| Placed cells | about 29,000, at most 58,000 | 28,015 | at most 58,000 | 29,838 | 064, 063 |
+| Cell area, utilization after routing | | 4,339.8 um2, 53.2% | | 4,438.8 um2, 53.2% | 064, 065 |
+| SLVT share of all cells | at most 25% | 0% | at most 25% | 0% | 064, 063 |
+| Outline and pins | release 1.1's | 0 changes (frozen check) | | 0 changes | 064, 065 |
+| Signal layers | M1 to M7 | M2 to M7 | | M2 to M7 | 064, 065 |
+| Full scan | every flip-flop | 5,911 in 8 chains, spares on none | | the same | 064, 065 |
+| Slice displacement after routing | at most 2 um | 0 um | | 0 um | 064, 063 |
+| Texel cache port registers | at the south edge | all 560 within 17.8 um | | the same | 064, 063 |
+| Reset pins reach only their synchronizer's first stage | in functional mode | 1 endpoint each | | the same | 064, 063 |
+| Spare cells | 1% to 2% of cells | 456, 1.63% | | 456, 1.53% | 064, 063 |
+| Global routing before detailed routing | no overflow at 0.05 | 0 edges | | **3 edges over (missed)** | 064, 063 |
+| Router and DRC markers | none | 0 and 0 | | 0 and 0 | 064, 065 |
+| Metal-only ECO test | scripted, tested | 0 cells moved, 7 nets, 22 checks | | 0 cells moved, 7 nets, 22 checks | 058, 068 |
 
 Open and unchecked items:
 
+- The 1.20 GHz grade's global route leaves 3 gcell edges one track over at
+  the 0.05 reserve, at the reference SRAMs' inner face where the stacked
+  SRAMs' read pin bands meet; detailed routing then ends with no marker,
+  and sign-off passes. Six changes with a measured cause (M6 straps out of
+  the band, scan chains along the slice columns, a taller rotate column,
+  routing without timing weights, the 1.06 GHz netlist, regions for the
+  write registers) moved the overflow but took no run to 0 (run 062), so
+  `make grt-check GRADE=fast` fails and the target is missed.
+- The grade's placer puts about 150 of each buffer's write registers in
+  the other buffer's channel, beside the registers that load the same fill
+  data, and their write nets cross the die. A region for each buffer's
+  write registers doubled the wire length and was dropped (run 062).
 - Global routing at the plan's reserve of 0.10 on M3 to M7 leaves 17 gcell
   edges one track over (run 045); seven attempts at the channel crossings
   missed (runs 045 to 052b), so the reserve stays 0.05. The limit is the
@@ -159,13 +180,24 @@ sign-off and must be installed.
 | `make views-compare` | the views' port timing against release 1.1's table |
 | `make eco ECO_CHANGES=...`, `make eco-test` | a metal-only change on the released layout, and the example case from RTL patch to sign-off |
 | `make check-selftest` | each own layout and view check run on a broken copy, where it must fail |
-| `make signoff` | clean rebuild to GDS and views, the own checks, and the full sign-off |
+| `make signoff` | clean rebuild to GDS and views, the own checks, and the full sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make grt-check` | the global route's edges over capacity at the flow's reserves |
+| `make grade-design`, `make grade-check` | write the grade's design file from `design.json`, or check it |
+
+Every target builds the 1.06 GHz part; with `GRADE=fast` it builds the
+1.20 GHz grade instead, into `build/baeza_bms_fast`, against
+`signoff/baeza_bms_fast.toml`. The grade's flow settings are in
+`flow/grades/fast.mk`. `make signoff GRADE=fast` runs `make grt-check`
+but goes on past its known miss.
 
 The test command is `.ci/run`, which runs `make ci`: the model, the reset
 check, the hand-over proof, the gating proofs and checker, sign-off's lock, design, bench, mutant and
 coverage checks, the flow through global placement with its constraint,
 macro and supply checks, the reset reach check on the synthesized netlist,
-the equivalence proof and sign-off's early run on the placed design.
+the equivalence proof and sign-off's early run on the placed design, then
+the 1.20 GHz grade's synthesis, equivalence proof and flow through global
+placement with sign-off's lock, design and early checks of its
+configuration, and the check that its design file matches its generator.
 
 ## Documents
 
