@@ -432,7 +432,7 @@ each finding with its outcome.
      - Fixed. ``make ci`` also runs the grade's synthesis, equivalence
        proof, layout through global placement, and sign-off's lock,
        design and early checks with the grade's configuration.
-     - ``.ci/run``.
+     - ``.ci/run`` (run 071).
    * - 38
      - Step 5 of the plan (an RTL change) left out what it does to the
        1.06 GHz part: a new layout, a refused ECO start, views that may

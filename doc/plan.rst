@@ -909,7 +909,7 @@ part's, from sign-off (runs 064 and 065) and the own checks (run 063).
      - 0.99% VDD, 1.06% VSS
    * - Placed cells, cell area, utilization
      - 28,015, 4,339.8 um2, 53.2%
-     - 29,838, 4,438.8 um2, 53.2%
+     - 29,838, 4,438.8 um2, 53.5%
    * - SLVT and LVT cells
      - 0 and 3,331
      - 0 and 5,809

@@ -3,9 +3,9 @@
 .. The 1.20 GHz grade closed: layout, own checks, views and ECO test
 .. ============================================================================
 
-=====================================================
-Runs 063 to 068: the 1.20 GHz grade closed and signed
-=====================================================
+=========================================================
+Runs 063 to 072: the 1.20 GHz grade closed, release 1.3
+=========================================================
 
 Run 063 was ``make final GRADE=fast`` at commit a8fc625, 8 threads: the
 grade's synthesis at 833 ps, the 1.06 GHz part's floorplan, slice placement
@@ -131,3 +131,21 @@ threads beside two sign-off runs:
 As on the 1.06 GHz part, the function group was not run (the locked bench
 judges the released function) and the own route checks were not run on
 the variant.
+
+5 Runs 069 to 072: release 1.3
+==============================
+
+Commit 02d55ce adds to 6a18734 only the records, the documents and the
+picture target. Run 069 was ``make signoff`` of the 1.06 GHz part in a
+clean clone of 02d55ce with an empty ``HOME``: it rebuilt release 1.2's
+DEF again (release digest with wiring) and passed, record included, in 19
+min 17 s beside another run. Run 070 applied sign-off's release bars to
+run 065's build of the grade at commit 02d55ce, and run 072 to run 069's
+build. ``.ci/run`` passed in a third clean clone of 02d55ce (run 071), in
+12 min 4 s beside the other runs.
+
+.. code-block:: text
+
+   run 069  SIGNOFF PASS baeza_bms: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   run 070  SIGNOFF PASS baeza_bms_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   run 072  SIGNOFF PASS baeza_bms: 30 passed; not applicable: antenna, rebuilt, levels, faults

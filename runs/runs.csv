@@ -71,3 +71,7 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 064,2026-12-20,24d9706,sign-off (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"make signoff --record in a clean clone: SIGNOFF PASS (29 passed), release 1.2's DEF byte for byte, views within 0.5 ps of 1.1, 21 min 50 s beside another run"
 068,2026-12-20,24d9706,ECO variant sign-off (grade),20.3,0,n/a,7.9,n/a,0,4438.8,29838,"make eco-test GRADE=fast: 0 cells added or moved, 7 nets rerouted, frozen 4 of 4, SIGNOFF PARTIAL with 22 checks passed, 16 min 18 s"
 065,2026-12-20,6a18734,sign-off (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"make signoff GRADE=fast --record in a clean clone, third attempt: SIGNOFF PASS (29 passed), run 063's DEF by the release digest, 41.70 mW, 17 min 2 s; grt-check fails (3 edges), the listed miss"
+069,2026-12-20,02d55ce,sign-off (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"make signoff in a clean clone of release 1.3: SIGNOFF PASS (30 passed, record included), release 1.2's DEF by the digest with wiring, 19 min 17 s"
+070,2026-12-20,02d55ce,sign-off --release (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"signoff --release on run 065's build: SIGNOFF PASS (30 passed), nothing open, 11 min 43 s"
+071,2026-12-20,02d55ce,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run in a clean clone with an empty HOME: passed in 12 min 4 s beside two sign-off runs, the grade's synthesis, proof, placement and early checks included"
+072,2026-12-20,02d55ce,sign-off --release (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"signoff --release on run 069's build: SIGNOFF PASS (30 passed), nothing open, 9 min 1 s"

@@ -16,16 +16,18 @@ cache port registers in a band along the south edge. The spare groups are
 drawn in the integration notes, section 10. The 1.20 GHz grade's layout
 (run 063) is [doc/images/layout_fast.png](doc/images/layout_fast.png).*
 
-**Status: Release 1.3**, commit RELEASE_COMMIT, which names the release
-(the repository carries no tags). Runs RUN_BASE_SO and RUN_FAST_SO were
-`make signoff` in clean clones of that commit with an empty `HOME`, one for
-each grade: each rebuilt its block to GDS and the hand-off views, ran the
-project's own checks and the whole sign-off, and passed (SIGNOFF PASS).
-Runs RUN_BASE_REL and RUN_FAST_REL applied sign-off's release bars to those
-builds, with nothing open, and passed. `.ci/run` passed in another clean
-clone (run RUN_CI). Release 1.2 is commit 2177107, release 1.1 is commit
-b552e79 and release 1.0 is commit 72dbc56; each still builds from its
-commit.
+**Status: Release 1.3**, commit 02d55ce, which names the release (the
+repository carries no tags). Run 069 was `make signoff` of the 1.06 GHz
+part in a clean clone of that commit with an empty `HOME`, and run 065 was
+`make signoff GRADE=fast` of the 1.20 GHz grade in a clean clone of commit
+6a18734, whose build inputs are those of 02d55ce (the later commit adds
+records, documents and the picture target). Each rebuilt its block to GDS
+and the hand-off views, ran the project's own checks and the whole
+sign-off, and passed (SIGNOFF PASS, 29 checks). Runs 072 and 070 applied
+sign-off's release bars at commit 02d55ce to those builds, with nothing
+open, and passed. `.ci/run` passed in another clean clone of 02d55ce (run
+071). Release 1.2 is commit 2177107, release 1.1 is commit b552e79 and
+release 1.0 is commit 72dbc56; each still builds from its commit.
 
 `make` builds the 1.06 GHz part and `make GRADE=fast` the 1.20 GHz grade,
 each in its own build folder and against its own sign-off configuration
@@ -41,7 +43,7 @@ Release 1.3 adds the 1.20 GHz grade:
 - Closed by synthesis at the grade's clock and the flow's own repairs with
   RVT and LVT cells; no SLVT cell was needed. Release 1.2's layout at 833
   ps missed by 79.2 ps on 294 endpoints (run 061); the grade's own layout
-  meets with +19.3 ps (run RUN_FAST_SO).
+  meets with +19.3 ps (run 065).
 - One functional SDC for both grades, with the period as a variable; the
   grade's design file is generated from `design.json`.
 - The grade's flow times the free scan enable from the clock edge, goes on
@@ -76,7 +78,7 @@ column gives only the result.
 | Latency, 8x8 resident | at most 22 cycles | 19 cycles | | 19 cycles | 064, 065 (bench) |
 | Interval, 8x8 and 16x16 streams | at most 8 and 32 cycles | 8.00 and 32.00 | | 8.00 and 32.00 | 064, 065 (bench) |
 | Placed cells | about 29,000, at most 58,000 | 28,015 | at most 58,000 | 29,838 | 064, 063 |
-| Cell area, utilization after routing | | 4,339.8 um2, 53.2% | | 4,438.8 um2, 53.2% | 064, 065 |
+| Cell area, utilization after routing | | 4,339.8 um2, 53.2% | | 4,438.8 um2, 53.5% | 064, 065 |
 | SLVT share of all cells | at most 25% | 0% | at most 25% | 0% | 064, 063 |
 | Outline and pins | release 1.1's | 0 changes (frozen check) | | 0 changes | 064, 065 |
 | Signal layers | M1 to M7 | M2 to M7 | | M2 to M7 | 064, 065 |
