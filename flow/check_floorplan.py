@@ -12,6 +12,7 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+# The 1.06 GHz part's limits, unless the flow settings name the part's own
 LIMITS = ROOT / "signoff" / "baeza_bms.limits.toml"
 SRAM_NAME = re.compile(r"(ref|tgt)_buffer.*half([01])_(even|odd)")
 
@@ -178,7 +179,8 @@ def on_grid(value, origin, step):
 
 def check(args):
     settings = read_settings(args.vars)
-    limits = tomllib.loads(LIMITS.read_text())
+    limits_path = Path(settings["OUTLINE_LIMITS"]) if settings.get("OUTLINE_LIMITS") else LIMITS
+    limits = tomllib.loads(limits_path.read_text())
     lefs = [setting(settings, "TECH_LEF")] + setting(settings, "SC_LEF").split() \
         + setting(settings, "ADDITIONAL_LEFS").split()
     layers, directions, masters, sites = read_lefs(lefs)
@@ -203,6 +205,10 @@ def check(args):
     report(aspect_goal["min"] <= aspect <= aspect_goal["max"], "outline",
            f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.4f} "
            f"(limits {aspect_goal['min']} to {aspect_goal['max']})")
+    area_goal = next((goal for goal in limits["goal"] if goal["figure"] == "compact_die_area"), None)
+    if area_goal is not None:
+        report(die_width * die_height <= area_goal["max"], "die area",
+               f"{die_width * die_height:.1f} um2 (at most {area_goal['max']})")
     if not design["rows"]:
         raise Failure("the DEF has no rows")
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),

@@ -53,6 +53,9 @@ export OUTLINE_MARGIN       = 2.16
 export DIE_AREA            ?= 0 0 208.170 160.110
 export CORE_AREA           ?= 2.160 2.160 206.010 157.950
 
+# The locked limits that the floorplan check judges the outline by
+export OUTLINE_LIMITS      ?= $(PROJECT_ROOT)/signoff/baeza_bms.limits.toml
+
 # Taps, repair and the clock tree add about ten points; a missed clock adds
 # more, which the floorplan check then reports.
 export UTILIZATION_MAX      = 0.65
@@ -100,6 +103,11 @@ export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/slice_place.tcl
 export SLICE_READ_GAP        = 0.54
 export SLICE_ROTATE_GAP      = 0.54
 export SLICE_ROTATE_SPAN     = 1.5
+
+# Write registers are left to the placer here; the compact part places them
+# in their own channel (flow/parts/compact.mk), with this gap beside each
+export WRITE_REGISTER_PLACE ?= 0
+export SLICE_WRITE_GAP       = 0.54
 
 # The texel cache port's registers are held in a band along the south
 # edge, 2 um inside the 20 um that the port check allows.
@@ -208,4 +216,13 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_corners.tcl
 # The 1.20 GHz grade's own settings, over the ones above
 ifneq ($(GRADE),)
 include $(FLOW_SCRIPTS)/grades/$(GRADE).mk
+endif
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# The compact part's outline and placement settings, over the ones above
+ifneq ($(PART),)
+include $(FLOW_SCRIPTS)/parts/$(PART).mk
 endif

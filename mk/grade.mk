@@ -1,13 +1,29 @@
 # ============================================================================
 # grade.mk
-# Speed grades: clocks, build folders and sign-off files
+# Parts: speed grades and outlines, with their clocks, build folders and
+# sign-off files
 # ============================================================================
 
-# Without GRADE the 1.06 GHz part is built, with GRADE=fast the 1.20 GHz
-# grade. Both come from the same RTL, outline and pins.
+# Without GRADE or PART the 1.06 GHz part is built. GRADE=fast builds the
+# 1.20 GHz grade, in the same outline and pins; PART=compact builds the
+# compact part, at 1.06 GHz in a smaller outline. All three come from the
+# same RTL.
 GRADE ?=
+PART  ?=
 
-ifeq ($(GRADE),)
+ifneq ($(and $(GRADE),$(PART)),)
+$(error GRADE and PART name different parts: give one of them, not both)
+endif
+
+ifneq ($(PART),)
+ifeq ($(PART),compact)
+GRADE_NAME      := baeza_bms_compact
+GRADE_PERIOD_PS := 943
+GRADE_DIGEST    := signoff/frozen/baeza_bms_compact_1.4.digest
+else
+$(error PART is empty for the 1.06 GHz part or compact for the compact part, not '$(PART)')
+endif
+else ifeq ($(GRADE),)
 GRADE_NAME      := baeza_bms
 GRADE_PERIOD_PS := 943
 GRADE_DIGEST    := signoff/frozen/baeza_bms_1.2.digest
@@ -19,15 +35,19 @@ else
 $(error GRADE is empty for the 1.06 GHz part or fast for the 1.20 GHz grade, not '$(GRADE)')
 endif
 
+# The part's short name: empty for the 1.06 GHz part, else fast or compact
+VARIANT := $(GRADE)$(PART)
+
 GRADE_BUILD   := build/$(GRADE_NAME)
 GRADE_CONFIG  := signoff/$(GRADE_NAME).toml
-GRADE_SIGNOFF := build/signoff$(if $(GRADE),/$(GRADE))
+GRADE_SIGNOFF := build/signoff$(if $(VARIANT),/$(VARIANT))
 GRADE_DESIGN  := $(if $(GRADE),designs/$(GRADE_NAME).json,design.json)
 
 # The functional SDC takes the period from here
 export CLK_PERIOD_PS := $(GRADE_PERIOD_PS)
 
-# Design files of the grades, written from design.json
+# Design files of the grades, written from design.json. The compact part
+# has the 1.06 GHz part's clocks and takes design.json itself.
 GRADE_FILES := designs/baeza_bms_fast.json:0.833
 
 .PHONY: grade-design grade-check

@@ -40,7 +40,7 @@ views: $(VIEWS_FINAL) slice-report
 	  baeza_bms_ss.spef baeza_bms_ff.spef func.sdc shift.sdc baeza_bms_views.sdc \
 	  slice_place.tcl port_band.tcl slice_sites.tsv slice_report.txt
 	$(MAKE) --no-print-directory views-check
-	$(if $(GRADE),,$(MAKE) --no-print-directory views-compare)
+	$(if $(VARIANT),,$(MAKE) --no-print-directory views-compare)
 
 # ============================================================================
 # Read-back
@@ -134,7 +134,7 @@ views-selftest:
 	  --netlist $(VIEWS_DIR)/baeza_bms.v --module $(TOP) --config $(GRADE_CONFIG) --sram fakeram7_64x256 \
 	  --kit-libraries $(FLOW_HOME)/platforms/asap7/lib > $(VIEWS_SELFTEST)/budget.txt
 	grep -qE '^FAIL ss: .* misses its budget by [0-9.]+ ps at cmd_valid$$' $(VIEWS_SELFTEST)/budget.txt
-	$(if $(GRADE),,$(MAKE) --no-print-directory views-compare-selftest)
+	$(if $(VARIANT),,$(MAKE) --no-print-directory views-compare-selftest)
 	@echo "views-selftest: the pin, arc, budget and port timing read-back failed on each broken view"
 
 # The comparison with release 1.1's port table, which holds the 1.06 GHz

@@ -1,0 +1,54 @@
+# ============================================================================
+# compact.mk
+# Flow settings of the compact part
+# ============================================================================
+
+# The 1.06 GHz part's netlist, clocks, columns, pins and flow in a lower
+# outline of the same width, with wider channels and the changes below for
+# the routing room at the SRAM pin faces
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# 458 rows of core under the released width: 26,641.6 um2 of die at an
+# aspect of 1.627, against at most 26,664 um2 and 1.3 to 1.7
+export DIE_AREA         = 0 0 208.170 127.980
+export CORE_AREA        = 2.160 2.160 206.010 125.820
+export OUTLINE_LIMITS   = $(PROJECT_ROOT)/signoff/baeza_bms_compact.limits.toml
+
+# The SRAMs take 49.4% of the core, so the cells start at 62.8% and the
+# tree and repairs take the utilization near 67%
+export UTILIZATION_MAX  = 0.75
+
+# ============================================================================
+# Columns
+# ============================================================================
+
+# The middle column keeps its least width and the channels take the rest,
+# 26.4 um each, since their read bands are the fullest places of the die
+export CHANNEL_WIDTH_MIN = 26.4
+export MIDDLE_WIDTH_MIN  = 18.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Over the SRAM pin bands the M6 pairs stand only in the gaps between them
+export PDN_M6_PIN_GAPS = 1
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Each footprint's write registers stand in its own channel beside the
+# wd_in pins that they drive
+export WRITE_REGISTER_PLACE = 1
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# The route may go on with a few gcell edges over at the reference SRAMs'
+# inner face; make grt-check reports them
+export GRT_OVERFLOW_LIMIT = 40
