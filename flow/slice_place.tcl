@@ -51,14 +51,15 @@ proc slice_place::match {pattern {width 0}} {
   return $found
 }
 
-# Pin centre of rd_out[bit], averaged over the given SRAMs.
-proc slice_place::pin_xy {srams bit} {
+# Pin centre of rd_out[bit], or of another bus's bit, averaged over the
+# given SRAMs.
+proc slice_place::pin_xy {srams bit {bus rd_out}} {
   set sum_x 0.0
   set sum_y 0.0
   foreach sram $srams {
-    set iterm [$sram findITerm "rd_out\[$bit\]"]
+    set iterm [$sram findITerm "$bus\[$bit\]"]
     if {$iterm eq "NULL"} {
-      error "slice_place: [$sram getName] has no rd_out\[$bit\]"
+      error "slice_place: [$sram getName] has no $bus\[$bit\]"
     }
     set box [$iterm getBBox]
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
@@ -546,6 +547,40 @@ foreach channel [lsort -integer [dict keys $channels]] {
   }
   if {$lo < $middle_lo || $hi > $middle_hi} {
     error "slice_place: $slice leaves the middle column"
+  }
+}
+
+# ============================================================================
+# Write registers
+# ============================================================================
+
+# With WRITE_REGISTER_PLACE set (the compact part), each bank's write
+# registers stand in bit order in their own footprint's channel, between
+# the two halves' faces and at the height of the wd_in pins that they
+# drive, so that no write net crosses to the other footprint. Without it
+# the placer places them, as in the released parts.
+if {[info exists ::env(WRITE_REGISTER_PLACE)] && $::env(WRITE_REGISTER_PLACE)} {
+  set write_gap $::env(SLICE_WRITE_GAP)
+  foreach {footprint prefix} $footprints {
+    set data [dict get $geometry $footprint]
+    set channel [dict get $data channel]
+    foreach {bank_index bank} {0 even 1 odd} {
+      set slice "${footprint}_write_$bank"
+      set found [slice_place::match "^${prefix}\[./\]g_write\\\[${bank_index}\\\]\[./\]write_word\\\[(\[0-9\]+)\\\]"]
+      slice_place::report_match $slice $found
+      if {[dict size $found] != 256} {
+        error "slice_place: $slice has [dict size $found] registers, not 256"
+      }
+      set bits {}
+      dict for {index inst} $found {
+        lassign [slice_place::pin_xy [dict get $data $bank] $index wd_in] pin_x pin_y
+        lappend bits [list $index $inst $channel $pin_y]
+      }
+      set low_y [lindex [slice_place::pin_xy [dict get $data $bank] 0 wd_in] 1]
+      set high_y [lindex [slice_place::pin_xy [dict get $data $bank] 255 wd_in] 1]
+      set column_dir [expr {$high_y > $low_y ? 1 : -1}]
+      slice_place::place_column $slice $bits $channel 0 $column_dir sites $write_gap
+    }
   }
 }
 
