@@ -172,7 +172,7 @@ release-digest:
 	$(if $(wildcard $(GRADE_DIGEST)),python3 scripts/layout_digest.py check $(FLOW_RESULTS)/6_final.def $(GRADE_DIGEST),@echo "release-digest: $(GRADE_DIGEST) not written yet")
 
 clean:
-	rm -rf build/$(TOP) build/$(TOP)_fast build/model build/reset_x build/signoff
+	rm -rf build/$(TOP) build/$(TOP)_fast build/$(TOP)_compact build/model build/reset_x build/signoff
 
 # ============================================================================
 # Layout picture for the README
@@ -183,7 +183,7 @@ PICTURE_FROM ?= $(firstword $(wildcard $(FLOW_REPORTS)/final.png) $(FLOW_REPORTS
 
 .PHONY: picture
 picture:
-	convert $(PICTURE_FROM) -resize 640x -colors 32 -strip doc/images/layout$(if $(GRADE),_$(GRADE)).png
+	convert $(PICTURE_FROM) -resize 640x -colors 32 -strip doc/images/layout$(if $(VARIANT),_$(VARIANT)).png
 
 # ============================================================================
 # Self-test of the own checks
@@ -229,6 +229,12 @@ check-selftest:
 	grep -q '^layout_digest: FAIL .* but not its wiring' $(SELFTEST)/digest_wire.txt
 	! python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def --max-cells 1000 > $(SELFTEST)/cells.txt
 	grep -q '^FAIL .* over the limit of 1000' $(SELFTEST)/cells.txt
+	python3 scripts/write_registers.py --vars $(FLOW_VARS).sh --report-only \
+	  --report $(SELFTEST)/write_good.txt $(FLOW_RESULTS)/6_final.def > /dev/null
+	! python3 scripts/write_registers.py --vars $(FLOW_VARS).sh \
+	  --max-outside $$(awk '$$1 == "tgt" && NF == 4 { print $$3 }' $(SELFTEST)/write_good.txt) \
+	  --report $(SELFTEST)/write.txt $(SELFTEST)/bad_write.def > /dev/null
+	grep -q '^FAIL  tgt: [0-9]* write registers outside their channel' $(SELFTEST)/write.txt
 	mkdir -p $(SELFTEST)/grt
 	echo "gcell edges over capacity: 3" > $(SELFTEST)/grt/grt_overflow.txt
 	! $(MAKE) --no-print-directory grt-check FLOW_REPORTS=$(abspath $(SELFTEST)/grt) > $(SELFTEST)/grt.txt 2>&1

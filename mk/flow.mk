@@ -31,6 +31,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_SDC=$(abspath $(FLOW_SDC)) \
   NUM_CORES=$(FLOW_THREADS) \
   GRADE=$(GRADE) \
+  PART=$(PART) \
   OPENROAD_EXE=$(PNR_EXE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v \
   -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -64,7 +65,7 @@ define flow_outputs
 	  --report $(FLOW_REPORTS)/$(2)_check.txt $(FLOW_RESULTS)/$(1).def
 endef
 
-.PHONY: floorplan place cts grt congestion-map route final flow-ci flow-clean
+.PHONY: floorplan place cts grt flow-vars grt-report congestion-map route final flow-ci flow-clean
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_ORFS) floorplan vars
@@ -84,6 +85,34 @@ cts: $(FLOW_RESULTS)/1_2_yosys.v
 # Global routing alone, to judge a change before detailed routing
 grt: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_ORFS) grt vars
+
+# The flow's settings as shell and Tcl files, for the reports below
+flow-vars:
+	$(FLOW_ORFS) vars
+
+# A floorplan judged at global route: setup at placement with ideal clocks,
+# gcell edges over at the plan's reserve, read-band use and the write
+# registers. Runs after make grt, or on a grt that stopped on overflow.
+GRT_PLAN_RESERVE ?= 0.10
+
+grt-report: flow-vars
+	FLOW_ODB=$(FLOW_RESULTS)/4_cts.odb FLOW_DEF=$(FLOW_RESULTS)/4_cts.def \
+	  $(PNR_EXE) -no_init -exit flow/write_def.tcl > $(FLOW_REPORTS)/grt_report.log 2>&1
+	FLOW_VARS=$(FLOW_VARS).tcl FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_SDC=$(abspath $(FLOW_SDC)) \
+	  FLOW_REPORT=$(FLOW_REPORTS)/placed_timing.txt \
+	  $(PNR_EXE) -no_init -exit flow/placed_timing.tcl >> $(FLOW_REPORTS)/grt_report.log 2>&1
+	FLOW_VARS=$(FLOW_VARS).tcl FLOW_ODB=$(FLOW_RESULTS)/4_cts.odb GRT_RESERVE=$(GRT_PLAN_RESERVE) \
+	  FLOW_REPORT=$(FLOW_REPORTS)/grt_reserve.txt \
+	  $(PNR_EXE) -no_init -exit flow/grt_reserve.tcl >> $(FLOW_REPORTS)/grt_report.log 2>&1
+	FLOW_VARS=$(FLOW_VARS).tcl FLOW_DEF=$(FLOW_RESULTS)/4_cts.def FLOW_REPORT=$(FLOW_REPORTS)/read_band_cts.txt \
+	  $(FLOW_VIEWER) -no_init -no_splash -exit flow/read_band_report.tcl >> $(FLOW_REPORTS)/grt_report.log 2>&1
+	python3 scripts/write_registers.py --vars $(FLOW_VARS).sh --report-only \
+	  --report $(FLOW_REPORTS)/write_registers_cts.txt $(FLOW_RESULTS)/4_cts.def > /dev/null
+	@grep -m 1 '^DIEAREA' $(FLOW_RESULTS)/4_cts.def
+	@cat $(FLOW_REPORTS)/grt_overflow.txt $(FLOW_REPORTS)/grt_reserve.txt $(FLOW_REPORTS)/placed_timing.txt
+	@grep -h "Total wirelength" $(FLOW_WORK)/logs/5_1_grt.log | tail -n 1
+	@cat $(FLOW_REPORTS)/read_band_cts.txt
+	@grep -E "^(ref|tgt|write_registers)" $(FLOW_REPORTS)/write_registers_cts.txt
 
 # Track use of the global route, with the edges that overflow
 congestion-map:
@@ -111,10 +140,10 @@ final: $(FLOW_RESULTS)/1_2_yosys.v
 # ============================================================================
 
 .PHONY: grt-check route-checks slice-report scan-shift vt-share utilization clock-report read-band reset-reach port-registers \
-  spare-check spare-report spare-map
+  spare-check spare-report spare-map write-registers
 
 route-checks: slice-report scan-shift vt-share utilization clock-report read-band reset-reach port-registers \
-  spare-check spare-report
+  spare-check spare-report write-registers
 
 # Global route at the flow's reserves: no gcell edge over capacity
 grt-check:
@@ -124,6 +153,17 @@ grt-check:
 	else \
 	  echo "grt-check: FAIL $$(cat $(FLOW_REPORTS)/grt_overflow.txt)"; exit 1; \
 	fi
+
+# Write registers of each footprint buffer outside its own channel, and
+# the longest write net. The part that places them by script allows none
+# outside; the released parts, whose placer places them, are reported only.
+WRITE_REGISTER_LIMIT = $(if $(filter compact,$(PART)),--max-outside 0,--report-only)
+
+write-registers:
+	python3 scripts/write_registers.py --vars $(FLOW_VARS).sh $(WRITE_REGISTER_LIMIT) \
+	  --report $(FLOW_REPORTS)/write_registers.txt $(FLOW_RESULTS)/6_final.def > /dev/null \
+	  || { cat $(FLOW_REPORTS)/write_registers.txt; exit 1; }
+	grep -E "^(ref|tgt|write_registers)" $(FLOW_REPORTS)/write_registers.txt
 
 # Registers of the texel cache port, by distance from the south edge
 PORT_REGISTER_REACH ?= 20.0
@@ -212,7 +252,7 @@ FLOW_STAMP := $(FLOW_WORK).inputs
 
 # The ECO stage runs on a finished build and is no input of it
 $(FLOW_STAMP): FORCE | $(FLOW_NETLIST)
-	@python3 scripts/stamp.py $@ $(FLOW_NETLIST) $(FLOW_SDC) $(sort $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl flow/*.py flow/*.mk))) tools/tools.mk tools/routed_repair.tcl tools/repair_settings.tcl $(if $(GRADE),flow/grades/$(GRADE).mk) =$(CLK_PERIOD_PS)
+	@python3 scripts/stamp.py $@ $(FLOW_NETLIST) $(FLOW_SDC) $(sort $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl flow/*.py flow/*.mk))) tools/tools.mk tools/routed_repair.tcl tools/repair_settings.tcl $(if $(GRADE),flow/grades/$(GRADE).mk) $(if $(PART),flow/parts/$(PART).mk) =$(CLK_PERIOD_PS)
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMP)
 	@test -n "$(PNR_EXE)" || { echo "No place-and-route binary: PNR_EXE is empty"; exit 1; }
