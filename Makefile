@@ -143,13 +143,16 @@ ci: model reset-x formal checks grade-check
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early
 	$(MAKE) ci-grade GRADE=fast
+	$(MAKE) ci-grade PART=compact
 
-# The other grade's netlist, its proof and its layout through global
-# placement, with sign-off's design and early checks of its configuration
+# The other parts' layouts through global placement, with sign-off's design
+# and early checks of their configurations, and the grade's netlist proof.
+# The compact part's synthesis has the 1.06 GHz part's inputs, and its
+# netlist must equal that part's, which is proved above.
 .PHONY: ci-grade
 ci-grade:
 	$(MAKE) flow-ci
-	$(MAKE) equiv
+	$(if $(PART),cmp build/$(TOP)/synth/$(TOP).v $(GRADE_BUILD)/synth/$(TOP).v,$(MAKE) equiv)
 	$(SIGNOFF) --only lock,design --out $(GRADE_SIGNOFF)/ci
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(GRADE_SIGNOFF)/early
 
@@ -161,7 +164,7 @@ signoff:
 	rm -rf $(GRADE_BUILD)
 	$(MAKE) final views
 	$(MAKE) release-digest
-	$(if $(GRADE),-)$(MAKE) grt-check
+	$(if $(VARIANT),-)$(MAKE) grt-check
 	$(MAKE) route-checks check-selftest reset-x model
 	$(SIGNOFF) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF)/full
 
