@@ -35,11 +35,14 @@ set sram_width [expr { double([$master getWidth]) / $dbu }]
 set sram_height [expr { double([$master getHeight]) / $dbu }]
 
 # Column widths. What the four SRAM columns leave is shared between the two
-# channels and the middle column in proportion to their least widths.
+# channels and the middle column in proportion to their least widths, or
+# to the shares that a part gives.
 set channel_min $::env(CHANNEL_WIDTH_MIN)
 set middle_min $::env(MIDDLE_WIDTH_MIN)
+set channel_share [expr { [info exists ::env(CHANNEL_WIDTH_SHARE)] ? $::env(CHANNEL_WIDTH_SHARE) : $channel_min }]
+set middle_share [expr { [info exists ::env(MIDDLE_WIDTH_SHARE)] ? $::env(MIDDLE_WIDTH_SHARE) : $middle_min }]
 set spare [expr { $core_right - $core_left - 4.0 * $sram_width }]
-set channel [expr { floor($spare * $channel_min / (2.0 * $channel_min + $middle_min) / $site_width) \
+set channel [expr { floor($spare * $channel_share / (2.0 * $channel_share + $middle_share) / $site_width) \
   * $site_width }]
 set middle [expr { $spare - 2.0 * $channel }]
 puts [format "SRAM columns: core width %.3f um, channels %.3f um, middle %.3f um" \

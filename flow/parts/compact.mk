@@ -25,10 +25,11 @@ export UTILIZATION_MAX  = 0.75
 # Columns
 # ============================================================================
 
-# The middle column keeps its least width and the channels take the rest,
-# 26.4 um each, since their read bands are the fullest places of the die
-export CHANNEL_WIDTH_MIN = 26.4
-export MIDDLE_WIDTH_MIN  = 18.0
+# The middle column keeps about its least width (18 um) and the channels
+# take the rest, about 26.4 um each, since their read bands are the
+# fullest places of the die. The least widths stay those of the plan.
+export CHANNEL_WIDTH_SHARE = 26.4
+export MIDDLE_WIDTH_SHARE  = 18.0
 
 # ============================================================================
 # Power grid
