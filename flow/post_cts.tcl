@@ -205,17 +205,30 @@ foreach gate [$block getInsts] {
   set clock [get_property [lindex [get_property [get_pins [$gate getName]/CLK] clocks] 0] name]
   set target [mean_flop_latency $clock]
   set pins [lmap sink $sinks { get_pins [$sink getName]/CLK }]
+  set inserted ""
   for { set cells 0 } { $cells <= $::env(CLOCK_BALANCE_MAX_CELLS) } { incr cells } {
     set latency [expr { [tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins] }]
     if { $latency >= $target } {
+      # A part may keep the latency nearest the mean instead (PORT_GATE_AIM
+      # nearest), where a whole delay cell overshoots it by more than the
+      # branch was ahead, which would add to the flip-flops' skew
+      if { [info exists ::env(PORT_GATE_AIM)] && $::env(PORT_GATE_AIM) eq "nearest" && $inserted ne "" \
+          && $latency - $target > $target - $ahead } {
+        remove_buffers $inserted
+        estimate_parasitics -placement
+        incr cells -1
+        incr gate_delays -1
+        set latency $ahead
+      }
       break
     }
     if { $cells == $::env(CLOCK_BALANCE_MAX_CELLS) } {
       error [format "post_cts: %s is still %.1f ps ahead after %d delay cells" [$gate getName] \
         [expr { $target - $latency }] $cells]
     }
-    insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $::env(CLOCK_DELAY_CELL) \
-      -buffer_name gate_delay -net_name gate_delay
+    set ahead $latency
+    set inserted [insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $::env(CLOCK_DELAY_CELL) \
+      -buffer_name gate_delay -net_name gate_delay]
     estimate_parasitics -placement
     incr gate_delays
   }

@@ -60,6 +60,23 @@ set aclk_latency [routed_mean_latency aclk]
 puts [format "routed_clock_balance: mean latency clk %.1f ps, aclk %.1f ps, %d delay cells on aclk" \
   $clk_latency $aclk_latency [llength $chain]]
 
+# A part may trim a late aclk finely first (CLOCK_BALANCE_FINE): chain
+# cells take the smaller CLOCK_BALANCE_FAST_CELL, about 8 ps faster each,
+# one at a time from the port on, where taking out a whole cell of about
+# 37 ps would leave aclk as far ahead as it was late
+if { [info exists ::env(CLOCK_BALANCE_FINE)] && $::env(CLOCK_BALANCE_FINE) } {
+  foreach entry $chain {
+    if { $aclk_latency - $clk_latency <= $::env(CLOCK_BALANCE_TOLERANCE) } {
+      break
+    }
+    balance_swap [lindex $entry 1] $::env(CLOCK_BALANCE_FAST_CELL)
+    set clk_latency [routed_mean_latency clk]
+    set aclk_latency [routed_mean_latency aclk]
+    puts [format "routed_clock_balance: %s as %s leaves aclk %+.1f ps from clk" [lindex $entry 1] \
+      $::env(CLOCK_BALANCE_FAST_CELL) [expr { $aclk_latency - $clk_latency }]]
+  }
+}
+
 # Each cell's share of the chain's delay, from the arrivals at its ends
 set removed 0
 if { [llength $chain] > 0 && $aclk_latency - $clk_latency > $::env(CLOCK_BALANCE_TOLERANCE) } {

@@ -516,6 +516,27 @@ set found [slice_place::match $accumulator_pattern $accumulator_width]
 slice_place::report_match accumulators $found
 set band_centre [expr {([dict get $ref_geometry band_lo] + [dict get $ref_geometry band_hi] \
   + [dict get $tgt_geometry band_lo] + [dict get $tgt_geometry band_hi]) / 4.0}]
+
+# A part may centre the accumulators between the columns' bottom and their
+# lowest wd_in pins instead (ACCUMULATOR_BELOW_PINS). The result stage takes
+# their 128 sums across the reference half-1 SRAMs, and there the face has
+# no pin to escape on M6 beside them.
+if {[info exists ::env(ACCUMULATOR_BELOW_PINS)] && $::env(ACCUMULATOR_BELOW_PINS)} {
+  set columns_bottom 1e9
+  set lowest_pin 1e9
+  foreach footprint {ref tgt} {
+    foreach sram [concat [dict get $geometry $footprint even] [dict get $geometry $footprint odd]] {
+      set columns_bottom [expr {min($columns_bottom, [slice_place::um [[$sram getBBox] yMin]])}]
+      foreach bit {0 255} {
+        set lowest_pin [expr {min($lowest_pin, [lindex [slice_place::pin_xy [list $sram] $bit wd_in] 1])}]
+      }
+    }
+  }
+  set band_centre [expr {($columns_bottom + $lowest_pin) / 2.0}]
+  puts [format "slice_place: accumulators centred at y %.2f um, between the columns' bottom and their lowest wd_in pin" \
+    $band_centre]
+}
+
 set channels {}
 dict for {index inst} $found {
   dict lappend channels [expr {$index / $accumulator_width}] [list [expr {$index % $accumulator_width}] $inst]

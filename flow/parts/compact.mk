@@ -46,6 +46,22 @@ export PDN_M6_PIN_GAPS = 1
 # wd_in pins that they drive
 export WRITE_REGISTER_PLACE = 1
 
+# The accumulators stand below the SRAMs' pin bands in the middle column, so
+# that the result stage's 128 sums cross the reference half-1 SRAMs away
+# from the read pins' escapes
+export ACCUMULATOR_BELOW_PINS = 1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The tree is about 25 ps shallower than the 1.06 GHz part's, and a whole
+# delay cell (about 40 ps) before a port register's gate or on aclk
+# overshoots the mean latency that it aims at: the gates keep the latency
+# nearest the mean, and a late aclk is trimmed by faster chain cells
+export PORT_GATE_AIM       = nearest
+export CLOCK_BALANCE_FINE  = 1
+
 # ============================================================================
 # Global routing
 # ============================================================================
