@@ -919,3 +919,230 @@ part's, from sign-off (runs 064 and 065) and the own checks (run 063).
    * - Wire length
      - 419,335 um
      - 426,554 um
+
+10 The compact part
+===================
+
+The compact part is the same block in a smaller outline. The SoC carries
+four of these blocks, one per texture unit, and the 1.06 GHz part's die of
+33,330 um\ :sup:`2` holds only 12,449 um\ :sup:`2` of SRAM and about 4,340
+um\ :sup:`2` of standard cells. Most of the rest is whitespace in the north
+and south bands and away from the read bands. The compact part keeps the
+RTL, function, clocks, port budgets, pins and their edges, and is built as
+a third part from the same checkout. The 1.06 GHz part and the 1.20 GHz
+grade stay as released.
+
+10.1 Specification
+------------------
+
+The compact part's targets are listed below. Everything not listed is as
+for the 1.06 GHz part in section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Outline
+     - rectangle with the long edge south, die area at most 26,664
+       um\ :sup:`2` (80% of 33,330 um\ :sup:`2`), aspect (width over
+       height) between 1.3 and 1.7
+   * - Pins
+     - the 1.06 GHz part's names, edges, order along each edge and layers:
+       ``fill_*`` south, ``cmd_*``, ``res_*`` and scan west, ``s_axi_*``,
+       ``irq``, clocks and resets north
+   * - Clocks
+     - ``clk`` 943 ps, ``aclk`` 1,886 ps divided by two and in phase, scan
+       shift at 5.0 ns, uncertainty 28 ps setup and 8 ps hold
+   * - Corners
+     - setup at SS (0.63 V, 100 C) with 5% on-chip variation, hold at SS
+       and FF
+   * - Port budgets
+     - 615 ps (``fill_*``), 425 ps (``cmd_*``, ``res_*``), 750 ps of
+       ``aclk`` (AXI4-Lite, ``irq``), from the 1.06 GHz part's SDC files
+       unchanged
+   * - Power
+     - at most 40.0 mW on the bench's workload at SS
+   * - Static IR drop
+     - at most 3% per rail, each SRAM counted at 2 mW
+   * - Layers
+     - signals on M1 to M7, M8 and M9 for power
+   * - Threshold voltage
+     - SLVT at most 25% of cells
+   * - Size
+     - at most 58,000 placed cells
+
+The own targets are the 1.06 GHz part's (section 9.1): slice registers
+within 2 um of their sites in bit order after routing, port registers at
+the south edge, own ``clk`` skew at most 60 ps and the two clocks' mean
+latencies within 10 ps, full scan with the spares named apart, reset reach,
+spare groups (``make spare-check``), global routing without overflow at the
+0.05 reserve with the figure at 0.10 reported too, DRC 0 and LVS. One is
+new: each footprint's 512 write registers stand in its own channel beside
+the ``wd_in`` pins that they drive, which ``make write-registers`` checks
+after routing with the longest write net of each buffer.
+
+10.2 Floorplan
+--------------
+
+The outline keeps the 1.06 GHz part's width and drops its height, so that
+the four SRAM columns, the channels and the middle column stand exactly as
+in that part and only the north and south bands shrink. The table gives the
+outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Die
+     - 208.170 x 127.980 um, 26,641.6 um\ :sup:`2` (79.93% of 33,330.2),
+       aspect 1.627
+   * - Core
+     - 203.850 x 123.660 um (458 rows) at a margin of 2.16 um
+   * - Starting utilization
+     - 62.8% of the core (3,379 um\ :sup:`2` of synthesized cells and
+       12,449 um\ :sup:`2` of SRAMs), against 49.8% in the 1.06 GHz part
+
+The columns are those of section 5.2. From west to east they are reference
+half 0, the reference channel, reference half 1, the middle column, target
+half 1, the target channel and target half 0. Each column is two SRAMs
+high, the even one above the odd one, which is flipped so that the read
+pins of both meet at mid-height. The half-0 columns face east and west
+into their channels and the half-1 columns face them back, so every pin
+face looks into a channel. The columns start 14.04 um above the core edge
+(the release's share of 0.40 of the spare height, rounded to the M4
+tracks) and end 15.95 um below the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Columns, west edges
+     - 2.160, 60.480, 114.372 and 172.746 um, y 16.200 to 109.872 um
+   * - Channels and middle column
+     - 25.070 and 25.124 um; 20.642 um
+   * - South and north bands
+     - 14.04 um and 15.95 um high
+   * - Read band
+     - y 50.688 to 75.384 um
+   * - Write pin bands
+     - y 31.2 to 43.5 um (odd SRAMs) and 82.6 to 94.9 um (even SRAMs)
+
+The units go where the data flow puts them:
+
+* Each channel holds its footprint's write registers, read registers, half
+  select, rotate network and rotate registers. The write registers (512 a
+  footprint) are placed in bit order at the channel's centre line, at the
+  height of the ``wd_in`` pins that they drive, and fixed before global
+  placement like the slice registers. Both footprints take the same fill
+  data, so without this the placer pulls about 300 of each footprint's
+  write registers toward the other footprint's, and their write nets cross
+  the die (in release 1.2, 300 and 312 outside their channels).
+* The middle column holds the difference lanes, adder trees and
+  accumulators, with the difference and accumulator columns of section 5.2.
+* The south band holds the 560 port registers within 17.8 um of the south
+  edge, where they also reach into the bottoms of the channels and the
+  middle column.
+* The north band holds the command queue, fill sequencer, counters and AXI
+  registers, with the command logic at the west by its pins.
+* The result stage is left to the placer, which puts it in the reference
+  channel between the accumulators and the ``res_*`` pins.
+
+The area of the die is accounted for in the table below. The cell figures
+are those at the clock tree stage of the kept candidate (section 10.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part of the die
+     - um\ :sup:`2`
+     - Holds
+   * - Margin ring (2.16 um)
+     - 1,433.5
+     - supply pins only
+   * - SRAMs and their stacking gaps
+     - 12,458.4
+     - eight ``fakeram7_64x256``
+   * - Channels (2 x 25.1 x 93.67 um)
+     - 4,701.8
+     - about 2,330 of cells, 70% of the read band
+   * - Middle column (20.64 x 93.67 um)
+     - 1,933.6
+     - about 1,030 of cells, 63% of the read band
+   * - South band (203.85 x 14.04 um)
+     - 2,862.1
+     - about 120 of cells and the port registers' lower rows
+   * - North band (203.85 x 15.95 um)
+     - 3,251.0
+     - about 1,060 of cells
+   * - Die
+     - 26,641.6
+     -
+
+The pins keep the 1.06 GHz part's order, edges and layers, spread evenly
+over the smaller edges by the same script. The table gives the pitches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Edge
+     - Pins
+     - Layer
+     - Pitch
+   * - South
+     - 557 (``fill_*``)
+     - M5
+     - 0.366 um over the core width
+   * - West
+     - 272 (``cmd_*``, scan, ``res_*``)
+     - M4
+     - 0.455 um over the core height (0.577 um in the 1.06 GHz part)
+   * - North
+     - 111 (AXI4-Lite, ``irq``, clocks and resets)
+     - M5
+     - clocks and resets within 4 um of the centre, the write channel
+       west of them and the read channel east
+
+The power grid is that of section 6 with one change. The M6 straps (0.288
+um in VDD and VSS pairs at 10.8 um) keep their pitch below and above the
+SRAM pin bands, but over the pin bands' height (y 30.9 to 95.2 um) a pair
+stands only in each of the two 7.2-um gaps between them. A strap takes
+about six of the nine M6 tracks of a 0.57-um gcell row, and over the inner
+SRAMs M6 is the only horizontal layer, so a strap row at a pin face left one
+to three tracks for the pins' escapes and the nets across the SRAM. M5,
+M7, M8 and M9 are as in section 6, and the SRAMs join the grid from their
+M4 bars to M5.
+
+The clock tree is that of section 7. The clock pins stand at the north
+centre, so the trunk to the columns is about 32 um shorter than in the
+1.06 GHz part, and the SRAM clock gates are hung on the register tree after
+it is built, as there.
+
+The routing room at the SRAM pin faces decides the floorplan. Every
+``rd_out`` and ``wd_in`` pin stands on its own M4 track (0.048 um) over 49
+um of each column's 94 um, so a 0.57-um gcell row at a face offers 11.9
+tracks for 11.9 pins, 11.3 at the 0.05 reserve, and the escapes lean on
+M6 for the rest. At the outer faces (reference half 0 and target half 0)
+that is all. At the inner faces M6 also carries every net across the SRAM
+to the middle column, above all the 256 rotate outputs of each footprint
+over the 37-um rotate span, about four a gcell row against eight M6 tracks.
+The inner faces are therefore the tightest places of the die, as in the
+1.06 GHz part (section 8.3), and the compact outline does not widen them:
+the channels and the middle column keep their widths, the M6 straps leave
+the pin bands, and the write registers leave the channels' crossings to
+their own footprint. What the outline takes away is the north band's room
+for detours, so the channels hold more of the control logic's wires.
+
+10.3 Candidates
+---------------
+
+Candidate floorplans were judged through global placement, the clock tree
+and global routing (runs 073 to 075). Section 10.5 gives the kept one's
+final figures.

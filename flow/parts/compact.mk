@@ -66,6 +66,7 @@ export CLOCK_BALANCE_FINE  = 1
 # Global routing
 # ============================================================================
 
-# The route may go on with a few gcell edges over at the reference SRAMs'
-# inner face; make grt-check reports them
+# The route may go on with gcell edges over at the reference channel's read
+# band and inner face, from a few to about 25 by the draw (run 073);
+# make grt-check reports them
 export GRT_OVERFLOW_LIMIT = 40
