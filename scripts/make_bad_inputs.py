@@ -238,7 +238,7 @@ def bad_write(def_text, inset_um=11.0):
     target_x, target_low, target_high = channel_side("tgt")
     reference_x, _, reference_high = channel_side("ref")
     pattern = re.compile(r"^(\s*-\s+u_tgt_buffer\.g_write\\\[\d\\\]\.write_word\\\[\d+\\\]\S*\s+\S+"
-                         r"[^;\n]*?\+\s+PLACED\s+\(\s*)(-?\d+)(\s+)(-?\d+)(\s*\))", re.M)
+                         r"[^;\n]*?\+\s+(?:PLACED|FIXED)\s+\(\s*)(-?\d+)(\s+)(-?\d+)(\s*\))", re.M)
     for match in pattern.finditer(def_text):
         x, y = int(match.group(2)), int(match.group(4))
         if target_x - 2 * inset <= x <= target_x - inset and target_low <= y <= target_high:
