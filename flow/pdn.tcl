@@ -20,11 +20,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 2.70  -offset 0.675 -spacing 1.23
-if { [info exists ::env(PDN_M6_PIN_GAPS)] && $::env(PDN_M6_PIN_GAPS) } {
-  source [file join [file dirname [info script]] pdn_m6_gaps.tcl]
-} else {
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.80 -offset 2.70  -spacing 5.112
-}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.80 -offset 2.70  -spacing 5.112
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.60 -offset 5.40  -spacing 10.256
 add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 21.60 -offset 5.40  -spacing 9.20
 add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 21.60 -offset 5.40  -spacing 9.20

@@ -3,9 +3,9 @@
 # Flow settings of the compact part
 # ============================================================================
 
-# The 1.06 GHz part's netlist, clocks, columns, pins and flow in a lower
-# outline of the same width, with wider channels and the changes below for
-# the routing room at the SRAM pin faces
+# The 1.06 GHz part's netlist, clocks, columns, pins, power grid and flow in
+# a lower outline of the same width, with wider channels and the changes
+# below
 
 # ============================================================================
 # Outline
@@ -30,13 +30,6 @@ export UTILIZATION_MAX  = 0.75
 # fullest places of the die. The least widths stay those of the plan.
 export CHANNEL_WIDTH_SHARE = 26.4
 export MIDDLE_WIDTH_SHARE  = 18.0
-
-# ============================================================================
-# Power grid
-# ============================================================================
-
-# Over the SRAM pin bands the M6 pairs stand only in the gaps between them
-export PDN_M6_PIN_GAPS = 1
 
 # ============================================================================
 # Placement
