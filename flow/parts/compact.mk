@@ -17,7 +17,7 @@ export DIE_AREA         = 0 0 208.170 127.980
 export CORE_AREA        = 2.160 2.160 206.010 125.820
 export OUTLINE_LIMITS   = $(PROJECT_ROOT)/signoff/baeza_bms_compact.limits.toml
 
-# The SRAMs take 49.4% of the core, so the cells start at 62.8% and the
+# The SRAMs take 49.4% of the core, so the cells start at 64.6% and the
 # tree and repairs take the utilization near 67%
 export UTILIZATION_MAX  = 0.75
 
