@@ -452,3 +452,90 @@ each finding with its outcome.
      - low
      - Fixed. ``make vt-share`` fails above 58,000 placed cells.
      - ``make check-selftest`` (a limit of 1,000 fails).
+
+6 Review of the compact part's plan
+===================================
+
+Plan section 10 (its specification and floorplan) was given with the
+requirements to one reviewer who had no part in it, after the first
+candidates of run 073 and before the part's sign-off. The reviewer read the
+plan, the locked limits and the flow scripts, and ran no flow. The table
+lists each finding with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Case
+     - Severity
+     - Outcome and fix
+     - Covered by
+   * - 41
+     - With each footprint's write registers fixed in its own channel, the
+       512 fill bits each span both channels, and the thin south band (about
+       470 M4 and M6 tracks, against 830 in the 1.06 GHz part) cannot carry
+       them under the inner SRAMs, so they cross those SRAMs on M6 (runs
+       045 and 052 saw the same).
+     - high
+     - Measured, not taken. A deeper south band (share 0.65, run 073n) gave
+       5 and 10 edges against 4 and 4 of the kept widths (073j), and the
+       overflow stayed at the reference channel's read band. The global
+       route at 0.05 stays open (plan section 10.3).
+     - Run 073n; ``make grt-check`` in the part's sign-off runs.
+   * - 42
+     - The plan and the part's flow settings described different
+       floorplans: a channel share of 26.4 um as the least width made the
+       floorplan check fail at 26.366 um, and the plan's column heights were
+       1.89 um off the share that it named.
+     - high
+     - Fixed. The column shares are settings of their own and the least
+       widths stay 22 and 18 um. Section 10.2 gives the flow's own figures
+       and how the lower SRAMs step up to 16.20 um.
+     - The floorplan check in ``make flow-ci`` and ``make utilization``
+       (run 074d).
+   * - 43
+     - With the M6 pairs only in the gaps over the pin bands, the cells
+       there hang on the M5 straps over up to 32 um, and the plan gave no
+       drop estimate.
+     - medium
+     - Confirmed and fixed. Sign-off measured 2.43% (VDD) and 2.48% (VSS)
+       on that grid (run 075), which leaves the SoC about 0.5% of the 3%.
+       The part keeps the released grid: 1.14% and 1.02% (run 081).
+     - Sign-off's ``ir`` check in the part's sign-off (run 082).
+   * - 44
+     - Nothing checked the pins' order along each edge against the 1.06 GHz
+       part's.
+     - medium
+     - Fixed. The part's sign-off configuration holds the pin order to
+       release 1.1's pins-and-outline DEF, and after its sign-off to its own
+       frozen DEF, whose order equals it.
+     - Sign-off's ``frozen`` check (runs 075 and 082).
+   * - 45
+     - The utilization ceiling was raised to 75% without being derived.
+     - medium
+     - Fixed in the text (section 10.1).
+     - ``make utilization``: 67.3% (run 074d).
+   * - 46
+     - The area table's cell figures and the candidate runs named in the
+       plan had no run record.
+     - medium
+     - Fixed. Runs 073 and 074 are recorded, and the area table is run
+       074d's.
+     - None needed.
+   * - 47
+     - Wrong figures: the west edge holds 263 pins at 0.470 um (0.592 um in
+       the 1.06 GHz part), and the trunk is about 21 um shorter to the read
+       band, not 32.
+     - low
+     - Fixed in the text.
+     - None needed.
+   * - 48
+     - The part's flow goes on past the global route's overflow and
+       ``make signoff`` does not stop at ``make grt-check``, so the missed
+       target could pass unseen.
+     - low
+     - Fixed in the text: the plan, the run records and the README list
+       the figure as a missed own target. It is not on sign-off's pending
+       list, which holds sign-off's own checks.
+     - ``make grt-check`` in every sign-off run of the part.

@@ -1030,3 +1030,335 @@ the grade's clocks and budgets; the 1.06 GHz part's is the same file with
 943. The spare groups are those of section 10, in the grade's
 own free sites, and ``make eco GRADE=fast`` starts from the grade's release
 layout.
+
+12 The compact part
+===================
+
+The block is also delivered as a compact part: the same RTL, function,
+cycle counts, clocks, port budgets and pins as the 1.06 GHz part, in a die
+of 26,641.6 um\ :sup:`2` (79.9% of that part's) with its own layout, LEF
+and views. An SoC orders one of the three parts; all carry the cell name
+``baeza_bms``.
+
+12.1 Which part to order
+------------------------
+
+The table gives the differences that bear on the choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Item
+     - 1.06 GHz part
+     - 1.20 GHz grade
+     - Compact part
+   * - ``clk`` and ``aclk``
+     - 943 and 1,886 ps
+     - 833 and 1,666 ps
+     - 943 and 1,886 ps
+   * - Outline
+     - 208.170 x 160.110 um
+     - the same
+     - 208.170 x 127.980 um
+   * - Pins, order, layers
+     - release 1.1's
+     - the same
+     - release 1.1's order and layers; the west edge's pins closer
+   * - Workload power at SS
+     - 38.80 mW
+     - 41.70 mW
+     - 39.48 mW
+   * - Static drop inside the block, VDD and VSS
+     - 0.89% and 0.98%
+     - 0.99% and 1.06%
+     - 1.14% and 1.02%
+   * - Worst port margin at SS (``fill_req_ready`` setup)
+     - 7.5 ps
+     - 30.2 ps
+     - 27.5 ps
+   * - Views
+     - ``build/baeza_bms/views``
+     - ``build/baeza_bms_fast/views``
+     - ``build/baeza_bms_compact/views``
+   * - ECO start digest
+     - ``baeza_bms_1.2.digest``
+     - ``baeza_bms_fast_1.3.digest``
+     - ``baeza_bms_compact_1.4.digest``
+
+The compact part saves 6,689 um\ :sup:`2` a copy, 26,754 um\ :sup:`2` for
+four, for 0.68 mW more a copy than the 1.06 GHz part. Sections 1 to 10 hold
+for the compact part but for the figures of this section.
+
+12.2 Outline and pins
+---------------------
+
+The block is a rectangle of 208.170 x 127.980 um with its long edge south,
+with the same 2.16 um margin and pin depth as section 2. The south and
+north edges have the same length and pin places as the 1.06 GHz part's; the
+west edge is 32.13 um shorter and its pins stand closer. The table gives
+each edge from its start, from the LEF read back by ``make views-check
+PART=compact`` (run 082).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 15 15
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Pins
+     - Span (um)
+   * - South
+     - M5
+     - ``fill_rsp_data[0]`` to ``[255]``
+     - 256
+     - 2.364 to 95.676
+   * - South
+     - M5
+     - ``fill_req_*``, ``fill_rsp_valid``, ``fill_rsp_ready``,
+       ``fill_rsp_error``
+     - 45
+     - 96.012 to 112.140
+   * - South
+     - M5
+     - ``fill_rsp_data[256]`` to ``[511]``
+     - 256
+     - 112.524 to 205.836
+   * - West
+     - M4
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+     - 98
+     - 125.580 to 79.980
+   * - West
+     - M4
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - 79.500 to 71.532
+   * - West
+     - M4
+     - ``res_valid``, ``res_ready``, ``res_error``, ``res_tag``,
+       ``res_sum``
+     - 147
+     - 71.052 to 2.412
+   * - North
+     - M5
+     - AXI write channels
+     - 56
+     - 3.036 to 99.228
+   * - North
+     - M5
+     - ``aresetn``, ``aclk``, ``clk``, ``rst_n``
+     - 4
+     - 102.108 to 105.084
+   * - North
+     - M5
+     - AXI read channels, then ``irq``
+     - 51
+     - 109.068 to 205.068
+
+The supply pins are VDD and VSS on M9 as in section 3, at the same x
+positions and pitch (VDD at 6.76 um + n x 21.6 um, ten straps; VSS at 17.56
+um + n x 21.6 um, nine straps), from y = 2.151 to 125.829 um.
+
+12.3 Clocks and port timing
+---------------------------
+
+The clocks, their 25 ps skew limit at the pins and the port budgets are
+those of sections 4 and 6. The table gives the compact part's insertion
+delays from its views (run 082).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Corner
+     - Clock
+     - Balanced insertion delay
+     - Clock tree path, min to max
+     - Register mean, netlist
+     - Run
+   * - SS
+     - ``clk``
+     - 283.4 ps
+     - 155.0 to 285.7 ps
+     - 245.2 ps
+     - 082
+   * - SS
+     - ``aclk``
+     - 310.7 ps
+     - 275.7 to 329.5 ps
+     - 284.8 ps
+     - 082
+   * - FF
+     - ``clk``
+     - 163.6 ps
+     - 86.6 to 166.3 ps
+     - 138.5 ps
+     - 082
+   * - FF
+     - ``aclk``
+     - 153.7 ps
+     - 142.1 to 156.6 ps
+     - 146.8 ps
+     - 082
+
+Balancing each pin by its own insertion delay puts ``aclk`` 27.3 ps after
+``clk`` at SS and 9.9 ps before it at FF, which breaks the 25 ps limit at
+SS. As for the other parts, ``aclk`` should be balanced to the same pin
+arrival as ``clk``. The balanced insertion delay of ``clk`` is 38.2 ps (SS)
+and 25.1 ps (FF) above the register mean, which section 7 counts in.
+
+``make views PART=compact`` reads the views back as section 7 describes and
+checks every port figure against its budget. Every figure fits (run 082).
+The table gives the worst port of each group and its margin, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 12 12 28
+
+   * - Group
+     - Check
+     - SS margin
+     - FF margin
+     - Worst port at SS
+   * - Fill request, out
+     - clock-to-output max and min
+     - 62.9, 107.3
+     - 191.7, 41.4
+     - ``fill_req_valid``, ``fill_req_y[2]``
+   * - Fill request, in
+     - setup and hold
+     - 27.5, 71.4
+     - 143.5, 44.6
+     - ``fill_req_ready``
+   * - Fill return, in
+     - setup and hold
+     - 64.8, 71.8
+     - 172.9, 41.0
+     - ``fill_rsp_data[193]``, ``fill_rsp_valid``
+   * - Fill return, out
+     - clock-to-output max and min
+     - 71.1, 156.5
+     - 199.4, 63.2
+     - ``fill_rsp_ready``
+   * - Command, in
+     - setup and hold
+     - 101.0, 73.0
+     - 285.0, 43.3
+     - ``cmd_data[91]``, ``cmd_valid``
+   * - Command, out
+     - clock-to-output max and min
+     - 137.5, 117.7
+     - 321.0, 50.0
+     - ``cmd_ready``
+   * - Result, out
+     - clock-to-output max and min
+     - 124.0, 138.3
+     - 314.3, 56.5
+     - ``res_valid``, ``res_sum[75]``
+   * - Result, in
+     - setup and hold
+     - 80.8, 108.8
+     - 244.2, 55.4
+     - ``res_ready``
+   * - AXI4-Lite, in
+     - setup and hold
+     - 552.3, 37.2
+     - 829.4, 22.7
+     - ``s_axi_araddr[9]``, ``s_axi_wdata[6]``
+   * - AXI4-Lite, out
+     - clock-to-output max and min
+     - 693.1, 106.0
+     - 913.6, 42.0
+     - ``irq``, ``s_axi_rdata[2]``
+   * - Scan, in
+     - setup and hold
+     - 227.1, 49.7
+     - 357.7, 29.5
+     - ``scan_in[3]``, ``scan_in[7]``
+   * - Scan, out
+     - clock-to-output max and min
+     - 274.5, 113.4
+     - 395.9, 39.7
+     - ``scan_out[5]``, ``scan_out[4]``
+   * - Resets, in
+     - setup
+     - 620.8
+     - 770.3
+     - ``rst_n``
+
+The SPEF leaves 337 drivers without parasitics, the open outputs of the
+spare cells and unused carry outputs.
+
+12.4 Power and drop
+-------------------
+
+The compact part draws 39.48 mW on the testbench's workload at SS (run
+082), against its limit of 40.0 mW. The table gives it by class beside the
+1.06 GHz part's, from sign-off's power check (runs 082 and 083); leakage is
+1.12 and 1.11 mW of the totals. These figures rest on the SRAM's
+typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - 1.06 GHz, mW
+     - Compact, mW
+     - Change
+   * - SRAMs, with 16.0 mW specified
+     - 26.85
+     - 26.88
+     - +0.03
+   * - Flip-flops
+     - 5.23
+     - 5.21
+     - -0.02
+   * - Logic, hold and repair buffers
+     - 4.83
+     - 5.55
+     - +0.72
+   * - Clock tree and gates
+     - 1.88
+     - 1.83
+     - -0.05
+   * - Total
+     - 38.80
+     - 39.48
+     - +0.68
+
+The logic draws more because the compact part's wires are 5% longer
+(442,274 against 419,335 um) and the repair buffers more of them. The
+table gives the static drop, measured by sign-off with ideal supplies on
+the M9 pins, and the share of the 3% left to the SoC's grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Rail
+     - Inside the block
+     - Left to the SoC
+     - Run
+   * - VDD
+     - 1.14% (7.2 mV)
+     - 1.86% (11.7 mV)
+     - 082
+   * - VSS
+     - 1.02% (6.4 mV)
+     - 1.98% (12.5 mV)
+     - 082
+
+12.5 Views and ECOs
+-------------------
+
+The compact part's views are built by ``make views PART=compact`` into
+``build/baeza_bms_compact/views``, with the file names of section 9, and
+read back by ``make views-check PART=compact`` (run 082). The functional
+SDC is the 1.06 GHz part's, beginning with ``set ::CLK_PERIOD_PS 943``.
+The spare groups are those of section 10 in the part's own free sites: 28
+groups, 336 spare cells (1.17% of the placed cells). ``make eco
+PART=compact`` starts from the part's release digest, and the ECO test
+case runs on it as on the other parts (run 088).

@@ -977,19 +977,27 @@ The own targets are the 1.06 GHz part's (section 9.1): slice registers
 within 2 um of their sites in bit order after routing, port registers at
 the south edge, own ``clk`` skew at most 60 ps and the two clocks' mean
 latencies within 10 ps, full scan with the spares named apart, reset reach,
-spare groups (``make spare-check``), global routing without overflow at the
-0.05 reserve with the figure at 0.10 reported too, DRC 0 and LVS. One is
-new: each footprint's 512 write registers stand in its own channel beside
-the ``wd_in`` pins that they drive, which ``make write-registers`` checks
-after routing with the longest write net of each buffer.
+spare groups at 1% to 2% of the cells (``make spare-check``), global
+routing without overflow at the 0.05 reserve with the figure at 0.10
+reported too, DRC 0 and LVS. One is new: each footprint's 512 write
+registers stand in its own channel beside the ``wd_in`` pins that they
+drive, which ``make write-registers`` checks after routing, with the
+longest write net of each buffer. The pins' order on each edge is sign-off's
+frozen check against release 1.1's pins-and-outline DEF until the part's
+own pins-and-outline DEF is frozen.
+
+The floorplan check's utilization ceiling is 75% for this part, against
+65% for the others. The SRAMs take 49.4% of the core, so the synthesized
+cells start at 64.6%, and the taps, tree and repairs add up to the ten
+points that section 5.1 allows for.
 
 10.2 Floorplan
 --------------
 
 The outline keeps the 1.06 GHz part's width and drops its height, so that
-the four SRAM columns, the channels and the middle column stand exactly as
-in that part and only the north and south bands shrink. The table gives the
-outline.
+the four SRAM columns stand in the same order, orientation and pin faces
+as in that part (section 5.2) and only the north and south bands shrink.
+The table gives the outline.
 
 .. list-table::
    :header-rows: 1
@@ -1003,18 +1011,23 @@ outline.
    * - Core
      - 203.850 x 123.660 um (458 rows) at a margin of 2.16 um
    * - Starting utilization
-     - 62.8% of the core (3,379 um\ :sup:`2` of synthesized cells and
-       12,449 um\ :sup:`2` of SRAMs), against 49.8% in the 1.06 GHz part
+     - 64.6% of the core (3,827 um\ :sup:`2` of synthesized cells and
+       12,449 um\ :sup:`2` of SRAMs), against 51.2% for the same netlist
+       in the 1.06 GHz part's core
 
-The columns are those of section 5.2. From west to east they are reference
-half 0, the reference channel, reference half 1, the middle column, target
-half 1, the target channel and target half 0. Each column is two SRAMs
-high, the even one above the odd one, which is flipped so that the read
-pins of both meet at mid-height. The half-0 columns face east and west
-into their channels and the half-1 columns face them back, so every pin
-face looks into a channel. The columns start 14.04 um above the core edge
-(the release's share of 0.40 of the spare height, rounded to the M4
-tracks) and end 15.95 um below the top.
+From west to east the columns are reference half 0, the reference channel,
+reference half 1, the middle column, target half 1, the target channel and
+target half 0. Each column is two SRAMs high, the even one above the odd
+one, which is flipped so that the read pins of both meet at mid-height.
+The half-0 columns face east and west into their channels and the half-1
+columns face them back. The released share of 0.40 of the spare height
+puts the columns' bottom at 14.31 um, and the lower SRAMs step up to the
+first row edge where their pins meet the M4 tracks, at 16.20 um.
+
+The middle column is set to about its least width of 18 um and the
+channels take the rest, since their read bands are the fullest places of
+the die (70% of the read band's area in run 073a, against 63% in the
+middle column). The table gives the columns.
 
 .. list-table::
    :header-rows: 1
@@ -1023,15 +1036,15 @@ tracks) and end 15.95 um below the top.
    * - Figure
      - Value
    * - Columns, west edges
-     - 2.160, 60.480, 114.372 and 172.746 um, y 16.200 to 109.872 um
+     - 2.160, 61.776, 113.076 and 172.746 um, y 16.200 to 109.872 um
    * - Channels and middle column
-     - 25.070 and 25.124 um; 20.642 um
+     - 26.366 and 26.420 um; 18.050 um
    * - South and north bands
      - 14.04 um and 15.95 um high
    * - Read band
-     - y 50.688 to 75.384 um
+     - y 50.69 to 75.38 um
    * - Write pin bands
-     - y 31.2 to 43.5 um (odd SRAMs) and 82.6 to 94.9 um (even SRAMs)
+     - y 31.21 to 43.45 um (odd SRAMs) and 82.62 to 94.86 um (even SRAMs)
 
 The units go where the data flow puts them:
 
@@ -1041,20 +1054,25 @@ The units go where the data flow puts them:
   height of the ``wd_in`` pins that they drive, and fixed before global
   placement like the slice registers. Both footprints take the same fill
   data, so without this the placer pulls about 300 of each footprint's
-  write registers toward the other footprint's, and their write nets cross
-  the die (in release 1.2, 300 and 312 outside their channels).
-* The middle column holds the difference lanes, adder trees and
-  accumulators, with the difference and accumulator columns of section 5.2.
+  write registers toward the other footprint's (300 and 312 in release
+  1.2, by ``make write-registers``), and their write nets cross the die.
+* The middle column holds the difference lanes and adder trees, with the
+  difference column lined up with the rotate registers (section 5.2).
+* The accumulators stand in the middle column below the pin bands,
+  centred at y 23.71 um, and not at the read band's centre. The result
+  stage, which the placer puts in the reference channel between them and
+  the ``res_*`` pins, takes their 128 sums across the reference half-1
+  SRAMs, and at the read band's centre those sums met the rotate outputs
+  and the read pins' escapes on M6 (run 073o).
 * The south band holds the 560 port registers within 17.8 um of the south
   edge, where they also reach into the bottoms of the channels and the
   middle column.
 * The north band holds the command queue, fill sequencer, counters and AXI
   registers, with the command logic at the west by its pins.
-* The result stage is left to the placer, which puts it in the reference
-  channel between the accumulators and the ``res_*`` pins.
 
-The area of the die is accounted for in the table below. The cell figures
-are those at the clock tree stage of the kept candidate (section 10.3).
+The die's area is accounted for in the table below. The cell figures and
+read-band use are those of run 074e at the clock tree stage (4,328
+um\ :sup:`2` of cells in all).
 
 .. list-table::
    :header-rows: 1
@@ -1069,24 +1087,28 @@ are those at the clock tree stage of the kept candidate (section 10.3).
    * - SRAMs and their stacking gaps
      - 12,458.4
      - eight ``fakeram7_64x256``
-   * - Channels (2 x 25.1 x 93.67 um)
-     - 4,701.8
-     - about 2,330 of cells, 70% of the read band
-   * - Middle column (20.64 x 93.67 um)
-     - 1,933.6
-     - about 1,030 of cells, 63% of the read band
+   * - Channels (52.79 x 93.67 um)
+     - 4,944.6
+     - 2,301 of cells (1,340 reference, 962 target); 66% of the read
+       band
+   * - Middle column (18.05 x 93.67 um)
+     - 1,690.8
+     - 908 of cells; 58% of the read band
    * - South band (203.85 x 14.04 um)
      - 2,862.1
-     - about 120 of cells and the port registers' lower rows
+     - the port registers' lower rows, 89 of cells
    * - North band (203.85 x 15.95 um)
      - 3,251.0
-     - about 1,060 of cells
+     - 1,030 of cells
+   * - Strip east of target half 0 (0.014 um)
+     - 1.3
+     - nothing
    * - Die
-     - 26,641.6
+     - 26,641.7
      -
 
 The pins keep the 1.06 GHz part's order, edges and layers, spread evenly
-over the smaller edges by the same script. The table gives the pitches.
+over the shorter edges by the same script. The table gives the pitches.
 
 .. list-table::
    :header-rows: 1
@@ -1099,50 +1121,195 @@ over the smaller edges by the same script. The table gives the pitches.
    * - South
      - 557 (``fill_*``)
      - M5
-     - 0.366 um over the core width
+     - 0.366 um over the core width, as in the 1.06 GHz part
    * - West
-     - 272 (``cmd_*``, scan, ``res_*``)
+     - 263 (``cmd_*``, scan, ``res_*``)
      - M4
-     - 0.455 um over the core height (0.577 um in the 1.06 GHz part)
+     - 0.470 um over the core height (0.592 um in the 1.06 GHz part)
    * - North
      - 111 (AXI4-Lite, ``irq``, clocks and resets)
      - M5
      - clocks and resets within 4 um of the centre, the write channel
        west of them and the read channel east
 
-The power grid is that of section 6 with one change. The M6 straps (0.288
-um in VDD and VSS pairs at 10.8 um) keep their pitch below and above the
-SRAM pin bands, but over the pin bands' height (y 30.9 to 95.2 um) a pair
-stands only in each of the two 7.2-um gaps between them. A strap takes
-about six of the nine M6 tracks of a 0.57-um gcell row, and over the inner
-SRAMs M6 is the only horizontal layer, so a strap row at a pin face left one
-to three tracks for the pins' escapes and the nets across the SRAM. M5,
-M7, M8 and M9 are as in section 6, and the SRAMs join the grid from their
-M4 bars to M5.
+The power grid is that of section 6, unchanged. A strap takes about six of
+the nine M6 tracks of a 0.57-um gcell row, and over the inner SRAMs M6 is
+the only horizontal layer, so the M6 pairs were also tried in the gaps
+between the SRAM pin bands only (runs 073d and 074d). That took about ten
+edges off the global route but raised the static drop inside the block to
+2.43% (VDD) and 2.48% (VSS) of the 3%, where the cells over the pin bands
+hang on the M5 straps for up to 32 um, and left the SoC's grid about 0.5%.
+With the section 6 grid the drop is 1.14% and 1.02% (run 074e), so the
+grid stays as released and the few edges are left to detailed routing.
 
-The clock tree is that of section 7. The clock pins stand at the north
-centre, so the trunk to the columns is about 32 um shorter than in the
-1.06 GHz part, and the SRAM clock gates are hung on the register tree after
-it is built, as there.
+The clock tree is that of section 7 with two changes. The clock pins stand
+at the north centre, so the trunk to the columns is about 21 um shorter to
+the read band than in the 1.06 GHz part. A port register's clock gate whose
+branch is ahead of the mean latency now keeps the latency nearest the
+mean: one delay cell adds about 40 ps, and in run 074b it put 820 port
+registers 40 to 47 ps behind the mean and the skew at 70.8 ps. A late
+``aclk`` is trimmed after routing by faster chain cells, about 8 ps each,
+before a whole cell is taken out (13.9 ps ahead in run 074b).
 
 The routing room at the SRAM pin faces decides the floorplan. Every
 ``rd_out`` and ``wd_in`` pin stands on its own M4 track (0.048 um) over 49
 um of each column's 94 um, so a 0.57-um gcell row at a face offers 11.9
 tracks for 11.9 pins, 11.3 at the 0.05 reserve, and the escapes lean on
-M6 for the rest. At the outer faces (reference half 0 and target half 0)
-that is all. At the inner faces M6 also carries every net across the SRAM
-to the middle column, above all the 256 rotate outputs of each footprint
-over the 37-um rotate span, about four a gcell row against eight M6 tracks.
-The inner faces are therefore the tightest places of the die, as in the
-1.06 GHz part (section 8.3), and the compact outline does not widen them:
-the channels and the middle column keep their widths, the M6 straps leave
-the pin bands, and the write registers leave the channels' crossings to
-their own footprint. What the outline takes away is the north band's room
-for detours, so the channels hold more of the control logic's wires.
+M6 for the rest. At the outer faces that is all. At the inner faces M6
+also carries every net across the SRAM to the middle column, above all the
+256 rotate outputs of each footprint over the 37-um rotate span, about four
+a gcell row against eight M6 tracks, and the reference face also the
+result stage's inputs. The compact outline keeps the faces and widens the
+channels; what it takes away is the bands' room for detours, so the
+channels hold more of the control logic and its wires. The inner faces and
+the reference channel's read band therefore stay the tightest places of
+the die, as in the 1.06 GHz part (section 8.3), and the global route's
+figure there is a matter of a few tracks (section 10.3).
 
 10.3 Candidates
 ---------------
 
-Candidate floorplans were judged through global placement, the clock tree
-and global routing (runs 073 to 075). Section 10.5 gives the kept one's
-final figures.
+Twenty candidates were judged through placement, the clock tree and global
+routing (run 073), and four were taken to GDS (run 074). The table gives
+the arrangements that were tried, each with its reason; the run record
+gives every figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Run
+     - Arrangement and reason
+     - Result
+   * - 073a
+     - Released columns and width, lower die (aspect 1.627): keeps every
+       channel and face as released
+     - 17 / 51 edges at 0.05 (first route / flow), +26.2 ps placed
+   * - 073b
+     - Widest outline (aspect 1.70): wider channels for the read bands
+     - 66 / 101 edges, the bands too low
+   * - 073c
+     - Least column widths (aspect 1.51): deeper bands for the control
+       logic
+     - 139 / 75 edges, the read bands at 72%
+   * - 073h
+     - Half-1 columns back to back with the lanes above them: no net
+       crosses an SRAM
+     - 40 / 31 edges, and -202 ps placed: the lanes 50 to 90 um from the
+       rotate registers
+   * - 073o
+     - 073a with M6 out of the pin bands, channels 26.4 um, accumulators
+       below the pin bands
+     - 1 / 16 edges, 2 at 0.10, +15.7 ps placed; 16 / 2, 1 / 16 and 19 / 24
+       at three placement densities
+   * - 074e (kept)
+     - 073o with the section 6 power grid, to GDS
+     - 24 / 23 edges, +20.6 ps after routing, drop 1.14% and 1.02%
+
+073a was kept over 073b and 073c because it had the fewest edges and kept
+the released faces, and over 073h because the back-to-back arrangement
+cannot meet timing without moving the lanes' logic. The changes of 073d,
+073j and 073o each removed a cause found in the previous run's congestion
+report. 073j's and 073o's were kept; 073d's (M6 out of the pin bands) was
+taken back for its drop, as above. Ten other changes were measured and
+dropped (run 073, section 2).
+
+No candidate reached 0 edges at 0.05 in the flow's figure. The overflow of
+the kept floorplan is one track on each edge, at the reference channel's
+read band and inner face, and it ranges from a few to about 25 edges with
+the draw of one placement. The part's flow therefore goes on to detailed routing
+past the global route's edges, as the 1.20 GHz grade's does, and
+``make grt-check`` reports the figure as a missed own target.
+
+10.4 Three parts from one checkout
+----------------------------------
+
+``make PART=compact`` builds the compact part into
+``build/baeza_bms_compact`` from the 1.06 GHz part's SDC files, and signs
+it off with ``signoff/baeza_bms_compact.toml``, which includes the part's
+locked limits. Its synthesis has the same inputs as the 1.06 GHz part's
+and gives the same netlist, which CI compares. Its flow settings are in
+``flow/parts/compact.mk``: the outline and its limits, the column shares,
+the placed write registers, the accumulators below the pin bands, the
+clock changes, the utilization ceiling and the global-route allowance. Each of these is off for the other
+parts, whose final DEFs stay equal to releases 1.2 and 1.3 by their
+digests. ``make`` and ``make GRADE=fast`` build those parts as before.
+
+10.5 Final figures
+------------------
+
+The compact part closed without a change to the RTL (runs 074e and 082).
+Against the floorplan reviewed in section 10.2 three things changed after
+the review, each for the reason given:
+
+* The M6 pairs went back into the SRAM pin bands, for the drop (section
+  10.2).
+* The accumulators went below the pin bands, and the port registers' gates
+  and ``aclk`` got the clock changes of section 10.2, after runs 073o and
+  074b.
+* The global-route target is missed (section 10.3).
+
+The table below gives the compact part's final figures beside the other
+parts', from sign-off (runs 082 to 084) and the own checks of the same
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.06 GHz part
+     - 1.20 GHz grade
+     - Compact part
+   * - Die, aspect
+     - 33,330.2 um\ :sup:`2`, 1.300
+     - the same
+     - 26,641.6 um\ :sup:`2`, 1.627
+   * - Setup at SS, TT, FF (func)
+     - +11.9, +105.3, +154.4 ps
+     - +19.3, +96.8, +134.2 ps
+     - +25.7, +106.6, +150.0 ps
+   * - Hold at SS, TT, FF (func)
+     - +17.7, +11.5, +7.3 ps
+     - +26.6, +18.3, +6.6 ps
+     - +23.0, +11.3, +7.0 ps
+   * - Shift setup at SS
+     - +530.4 ps
+     - +529.7 ps
+     - +568.4 ps
+   * - Workload power at SS
+     - 38.80 mW
+     - 41.70 mW
+     - 39.48 mW
+   * - Static drop, VDD and VSS
+     - 0.89% and 0.98%
+     - 0.99% and 1.06%
+     - 1.14% and 1.02%
+   * - Placed cells, cell area, utilization
+     - 28,015, 4,339.8 um2, 53.2%
+     - 29,838, 4,438.8 um2, 53.5%
+     - 28,653, 4,351.4 um2, 67.0%
+   * - SLVT and LVT cells
+     - 0 and 3,331
+     - 0 and 5,809
+     - 0 and 4,055
+   * - Own ``clk`` skew and ``clk`` minus ``aclk`` at SS
+     - 59.0 and -9.4 ps
+     - 47.3 and -3.3 ps
+     - 57.1 and -6.7 ps
+   * - Global route, gcell edges over at 0.05
+     - 0
+     - 3
+     - 23
+   * - Global route at 0.10, a fresh route of the tree stage
+     - 20
+     - 8
+     - 34
+   * - Wire length
+     - 419,335 um
+     - 426,554 um
+     - 442,274 um
+   * - Write registers outside their channel
+     - 300 and 312
+     - 288 and 302
+     - 0 and 0
