@@ -75,3 +75,20 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 070,2026-12-20,02d55ce,sign-off --release (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"signoff --release on run 065's build: SIGNOFF PASS (30 passed), nothing open, 11 min 43 s"
 071,2026-12-20,02d55ce,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run in a clean clone with an empty HOME: passed in 12 min 4 s beside two sign-off runs, the grade's synthesis, proof, placement and early checks included"
 072,2026-12-20,02d55ce,sign-off --release (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"signoff --release on run 069's build: SIGNOFF PASS (30 passed), nothing open, 9 min 1 s"
+073,2026-12-20,bc73753..4c0918f,global route (compact candidates),n/a,n/a,n/a,n/a,1 to 681,n/a,n/a,n/a,"twenty compact floorplans through global routing: outline 208.170 x 127.980 um kept (073a), channels 26.4 um (073j), accumulators below the pin bands (073o); first route / flow figure at 0.05 from 1/16 to 681/561; runs/073"
+074,2026-12-20,126f481..b43c6e1,final (compact candidates),+15.5 to +20.6 (flow),0,n/a,+7.8 to +8.2 (flow FF),4 to 24,0,n/a,n/a,"five candidates to GDS: 074d (M6 out of the pin bands, kept for run 075) and 074e (released grid, kept for release 1.4) passed every own check; 074b failed the own clock skew (70.8 ps)"
+075,2026-12-20,6724bb7,sign-off (compact; set aside),3.9,0,n/a,6.9,16,0,4428.8,30060,"make signoff PART=compact --record in a clean clone (second attempt; the first at da3d3d5 stopped in check-selftest): SIGNOFF PASS (29), 39.54 mW, drop 2.43% VDD and 2.48% VSS, 35 min 34 s; set aside for the drop"
+076,2026-12-20,6724bb7,sign-off (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"make signoff --record in a clean clone: SIGNOFF PASS (29), release 1.2's DEF by the digest, 36 min 22 s"
+077,2026-12-20,6724bb7,sign-off (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"make signoff GRADE=fast --record in a clean clone: SIGNOFF PASS (29), release 1.3's DEF by the digest, 35 min 51 s"
+078,2026-12-20,712463a,sign-off --release (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"signoff --release on run 076's build: SIGNOFF PASS (30), 26 min 38 s; superseded by run 085"
+079,2026-12-20,712463a,sign-off --release (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"signoff --release on run 077's build: SIGNOFF PASS (30), 26 min 45 s; superseded by run 086"
+080,2026-12-20,712463a,ECO test (compact; set aside),4.2,0,n/a,6.9,n/a,0,4428.8,30060,"make eco-test PART=compact on run 075's build: SIGNOFF PARTIAL (22 passed), frozen 4 of 4, 28 min 32 s; set aside with run 075"
+081,2026-12-21,b43c6e1,sign-off ir and power (compact 074e),n/a,n/a,n/a,n/a,23,n/a,4351.4,28653,"signoff --only ir,power on run 074e: drop 1.14% VDD and 1.02% VSS, 39.48 mW"
+082,2026-12-21,b43c6e1,sign-off (compact),25.7,0,n/a,7.0,23,0,4351.4,28653,"make signoff PART=compact --record in a clean clone: SIGNOFF PASS (29), 39.48 mW, drop 1.14% and 1.02%, grt-check fails (23 edges), the listed miss; 34 min 16 s"
+083,2026-12-21,b43c6e1,sign-off (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"make signoff --record in a clean clone: SIGNOFF PASS (29), release 1.2's DEF by the digest, 34 min 20 s"
+084,2026-12-21,b43c6e1,sign-off (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"make signoff GRADE=fast --record in a clean clone: SIGNOFF PASS (29), release 1.3's DEF by the digest, 34 min 38 s"
+085,2026-12-21,eef75d2,sign-off --release (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"signoff --release on run 083's build: SIGNOFF PASS (30), nothing open, 36 min 6 s beside runs 086 and 087"
+086,2026-12-21,eef75d2,sign-off --release (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"signoff --release on run 084's build, second attempt: SIGNOFF PASS (30), nothing open, 12 min 42 s; the first ended with the routing check killed for memory beside five other jobs"
+087,2026-12-21,eef75d2,sign-off --release (compact),25.7,0,n/a,7.0,23,0,4351.4,28653,"signoff --release on run 082's build: SIGNOFF PASS (30), nothing open, 35 min 13 s"
+088,2026-12-21,eef75d2,ECO test (compact),25.7,0,n/a,7.0,n/a,0,4351.4,28653,"make eco-test PART=compact on run 082's build, second attempt: SIGNOFF PARTIAL (22 passed), 0 cells added, removed, resized or moved, 7 nets rerouted, frozen 4 of 4, 14 min 32 s; the first was killed for memory"
+089,2026-12-21,fcd430b,final (compact rebuild),n/a,n/a,n/a,n/a,23,0,4351.4,28653,"make final PART=compact and make release-digest in a clean clone: layout_digest PASS against run 082's release digest, 5 min 33 s"
