@@ -1211,8 +1211,8 @@ the released faces, and over 073h because the back-to-back arrangement
 cannot meet timing without moving the lanes' logic. The changes of 073d,
 073j and 073o each removed a cause found in the previous run's congestion
 report. 073j's and 073o's were kept; 073d's (M6 out of the pin bands) was
-taken back for its drop, as above. Ten other changes were measured and
-dropped (run 073, section 2).
+taken back for its drop, as above. Twelve other candidates, with eight
+other changes, were measured and dropped (run 073, section 2).
 
 No candidate reached 0 edges at 0.05 in the flow's figure. The overflow of
 the kept floorplan is one track on each edge, at the reference channel's

@@ -97,7 +97,8 @@ on the 1.06 GHz part, 8 on the grade, 34 on the compact part.
                                                              (second attempt)
    089  make final PART=compact and its release digest,      layout_digest PASS         5:33
         clean clone of fcd430b
-   090  .ci/run, clean clone of the release commit           CI_LINE
+   090  .ci/run, clean clone of 8357f35 (release 1.4),       passed                     10:43
+        empty HOME
 
 The first attempts of runs 086 and 088 ran beside runs 085 and 087, the
 three parts' ``make grt-report`` and each other, and the machine ran out of

@@ -92,3 +92,4 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 087,2026-12-21,eef75d2,sign-off --release (compact),25.7,0,n/a,7.0,23,0,4351.4,28653,"signoff --release on run 082's build: SIGNOFF PASS (30), nothing open, 35 min 13 s"
 088,2026-12-21,eef75d2,ECO test (compact),25.7,0,n/a,7.0,n/a,0,4351.4,28653,"make eco-test PART=compact on run 082's build, second attempt: SIGNOFF PARTIAL (22 passed), 0 cells added, removed, resized or moved, 7 nets rerouted, frozen 4 of 4, 14 min 32 s; the first was killed for memory"
 089,2026-12-21,fcd430b,final (compact rebuild),n/a,n/a,n/a,n/a,23,0,4351.4,28653,"make final PART=compact and make release-digest in a clean clone: layout_digest PASS against run 082's release digest, 5 min 33 s"
+090,2026-12-21,8357f35,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run in a clean clone with an empty HOME: passed in 10 min 43 s, the compact part's synthesis (equal to the 1.06 GHz part's netlist), placement and early checks included"

@@ -19,7 +19,8 @@ byte for byte by runs 083 and earlier) is
 [doc/images/layout.png](doc/images/layout.png), the 1.20 GHz grade (run
 063) [doc/images/layout_fast.png](doc/images/layout_fast.png).*
 
-**Status: Release 1.4.** Runs 082, 083 and 084 were `make signoff
+**Status: Release 1.4**, commit 8357f35, which names the release (the
+repository carries no tags). Runs 082, 083 and 084 were `make signoff
 --record` of the compact part, the 1.06 GHz part and the 1.20 GHz grade,
 each in a clean clone of commit b43c6e1 with an empty `HOME`. Each rebuilt
 its part to GDS and the hand-off views, ran the project's own checks and
@@ -29,8 +30,10 @@ nothing open, and passed (30 checks each). The commits after b43c6e1 add
 the compact part's frozen pins-and-outline DEF and release digest (from
 run 082), records, documents and one comment in its flow settings; run
 089 rebuilt the compact part from a clean clone of fcd430b and matched its
-release digest. Run 088 passed the ECO test on the compact part. Release
-1.3 is commit 02d55ce, release 1.2 is commit 2177107, release 1.1 is
+release digest. Run 088 passed the ECO test on the compact part, and
+`.ci/run` passed in a clean clone of 8357f35 with an empty `HOME` in 10 min
+43 s (run 090). The commit after 8357f35 changes only records and
+documents. Release 1.3 is commit 02d55ce, release 1.2 is commit 2177107, release 1.1 is
 commit b552e79 and release 1.0 is commit 72dbc56.
 
 `make` builds the 1.06 GHz part, `make GRADE=fast` the 1.20 GHz grade and
