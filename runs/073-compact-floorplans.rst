@@ -135,9 +135,9 @@ band and the inner face. Detailed routing of all five runs 074 ended with
 (``GRT_OVERFLOW_LIMIT`` in its settings) and ``make grt-check`` reports
 them as a missed own target, as for the 1.20 GHz grade.
 
-The congestion map of candidate 073o, the kept floorplan with M6 out of the
-pin bands, after the hook's second route (16 edges), is
-``073-congestion-compact.png`` (horizontal use left,
-vertical right, edges over marked; made by ``scripts/congestion_map.py``
-from the run's guides and clock tree stage DEF). The layout picture of the signed-off part is in
-the README.
+The congestion map of the kept floorplan, from the signed-off build of run
+082 (the floorplan of 074e) after the hook's second route (23 edges: 22
+horizontal and 1 vertical), is ``073-congestion-compact.png`` (horizontal
+use left, vertical right, edges over marked; made by
+``scripts/congestion_map.py`` from the run's guides and clock tree stage
+DEF). The layout picture of the signed-off part is in the README.

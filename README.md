@@ -32,7 +32,7 @@ run 082), records, documents and one comment in its flow settings; run
 089 rebuilt the compact part from a clean clone of fcd430b and matched its
 release digest. Run 088 passed the ECO test on the compact part, and
 `.ci/run` passed in a clean clone of 8357f35 with an empty `HOME` in 10 min
-43 s (run 090). The commit after 8357f35 changes only records and
+43 s (run 090). The commits after 8357f35 change only records and
 documents. Release 1.3 is commit 02d55ce, release 1.2 is commit 2177107, release 1.1 is
 commit b552e79 and release 1.0 is commit 72dbc56.
 
