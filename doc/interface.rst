@@ -232,6 +232,8 @@ Offset   Name              Access  Reset         Fields
 0x018    ``RESULT_COUNT``  R       0             results delivered (``res`` handshakes)
 0x01C    ``FILL_COUNT``    R       0             fill requests sent (``fill_req`` handshakes)
 0x020    ``HIT_COUNT``     R       0             footprints found resident at acceptance
+0x024    ``ID``            R       0xB0000101    bits 31:16 block code 0xB000, bits 15:8 RTL
+                                                 revision 0x01, bits 7:0 metal revision 0x01
 =======  ================  ======  ============  ============================================
 
 A write takes effect on the bytes whose ``s_axi_wstrb`` bit is 1. Writing
@@ -241,6 +243,24 @@ is driven by a flip-flop on ``aclk``. The counters are 32 bits and wrap. A
 format-error command counts as accepted, and a fill request counts once
 whether or not its return fails. ``HIT_COUNT`` counts each of the two
 footprints of a command separately.
+
+``ID`` is a constant, the same in every part, which writes cannot change.
+A read of 0x024 returns 0xB0000101 whenever it completes: after either
+reset, when accepted at the first ``aclk`` edge that may carry a transfer
+after ``aresetn`` is released (R3 in section 8, with the data one edge
+later), while ``rst_n`` alone holds the core in reset, and while commands,
+fills and results are in flight. No read completes at E3 to R2 of
+``aresetn``, and ``s_axi_rdata`` is 0 from E3 until the first read after
+R2, as for every register. Writes to 0x024 are ignored and get the OKAY
+response.
+
+The RTL revision names the RTL from which a part's base layers were built,
+and the metal revision counts the metal-only changes on those base layers,
+each setting the next bit from bit 0 upward (0x01, 0x03, 0x07 and so on).
+Revision A, releases 1.0 to 1.4, was built from RTL revision 0x01 and has
+no ``ID`` register: it reads 0 at 0x024, as at any address not listed.
+Revision B is revision A's base layers with the first metal change. A new
+set of base layers takes the next RTL revision and metal revision 0x00.
 
 The AXI channels behave as follows.
 

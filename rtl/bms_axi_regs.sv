@@ -57,6 +57,12 @@ module bms_axi_regs (
   localparam logic [9:0] RESULT_COUNT = 10'h006;
   localparam logic [9:0] FILL_COUNT   = 10'h007;
   localparam logic [9:0] HIT_COUNT    = 10'h008;
+  localparam logic [9:0] ID           = 10'h009;
+
+  // Identity read at ID
+  localparam logic [15:0] BLOCK_CODE     = 16'hB000;
+  localparam logic [7:0]  RTL_REVISION   = 8'h01;
+  localparam logic [7:0]  METAL_REVISION = 8'h01;
 
   logic        write_ready_q;
   logic        bvalid_q;
@@ -202,6 +208,7 @@ module bms_axi_regs (
       RESULT_COUNT: read_value = result_count;
       FILL_COUNT:   read_value = request_count;
       HIT_COUNT:    read_value = hit_count;
+      ID:           read_value = {BLOCK_CODE, RTL_REVISION, METAL_REVISION};
       default:      read_value = 32'd0;
     endcase
   end
