@@ -47,8 +47,10 @@ help:
 	@echo "activity   workload counts of SRAM accesses and register loads"
 	@echo "power      sign-off's power check, by unit and cell class"
 	@echo "signoff    clean rebuild to GDS and the full sign-off"
-	@echo "eco        metal-only ECO of the routed block on its spares (ECO_CHANGES=)"
-	@echo "eco-test   the ECO test case from the release build, to sign-off"
+	@echo "base       the part's released layout, rebuilt from its release commit"
+	@echo "eco        revision B: the metal-only ECO of the base layout on its spares"
+	@echo "eco-views  views of the ECO'd layout, compared with the base layout's"
+	@echo "eco-checks  the own route checks on the ECO'd layout"
 
 # ============================================================================
 # Model and cases
@@ -156,23 +158,23 @@ ci-grade:
 	$(SIGNOFF) --only lock,design --out $(GRADE_SIGNOFF)/ci
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(GRADE_SIGNOFF)/early
 
-# A clean rebuild to GDS and views, the project's own checks, then the
-# whole sign-off run (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+# Revision B from a clean build: the released layout from its release
+# commit, synthesis of this RTL, the ECO with its views, the project's own
+# checks, then the whole sign-off run (SIGNOFF_ARGS=--record renews
+# runs/signoff.csv). The base needs this clone's history.
 SIGNOFF_ARGS ?=
 
 signoff:
 	rm -rf $(GRADE_BUILD)
-	$(MAKE) final views
-	$(MAKE) release-digest
-	$(if $(VARIANT),-)$(MAKE) grt-check
-	$(MAKE) route-checks check-selftest reset-x model
+	$(MAKE) base
+	$(if $(VARIANT),-)$(MAKE) grt-check FLOW_BUILD=$(BASE_BUILD)/flow
+	$(MAKE) synth
+	$(MAKE) eco eco-views
+	$(MAKE) eco-digest
+	$(MAKE) eco-checks
+	$(MAKE) check-selftest FLOW_BUILD=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views SPARE_USED=$(abspath $(ECO_CHANGES))
+	$(MAKE) reset-x model
 	$(SIGNOFF) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF)/full
-
-# The grade's released layout, where it has one: cells, places, pins and
-# wiring of the final DEF
-.PHONY: release-digest
-release-digest:
-	$(if $(wildcard $(GRADE_DIGEST)),python3 scripts/layout_digest.py check $(FLOW_RESULTS)/6_final.def $(GRADE_DIGEST),@echo "release-digest: $(GRADE_DIGEST) not written yet")
 
 clean:
 	rm -rf build/$(TOP) build/$(TOP)_fast build/$(TOP)_compact build/model build/reset_x build/signoff
@@ -195,7 +197,26 @@ picture:
 # Each own check runs once on a broken copy of the routed layout, and the
 # clock report on the placed database, which has no tree, and each must
 # fail there. A check that passes a broken input fails this target.
-SELFTEST := build/selftest
+SELFTEST := $(GRADE_BUILD)/selftest
+
+# On an ECO'd layout the spare check takes the change list, and must fail
+# on a list that names one more spare, which drives nothing and is tied.
+# The views' comparison with the base must fail on a table with one figure
+# of a port that the change does not reach made 20 ps better.
+SPARE_USED_ARG = $(if $(SPARE_USED),--used $(SPARE_USED))
+define eco_selftest
+	{ cat $(SPARE_USED); \
+	  echo "spare extra inv $$(grep -o 'spare_[a-z0-9_]*_inv_0 ' $(FLOW_RESULTS)/6_final.def | sort -u | grep -v -F -f <(awk '$$1 == "spare" { print $$4 }' $(SPARE_USED)) | head -n 1)"; \
+	} > $(SELFTEST)/bad_used.eco
+	! python3 scripts/spare_cells.py check --vars $(FLOW_VARS).sh --used $(SELFTEST)/bad_used.eco \
+	  $(FLOW_RESULTS)/6_final.def > $(SELFTEST)/spare_used.txt
+	grep -q '^FAIL  used .* drives nothing; .*/A is tied or undriven' $(SELFTEST)/spare_used.txt
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "ss" && $$2 == "fill_req_ready" && $$3 == "setup" { $$5 -= 20 } 1' \
+	  $(VIEWS_CHECK)/base_port_timing.tsv > $(SELFTEST)/base_port_timing.tsv
+	! python3 scripts/port_timing.py compare --work $(VIEWS_CHECK) --corners ss ff --table $(SELFTEST)/base_port_timing.tsv \
+	  --both-ways --tolerance $(ECO_NEAR_TOLERANCE) --named '$(ECO_PORTS_LOGIC)' > $(SELFTEST)/eco_port_timing.txt
+	grep -q '^FAIL ss fill_req_ready setup (clk)' $(SELFTEST)/eco_port_timing.txt
+endef
 
 .PHONY: check-selftest
 check-selftest:
@@ -218,12 +239,13 @@ check-selftest:
 	! $(call flow_reset_reach,$(SELFTEST)/bad_reset.v,$(SELFTEST)/reset_reach.txt) > $(SELFTEST)/reset_reach.log 2>&1
 	! $(call flow_port_registers,$(SELFTEST)/bad_port.def,$(SELFTEST)/port_registers.txt) > $(SELFTEST)/port_registers.log 2>&1
 	grep -qE ", [1-9][0-9]* beyond" $(SELFTEST)/port_registers.txt
-	! python3 scripts/spare_cells.py check --vars $(FLOW_VARS).sh $(SELFTEST)/bad_spare_size.def > $(SELFTEST)/spare_size.txt
+	! python3 scripts/spare_cells.py check --vars $(FLOW_VARS).sh $(SPARE_USED_ARG) $(SELFTEST)/bad_spare_size.def > $(SELFTEST)/spare_size.txt
 	grep -q '^FAIL  groups .*is XOR2x2_ASAP7_75t_R, not XOR2x1_ASAP7_75t_R' $(SELFTEST)/spare_size.txt
-	! python3 scripts/spare_cells.py check --vars $(FLOW_VARS).sh $(SELFTEST)/bad_spare_tie.def > $(SELFTEST)/spare_tie.txt
+	! python3 scripts/spare_cells.py check --vars $(FLOW_VARS).sh $(SPARE_USED_ARG) $(SELFTEST)/bad_spare_tie.def > $(SELFTEST)/spare_tie.txt
 	grep -q '^FAIL  inputs .* 1 not on a' $(SELFTEST)/spare_tie.txt
-	! python3 scripts/spare_cells.py check --vars $(FLOW_VARS).sh $(SELFTEST)/bad_spare_gap.def > $(SELFTEST)/spare_gap.txt
+	! python3 scripts/spare_cells.py check --vars $(FLOW_VARS).sh $(SPARE_USED_ARG) $(SELFTEST)/bad_spare_gap.def > $(SELFTEST)/spare_gap.txt
 	grep -q '^FAIL  coverage     middle  *0 groups' $(SELFTEST)/spare_gap.txt
+	$(if $(SPARE_USED),$(eco_selftest))
 	python3 scripts/layout_digest.py write $(FLOW_RESULTS)/6_final.def $(SELFTEST)/layout.digest --source "self-test"
 	python3 scripts/layout_digest.py check $(FLOW_RESULTS)/6_final.def $(SELFTEST)/layout.digest > $(SELFTEST)/digest_good.txt
 	! python3 scripts/layout_digest.py check $(SELFTEST)/bad_slice.def $(SELFTEST)/layout.digest > $(SELFTEST)/digest.txt

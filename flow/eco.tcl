@@ -37,6 +37,7 @@ set start_wires [wire_state $block]
 #   connect ROLE/PIN PIN              spare input onto the net of PIN
 #   connect ROLE/PIN PIN nearest      or onto its copy nearest the spare
 #   move    PIN ROLE/PIN              cell inputs on PIN's net onto the spare output
+#   rewire  PIN ROLE/PIN              that one cell input onto the spare output
 set statements {}
 set stream [open $::env(ECO_CHANGES)]
 set number 0
@@ -320,6 +321,20 @@ foreach statement $statements {
         error "eco: $where: no load to move on [$old getName]"
       }
     }
+    rewire {
+      set iterm [find_pin $block $first $where]
+      set target [find_pin $block $second $where]
+      if { [is_taken_spare_pin $iterm] || ![$iterm isInputSignal] } {
+        error "eco: $where: $first is not a cell input"
+      }
+      if { ![is_taken_spare_pin $target] || ![$target isOutputSignal] } {
+        error "eco: $where: $second is not an output of a spare"
+      }
+      set old [$iterm getNet]
+      set net [pin_net $block $target]
+      connect_pin $iterm $net
+      note "pin    [pin_name $iterm] from [expr {$old eq "NULL" ? "-" : [$old getName]}] to [$net getName]"
+    }
     default {
       error "eco: $where: unknown statement $verb"
     }
@@ -352,6 +367,17 @@ dict for {name net} $touched_nets {
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
+}
+
+# The new wires run among registers whose outputs are weak, such as the
+# scan flip-flops' QN, so they keep a wider spacing than the layers' own
+# to add little coupling to the paths beside them.
+if { [info exists ::env(ECO_SPACING)] && $::env(ECO_SPACING) ne "" } {
+  create_ndr -name eco_spacing -spacing $::env(ECO_SPACING)
+  dict for {name net} $touched_nets {
+    assign_ndr -ndr eco_spacing -net $name
+  }
+  note "rule   spacing $::env(ECO_SPACING) on the [dict size $touched_nets] nets"
 }
 note "nets   [dict size $touched_nets] with changed pins, their wires taken out: [lsort [dict keys $touched_nets]]"
 global_route -end_incremental
@@ -409,6 +435,16 @@ dict for {name state} $start_wires {
   }
 }
 note "nets   $rerouted with new, changed or lost wires"
+
+# Routed length of each net whose pins changed, longest first
+set lengths {}
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  lappend lengths [list $name [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $units}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $lengths] {
+  note [format "length %-40s %8.2f um" {*}$entry]
+}
 
 set stream [open $::env(REPORTS_DIR)/eco_changes.txt w]
 puts $stream [join $report_lines \n]

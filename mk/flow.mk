@@ -145,10 +145,16 @@ final: $(FLOW_RESULTS)/1_2_yosys.v
 route-checks: slice-report scan-shift vt-share utilization clock-report read-band reset-reach port-registers \
   spare-check spare-report write-registers
 
-# Global route at the flow's reserves: no gcell edge over capacity
+# Global route at the flow's reserves: no gcell edge over capacity. A build
+# of release 1.2's scripts writes no report, but its flow stopped on any
+# overflow and says so in its log.
 grt-check:
-	@test -f $(FLOW_REPORTS)/grt_overflow.txt || { echo "grt-check: FAIL no global-route report"; exit 1; }
-	@if grep -q "^gcell edges over capacity: 0$$" $(FLOW_REPORTS)/grt_overflow.txt; then \
+	@if ! test -f $(FLOW_REPORTS)/grt_overflow.txt && \
+	    grep -q "^global_route_report: no gcell edge over capacity" $(FLOW_WORK)/logs/5_1_grt.log 2>/dev/null; then \
+	  echo "grt-check: PASS no gcell edge over capacity (from the flow's log)"; \
+	elif ! test -f $(FLOW_REPORTS)/grt_overflow.txt; then \
+	  echo "grt-check: FAIL no global-route report"; exit 1; \
+	elif grep -q "^gcell edges over capacity: 0$$" $(FLOW_REPORTS)/grt_overflow.txt; then \
 	  echo "grt-check: PASS no gcell edge over capacity"; \
 	else \
 	  echo "grt-check: FAIL $$(cat $(FLOW_REPORTS)/grt_overflow.txt)"; exit 1; \
@@ -221,8 +227,9 @@ clock-report:
 
 # Spare groups: complete, tied, open, covering every logic region, 1 to 2%
 # of the placed cells
+SPARE_USED ?=
 spare-check:
-	python3 scripts/spare_cells.py check --vars $(FLOW_VARS).sh \
+	python3 scripts/spare_cells.py check --vars $(FLOW_VARS).sh $(if $(SPARE_USED),--used $(SPARE_USED)) \
 	  --report $(FLOW_REPORTS)/spare_check.txt $(FLOW_RESULTS)/6_final.def
 
 # Spares by kind and region, with area and leakage at SS, and with their

@@ -20,6 +20,7 @@ ifeq ($(PART),compact)
 GRADE_NAME      := baeza_bms_compact
 GRADE_PERIOD_PS := 943
 GRADE_DIGEST    := signoff/frozen/baeza_bms_compact_1.4.digest
+GRADE_RELEASE   := 8357f35fa23ff59cd9bbd7c43e23580bec32eaeb
 else
 $(error PART is empty for the 1.06 GHz part or compact for the compact part, not '$(PART)')
 endif
@@ -27,10 +28,12 @@ else ifeq ($(GRADE),)
 GRADE_NAME      := baeza_bms
 GRADE_PERIOD_PS := 943
 GRADE_DIGEST    := signoff/frozen/baeza_bms_1.2.digest
+GRADE_RELEASE   := 21771078c3130f1a0e4cdcd966deabd2dc385d8e
 else ifeq ($(GRADE),fast)
 GRADE_NAME      := baeza_bms_fast
 GRADE_PERIOD_PS := 833
 GRADE_DIGEST    := signoff/frozen/baeza_bms_fast_1.3.digest
+GRADE_RELEASE   := 02d55ce94d1b37afeedbeb4bb9be0bdc0011fc86
 else
 $(error GRADE is empty for the 1.06 GHz part or fast for the 1.20 GHz grade, not '$(GRADE)')
 endif
@@ -42,6 +45,12 @@ GRADE_BUILD   := build/$(GRADE_NAME)
 GRADE_CONFIG  := signoff/$(GRADE_NAME).toml
 GRADE_SIGNOFF := build/signoff$(if $(VARIANT),/$(VARIANT))
 GRADE_DESIGN  := $(if $(GRADE),designs/$(GRADE_NAME).json,design.json)
+
+# Revision B is the released layout of each part with a metal-only ECO.
+# GRADE_RELEASE is the commit whose sources build that layout, which must
+# equal GRADE_DIGEST, and GRADE_ECO_DIGEST is the digest of the ECO'd
+# layout of release 1.5.
+GRADE_ECO_DIGEST := signoff/frozen/$(GRADE_NAME)_1.5.digest
 
 # The functional SDC takes the period from here
 export CLK_PERIOD_PS := $(GRADE_PERIOD_PS)

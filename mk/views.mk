@@ -40,7 +40,7 @@ views: $(VIEWS_FINAL) slice-report
 	  baeza_bms_ss.spef baeza_bms_ff.spef func.sdc shift.sdc baeza_bms_views.sdc \
 	  slice_place.tcl port_band.tcl slice_sites.tsv slice_report.txt
 	$(MAKE) --no-print-directory views-check
-	$(if $(VARIANT),,$(MAKE) --no-print-directory views-compare)
+	$(if $(or $(VARIANT),$(VIEWS_NO_COMPARE)),,$(MAKE) --no-print-directory views-compare)
 
 # ============================================================================
 # Read-back

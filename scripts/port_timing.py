@@ -6,6 +6,7 @@
 
 import argparse
 import csv
+import re
 import sys
 
 # Roles of the read-back, and the direction in which a value is worse
@@ -67,6 +68,7 @@ def compare(args):
     reference = read_table(args.table)
     current = read_views(args.work, args.corners)
     failures = []
+    named = []
     lines = []
     worst = {}
     for key, old in sorted(reference.items()):
@@ -78,8 +80,13 @@ def compare(args):
         group = (key[0], key[2], key[3])
         if group not in worst or worse > worst[group][0]:
             worst[group] = (worse, key[1], old, current[key])
-        if worse > args.tolerance:
-            failures.append(f"FAIL {key[0]} {key[1]} {key[2]} ({key[3]}): {old:.1f} to {current[key]:.1f} ps")
+        moved = abs(change) if args.both_ways else worse
+        if moved > args.tolerance:
+            line = f"{key[0]} {key[1]} {key[2]} ({key[3]}): {old:.1f} to {current[key]:.1f} ps"
+            if args.named and re.fullmatch(args.named, key[1]):
+                named.append(f"NAMED {line}")
+            else:
+                failures.append(f"FAIL {line}")
     for key in sorted(set(current) - set(reference)):
         failures.append(f"FAIL {key[0]} {key[1]} {key[2]} ({key[3]}): not in the release table")
     lines.append(f"Port timing of the views against {args.table}, in ps; worse is positive")
@@ -87,9 +94,12 @@ def compare(args):
     for group in sorted(worst):
         worse, port, old, new = worst[group]
         lines.append(f"{group[0]:6} {group[1]:13} {group[2]:5} {worse:12.1f}  {port} ({old:.1f}, {new:.1f})")
+    lines.extend(named)
     lines.extend(failures)
     verdict = "FAIL" if failures else "PASS"
-    lines.append(f"{verdict}: {len(reference)} port figures, tolerance {args.tolerance:.1f} ps")
+    lines.append(f"{verdict}: {len(reference)} port figures, tolerance {args.tolerance:.1f} ps"
+                 + (" either way" if args.both_ways else "")
+                 + (f", {len(named)} named changes of ports {args.named}" if args.named else ""))
     text = "\n".join(lines) + "\n"
     if args.report:
         with open(args.report, "w") as stream:
@@ -107,6 +117,8 @@ def main():
     parser.add_argument("--source", default="")
     parser.add_argument("--tolerance", type=float, default=5.0)
     parser.add_argument("--report")
+    parser.add_argument("--both-ways", action="store_true", help="a figure better by more than the tolerance fails too")
+    parser.add_argument("--named", help="ports whose figures a change is known to move: listed, not failed")
     args = parser.parse_args()
     if args.command == "table":
         write_table(args)

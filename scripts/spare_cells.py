@@ -399,6 +399,18 @@ def report(args):
 # Check
 # ============================================================================
 
+def read_used(path):
+    used = set()
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words and words[0] == "spare":
+                if len(words) != 4:
+                    raise ValueError(f"{path}: spare line without ROLE KIND INSTANCE: {line.strip()}")
+                used.add(words[3])
+    return used
+
+
 def check(args):
     design = Design(args)
     data = design.data
@@ -441,19 +453,33 @@ def check(args):
                 return (component, pin)
         return None
 
+    # Spares that an ECO's change list took drive loads from their inputs
+    used = read_used(args.used) if args.used else set()
+    unknown = sorted(used - {cell for group in design.groups.values() for _, cell in group["cells"]})
+    idle = []
+    still_tied = []
     untied = []
     driving = []
     tie_nets = set()
     for group in design.groups.values():
         for kind, cell in group["cells"]:
             master = design.masters[data["components"][cell]["master"]]
+            outputs_used = False
             for pin, (direction, use) in master["pins"].items():
                 if use in ("POWER", "GROUND"):
                     continue
                 net = data["connections"].get((cell, pin))
                 if direction == "OUTPUT":
                     if net is not None and len(data["nets"][net]) > 1:
-                        driving.append(f"{cell}/{pin}")
+                        outputs_used = True
+                        if cell not in used:
+                            driving.append(f"{cell}/{pin}")
+                    continue
+                if cell in used:
+                    source = driver(net) if net else None
+                    if source is None or (source[0] != "PIN" and
+                                          data["components"][source[0]]["master"] == design.tie_master):
+                        still_tied.append(f"{cell}/{pin}")
                     continue
                 source = driver(net) if net else None
                 if source is None or source[0] == "PIN" or \
@@ -461,6 +487,8 @@ def check(args):
                     untied.append(f"{cell}/{pin}")
                 else:
                     tie_nets.add(net)
+            if cell in used and not outputs_used:
+                idle.append(cell)
     inputs = sum(1 for group in design.groups.values() for _, cell in group["cells"]
                  for pin, (direction, use) in design.masters[data["components"][cell]["master"]]["pins"].items()
                  if direction == "INPUT" and use not in ("POWER", "GROUND"))
@@ -474,6 +502,18 @@ def check(args):
             f"{flops} spare flip-flops, each with its clock tied low among the inputs above")
     verdict(not driving, "outputs",
             f"{len(driving)} spare outputs drive a load{': ' + ' '.join(driving[:4]) if driving else ''}")
+    if args.used:
+        problems = [f"{cell} is no spare" for cell in unknown] + [f"{cell} drives nothing" for cell in idle] \
+            + [f"{pin} is tied or undriven" for pin in still_tied]
+        verdict(bool(used) and not problems, "used",
+                f"{len(used)} spares taken by {args.used}, each driving a load with every input on a driven net"
+                + (": " + "; ".join(problems[:4]) if problems else ""))
+        free = defaultdict(int)
+        for group in design.groups.values():
+            for kind, cell in group["cells"]:
+                if cell not in used:
+                    free[kind] += 1
+        lines.append("      free spares: " + ", ".join(f"{count} {kind}" for kind, count in sorted(free.items())))
 
     # Spares in the port band belong to its group, and its members stay in it
     band = design.band
@@ -539,6 +579,7 @@ def main():
     parser.add_argument("--vars", required=True, help="vars.sh of the flow")
     parser.add_argument("--report", help="text report to write")
     parser.add_argument("--power", help="instances.tsv of sign-off's power check (report only)")
+    parser.add_argument("--used", help="change list of a metal-only ECO, whose spare lines name the spares it took")
     parser.add_argument("def_file")
     args = parser.parse_args()
     try:
