@@ -707,6 +707,7 @@ module baeza_bms_tb;
   logic [31:0] read_expect = '0;
   logic [11:0] read_address = '0;
   logic [31:0] last_read_data = '0;
+  logic [1:0]  last_bresp = '0;
   longint      last_aw_fire_cycle = -100;
   longint      last_w_fire_cycle = -100;
   longint      last_b_fire_cycle = -100;
@@ -803,6 +804,7 @@ module baeza_bms_tb;
           if (count_history[(cycle - 1) % 8][index] != count_history[(cycle - 2) % 8][index]) counter_reads_while_counting++;
         end
       end
+      10'd9: read_expect = ID_VALUE;
       default: read_expect = '0;
     endcase
   endfunction
@@ -1255,6 +1257,7 @@ module baeza_bms_tb;
     if (b_fire) begin
       write_outstanding = 0;
       last_b_fire_cycle = cycle;
+      last_bresp        = s_axi_bresp;
       if (tag_write_open) begin
         tag_write_open = 0;
         tag_write_end  = cycle;

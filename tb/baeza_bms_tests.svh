@@ -10,6 +10,7 @@
   bit background_reads = 0;
   bit background_writes = 0;
   bit background_reader_running = 0;
+  int id_reads_in_flight = 0;
 
   // Every call gives footprints that no earlier call used
   function automatic command_t fresh_command(int width, int height, bit ssd);
@@ -47,9 +48,15 @@
     end
   endtask
 
+  // Commands, fills and a result in flight at once
+  function automatic bit traffic_in_flight();
+    return expected_results.size() > 0 && cache_queue.size() > 0 && res_valid === 1'b1;
+  endfunction
+
   task automatic background_reader();
-    logic [11:0] addresses [6];
-    addresses = '{REG_IRQ_ENABLE, REG_REF_SURFACE, REG_TGT_SURFACE, REG_CMD_COUNT, REG_RESULT_COUNT, REG_FILL_COUNT};
+    logic [11:0] addresses [7];
+    logic [11:0] address;
+    addresses = '{REG_IRQ_ENABLE, REG_REF_SURFACE, REG_TGT_SURFACE, REG_CMD_COUNT, REG_RESULT_COUNT, REG_FILL_COUNT, REG_ID};
     background_reader_running = 1;
     while (background_reads) begin
       if (aresetn !== 1'b1 || axi_in_reset()) begin
@@ -60,7 +67,9 @@
         axi_write_timed(REG_IRQ_ENABLE, 32'(random_range(STREAM_AXI, 0, 3)), 4'hF,
                         random_range(STREAM_AXI, 0, 1), random_range(STREAM_AXI, 0, 1), random_range(STREAM_AXI, 0, 2));
       end else begin
-        axi_read_timed(addresses[random_range(STREAM_AXI, 0, 5)], random_range(STREAM_AXI, 0, 1), random_range(STREAM_AXI, 0, 2));
+        address = addresses[random_range(STREAM_AXI, 0, 6)];
+        axi_read_timed(address, random_range(STREAM_AXI, 0, 1), random_range(STREAM_AXI, 0, 2));
+        if (axi_read_ok && address == REG_ID && traffic_in_flight()) id_reads_in_flight++;
       end
       astep(random_range(STREAM_AXI, 0, 2));
     end
@@ -305,6 +314,8 @@
     $display("res_ready held low for 20 to 80 cycles %0d times with results waiting", res_ready_stretches);
     if (res_ready_stretches < 10) fail($sformatf("only %0d long res_ready stalls with results waiting", res_ready_stretches));
     if (fill_errors_seen == 0) fail("random traffic saw no fill error");
+    $display("%0d ID reads completed with commands, fills and a result in flight", id_reads_in_flight);
+    if (id_reads_in_flight == 0) fail("no ID read completed with commands, fills and a result in flight");
 
     check_status(expected_status, "random traffic");
     axi_write(REG_STATUS, 32'h3);
@@ -1304,14 +1315,33 @@
     end
   endtask
 
+  // The write's ready follows its valids by one aclk cycle, so the read
+  // address goes out one cycle late to meet it.
+  task automatic id_write_and_read();
+    align_aclk();
+    fork
+      axi_write_timed(REG_ID, 32'h0000_0000, 4'hF, 0, 0, 0);
+      axi_read_timed(REG_ID, 1, 0);
+    join
+    if (last_aw_fire_cycle != last_ar_fire_cycle) fail("bench timing: the write and the read of ID were not in one cycle");
+    if (axi_read_value !== ID_VALUE) fail($sformatf("read of ID in the cycle of a write to it returned 0x%08h", axi_read_value));
+    expect_register(REG_ID, ID_VALUE, "after a write and a read of ID in one cycle");
+  endtask
+
   task automatic test_axi();
     logic [31:0] value;
     logic [11:0] unmapped [12];
+    logic [11:0] id_neighbours [7];
+    logic [31:0] id_writes [4];
+    logic [3:0]  id_strobes [4];
     command_t    command;
     int unsigned fills;
     int unsigned hits;
-    unmapped = '{12'h024, 12'h028, 12'h03C, 12'h040, 12'h04C, 12'h08C,
+    unmapped = '{12'h028, 12'h02C, 12'h03C, 12'h040, 12'h04C, 12'h08C,
                  12'h10C, 12'h20C, 12'h40C, 12'h80C, 12'hFFC, 12'h100};
+    id_neighbours = '{12'h034, 12'h064, 12'h0A4, 12'h124, 12'h224, 12'h424, 12'h824};
+    id_writes     = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h4FFF_FEFE, 32'hFFFF_FFFF};
+    id_strobes    = '{4'hF, 4'hF, 4'hF, 4'b0001};
     watchdog_limit = 30000;
 
     // Reset values
@@ -1324,6 +1354,7 @@
     expect_register(REG_RESULT_COUNT, 32'h0, "reset value");
     expect_register(REG_FILL_COUNT, 32'h0, "reset value");
     expect_register(REG_HIT_COUNT, 32'h0, "reset value");
+    expect_register(REG_ID, ID_VALUE, "ID after both resets");
 
     // Fields read back, other bits read 0
     axi_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
@@ -1363,11 +1394,23 @@
     expect_register(12'h00D, 32'hA5, "REF_SURFACE at offset 0x00D");
     expect_register(12'h00E, 32'hA5, "REF_SURFACE at offset 0x00E");
     expect_register(12'h00F, 32'hA5, "REF_SURFACE at offset 0x00F");
+    expect_register(12'h025, ID_VALUE, "ID at offset 0x025");
+    expect_register(12'h026, ID_VALUE, "ID at offset 0x026");
+    expect_register(12'h027, ID_VALUE, "ID at offset 0x027");
     write_register(12'h013, 32'h66);
     expect_register(REG_TGT_SURFACE, 32'h66, "TGT_SURFACE written at 0x013");
 
     // Unmapped addresses read 0
     foreach (unmapped[i]) expect_register(unmapped[i], 32'h0, "unmapped address");
+
+    // Neighbours of ID, each one decoded address bit away
+    foreach (id_neighbours[i]) begin
+      expect_register(id_neighbours[i], 32'h0, "unmapped address one bit from ID");
+      expect_register(REG_ID, ID_VALUE, "ID between reads of its neighbours");
+    end
+    expect_register(REG_HIT_COUNT, 32'h0, "HIT_COUNT beside ID");
+    expect_register(12'h028, 32'h0, "unmapped address after ID");
+    expect_register(REG_STATUS, 32'h0, "STATUS one bit from ID");
 
     // Counters while they count, then exactly at rest
     write_register(REG_REF_SURFACE, 32'h00);
@@ -1394,6 +1437,8 @@
     step(8);
     axi_read(REG_HIT_COUNT, value);
     if (value != hits + 2) fail($sformatf("HIT_COUNT went from %0d to %0d for a command with both footprints resident", hits, value));
+    expect_register(REG_ID, ID_VALUE, "ID after HIT_COUNT");
+    expect_register(REG_HIT_COUNT, hits + 2, "HIT_COUNT after ID");
     expect_fills(fills, 0, "command with both footprints resident");
 
     // Writes to unmapped addresses and counters change nothing
@@ -1412,6 +1457,27 @@
     wait_idle();
     expect_fills(fills, 0, "resident footprints after unmapped writes");
     check_counters("after writes to counters and unmapped addresses");
+
+    // Writes to ID change nothing and get OKAY
+    if (expected_status == 2'b00) fail("bench: STATUS is clear before the writes to ID");
+    foreach (id_writes[i]) begin
+      axi_write(REG_ID + 12'(i), id_writes[i], id_strobes[i]);
+      if (last_bresp !== 2'b00) fail($sformatf("write to ID at 0x%03h got response %b, not OKAY", REG_ID + 12'(i), last_bresp));
+      expect_register(REG_ID, ID_VALUE, "ID after a write to it");
+    end
+    expect_register(REG_CONTROL, 32'h0, "after writes to ID");
+    expect_register(REG_IRQ_ENABLE, 32'h1, "after writes to ID");
+    expect_register(REG_REF_SURFACE, 32'h00, "after writes to ID");
+    expect_register(REG_TGT_SURFACE, 32'h01, "after writes to ID");
+    expect_register(REG_STATUS, {30'b0, expected_status}, "after writes to ID");
+    expect_register(12'h028, 32'h0, "unmapped address after writes to ID");
+    fills = counts[COUNT_FILL];
+    command.tag++;
+    send(command);
+    wait_idle();
+    expect_fills(fills, 0, "resident footprints after writes to ID");
+    check_counters("after writes to ID");
+    id_write_and_read();
 
     // CONTROL without byte 0 neither invalidates nor clears
     write_register(REG_CONTROL, CONTROL_INVALIDATE | CONTROL_CLEAR_COUNTERS, 4'b1110);
@@ -1584,6 +1650,7 @@
     expect_register(REG_RESULT_COUNT, 32'h0, "RESULT_COUNT in the core reset");
     expect_register(REG_FILL_COUNT, 32'h0, "FILL_COUNT in the core reset");
     expect_register(REG_HIT_COUNT, 32'h0, "HIT_COUNT in the core reset");
+    expect_register(REG_ID, ID_VALUE, "ID in the core reset");
     check_irq(1'b0, "irq after STATUS was cleared by the core reset");
 
     // Release with a command waiting, which must be accepted at R3, and a
@@ -1602,6 +1669,7 @@
     if (last_cmd_accept_cycle != release_edge + 2) fail("command waiting across the core reset release not accepted at R3");
     wait_idle();
     expect_fills(fills, 32, "footprints resident before the core reset fetched again");
+    expect_register(REG_ID, ID_VALUE, "ID after the core reset");
     check_counters("after the core reset");
     check_status(2'b00, "after the core reset");
 
@@ -1617,9 +1685,44 @@
     write_register(REG_TGT_SURFACE, 32'h01);
     axi_write(REG_IRQ_ENABLE, 32'h0);
 
+    for (int offset = 0; offset < 4; offset++) id_read_at_core_release(offset);
     foreach (read_offsets[i]) shortest_reset_mid_read(0, read_offsets[i]);
     shortest_reset_mid_read(1, 40);
     test_mode_resets();
+  endtask
+
+  // The AXI port goes on answering through a core reset alone. A read of
+  // ID is timed to be accepted at clk edge R1 + offset, which must be an
+  // aclk edge, so the four offsets put it at each of R1 to R4.
+  task automatic id_read_at_core_release(input int offset);
+    longint first_edge;
+    longint release_edge;
+    string  where;
+    where = $sformatf("ID read at clk edge R%0d of a core reset", offset + 1);
+
+    wait_idle();
+    step(4);
+    core_reset_pin(1'b0, 0.4, first_edge);
+    step(4);
+    expect_register(REG_ID, ID_VALUE, "ID while rst_n holds the core in reset");
+    if (!core_in_reset()) fail($sformatf("%s: bench timing: the core reset ended before the read", where));
+
+    // Release, then the read
+    while ((cycle + offset) % 2 != 0) step();
+    s_axi_araddr = REG_ID;
+    s_axi_rready = 1'b1;
+    core_reset_pin(1'b1, 0.6, release_edge);
+    if (offset > 0) step(offset);
+    s_axi_arvalid = 1'b1;
+    step();
+    s_axi_arvalid = 1'b0;
+    astep();
+    s_axi_rready = 1'b0;
+    $display("%s: accepted at R%0d, data 0x%08h", where, last_ar_fire_cycle - release_edge + 1, last_read_data);
+    if (last_ar_fire_cycle != release_edge + offset) fail($sformatf("%s: read not accepted there", where));
+    if (last_r_fire_cycle != last_ar_fire_cycle + 2 || last_read_data !== ID_VALUE) begin
+      fail($sformatf("%s returned 0x%08h, expected 0x%08h", where, last_read_data, ID_VALUE));
+    end
   endtask
 
   // The shortest legal core reset, with rst_n low at exactly two rising
@@ -1758,6 +1861,7 @@
     end
     axi_write(REG_IRQ_ENABLE, 32'h2);
     expect_register(REG_IRQ_ENABLE, 32'h2, "test mode after the AXI reset");
+    expect_register(REG_ID, ID_VALUE, "ID in test mode after the AXI reset");
     for (int i = 0; i < 3; i++) send(fresh_command(8, 5 + i, i % 2));
     wait_idle();
     axi_write(REG_IRQ_ENABLE, 32'h0);
@@ -1849,6 +1953,7 @@
     if (value !== 32'h01) fail($sformatf("TGT_SURFACE reads 0x%08h after the AXI reset", value));
 
     wait_idle();
+    expect_register(REG_ID, ID_VALUE, "ID after the AXI reset");
     expect_register(REG_REF_SURFACE, 32'h00, "REF_SURFACE after the AXI reset");
     expect_register(REG_IRQ_ENABLE, 32'h2, "IRQ_ENABLE written after the AXI reset");
     check_status(STATUS_FORMAT_ERROR, "STATUS kept through the AXI reset");
@@ -1863,6 +1968,60 @@
     wait_idle();
     axi_write(REG_STATUS, 32'h3);
     axi_write(REG_IRQ_ENABLE, 32'h0);
+
+    id_read_at_axi_release(0.3);
+    id_read_at_axi_release(0.6);
+  endtask
+
+  // An AXI reset alone while commands, fills and results are in flight.
+  // s_axi_rdata holds ID when aresetn falls and must be 0 from E3 to R2
+  // with a read of ID waiting. The read is accepted at R3 and a write to
+  // ID at R4 changes nothing.
+  task automatic id_read_at_axi_release(input real fraction);
+    longint      first_edge;
+    logic [31:0] value;
+    int          quiet_edges;
+    int          waited;
+    string       where;
+    where = $sformatf("AXI reset at %0d%% of an aclk cycle", int'(fraction * 100.0));
+
+    for (int i = 0; i < 6; i++) send(fresh_command((i % 2 == 0) ? 16 : 8, 8 + i, i % 2));
+    waited = 0;
+    while (!(expected_results.size() > 1 && cache_queue.size() > 0)) begin
+      step();
+      waited++;
+      if (waited > 2000) fatal($sformatf("%s: core traffic never started", where));
+    end
+    expect_register(REG_ID, ID_VALUE, $sformatf("ID before the %s", where));
+
+    // Read of ID waiting through the reset
+    axi_reset_pin(1'b0, fraction, first_edge);
+    quiet_edges = 0;
+    for (int t = 0; t < 6; t++) begin
+      astep();
+      if (t == 1) begin
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr  = REG_ID;
+        s_axi_rready  = 1'b1;
+      end
+      if (axi_quiet) begin
+        quiet_edges++;
+        if (s_axi_rdata !== 32'h0) fail($sformatf("%s: s_axi_rdata is 0x%08h after an aclk edge from E3 to R2, not 0", where, s_axi_rdata));
+      end
+    end
+    if (quiet_edges < 3) fail($sformatf("%s: bench timing: only %0d aclk edges in the reset", where, quiet_edges));
+    $display("%s: s_axi_rdata 0 after %0d aclk edges from E3 on, with a read of ID waiting", where, quiet_edges);
+    if (expected_results.size() == 0) fail($sformatf("%s: the core was idle in the reset", where));
+
+    axi_access_at_release(REG_ID, 32'hFFFF_FFFF, REG_ID, 1.0 - fraction, value);
+    if (value !== ID_VALUE) fail($sformatf("%s: ID reads 0x%08h at R3, expected 0x%08h", where, value, ID_VALUE));
+    expect_register(REG_ID, ID_VALUE, $sformatf("%s: ID after a write to it at R4", where));
+    expect_register(REG_IRQ_ENABLE, 32'h0, $sformatf("%s: after a write to ID at R4", where));
+    expect_register(REG_REF_SURFACE, 32'h00, $sformatf("%s: after a write to ID at R4", where));
+    expect_register(REG_TGT_SURFACE, 32'h01, $sformatf("%s: after a write to ID at R4", where));
+    wait_idle();
+    check_status(2'b00, where);
+    check_counters(where);
   endtask
 
   // ==========================================================================
@@ -2106,6 +2265,7 @@
     stop_background_reads();
     axi_write(REG_IRQ_ENABLE, 32'h2);
     expect_register(REG_IRQ_ENABLE, 32'h2, $sformatf("%s: IRQ_ENABLE written in the core reset", where));
+    expect_register(REG_ID, ID_VALUE, $sformatf("%s: ID in the core reset", where));
     if (!core_in_reset()) fail($sformatf("%s: bench timing: the core reset ended before the AXI accesses", where));
     start_background_reads();
 
@@ -2217,6 +2377,7 @@
 
     axi_access_at_release(REG_IRQ_ENABLE, 32'h2, REG_REF_SURFACE, release_fraction, value, at_edge, after_sample);
     if (value !== 32'h0) fail($sformatf("%s: REF_SURFACE reads 0x%08h at R3, not its reset value", where, value));
+    expect_register(REG_ID, ID_VALUE, $sformatf("%s: ID after the release", where));
     request_ready_mode = MODE_ON;
     return_mode        = MODE_ON;
     wait_idle();

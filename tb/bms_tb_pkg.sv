@@ -17,11 +17,13 @@ package bms_tb_pkg;
   localparam logic [11:0] REG_RESULT_COUNT = 12'h018;
   localparam logic [11:0] REG_FILL_COUNT   = 12'h01C;
   localparam logic [11:0] REG_HIT_COUNT    = 12'h020;
+  localparam logic [11:0] REG_ID           = 12'h024;
 
   localparam logic [31:0] CONTROL_INVALIDATE     = 32'h0000_0001;
   localparam logic [31:0] CONTROL_CLEAR_COUNTERS = 32'h0000_0002;
   localparam logic [1:0]  STATUS_FILL_ERROR      = 2'b01;
   localparam logic [1:0]  STATUS_FORMAT_ERROR    = 2'b10;
+  localparam logic [31:0] ID_VALUE               = 32'hB000_0101;
 
   // Counter indices, in register order
   localparam int COUNT_CMD    = 0;
