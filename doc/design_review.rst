@@ -539,3 +539,127 @@ lists each finding with its outcome.
        the figure as a missed own target. It is not on sign-off's pending
        list, which holds sign-off's own checks.
      - ``make grt-check`` in every sign-off run of the part.
+
+7 Review of revision B's plan
+=============================
+
+Plan section 11 (revision B's ID register by metal-only ECO), with the
+register's specification, the change description, the mapping script and
+the trial ECOs of run 091, was given with the requirements to one reviewer
+who had no part in it, before the parts' sign-off. The reviewer read the
+documents, scripts, netlists and trial reports, ran one read-only timing
+query a part for the slew on the decode's output, and ran no flow. It found
+the change's function sound in every state it examined: the decode of word
+0x009, the reset taken in both modes, the register's clock gate and scan
+untouched, and the exclusive OR acting as an OR. The table lists each
+finding with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Case
+     - Severity
+     - Outcome and fix
+     - Covered by
+   * - 49
+     - The requirements keep a frozen design's RTL and scripts as they are,
+       with an RTL change as a patch that make applies to a copy and an ECO
+       configuration of its own. Here the RTL and bench change in place,
+       the parts' own configurations judge the ECO, and the base layouts
+       come from three release commits, so a clone without history cannot
+       build revision B.
+     - high
+     - Not taken as proposed. The frozen RTL and scripts stay as they are
+       in the release commits, and ``make base`` copies them out of the
+       history and rebuilds each layout to its digest. The RTL changes in
+       the tree so that ``make ci`` synthesizes and places revision B's
+       RTL for a later respin, and each part's own configuration signs the
+       ECO off, with its locked limits, its ``[frozen]`` table against the
+       base layout and its own recorded figures. The README says that a
+       clone needs the history, and ``make base`` names the missing commit.
+     - ``make signoff`` of each part in a clean clone (runs 092 to 094).
+   * - 50
+     - The decode's NOR2 drives the five XOR2 of five groups: 228, 243 and
+       293 ps of slew at SS against the library's 320 ps, and one more
+       XOR2 for the next metal revision would break the limit.
+     - medium
+     - Confirmed and fixed. A spare BUFx2 (``hit_out``) drives the bits;
+       the slowest pin on the new nets now sees 115, 120 and 158 ps.
+       ``make eco-timing`` reports that slew.
+     - ``make eco-timing`` and sign-off's ``electrical`` check.
+   * - 51
+     - The mapping ignores timing: in the grade the far XOR2 of bit 31 and
+       the decode cost at least 102 ps of setup at SS, with no before and
+       after in the plan.
+     - medium
+     - Confirmed, kept. ``make eco-timing`` now gives the changed data
+       inputs' slack in the base layout and after the ECO (plan section
+       11.4); the worst loss is 91 ps and at least 210 ps remain, so
+       spares stay chosen by distance.
+     - ``make eco-timing`` in every sign-off run.
+   * - 52
+     - ``eco-views-compare`` ignored the comparison's exit status, so any
+       moved port figure, or a crash, passed, and the read address's
+       figures were to move by about 100 ps unmentioned.
+     - medium
+     - Confirmed and fixed. The comparison lists every figure that moves
+       by more than 0.5 ps, fails on any but the read address's that moves
+       by more than 10 ps, and fails on a crash; the plan and the
+       integration notes give the moves.
+     - ``make check-selftest`` (a table with one figure 20 ps off must
+       fail) and ``make eco-views``.
+   * - 53
+     - The specification said that a new RTL revision restarts the metal
+       revision at 0x00, yet revision B reads RTL revision 0x01 with metal
+       revision 0x01, and an all-layer build of this RTL would claim a
+       metal change that it never had.
+     - medium
+     - Fixed. The RTL revision names the RTL of the base layers, revision
+       A's is 0x01, and revision B is its first metal change. The plan
+       says that a respin of this RTL must set 0x02 and 0x00.
+     - None needed.
+   * - 54
+     - The plan said that each group holds one gate that can take a bit,
+       though a NOR2 and an INV also form the OR.
+     - low
+     - Fixed in the text: the XOR2 is the one spare that does it alone,
+       which the issue's one gate a bit asks for.
+     - None needed.
+   * - 55
+     - The plan's timing came from the flow's timer without sign-off's
+       derates, the flow's SPEF for the two corners are copies of one
+       extraction, and run 091 had no record.
+     - medium
+     - Fixed. The plan labels those figures as the flow's, run 091 is
+       recorded, and section 11.6 gives sign-off's.
+     - Sign-off runs 092 to 094.
+   * - 56
+     - Wrong or unbacked figures: the grade's register lies at x 115 to
+       122 um, the compact part's new wire was understated, a section was
+       cited that did not exist, and "within 45 um" stood in no table.
+     - low
+     - Fixed in the text, from the ECO builds' reports.
+     - None needed.
+   * - 57
+     - The spare check skipped every input of a used spare, so a change
+       list that left a decode input on its tie net would pass it.
+     - low
+     - Fixed. Every input of a used spare must be on a driven net that
+       is not a tie net.
+     - ``make check-selftest`` (a list with one more spare, tied, must
+       fail).
+   * - 58
+     - The specification put the data of a read accepted at R3 at R3, kept
+       ``s_axi_rdata`` at 0 only to R2, and called ``ID`` unreset beside a
+       reset value in the table.
+     - low
+     - Fixed in the text.
+     - The bench's reset tests.
+
+Run 091 also found a fault that the review did not: taken straight from the
+synchronizer's output, the reset's net in the grade and the compact part
+gained 40 um of wire, and the handshake outputs that it gates moved by 14
+to 21 ps in the views. A spare buffer now taps the reset where a pin of its
+net lies nearest (plan section 11.2).

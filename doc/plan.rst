@@ -619,23 +619,32 @@ the chains unless the fix restitches one.
 complete, every input is on its tie net, no output drives a load, a spare
 in the port band belongs to its group, every row point of a region lies
 within 28 um of a group, about what a square grid of 40 um gives (28.3
-um), and the spares are 1% to 2% of the placed cells.
+um), and the spares are 1% to 2% of the placed cells. On an ECO'd layout
+it takes the change list: the spares that it names must each drive a load
+with every input on a driven net, the rest must be tied and open, and the
+report counts the free spares of each kind.
 
 8.2 Metal-only ECO stage
 ------------------------
 
-``make eco`` starts from the routed database of the release build. It reads
-a change list that takes free spares by name or as the nearest of a kind
-to a given cell, puts their inputs on existing nets or on new ones, and
-moves loads onto their outputs. It routes again only the nets whose pins
+``make eco`` starts from the routed database of the part's base layout,
+which must equal its release digest (section 11.5). A change is described
+once in logic, as inputs found by port or pin, gates of spare kinds, and a
+constant whose bits that are 1 each take one gate into a register's data
+input. ``flow/eco_map.tcl`` maps the description onto the part's nearest
+free spares and writes a change list, whose statements take spares by
+name, put their inputs on existing nets or on new ones, and move loads
+onto their outputs. The stage routes again only the nets whose pins
 changed, by incremental global routing and detailed routing, and stops if
 fill would place a cell or a routing violation is left. It then writes a
-flow variant with its final report, SPEF at each corner, GDS and views.
-Sign-off judges the variant in a copy of the project with the RTL patch,
-with the synthesized netlist of the changed RTL for the equivalence check
-and the release DEF as the frozen start for the base layers, the pins,
-their order and the outline. ``make eco-test`` runs the case in
-``tests/cases/eco`` end to end (run 055).
+flow variant with its final report, SPEF at each corner, netlist and GDS,
+and ``make eco-views`` its views. Sign-off judges the variant against the
+synthesized netlist of this RTL, with the base layout's final DEF as the
+frozen start for the base layers, the pins, their order and the outline.
+Revision B is the first such change (section 11). The test case of run
+055, a change to the command queue's ready on release 1.1's RTL, starts
+from a released layout and that release's RTL, so ``make eco-test`` runs
+it in the base layout's folder with the release commit's own scripts.
 
 8.3 Routing room
 ----------------
@@ -1313,3 +1322,261 @@ runs.
      - 300 and 312
      - 288 and 302
      - 0 and 0
+
+11 Revision B: the ID register
+==============================
+
+Revision B adds the read-only ``ID`` register at 0x024 to all three parts
+(the interface, section 7). Their base layers are frozen at the layouts of
+releases 1.2, 1.3 and 1.4, so the register goes in as a metal-only ECO on
+the placed spare groups of section 8.1. The RTL carries the same change,
+so that equivalence and the bench judge the ECO'd netlists against it.
+
+11.1 Value
+----------
+
+``ID`` reads 0xB0000101: block code 0xB000, RTL revision 0x01 and metal
+revision 0x01. Each bit that is 1 takes one gate into its read data bit,
+and the one spare kind that can be that gate alone is the XOR2 (section
+11.2), of which each group holds one. A NOR2 and an INV also form the OR,
+but as two cells. The value was therefore chosen with five ones, which the
+XOR2 of the five groups nearest the read data register carry in every part
+(section 11.3). A block code with more ones would reach groups farther
+away, 60 um and more in the compact part, whose north band holds fewer
+groups over the register.
+
+Revision A was built from RTL revision 0x01, and revision B is its base
+layers with the first metal change, so both fields read 0x01. The metal
+revision counts the metal-only changes on one set of base layers in a
+thermometer code (0x01, 0x03, 0x07 and so on). A later metal-only change
+that alters the function adds one XOR2 from the decode's output buffer
+into the next read data bit, the same gate and net as each bit here. It
+needs a free XOR2 near the register and one more load on a net that is
+driven by a buffer (section 11.4). The RTL of this repository describes
+revision B's function, so an all-layer build of it would claim metal
+revision 0x01 without a metal change: a respin must set the RTL revision to
+0x02 and the metal revision to 0x00 in the same change. Revision A reads 0
+at 0x024, as at any address not listed, which is how software tells it
+from revision B.
+
+11.2 Logic of the change
+------------------------
+
+The read data register ``rdata_q`` is clocked by its clock gate when a read
+is accepted or the AXI domain is in reset, and loads the read value, or 0
+in reset. Its data input is therefore the AXI reset and the read value at
+``s_axi_araddr[11:2]``. At word 0x009 every existing read value is 0, so
+the change is a decode of that word, qualified by the synchronized AXI
+reset, and one gate into the data input of each bit that is 1. No flip-flop
+is added and nothing changes on ``clk``.
+
+The table gives the change as ``eco/id_register.eco`` describes it. The
+address bits are taken behind their input buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Signal
+     - Gate
+     - Inputs
+   * - ``reset_n``
+     - BUF
+     - the AXI reset (1 out of reset), from the pin of its net that lies
+       nearest a free buffer
+   * - ``zero34``, ``zero67``, ``zero89``, ``zero1011``
+     - NOR2
+     - address bits 3 and 4, 6 and 7, 8 and 9, 10 and 11
+   * - ``low_n``, ``high_n``
+     - NAND2
+     - ``zero34`` and ``zero67``, ``zero89`` and ``zero1011``
+   * - ``word_n``
+     - NAND2
+     - address bits 2 and 5
+   * - ``zeros``
+     - NOR2
+     - ``low_n`` and ``high_n``
+   * - ``ready_n``
+     - NAND2
+     - ``zeros`` and ``reset_n``
+   * - ``hit``
+     - NOR2
+     - ``ready_n`` and ``word_n``
+   * - ``hit_out``
+     - BUF
+     - ``hit``
+   * - bits 0, 8, 28, 29, 31
+     - XOR2
+     - the old data input of the bit and ``hit_out``
+
+The gate into each bit is an exclusive OR because it is the one spare kind
+that passes a signal uninverted and takes a second input. Whenever ``hit``
+is 1 the old data input is 0, so the exclusive OR gives the OR that the
+RTL describes. With the reset in the decode, the register still loads 0 in
+reset, and in test mode the reset is the synchronizer's bypass, as in the
+RTL. The decode uses six NOR2 and four NAND2 cells of the groups' two each;
+AOI22 and OAI22 with paired inputs could stand in for either.
+
+The two buffers came from the trial ECOs (run 091). Driven by the NOR2
+alone, ``hit`` reached 293 ps of slew at SS in the compact part, against
+the library's 320 ps, and one more XOR2 for a later metal revision would
+have broken that limit; behind ``hit_out`` the slowest pin on the new nets
+sees 158 ps. Taken straight from the synchronizer's output, the reset's
+net gained 40 um of wire in the grade and the compact part, and the
+handshake outputs that the reset gates (``s_axi_awready``,
+``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``,
+``irq``) moved by 14 to 21 ps in the views. ``reset_n`` now joins the net
+by a stub of at most 13 um, and those figures move by at most 6.4 ps.
+
+11.3 Mapping onto each part
+---------------------------
+
+``flow/eco_map.tcl`` reads the description and the part's routed
+database. It finds the read data registers by name, the address bits
+behind their input buffers from the ports, the reset's copies behind
+buffers and pairs of inverters from the synchronizer's output pin, and the
+free spares by their names and open outputs. The tap takes the free buffer
+nearest any pin of the reset's copies. Each bit then takes the free XOR2
+nearest its register, the closest pairs first. Each gate takes, from the
+output back, the free spare of its kind nearest the mean of its loads and
+inputs, and the whole set is moved again, one spare at a time, to the free
+spare nearest the mean of every pin that its new nets join, until none
+moves or ten passes are done. The result is a change list in the ECO
+stage's statements, which the stage applies as in section 8.2, with twice
+the layers' spacing on every net that it routes, so that the new wires add
+little coupling to the registers' outputs beside them. No list is written
+by hand for a part.
+
+The read data register stands under the AXI pins on the north edge in
+every part. The table gives where, and what the mapping and the stage gave
+in the trial ECOs of run 091 on the base layouts (``eco_map.txt`` and
+``eco_changes.txt`` of each part's ECO build).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.06 GHz part
+     - 1.20 GHz grade
+     - Compact part
+   * - Read data register, x and y span
+     - 100 to 118, 142 to 148 um
+     - 115 to 122, 148 to 153 um
+     - 139 to 156, 120 to 125 um
+   * - Groups with a spare taken
+     - 5 (north band)
+     - 6 (five north, one west)
+     - 6 (four north, one target channel, one west)
+   * - Spares taken
+     - 6 NOR2, 4 NAND2, 5 XOR2, 2 BUF
+     - the same
+     - the same
+   * - Farthest spare from the mean of its pins
+     - 30.6 um (bit 29)
+     - 31.0 um (bit 8)
+     - 45.2 um (bit 8)
+   * - Reset tap, stub to the nearest pin
+     - 3.2 um
+     - 1.5 um
+     - 12.9 um
+   * - Longest new net, half perimeter and routed
+     - 65.7, 80.4 um (``hit_out``)
+     - 64.0, 79.8 um (``hit_out``)
+     - 106.8, 114.9 um (``hit_out``)
+   * - Nets with changed pins, and all nets whose wires changed
+     - 38 and 53
+     - 39 and 45
+     - 39 and 64
+   * - Routed length of the nets with changed pins
+     - 867 um
+     - 858 um
+     - 1,082 um
+
+``hit_out`` is the longest net everywhere, as it reaches the five XOR2 of
+five groups. In the compact part the north band holds fewer groups over
+the register, so the bits reach from x 108 to 192 um, and the nearest free
+buffer to the reset lies in the west band. The router also moved the
+wires of 6 to 25 nets beside the new ones, without a change to their pins.
+
+11.4 Timing and power
+---------------------
+
+The new paths run from the AXI address pins, whose budget is 750 ps of the
+1,886 ps ``aclk`` period (1,666 ps in the grade), through at most five
+decode gates, the buffer and one XOR2 into the read data register. The
+old paths into the register pass the XOR2 as well. Hold is met by the
+decode's own delay, and no hold buffer was needed. The table gives the
+worst slack at the five changed data inputs in the base layout and after
+the ECO, from ``make eco-timing`` on the trial ECOs of run 091. These are
+the flow's figures, one corner a session, from its single extraction,
+which it writes for each corner alike, and without sign-off's derates;
+sign-off's are in section 11.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Changed data inputs, base and ECO
+     - 1.06 GHz part
+     - 1.20 GHz grade
+     - Compact part
+   * - Setup at SS
+     - +404.2, +327.4 ps
+     - +301.3, +210.2 ps
+     - +490.0, +388.5 ps
+   * - Hold at SS
+     - +89.1, +107.5 ps
+     - +124.8, +97.7 ps
+     - +66.2, +114.8 ps
+   * - Setup at FF
+     - +654.6, +619.6 ps
+     - +553.9, +513.5 ps
+     - +683.8, +639.4 ps
+   * - Hold at FF
+     - +17.8, +41.9 ps
+     - +32.1, +32.6 ps
+     - +10.8, +33.8 ps
+   * - Slowest slew on the new nets at SS
+     - 114.7 ps
+     - 120.4 ps
+     - 157.9 ps
+
+The worst setup loss is the grade's 91 ps, on the status bits' read
+path, which now passes the XOR2 of bit 0; the change leaves at least 210
+ps at SS in every part. The mapping places spares by distance alone, since
+no new path comes within 200 ps of its limit.
+
+The decode switches only when the read address changes, and each XOR2
+with its register's data input. Seventeen X1 and X2 gates and 0.9 to 1.1
+mm of routed wire on the changed nets, most of it the address and data
+nets' own, switch at the workload's rate of register reads, which is low,
+against the compact part's 0.52 mW of margin at 40.0 mW. Sign-off measures it (section 11.6).
+
+The views' port figures move as follows against the base layouts' (``make
+eco-views``). The read address's setup and hold change with the new
+decode, by up to 90 ps in the 1.06 GHz part, 121 ps in the grade and 204
+ps in the compact part, whose decode is spread widest. Other figures move
+by coupling of the new wires beside their paths and by the reset tap's
+stub, at most 3.9, 4.6 and 6.4 ps. The check
+lists every figure that moves by more than 0.5 ps and fails on any but
+the read address's that moves by more than 10 ps.
+
+11.5 Base layouts
+-----------------
+
+Each part's base layout is rebuilt from the sources of its release commit,
+which ``make base`` takes from the repository's history by ``git archive``
+and builds with that commit's own Makefile and arguments, in a folder of
+its own under the part's build. The result must equal the part's release
+digest, wiring included, before the ECO may start from it, and that
+commit's own views are the reference for the variant's. The commits are
+release 1.2 for the 1.06 GHz part, release 1.3 for the 1.20 GHz grade and
+release 1.4 for the compact part. ``make signoff`` then synthesizes this
+RTL, applies the ECO, writes and compares the views, runs the own checks
+and signs the ECO'd layout off in full, with the frozen check against the
+base layout's final DEF (base layers, pins, their order and the outline).
+A clone without that history cannot build revision B, and ``make base``
+stops with a message that names the missing commit. The release commits
+also keep the earlier ECO test case, which ``make eco-test`` runs in the
+base folder.

@@ -93,3 +93,6 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 088,2026-12-21,eef75d2,ECO test (compact),25.7,0,n/a,7.0,n/a,0,4351.4,28653,"make eco-test PART=compact on run 082's build, second attempt: SIGNOFF PARTIAL (22 passed), 0 cells added, removed, resized or moved, 7 nets rerouted, frozen 4 of 4, 14 min 32 s; the first was killed for memory"
 089,2026-12-21,fcd430b,final (compact rebuild),n/a,n/a,n/a,n/a,23,0,4351.4,28653,"make final PART=compact and make release-digest in a clean clone: layout_digest PASS against run 082's release digest, 5 min 33 s"
 090,2026-12-21,8357f35,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run in a clean clone with an empty HOME: passed in 10 min 43 s, the compact part's synthesis (equal to the 1.06 GHz part's netlist), placement and early checks included"
+091a,2026-12-21,a62398f,ECO trial (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"revision B's change mapped onto 17 spares of the base layout rebuilt from 2177107 (digest PASS); 38 nets with changed pins, 53 with changed wires; sign-off --only logic,timing,layout,decks: SIGNOFF PARTIAL, 22 passed"
+091b,2026-12-21,a62398f,ECO trial (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"revision B on the base rebuilt from 02d55ce (digest PASS); 39 and 45 nets; sign-off --only logic,timing,layout,decks: SIGNOFF PARTIAL, 22 passed"
+091c,2026-12-21,a62398f,ECO trial (compact),25.7,0,n/a,6.8,23,0,4351.4,28653,"revision B on the base rebuilt from 8357f35 (digest PASS); 39 and 64 nets; sign-off --only logic,timing,layout,decks: SIGNOFF PARTIAL, 22 passed"
