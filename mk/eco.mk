@@ -63,7 +63,7 @@ ECO_RELEASE_DIGEST ?= $(GRADE_DIGEST)
 # Files of the base build that the variant takes over unchanged
 ECO_KEEP := 6_1_fill.sdc slice_sites.tsv slice_selects.txt scan_chains.tsv scan_chain_order.tsv 5_2_route.odb 3_place.odb
 
-.PHONY: eco eco-stage eco-views eco-digest eco-checks eco-views-compare eco-timing
+.PHONY: eco eco-stage eco-views eco-digest eco-checks eco-views-compare eco-timing eco-endpoints
 
 eco:
 	@for file in 6_final.def 6_1_fill.odb $(ECO_KEEP); do \
@@ -159,3 +159,10 @@ eco-timing:
 .PHONY: eco-test
 eco-test: base
 	$(BASE_MAKE) eco-test $(BASE_ARGS)
+
+# Sign-off's slack at the rewired data inputs, from a whole run's timing
+ECO_SIGNOFF_TIMING ?= $(GRADE_SIGNOFF)/full/timing
+
+eco-endpoints:
+	python3 scripts/eco_endpoints.py --changes $(ECO_CHANGES) --timing $(ECO_SIGNOFF_TIMING) \
+	  --report $(ECO_BUILD)/reports/eco_endpoints.txt
