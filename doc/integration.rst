@@ -652,49 +652,27 @@ functional use.
 ------------------------------
 
 The SoC team states the behaviour that it wants as a change to the
-interface specification, and the release to which it applies. The block
-team writes the RTL change as a patch, a test of the new behaviour that
-fails on the released RTL, and a change list that maps the new logic onto
-spares near the logic that it joins (``tests/cases/eco`` holds an example).
-A change fits in metal when it needs no new port, no more spares of a kind
-than the groups near its logic hold, and, for a register, a spare flip-flop
-whose clock can take a leaf of the ``clk`` tree. A change on ``aclk`` takes
-a leaf of that tree. A new register is not on a scan chain unless the fix
-restitches one.
+interface specification, and the parts to which it applies. The block team
+changes the RTL and the bench, and describes the new logic once, as
+inputs, gates of spare kinds and, for a constant, the bits that take a
+gate each (``eco/id_register.eco`` is revision B's). A script maps that
+description onto each part's nearest free spares. A change fits in metal
+when it needs no new port, no more spares of a kind than the groups near
+its logic hold, and, for a register, a spare flip-flop whose clock can
+take a leaf of the ``clk`` tree. A change on ``aclk`` takes a leaf of that
+tree. A new register is not on a scan chain unless the fix restitches one.
 
-``make eco`` reads the released routed database, wires the spares as the
-change list says, routes again only the nets whose pins changed, and writes
-a variant with its final report, SPEF at each corner, GDS and views.
-Sign-off judges the variant with the changed RTL's netlist for the
-equivalence check and the released DEF as the frozen start, so the base
-layers, the pins, their order and the outline must be unchanged. The locked
-testbench judges the released function, so the change is tested by its own
-test. The SoC receives a new GDS, netlist, SPEF and Liberty views, and its
-LEF and floorplan stay.
-
-The table gives the time that each step of the example took at four
-threads (run 055). Sign-off takes most of it. What the ECO saves is the base
-layers: wafers held before the first metal can be finished with new metal
-and via masks.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Step
-     - Time
-   * - Copy of the project, patch, the test on both RTLs
-     - 4 s
-   * - Synthesis of the changed RTL
-     - 15 s
-   * - ECO stage, final report and GDS
-     - 28 s
-   * - Views and their read-back
-     - 1 min 21 s
-   * - Sign-off: logic, timing, layout and decks
-     - 9 min 1 s
-   * - Total, ``make eco-test``
-     - 11 min 8 s
+``make signoff`` rebuilds the part's released layout from its release
+commit and matches its digest, wires the spares as the mapping says,
+routes again only the nets whose pins changed, and writes a variant with
+its final report, SPEF at each corner, GDS and views. Sign-off judges the
+variant in full: the bench and gate-level simulation of the changed
+function, the equivalence of the variant's netlist with the changed RTL's,
+and the frozen check against the released layout, so the base layers, the
+pins, their order and the outline must be unchanged. The SoC receives a
+new GDS, netlist, SPEF and Liberty views, and its LEF and floorplan stay.
+Section 13 gives revision B, the first such change. Wafers held before the
+first metal can be finished with its metal and via masks.
 
 11 The 1.20 GHz speed grade
 ===========================
@@ -1362,3 +1340,101 @@ The spare groups are those of section 10 in the part's own free sites: 28
 groups, 336 spare cells (1.17% of the placed cells). ``make eco
 PART=compact`` starts from the part's release digest, and the ECO test
 case runs on it as on the other parts (run 088).
+
+13 Revision B
+=============
+
+Every part is now revision B: the layout of its release (1.2, 1.3 or 1.4)
+with the ``ID`` register added in metal. Function, pins, outline, LEF,
+clocks, resets and port budgets are unchanged, and so is every other
+register. The parts keep their names and build folders; ``make signoff``
+builds revision B, and ``make base`` the released revision A layout that
+it starts from.
+
+13.1 Reading the revision
+-------------------------
+
+Software reads ``ID`` at offset 0x024 of the block's AXI4-Lite slot. The
+table gives what each revision returns; the value is the same in all three
+parts and all four instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Revision
+     - Read of 0x024
+     - Fields
+   * - A (releases 1.0 to 1.4)
+     - 0x00000000
+     - none: 0x024 is an unlisted address, which reads 0
+   * - B (release 1.5)
+     - 0xB0000101
+     - block code 0xB000, RTL revision 0x01, metal revision 0x01
+
+A read of 0x024 returns the value after either reset, from the first read
+that ``aresetn``'s release allows, during a core reset by ``rst_n`` alone
+and in mid-traffic. Writes to 0x024 change nothing and are answered OKAY.
+A later metal-only change sets the next metal revision bit (0x03, then
+0x07), and a new set of base layers the next RTL revision with metal
+revision 0x00 (the interface, section 7). Software that needs a fix made
+by a later change tests for its revision; a block code other than 0xB000,
+or 0 at revision A, means that the block has no such fix.
+
+13.2 What changed in the views
+------------------------------
+
+The GDS differs from the release's in metal and via shapes only, and the
+netlist and SPEF in the 17 spare cells that the change wires (6 NOR2, 4
+NAND2, 5 XOR2, 2 BUF, each part its own) and the nets routed again. The
+LEF equals the release's byte for byte. The Liberty views move as the
+table gives, against the views built from each release commit (``make
+eco-views``, runs 092 to 094). Every figure that moves by more than 0.5 ps
+is listed in ``base_port_timing.txt`` of the views' read-back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port figure, largest change
+     - 1.06 GHz part
+     - 1.20 GHz grade
+     - Compact part
+   * - ``s_axi_araddr`` setup at SS and FF
+     - +90.0, +42.3 ps
+     - +120.5, +56.4 ps
+     - +203.7, +78.2 ps
+   * - ``s_axi_araddr`` hold at SS and FF
+     - +38.7, +24.4 ps
+     - +67.6, +39.6 ps
+     - -17.8, -6.6 ps
+   * - Other AXI figures and ``irq``
+     - up to 3.9 ps (``s_axi_rdata[13]``)
+     - up to 4.6 ps (``s_axi_wready``)
+     - up to 6.4 ps (``s_axi_awready``)
+   * - Figures moved by more than 0.5 ps, read address and others
+     - 40 and 58
+     - 40 and 41
+     - 40 and 18
+   * - Figures of the other interfaces
+     - within 0.5 ps
+     - within 0.5 ps
+     - within 0.5 ps but two setups of ``cmd_data``, 0.5 ps smaller
+
+The read address's setup grows because its paths now pass the ID decode,
+five gates and a buffer spread over the north band. Its hold grows in the
+1.06 GHz part and the grade because the new path into the read data
+register bypasses the hold buffers on the released paths. Both stay within
+the AXI budgets of section 6 with the margins that ``make views-check``
+reports. The other AXI figures move by the coupling of the new wires
+beside the read data registers' outputs, and by the short stub that the
+reset tap adds to the AXI reset's net, which gates the handshake outputs.
+
+13.3 Timing, power and drop
+---------------------------
+
+Sign-off's figures of each part's revision B are in the README and in
+``runs/signoff.csv`` (runs 092 to 094). The 17 wired spares draw about
+0.04 uW in the workload, most of it leakage that they drew as spares too,
+so each part's power and drop are those of its release to within the
+figures' rounding.

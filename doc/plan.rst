@@ -1580,3 +1580,63 @@ A clone without that history cannot build revision B, and ``make base``
 stops with a message that names the missing commit. The release commits
 also keep the earlier ECO test case, which ``make eco-test`` runs in the
 base folder.
+
+11.6 Final figures
+------------------
+
+Revision B closed in all three parts with the change of section 11.2 and
+no change to the base layers (runs 092 to 094, each ``make signoff`` in a
+clean clone). The table gives sign-off's figures beside release 1.4's; the
+slack at the rewired data inputs is sign-off's (``make eco-endpoints``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.06 GHz part
+     - 1.20 GHz grade
+     - Compact part
+   * - Verdict
+     - SIGNOFF PASS, 29
+     - SIGNOFF PASS, 29
+     - SIGNOFF PASS, 29
+   * - Setup at SS, TT, FF (func)
+     - +11.9, +105.3, +154.4 ps (unchanged)
+     - +19.3, +98.0, +134.2 ps (TT was +96.8)
+     - +25.7, +106.6, +150.0 ps (unchanged)
+   * - Hold at SS, TT, FF (func)
+     - +17.7, +11.5, +7.3 ps (unchanged)
+     - +26.6, +19.5, +6.6 ps (TT was +18.3)
+     - +22.5, +11.2, +6.8 ps (was +23.0, +11.3, +7.0)
+   * - Rewired inputs, setup and hold at SS
+     - +342.7, +105.9 ps
+     - +217.2, +91.1 ps
+     - +404.7, +108.9 ps
+   * - Rewired inputs, setup and hold at FF
+     - +625.8, +40.1 ps
+     - +515.8, +33.0 ps
+     - +644.9, +31.4 ps
+   * - Workload power at SS
+     - 38.80 mW
+     - 41.70 mW
+     - 39.48 mW
+   * - Static drop, VDD and VSS
+     - 0.89% and 0.98%
+     - 0.99% and 1.06%
+     - 1.14% and 1.02%
+   * - Nets rerouted (frozen check), cells changed
+     - 59, 0
+     - 47, 0
+     - 66, 0
+   * - Wire length
+     - 419,924 um (+589)
+     - 427,232 um (+678)
+     - 443,269 um (+995)
+
+The 17 wired spares draw about 0.04 uW in the workload, most of it the
+leakage that they drew as spares, so power and drop equal release 1.4's
+to their rounding. The grade's TT setup and hold and the compact part's
+holds moved by at most 1.2 ps, by the coupling of the new wires; no other
+figure moved. Equivalence with revision B's synthesized netlist took 139
+to 272 s and the proof against the RTL 382 to 1,079 s in these runs.

@@ -96,3 +96,7 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 091a,2026-12-21,a62398f,ECO trial (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"revision B's change mapped onto 17 spares of the base layout rebuilt from 2177107 (digest PASS); 38 nets with changed pins, 53 with changed wires; sign-off --only logic,timing,layout,decks: SIGNOFF PARTIAL, 22 passed"
 091b,2026-12-21,a62398f,ECO trial (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"revision B on the base rebuilt from 02d55ce (digest PASS); 39 and 45 nets; sign-off --only logic,timing,layout,decks: SIGNOFF PARTIAL, 22 passed"
 091c,2026-12-21,a62398f,ECO trial (compact),25.7,0,n/a,6.8,23,0,4351.4,28653,"revision B on the base rebuilt from 8357f35 (digest PASS); 39 and 64 nets; sign-off --only logic,timing,layout,decks: SIGNOFF PARTIAL, 22 passed"
+092,2026-12-21,5f37075,sign-off (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"make signoff --record in a clean clone: base from 2177107 (digest PASS), revision B ECO, views, own checks; first sign-off SIGNOFF FAIL (28) with the routing rule deck killed for memory, 37 min 12 s; the sign-off step again alone: SIGNOFF PASS (29), 11 min 37 s; 59 nets rerouted, 0 cells changed"
+093,2026-12-21,5f37075,sign-off (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"make signoff GRADE=fast --record in a clean clone: base from 02d55ce (digest PASS), revision B: SIGNOFF PASS (29), 38 min 1 s; 47 nets rerouted, 0 cells changed"
+094,2026-12-21,5f37075,sign-off (compact),25.7,0,n/a,6.8,23,0,4351.4,28653,"make signoff PART=compact --record in a clean clone: base from 8357f35 (digest PASS), revision B: SIGNOFF PASS (29), 36 min 26 s; 66 nets rerouted, 0 cells changed"
+095,2026-12-21,bcd032a,rebuild (three parts),n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,"make base eco eco-digest for each part in clean clones: release digests 1.2, 1.3, 1.4 and revision B's 1.5 digests matched, wiring included; 7 min 9 s, 7 min 29 s, 7 min 26 s"

@@ -11,17 +11,17 @@ baeza_bms,die_area_um2,33330.1
 baeza_bms,excepted_endpoints,8
 baeza_bms,exceptions,8
 baeza_bms,frozen_die_area,33330.1
-baeza_bms,hold_slack_ns,0.007289
+baeza_bms,hold_slack_ns,0.007263
 baeza_bms,interval_16x16_at_8_texels,32
 baeza_bms,interval_8x8_at_8_texels,8
 baeza_bms,max_delays_ns,2.829
 baeza_bms,outline_aspect,1.30017
 baeza_bms,period_ns,0.943
-baeza_bms,power_mw,38.7968
-baeza_bms,setup_slack_ns,0.011876
-baeza_bms,synth_cells,22283
+baeza_bms,power_mw,38.7969
+baeza_bms,setup_slack_ns,0.011868
+baeza_bms,synth_cells,22418
 baeza_bms,timed_endpoints,28622
-baeza_bms,wire_length_um,419335
+baeza_bms,wire_length_um,419924
 baeza_bms_compact,bench_cycles,3813
 baeza_bms_compact,bench_latency_8x8,19
 baeza_bms_compact,bench_match_interval_16x16,32
@@ -34,17 +34,17 @@ baeza_bms_compact,core_area_um2,25208.1
 baeza_bms_compact,die_area_um2,26641.6
 baeza_bms_compact,excepted_endpoints,8
 baeza_bms_compact,exceptions,8
-baeza_bms_compact,hold_slack_ns,0.007026
+baeza_bms_compact,hold_slack_ns,0.006826
 baeza_bms_compact,interval_16x16_at_8_texels,32
 baeza_bms_compact,interval_8x8_at_8_texels,8
 baeza_bms_compact,max_delays_ns,2.829
 baeza_bms_compact,outline_aspect,1.62658
 baeza_bms_compact,period_ns,0.943
-baeza_bms_compact,power_mw,39.4818
-baeza_bms_compact,setup_slack_ns,0.025674
-baeza_bms_compact,synth_cells,22283
+baeza_bms_compact,power_mw,39.4822
+baeza_bms_compact,setup_slack_ns,0.025671
+baeza_bms_compact,synth_cells,22418
 baeza_bms_compact,timed_endpoints,28622
-baeza_bms_compact,wire_length_um,442274
+baeza_bms_compact,wire_length_um,443269
 baeza_bms_fast,bench_cycles,3813
 baeza_bms_fast,bench_latency_8x8,19
 baeza_bms_fast,bench_match_interval_16x16,32
@@ -64,7 +64,7 @@ baeza_bms_fast,max_delays_ns,2.499
 baeza_bms_fast,outline_aspect,1.30017
 baeza_bms_fast,period_ns,0.833
 baeza_bms_fast,power_mw,41.7042
-baeza_bms_fast,setup_slack_ns,0.019306
-baeza_bms_fast,synth_cells,22550
+baeza_bms_fast,setup_slack_ns,0.019305
+baeza_bms_fast,synth_cells,22487
 baeza_bms_fast,timed_endpoints,28622
-baeza_bms_fast,wire_length_um,426554
+baeza_bms_fast,wire_length_um,427232
