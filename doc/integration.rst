@@ -13,7 +13,9 @@ Baeza-BMS integration notes
 Baeza-BMS is delivered as one hard macro, ``baeza_bms``, on ASAP7. The SoC
 instantiates it four times, once per texture unit. Each copy is identical and
 needs its own clocks, resets, texel cache port, command source and AXI4-Lite
-slot. The table lists what each instance must be given.
+slot. Every part is revision B, which software tells from revision A by
+the ``ID`` register (section 13). The table lists what each instance must
+be given.
 
 .. list-table::
    :header-rows: 1

@@ -1340,10 +1340,11 @@ revision 0x01. Each bit that is 1 takes one gate into its read data bit,
 and the one spare kind that can be that gate alone is the XOR2 (section
 11.2), of which each group holds one. A NOR2 and an INV also form the OR,
 but as two cells. The value was therefore chosen with five ones, which the
-XOR2 of the five groups nearest the read data register carry in every part
-(section 11.3). A block code with more ones would reach groups farther
-away, 60 um and more in the compact part, whose north band holds fewer
-groups over the register.
+XOR2 of the five groups nearest the read data register carry in every
+part, the farthest of them 33.9, 33.2 and 49.2 um from the register
+(section 11.3). Three more ones would reach the eighth group, 44.0, 56.6
+and 75.7 um away, and in the compact part, whose north band holds fewer
+groups over the register, the middle column.
 
 Revision A was built from RTL revision 0x01, and revision B is its base
 layers with the first metal change, so both fields read 0x01. The metal
@@ -1447,8 +1448,32 @@ the layers' spacing on every net that it routes, so that the new wires add
 little coupling to the registers' outputs beside them. No list is written
 by hand for a part.
 
+Every spare group holds the same twelve cells: two each of NAND2, NOR2
+and INV, and one each of BUF, AOI22, OAI22, XOR2, SDFH and ICG, all X1 but
+the BUFx2 and the ICGx2, with a tie cell. The table lists the groups
+nearest the read data register, by the distance from the register's
+centre to the group's, on the base layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Groups within reach, um from the register
+   * - 1.06 GHz part
+     - north_0_1 7.1, north_0_0 14.2, north_1_1 21.5, west_3_1 29.8,
+       north_1_0 33.9, middle_0_3 39.0, west_3_0 42.1, north_2_1 44.0
+   * - 1.20 GHz grade
+     - north_1_1 10.7, north_0_1 15.3, north_0_0 28.5, north_1_0 29.4,
+       north_2_1 33.2, west_3_1 38.0, north_2_0 51.8, west_3_0 56.6
+   * - Compact part
+     - north_2_0 21.5, north_1_0 23.6, tgt_channel_0_3 33.6, north_0_0
+       39.2, north_3_0 49.2, tgt_channel_0_2 59.7, west_3_0 64.9,
+       middle_0_3 75.7
+
 The read data register stands under the AXI pins on the north edge in
-every part. The table gives where, and what the mapping and the stage gave
+every part, and its data inputs are driven by the hold buffers that the
+released flow put before them. The table gives where, and what the mapping and the stage gave
 in the trial ECOs of run 091 on the base layouts (``eco_map.txt`` and
 ``eco_changes.txt`` of each part's ECO build).
 

@@ -71,12 +71,28 @@ commit bcd032a, which adds the three release 1.5 digests written from runs
 revision B digest, wiring included: 7 min 9 s, 7 min 29 s and 7 min 26 s,
 three side by side.
 
-RUN_099_TEXT
+CI ran ``.ci/run`` in a clean clone of bcd032a with an empty ``HOME``
+beside runs 096 and 097 and passed in 18 min 12 s; ``make ci`` took this
+RTL, all layers, through synthesis, the equivalence proof and global
+placement for each part, and compared the compact part's netlist with the
+1.06 GHz part's. Run 099 repeats it alone on the release commit.
 
 3 Release
 =========
 
-RUN_096_TEXT
+Runs 096 to 098 applied sign-off's release bars (``--release``) to the
+builds of runs 092 to 094, in the same clones after a pull of commit
+7d7e214, which adds the records of those runs and changes no build input.
+Runs 096 and 097 ran side by side with CI, run 098 after them.
+
+.. code-block:: text
+
+   run  part             verdict                time
+   096  1.06 GHz         SIGNOFF PASS, 30       21:47
+   097  1.20 GHz grade   SIGNOFF PASS, 30       21:48
+   098  compact          SIGNOFF PASS, 30       14:46    (alone)
+
+Nothing was open in any of them.
 
 4 Not checked here
 ==================

@@ -100,3 +100,6 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 093,2026-12-21,5f37075,sign-off (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"make signoff GRADE=fast --record in a clean clone: base from 02d55ce (digest PASS), revision B: SIGNOFF PASS (29), 38 min 1 s; 47 nets rerouted, 0 cells changed"
 094,2026-12-21,5f37075,sign-off (compact),25.7,0,n/a,6.8,23,0,4351.4,28653,"make signoff PART=compact --record in a clean clone: base from 8357f35 (digest PASS), revision B: SIGNOFF PASS (29), 36 min 26 s; 66 nets rerouted, 0 cells changed"
 095,2026-12-21,bcd032a,rebuild (three parts),n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,"make base eco eco-digest for each part in clean clones: release digests 1.2, 1.3, 1.4 and revision B's 1.5 digests matched, wiring included; 7 min 9 s, 7 min 29 s, 7 min 26 s"
+096,2026-12-21,7d7e214,sign-off --release (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"signoff --release on run 092's build: SIGNOFF PASS (30), nothing open, 21 min 47 s"
+097,2026-12-21,7d7e214,sign-off --release (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"signoff --release on run 093's build: SIGNOFF PASS (30), nothing open, 21 min 48 s"
+098,2026-12-21,7d7e214,sign-off --release (compact),25.7,0,n/a,6.8,23,0,4351.4,28653,"signoff --release on run 094's build: SIGNOFF PASS (30), nothing open, 14 min 46 s, alone"

@@ -22,8 +22,7 @@ spare cells and their wires under the AXI pins on the north edge. The
 [doc/images/layout.png](doc/images/layout.png), the 1.20 GHz grade's (run
 063) [doc/images/layout_fast.png](doc/images/layout_fast.png).*
 
-**Status: Release 1.5 (revision B)**, commit RELEASE_COMMIT, which names the
-release (the repository carries no tags). Runs 092, 093 and 094 were `make
+**Status: Release 1.5 (revision B).** Runs 092, 093 and 094 were `make
 signoff --record` of the 1.06 GHz part, the 1.20 GHz grade and the compact
 part, each in a clean clone of commit 5f37075 with an empty `HOME`. Each
 rebuilt its part's released layout from its release commit and matched
@@ -31,7 +30,14 @@ the release digest, synthesized revision B's RTL, applied the ECO, built
 and compared the views, ran the project's own checks and the whole
 sign-off, the function group included, and passed (SIGNOFF PASS, 29
 checks). Run 092's sign-off step was run a second time alone, after its
-first was killed for memory beside the other two. RELEASE_RUNS Release
+first was killed for memory beside the other two. Runs 096 to 098 applied
+sign-off's release bars to those builds at commit 7d7e214, with nothing
+open, and passed (30 checks each). Run 095 rebuilt each part in a clean
+clone of bcd032a, which adds the revision B digests, and matched its
+release digest and then its new one, wiring included. CI passed in a clean
+clone of bcd032a (`.ci/run`, 18 min 12 s beside two sign-off runs). The
+commits after 5f37075 add the revision B digests, the `make eco-endpoints`
+report, records and documents. Release
 1.4 is commit 8357f35, release 1.3 is commit 02d55ce, release 1.2 is
 commit 2177107, release 1.1 is commit b552e79 and release 1.0 is commit
 72dbc56.
@@ -88,7 +94,7 @@ ECO; the rows at the end give the ECO's own figures.
 | Port skew at the port registers, `clk` | 47.15 ps (grade 41.65 ps) | 31.1 ps | 19.6 ps | 25.9 ps | 092, 093, 094 |
 | Own `clk` skew at SS | at most 60 ps | 59.0 ps | 47.3 ps | 57.0 ps | 092, 093, 094 |
 | Mean latencies of `clk` and `aclk` at SS | within 10 ps | -9.4 ps | -3.2 ps | -6.8 ps | 092, 093, 094 |
-| Port figures of the views | within budget | met; AXI read address setup margin 390.1 ps | met; 199.6 ps | met; 424.6 ps | 092, 093, 094 |
+| Port figures of the views | within budget | worst margin 7.5 ps (`fill_req_ready` setup, as released); read address setup 390.1 ps | worst 28.8 ps; read address 199.6 ps | worst 27.5 ps; read address 424.6 ps | 092, 093, 094 |
 | Workload power at SS | at most 40.0 mW (grade 45.0 mW) | 38.80 mW | 41.70 mW | 39.48 mW | 092, 093, 094 |
 | Static IR drop, SRAMs at 2 mW | at most 3% per rail | 0.89% VDD, 0.98% VSS | 0.99%, 1.06% | 1.14%, 1.02% | 092, 093, 094 |
 | Latency, 8x8 resident | at most 22 cycles | 19 cycles | 19 cycles | 19 cycles | 092, 093, 094 (bench) |
