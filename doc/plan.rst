@@ -1517,6 +1517,12 @@ in the trial ECOs of run 091 on the base layouts (``eco_map.txt`` and
      - 867 um
      - 858 um
      - 1,082 um
+   * - Free spares after the change (``make spare-check``)
+     - 439: 76 INV, 72 NAND2, 70 NOR2, 38 each of AOI22, OAI22, SDFH
+       and ICG, 36 BUF, 33 XOR2
+     - the same
+     - 319: 56 INV, 52 NAND2, 50 NOR2, 28 each of AOI22, OAI22, SDFH
+       and ICG, 26 BUF, 23 XOR2
 
 ``hit_out`` is the longest net everywhere, as it reaches the five XOR2 of
 five groups. In the compact part the north band holds fewer groups over

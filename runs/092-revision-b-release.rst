@@ -75,7 +75,9 @@ CI ran ``.ci/run`` in a clean clone of bcd032a with an empty ``HOME``
 beside runs 096 and 097 and passed in 18 min 12 s; ``make ci`` took this
 RTL, all layers, through synthesis, the equivalence proof and global
 placement for each part, and compared the compact part's netlist with the
-1.06 GHz part's. Run 099 repeats it alone on the release commit.
+1.06 GHz part's. Run 099 repeated it alone in a clean clone of the
+release commit, d8bc445, with an empty ``HOME``: passed in 12 min 8 s
+(release 1.4's took 10 min 43 s).
 
 3 Release
 =========

@@ -22,7 +22,8 @@ spare cells and their wires under the AXI pins on the north edge. The
 [doc/images/layout.png](doc/images/layout.png), the 1.20 GHz grade's (run
 063) [doc/images/layout_fast.png](doc/images/layout_fast.png).*
 
-**Status: Release 1.5 (revision B).** Runs 092, 093 and 094 were `make
+**Status: Release 1.5 (revision B)**, commit d8bc445, which names the
+release (the repository carries no tags). Runs 092, 093 and 094 were `make
 signoff --record` of the 1.06 GHz part, the 1.20 GHz grade and the compact
 part, each in a clean clone of commit 5f37075 with an empty `HOME`. Each
 rebuilt its part's released layout from its release commit and matched
@@ -35,9 +36,11 @@ sign-off's release bars to those builds at commit 7d7e214, with nothing
 open, and passed (30 checks each). Run 095 rebuilt each part in a clean
 clone of bcd032a, which adds the revision B digests, and matched its
 release digest and then its new one, wiring included. CI passed in a clean
-clone of bcd032a (`.ci/run`, 18 min 12 s beside two sign-off runs). The
-commits after 5f37075 add the revision B digests, the `make eco-endpoints`
-report, records and documents. Release
+clone of bcd032a (`.ci/run`, 18 min 12 s beside two sign-off runs), and
+again alone in a clean clone of d8bc445 with an empty `HOME` in 12 min 8 s
+(run 099). The commits after 5f37075 add the revision B digests, the
+`make eco-endpoints` report, records and documents; those after d8bc445
+only records and documents. Release
 1.4 is commit 8357f35, release 1.3 is commit 02d55ce, release 1.2 is
 commit 2177107, release 1.1 is commit b552e79 and release 1.0 is commit
 72dbc56.
