@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ===========================================================
-Runs 092 to 099: revision B signed off, release 1.5
+Runs 092 to 100: revision B signed off, release 1.5
 ===========================================================
 
 Every sign-off run here was ``make signoff`` with ``SIGNOFF_ARGS=--record``
@@ -96,8 +96,18 @@ Runs 096 and 097 ran side by side with CI, run 098 after them.
 
 Nothing was open in any of them.
 
-4 Not checked here
+4 The earlier ECO test case
+===========================
+
+Run 100 ran ``make eco-test`` in run 092's clone after a pull of commit
+574e04f, which runs the case of runs 055 and 058 in the base folder with
+release 1.2's own scripts. The case's test failed on the release RTL and
+passed on the patched one, and the variant's sign-off (logic, timing,
+layout and decks) ended SIGNOFF PARTIAL with 22 checks passed, as in
+release 1.4 (10 min 50 s).
+
+5 Not checked here
 ==================
 
-The earlier ECO test case (``make eco-test``) was not run. Run 092's
-sign-off is the second attempt of its sign-off step, in the same clone.
+Run 092's sign-off is the second attempt of its sign-off step, in the same
+clone. The grade's and the compact part's ECO test cases were not run.

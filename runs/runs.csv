@@ -104,3 +104,4 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 097,2026-12-21,7d7e214,sign-off --release (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"signoff --release on run 093's build: SIGNOFF PASS (30), nothing open, 21 min 48 s"
 098,2026-12-21,7d7e214,sign-off --release (compact),25.7,0,n/a,6.8,23,0,4351.4,28653,"signoff --release on run 094's build: SIGNOFF PASS (30), nothing open, 14 min 46 s, alone"
 099,2026-12-21,d8bc445,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run in a clean clone of release 1.5 with an empty HOME, alone: passed in 12 min 8 s (the same at bcd032a beside two sign-off runs: 18 min 12 s)"
+100,2026-12-21,574e04f,ECO test (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"make eco-test in run 092's clone: the case of run 055 in the base folder with release 1.2's scripts; case test FAIL on the release RTL and PASS patched; SIGNOFF PARTIAL (22 passed), 10 min 50 s"

@@ -176,8 +176,9 @@ Open and unchecked items:
   adds a 12.9 um stub to the compact part's AXI reset net.
 - The earlier ECO test case (release 1.1's RTL with a change to the
   command queue's ready) now runs only in the base folder with the release
-  commit's own scripts (`make eco-test`); it was not run for release 1.5.
-  A spare flip-flop that an ECO takes into use stays off the scan chains;
+  commit's own scripts (`make eco-test`, run 100 on the 1.06 GHz part:
+  SIGNOFF PARTIAL, 22 passed, without the function group, as in release
+  1.4). A spare flip-flop that an ECO takes into use stays off the scan chains;
   the ECO stage cannot restitch a chain.
 - Run 092's first sign-off step ended with the routing check killed for
   memory beside the two other sign-offs, and was run again alone.
