@@ -37,6 +37,15 @@ every 16-bit value alike.
 A texel is 32 bits with channel 0 (R) in bits 7:0, channel 1 (G) in 15:8,
 channel 2 (B) in 23:16 and channel 3 (A) in 31:24.
 
+The block is built as four parts: the 1.06 GHz part ``baeza_bms``, its
+1.20 GHz grade ``baeza_bms_fast``, the compact part ``baeza_bms_compact``
+and the deep-buffer part ``baeza_bms_deep``. They have the same ports,
+commands, registers and cycle counts. The first three, the released parts,
+keep one footprint in each buffer half. The deep-buffer part keeps eight
+(section 4.4), has its own ``ID`` value (section 7) and a bound on an
+interleaved stream of references (section 5). A rule that names no part
+holds in all four.
+
 2 Ports
 =======
 
@@ -145,15 +154,22 @@ the footprint is (8·g0, y), that is (x with bits 2:0 cleared, y).
 
 Two blocks have the same footprint when their surfaces, the x with bits 2:0
 cleared, y, width and height are all equal. Each footprint buffer (one for
-references, one for targets) has two halves, and each half holds one
-footprint with its tag. A command finds its reference in the reference
-buffer and its target in the target buffer. A footprint that is in a valid
-tag is resident and is not fetched again.
+references, one for targets) has two halves, and in the released parts each
+half holds one footprint with its tag (the deep-buffer part in section 4.4).
+A command finds its reference in the reference buffer and its target in the
+target buffer. A footprint that is in a valid tag is resident and is not
+fetched again.
 
 A footprint that is not resident takes the half of its buffer that the
 command accepted just before it does not use, and that half's tag is
 replaced at once. After a core reset, and while no command has been accepted,
-half 0 is taken first. A command with a format error uses no half and does
+half 0 is taken first. Residency and allocation are decided at the ``clk``
+edge one cycle after the command's handshake edge (C+1), in command order,
+against the tags as they stand just before that edge. These include every
+tag written by the commands accepted earlier, the one accepted in the cycle
+just before included. Two commands on one new footprint back to back
+therefore fetch it once: the second finds it resident and reads it after the
+first one's fill. A command with a format error uses no half and does
 not count as the command before the next one. Tags are cleared by a core
 reset, an AXI reset, ``INVALIDATE``, a write to the buffer's surface register
 and a failed fill (section 6).
@@ -188,16 +204,68 @@ After ``rst_n`` is asserted, the cache must drop every request that it has
 not yet returned, including those made at E1 and E2 (section 8 and the
 integration notes).
 
+4.4 Deep-buffer part
+--------------------
+
+In ``baeza_bms_deep`` each buffer half is one even and one odd SRAM of 256
+words of 256 bits and holds eight footprint slots. Slot s takes words 32s to
+32s+31, and row r and pair k of the footprint in slot s lie at word
+32s+2r+k, where the released parts use word 2r+k. Each buffer has sixteen
+tags, one for each slot, with the key of section 4.1 and a valid bit. A
+footprint that equals a valid tag of its buffer is resident in that slot.
+No two valid tags of one buffer are ever equal.
+
+A footprint that is not resident takes a half by the rule of section 4.1
+and, within that half, the slot named by the half's allocation pointer,
+whose tag is replaced at C+1. Each half of each buffer has its own 3-bit
+pointer, four in all. A pointer advances by one, modulo 8, at every
+allocation into its half, also when the new tag is cleared at the same edge
+(section 9). The slots of a half are therefore replaced in allocation order,
+and the ninth allocation into a half replaces the first. In a stream in
+which every command misses a buffer the halves alternate, so the seventeenth
+new footprint replaces the oldest of the sixteen.
+
+``rst_n`` returns the pointers to 0. Nothing else moves them: an AXI reset,
+``INVALIDATE``, a surface write and a failed fill clear tags and leave the
+pointers alone, and a format-error command uses no half and no slot. Each of
+these clears acts on all sixteen tags of a buffer (a failed fill on the tag
+of its own slot) at the same edges as on the two tags of the released
+parts, and sections 8 and 9 apply to every slot.
+
+A later command can replace a slot that an earlier command still has to
+read. The return for that half waits (``fill_rsp_ready`` low) until every
+earlier command has issued its last read of the half, whatever the slot, so
+the earlier command reads the old footprint and the later command the new
+one. A slot is never allocated again while the command that filled it is
+still queued, because eight allocations into a half take eight commands and
+at most four commands are queued. A command that finds a slot whose fill is
+in flight is resident, reads the slot after that fill and carries that
+fill's error (section 6), in every slot.
+
 5 Timing of a command
 =====================
 
-With both footprints resident, an 8x8 command accepted into an idle block
-raises ``res_valid`` 19 cycles after the cycle of its handshake (bound 22).
-With the reference resident, a stream of 8x8 commands produces one result
-every 8 cycles, and a stream of 16x16 commands one every 32 cycles, provided
-that ``res_ready`` stays 1 and the cache accepts every request and returns one
-word a cycle with a hit latency of at most 12 cycles. A command of width 8
-compares one row a cycle and one of width 16 one row every two cycles.
+In every part, an 8x8 command with both footprints resident accepted into
+an idle block raises ``res_valid`` 19 cycles after the cycle of its
+handshake (bound 22). With the reference resident, a stream of 8x8 commands
+produces one result every 8 cycles, and a stream of 16x16 commands one every
+32 cycles, provided that ``res_ready`` stays 1 and the cache accepts every
+request and returns one word a cycle with a hit latency of at most 12
+cycles. A command of width 8 compares one row a cycle and one of width 16
+one row every two cycles.
+
+An interleaved stream takes sixteen references in turn (command n uses
+reference n modulo 16), all of one size, and gives each command a target
+that is not resident. Its figure is the mean number of cycles between
+results from the second round of references on, with ``res_ready`` at 1 and
+a cache that accepts every request and returns one word a cycle with a
+fixed hit latency of 8 cycles. The testbench prints it as ``FIGURE
+match_interval_8x8_interleaved`` for 8x8 commands and ``FIGURE
+match_interval_16x16_interleaved`` for 16x16 commands. The deep-buffer part
+keeps all sixteen references resident, and its figures are at most 8 and
+32. The released parts miss the reference on every command and fetch two
+footprints for each, so they run at about 16 cycles an 8x8 and 64 cycles a
+16x16 at best. Their figures are reported without a bound.
 
 6 Errors
 ========
@@ -232,20 +300,34 @@ Offset   Name              Access  Reset         Fields
 0x018    ``RESULT_COUNT``  R       0             results delivered (``res`` handshakes)
 0x01C    ``FILL_COUNT``    R       0             fill requests sent (``fill_req`` handshakes)
 0x020    ``HIT_COUNT``     R       0             footprints found resident at acceptance
-0x024    ``ID``            R       0xB0000101    bits 31:16 block code 0xB000, bits 15:8 RTL
-                                                 revision 0x01, bits 7:0 metal revision 0x01
+0x024    ``ID``            R       by part       bits 31:16 block code, bits 15:8 RTL
+                                                 revision, bits 7:0 metal revision
 =======  ================  ======  ============  ============================================
 
 A write takes effect on the bytes whose ``s_axi_wstrb`` bit is 1. Writing
-``REF_SURFACE``, even with an unchanged value, clears both tags of the
-reference buffer, and writing ``TGT_SURFACE`` those of the target buffer. ``irq`` is 1 while ``STATUS & IRQ_ENABLE`` is not zero, and
-is driven by a flip-flop on ``aclk``. The counters are 32 bits and wrap. A
-format-error command counts as accepted, and a fill request counts once
-whether or not its return fails. ``HIT_COUNT`` counts each of the two
-footprints of a command separately.
+``REF_SURFACE``, even with an unchanged value, clears every tag of the
+reference buffer (two in the released parts, sixteen in the deep-buffer
+part), and writing ``TGT_SURFACE`` those of the target buffer. ``irq`` is 1
+while ``STATUS & IRQ_ENABLE`` is not zero, and is driven by a flip-flop on
+``aclk``. The counters are 32 bits and wrap, and they have the same
+definitions in every part. A format-error command counts as accepted, and a
+fill request counts once whether or not its return fails. ``HIT_COUNT``
+counts each of the two footprints of a command separately, whichever slot
+holds it.
 
-``ID`` is a constant, the same in every part, which writes cannot change.
-A read of 0x024 returns 0xB0000101 whenever it completes: after either
+The table gives the ``ID`` value of each part.
+
+=====================  ==========  ==========  ============  ==============
+Part                   ``ID``      Block code  RTL revision  Metal revision
+=====================  ==========  ==========  ============  ==============
+``baeza_bms``          0xB0000101  0xB000      0x01          0x01
+``baeza_bms_fast``     0xB0000101  0xB000      0x01          0x01
+``baeza_bms_compact``  0xB0000101  0xB000      0x01          0x01
+``baeza_bms_deep``     0xB0010100  0xB001      0x01          0x00
+=====================  ==========  ==========  ============  ==============
+
+``ID`` is a constant of each part, which writes cannot change. A read of
+0x024 returns the part's value whenever it completes: after either
 reset, when accepted at the first ``aclk`` edge that may carry a transfer
 after ``aresetn`` is released (R3 in section 8, with the data one edge
 later), while ``rst_n`` alone holds the core in reset, and while commands,
@@ -254,13 +336,18 @@ fills and results are in flight. No read completes at E3 to R2 of
 R2, as for every register. Writes to 0x024 are ignored and get the OKAY
 response.
 
-The RTL revision names the RTL from which a part's base layers were built,
-and the metal revision counts the metal-only changes on those base layers,
-each setting the next bit from bit 0 upward (0x01, 0x03, 0x07 and so on).
-Revision A, releases 1.0 to 1.4, was built from RTL revision 0x01 and has
-no ``ID`` register: it reads 0 at 0x024, as at any address not listed.
-Revision B is revision A's base layers with the first metal change. A new
-set of base layers takes the next RTL revision and metal revision 0x00.
+The block code names the design: 0xB000 for the released parts, which
+share one function, and 0xB001 for the deep-buffer part. The RTL revision
+names the RTL from which a part's base layers were built, counted from 0x01
+within one block code, and the metal revision counts the metal-only changes
+on those base layers, each setting the next bit from bit 0 upward (0x01,
+0x03, 0x07 and so on). Revision A of the released parts, releases 1.0 to
+1.4, was built from RTL revision 0x01 and has no ``ID`` register: it reads 0
+at 0x024, as at any address not listed. Revision B is revision A's base
+layers with the first metal change. A new set of base layers takes the next
+RTL revision of its block code and metal revision 0x00. The deep-buffer
+part is the first set of base layers of block code 0xB001, so it reads RTL
+revision 0x01 and metal revision 0x00.
 
 The AXI channels behave as follows.
 
@@ -336,13 +423,16 @@ Reset                Effect
 ===================  ================================================================
 ``rst_n`` alone      Drops every accepted command, queued or outstanding fill and
                      result. Clears the footprint tags, the ``STATUS`` bits and the
-                     four counters. The AXI registers (``IRQ_ENABLE``, surfaces) keep
-                     their values and the AXI port goes on answering.
+                     four counters, and returns the deep-buffer part's allocation
+                     pointers to 0 (section 4.4). The AXI registers
+                     (``IRQ_ENABLE``, surfaces) keep their values and the AXI port
+                     goes on answering.
 ``aresetn`` alone    Returns ``IRQ_ENABLE`` and the surface registers to their reset
                      values, clears every footprint tag, holds every ``s_axi_*`` ready
                      and valid output at 0 and ``irq`` at 0. Commands, fills and
                      results go on, and commands accepted meanwhile use the reset
-                     surfaces. The tags are cleared at every ``clk`` edge from
+                     surfaces. The allocation pointers keep their values and go on
+                     advancing. The tags are cleared at every ``clk`` edge from
                      the one after ``aclk`` edge E2 through ``aclk`` edge R2, so
                      no footprint fetched then stays resident. ``STATUS`` and
                      the counters keep their values. An AXI write completed at
@@ -361,39 +451,70 @@ resource.
 Case                                                  Outcome
 ====================================================  ====================================================
 Fill write and compare read on one buffer half        Never in the same cycle. A return for a half waits
-                                                      (``fill_rsp_ready`` low) until every earlier
-                                                      command has issued its last read of that half.
-Command whose footprint matches a tag being replaced  The tag is replaced when the replacing command is
-                                                      accepted. A later command compares against the new
-                                                      tag and is resident only if it matches the new
-                                                      footprint, whose data it reads after that fill.
-Command that finds a footprint whose fill is in       Resident. It reads the data after the fill has
-flight                                                completed and carries the fill's error, if any.
+                                                      (``fill_rsp_ready`` low) until every earlier command
+                                                      has issued its last read of that half, whatever the
+                                                      slot.
+Allocation into a slot that an earlier command still  The tag is replaced at the later command's C+1. The
+has to read (deep-buffer part)                        earlier command reads the old footprint and the
+                                                      later command the new one, because the fill waits as
+                                                      in the row above.
+Allocation into a slot whose fill is in flight or     Never. A slot is allocated again only after eight
+whose filling command is queued (deep-buffer part)    more allocations into its half, and at most four
+                                                      commands are queued.
+Two fills in flight for one half (deep-buffer part)   They write different slots, since the pointer has
+                                                      advanced between them. Their returns are written in
+                                                      request order, each after every earlier command's
+                                                      last read of the half.
+Command resident in one slot of a half while an       The command reads in its turn after the commands
+earlier fill writes another slot (deep-buffer part)   ahead, so after that fill. A fill writes its own
+                                                      slot alone.
+Command whose footprint matches a tag being replaced  The tag (in the deep-buffer part, the tag of the
+                                                      allocated slot) is replaced when the replacing
+                                                      command is accepted. A later command compares
+                                                      against the new tag and is resident only if it
+                                                      matches the new footprint, whose data it reads after
+                                                      that fill.
+Command accepted in the cycle after the command that  Resident, in the slot just allocated. It reads the
+allocates its footprint                               footprint after that fill, carries its error, counts
+                                                      in ``HIT_COUNT`` and allocates no slot.
+Command that finds a footprint whose fill is in       Resident, in any slot. It reads the data after the
+flight                                                fill has completed and carries the fill's error, if
+                                                      any.
 AXI write and read of one register in one cycle       The read returns the value before the write.
 AXI clear of a ``STATUS`` bit against a new error     The error wins: the bit stays set.
-Counter read while it counts                          The read returns the count at the ``clk`` edge
-                                                      one cycle before the read handshake edge.
-Surface write against a queued command                Queued commands keep the surfaces they latched.
-                                                      The tags of that buffer are cleared, so a command
+Counter read while it counts                          The read returns the count at the ``clk`` edge one
+                                                      cycle before the read handshake edge.
+Surface write against a queued command                Queued commands keep the surfaces they latched. The
+                                                      tags of that buffer are cleared, so a command
                                                       accepted after the write response fetches again.
-Surface write or ``INVALIDATE`` against a command     Let W be the write handshake edge and C the
-accepted near it                                      command handshake edge. The register changes at W
-                                                      and the tags are cleared at the ``clk`` edge W+1. A
-                                                      command with C at or after W uses the new surface.
-                                                      Its residency is decided at C+1 against the tags
-                                                      as they stand before that edge, and a tag that it
-                                                      writes at C+1 is cleared if C+1 is at or before
-                                                      W+1 and stays if C+1 is later. So a command with C
-                                                      = W may find resident a footprint that the write
-                                                      then clears, and a command with C after W fetches
-                                                      its footprints, which then stay resident.
+Surface write or ``INVALIDATE`` against a command     Let W be the write handshake edge and C the command
+accepted near it                                      handshake edge. The register changes at W and the
+                                                      tags are cleared at the ``clk`` edge W+1. A command
+                                                      with C at or after W uses the new surface. Its
+                                                      residency is decided at C+1 against the tags as they
+                                                      stand before that edge, and a tag that it writes at
+                                                      C+1 is cleared if C+1 is at or before W+1 and stays
+                                                      if C+1 is later. So a command with C = W may find
+                                                      resident a footprint that the write then clears, and
+                                                      a command with C after W fetches its footprints,
+                                                      which then stay resident. This holds for each of the
+                                                      sixteen tags of the deep-buffer part.
+Tag clear against an allocation at the same edge      The new tag is cleared or kept as the row above
+(deep-buffer part)                                    gives, and the half's allocation pointer advances
+                                                      either way. A failed return never clears the slot
+                                                      being allocated, since that slot has no fill in
+                                                      flight.
 ``INVALIDATE`` against a fill in flight               The fill completes and its commands use it; only
-                                                      later commands see the cleared tags.
+                                                      later commands see the cleared tags. This holds in
+                                                      every slot.
 Failed return against a command for that footprint    A command accepted at the failed return's handshake
                                                       edge or up to four edges after it may find the
                                                       footprint resident, and then reports the error, or
                                                       fetch it again; the order is free. A command
-                                                      accepted later fetches it again.
+                                                      accepted later fetches it again. In the deep-buffer
+                                                      part this holds for the footprint of the failed
+                                                      slot, the other tags stay, and a fetch again takes
+                                                      the slot that the pointer names.
 ``rst_n`` alone in mid-traffic                        Section 8. Nothing in flight survives.
 ``aresetn`` alone in mid-traffic                      Section 8. An AXI transfer in flight is dropped.
 ====================================================  ====================================================

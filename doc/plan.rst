@@ -1671,3 +1671,139 @@ to their rounding. The grade's TT setup and hold and the compact part's
 holds moved by at most 1.2 ps, by the coupling of the new wires; no other
 figure moved. Equivalence with revision B's synthesized netlist took 139
 to 272 s and the proof against the RTL 382 to 1,079 s in these runs.
+
+12 The deep-buffer part
+=======================
+
+12.1 Specification
+------------------
+
+The deep-buffer part ``baeza_bms_deep`` serves an SoC whose motion search
+takes several reference blocks in turn, each against its own candidate
+targets. The released parts keep one footprint in each buffer half, so a
+buffer holds two. With three or more references in turn, every command
+misses its reference as well as its target and needs two fills. The cache
+returns one word a cycle and an 8x8 footprint takes eight returns, so such
+a stream runs at one 8x8 per 16 cycles at best. The deep part replaces each
+``fakeram7_64x256`` with a ``fakeram7_256x256`` of 256 words of 256 bits,
+33.25 x 84.0 um, with the same pins on one long edge and an 8-bit address.
+Each half then keeps eight footprints and each buffer sixteen, so sixteen
+references stay resident and only the target is fetched. The function at
+the ports is given in *Baeza-BMS interface specification*, sections 4.4, 5
+and 7. The three released parts stay at revision B.
+
+The deep part's targets are listed below. Everything not listed is as for
+the 1.06 GHz part in sections 1 and 9.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Core clock ``clk``
+     - 943 ps (1.06 GHz), uncertainty 28 ps setup and 8 ps hold
+   * - AXI4-Lite clock ``aclk``
+     - 1,886 ps, ``clk`` divided by two, in phase
+   * - Port budgets
+     - 615 ps (``fill_*``), 425 ps (``cmd_*``, ``res_*``), 750 ps of
+       ``aclk`` (AXI4-Lite, ``irq``), with the 1.06 GHz part's prefixes,
+       edges and pin order on each edge
+   * - SRAMs
+     - eight ``fakeram7_256x256``, 22,344 um\ :sup:`2`
+   * - Outline
+     - rectangle with the long edge south, aspect (width over height)
+       1.29 to 1.31, core at 50% starting utilization from the part's own
+       first synthesis and fixed at its RTL freeze, die area at most
+       60,000 um\ :sup:`2`
+   * - Power
+     - at most 42.0 mW on the bench's workload at SS, against the 1.06 GHz
+       part's 38.80 mW (section 11.6)
+   * - Size
+     - at most 66,000 placed cells, against an estimate of 33,000: the
+       1.06 GHz part's 28,015 (section 5.3) and about 1,300 tag flip-flops
+       with their comparators and buffering
+   * - Latency
+     - at most 22 cycles from accept to ``res_valid``, 8x8 resident
+   * - Throughput, reference resident
+     - one 8x8 every 8 cycles, one 16x16 every 32
+   * - Throughput, interleaved stream
+     - ``match_interval_8x8_interleaved`` at most 8 and
+       ``match_interval_16x16_interleaved`` at most 32
+
+12.2 Function and RTL setting
+-----------------------------
+
+One define, ``BMS_DEEP_BUFFER``, selects one or eight slots a half. The
+deep part's design file sets it, and the released parts' design files
+leave it out. It selects with the slots the SRAM wrapper (``bms_sram_64x256`` or
+``bms_sram_256x256``), the SRAM address width (6 or 8 bits), the slot
+fields of the tags and fill descriptors, and the ``ID`` value. The SRAM
+wrapper is chosen by the define inside the footprint buffer, not in a
+generate block, so that the SRAM instances keep the released names. Without
+the define the RTL is revision B's function and gives revision B's netlist, which the
+released parts' equivalence and bench runs hold it to.
+
+At 8, each buffer has sixteen tags, and the residency of a command must
+still be decided at C+1, the cycle after its handshake, as in the released
+parts. A comparison of the command's two keys against sixteen tags, with
+the one-hot encode and the half and slot select behind it, does not fit one
+cycle after the command register. The comparison of the coordinates (group, y, width and height, 34 of
+the 42 key bits) is therefore made in the handshake cycle itself, from
+``cmd_data``. Its sixteen match bits for each buffer are registered beside
+the command register. At C+1 the surfaces are compared (8 bits a tag), and
+the coordinate matches are corrected in two ways:
+
+* For the tag written at C by the command just ahead, when that command
+  allocated. The two commands' keys are compared in the same handshake
+  cycle (the command register against ``cmd_data``). For the slot that the
+  command ahead allocated, that compare replaces the registered match bit,
+  which was made against the tag that it replaced.
+* For clears. The match bits, the selected slot's included, are ANDed with
+  the tags' valid bits as they stand after C, so a clear at C or earlier
+  acts as the interface specification's ordering table gives.
+
+The surfaces wait for the lookup cycle because a surface written at the
+handshake edge applies to the command, as the interface specification's
+ordering table gives, so the deep part meets those edges exactly as the
+released parts do.
+
+The logic before C+1 is then a few gates on registered bits ahead of the
+slot select, so the command port takes a command in every cycle and the
+8x8 latency stays 19 cycles. Neither a command-port bubble nor an extra
+stage is needed.
+
+Each half has a 3-bit allocation pointer, reset by ``rst_n`` alone and
+advanced at each allocation into its half. Fill-busy bits, which mark a
+fill in flight, and the descriptor index, which joins a resident command
+to that fill and its error, are kept for each slot. The read and write
+addresses carry the slot in address bits 7:5 above the released word
+2r+k in bits 4:0.
+
+12.3 Floorplan
+--------------
+
+The floorplan is derived in this section from the part's first synthesis.
+
+12.4 Candidates
+---------------
+
+The candidate layouts and the choice among them are given in this section
+after the first placement runs.
+
+12.5 Power grid and clock tree
+------------------------------
+
+The power grid and the clock tree of the part are derived in this section
+from its floorplan.
+
+12.6 Four parts from one checkout
+---------------------------------
+
+This section gives how the four parts are built and signed off from one
+checkout.
+
+12.7 Final figures
+------------------
+
+The part's sign-off figures are given in this section once it has closed.
