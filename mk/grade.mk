@@ -6,8 +6,9 @@
 
 # Without GRADE or PART the 1.06 GHz part is built. GRADE=fast builds the
 # 1.20 GHz grade, in the same outline and pins; PART=compact builds the
-# compact part, at 1.06 GHz in a smaller outline. All three come from the
-# same RTL.
+# compact part, at 1.06 GHz in a smaller outline; PART=deep builds the
+# deep-buffer part, with eight footprints a half in 256-word SRAMs. All four
+# come from the same RTL, and the design file selects the footprints a half.
 GRADE ?=
 PART  ?=
 
@@ -21,8 +22,11 @@ GRADE_NAME      := baeza_bms_compact
 GRADE_PERIOD_PS := 943
 GRADE_DIGEST    := signoff/frozen/baeza_bms_compact_1.4.digest
 GRADE_RELEASE   := 8357f35fa23ff59cd9bbd7c43e23580bec32eaeb
+else ifeq ($(PART),deep)
+GRADE_NAME      := baeza_bms_deep
+GRADE_PERIOD_PS := 943
 else
-$(error PART is empty for the 1.06 GHz part or compact for the compact part, not '$(PART)')
+$(error PART is empty for the 1.06 GHz part, or compact or deep, not '$(PART)')
 endif
 else ifeq ($(GRADE),)
 GRADE_NAME      := baeza_bms
@@ -38,13 +42,16 @@ else
 $(error GRADE is empty for the 1.06 GHz part or fast for the 1.20 GHz grade, not '$(GRADE)')
 endif
 
+# The part's SRAM
+GRADE_SRAM := $(if $(filter deep,$(PART)),fakeram7_256x256,fakeram7_64x256)
+
 # The part's short name: empty for the 1.06 GHz part, else fast or compact
 VARIANT := $(GRADE)$(PART)
 
 GRADE_BUILD   := build/$(GRADE_NAME)
 GRADE_CONFIG  := signoff/$(GRADE_NAME).toml
 GRADE_SIGNOFF := build/signoff$(if $(VARIANT),/$(VARIANT))
-GRADE_DESIGN  := $(if $(GRADE),designs/$(GRADE_NAME).json,design.json)
+GRADE_DESIGN  := $(if $(filter-out compact,$(VARIANT)),designs/$(GRADE_NAME).json,design.json)
 
 # Revision B is the released layout of each part with a metal-only ECO.
 # GRADE_RELEASE is the commit whose sources build that layout, which must

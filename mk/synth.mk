@@ -10,7 +10,8 @@ SYNTH_DIR     := $(GRADE_BUILD)/synth
 SYNTH_SDC     := constraints/func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_THREADS := 4
-RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
+RTL_DEFINES   := $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(GRADE_DESIGN)")).get("defines") or {}).items()))')
 
 .PHONY: synth equiv
 
@@ -20,7 +21,7 @@ synth: $(SYNTH_NETLIST)
 SYNTH_STAMP := $(SYNTH_DIR).inputs
 
 $(SYNTH_STAMP): FORCE
-	@python3 scripts/stamp.py $@ $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk =$(SYNTH_LIBS) =$(CLK_PERIOD_PS)
+	@python3 scripts/stamp.py $@ $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk =$(SYNTH_LIBS) =$(CLK_PERIOD_PS) =$(RTL_DEFINES)
 
 # Netlist, stages for the proof, reports
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
@@ -34,4 +35,5 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 equiv: $(SYNTH_NETLIST)
 	$(EQUIV_RUN) --top $(TOP) --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages \
 	  --work $(SYNTH_DIR)/equiv --clock clk --clock aclk \
+	  $(foreach define,$(RTL_DEFINES),--define $(define)) \
 	  --budget $(EQUIV_BUDGET_S) --threads $(SYNTH_THREADS) $(RTL_FILES)

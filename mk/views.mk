@@ -78,7 +78,7 @@ views-check:
 	    || { tail -20 $(VIEWS_CHECK)/$(VIEW_CORNER_$(corner))/netlist.log; exit 1; };)
 	python3 scripts/check_views.py timing --views $(VIEWS_DIR) --work $(VIEWS_CHECK) \
 	  --corners $(foreach corner,$(FLOW_CORNERS),$(VIEW_CORNER_$(corner))) --netlist $(VIEWS_DIR)/baeza_bms.v \
-	  --module $(TOP) --config $(GRADE_CONFIG) --sram fakeram7_64x256 \
+	  --module $(TOP) --config $(GRADE_CONFIG) --sram $(GRADE_SRAM) \
 	  --kit-libraries $(FLOW_HOME)/platforms/asap7/lib --report $(VIEWS_CHECK)/timing.txt
 
 # Port timing of the views against release 1.1's, which the SoC holds
@@ -119,7 +119,7 @@ views-selftest:
 	  VIEW_SDC=$(VIEWS_DIR)/func.sdc VIEW_SDC_OUT=$(VIEWS_SELFTEST)/ss/ports.sdc VIEW_TIMING=$(VIEWS_SELFTEST)/ss/timing.tsv \
 	  $(VIEWS_TIMER) -no_init -exit scripts/view_timing.tcl > $(VIEWS_SELFTEST)/ss/timing.log 2>&1 || true
 	! python3 scripts/check_views.py timing --views $(VIEWS_SELFTEST) --work $(VIEWS_SELFTEST) --corners ss \
-	  --netlist $(VIEWS_DIR)/baeza_bms.v --module $(TOP) --config $(GRADE_CONFIG) --sram fakeram7_64x256 \
+	  --netlist $(VIEWS_DIR)/baeza_bms.v --module $(TOP) --config $(GRADE_CONFIG) --sram $(GRADE_SRAM) \
 	  --kit-libraries $(FLOW_HOME)/platforms/asap7/lib > $(VIEWS_SELFTEST)/arc.txt
 	grep -q '^FAIL ss: port cmd_valid has no setup arc' $(VIEWS_SELFTEST)/arc.txt
 	mkdir -p $(VIEWS_SELFTEST)/budget/ss
@@ -131,7 +131,7 @@ views-selftest:
 	  VIEW_TIMING=$(VIEWS_SELFTEST)/budget/ss/timing.tsv \
 	  $(VIEWS_TIMER) -no_init -exit scripts/view_timing.tcl > $(VIEWS_SELFTEST)/budget/ss/timing.log 2>&1
 	! python3 scripts/check_views.py timing --views $(VIEWS_SELFTEST)/budget --work $(VIEWS_SELFTEST)/budget --corners ss \
-	  --netlist $(VIEWS_DIR)/baeza_bms.v --module $(TOP) --config $(GRADE_CONFIG) --sram fakeram7_64x256 \
+	  --netlist $(VIEWS_DIR)/baeza_bms.v --module $(TOP) --config $(GRADE_CONFIG) --sram $(GRADE_SRAM) \
 	  --kit-libraries $(FLOW_HOME)/platforms/asap7/lib > $(VIEWS_SELFTEST)/budget.txt
 	grep -qE '^FAIL ss: .* misses its budget by [0-9.]+ ps at cmd_valid$$' $(VIEWS_SELFTEST)/budget.txt
 	$(if $(VARIANT),,$(MAKE) --no-print-directory views-compare-selftest)

@@ -68,6 +68,22 @@ module baeza_bms #(
   // verilator lint_on UNUSEDSIGNAL
 
   localparam int T = TEXELS_PER_PASS;
+
+  // The deep-buffer part's design file defines BMS_DEEP_BUFFER: eight
+  // footprints a half in 256-word SRAMs, and its own identity
+`ifdef BMS_DEEP_BUFFER
+  localparam int          FOOTPRINT_SLOTS = 8;
+  localparam int          ADDRESS_BITS    = 8;
+  localparam logic [15:0] BLOCK_CODE      = 16'hB001;
+  localparam logic [7:0]  RTL_REVISION    = 8'h01;
+  localparam logic [7:0]  METAL_REVISION  = 8'h00;
+`else
+  localparam int          FOOTPRINT_SLOTS = 1;
+  localparam int          ADDRESS_BITS    = 6;
+  localparam logic [15:0] BLOCK_CODE      = 16'hB000;
+  localparam logic [7:0]  RTL_REVISION    = 8'h01;
+  localparam logic [7:0]  METAL_REVISION  = 8'h01;
+`endif
   localparam int LANES = 4 * T;
 
   // ==========================================================================
@@ -144,6 +160,10 @@ module baeza_bms #(
 
   // fill sequencer
   logic [1:0]   hit_increment;
+  logic [33:0]  early_ref_coords;
+  logic [33:0]  early_tgt_coords;
+  logic [2:0]   cand_ref_slot;
+  logic [2:0]   cand_tgt_slot;
   logic         cand_ready;
   logic         cand_error;
   logic         cand_ref_half;
@@ -154,7 +174,7 @@ module baeza_bms #(
   logic         tgt_write_valid;
   logic         write_half;
   logic [1:0]   write_banks;
-  logic [5:0]   write_addr;
+  logic [ADDRESS_BITS-1:0] write_addr;
   logic [511:0] capture_data;
   logic         capture_error;
 
@@ -164,14 +184,14 @@ module baeza_bms #(
   logic [1:0]   last_read_entry;
   logic         read_valid;
   logic         ref_read_half;
-  logic [5:0]   ref_read_addr_even;
-  logic [5:0]   ref_read_addr_odd;
+  logic [ADDRESS_BITS-1:0] ref_read_addr_even;
+  logic [ADDRESS_BITS-1:0] ref_read_addr_odd;
   logic         ref_read_first_odd;
   logic         ref_read_first_held;
   logic [2:0]   ref_read_shift;
   logic         tgt_read_half;
-  logic [5:0]   tgt_read_addr_even;
-  logic [5:0]   tgt_read_addr_odd;
+  logic [ADDRESS_BITS-1:0] tgt_read_addr_even;
+  logic [ADDRESS_BITS-1:0] tgt_read_addr_odd;
   logic         tgt_read_first_odd;
   logic         tgt_read_first_held;
   logic [2:0]   tgt_read_shift;
@@ -208,7 +228,11 @@ module baeza_bms #(
   // Register file
   // ==========================================================================
 
-  bms_axi_regs u_axi_regs (
+  bms_axi_regs #(
+    .BLOCK_CODE     (BLOCK_CODE),
+    .RTL_REVISION   (RTL_REVISION),
+    .METAL_REVISION (METAL_REVISION)
+  ) u_axi_regs (
     .aclk                (aclk),
     .rst_n               (axi_rst_n),
     .scan_en             (scan_en),
@@ -292,6 +316,8 @@ module baeza_bms #(
     .lookup_tgt_y        (lookup_tgt_y),
     .lookup_wide         (lookup_wide),
     .lookup_height_m1    (lookup_height_m1),
+    .early_ref_coords    (early_ref_coords),
+    .early_tgt_coords    (early_tgt_coords),
     .fill_entry          (fill_entry),
     .fill_target         (fill_target),
     .fill_surface        (fill_surface),
@@ -315,7 +341,10 @@ module baeza_bms #(
   // Fill sequencer and return capture
   // ==========================================================================
 
-  bms_fill_seq u_fill_seq (
+  bms_fill_seq #(
+    .FOOTPRINT_SLOTS (FOOTPRINT_SLOTS),
+    .ADDRESS_BITS    (ADDRESS_BITS)
+  ) u_fill_seq (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
@@ -331,12 +360,17 @@ module baeza_bms #(
     .lookup_wide         (lookup_wide),
     .lookup_height_m1    (lookup_height_m1),
     .hit_increment       (hit_increment),
+    .early_valid         (accept),
+    .early_ref_coords    (early_ref_coords),
+    .early_tgt_coords    (early_tgt_coords),
     .cand_entry          (cand_entry),
     .cand_bypass         (cand_bypass),
     .cand_ready          (cand_ready),
     .cand_error          (cand_error),
     .cand_ref_half       (cand_ref_half),
     .cand_tgt_half       (cand_tgt_half),
+    .cand_ref_slot       (cand_ref_slot),
+    .cand_tgt_slot       (cand_tgt_slot),
     .last_read           (last_read),
     .last_read_entry     (last_read_entry),
     .invalidate          (invalidate),
@@ -384,7 +418,8 @@ module baeza_bms #(
   // ==========================================================================
 
   bms_compare_ctrl #(
-    .TEXELS_PER_PASS (T)
+    .TEXELS_PER_PASS (T),
+    .ADDRESS_BITS    (ADDRESS_BITS)
   ) u_compare_ctrl (
     .clk                (clk),
     .rst_n              (core_rst_n),
@@ -397,6 +432,8 @@ module baeza_bms #(
     .cand_format_error  (cand_format_error),
     .cand_ref_half      (cand_ref_half),
     .cand_tgt_half      (cand_tgt_half),
+    .cand_ref_slot      (cand_ref_slot),
+    .cand_tgt_slot      (cand_tgt_slot),
     .cand_ref_x         (cand_ref_x),
     .cand_tgt_x         (cand_tgt_x),
     .cand_wide          (cand_wide),
@@ -439,7 +476,8 @@ module baeza_bms #(
   // ==========================================================================
 
   bms_footprint #(
-    .TEXELS_PER_PASS (T)
+    .TEXELS_PER_PASS (T),
+    .ADDRESS_BITS    (ADDRESS_BITS)
   ) u_ref_buffer (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -462,7 +500,8 @@ module baeza_bms #(
   );
 
   bms_footprint #(
-    .TEXELS_PER_PASS (T)
+    .TEXELS_PER_PASS (T),
+    .ADDRESS_BITS    (ADDRESS_BITS)
   ) u_tgt_buffer (
     .clk            (clk),
     .rst_n          (core_rst_n),

@@ -3,7 +3,11 @@
 // AXI4-Lite slave and configuration registers
 // ============================================================================
 
-module bms_axi_regs (
+module bms_axi_regs #(
+  parameter logic [15:0] BLOCK_CODE     = 16'hB000,
+  parameter logic [7:0]  RTL_REVISION   = 8'h01,
+  parameter logic [7:0]  METAL_REVISION = 8'h01
+) (
   input  logic         aclk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -58,11 +62,6 @@ module bms_axi_regs (
   localparam logic [9:0] FILL_COUNT   = 10'h007;
   localparam logic [9:0] HIT_COUNT    = 10'h008;
   localparam logic [9:0] ID           = 10'h009;
-
-  // Identity read at ID
-  localparam logic [15:0] BLOCK_CODE     = 16'hB000;
-  localparam logic [7:0]  RTL_REVISION   = 8'h01;
-  localparam logic [7:0]  METAL_REVISION = 8'h01;
 
   logic        write_ready_q;
   logic        bvalid_q;

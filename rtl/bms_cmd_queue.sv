@@ -32,6 +32,10 @@ module bms_cmd_queue (
   output logic         lookup_wide,
   output logic [3:0]   lookup_height_m1,
 
+  // footprint coordinates at the handshake
+  output logic [33:0]  early_ref_coords,
+  output logic [33:0]  early_tgt_coords,
+
   // fill request read port
   input  logic [1:0]   fill_entry,
   input  logic         fill_target,
@@ -149,6 +153,9 @@ module bms_cmd_queue (
   assign lookup_tgt_y = command_q[63:48];
   assign lookup_wide = command_q[64];
   assign lookup_height_m1 = command_q[68:65];
+
+  assign early_ref_coords = {cmd_data[15:3], cmd_data[31:16], cmd_data[64], cmd_data[68:65]};
+  assign early_tgt_coords = {cmd_data[47:35], cmd_data[63:48], cmd_data[64], cmd_data[68:65]};
 
   // --------------------------------------------------------------------------
   // Entries

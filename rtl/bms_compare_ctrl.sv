@@ -4,7 +4,8 @@
 // ============================================================================
 
 module bms_compare_ctrl #(
-  parameter int TEXELS_PER_PASS = 8
+  parameter int TEXELS_PER_PASS = 8,
+  parameter int ADDRESS_BITS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,6 +20,8 @@ module bms_compare_ctrl #(
   input  logic         cand_format_error,
   input  logic         cand_ref_half,
   input  logic         cand_tgt_half,
+  input  logic [2:0]   cand_ref_slot,
+  input  logic [2:0]   cand_tgt_slot,
   input  logic [3:0]   cand_ref_x,
   input  logic [3:0]   cand_tgt_x,
   input  logic         cand_wide,
@@ -34,14 +37,14 @@ module bms_compare_ctrl #(
   // read issue
   output logic         read_valid,
   output logic         ref_read_half,
-  output logic [5:0]   ref_read_addr_even,
-  output logic [5:0]   ref_read_addr_odd,
+  output logic [ADDRESS_BITS-1:0] ref_read_addr_even,
+  output logic [ADDRESS_BITS-1:0] ref_read_addr_odd,
   output logic         ref_read_first_odd,
   output logic         ref_read_first_held,
   output logic [2:0]   ref_read_shift,
   output logic         tgt_read_half,
-  output logic [5:0]   tgt_read_addr_even,
-  output logic [5:0]   tgt_read_addr_odd,
+  output logic [ADDRESS_BITS-1:0] tgt_read_addr_even,
+  output logic [ADDRESS_BITS-1:0] tgt_read_addr_odd,
   output logic         tgt_read_first_odd,
   output logic         tgt_read_first_held,
   output logic [2:0]   tgt_read_shift,
@@ -182,10 +185,10 @@ module bms_compare_ctrl #(
   logic [4:0] tgt_position;
   logic [2:0] ref_previous;
   logic [2:0] tgt_previous;
-  logic [5:0] ref_addr_first;
-  logic [5:0] ref_addr_second;
-  logic [5:0] tgt_addr_first;
-  logic [5:0] tgt_addr_second;
+  logic [ADDRESS_BITS-1:0] ref_addr_first;
+  logic [ADDRESS_BITS-1:0] ref_addr_second;
+  logic [ADDRESS_BITS-1:0] tgt_addr_first;
+  logic [ADDRESS_BITS-1:0] tgt_addr_second;
 
   assign pass_offset = {3'b000, pass_q} << PASS_SHIFT;
   assign ref_position = {2'b00, ref_x_q[2:0]} + pass_offset;
@@ -197,10 +200,35 @@ module bms_compare_ctrl #(
   assign ref_previous = ref_position[2:0] - 3'(TEXELS_PER_PASS);
   assign tgt_previous = tgt_position[2:0] - 3'(TEXELS_PER_PASS);
 
-  assign ref_addr_first = {1'b0, row_q, ref_position[4]};
-  assign ref_addr_second = {1'b0, row_q, ref_position[4] | ref_position[3]};
-  assign tgt_addr_first = {1'b0, row_q, tgt_position[4]};
-  assign tgt_addr_second = {1'b0, row_q, tgt_position[4] | tgt_position[3]};
+  // Above the row and pair, the footprint slot, or 0 with one a half
+  logic [ADDRESS_BITS-6:0] ref_base;
+  logic [ADDRESS_BITS-6:0] tgt_base;
+
+  if (ADDRESS_BITS == 6) begin : g_base_single
+    assign ref_base = 1'b0;
+    assign tgt_base = 1'b0;
+  end else begin : g_base_slot
+    logic [2:0] ref_slot_q;
+    logic [2:0] tgt_slot_q;
+
+    always_ff @(posedge command_clk) begin
+      if (!rst_n) begin
+        ref_slot_q <= '0;
+        tgt_slot_q <= '0;
+      end else begin
+        ref_slot_q <= cand_ref_slot;
+        tgt_slot_q <= cand_tgt_slot;
+      end
+    end
+
+    assign ref_base = ref_slot_q;
+    assign tgt_base = tgt_slot_q;
+  end
+
+  assign ref_addr_first = {ref_base, row_q, ref_position[4]};
+  assign ref_addr_second = {ref_base, row_q, ref_position[4] | ref_position[3]};
+  assign tgt_addr_first = {tgt_base, row_q, tgt_position[4]};
+  assign tgt_addr_second = {tgt_base, row_q, tgt_position[4] | tgt_position[3]};
 
   assign read_valid = issue & ~bubble_q;
   assign ref_read_half = ref_half_q;

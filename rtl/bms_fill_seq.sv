@@ -3,7 +3,10 @@
 // Footprint tags, fill requests and return writes
 // ============================================================================
 
-module bms_fill_seq (
+module bms_fill_seq #(
+  parameter int FOOTPRINT_SLOTS = 1,
+  parameter int ADDRESS_BITS = 6
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -22,6 +25,11 @@ module bms_fill_seq (
   input  logic [3:0]   lookup_height_m1,
   output logic [1:0]   hit_increment,
 
+  // command handshake, for the early tag compare of eight slots a half
+  input  logic         early_valid,
+  input  logic [33:0]  early_ref_coords,
+  input  logic [33:0]  early_tgt_coords,
+
   // start candidate
   input  logic [1:0]   cand_entry,
   input  logic         cand_bypass,
@@ -29,6 +37,8 @@ module bms_fill_seq (
   output logic         cand_error,
   output logic         cand_ref_half,
   output logic         cand_tgt_half,
+  output logic [2:0]   cand_ref_slot,
+  output logic [2:0]   cand_tgt_slot,
 
   // end of a command's reads
   input  logic         last_read,
@@ -70,22 +80,28 @@ module bms_fill_seq (
   output logic         tgt_write_valid,
   output logic         write_half,
   output logic [1:0]   write_banks,
-  output logic [5:0]   write_addr
+  output logic [ADDRESS_BITS-1:0] write_addr
 );
 
   localparam int SLOTS = 8;
   localparam int ENTRIES = 4;
   localparam int KEY = 42;
+  localparam int COORDS = 34;
+
+  // Footprint tags, indexed {buffer, half, footprint slot}
+  localparam int FS = FOOTPRINT_SLOTS;
+  localparam int TAGS = 4 * FS;
 
   // ==========================================================================
   // Declarations
   // ==========================================================================
 
-  // half state, indexed {buffer, half} with buffer 0 for references
-  logic [KEY-1:0]  tag_key_q [4];
-  logic [3:0]      tag_valid_q;
-  logic [3:0]      fill_busy_q;
-  logic [2:0]      fill_slot_q [4];
+  // tag state, and half state indexed {buffer, half} with buffer 0 for
+  // references
+  logic [KEY-1:0]  tag_key_q [TAGS];
+  logic [TAGS-1:0] tag_valid_q;
+  logic [TAGS-1:0] fill_busy_q;
+  logic [2:0]      fill_slot_q [TAGS];
   logic [1:0]      last_user_q [4];
   logic [3:0]      last_user_live_q;
   logic [1:0]      last_half_q;
@@ -99,6 +115,7 @@ module bms_fill_seq (
   logic [SLOTS-1:0] slot_group_odd_q;
   logic [3:0]      slot_height_m1_q [SLOTS];
   logic [1:0]      slot_block_entry_q [SLOTS];
+  logic [2:0]      slot_footprint_q [SLOTS];
   logic [SLOTS-1:0] slot_blocked_q;
   logic [SLOTS-1:0] slot_blocked_next;
   logic [SLOTS-1:0] slot_still_blocked;
@@ -107,6 +124,7 @@ module bms_fill_seq (
   logic [1:0]      entry_dep_valid_q [ENTRIES];
   logic [2:0]      entry_dep_slot_q [ENTRIES][2];
   logic [1:0]      entry_half_q [ENTRIES];
+  logic [2:0]      entry_footprint_q [ENTRIES][2];
   logic [ENTRIES-1:0] entry_error_q;
 
   // requests
@@ -164,8 +182,8 @@ module bms_fill_seq (
   logic       complete;
   logic       complete_error;
   logic       error_pulse;
-  logic [3:0] completing;
-  logic [3:0] error_clear;
+  logic [TAGS-1:0] completing;
+  logic [TAGS-1:0] error_clear;
 
   assign write_slot = write_ptr_q[2:0];
   assign write_index = {slot_target_q[write_slot], slot_half_q[write_slot]};
@@ -179,7 +197,7 @@ module bms_fill_seq (
   assign complete_error = write_error_q | error_pulse;
   assign fill_error_event = error_pulse;
 
-  for (genvar i = 0; i < 4; i++) begin : g_half_events
+  for (genvar i = 0; i < TAGS; i++) begin : g_half_events
     logic current;
 
     assign current = fill_busy_q[i] & (fill_slot_q[i] == write_slot);
@@ -200,7 +218,12 @@ module bms_fill_seq (
       write_banks = 2'b11;
     end
   end
-  assign write_addr = {1'b0, write_row_q, write_pair_q};
+  // A footprint slot takes 32 words of its half
+  if (FS == 1) begin : g_write_single
+    assign write_addr = {1'b0, write_row_q, write_pair_q};
+  end else begin : g_write_slot
+    assign write_addr = {slot_footprint_q[write_slot], write_row_q, write_pair_q};
+  end
 
   // ==========================================================================
   // Lookup
@@ -213,12 +236,14 @@ module bms_fill_seq (
   logic [1:0]     half;
   logic [1:0]     index [2];
   logic [2:0]     new_slot [2];
+  logic [2:0]     footprint [2];
   logic [1:0]     push_blocked;
   logic [1:0]     push_block_entry [2];
   logic [1:0]     dep_new_valid;
   logic [2:0]     dep_new_slot [2];
   logic [1:0]     dep_new_error;
   logic [3:0]     live_now;
+  logic [TAGS-1:0] alloc;
 
   assign lookup_key[0] = {lookup_ref_surface, lookup_ref_group, lookup_ref_y, lookup_wide, lookup_height_m1};
   assign lookup_key[1] = {lookup_tgt_surface, lookup_tgt_group, lookup_tgt_y, lookup_wide, lookup_height_m1};
@@ -231,26 +256,128 @@ module bms_fill_seq (
     assign live_now[i] = last_user_live_q[i] & ~(last_read & (last_user_q[i] == last_read_entry));
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_lookup
-    logic [1:0] match;
+  if (FS == 1) begin : g_lookup_single
+    for (genvar b = 0; b < 2; b++) begin : g_lookup
+      logic [1:0] match;
 
-    for (genvar h = 0; h < 2; h++) begin : g_match
-      assign match[h] = tag_valid_q[2*b+h] & ~error_clear[2*b+h] & (tag_key_q[2*b+h] == lookup_key[b]);
+      for (genvar h = 0; h < 2; h++) begin : g_match
+        assign match[h] = tag_valid_q[2*b+h] & ~error_clear[2*b+h] & (tag_key_q[2*b+h] == lookup_key[b]);
+      end
+
+      assign used[b] = lookup_valid & ~lookup_format_error;
+      assign hit[b] = |match;
+      assign miss[b] = used[b] & ~hit[b];
+      assign half[b] = hit[b] ? match[1] : ~last_half_q[b];
+      assign index[b] = {1'(b), half[b]};
+      assign footprint[b] = '0;
+
+      assign push_blocked[b] = live_now[index[b]];
+      assign push_block_entry[b] = last_user_q[index[b]];
+
+      // A hit on a fill still in flight waits for that fill and takes its error.
+      assign dep_new_valid[b] = miss[b] | (used[b] & hit[b] & fill_busy_q[index[b]] & ~completing[index[b]]);
+      assign dep_new_slot[b] = miss[b] ? new_slot[b] : fill_slot_q[index[b]];
+      assign dep_new_error[b] = used[b] & hit[b] & completing[index[b]] & complete_error;
+    end
+  end else begin : g_lookup_slots
+    logic [TAGS-1:0] coords_match_q;
+    logic [TAGS-1:0] alloc_before_q;
+    logic [1:0]      same_before_q;
+    logic [2:0]      alloc_pointer_q [4];
+    logic            early_clk;
+
+    // The coordinates of a command are compared with every tag in its
+    // handshake cycle, and with the command ahead of it, which may write a
+    // tag at the end of that cycle. The lookup then takes the second compare
+    // for a tag written in that cycle. The surfaces are compared in the
+    // lookup cycle, because a surface written at the handshake edge applies
+    // to the command.
+    bms_clock_gate u_early_gate (
+      .clk         (clk),
+      .enable      (early_valid | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (early_clk)
+    );
+
+    always_ff @(posedge early_clk) begin
+      if (!rst_n) begin
+        coords_match_q <= '0;
+        same_before_q <= '0;
+      end else begin
+        for (int t = 0; t < TAGS; t++) begin
+          coords_match_q[t] <= tag_key_q[t][COORDS-1:0] == ((t < TAGS / 2) ? early_ref_coords : early_tgt_coords);
+        end
+        same_before_q[0] <= early_ref_coords == lookup_key[0][COORDS-1:0];
+        same_before_q[1] <= early_tgt_coords == lookup_key[1][COORDS-1:0];
+      end
     end
 
-    assign used[b] = lookup_valid & ~lookup_format_error;
-    assign hit[b] = |match;
-    assign miss[b] = used[b] & ~hit[b];
-    assign half[b] = hit[b] ? match[1] : ~last_half_q[b];
-    assign index[b] = {1'(b), half[b]};
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        alloc_before_q <= '0;
+      end else begin
+        alloc_before_q <= alloc;
+      end
+    end
 
-    assign push_blocked[b] = live_now[index[b]];
-    assign push_block_entry[b] = last_user_q[index[b]];
+    for (genvar b = 0; b < 2; b++) begin : g_lookup
+      logic [2*FS-1:0] match;
+      logic [2:0]      match_slot;
+      logic [2:0]      match_fill;
+      logic            match_busy;
+      logic            match_done;
 
-    // A hit on a fill still in flight waits for that fill and takes its error.
-    assign dep_new_valid[b] = miss[b] | (used[b] & hit[b] & fill_busy_q[index[b]] & ~completing[index[b]]);
-    assign dep_new_slot[b] = miss[b] ? new_slot[b] : fill_slot_q[index[b]];
-    assign dep_new_error[b] = used[b] & hit[b] & completing[index[b]] & complete_error;
+      for (genvar j = 0; j < 2 * FS; j++) begin : g_match
+        localparam int T = 2 * FS * b + j;
+
+        logic surface_equal;
+        logic coords_equal;
+
+        assign surface_equal = tag_key_q[T][KEY-1:COORDS] == lookup_key[b][KEY-1:COORDS];
+        assign coords_equal = alloc_before_q[T] ? same_before_q[b] : coords_match_q[T];
+        assign match[j] = tag_valid_q[T] & ~error_clear[T] & surface_equal & coords_equal;
+      end
+
+      // No two valid tags of a buffer are equal, so the match is one-hot.
+      always_comb begin
+        match_slot = '0;
+        match_fill = '0;
+        match_busy = 1'b0;
+        match_done = 1'b0;
+        for (int j = 0; j < 2 * FS; j++) begin
+          match_slot = match_slot | (match[j] ? 3'(j % FS) : 3'd0);
+          match_fill = match_fill | (match[j] ? fill_slot_q[2*FS*b+j] : 3'd0);
+          match_busy = match_busy | (match[j] & fill_busy_q[2*FS*b+j] & ~completing[2*FS*b+j]);
+          match_done = match_done | (match[j] & completing[2*FS*b+j]);
+        end
+      end
+
+      assign used[b] = lookup_valid & ~lookup_format_error;
+      assign hit[b] = |match;
+      assign miss[b] = used[b] & ~hit[b];
+      assign half[b] = hit[b] ? |match[2*FS-1:FS] : ~last_half_q[b];
+      assign index[b] = {1'(b), half[b]};
+      assign footprint[b] = hit[b] ? match_slot : alloc_pointer_q[index[b]];
+
+      assign push_blocked[b] = live_now[index[b]];
+      assign push_block_entry[b] = last_user_q[index[b]];
+
+      // A hit on a fill still in flight waits for that fill and takes its error.
+      assign dep_new_valid[b] = miss[b] | (used[b] & match_busy);
+      assign dep_new_slot[b] = miss[b] ? new_slot[b] : match_fill;
+      assign dep_new_error[b] = used[b] & match_done & complete_error;
+    end
+
+    // Each half replaces its slots in allocation order
+    for (genvar i = 0; i < 4; i++) begin : g_pointer
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          alloc_pointer_q[i] <= '0;
+        end else if (miss[i/2] & (half[i/2] == 1'(i % 2))) begin
+          alloc_pointer_q[i] <= alloc_pointer_q[i] + 3'd1;
+        end
+      end
+    end
   end
 
   assign hit_increment = {1'b0, used[0] & hit[0]} + {1'b0, used[1] & hit[1]};
@@ -259,24 +386,20 @@ module bms_fill_seq (
   // Half state
   // ==========================================================================
 
-  for (genvar i = 0; i < 4; i++) begin : g_half
-    localparam int B = i / 2;
-    localparam int H = i % 2;
+  for (genvar t = 0; t < TAGS; t++) begin : g_tag
+    localparam int B = t / (2 * FS);
+    localparam int H = (t / FS) % 2;
+    localparam int S = t % FS;
 
-    logic           alloc;
-    logic           user;
     logic           alloc_clk;
-    logic           user_clk;
     logic [KEY-1:0] key_q;
     logic [2:0]     slot_q;
-    logic [1:0]     user_q;
 
-    assign alloc = miss[B] & (half[B] == 1'(H));
-    assign user = used[B] & (half[B] == 1'(H));
+    assign alloc[t] = miss[B] & (half[B] == 1'(H)) & (footprint[B] == 3'(S));
 
     bms_clock_gate u_alloc_gate (
       .clk         (clk),
-      .enable      (alloc | ~rst_n),
+      .enable      (alloc[t] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (alloc_clk)
     );
@@ -291,8 +414,41 @@ module bms_fill_seq (
       end
     end
 
-    assign tag_key_q[i] = key_q;
-    assign fill_slot_q[i] = slot_q;
+    assign tag_key_q[t] = key_q;
+    assign fill_slot_q[t] = slot_q;
+
+    // A clear in the cycle of a replacement wins, because that tag may name
+    // a surface that the clear has just changed.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tag_valid_q[t] <= 1'b0;
+      end else if (alloc[t]) begin
+        tag_valid_q[t] <= ~clear_buffer[B];
+      end else if (clear_buffer[B] | error_clear[t]) begin
+        tag_valid_q[t] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_busy_q[t] <= 1'b0;
+      end else if (alloc[t]) begin
+        fill_busy_q[t] <= 1'b1;
+      end else if (completing[t]) begin
+        fill_busy_q[t] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_half
+    localparam int B = i / 2;
+    localparam int H = i % 2;
+
+    logic       user;
+    logic       user_clk;
+    logic [1:0] user_q;
+
+    assign user = used[B] & (half[B] == 1'(H));
 
     bms_clock_gate u_user_gate (
       .clk         (clk),
@@ -310,28 +466,6 @@ module bms_fill_seq (
     end
 
     assign last_user_q[i] = user_q;
-
-    // A clear in the cycle of a replacement wins, because that tag may name
-    // a surface that the clear has just changed.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        tag_valid_q[i] <= 1'b0;
-      end else if (alloc) begin
-        tag_valid_q[i] <= ~clear_buffer[B];
-      end else if (clear_buffer[B] | error_clear[i]) begin
-        tag_valid_q[i] <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        fill_busy_q[i] <= 1'b0;
-      end else if (alloc) begin
-        fill_busy_q[i] <= 1'b1;
-      end else if (completing[i]) begin
-        fill_busy_q[i] <= 1'b0;
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -424,6 +558,23 @@ module bms_fill_seq (
     assign slot_height_m1_q[s] = height_m1_q;
     assign slot_block_entry_q[s] = block_entry_q;
 
+    // The footprint slot that the fill writes
+    if (FS == 1) begin : g_footprint_single
+      assign slot_footprint_q[s] = '0;
+    end else begin : g_footprint
+      logic [2:0] footprint_q;
+
+      always_ff @(posedge slot_clk) begin
+        if (!rst_n) begin
+          footprint_q <= '0;
+        end else begin
+          footprint_q <= push_tgt ? footprint[1] : footprint[0];
+        end
+      end
+
+      assign slot_footprint_q[s] = footprint_q;
+    end
+
     always_comb begin
       if (push) begin
         slot_blocked_next[s] = push_tgt ? push_blocked[1] : push_blocked[0];
@@ -482,6 +633,28 @@ module bms_fill_seq (
     assign entry_dep_slot_q[e][1] = tgt_slot_q;
     assign entry_half_q[e] = half_q;
 
+    // The footprint slots that the command reads
+    if (FS == 1) begin : g_footprint_single
+      assign entry_footprint_q[e][0] = '0;
+      assign entry_footprint_q[e][1] = '0;
+    end else begin : g_footprint
+      logic [2:0] ref_footprint_q;
+      logic [2:0] tgt_footprint_q;
+
+      always_ff @(posedge entry_clk) begin
+        if (!rst_n) begin
+          ref_footprint_q <= '0;
+          tgt_footprint_q <= '0;
+        end else begin
+          ref_footprint_q <= footprint[0];
+          tgt_footprint_q <= footprint[1];
+        end
+      end
+
+      assign entry_footprint_q[e][0] = ref_footprint_q;
+      assign entry_footprint_q[e][1] = tgt_footprint_q;
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_dep_valid_q[e] <= '0;
@@ -514,11 +687,15 @@ module bms_fill_seq (
       cand_error = |dep_new_error;
       cand_ref_half = half[0];
       cand_tgt_half = half[1];
+      cand_ref_slot = footprint[0];
+      cand_tgt_slot = footprint[1];
     end else begin
       cand_ready = ~|cand_pending;
       cand_error = entry_error_q[cand_entry] | (|(entry_dep_valid_q[cand_entry] & cand_done) & complete_error);
       cand_ref_half = entry_half_q[cand_entry][0];
       cand_tgt_half = entry_half_q[cand_entry][1];
+      cand_ref_slot = entry_footprint_q[cand_entry][0];
+      cand_tgt_slot = entry_footprint_q[cand_entry][1];
     end
   end
 
@@ -741,6 +918,21 @@ module bms_fill_seq (
       assert (slots_used <= 4'(SLOTS));
       assert (!request_pending || ({request_entry_q, request_target_q, request_wide_q, request_height_m1_q} == {slot_entry_q[request_slot], slot_target_q[request_slot], slot_wide_q[request_slot], slot_height_m1_q[request_slot]}));
       assert (!(lookup_valid && !lookup_format_error && (slots_used + {3'b000, miss[0]} + {3'b000, miss[1]} > 4'(SLOTS))));
+    end
+  end
+
+  // No two valid tags of a buffer are equal, and no tag is replaced while
+  // its fill is in flight
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int t = 0; t < TAGS; t++) begin
+        assert (!(alloc[t] && fill_busy_q[t]));
+        for (int u = t + 1; u < TAGS; u++) begin
+          if (t / (2 * FS) == u / (2 * FS)) begin
+            assert (!(tag_valid_q[t] && tag_valid_q[u] && (tag_key_q[t] == tag_key_q[u])));
+          end
+        end
+      end
     end
   end
 

@@ -3,8 +3,18 @@
 // Footprint buffer: two SRAM halves and read registers
 // ============================================================================
 
+// The deep-buffer part's design file defines BMS_DEEP_BUFFER, which takes
+// the 256-word SRAMs. The wrapper is chosen here rather than in a generate
+// block, so that the instance names stay those of the released parts.
+`ifdef BMS_DEEP_BUFFER
+`define BMS_SRAM_WRAPPER bms_sram_256x256
+`else
+`define BMS_SRAM_WRAPPER bms_sram_64x256
+`endif
+
 module bms_footprint #(
-  parameter int TEXELS_PER_PASS = 8
+  parameter int TEXELS_PER_PASS = 8,
+  parameter int ADDRESS_BITS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,8 +24,8 @@ module bms_footprint #(
   // read issue
   input  logic         read_valid,
   input  logic         read_half,
-  input  logic [5:0]   read_addr_even,
-  input  logic [5:0]   read_addr_odd,
+  input  logic [ADDRESS_BITS-1:0] read_addr_even,
+  input  logic [ADDRESS_BITS-1:0] read_addr_odd,
   input  logic         read_first_odd,
   input  logic         read_first_held,
   input  logic [2:0]   read_shift,
@@ -24,7 +34,7 @@ module bms_footprint #(
   input  logic         write_valid,
   input  logic         write_half,
   input  logic [1:0]   write_banks,
-  input  logic [5:0]   write_addr,
+  input  logic [ADDRESS_BITS-1:0] write_addr,
   input  logic [511:0] write_data,
 
   // read registers
@@ -128,13 +138,13 @@ module bms_footprint #(
   // Address registers
   // ==========================================================================
 
-  logic [1:0][5:0] address_even;
-  logic [1:0][5:0] address_odd;
+  logic [1:0][ADDRESS_BITS-1:0] address_even;
+  logic [1:0][ADDRESS_BITS-1:0] address_odd;
 
   for (genvar h = 0; h < 2; h++) begin : g_address
     logic       address_clk;
-    logic [5:0] even_word;
-    logic [5:0] odd_word;
+    logic [ADDRESS_BITS-1:0] even_word;
+    logic [ADDRESS_BITS-1:0] odd_word;
 
     bms_clock_gate u_address_gate (
       .clk         (clk),
@@ -201,7 +211,7 @@ module bms_footprint #(
 
   assign ram_enable = sram_enable & {4{!stall}};
 
-  bms_sram_64x256 u_half0_even (
+  `BMS_SRAM_WRAPPER u_half0_even (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (ram_enable[0][0]),
@@ -211,7 +221,7 @@ module bms_footprint #(
     .read_data  (data_even[0])
   );
 
-  bms_sram_64x256 u_half0_odd (
+  `BMS_SRAM_WRAPPER u_half0_odd (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (ram_enable[0][1]),
@@ -221,7 +231,7 @@ module bms_footprint #(
     .read_data  (data_odd[0])
   );
 
-  bms_sram_64x256 u_half1_even (
+  `BMS_SRAM_WRAPPER u_half1_even (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (ram_enable[1][0]),
@@ -231,7 +241,7 @@ module bms_footprint #(
     .read_data  (data_even[1])
   );
 
-  bms_sram_64x256 u_half1_odd (
+  `BMS_SRAM_WRAPPER u_half1_odd (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (ram_enable[1][1]),
@@ -290,3 +300,5 @@ module bms_footprint #(
   end
 
 endmodule
+
+`undef BMS_SRAM_WRAPPER
