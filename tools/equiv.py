@@ -77,6 +77,7 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--hold", action="append", default=[], help="input held in the proof, NAME=0|1")
     parser.add_argument("--remove-port", action="append", default=[], help="output that only the netlist drives")
+    parser.add_argument("--define", action="append", default=[], help="RTL define, NAME=VALUE")
     parser.add_argument("--budget", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("rtl", nargs="+")
@@ -107,6 +108,8 @@ def main():
         command += ["--lib", lib]
     for port in args.remove_port:
         command += ["--remove-port", port]
+    for define in args.define:
+        command += ["-D", define]
     command += ["-o", os.path.join(inputs, "ref.v"), "--findings", os.path.join(inputs, "ref.findings")]
     command += args.rtl
     if subprocess.run(command).returncode != 0:

@@ -21,7 +21,7 @@ set platform $env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/fakeram7_64x256.lef
+read_lef $platform/lef/$env(SYNTH_SRAM).lef
 flow_source $platform/setRC.tcl
 
 # ============================================================================
@@ -48,7 +48,11 @@ set_dont_use $barred
 # ============================================================================
 
 set_thread_count $threads
-read_rtl -top $top -ignore_assertions $rtl_files
+set define_options {}
+foreach define $env(SYNTH_DEFINES) {
+  lappend define_options -define $define
+}
+read_rtl -top $top -ignore_assertions {*}$define_options $rtl_files
 
 # Registers keep their names and values, as the RTL check pairs them
 set_register_policy keep

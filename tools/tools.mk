@@ -24,8 +24,12 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS), \
                 $(ASAP7_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                 $(ASAP7_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                 $(ASAP7_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
-              $(ASAP7_NLDM)/fakeram7_64x256.lib
+              $(ASAP7_NLDM)/$(GRADE_SRAM).lib
 export SYNTH_LIBS
+
+# The part's SRAM and the defines of its design file
+export SYNTH_SRAM    := $(GRADE_SRAM)
+export SYNTH_DEFINES = $(RTL_DEFINES)
 
 # ============================================================================
 # Equivalence
