@@ -663,3 +663,130 @@ synchronizer's output, the reset's net in the grade and the compact part
 gained 40 um of wire, and the handshake outputs that it gates moved by 14
 to 21 ps in the views. A spare buffer now taps the reset where a pin of its
 net lies nearest (plan section 11.2).
+
+8 Review of the deep-buffer part's plan
+=======================================
+
+Plan section 12 was reviewed twice. Before it was written in full, the
+part's description (the function, the figures, the RTL setting, the
+targets, a first floorplan and the build) was given with the requirements
+and the rest of the plan to one reviewer that had no part in it, which
+found the faults of rows 59 to 63. Section 12, with its specification in
+the interface specification (sections 4.4, 5, 7, 8 and 9) and its first
+RTL, was then given with the requirements to a second reviewer that had no
+part in it. It worked back-to-back lookups, replacement while a command
+ahead reads, a fill error with queued hits, every tag clear against a
+lookup or allocation in the same cycle, each reset alone and the
+interleaved rates through the plan and the RTL, found them sound, and
+found the faults of rows 64 to 67. It read documents and RTL and ran no
+tool. The table lists each finding with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Case
+     - Severity
+     - Outcome and fix
+     - Covered by
+   * - 59
+     - Commands k and k+1 name the same new reference back to back. With
+       the sixteen-tag lookup split over two cycles, k+1 compares against
+       the tags before k's tag is written, misses too and takes the other
+       half, so two valid tags hold one footprint, and a one-hot match
+       encoded by OR reads a third slot with ``res_error`` low.
+     - high
+     - Fixed. Residency stays at C+1, and every lookup sees the tags
+       written by the commands ahead: the coordinates are compared in the
+       handshake cycle with every tag and with the command ahead, whose
+       compare replaces the tag's for a slot that it allocates (plan
+       section 12.2).
+     - The RTL's assertion that no two valid tags of a buffer are equal,
+       in every bench run; the bench's back-to-back commands on one new
+       footprint in each buffer.
+   * - 60
+     - k misses R and takes a slot; k+1 and k+2 hit that slot during the
+       fill; k's fifth return fails. The plan did not say what k+1 and k+2
+       return.
+     - medium
+     - The released specification gives the outcome, and the interface
+       specification (section 4.4) now says that it holds in every slot:
+       both carry the fill's error, and a later command fetches again.
+     - The bench's fill error with two queued hits on the failing slot.
+   * - 61
+     - The plan called the 50% area the die. With the core at 50% and its
+       margins, a synthesis of 5,600 um\ :sup:`2` of cells gives a die of
+       about 57,800 um\ :sup:`2`, over the first ceiling of 57,000.
+     - medium
+     - Fixed. The core is at 50%, the die is about 55,000 um\ :sup:`2`,
+       and the specification's ceiling is 60,000 um\ :sup:`2`.
+     - The floorplan check on the part's first synthesis; sign-off's goal
+       on the die area.
+   * - 62
+     - The deep part's setting in the shared RTL was taken to rebuild
+       release 1.2's base layers with the ID decode in placed cells, so that
+       revision B's change would add it a second time.
+     - high
+     - Not a fault of the design as built: the released parts' base layouts
+       are rebuilt from their release commits, so this tree's RTL never
+       reaches their placed cells. Without the define the tree's netlist
+       stays equal to revision B.
+     - ``make equiv-revision-b``; each released part's whole sign-off at
+       release 1.6 (equivalence and RTL checks against this tree).
+   * - 63
+     - The return was said to cross 160 um. Each captured bit feeds both
+       buffers' write registers, about 175 um up and 75 um across, and
+       switches on most fill cycles.
+     - low
+     - Fixed. The texel cache pins and capture registers stand in the
+       middle of the south edge, between the channels, and the plan gives
+       the nets' length, timing and switching power (section 12.3).
+     - Placed timing of the return path; sign-off's power check with the
+       breakdown by unit.
+   * - 64
+     - The lookup at C+1 had no timing budget. A miss passes the surface
+       compare, the valid and clear terms, a 16-way OR, the half and
+       pointer select and a slot decode before the tag clock gate's
+       enable, whose clock is early; the released two-tag path already
+       had little margin in the 1.20 GHz grade.
+     - medium
+     - Fixed in the RTL before any layout closure: a miss now takes its
+       slot from a one-hot formed from registers alone (the half's pointer
+       and the last half), so the tag gate's enable is the miss and one
+       AND, and the wait for a fill is one OR of sixteen terms. The plan
+       gives the measured slack of these paths (section 12.4). The surfaces
+       are still compared a tag at a time in the lookup cycle.
+     - Placed and sign-off timing of the tag gates and the compare
+       control's command gate.
+   * - 65
+     - The early compares' clock gate was enabled by the command handshake,
+       so an input port reached a gate enable, which release 1.0 removed
+       everywhere because the gate's clock is earlier than the registers'.
+     - low
+     - Fixed. The compares load whenever the port is ready, as the command
+       register does, so the gate's enable comes from flip-flops.
+     - Sign-off's port budgets and port skew on ``cmd_*``.
+   * - 66
+     - The return nets' length and power were derived wrongly: the two
+       branches of a net add up to the distance between the channels'
+       centres, the released part already pays for most of that wire, the
+       capture register loads in every cycle in which ``fill_rsp_ready`` is
+       1 and not only on a return, and the read and rotate nets, the tags
+       and the deeper tree were left out, so the margin against 42.0 mW was
+       not shown.
+     - low
+     - Fixed in the plan (section 12.3): the terms are derived again, and
+       the figure that decides is sign-off's power check on the workload
+       run.
+     - Sign-off's power check on the deep part's layout, with the breakdown
+       by unit and cell class.
+   * - 67
+     - The plan's pin spans disagreed with the SRAM's LEF (write pins from
+       39.7 to 76.5 um, address and control at 79.4 to 83.7 um), the SRAM
+       clock pins lie about 84 um from the read registers, and the released
+       channels and middle column were said to total 62 um.
+     - low
+     - Fixed in the text. The flow finds the pin bands from the SRAM's
+       LEF, and the clock plan names the longer branches.
+     - The floorplan check; the clock report's skew at SS.

@@ -1768,10 +1768,22 @@ handshake edge applies to the command, as the interface specification's
 ordering table gives, so the deep part meets those edges exactly as the
 released parts do.
 
-The logic before C+1 is then a few gates on registered bits ahead of the
-slot select, so the command port takes a command in every cycle and the
-8x8 latency stays 19 cycles. Neither a command-port bubble nor an extra
-stage is needed.
+The early compares load whenever the command port is ready, as the command
+register does, so that their clock gate's enable comes from flip-flops and
+not from ``cmd_valid``. They take ``cmd_data`` at the port's 425-ps budget
+through a 34-bit compare, about 150 ps at SS, and they are port registers
+under the port skew check.
+
+The lookup cycle then holds the 8-bit surface compare, the valid, clear
+and coordinate terms and a 16-way OR for a hit. A miss takes its slot from
+a one-hot formed from registers alone (the half that the command ahead did
+not use and that half's pointer), so the tag clock gates' enables are the
+miss and one AND. A command waits for a fill unless it hits a slot whose
+fill is done, which is one OR of sixteen terms into the start decision.
+These paths are the lookup's budget: they must close in the cycle with the
+clock gates' earlier clock, and section 12.4 gives their slack. With them
+the command port takes a command in every cycle and the 8x8 latency stays
+19 cycles, with neither a command-port bubble nor an extra stage.
 
 Each half has a 3-bit allocation pointer, reset by ``rst_n`` alone and
 advanced at each allocation into its half. Fill-busy bits, which mark a
@@ -1783,7 +1795,115 @@ addresses carry the slot in address bits 7:5 above the released word
 12.3 Floorplan
 --------------
 
-The floorplan is derived in this section from the part's first synthesis.
+The part's first synthesis (this tree, ``make synth PART=deep``) holds
+26,396 cells, 7,375 of them registers, with 3,815.0 um\ :sup:`2` of cells
+and 22,344.0 um\ :sup:`2` of SRAMs. The released 1.06 GHz part's netlist
+of the same RTL holds 22,426 cells and 5,911 registers, so the tags, their
+early compares and the slot fields add 3,970 cells and 1,464 registers. The
+floorplan script measures the cells by their LEF sizes, as for the
+released parts, at 4,144 um\ :sup:`2`. The table gives the outline that it
+sets at 50% starting utilization and 1.3:1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Core at 50%
+     - 263.142 x 201.420 um (746 rows), 53,002 um\ :sup:`2`
+   * - Die, at the released core margin of 2.16 um
+     - 267.462 x 205.740 um, 55,027.6 um\ :sup:`2` (the limit is
+       60,000), aspect 1.300
+   * - SRAM stacks
+     - 168.072 um tall (two 84.0-um SRAMs and the 0.072-um gap), from
+       y 16.200 to 184.272 um, which leaves a south band of 14.04 um and a
+       north band of 19.31 um
+   * - Four SRAM columns
+     - 133.0 um of the core width, so the two channels and the middle
+       column share about 124 um after the pin halos, against 66.8 um in
+       the released parts
+
+The table gives the planned use of the die's area.
+
+=========================================  ==================
+Item                                       um\ :sup:`2`
+=========================================  ==================
+Eight SRAMs                                22,344
+Synthesized cells (LEF sizes)              4,144
+Scan, clock tree, repair (about +25%)      about 1,040
+Free for placement and routing room        about 25,470
+Core                                       53,002
+Core margin                                2,026
+Die                                        55,028
+=========================================  ==================
+
+The columns keep the released order, orientation and pin faces (section
+5.2). From west to east they are reference half 0, the reference channel,
+reference half 1, the middle column, target half 1, the target channel and
+target half 0, each an even SRAM above a flipped odd one. In the 256x256
+SRAM the read pins span 0.05 to 36.8 um of the pin edge, the write pins
+39.7 to 76.5 um and the address and control pins 79.4 to 83.7 um, with the
+clock pin last. So the read pins of a column meet in a band 73.7 um tall at
+mid-height (y 63.41 to 137.06 um), with a write band of 36.7 um about 3 um
+above it (even SRAMs) and below it (odd SRAMs), and the address, control
+and clock pins lie at the outer ends of the stacks, next to the north and
+south bands. The flow finds these spans in the SRAM's LEF.
+
+The units go where the data flow puts them:
+
+* Each channel holds its footprint's read registers, half select, rotate
+  network and rotate registers in the read band, beside the ``rd_out``
+  pins, as the slice placement sets them at the taller pin pitch of
+  0.144 um a bit. Its write registers stand in bit order in the write
+  bands of the same channel, the even bank's beside the even SRAMs'
+  ``wd_in`` pins and the odd bank's beside the odd SRAMs', so that each
+  write register reaches both halves' pins across the channel.
+* The middle column holds the difference lanes, adder trees and
+  accumulators in the read band's height, as released.
+* The command queue, the tags and their compares, the fill sequencer and
+  the compare control take the channel and middle heights outside the read
+  band, near the west edge for the command port and the middle for the
+  sequencer. The north band keeps the AXI slave and the counters, and the
+  west band the command and result port registers.
+* The texel cache pins and the capture registers stand in the middle of
+  the south edge, between the two channels' centre lines, because each
+  captured bit feeds both buffers' write registers.
+
+The return nets are the longest nets that switch with data. The capture
+registers stand between the channels' centre lines, about 147 um apart, so
+the two branches of a net add up to about 147 um across. A captured
+even-group bit also climbs from the south band to the upper write band,
+about 147 um, and an odd-group bit to the lower write band, about 35 um.
+The 256 even nets then hold about 294 um each and the 256 odd nets about
+182 um, about 122 mm in all, or about 24 pF at 0.2 fF/um. The capture
+register loads in every cycle in which ``fill_rsp_ready`` is 1, so the
+nets follow the return bus, which changes with each return and, on idle
+cycles, with whatever the cache drives. At a change on half the cycles and
+half the bits, the nets draw 0.25 x 1/2 x 24 pF x (0.63 V)\ :sup:`2` x
+1.06 GHz, about 1.3 mW at SS. The released 1.06 GHz part already pays for
+most of that wire, since its placer spread the write registers over the
+die (longest write net 249 um), so the new term is a few tenths of a
+milliwatt. The larger new terms are the read and rotate nets, which are
+about three times as long at the taller pin pitch and switch on every
+read, up to about 0.8 mW, the tags' compares, which follow ``cmd_data``,
+and a tree about one level deeper. Against the 38.80 mW of the released
+1.06 GHz part (section 11.6) the estimate is about 40.5 to 41 mW, under
+the 42.0 mW limit with little to spare, so sign-off's power check on the
+workload decides. The nets are timed from the capture register to the
+write registers in one cycle: 300 um of buffered wire is about 170 ps at
+SS, against the 943-ps period less the clock-to-output, setup and
+uncertainty, so they are not critical, but their repeaters add to the
+write registers' hold at FF, which the flow repairs.
+
+Each pin face keeps the released 1-um halo, and the outer columns stand
+flush with the core edge. The wider channels give each face about 40 um of
+M4 and M5 routing room beside its pins, against about 24 um in the released
+parts, so the read bands are not expected to limit routing as they did in
+the released parts (section 8.3). The pins stay on their released edges and
+in their released order: command, result and scan west, AXI, the clocks
+and resets north, and the texel cache port south, its 557 pins in the
+middle of the south edge.
 
 12.4 Candidates
 ---------------
@@ -1794,8 +1914,23 @@ after the first placement runs.
 12.5 Power grid and clock tree
 ------------------------------
 
-The power grid and the clock tree of the part are derived in this section
-from its floorplan.
+The grid is the released one over the larger die (section 6): M1 and M2
+rails, M5 straps over the SRAMs to reach their M4 pins, and the M8 and M9
+mesh with the supply pins on M9. Eight SRAMs at 2 mW each plus the model's
+own clock energy and the logic give about 42 mW at 0.63 V, about 67 mA,
+over a grid 1.6 times the released area, so the drop per rail is expected
+near the released parts' 0.9 to 1.1%, within the 3% limit.
+
+The ``clk`` tree keeps the released structure: a trunk from the north pin
+to the centre of the datapath, the SRAM clock gates hung on the register
+tree after it is built, and the port registers balanced to the mean
+latency. The die is about 60 um wider and 45 um taller than the released
+one, so the tree is expected about one buffer level deeper. Each column's
+two SRAM clock pins lie at the outer ends of its stack, about 84 um from
+the read registers that they are balanced against (about 47 um in the
+released parts), so their branches are the longest of the register tree. The own skew
+limit of 60 ps and the 10-ps match of the ``clk`` and ``aclk`` mean
+latencies are those of the released parts.
 
 12.6 Four parts from one checkout
 ---------------------------------
