@@ -360,7 +360,7 @@ module baeza_bms #(
     .lookup_wide         (lookup_wide),
     .lookup_height_m1    (lookup_height_m1),
     .hit_increment       (hit_increment),
-    .early_valid         (accept),
+    .early_load          (cmd_ready),
     .early_ref_coords    (early_ref_coords),
     .early_tgt_coords    (early_tgt_coords),
     .cand_entry          (cand_entry),

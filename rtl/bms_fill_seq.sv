@@ -26,7 +26,7 @@ module bms_fill_seq #(
   output logic [1:0]   hit_increment,
 
   // command handshake, for the early tag compare of eight slots a half
-  input  logic         early_valid,
+  input  logic         early_load,
   input  logic [33:0]  early_ref_coords,
   input  logic [33:0]  early_tgt_coords,
 
@@ -280,32 +280,38 @@ module bms_fill_seq #(
       assign dep_new_error[b] = used[b] & hit[b] & completing[index[b]] & complete_error;
     end
   end else begin : g_lookup_slots
-    logic [TAGS-1:0] coords_match_q;
+    logic [TAGS-1:0] key_match_q;
     logic [TAGS-1:0] alloc_before_q;
     logic [1:0]      same_before_q;
+    logic [7:0]      surface_before_q [2];
+    logic [1:0]      surface_changed;
     logic [2:0]      alloc_pointer_q [4];
     logic            early_clk;
 
-    // The coordinates of a command are compared with every tag in its
-    // handshake cycle, and with the command ahead of it, which may write a
-    // tag at the end of that cycle. The lookup then takes the second compare
-    // for a tag written in that cycle. The surfaces are compared in the
-    // lookup cycle, because a surface written at the handshake edge applies
-    // to the command.
+    // The key of a command is compared with every tag in its handshake
+    // cycle, and its coordinates with the command ahead of it, which may
+    // write a tag at the end of that cycle. The lookup then takes the second
+    // compare for a tag written in that cycle. The compares load with the
+    // command register, whenever the port is ready, so that no gate enable
+    // comes from the port.
     bms_clock_gate u_early_gate (
       .clk         (clk),
-      .enable      (early_valid | ~rst_n),
+      .enable      (early_load | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (early_clk)
     );
 
     always_ff @(posedge early_clk) begin
       if (!rst_n) begin
-        coords_match_q <= '0;
+        key_match_q <= '0;
         same_before_q <= '0;
       end else begin
         for (int t = 0; t < TAGS; t++) begin
-          coords_match_q[t] <= tag_key_q[t][COORDS-1:0] == ((t < TAGS / 2) ? early_ref_coords : early_tgt_coords);
+          if (t < TAGS / 2) begin
+            key_match_q[t] <= tag_key_q[t] == {lookup_key[0][KEY-1:COORDS], early_ref_coords};
+          end else begin
+            key_match_q[t] <= tag_key_q[t] == {lookup_key[1][KEY-1:COORDS], early_tgt_coords};
+          end
         end
         same_before_q[0] <= early_ref_coords == lookup_key[0][COORDS-1:0];
         same_before_q[1] <= early_tgt_coords == lookup_key[1][COORDS-1:0];
@@ -320,34 +326,54 @@ module bms_fill_seq #(
       end
     end
 
+    // A surface written at the handshake edge applies to the command, while
+    // the early compare saw the old one. Every valid tag of the buffer then
+    // holds the old surface, which the write clears one edge later, so a
+    // changed surface matches no tag.
+    for (genvar b = 0; b < 2; b++) begin : g_surface
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          surface_before_q[b] <= '0;
+        end else begin
+          surface_before_q[b] <= lookup_key[b][KEY-1:COORDS];
+        end
+      end
+
+      assign surface_changed[b] = surface_before_q[b] != lookup_key[b][KEY-1:COORDS];
+    end
+
     for (genvar b = 0; b < 2; b++) begin : g_lookup
       logic [2*FS-1:0] match;
+      logic [2*FS-1:0] match_ready;
+      logic [2*FS-1:0] candidate;
       logic [2:0]      match_slot;
       logic [2:0]      match_fill;
-      logic            match_busy;
       logic            match_done;
 
       for (genvar j = 0; j < 2 * FS; j++) begin : g_match
         localparam int T = 2 * FS * b + j;
 
-        logic surface_equal;
-        logic coords_equal;
+        logic key_equal;
 
-        assign surface_equal = tag_key_q[T][KEY-1:COORDS] == lookup_key[b][KEY-1:COORDS];
-        assign coords_equal = alloc_before_q[T] ? same_before_q[b] : coords_match_q[T];
-        assign match[j] = tag_valid_q[T] & ~error_clear[T] & surface_equal & coords_equal;
+        assign key_equal = alloc_before_q[T] ? same_before_q[b] : key_match_q[T];
+        // A failed return that clears this tag now does not stop the
+        // match: the command then waits for that fill and takes its error,
+        // which the order of a failed return and a lookup allows.
+        assign match[j] = tag_valid_q[T] & ~surface_changed[b] & key_equal;
+        assign match_ready[j] = match[j] & ~(fill_busy_q[T] & ~completing[T]);
+
+        // The slot that a miss takes, from registers alone
+        assign candidate[j] = (last_half_q[b] != 1'(j / FS)) & (alloc_pointer_q[2*b + j/FS] == 3'(j % FS));
       end
 
       // No two valid tags of a buffer are equal, so the match is one-hot.
       always_comb begin
         match_slot = '0;
         match_fill = '0;
-        match_busy = 1'b0;
         match_done = 1'b0;
         for (int j = 0; j < 2 * FS; j++) begin
           match_slot = match_slot | (match[j] ? 3'(j % FS) : 3'd0);
           match_fill = match_fill | (match[j] ? fill_slot_q[2*FS*b+j] : 3'd0);
-          match_busy = match_busy | (match[j] & fill_busy_q[2*FS*b+j] & ~completing[2*FS*b+j]);
           match_done = match_done | (match[j] & completing[2*FS*b+j]);
         end
       end
@@ -362,8 +388,14 @@ module bms_fill_seq #(
       assign push_blocked[b] = live_now[index[b]];
       assign push_block_entry[b] = last_user_q[index[b]];
 
-      // A hit on a fill still in flight waits for that fill and takes its error.
-      assign dep_new_valid[b] = miss[b] | (used[b] & match_busy);
+      for (genvar j = 0; j < 2 * FS; j++) begin : g_alloc
+        assign alloc[2*FS*b + j] = miss[b] & candidate[j];
+      end
+
+      // A hit on a fill still in flight waits for that fill and takes its
+      // error. With one match at most, a command waits unless it hits a
+      // slot whose fill is done.
+      assign dep_new_valid[b] = used[b] & ~|match_ready;
       assign dep_new_slot[b] = miss[b] ? new_slot[b] : match_fill;
       assign dep_new_error[b] = used[b] & match_done & complete_error;
     end
@@ -389,13 +421,14 @@ module bms_fill_seq #(
   for (genvar t = 0; t < TAGS; t++) begin : g_tag
     localparam int B = t / (2 * FS);
     localparam int H = (t / FS) % 2;
-    localparam int S = t % FS;
 
     logic           alloc_clk;
     logic [KEY-1:0] key_q;
     logic [2:0]     slot_q;
 
-    assign alloc[t] = miss[B] & (half[B] == 1'(H)) & (footprint[B] == 3'(S));
+    if (FS == 1) begin : g_alloc_single
+      assign alloc[t] = miss[B] & (half[B] == 1'(H));
+    end
 
     bms_clock_gate u_alloc_gate (
       .clk         (clk),
@@ -918,6 +951,18 @@ module bms_fill_seq #(
       assert (slots_used <= 4'(SLOTS));
       assert (!request_pending || ({request_entry_q, request_target_q, request_wide_q, request_height_m1_q} == {slot_entry_q[request_slot], slot_target_q[request_slot], slot_wide_q[request_slot], slot_height_m1_q[request_slot]}));
       assert (!(lookup_valid && !lookup_format_error && (slots_used + {3'b000, miss[0]} + {3'b000, miss[1]} > 4'(SLOTS))));
+    end
+  end
+
+  // Every valid tag holds its buffer's surface unless that surface has just
+  // changed, which the lookup of eight slots a half relies on
+  if (FS > 1) begin : g_surface_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        for (int t = 0; t < TAGS; t++) begin
+          assert (!(tag_valid_q[t] && !g_lookup_slots.surface_changed[t / (2 * FS)] && (tag_key_q[t][KEY-1:COORDS] != lookup_key[t / (2 * FS)][KEY-1:COORDS])));
+        end
+      end
     end
   end
 
