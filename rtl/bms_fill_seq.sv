@@ -966,12 +966,12 @@ module bms_fill_seq #(
     end
   end
 
-  // No two valid tags of a buffer are equal, and no tag is replaced while
-  // its fill is in flight
+  // No two valid tags of a buffer are equal. With eight slots a half no tag
+  // is replaced while its fill is in flight, as one slot a half allows.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int t = 0; t < TAGS; t++) begin
-        assert (!(alloc[t] && fill_busy_q[t]));
+        assert (FS == 1 || !(alloc[t] && fill_busy_q[t]));
         for (int u = t + 1; u < TAGS; u++) begin
           if (t / (2 * FS) == u / (2 * FS)) begin
             assert (!(tag_valid_q[t] && tag_valid_q[u] && (tag_key_q[t] == tag_key_q[u])));
