@@ -63,7 +63,8 @@ model:
 # Simulation
 # ============================================================================
 
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["bench"]["files"]))')
+SIM_DEFINES := $(addprefix -D,$(RTL_DEFINES))
 SIM_MODELS  := $(sort $(wildcard tb/models/*.sv))
 TEST        ?= workload
 SEED        ?= 1
@@ -72,17 +73,17 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 sim:
-	$(SIM_RUN) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) -Itb --top $(TOP)_tb \
+	$(SIM_RUN) $(SIM_DEFINES) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) -Itb --top $(TOP)_tb \
 	  --seed $(SEED) +test=$(TEST) +seed=$(SEED)
 
 # Control outputs must be known after reset in four-state simulation. The
 # second run breaks the check on purpose and must fail.
 reset-x:
 	mkdir -p build/reset_x
-	$(SIM_RUN) $(SIM_MODELS) $(RTL_FILES) tests/reset_x/bms_reset_x_tb.sv \
+	$(SIM_RUN) $(SIM_DEFINES) $(SIM_MODELS) $(RTL_FILES) tests/reset_x/bms_reset_x_tb.sv \
 	  --top bms_reset_x_tb --seed 1 > build/reset_x/run.log 2>&1 || true
 	grep -q "^RESET X CHECK PASS" build/reset_x/run.log
-	$(SIM_RUN) $(SIM_MODELS) $(RTL_FILES) tests/reset_x/bms_reset_x_tb.sv \
+	$(SIM_RUN) $(SIM_DEFINES) $(SIM_MODELS) $(RTL_FILES) tests/reset_x/bms_reset_x_tb.sv \
 	  --top bms_reset_x_tb --seed 1 +break_check > build/reset_x/broken.log 2>&1 || true
 	! grep -q "^RESET X CHECK PASS" build/reset_x/broken.log
 	@echo "reset-x: PASS (and the broken check failed as intended)"
@@ -92,7 +93,7 @@ reset-x:
 .PHONY: activity
 activity:
 	mkdir -p build/activity
-	$(SIM_RUN) $(SIM_MODELS) $(RTL_FILES) tests/power/activity_monitor.sv $(BENCH_FILES) \
+	$(SIM_RUN) $(SIM_DEFINES) $(SIM_MODELS) $(RTL_FILES) tests/power/activity_monitor.sv $(BENCH_FILES) \
 	  -Itb --top $(TOP)_tb --seed 1 +test=workload +seed=1 > build/activity/run.log
 	grep -q "^BENCH PASS" build/activity/run.log
 	grep "^ACTIVITY" build/activity/run.log
@@ -146,15 +147,17 @@ ci: model reset-x formal checks grade-check
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early
 	$(MAKE) ci-grade GRADE=fast
 	$(MAKE) ci-grade PART=compact
+	$(MAKE) ci-grade PART=deep
 
 # The other parts' layouts through global placement, with sign-off's design
-# and early checks of their configurations, and the grade's netlist proof.
-# The compact part's synthesis has the 1.06 GHz part's inputs, and its
-# netlist must equal that part's, which is proved above.
+# and early checks of their configurations, and the netlist proof of the
+# grade and the deep part. The compact part's synthesis has the 1.06 GHz
+# part's inputs, and its netlist must equal that part's, which is proved
+# above.
 .PHONY: ci-grade
 ci-grade:
 	$(MAKE) flow-ci
-	$(if $(PART),cmp build/$(TOP)/synth/$(TOP).v $(GRADE_BUILD)/synth/$(TOP).v,$(MAKE) equiv)
+	$(if $(filter compact,$(PART)),cmp build/$(TOP)/synth/$(TOP).v $(GRADE_BUILD)/synth/$(TOP).v,$(MAKE) equiv)
 	$(SIGNOFF) --only lock,design --out $(GRADE_SIGNOFF)/ci
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(GRADE_SIGNOFF)/early
 
@@ -164,6 +167,17 @@ ci-grade:
 # runs/signoff.csv). The base needs this clone's history.
 SIGNOFF_ARGS ?=
 
+# The deep-buffer part has no earlier release, so its layout is built from
+# this tree and checked against its own release digest once it has one.
+ifeq ($(PART),deep)
+signoff:
+	rm -rf $(GRADE_BUILD)
+	$(MAKE) final views
+	$(MAKE) deep-digest
+	$(MAKE) grt-check
+	$(MAKE) route-checks check-selftest reset-x model
+	$(SIGNOFF) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF)/full
+else
 signoff:
 	rm -rf $(GRADE_BUILD)
 	$(MAKE) base
@@ -175,9 +189,17 @@ signoff:
 	$(MAKE) check-selftest FLOW_BUILD=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views SPARE_USED=$(abspath $(ECO_CHANGES))
 	$(MAKE) reset-x model
 	$(SIGNOFF) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF)/full
+endif
+
+# The deep part's layout against its release digest, where it has one
+DEEP_DIGEST := signoff/frozen/baeza_bms_deep_1.6.digest
+
+.PHONY: deep-digest
+deep-digest:
+	$(if $(wildcard $(DEEP_DIGEST)),python3 scripts/layout_digest.py check $(FLOW_RESULTS)/6_final.def $(DEEP_DIGEST),@echo "deep-digest: $(DEEP_DIGEST) not written yet")
 
 clean:
-	rm -rf build/$(TOP) build/$(TOP)_fast build/$(TOP)_compact build/model build/reset_x build/signoff
+	rm -rf build/$(TOP) build/$(TOP)_fast build/$(TOP)_compact build/$(TOP)_deep build/model build/reset_x build/signoff
 
 # ============================================================================
 # Layout picture for the README
@@ -231,7 +253,7 @@ check-selftest:
 	! python3 flow/check_floorplan.py --vars $(FLOW_VARS).sh --stage route \
 	  --report $(SELFTEST)/floorplan.txt $(SELFTEST)/bad_orient.def > /dev/null
 	! python3 scripts/scan_shift_sim.py --netlist $(SELFTEST)/bad_chain.v \
-	  --chains $(FLOW_RESULTS)/scan_chains.tsv --work $(SELFTEST)/scan \
+	  --chains $(FLOW_RESULTS)/scan_chains.tsv --work $(SELFTEST)/scan --sram $(GRADE_SRAM) \
 	  --command '$(SIM_RUN) -f {filelist} --top {top}' > $(SELFTEST)/scan.txt
 	! FLOW_VARS=$(FLOW_VARS).tcl FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_SDC=$(abspath $(FLOW_SDC)) \
 	  FLOW_CORNER=slow FLOW_REPORT=$(SELFTEST)/clocks.txt \

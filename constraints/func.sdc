@@ -75,8 +75,8 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # The SRAM has a typical view only, so it gets 10%
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_*]
 
 # ============================================================================
 # Port budgets

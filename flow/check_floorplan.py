@@ -16,6 +16,9 @@ ROOT = Path(__file__).resolve().parent.parent
 LIMITS = ROOT / "signoff" / "baeza_bms.limits.toml"
 SRAM_NAME = re.compile(r"(ref|tgt)_buffer.*half([01])_(even|odd)")
 
+# Die area ceilings of the parts whose outline is not frozen by a goal
+AREA_GOALS = ("compact_die_area", "deep_die_area")
+
 # Expected edge of each port, first match wins
 PORT_EDGES = [
     (re.compile(r"^(clk|rst_n)$"), "north"),
@@ -205,7 +208,7 @@ def check(args):
     report(aspect_goal["min"] <= aspect <= aspect_goal["max"], "outline",
            f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.4f} "
            f"(limits {aspect_goal['min']} to {aspect_goal['max']})")
-    area_goal = next((goal for goal in limits["goal"] if goal["figure"] == "compact_die_area"), None)
+    area_goal = next((goal for goal in limits["goal"] if goal["figure"] in AREA_GOALS), None)
     if area_goal is not None:
         report(die_width * die_height <= area_goal["max"], "die area",
                f"{die_width * die_height:.1f} um2 (at most {area_goal['max']})")

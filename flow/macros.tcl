@@ -34,17 +34,11 @@ set master [$srams(ref0even) getMaster]
 set sram_width [expr { double([$master getWidth]) / $dbu }]
 set sram_height [expr { double([$master getHeight]) / $dbu }]
 
-# Column widths. What the four SRAM columns leave is shared between the two
-# channels and the middle column in proportion to their least widths, or
-# to the shares that a part gives.
+# Column widths
+source [file join [file dirname [info script]] columns.tcl]
 set channel_min $::env(CHANNEL_WIDTH_MIN)
 set middle_min $::env(MIDDLE_WIDTH_MIN)
-set channel_share [expr { [info exists ::env(CHANNEL_WIDTH_SHARE)] ? $::env(CHANNEL_WIDTH_SHARE) : $channel_min }]
-set middle_share [expr { [info exists ::env(MIDDLE_WIDTH_SHARE)] ? $::env(MIDDLE_WIDTH_SHARE) : $middle_min }]
-set spare [expr { $core_right - $core_left - 4.0 * $sram_width }]
-set channel [expr { floor($spare * $channel_share / (2.0 * $channel_share + $middle_share) / $site_width) \
-  * $site_width }]
-set middle [expr { $spare - 2.0 * $channel }]
+lassign [column_widths [expr { $core_right - $core_left }] $sram_width $site_width] channel middle
 puts [format "SRAM columns: core width %.3f um, channels %.3f um, middle %.3f um" \
   [expr { $core_right - $core_left }] $channel $middle]
 if { $channel < $channel_min || $middle < $middle_min } {
@@ -58,8 +52,7 @@ set column_height [expr { 2.0 * $sram_height }]
 if { $column_height > $core_top - $core_bottom } {
   error "SRAM columns of $column_height um are taller than the core"
 }
-set column_bottom [expr { $core_bottom + $::env(SOUTH_BAND_SHARE) * ($core_top - $core_bottom - $column_height) }]
-set column_bottom [expr { $core_bottom + round(($column_bottom - $core_bottom) / $row_height) * $row_height }]
+set column_bottom [column_bottom $core_bottom $core_top $column_height $row_height]
 
 # Columns start on the site grid; the outer ones are flush with the core
 proc on_sites { x } {

@@ -82,12 +82,71 @@ foreach name [ports_in_order {fill_rsp_data*}] {
 set south [concat $return_low \
   [ports_in_order {fill_req_valid fill_req_ready fill_req_surface* fill_req_x* fill_req_y*}] \
   [ports_in_order {fill_rsp_valid fill_rsp_ready fill_rsp_error}] $return_high]
-spread_pins $south south $vertical $core_left $core_right
+set south_from $core_left
+set south_to $core_right
+
+# A part may hold the texel cache pins between the centre lines of the two
+# channels, where each return bit is about as far from both footprints'
+# write registers. The columns are not placed yet, so their widths are
+# worked out as the macro script will.
+if { [info exists ::env(FILL_PINS_BETWEEN_CHANNELS)] && $::env(FILL_PINS_BETWEEN_CHANNELS) } {
+  source [file join [file dirname [info script]] columns.tcl]
+  set sram_width 0.0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set sram_width [expr { double([[$inst getMaster] getWidth]) / $dbu }]
+      break
+    }
+  }
+  set site_width [expr { double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu }]
+  lassign [column_widths [expr { $core_right - $core_left }] $sram_width $site_width] channel middle
+  set south_from [expr { $core_left + $sram_width + $channel / 2.0 }]
+  set south_to [expr { $core_right - $sram_width - $channel / 2.0 }]
+}
+spread_pins $south south $vertical $south_from $south_to
 
 # West, north to south: command, scan, result
 set west [ports_in_order {cmd_valid cmd_ready cmd_data* scan_en scan_mode scan_in* scan_out* \
   res_valid res_ready res_error res_tag* res_sum*}]
-spread_pins $west west $horizontal $core_top $core_bottom
+
+# A part may keep the west pins clear of the SRAMs' read band, with the
+# command and scan pins above it and the result pins below it, so that the
+# nets of neither port cross the reference channel's read column. The band
+# is worked out from the SRAM's read pins as the macro script will place
+# it, with a row step to spare either side.
+if { [info exists ::env(WEST_PINS_CLEAR_READ_BAND)] && $::env(WEST_PINS_CLEAR_READ_BAND) } {
+  source [file join [file dirname [info script]] columns.tcl]
+  set master ""
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set master [$inst getMaster]
+      break
+    }
+  }
+  set sram_height [expr { double([$master getHeight]) / $dbu }]
+  set read_top 0
+  foreach mterm [$master getMTerms] {
+    if { [string match {rd_out*} [$mterm getName]] } {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set read_top [expr { max($read_top, double([$box yMax]) / $dbu) }]
+        }
+      }
+    }
+  }
+  set row_height [expr { double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu }]
+  set column_height [expr { 2.0 * $sram_height }]
+  set bottom [column_bottom $core_bottom $core_top $column_height $row_height]
+  set middle [expr { $bottom + $sram_height + $::env(SRAM_STACK_GAP) / 2.0 }]
+  set band_low [expr { $middle - $read_top - 4.0 * $row_height }]
+  set band_high [expr { $middle + $read_top + 8.0 * $row_height }]
+  set split [lsearch -glob $west res_*]
+  spread_pins [lrange $west 0 [expr { $split - 1 }]] west $horizontal $core_top $band_high
+  spread_pins [lrange $west $split end] west $horizontal $band_low $core_bottom
+  puts [format "Pins: west pins clear of y %.2f to %.2f um" $band_low $band_high]
+} else {
+  spread_pins $west west $horizontal $core_top $core_bottom
+}
 
 # North: clocks and resets at the centre, AXI write channel west of them,
 # read channel and interrupt east

@@ -145,9 +145,29 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_top [expr {[$core yMin] + int($::env(PORT_BAND_HEIGHT) * $dbu)}]
 set band_top [expr {[$core yMin] + (($band_top - [$core yMin]) / $row_height) * $row_height}]
 
+set band_left [$core xMin]
+set band_right [$core xMax]
+
+# With the pins between the channels' centre lines, the band spans the same
+# width, so that the capture registers stay under their pins.
+if {[info exists ::env(FILL_PINS_BETWEEN_CHANNELS)] && $::env(FILL_PINS_BETWEEN_CHANNELS)} {
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  set edges [lsort -unique -integer -index 0 $edges]
+  if {[llength $edges] != 4} {
+    error "port_band: [llength $edges] SRAM columns found, 4 expected"
+  }
+  set band_left [expr {([lindex $edges 0 1] + [lindex $edges 1 0]) / 2}]
+  set band_right [expr {([lindex $edges 2 1] + [lindex $edges 3 0]) / 2}]
+}
+
 set region [odb::dbRegion_create $block port_band]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $band_top
+odb::dbBox_create $region $band_left [$core yMin] $band_right $band_top
 set group [odb::dbGroup_create $region port_band]
 foreach name [lsort [dict keys $found]] {
   set inst [dict get $found $name]
@@ -156,5 +176,6 @@ foreach name [lsort [dict keys $found]] {
   }
   $group addInst $inst
 }
-puts [format "port_band: %d registers of %d fill ports held within %.2f um of the south core edge" \
-  [dict size $found] $port_count [expr {double($band_top - [$core yMin]) / $dbu}]]
+puts [format "port_band: %d registers of %d fill ports held within %.2f um of the south core edge, x %.2f to %.2f um" \
+  [dict size $found] $port_count [expr {double($band_top - [$core yMin]) / $dbu}] \
+  [expr {double($band_left) / $dbu}] [expr {double($band_right) / $dbu}]]

@@ -32,8 +32,21 @@ if { [llength $xs] != 4 || [llength $ys] != 2 } {
   error "expected four SRAM columns of two, found x $xs and y $ys"
 }
 
-# The read pins span 12.312 um from the facing edges of the stacked pair
-set read_span 12.312
+# Read pin span from the master's edge next to the other SRAM of the pair,
+# which is the bottom edge of the unflipped upper one
+set master [[ord::get_db] findMaster $::env(SRAM_MASTER)]
+set read_top 0
+foreach mterm [$master getMTerms] {
+  if { ![string match {rd_out*} [$mterm getName]] } {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set read_top [expr { max($read_top, [$box yMax]) }]
+    }
+  }
+}
+set read_span [expr { $read_top / double($dbu) }]
 set band_low [expr { [lindex $ys 0] + $sram_height - $read_span }]
 set band_high [expr { [lindex $ys 1] + $read_span }]
 

@@ -14,12 +14,37 @@ set swaps {
   BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R
   BUFx4_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 }
+
+# A part may keep the buffers that drive a macro pin (HOLD_CELLS_KEEP_AT_MACROS).
+# In a wide channel the last hold buffer before a write register's two
+# wd_in pins drives a wire across the whole channel, and a delay cell there
+# breaks the slew limit.
+set keep_at_macros [expr { [info exists ::env(HOLD_CELLS_KEEP_AT_MACROS)] && $::env(HOLD_CELLS_KEEP_AT_MACROS) }]
+proc drives_macro { inst } {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if { [[[$load getInst] getMaster] isBlock] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 set swapped 0
+set kept 0
 global_route -start_incremental
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { ![string match hold* [$inst getName]] || ![dict exists $swaps $master] } {
+    continue
+  }
+  if { $keep_at_macros && [drives_macro $inst] } {
+    incr kept
     continue
   }
   if { ![replace_cell [$inst getName] [dict get $swaps $master]] } {
@@ -30,4 +55,4 @@ foreach inst [$block getInsts] {
 global_route -end_incremental
 detailed_route {*}$::all_args
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "routed_hold_cells: $swapped hold buffers swapped for delay cells"
+puts "routed_hold_cells: $swapped hold buffers swapped for delay cells, $kept kept at macro pins"

@@ -278,7 +278,7 @@ set difference_pattern  {^g_lane\[([0-9]+)\][./]u_lane[./]difference\[([0-9]+)\]
 set difference_width    8
 set accumulator_pattern {^g_channel\[([0-9]+)\][./]u_accumulator[./]total\[([0-9]+)\]}
 set accumulator_width   32
-set sram_master         fakeram7_64x256
+set sram_master         $::env(SRAM_MASTER)
 
 # Gaps between columns, in um, for the logic between them
 set column_gap          1.0

@@ -117,7 +117,7 @@ grt-report: flow-vars
 # Track use of the global route, with the edges that overflow
 congestion-map:
 	python3 scripts/congestion_map.py --guide $(FLOW_RESULTS)/route.guide \
-	  --def $(FLOW_RESULTS)/6_final.def --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+	  --def $(FLOW_RESULTS)/6_final.def --lef $(FLOW_HOME)/platforms/asap7/lef/$(GRADE_SRAM).lef \
 	  $(if $(wildcard $(FLOW_REPORTS)/congestion_final.rpt),--overflow $(FLOW_REPORTS)/congestion_final.rpt) \
 	  --reserve-m2 $$(sed -n 's/^export ROUTING_RESERVE_M2="\(.*\)"/\1/p' $(FLOW_VARS).sh) \
 	  --reserve-upper $$(sed -n 's/^export ROUTING_RESERVE_UPPER="\(.*\)"/\1/p' $(FLOW_VARS).sh) \
@@ -161,9 +161,9 @@ grt-check:
 	fi
 
 # Write registers of each footprint buffer outside its own channel, and
-# the longest write net. The part that places them by script allows none
-# outside; the released parts, whose placer places them, are reported only.
-WRITE_REGISTER_LIMIT = $(if $(filter compact,$(PART)),--max-outside 0,--report-only)
+# the longest write net. The parts that place them by script allow none
+# outside; the others, whose placer places them, are reported only.
+WRITE_REGISTER_LIMIT = $(if $(filter compact deep,$(PART)),--max-outside 0,--report-only)
 
 write-registers:
 	python3 scripts/write_registers.py --vars $(FLOW_VARS).sh $(WRITE_REGISTER_LIMIT) \
@@ -209,7 +209,7 @@ slice-report:
 
 scan-shift:
 	python3 scripts/scan_shift_sim.py --netlist $(FLOW_RESULTS)/6_final.v \
-	  --chains $(FLOW_RESULTS)/scan_chains.tsv --work $(FLOW_WORK)/scan_shift \
+	  --chains $(FLOW_RESULTS)/scan_chains.tsv --work $(FLOW_WORK)/scan_shift --sram $(GRADE_SRAM) \
 	  --command '$(SIM_RUN) -f {filelist} --top {top}'
 
 vt-share:

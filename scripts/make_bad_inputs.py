@@ -101,7 +101,7 @@ def bad_slice(def_text, sites_path):
 
 
 def bad_orient(def_text):
-    pattern = re.compile(r"^(\s*-\s+\S+\s+fakeram7_64x256\s+\+\s+FIXED\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)(\S+)(\s*;)", re.M)
+    pattern = re.compile(r"^(\s*-\s+\S+\s+fakeram7_\w+\s+\+\s+FIXED\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)(\S+)(\s*;)", re.M)
     match = pattern.search(def_text)
     if not match:
         sys.exit("make_bad_inputs: no fixed SRAM in DEF")

@@ -13,7 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "scan" / "scan_shift_tb.sv"
-SRAM_MODEL = ROOT / "tb" / "models" / "fakeram7_64x256.sv"
+MODELS = ROOT / "tb" / "models"
 CELL_FILES = [
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -94,6 +94,7 @@ def main():
     parser.add_argument("--chains", required=True, type=Path, help="scan_chains.tsv written with the netlist")
     parser.add_argument("--work", required=True, type=Path, help="build folder for this run")
     parser.add_argument("--platform", type=Path, help="ASAP7 platform folder (default: $FLOW_HOME/platforms/asap7)")
+    parser.add_argument("--sram", default="fakeram7_64x256", help="SRAM master, whose model is in tb/models")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--command", default=os.environ.get("SCAN_SIM_COMMAND"),
                         help="simulator command with {filelist}, {top} and {work} (default: $SCAN_SIM_COMMAND)")
@@ -105,7 +106,8 @@ def main():
         if "FLOW_HOME" not in os.environ:
             sys.exit("no platform folder: set FLOW_HOME or give --platform")
         arguments.platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
-    for path in (arguments.netlist, arguments.chains, BENCH, SRAM_MODEL):
+    sram_model = MODELS / f"{arguments.sram}.sv"
+    for path in (arguments.netlist, arguments.chains, BENCH, sram_model):
         if not path.is_file():
             sys.exit(f"missing {path}")
     models = [arguments.platform / "verilog" / "stdcell" / name for name in CELL_FILES]
@@ -144,7 +146,7 @@ def main():
 
     filelist = work / "files.f"
     entries = [f"+incdir+{work}"] + [str(path) for path in models]
-    entries += [str(wrappers), str(SRAM_MODEL), str(arguments.netlist.resolve()), str(BENCH)]
+    entries += [str(wrappers), str(sram_model), str(arguments.netlist.resolve()), str(BENCH)]
     filelist.write_text("\n".join(entries) + "\n")
 
     command = arguments.command.format(filelist=filelist, top="scan_shift_tb", work=work)

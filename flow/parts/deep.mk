@@ -1,0 +1,85 @@
+# ============================================================================
+# deep.mk
+# Flow settings of the deep-buffer part
+# ============================================================================
+
+# The 1.06 GHz part's clocks, columns, pins, power grid and flow around
+# eight 256-word SRAMs, in an outline of its own
+
+export SRAM_MASTER    = fakeram7_256x256
+export OUTLINE_LIMITS = $(PROJECT_ROOT)/signoff/baeza_bms_deep.limits.toml
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Sized by the outline script from the netlist's cell area and the SRAMs at
+# 50%, until it is frozen at RTL freeze
+export DIE_AREA  =
+export CORE_AREA =
+
+# ============================================================================
+# Columns
+# ============================================================================
+
+# Each column is one even SRAM above one flipped odd SRAM, 168.07 um tall,
+# with the read pins of both in a 73.7-um band at mid-height and a write
+# band of 36.8 um above and below it
+export CHANNEL_WIDTH_SHARE = 22.0
+export MIDDLE_WIDTH_SHARE  = 18.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Each footprint's write registers stand in its own channel beside the
+# wd_in pins that they drive
+export WRITE_REGISTER_PLACE = 1
+
+# The read band is three times as tall as in the 64-word SRAMs, so the
+# rotate column keeps to it and clears the write registers above and below
+export SLICE_ROTATE_SPAN = 1.0
+
+# Every return bit feeds both footprints' write registers, so the texel
+# cache pins and the port band stand between the channels' centre lines
+export FILL_PINS_BETWEEN_CHANNELS = 1
+
+# The accumulators stand below the pin bands in the middle column, so that
+# the result stage's 128 sums reach the west pins under the reference
+# columns and do not cross its read column
+export ACCUMULATOR_BELOW_PINS = 1
+
+# The command and scan pins stand above the read band and the result pins
+# below it, so that no port net crosses the reference channel's read column
+export WEST_PINS_CLEAR_READ_BAND = 1
+
+# Cells take 14% of the free area. At the released target density the
+# placer packs the read and rotate logic around the reference read column,
+# where the rd_out wires of both faces already fill the horizontal tracks.
+export PLACE_DENSITY = 0.40
+
+# The read column holds two registers a row, against more than five in the
+# 64-word SRAM's band, so the wires of its selects and rotate muxes meet in
+# a column under 4 um wide. A wider gap beside each register spreads them.
+export SLICE_READ_GAP = 1.62
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# The route may go on with a few gcell edges over by one track at the
+# reference read column; make grt-check reports them
+export GRT_OVERFLOW_LIMIT = 20
+
+# ============================================================================
+# Routed repair
+# ============================================================================
+
+# The last hold buffer on a write net drives both SRAMs' wd_in pins across
+# the 46-um channel, which a delay cell does at 0.326 ns against the 0.32-ns
+# slew limit, so those buffers stay buffers
+export HOLD_CELLS_KEEP_AT_MACROS = 1
+
+# A late aclk is trimmed by faster chain cells, about 8 ps each, where one
+# whole delay cell (about 36 ps) is more than twice the gap
+export CLOCK_BALANCE_FINE = 1
