@@ -33,6 +33,11 @@ repair_routed_timing \
   -extract_args "-ext_model_file $::env(RCX_RULES)" \
   -route_args $::all_args
 
+# Hold cells that a part's input port paths do not need (ROUTED_PORT_TRIM_TCL)
+if { [info exists ::env(ROUTED_PORT_TRIM_TCL)] } {
+  source $::env(ROUTED_PORT_TRIM_TCL)
+}
+
 # Buffers and inverters that the repairs left without a load
 source $::env(ROUTED_CLEANUP_TCL)
 
