@@ -29,6 +29,13 @@ set overflow [overflow_edges $final_report]
 if {$overflow > 0} {
   puts "global_route_report: $overflow gcell edges over capacity after the repairs, routing again"
   file delete $final_report
+
+  # The markers of the first route stay in the database, and a route with
+  # no overflow writes them into its report, so they are dropped first.
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
   global_route {*}$::env(ROUTE_ARGS) -congestion_report_file $final_report
   set overflow [overflow_edges $final_report]
 }

@@ -482,7 +482,10 @@ def corner_timing(args, corner, ports, failures, notes):
         path = os.path.join(work, session)
         if os.path.isfile(path) and marker not in open(path).read():
             fail(failures, f"{corner}: the session of {session} did not finish")
-    log_failures(os.path.join(work, "timing.log"), failures, [r"Warning 354: .*cell '" + re.escape(args.sram) + "' not found"])
+    # The SDC derates the SRAM by name or by the kit's SRAM pattern, which
+    # the block's own view does not hold
+    sram_cells = "(" + re.escape(args.sram) + r"|fakeram7_\*)"
+    log_failures(os.path.join(work, "timing.log"), failures, [r"Warning 354: .*cell '" + sram_cells + "' not found"])
     log_failures(os.path.join(work, "netlist.log"), failures, [r"Warning 1212: " + re.escape(args.kit_libraries)])
 
     periods, uncertainty, delays, bounds = read_sdc_budgets(os.path.join(work, "ports.sdc"))

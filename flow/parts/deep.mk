@@ -13,10 +13,10 @@ export OUTLINE_LIMITS = $(PROJECT_ROOT)/signoff/baeza_bms_deep.limits.toml
 # Outline
 # ============================================================================
 
-# Sized by the outline script from the netlist's cell area and the SRAMs at
-# 50%, until it is frozen at RTL freeze
-export DIE_AREA  =
-export CORE_AREA =
+# Frozen at RTL freeze: the outline script's size for the frozen netlist's
+# 4,185.4 um2 of cells and the SRAMs at 49.9%, aspect 1.3001
+export DIE_AREA  = 0 0 267.840 206.010
+export CORE_AREA = 2.160 2.160 265.680 203.850
 
 # ============================================================================
 # Columns
@@ -83,3 +83,14 @@ export HOLD_CELLS_KEEP_AT_MACROS = 1
 # A late aclk is trimmed by faster chain cells, about 8 ps each, where one
 # whole delay cell (about 36 ps) is more than twice the gap
 export CLOCK_BALANCE_FINE = 1
+
+# The port registers' clock branches run along the edges on long wires, so
+# at FF they come about 40 ps later against the mean latency than at SS, and
+# the hold repair delays their input paths for FF with cells that cost 2.5
+# times as much at SS. The views count the inputs from the clock pins'
+# balanced insertion delay, 13 to 27 ps above the mean at SS, so those
+# paths take out the hold cells that FF does not need.
+export ROUTED_PORT_TRIM_TCL   = $(FLOW_SCRIPTS)/routed_port_trim.tcl
+export PORT_TRIM_SETUP        = 45
+export PORT_TRIM_HOLD_MARGIN  = 6
+export PORT_TRIM_PASSES       = 3
