@@ -1908,8 +1908,76 @@ middle of the south edge.
 12.4 Candidates
 ---------------
 
-The candidate layouts and the choice among them are given in this section
-after the first placement runs.
+Seven arrangements were taken through placement, the clock tree and global
+routing in the frozen outline, each changing one thing in the one before
+(run 101). Each aims at the reference channel's read band, where every
+candidate overflows first: the read data of both SRAM faces meets the
+read registers, half selects and rotate network there, and the nets to the
+west pins cross it. The table gives the figures, with the overflow at the
+flow's 0.05 reserve and at 0.10, and placed setup at SS with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 10 10 10 18
+
+   * - Name
+     - Arrangement
+     - 0.05
+     - 0.10
+     - Setup (ps)
+     - Read band use (ref/mid/tgt)
+   * - A
+     - Released column order, pins and density, write registers in their
+       channels
+     - 23
+     - 26
+     - -33.3
+     - 29.6/43.8/17.5%
+   * - B
+     - A with the accumulators below the pin bands, so that the sums do
+       not cross the reference channel's read band
+     - 30
+     - 21
+     - +9.2
+     - 28.9/37.9/16.8%
+   * - C
+     - B with the west pins clear of the read band
+     - 28
+     - 20
+     - +0.9
+     - 24.2/37.2/16.7%
+   * - D
+     - C at placement density 0.40
+     - 16
+     - 27
+     - -5.5
+     - 25.6/35.0/17.0%
+   * - E, F
+     - D with the compare control in a region of its own (dropped)
+     - 33, 22
+     - 28, 17
+     - -275.2, -51.9
+     - not kept
+   * - G
+     - D with a 1.08-um gap beside each read register
+     - 9
+     - 8
+     - +11.1
+     - 26.2/35.0/16.8%
+   * - H (kept)
+     - D with a 1.62-um gap
+     - 0
+     - 3
+     - -11.8
+     - 25.6/35.9/17.0%
+
+No write register lies outside its channel in any candidate, and the
+longest write net is 48 to 71 um. Candidate H is kept, as the only one with
+no overflow at 0.05. Its placed setup is closed by the repairs after the
+tree and routing (section 12.7). The outline was frozen with the netlist
+of commit bd1fee1 at 267.840 x 206.010 um (55,177.7 um\ :sup:`2`, aspect
+1.3001, 49.9% starting utilization), against the first synthesis's
+267.462 x 205.740 um of section 12.3.
 
 12.5 Power grid and clock tree
 ------------------------------
@@ -1935,8 +2003,45 @@ latencies are those of the released parts.
 12.6 Four parts from one checkout
 ---------------------------------
 
-This section gives how the four parts are built and signed off from one
-checkout.
+One checkout builds all four parts. The table gives what selects each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Part
+     - Make variable
+     - Design file and sign-off configuration
+     - Layout of ``make signoff``
+   * - 1.06 GHz
+     - none
+     - ``design.json``, ``signoff/baeza_bms.toml``
+     - release 1.2's layout, rebuilt from its commit, with revision B's
+       metal change
+   * - 1.20 GHz grade
+     - ``GRADE=fast``
+     - ``designs/baeza_bms_fast.json``, ``signoff/baeza_bms_fast.toml``
+     - release 1.3's layout, the same way
+   * - Compact
+     - ``PART=compact``
+     - ``design.json``, ``signoff/baeza_bms_compact.toml``
+     - release 1.4's layout, the same way
+   * - Deep-buffer
+     - ``PART=deep``
+     - ``designs/baeza_bms_deep.json``, ``signoff/baeza_bms_deep.toml``
+     - built from this tree, then matched to its release digest once it
+       has one
+
+Each part builds into its own folder (``build/baeza_bms``,
+``build/baeza_bms_fast``, ``build/baeza_bms_compact`` and
+``build/baeza_bms_deep``). The deep part's design file adds the define
+``BMS_DEEP_BUFFER`` and names ``rtl/bms_sram_256x256.sv`` in place of the
+64-word wrapper. Synthesis, the equivalence proof and the simulator take
+the defines from the design file, and the flow takes the SRAM master and
+its LEF from the part's settings (``flow/parts/deep.mk``). The released
+parts' RTL setting synthesizes to a netlist that the equivalence proof
+finds equal to revision B's RTL from the release 1.5 commit (``make
+equiv-revision-b``), so their sign-off from this tree still holds.
 
 12.7 Final figures
 ------------------

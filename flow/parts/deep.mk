@@ -64,14 +64,6 @@ export PLACE_DENSITY = 0.40
 export SLICE_READ_GAP = 1.62
 
 # ============================================================================
-# Global routing
-# ============================================================================
-
-# The route may go on with a few gcell edges over by one track at the
-# reference read column; make grt-check reports them
-export GRT_OVERFLOW_LIMIT = 20
-
-# ============================================================================
 # Routed repair
 # ============================================================================
 
