@@ -33,6 +33,7 @@ help:
 	@echo "model      C model self-test and directed cases"
 	@echo "bench      sign-off's design and bench checks on the RTL"
 	@echo "sim        one bench run in the simulator (TEST=, SEED=)"
+	@echo "bench-deep-selftest  deep-buffer tests fail on the released RTL; bench and RTL checks fire on broken inputs"
 	@echo "reset-x    four-state check of control outputs after reset"
 	@echo "formal     proof that no lookup takes a failed fill's error"
 	@echo "gating-proof  proofs that gated SRAM reads feed only used texels"
@@ -75,6 +76,52 @@ bench:
 sim:
 	$(SIM_RUN) $(SIM_DEFINES) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) -Itb --top $(TOP)_tb \
 	  --seed $(SEED) +test=$(TEST) +seed=$(SEED)
+
+# The deep-buffer part's tests pass on its RTL and must each fail on the
+# released RTL, which the bench then judges with the deep part's model.
+# The bench's check of slot reuse must fire with a model of two slots a
+# half, and each broken copy of the deep RTL must trip its assertion.
+DEEP_DESIGN   := designs/baeza_bms_deep.json
+DEEP_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DEEP_DESIGN)"))["files"]))')
+DEEP_DEFINES  := $(shell python3 -c 'import json; print(" ".join(f"-D{k}={v}" for k, v in json.load(open("$(DEEP_DESIGN)"))["defines"].items()))')
+RELEASED_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DEEP_TESTS    := resident replace back_to_back fill_error clears resets latency interleaved
+DEEP_SELFTEST := build/bench_deep_selftest
+DEEP_SIM       = $(SIM_RUN) $(1) $(SIM_MODELS) $(2) $(BENCH_FILES) -Itb --top $(TOP)_tb --seed 1 +test=$(3) +seed=1
+
+# Broken copy $(1) from sed script $(2), run with test $(4), must trip the
+# assertion of text $(3)
+define deep_fault
+	mkdir -p $(DEEP_SELFTEST)/$(1)
+	cp -r rtl $(DEEP_SELFTEST)/$(1)/
+	sed -i $(2) $(DEEP_SELFTEST)/$(1)/rtl/bms_fill_seq.sv
+	! cmp -s rtl/bms_fill_seq.sv $(DEEP_SELFTEST)/$(1)/rtl/bms_fill_seq.sv
+	! $(call DEEP_SIM,$(DEEP_DEFINES),$(addprefix $(DEEP_SELFTEST)/$(1)/,$(DEEP_RTL)),$(4)) > $(DEEP_SELFTEST)/$(1)/run.log 2>&1
+	line=$$(grep -n -F '$(3)' $(DEEP_SELFTEST)/$(1)/rtl/bms_fill_seq.sv | cut -d: -f1); \
+	  grep -q "bms_fill_seq.sv:$$line:" $(DEEP_SELFTEST)/$(1)/run.log; \
+	  echo "bench-deep-selftest: broken copy $(1) tripped the assertion at bms_fill_seq.sv:$$line as intended"
+endef
+
+.PHONY: bench-deep-selftest
+bench-deep-selftest:
+	rm -rf $(DEEP_SELFTEST)
+	mkdir -p $(DEEP_SELFTEST)
+	for test in $(DEEP_TESTS); do \
+	  $(call DEEP_SIM,$(DEEP_DEFINES),$(DEEP_RTL),deep_$$test) > $(DEEP_SELFTEST)/deep_$$test.log 2>&1 && \
+	    grep -q '^BENCH PASS' $(DEEP_SELFTEST)/deep_$$test.log || { echo "bench-deep-selftest: deep_$$test fails on the deep RTL"; exit 1; }; \
+	  $(call DEEP_SIM,-DBMS_TB_DEEP_BUFFER,$(RELEASED_RTL),deep_$$test) > $(DEEP_SELFTEST)/released_$$test.log 2>&1 || true; \
+	  grep -q '^BENCH FAIL' $(DEEP_SELFTEST)/released_$$test.log || { echo "bench-deep-selftest: deep_$$test did not fail on the released RTL"; exit 1; }; \
+	  echo "bench-deep-selftest: deep_$$test passed on the deep RTL and failed on the released RTL, first at $$(grep -m1 -o '\[cycle .*' $(DEEP_SELFTEST)/released_$$test.log)"; \
+	done
+	$(call DEEP_SIM,$(DEEP_DEFINES) -DBMS_TB_HALF_SLOTS=2,$(DEEP_RTL),deep_resident) > $(DEEP_SELFTEST)/two_slots.log 2>&1 || true
+	grep -q 'allocated again while the command that filled it is queued' $(DEEP_SELFTEST)/two_slots.log
+	@echo "bench-deep-selftest: the bench's check of slot reuse fired with two slots a half, first at $$(grep -m1 -o '\[cycle .*allocated again.*' $(DEEP_SELFTEST)/two_slots.log)"
+	$(call deep_fault,surface_kept,'s/ | (ref_surface_written & ~ref_written_q)//; s/ | (tgt_surface_written & ~tgt_written_q)//',g_lookup_slots.surface_changed,deep_clears)
+	$(call deep_fault,pointer_stuck,"s/alloc_pointer_q\[i\] + 3'd1/alloc_pointer_q[i]/",alloc[t] && fill_busy_q[t],deep_resident)
+	$(call deep_fault,ahead_ignored,'s/alloc_before_q\[T\] ? same_before_q\[b\] : key_match_q\[T\]/key_match_q[T]/',tag_key_q[t] == tag_key_q[u],deep_back_to_back)
+	grep -q 'the design lost that tag or gives the footprint a second one' $(DEEP_SELFTEST)/ahead_ignored/run.log
+	@echo "bench-deep-selftest: the bench's check of a second tag fired on broken copy ahead_ignored, first at $$(grep -m1 -o '\[cycle .*second one' $(DEEP_SELFTEST)/ahead_ignored/run.log)"
+	@echo "bench-deep-selftest: PASS"
 
 # Control outputs must be known after reset in four-state simulation. The
 # second run breaks the check on purpose and must fail.

@@ -44,9 +44,9 @@
       "+test=surfaces",
       "+test=errors",
       "+test=axi",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_edges"
+      "+test=resets",
+      "+test=reset_edges",
+      "+test=deep"
     ]
   },
   "spec": "doc/interface.rst",

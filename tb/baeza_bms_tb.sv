@@ -85,6 +85,8 @@ module baeza_bms_tb;
     logic         format_error;
     int           ref_fill;
     int           tgt_fill;
+    logic         ref_allocated;
+    logic         tgt_allocated;
     logic [127:0] sums;
     logic         has_record;
     logic         record_error;
@@ -395,14 +397,19 @@ module baeza_bms_tb;
   // ==========================================================================
   // Reference model state
   // ==========================================================================
-  footprint_t        tag_key [2][2];
-  bit                tag_valid [2][2];
-  int                tag_fill [2][2];
+  // Slot index half * HALF_SLOTS + s, s from the half's allocation pointer
+  footprint_t        tag_key [2][BUFFER_SLOTS];
+  bit                tag_valid [2][BUFFER_SLOTS];
+  int                tag_fill [2][BUFFER_SLOTS];
+  int                allocation_pointer [2][2];
   int                last_half [2];
   int                next_fill = 0;
+  bit                last_allocated = 0;
   bit                fill_failed [FILL_SLOTS];
   int                fill_buffer [FILL_SLOTS];
   int                fill_half [FILL_SLOTS];
+  int                fill_slot [FILL_SLOTS];
+  bit                fill_owner_queued [FILL_SLOTS];
   footprint_t        fill_key [FILL_SLOTS];
   int                fill_requests_left [FILL_SLOTS];
   int                fill_resident_on [FILL_SLOTS];
@@ -416,10 +423,11 @@ module baeza_bms_tb;
   // which, and the halves are kept to be put back.
   int                open_fill [2] = '{-1, -1};
   int                open_alternative [2] = '{-1, -1};
-  footprint_t        open_saved_key [2][2];
-  bit                open_saved_valid [2][2];
-  int                open_saved_fill [2][2];
+  footprint_t        open_saved_key [2][BUFFER_SLOTS];
+  bit                open_saved_valid [2][BUFFER_SLOTS];
+  int                open_saved_fill [2][BUFFER_SLOTS];
   int                open_saved_last_half [2] = '{1, 1};
+  int                open_saved_pointer [2][2];
   expected_result_t  expected_results [$];
   expected_request_t expected_requests [$];
 
@@ -466,8 +474,37 @@ module baeza_bms_tb;
   longint            last_cmd_accept_cycle = -100;
   bit                last_cmd_accept_phase = 0;
 
+  // Slot reuse in the deep-buffer part
+  int                slot_replacements = 0;
+  int                replacements_while_read = 0;
+
   function automatic void clear_tags(int buffer);
-    for (int h = 0; h < 2; h++) tag_valid[buffer][h] = 0;
+    for (int t = 0; t < BUFFER_SLOTS; t++) tag_valid[buffer][t] = 0;
+  endfunction
+
+  // A slot whose fill an accepted command still has to read
+  function automatic bit fill_still_read(int fill);
+    foreach (expected_results[i]) begin
+      if (expected_results[i].ref_fill == fill || expected_results[i].tgt_fill == fill) return 1;
+    end
+    return 0;
+  endfunction
+
+  // No two valid tags of a buffer are equal. The model's tags follow the
+  // commands, requests, returns and results seen, and the design must
+  // never fetch a footprint that one of them holds: a request that the
+  // model does not expect, for the first row of such a footprint, means
+  // that the design has either lost that tag or is giving the footprint a
+  // second one.
+  function automatic void check_second_tag(logic [7:0] surface, logic [15:0] x, logic [15:0] y);
+    for (int b = 0; b < 2; b++) begin
+      for (int t = 0; t < BUFFER_SLOTS; t++) begin
+        if (tag_valid[b][t] && tag_key[b][t].surface == surface && tag_key[b][t].x == x && tag_key[b][t].y == y) begin
+          fail($sformatf("fill request for footprint surface 0x%02h x 0x%04h y 0x%04h, which valid tag %0d of buffer %0d holds: the design lost that tag or gives the footprint a second one",
+                         surface, x, y, t, b));
+        end
+      end
+    end
   endfunction
 
   function automatic void note_count_event();
@@ -480,34 +517,37 @@ module baeza_bms_tb;
   // Residency and allocation in command order, at acceptance
   function automatic int allocate(int buffer, footprint_t key);
     int half;
-    int hit_half;
+    int slot;
+    int hit_slot;
     int fill;
     int alternative;
+    int replaced;
 
     // A failed return of this footprint at this edge or up to four before
-    alternative = -1;
+    alternative    = -1;
+    last_allocated = 0;
     if (return_fire && fill_rsp_error === 1'b1 && cache_queue.size() > 0 && cache_queue[0].fill >= 0) begin
       fill = cache_queue[0].fill;
-      half = fill_half[fill % FILL_SLOTS];
+      slot = fill_slot[fill % FILL_SLOTS];
       if (fill_buffer[fill % FILL_SLOTS] == buffer && fill_key[fill % FILL_SLOTS] == key &&
-          tag_valid[buffer][half] && tag_fill[buffer][half] == fill) alternative = fill;
+          tag_valid[buffer][slot] && tag_fill[buffer][slot] == fill) alternative = fill;
     end
     if (cycle - failed_cycle[buffer] >= 1 && cycle - failed_cycle[buffer] <= 4 && key == failed_key[buffer]) begin
       alternative = failed_fill[buffer];
     end
 
-    hit_half = -1;
-    for (int h = 0; h < 2; h++) begin
-      if (tag_valid[buffer][h] && tag_key[buffer][h] == key) hit_half = h;
+    hit_slot = -1;
+    for (int t = 0; t < BUFFER_SLOTS; t++) begin
+      if (tag_valid[buffer][t] && tag_key[buffer][t] == key) hit_slot = t;
     end
-    if (hit_half >= 0 && tag_fill[buffer][hit_half] != alternative) alternative = -1;
+    if (hit_slot >= 0 && tag_fill[buffer][hit_slot] != alternative) alternative = -1;
 
-    if (alternative < 0 && hit_half >= 0) begin
+    if (alternative < 0 && hit_slot >= 0) begin
       counts[COUNT_HIT]++;
       hits_seen++;
       hit_event_cycle   = cycle;
-      last_half[buffer] = hit_half;
-      return tag_fill[buffer][hit_half];
+      last_half[buffer] = hit_slot / HALF_SLOTS;
+      return tag_fill[buffer][hit_slot];
     end
 
     if (alternative >= 0) begin
@@ -517,18 +557,37 @@ module baeza_bms_tb;
       open_saved_valid[buffer]     = tag_valid[buffer];
       open_saved_fill[buffer]      = tag_fill[buffer];
       open_saved_last_half[buffer] = last_half[buffer];
+      open_saved_pointer[buffer]   = allocation_pointer[buffer];
     end
 
-    half                     = 1 - last_half[buffer];
-    last_half[buffer]        = half;
-    fill                     = next_fill;
-    next_fill                = next_fill + 1;
-    tag_key[buffer][half]    = key;
-    tag_valid[buffer][half]  = 1;
-    tag_fill[buffer][half]   = fill;
+    // The half that the command before does not use, the slot its pointer names
+    half                               = 1 - last_half[buffer];
+    last_half[buffer]                  = half;
+    slot                               = half * HALF_SLOTS + allocation_pointer[buffer][half];
+    allocation_pointer[buffer][half]   = (allocation_pointer[buffer][half] + 1) % HALF_SLOTS;
+    fill                               = next_fill;
+    next_fill                          = next_fill + 1;
+    last_allocated                     = 1;
+
+    // The command that filled a replaced slot must have delivered its
+    // result, while one that found the slot resident may still read it.
+    replaced = tag_fill[buffer][slot];
+    if (DEEP_PART && replaced >= 0) begin
+      slot_replacements++;
+      if (fill_owner_queued[replaced % FILL_SLOTS]) begin
+        fail($sformatf("slot %0d of buffer %0d allocated again while the command that filled it is queued", slot, buffer));
+      end
+      if (fill_still_read(replaced)) replacements_while_read++;
+    end
+
+    tag_key[buffer][slot]    = key;
+    tag_valid[buffer][slot]  = 1;
+    tag_fill[buffer][slot]   = fill;
     fill_failed[fill % FILL_SLOTS]        = 0;
     fill_buffer[fill % FILL_SLOTS]        = buffer;
     fill_half[fill % FILL_SLOTS]          = half;
+    fill_slot[fill % FILL_SLOTS]          = slot;
+    fill_owner_queued[fill % FILL_SLOTS]  = 1;
     fill_key[fill % FILL_SLOTS]           = key;
     fill_requests_left[fill % FILL_SLOTS] = (int'(key.height_m1) + 1) * (int'(key.wide) + 1);
     fill_resident_on[fill % FILL_SLOTS]   = -1;
@@ -563,13 +622,19 @@ module baeza_bms_tb;
     end
     fill_requests_left[fill % FILL_SLOTS] = 0;
     fill_resident_on[fill % FILL_SLOTS]   = alternative;
-    tag_key[buffer]   = open_saved_key[buffer];
-    tag_valid[buffer] = open_saved_valid[buffer];
-    tag_fill[buffer]  = open_saved_fill[buffer];
-    for (int h = 0; h < 2; h++) begin
-      if (tag_fill[buffer][h] == alternative) tag_valid[buffer][h] = 0;
+    fill_owner_queued[fill % FILL_SLOTS]  = 0;
+    tag_key[buffer]            = open_saved_key[buffer];
+    tag_valid[buffer]          = open_saved_valid[buffer];
+    tag_fill[buffer]           = open_saved_fill[buffer];
+    allocation_pointer[buffer] = open_saved_pointer[buffer];
+    for (int t = 0; t < BUFFER_SLOTS; t++) begin
+      if (tag_fill[buffer][t] == alternative) tag_valid[buffer][t] = 0;
     end
     last_half[buffer] = fill_half[alternative % FILL_SLOTS];
+    foreach (expected_results[i]) begin
+      if (expected_results[i].ref_fill == fill) expected_results[i].ref_allocated = 0;
+      if (expected_results[i].tgt_fill == fill) expected_results[i].tgt_allocated = 0;
+    end
     counts[COUNT_HIT]++;
     hits_seen++;
     hit_event_cycle = cycle;
@@ -620,8 +685,10 @@ module baeza_bms_tb;
       last_format_accept_phase = aclk;
     end else begin
       expected.sums     = golden_sums(command, shadow_ref_surface, shadow_tgt_surface);
-      expected.ref_fill = allocate(0, ref_key);
-      expected.tgt_fill = allocate(1, tgt_key);
+      expected.ref_fill      = allocate(0, ref_key);
+      expected.ref_allocated = last_allocated;
+      expected.tgt_fill      = allocate(1, tgt_key);
+      expected.tgt_allocated = last_allocated;
     end
     if (verbose) begin
       $display("[%0d] accept tag %04h ref %04h,%04h tgt %04h,%04h %0dx%0d format %b fills %0d %0d surfaces %02h %02h",
@@ -637,16 +704,16 @@ module baeza_bms_tb;
   endfunction
 
   function automatic void model_fill_error(int fill);
-    int slot;
+    int entry;
     int buffer;
-    int half;
-    slot              = fill % FILL_SLOTS;
-    fill_failed[slot] = 1;
-    buffer            = fill_buffer[slot];
-    half              = fill_half[slot];
-    if (tag_valid[buffer][half] && tag_fill[buffer][half] == fill) begin
-      tag_valid[buffer][half] = 0;
-      failed_key[buffer]      = fill_key[slot];
+    int slot;
+    entry              = fill % FILL_SLOTS;
+    fill_failed[entry] = 1;
+    buffer             = fill_buffer[entry];
+    slot               = fill_slot[entry];
+    if (tag_valid[buffer][slot] && tag_fill[buffer][slot] == fill) begin
+      tag_valid[buffer][slot] = 0;
+      failed_key[buffer]      = fill_key[entry];
       failed_cycle[buffer]    = cycle;
       failed_fill[buffer]     = fill;
     end
@@ -675,7 +742,10 @@ module baeza_bms_tb;
       last_half[b]    = 1;
       failed_cycle[b] = -100;
       open_fill[b]    = -1;
+      for (int h = 0; h < 2; h++) allocation_pointer[b][h] = 0;
+      for (int t = 0; t < BUFFER_SLOTS; t++) tag_fill[b][t] = -1;
     end
+    for (int f = 0; f < FILL_SLOTS; f++) fill_owner_queued[f] = 0;
     for (int i = 0; i < 4; i++) counts[i] = 0;
     for (int e = 0; e < 8; e++) for (int i = 0; i < 4; i++) count_history[e][i] = 0;
     counter_check_after = cycle + 4;
@@ -1041,6 +1111,10 @@ module baeza_bms_tb;
            {fill_req_surface, fill_req_x, fill_req_y} !== {expected_requests[0].surface, expected_requests[0].x, expected_requests[0].y}) begin
       settle_open_fill(open_buffer_of(expected_requests[0].fill), 0);
     end
+    if (expected_requests.size() == 0 ||
+        {fill_req_surface, fill_req_x, fill_req_y} !== {expected_requests[0].surface, expected_requests[0].x, expected_requests[0].y}) begin
+      check_second_tag(fill_req_surface, fill_req_x, fill_req_y);
+    end
     if (expected_requests.size() == 0) begin
       fail($sformatf("unexpected fill request: surface 0x%02h x 0x%04h y 0x%04h", fill_req_surface, fill_req_x, fill_req_y));
     end else begin
@@ -1114,6 +1188,8 @@ module baeza_bms_tb;
     for (int b = 0; b < 2; b++) begin
       if (open_fill[b] >= 0 && (open_fill[b] == expected.ref_fill || open_fill[b] == expected.tgt_fill)) settle_open_fill(b, 0);
     end
+    if (expected.ref_fill >= 0 && expected.ref_allocated) fill_owner_queued[expected.ref_fill % FILL_SLOTS] = 0;
+    if (expected.tgt_fill >= 0 && expected.tgt_allocated) fill_owner_queued[expected.tgt_fill % FILL_SLOTS] = 0;
     ref_fill = fill_used(expected.ref_fill);
     tgt_fill = fill_used(expected.tgt_fill);
     if ((ref_fill >= 0 && fill_requests_left[ref_fill % FILL_SLOTS] > 0) ||
@@ -1802,6 +1878,7 @@ module baeza_bms_tb;
   // Tests
   // ==========================================================================
   `include "baeza_bms_tests.svh"
+  `include "baeza_bms_deep_tests.svh"
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -1812,9 +1889,10 @@ module baeza_bms_tb;
       last_half[b]    = 1;
       failed_cycle[b] = -100;
       failed_fill[b]  = -1;
-      for (int h = 0; h < 2; h++) begin
-        tag_valid[b][h] = 0;
-        tag_fill[b][h]  = -1;
+      for (int h = 0; h < 2; h++) allocation_pointer[b][h] = 0;
+      for (int t = 0; t < BUFFER_SLOTS; t++) begin
+        tag_valid[b][t] = 0;
+        tag_fill[b][t]  = -1;
       end
     end
     for (int i = 0; i < 4; i++) counts[i] = 0;
@@ -1832,8 +1910,16 @@ module baeza_bms_tb;
       "axi":         test_axi();
       "reset_core":  test_reset_core();
       "reset_axi":   test_reset_axi();
+      "resets": begin
+        test_reset_core();
+        test_reset_axi();
+      end
       "reset_edges": test_reset_edges();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "deep":        test_deep("");
+      default: begin
+        if (test_name.len() > 5 && test_name.substr(0, 4) == "deep_") test_deep(test_name.substr(5, test_name.len() - 1));
+        else                                                          fail($sformatf("unknown test %s", test_name));
+      end
     endcase
 
     check_counters("end of run");
@@ -1842,6 +1928,10 @@ module baeza_bms_tb;
              results_checked, requests_checked, fill_errors_seen, format_errors_seen, cycle);
     $display("%0d footprints resident at acceptance, %0d counter reads while the count moved",
              hits_seen, counter_reads_while_counting);
+    if (DEEP_PART) begin
+      $display("%0d allocations into a slot used before, %0d of them while a queued command still had to read the old footprint",
+               slot_replacements, replacements_while_read);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) $display("BENCH PASS");
     else                  $display("BENCH FAIL");

@@ -206,7 +206,11 @@
     logic [3:0]  height_m1;
   } geometry_t;
 
-  geometry_t geometry_pool [4];
+  // The deep-buffer part keeps sixteen footprints a buffer, so its pool is
+  // larger than that, to replace slots that later commands still reuse.
+  localparam int GEOMETRY_SLOTS = DEEP_PART ? 24 : 4;
+
+  geometry_t geometry_pool [GEOMETRY_SLOTS];
   int        geometry_count = 0;
 
   function automatic logic [15:0] random_coordinate();
@@ -241,11 +245,11 @@
       geometry.tgt_y     = random_coordinate();
       geometry.wide      = random_word(STREAM_COMMAND) % 2;
       geometry.height_m1 = 4'(random_word(STREAM_COMMAND) % 16);
-      if (geometry_count < 4) begin
+      if (geometry_count < GEOMETRY_SLOTS) begin
         geometry_pool[geometry_count] = geometry;
         geometry_count++;
       end else begin
-        geometry_pool[random_range(STREAM_COMMAND, 0, 3)] = geometry;
+        geometry_pool[random_range(STREAM_COMMAND, 0, GEOMETRY_SLOTS - 1)] = geometry;
       end
     end
     command.ref_x     = with_offset(geometry.ref_x);

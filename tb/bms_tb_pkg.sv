@@ -3,7 +3,32 @@
 // Testbench types, texel source and golden sums
 // ============================================================================
 
+// The deep-buffer part's RTL define selects the bench's expectation too.
+// BMS_TB_DEEP_BUFFER alone sets it over the released RTL, which must fail.
+`ifdef BMS_DEEP_BUFFER
+`define BMS_TB_DEEP_BUFFER
+`endif
+
 package bms_tb_pkg;
+
+  // ==========================================================================
+  // Part
+  // ==========================================================================
+  // BMS_TB_HALF_SLOTS gives the model fewer slots a half than the part, so
+  // that the bench's check of slot reuse can be seen to fire.
+`ifdef BMS_TB_DEEP_BUFFER
+`ifdef BMS_TB_HALF_SLOTS
+  localparam int          HALF_SLOTS = `BMS_TB_HALF_SLOTS;
+`else
+  localparam int          HALF_SLOTS = 8;
+`endif
+  localparam logic [31:0] ID_VALUE   = 32'hB001_0100;
+`else
+  localparam int          HALF_SLOTS = 1;
+  localparam logic [31:0] ID_VALUE   = 32'hB000_0101;
+`endif
+  localparam int          BUFFER_SLOTS = 2 * HALF_SLOTS;
+  localparam bit          DEEP_PART    = HALF_SLOTS > 1;
 
   // ==========================================================================
   // Register map
@@ -23,7 +48,6 @@ package bms_tb_pkg;
   localparam logic [31:0] CONTROL_CLEAR_COUNTERS = 32'h0000_0002;
   localparam logic [1:0]  STATUS_FILL_ERROR      = 2'b01;
   localparam logic [1:0]  STATUS_FORMAT_ERROR    = 2'b10;
-  localparam logic [31:0] ID_VALUE               = 32'hB000_0101;
 
   // Counter indices, in register order
   localparam int COUNT_CMD    = 0;

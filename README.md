@@ -217,6 +217,7 @@ sign-off and must be installed.
 | `make model` | C model self-test and the directed cases |
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make sim TEST=random SEED=2` | one bench run in the simulator |
+| `make bench-deep-selftest` | the deep-buffer part's bench tests on the released RTL, where each must fail, and the bench's and the RTL's slot checks on broken inputs |
 | `make reset-x` | four-state check that no control output is unknown after reset |
 | `make formal` | proof that no lookup takes a failed fill's error (fill sequencer alone) |
 | `make gating-proof`, `make gating-check` | proofs and a checker in every bench run that the gated SRAM reads and writes lose no data |
