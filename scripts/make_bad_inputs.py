@@ -217,32 +217,33 @@ def bad_spare_gap(def_text, rise_um=100.0):
     return "".join(pieces)
 
 
-def bad_write(def_text, inset_um=11.0):
+def bad_write(def_text, inset_um=1.0):
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text)
     if not units:
         sys.exit("make_bad_inputs: no UNITS in DEF")
     inset = int(inset_um * int(units.group(1)))
 
-    # East column's pin face and the lower SRAMs' span of a footprint
+    # Both columns' origins and the lower SRAMs' span of a footprint
     def channel_side(footprint):
         origins = re.findall(r"^\s*-\s+u_" + footprint + r"_buffer\.u_half[01]_(?:even|odd)\.u_ram\s+\S+\s+\+\s+"
                              r"FIXED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", def_text, re.M)
         if len(origins) != 4:
             sys.exit("make_bad_inputs: not four fixed %s SRAMs in DEF" % footprint)
-        return max(int(x) for x, _ in origins), min(int(y) for _, y in origins), max(int(y) for _, y in origins)
+        xs = [int(x) for x, _ in origins]
+        return min(xs), max(xs), min(int(y) for _, y in origins), max(int(y) for _, y in origins)
 
-    # Half the least channel width (22 um) west of the east column lies in
-    # the channel, whatever its width. A target write register from there is
-    # moved to the same place in the reference buffer's channel, so that it
-    # counts as outside its own channel and inside the other one.
-    target_x, target_low, target_high = channel_side("tgt")
-    reference_x, _, reference_high = channel_side("ref")
+    # A target write register between the target columns, in its channel
+    # whatever the channel's width, is moved to the same depth in the
+    # reference buffer's channel, so that it counts as outside its own
+    # channel and inside the other one.
+    target_west, target_x, target_low, target_high = channel_side("tgt")
+    _, reference_x, _, reference_high = channel_side("ref")
     pattern = re.compile(r"^(\s*-\s+u_tgt_buffer\.g_write\\\[\d\\\]\.write_word\\\[\d+\\\]\S*\s+\S+"
                          r"[^;\n]*?\+\s+(?:PLACED|FIXED)\s+\(\s*)(-?\d+)(\s+)(-?\d+)(\s*\))", re.M)
     for match in pattern.finditer(def_text):
         x, y = int(match.group(2)), int(match.group(4))
-        if target_x - 2 * inset <= x <= target_x - inset and target_low <= y <= target_high:
-            moved = "%d%s%d" % (reference_x - inset, match.group(3), reference_high)
+        if target_west < x <= target_x - inset and target_low <= y <= target_high:
+            moved = "%d%s%d" % (reference_x - (target_x - x), match.group(3), reference_high)
             return def_text[:match.start(2)] + moved + def_text[match.end(4):]
     sys.exit("make_bad_inputs: no target write register in the target channel")
 
