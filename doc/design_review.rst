@@ -704,7 +704,10 @@ tool. The table lists each finding with its outcome.
        section 12.2).
      - The RTL's assertion that no two valid tags of a buffer are equal,
        in every bench run; the bench's back-to-back commands on one new
-       footprint in each buffer.
+       footprint in each buffer (``test=deep_back_to_back``), which fails
+       on the released RTL, and a broken copy without the compare against
+       the command ahead, which trips that assertion (``make
+       bench-deep-selftest``); run 103.
    * - 60
      - k misses R and takes a slot; k+1 and k+2 hit that slot during the
        fill; k's fifth return fails. The plan did not say what k+1 and k+2
@@ -713,7 +716,8 @@ tool. The table lists each finding with its outcome.
      - The released specification gives the outcome, and the interface
        specification (section 4.4) now says that it holds in every slot:
        both carry the fill's error, and a later command fetches again.
-     - The bench's fill error with two queued hits on the failing slot.
+     - The bench's fill error with two queued hits on the failing slot
+       (``test=deep_fill_error``); run 103.
    * - 61
      - The plan called the 50% area the die. With the core at 50% and its
        margins, a synthesis of 5,600 um\ :sup:`2` of cells gives a die of
@@ -721,8 +725,8 @@ tool. The table lists each finding with its outcome.
      - medium
      - Fixed. The core is at 50%, the die is about 55,000 um\ :sup:`2`,
        and the specification's ceiling is 60,000 um\ :sup:`2`.
-     - The floorplan check on the part's first synthesis; sign-off's goal
-       on the die area.
+     - The floorplan check on the frozen outline, 55,177.7 um\ :sup:`2`
+       (run 101); sign-off's goal on the die area (run 103).
    * - 62
      - The deep part's setting in the shared RTL was taken to rebuild
        release 1.2's base layers with the ID decode in placed cells, so that
@@ -732,8 +736,10 @@ tool. The table lists each finding with its outcome.
        are rebuilt from their release commits, so this tree's RTL never
        reaches their placed cells. Without the define the tree's netlist
        stays equal to revision B.
-     - ``make equiv-revision-b``; each released part's whole sign-off at
-       release 1.6 (equivalence and RTL checks against this tree).
+     - ``make equiv-revision-b`` (run 102); each released part's whole
+       sign-off at release 1.6, which rebuilds its base layout from the
+       release commit and checks equivalence against this tree (runs 104
+       to 106).
    * - 63
      - The return was said to cross 160 um. Each captured bit feeds both
        buffers' write registers, about 175 um up and 75 um across, and
@@ -742,8 +748,8 @@ tool. The table lists each finding with its outcome.
      - Fixed. The texel cache pins and capture registers stand in the
        middle of the south edge, between the channels, and the plan gives
        the nets' length, timing and switching power (section 12.3).
-     - Placed timing of the return path; sign-off's power check with the
-       breakdown by unit.
+     - Sign-off's timing, in which the return's capture-to-write paths
+       are not among the worst, and its power check (run 103).
    * - 64
      - The lookup at C+1 had no timing budget. A miss passes the surface
        compare, the valid and clear terms, a 16-way OR, the half and
@@ -757,8 +763,10 @@ tool. The table lists each finding with its outcome.
        AND, and the wait for a fill is one OR of sixteen terms. The plan
        gives the measured slack of these paths (section 12.4). The surfaces
        are still compared a tag at a time in the lookup cycle.
-     - Placed and sign-off timing of the tag gates and the compare
-       control's command gate.
+     - Sign-off's timing (run 103): the worst setup paths at SS are the
+       texel cache inputs, the command gate's enable from the fill
+       sequencer's write pointer and the lanes' adder trees; no lookup
+       path is among them.
    * - 65
      - The early compares' clock gate was enabled by the command handshake,
        so an input port reached a gate enable, which release 1.0 removed
@@ -766,7 +774,8 @@ tool. The table lists each finding with its outcome.
      - low
      - Fixed. The compares load whenever the port is ready, as the command
        register does, so the gate's enable comes from flip-flops.
-     - Sign-off's port budgets and port skew on ``cmd_*``.
+     - Sign-off's port budgets and port skew on ``cmd_*``, and the views'
+       command group (run 103).
    * - 66
      - The return nets' length and power were derived wrongly: the two
        branches of a net add up to the distance between the channels'
@@ -779,8 +788,8 @@ tool. The table lists each finding with its outcome.
      - Fixed in the plan (section 12.3): the terms are derived again, and
        the figure that decides is sign-off's power check on the workload
        run.
-     - Sign-off's power check on the deep part's layout, with the breakdown
-       by unit and cell class.
+     - Sign-off's power check on the deep part's layout, with the
+       breakdown by cell class (run 103).
    * - 67
      - The plan's pin spans disagreed with the SRAM's LEF (write pins from
        39.7 to 76.5 um, address and control at 79.4 to 83.7 um), the SRAM
@@ -789,4 +798,5 @@ tool. The table lists each finding with its outcome.
      - low
      - Fixed in the text. The flow finds the pin bands from the SRAM's
        LEF, and the clock plan names the longer branches.
-     - The floorplan check; the clock report's skew at SS.
+     - The floorplan check and the clock report's skew at SS (runs 102
+       and 103).

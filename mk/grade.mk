@@ -25,6 +25,8 @@ GRADE_RELEASE   := 8357f35fa23ff59cd9bbd7c43e23580bec32eaeb
 else ifeq ($(PART),deep)
 GRADE_NAME      := baeza_bms_deep
 GRADE_PERIOD_PS := 943
+GRADE_DIGEST    := signoff/frozen/baeza_bms_deep_1.6.digest
+GRADE_RELEASE   := 4824637609c5379179cd5337dd9ed13dcce899d6
 else
 $(error PART is empty for the 1.06 GHz part, or compact or deep, not '$(PART)')
 endif

@@ -114,5 +114,5 @@ The read-band use of that pass was recorded for the kept candidate only.
 The 0.05 figure depends on small changes: candidate H with a 25-ps port
 margin in the layout's constraints (run 102, second build) gave 2 edges. The kept
 floorplan's congestion map is in ``101-congestion-deep.png`` (made by
-``make congestion-map PART=deep`` on run 102's signed-off build). The
+``make congestion-map PART=deep`` on run 103's signed-off build). The
 write-band use was not measured apart from the write registers' places.
