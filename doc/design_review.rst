@@ -749,7 +749,7 @@ tool. The table lists each finding with its outcome.
        middle of the south edge, between the channels, and the plan gives
        the nets' length, timing and switching power (section 12.3).
      - Sign-off's timing, in which the return's capture-to-write paths
-       are not among the worst, and its power check (run 103).
+       are not among the five worst at SS, and its power check (run 103).
    * - 64
      - The lookup at C+1 had no timing budget. A miss passes the surface
        compare, the valid and clear terms, a 16-way OR, the half and
@@ -763,10 +763,10 @@ tool. The table lists each finding with its outcome.
        AND, and the wait for a fill is one OR of sixteen terms. The plan
        gives the measured slack of these paths (section 12.4). The surfaces
        are still compared a tag at a time in the lookup cycle.
-     - Sign-off's timing (run 103): the worst setup paths at SS are the
-       texel cache inputs, the command gate's enable from the fill
-       sequencer's write pointer and the lanes' adder trees; no lookup
-       path is among them.
+     - Sign-off's timing (run 103): the five worst setup paths of ``clk``
+       at SS are three texel cache inputs, the command gate's enable from
+       the fill sequencer's write pointer and a lane's adder tree (+25.5
+       to +28.6 ps); no lookup path is among them.
    * - 65
      - The early compares' clock gate was enabled by the command handshake,
        so an input port reached a gate enable, which release 1.0 removed

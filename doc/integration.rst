@@ -13,9 +13,12 @@ Baeza-BMS integration notes
 Baeza-BMS is delivered as one hard macro, ``baeza_bms``, on ASAP7. The SoC
 instantiates it four times, once per texture unit. Each copy is identical and
 needs its own clocks, resets, texel cache port, command source and AXI4-Lite
-slot. Every part is revision B, which software tells from revision A by
-the ``ID`` register (section 13). The table lists what each instance must
-be given.
+slot. The block comes in four parts: the 1.06 GHz part, the 1.20 GHz grade
+(section 11), the compact part (section 12) and the deep-buffer part
+(section 14). The first three are revision B, which software tells from
+revision A by the ``ID`` register (section 13); the deep-buffer part
+reads an ``ID`` of its own. The table lists what each instance must be
+given.
 
 .. list-table::
    :header-rows: 1
@@ -1017,7 +1020,7 @@ layout.
 The block is also delivered as a compact part: the same RTL, function,
 cycle counts, clocks, port budgets and pins as the 1.06 GHz part, in a die
 of 26,641.6 um\ :sup:`2` (79.9% of that part's) with its own layout, LEF
-and views. An SoC orders one of the three parts; all carry the cell name
+and views. An SoC orders one of the four parts; all carry the cell name
 ``baeza_bms``.
 
 12.1 Which part to order
@@ -1440,3 +1443,323 @@ Sign-off's figures of each part's revision B are in the README and in
 0.04 uW in the workload, most of it leakage that they drew as spares too,
 so each part's power and drop are those of its release to within the
 figures' rounding.
+
+14 The deep-buffer part
+=======================
+
+The block is also delivered as a deep-buffer part for an SoC whose motion
+search takes several reference blocks in turn. It keeps eight footprints
+in each half of each buffer, in 256-word SRAMs (``fakeram7_256x256``), so
+sixteen references and sixteen targets stay resident, against two of each
+in the other parts. Its clocks, resets, pins and their order, port budgets
+and register map are those of the 1.06 GHz part; its outline, layout, LEF
+and views are its own, and ``ID`` reads 0xB0010100. The cell name is
+``baeza_bms`` as for the other parts. The function of the eight slots,
+their allocation and every tag clear are given in the interface
+specification (section 4.4).
+
+14.1 Which part to order
+------------------------
+
+The table gives the differences from the 1.06 GHz part that bear on the
+choice. The interleaved streams alternate commands among more references
+than the released parts hold, each against its own targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.06 GHz part
+     - Deep-buffer part
+   * - Footprints resident in each buffer
+     - 2
+     - 16
+   * - 8x8 and 16x16 interleaved streams, cycles a command
+     - 16.00 and 64.00 (``make sim TEST=deep_interleaved``, the
+       simulator on the released setting)
+     - 8.00 and 32.00 (run 103)
+   * - Latency, 8x8 resident; 8x8 and 16x16 streams
+     - 19 cycles; 8.00 and 32.00
+     - 19 cycles; 8.00 and 32.00 (run 103)
+   * - Outline
+     - 208.170 x 160.110 um, 33,330.2 um\ :sup:`2`
+     - 267.840 x 206.010 um, 55,177.7 um\ :sup:`2`
+   * - Workload power at SS
+     - 38.80 mW (limit 40.0)
+     - 40.28 mW (limit 42.0)
+   * - Static drop inside the block, VDD and VSS
+     - 0.89% and 0.98%
+     - 0.63% and 0.73%
+   * - Worst port margin at SS
+     - 7.5 ps (``fill_req_ready`` setup)
+     - 4.2 ps (``fill_rsp_valid`` setup)
+   * - ``ID`` at 0x024
+     - 0xB0000101
+     - 0xB0010100
+   * - Views
+     - ``build/baeza_bms/views``
+     - ``build/baeza_bms_deep/views``
+   * - ECO start digest
+     - ``baeza_bms_1.2.digest`` (revision B: ``baeza_bms_1.5.digest``)
+     - ``baeza_bms_deep_1.6.digest``
+
+An SoC that streams commands on one or two references at a time gains
+nothing from the deep part and pays 21,848 um\ :sup:`2` and 1.48 mW a
+copy for it. Sections 1 to 10 hold for the deep part but for the figures of
+this section.
+
+14.2 Outline and pins
+---------------------
+
+The block is a rectangle of 267.840 x 206.010 um with its long edge south,
+with the 2.16 um margin, pin layers and pin depth of section 2. The pins
+keep their edges and order. The texel cache pins stand between the two
+channels' centre lines, and the west edge keeps its pins clear of the
+SRAMs' read band: command and scan pins above it and result pins below it.
+The table gives each edge from its start, from the LEF read back by ``make
+views-check PART=deep`` (run 103).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 15 15
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Pins
+     - Span (um)
+   * - South
+     - M5
+     - ``fill_rsp_data[0]`` to ``[255]``
+     - 256
+     - 58.668 to 127.692
+   * - South
+     - M5
+     - ``fill_req_*``, ``fill_rsp_valid``, ``fill_rsp_ready``,
+       ``fill_rsp_error``
+     - 45
+     - 127.980 to 139.884
+   * - South
+     - M5
+     - ``fill_rsp_data[256]`` to ``[511]``
+     - 256
+     - 140.124 to 209.148
+   * - West
+     - M4
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+     - 98
+     - 203.580 to 149.052
+   * - West
+     - M4
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - 148.476 to 138.924
+   * - West
+     - M4
+     - ``res_valid``, ``res_ready``, ``res_error``, ``res_tag``,
+       ``res_sum``
+     - 147
+     - 61.644 to 2.364
+   * - North
+     - M5
+     - AXI write channels
+     - 56
+     - 3.324 to 128.796
+   * - North
+     - M5
+     - ``aresetn``, ``aclk``, ``clk``, ``rst_n``
+     - 4
+     - 131.916 to 134.940
+   * - North
+     - M5
+     - AXI read channels, then ``irq``
+     - 51
+     - 139.164 to 264.444
+
+The supply pins are VDD and VSS on M9 as in section 3, twelve straps each
+at the same pitch (VDD at 6.76 um + n x 21.6 um, VSS at 17.56 um + n x
+21.6 um), from y = 2.151 to 203.859 um.
+
+14.3 Clocks and port timing
+---------------------------
+
+The clocks, their 25 ps skew limit at the pins and the port budgets are
+those of sections 4 and 6. The table gives the deep part's insertion delays
+from its views (run 103).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18
+
+   * - Corner
+     - Clock
+     - Balanced insertion delay
+     - Clock tree path, min to max
+     - Register mean, netlist
+   * - SS
+     - ``clk``
+     - 375.5 ps
+     - 219.9 to 383.3 ps
+     - 323.4 ps
+   * - SS
+     - ``aclk``
+     - 380.8 ps
+     - 325.5 to 407.0 ps
+     - 338.3 ps
+   * - FF
+     - ``clk``
+     - 208.8 ps
+     - 122.8 to 212.2 ps
+     - 178.5 ps
+   * - FF
+     - ``aclk``
+     - 185.5 ps
+     - 167.2 to 189.6 ps
+     - 173.8 ps
+
+As for the other parts, ``aclk`` should be balanced to the same pin arrival
+as ``clk``. The balanced insertion delay of ``clk`` is 52.1 ps (SS) and
+30.3 ps (FF) above the register mean, which section 7 counts in.
+
+``make views PART=deep`` reads the views back as section 7 describes and
+checks every port figure against its budget. Every figure fits (run
+103). The table gives the worst port of each group and its margin, in ps.
+The input ports of the texel cache have the least: their capture registers
+lie along the south edge, whose clock branch is about 40 ps later against
+the mean at FF than at SS, so their inputs need hold delay at FF. The flow
+keeps only the hold delay that FF needs on those paths (run 102).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 12 12 28
+
+   * - Group
+     - Check
+     - SS margin
+     - FF margin
+     - Worst port at SS
+   * - Fill request, out
+     - clock-to-output max and min
+     - 107.4, 97.5
+     - 204.1, 50.9
+     - ``fill_req_x[3]``, ``fill_req_y[12]``
+   * - Fill request, in
+     - setup and hold
+     - 6.9, 111.4
+     - 146.4, 50.5
+     - ``fill_req_ready``
+   * - Fill return, in
+     - setup and hold
+     - 4.2, 126.8
+     - 147.4, 52.2
+     - ``fill_rsp_valid``, ``fill_rsp_data[315]``
+   * - Fill return, out
+     - clock-to-output max and min
+     - 113.0, 129.3
+     - 198.3, 64.9
+     - ``fill_rsp_ready``
+   * - Command, in
+     - setup and hold
+     - 26.0, 124.1
+     - 239.4, 68.3
+     - ``cmd_data[65]``, ``cmd_data[51]``
+   * - Command, out
+     - clock-to-output max and min
+     - 186.3, 191.0
+     - 322.4, 86.3
+     - ``cmd_ready``
+   * - Result, out
+     - clock-to-output max and min
+     - 183.9, 143.8
+     - 331.1, 63.4
+     - ``res_valid``, ``res_sum[105]``
+   * - Result, in
+     - setup and hold
+     - 45.2, 132.3
+     - 254.8, 68.5
+     - ``res_ready``
+   * - AXI4-Lite, in
+     - setup and hold
+     - 471.6, 95.7
+     - 782.8, 37.8
+     - ``s_axi_araddr[10]``, ``s_axi_rready``
+   * - AXI4-Lite, out
+     - clock-to-output max and min
+     - 768.2, 125.5
+     - 935.4, 39.0
+     - ``irq``, ``s_axi_rdata[2]``
+   * - Scan, in
+     - setup and hold
+     - 137.4, 128.0
+     - 321.4, 53.6
+     - ``scan_in[1]``, ``scan_in[7]``
+   * - Scan, out
+     - clock-to-output max and min
+     - 316.3, 70.0
+     - 403.0, 20.5
+     - ``scan_out[1]``, ``scan_out[3]``
+   * - Resets, in
+     - setup
+     - 652.7
+     - 794.8
+     - ``rst_n``
+
+The SPEF leaves 777 drivers without parasitics, the open outputs of the
+spare cells and unused carry outputs.
+
+14.4 Power and drop
+-------------------
+
+The deep part draws 40.28 mW on the testbench's workload at SS (run 103),
+against its limit of 42.0 mW. The table gives it by class beside the 1.06
+GHz part's (run 104). These figures rest on the SRAM's typical-only model
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - 1.06 GHz, mW
+     - Deep, mW
+     - Change
+   * - SRAMs, with 16.0 mW specified
+     - 26.85
+     - 26.74
+     - -0.11
+   * - Flip-flops
+     - 5.23
+     - 5.36
+     - +0.13
+   * - Logic, hold and repair buffers
+     - 4.83
+     - 6.24
+     - +1.41
+   * - Clock tree and gates
+     - 1.88
+     - 1.94
+     - +0.06
+   * - Total
+     - 38.80
+     - 40.28
+     - +1.48
+
+The static drop, measured by sign-off with ideal supplies on the M9 pins,
+is 0.63% on VDD and 0.73% on VSS (run 103), which leaves 2.37% and
+2.27% of the 3% to the SoC's grid.
+
+14.5 Views, ID and ECOs
+-----------------------
+
+The deep part's views are built by ``make views PART=deep`` into
+``build/baeza_bms_deep/views``, with the file names of section 9, and read
+back by ``make views-check PART=deep`` (run 103). The functional SDC is
+the 1.06 GHz part's. ``ID`` at 0x024 reads 0xB0010100 (block code 0xB001,
+RTL revision 0x01, metal revision 0x00) after either reset and in every
+state; the first metal-only change of the deep part sets metal revision
+0x01. The spare groups are those of section 10 in the part's own free
+sites: 63 groups, 756 spare cells (1.96% of the placed cells). ``make
+eco PART=deep`` starts from the part's release digest,
+``signoff/frozen/baeza_bms_deep_1.6.digest``, and the pins and outline of
+the release are in ``signoff/frozen/baeza_bms_deep_1.6.def``.

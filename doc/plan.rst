@@ -2046,4 +2046,82 @@ equiv-revision-b``), so their sign-off from this tree still holds.
 12.7 Final figures
 ------------------
 
-The part's sign-off figures are given in this section once it has closed.
+The part closed with floorplan H, the port trim of run 102 and no change to
+the RTL after the lookup fix of section 12.2. Its whole sign-off passed in
+run 103 (``make signoff PART=deep --record`` in a clean clone of commit
+4824637, 28 checks, SIGNOFF PASS). The table gives its figures against the
+part's limits and the own targets; every figure is from run 103.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Figure
+     - Limit or target
+     - Run 103
+   * - Die, aspect, starting utilization
+     - at most 60,000 um\ :sup:`2`, 1.3:1, 50%
+     - 267.840 x 206.010 um, 55,177.7 um\ :sup:`2`, 1.3001, 49.9%
+   * - Utilization after routing
+     -
+     - 53.0%
+   * - Setup at SS, TT, FF (``func``)
+     - met
+     - +25.5, +117.1, +164.3 ps
+   * - Hold at SS, TT, FF (``func`` and ``shift``)
+     - met
+     - +23.7, +14.8, +6.9 ps
+   * - Shift setup at SS, TT, FF
+     - met
+     - +449.0, +610.9, +695.0 ps
+   * - Workload power at SS
+     - at most 42.0 mW
+     - 40.28 mW (SRAMs 26.74, flip-flops 5.36, logic 6.24, clock 1.94;
+       leakage 1.16)
+   * - Static drop, VDD and VSS
+     - at most 3%
+     - 0.63%, 0.73%
+   * - Interleaved 8x8 and 16x16 intervals
+     - at most 8 and 32 cycles
+     - 8.00, 32.00
+   * - Latency, 8x8 resident
+     - at most 22 cycles
+     - 19
+   * - Placed cells, synthesized cells, cell area
+     -
+     - 38,544; 26,454; 5,646.2 um\ :sup:`2`
+   * - Own ``clk`` skew at SS and FF
+     - at most 60 ps
+     - 57.1, 43.0 ps
+   * - Mean ``clk`` minus ``aclk`` latency at SS and FF
+     - within 10 ps
+     - -8.5, +8.8 ps
+   * - Port skew at the port registers (sign-off)
+     -
+     - 37.4 ps
+   * - Global route at 0.05 and 0.10
+     - none at 0.05
+     - 0 and 3 edges
+   * - Write registers outside their channel, longest write net
+     - none
+     - 0 and 0; 50.6 um (reference), 71.6 um (target)
+   * - Slices after routing
+     - within 2 um, in bit order
+     - 2,880 registers at 0.000 um, 0 order breaks
+   * - Texel cache port registers
+     - at the south edge
+     - 560 within 17.82 um
+   * - Worst port margin of the views at SS
+     - within budget
+     - +4.2 ps (``fill_rsp_valid`` setup)
+   * - Full scan, spares
+     - every flip-flop; 1% to 2%
+     - 7,391 in 8 chains; 756 spare cells in 63 groups, 1.96%
+   * - DRC, router markers, LVS
+     - none; clean
+     - 0, 0; passed
+
+The return nets came out as planned: the capture registers stand between
+the channels' centre lines (x 58.5 to 209.3 um), and the return's paths
+into the write registers are not among sign-off's five worst at SS. The power
+estimate of section 12.3 (40.5 to 41 mW) was 0.2 to 0.7 mW high.
