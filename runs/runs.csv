@@ -105,3 +105,13 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 098,2026-12-21,7d7e214,sign-off --release (compact),25.7,0,n/a,6.8,23,0,4351.4,28653,"signoff --release on run 094's build: SIGNOFF PASS (30), nothing open, 14 min 46 s, alone"
 099,2026-12-21,d8bc445,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run in a clean clone of release 1.5 with an empty HOME, alone: passed in 12 min 8 s (the same at bcd032a beside two sign-off runs: 18 min 12 s)"
 100,2026-12-21,574e04f,ECO test (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"make eco-test in run 092's clone: the case of run 055 in the base folder with release 1.2's scripts; case test FAIL on the release RTL and PASS patched; SIGNOFF PARTIAL (22 passed), 10 min 50 s"
+101,2026-12-21,142948b,global route (deep candidates),-11.8,-11.8,504.5,n/a,0,n/a,n/a,n/a,"seven floorplan candidates of the deep part through global route on the frozen outline and netlist, 4 threads; kept H (read column gap 1.62 um): 0 gcell edges at 0.05 and 3 at 0.10, placed setup -11.8 ps at ideal clocks; A 23/26, B 30/21, C 28/20, D 16/27, G 9/8; the hook's stale-marker fault found and fixed"
+102a,2026-12-21,142948b,GDS (deep),6.0,0,n/a,6.9,0,0,n/a,39037,"floorplan H to GDS, 8 threads: sign-off slack, electrical, power (40.32 mW) and ir (0.73%) PASS; own route checks PASS; views' port check FAIL (fill return -13.5 ps, command -3.6 ps)"
+102b,2026-12-21,142948b,GDS (deep),n/a,n/a,n/a,9.0,2,0,n/a,n/a,"25-ps port margin in the layout flow only: views fill request -9.4 ps, fill return -7.5 ps; 2 gcell edges; dropped"
+102c,2026-12-21,628160e,GDS (deep),14.8,0,n/a,2.6,0,0,n/a,n/a,"flow figures; port trim at 10 ps of hold kept: 349 hold cells off, views fill return -3.9 ps"
+102d,2026-12-21,628160e,GDS (deep),25.5,0,n/a,6.9,0,0,5646.2,38544,"port trim at 6 ps of hold kept: 493 hold cells off, views worst +4.2 ps; sign-off slack, electrical, routing, drc, lvs PASS; own route checks and grt-check PASS"
+103,2026-12-21,4824637,sign-off (deep),25.5,0,n/a,6.9,0,0,5646.2,38544,"make signoff PART=deep --record in a clean clone: layout from this tree, own checks and self-tests, SIGNOFF PASS (28), 51 min 1 s beside run 104; largest process 9.9 GB, machine at most 39.2 GB"
+104,2026-12-21,4824637,sign-off (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"make signoff --record in a clean clone: base from 2177107 (digest PASS), revision B ECO, views, own checks; SIGNOFF PASS (29), 46 min 43 s beside run 103"
+105,2026-12-21,4824637,sign-off (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"make signoff GRADE=fast --record in a clean clone: base from 02d55ce (digest PASS), revision B: SIGNOFF PASS (29), 43 min 11 s beside run 106"
+106,2026-12-21,4824637,sign-off (compact),25.7,0,n/a,6.8,23,0,4351.4,28653,"make signoff PART=compact --record in a clean clone: base from 8357f35 (digest PASS), revision B: SIGNOFF PASS (29), 39 min 35 s beside run 105"
+107,2026-12-21,17e5c77,rebuild (four parts),n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,"clean clones: make base PART=deep from 4824637 matched the release 1.6 digest (8 min 23 s); make base eco eco-digest of the released parts matched their release and 1.5 digests, wiring included (10 min 24 s, 13 min 58 s, 5 min 48 s)"

@@ -3,130 +3,168 @@
 Baeza-BMS is the block-matching sampler of a mobile GPU's texture unit. It
 compares a reference block of RGBA8 texels with a target block (8 or 16
 wide, 1 to 16 rows) and returns the four per-channel sums of absolute or
-squared differences, exactly. It is one hard macro on ASAP7 with eight
-64x256 SRAMs, instantiated four times by the SoC, in three parts of the
-same RTL, function and pins: the 1.06 GHz part, the 1.20 GHz grade in the
-same outline, and the compact part at 1.06 GHz in 80% of the die area.
-All three are now revision B, which adds a read-only `ID` register at
-0x024 (0xB0000101) to each part's released layout by a metal-only change.
+squared differences, exactly. It is one hard macro on ASAP7, instantiated
+four times by the SoC, in four parts of the same RTL and pins: the 1.06
+GHz part, the 1.20 GHz grade in the same outline and the compact part at
+1.06 GHz in 80% of the die area, each with eight 64x256 SRAMs and two
+footprints resident in each buffer, and the deep-buffer part at 1.06 GHz,
+with eight 256x256 SRAMs and sixteen footprints resident in each buffer.
+The three released parts are revision B, with a read-only `ID` register at
+0x024 (0xB0000101); the deep-buffer part reads 0xB0010100 there.
 
-![Layout of the compact part, revision B](doc/images/layout_compact.png)
+![Layout of the deep-buffer part](doc/images/layout_deep.png)
 
-*Routed layout of the compact part's revision B, run 094: 208.170 x
-127.980 um, reference buffer on the west, target buffer on the east, each
-footprint's write registers in its own channel, lanes and adder trees in
-the middle column with the accumulators below the SRAMs' pin bands, the
-texel cache port registers along the south edge; the ID change is 17
-spare cells and their wires under the AXI pins on the north edge. The
-1.06 GHz part's release layout (run 054, rebuilt byte for byte since) is
+*Routed layout of the deep-buffer part, run 103: 267.840 x 206.010 um,
+reference buffer on the west, target buffer on the east, each 256x256 SRAM
+column an even SRAM above a flipped odd one with the read pins of both at
+mid-height. Each channel holds its read and rotate registers in the read
+band and its write registers in bit order in the write bands above and
+below it; lanes, adder trees and the accumulators (below the pin bands)
+stand in the middle column, and the texel cache port registers along the
+south edge between the channels' centre lines. The compact part's
+revision B layout (run 094) is
+[doc/images/layout_compact.png](doc/images/layout_compact.png), the 1.06
+GHz part's release layout (run 054, rebuilt byte for byte since)
 [doc/images/layout.png](doc/images/layout.png), the 1.20 GHz grade's (run
 063) [doc/images/layout_fast.png](doc/images/layout_fast.png).*
 
-**Status: Release 1.5 (revision B)**, commit d8bc445, which names the
-release (the repository carries no tags). Runs 092, 093 and 094 were `make
-signoff --record` of the 1.06 GHz part, the 1.20 GHz grade and the compact
-part, each in a clean clone of commit 5f37075 with an empty `HOME`. Each
-rebuilt its part's released layout from its release commit and matched
-the release digest, synthesized revision B's RTL, applied the ECO, built
-and compared the views, ran the project's own checks and the whole
-sign-off, the function group included, and passed (SIGNOFF PASS, 29
-checks). Run 092's sign-off step was run a second time alone, after its
-first was killed for memory beside the other two. Runs 096 to 098 applied
-sign-off's release bars to those builds at commit 7d7e214, with nothing
-open, and passed (30 checks each). Run 095 rebuilt each part in a clean
-clone of bcd032a, which adds the revision B digests, and matched its
-release digest and then its new one, wiring included. CI passed in a clean
-clone of bcd032a (`.ci/run`, 18 min 12 s beside two sign-off runs), and
-again alone in a clean clone of d8bc445 with an empty `HOME` in 12 min 8 s
-(run 099). The commits after 5f37075 add the revision B digests, the
-`make eco-endpoints` report, records and documents; those after d8bc445
-only records and documents. Release
-1.4 is commit 8357f35, release 1.3 is commit 02d55ce, release 1.2 is
-commit 2177107, release 1.1 is commit b552e79 and release 1.0 is commit
-72dbc56.
+**Status: Release 1.6.** Runs 103 to 106 were `make signoff --record`
+of the deep-buffer part, the 1.06 GHz part, the 1.20 GHz grade and the
+compact part, each in a clean clone of commit 4824637 with an empty
+`HOME`, two side by side. The deep part's run built its layout from that
+commit's tree; each released part's rebuilt its released layout from its release
+commit, matched the release digest and applied revision B's ECO. Each ran
+the own checks and self-tests and the whole sign-off, the function group
+included, and passed (SIGNOFF PASS: 28 checks for the deep part, 29 for
+each released part). Run 107 rebuilt each part in a clean clone of
+17e5c77 and matched its release digest, and each released part's ECO its
+release 1.5 digest, wiring included. Release 1.5 is commit
+d8bc445, release 1.4 is commit 8357f35, release 1.3 is commit 02d55ce,
+release 1.2 is commit 2177107, release 1.1 is commit b552e79 and release
+1.0 is commit 72dbc56.
 
-`make` builds the 1.06 GHz part, `make GRADE=fast` the 1.20 GHz grade and
-`make PART=compact` the compact part, each in its own build folder and
-against its own sign-off configuration (`signoff/baeza_bms.toml`,
-`signoff/baeza_bms_fast.toml`, `signoff/baeza_bms_compact.toml`). `make
-signoff` builds revision B: `make base` rebuilds the part's released
-layout from the sources of its release commit (release 1.2, 1.3 or 1.4),
-which it takes from this repository's history with `git archive`, so a
-clone needs that history (a shallow clone fails with a message naming the
-missing commit). `make final` builds an all-layer layout of this RTL,
-which `make ci` takes through placement as the start of any later respin.
+`make` builds the 1.06 GHz part, `make GRADE=fast` the 1.20 GHz grade,
+`make PART=compact` the compact part and `make PART=deep` the deep-buffer
+part, each in its own build folder and against its own sign-off
+configuration (`signoff/baeza_bms.toml`, `signoff/baeza_bms_fast.toml`,
+`signoff/baeza_bms_compact.toml`, `signoff/baeza_bms_deep.toml`). `make
+signoff` of a released part builds revision B: `make base` rebuilds the
+part's released layout from the sources of its release commit (release
+1.2, 1.3 or 1.4), which it takes from this repository's history with `git
+archive`, so a clone needs that history (a shallow clone fails with a
+message naming the missing commit). `make signoff PART=deep` builds the
+deep part from this tree and matches its layout to the release 1.6
+digest; `make base PART=deep` rebuilds it from its release commit, as for
+the others. `make final` builds an all-layer layout of this RTL, which
+`make ci` takes through placement as the start of any later respin.
 
-Release 1.5 adds revision B to all three parts:
+Release 1.6 adds the deep-buffer part; the three released parts keep their
+revision B layouts:
 
-- `ID` at 0x024 reads 0xB0000101 (block code 0xB000, RTL revision 0x01,
-  metal revision 0x01) in every state; revision A reads 0 there. The
-  specification, the RTL and the bench carry it, and the C model, which
-  models no registers, is unchanged.
-- One description of the change (`eco/id_register.eco`): the decode of
-  word 0x009 qualified by the AXI reset, a buffered tap of that reset and
-  a buffer on the decode, and one XOR2 into each read data bit that is 1.
-  A script maps it onto each part's nearest free spares by query; the
-  change takes 17 spares in each part, routes only its own nets at twice
-  the layers' spacing, and moves no cell.
-- Each part's full sign-off on its ECO'd layout, with the frozen check
-  against the released layout and the function group (bench, coverage,
-  mutants and gate-level simulation of the ECO netlist), which the earlier
-  ECO test runs left out.
-- New own checks: the views against the released ones (LEF equal, every
-  port figure that moves over 0.5 ps listed, none but the read address's
-  over 10 ps), the spare check with the change list, and the slack at the
-  rewired data inputs in the base and the ECO'd layout.
-- A review of the plan (review table, section 7) and trial runs (run 091).
+- Its function: eight footprint slots of 32 words in each half, sixteen
+  tags in each buffer whose lookup sees every tag written by the commands
+  ahead, allocation into the half that the command ahead does not read by
+  a per-half pointer in allocation order, replacement while a command ahead
+  still reads the old data, and every tag clear in every slot (interface
+  specification, sections 4.4, 5, 7, 8 and 9; plan section 12).
+- One RTL: the define `BMS_DEEP_BUFFER` in the part's design file selects
+  eight slots a half, the 256-word SRAM wrapper and the `ID` fields. At the
+  released setting the synthesized netlist is proved equal to revision B's
+  RTL from the release 1.5 commit (`make equiv-revision-b`).
+- Bench tests of the deep part from its specification, each seen to fail
+  on the released RTL (`make bench-deep-selftest`), the two interleaved
+  figures, coverage, mutants and gate-level simulation of its netlist.
+- Its floorplan, chosen from seven candidates at global route (run 101),
+  with each footprint's write registers in bit order in its own channel,
+  and its closure (run 102): a global-route hook fault fixed, and surplus
+  hold cells taken off the input ports' paths on the routed database.
+- Its views, spare groups, pins-and-outline DEF and release digest, so that
+  `make eco PART=deep` starts from the release layout.
+- `make ci` also synthesizes the deep part, proves its netlist equal to its
+  RTL and places it through global placement, with sign-off's lock, design
+  and early checks.
 
 ## Targets and results
 
 Each figure names the run that made it; runs are listed in `runs/`, and
 sign-off's figures are in `runs/signoff.csv` (written with `--record` by
-runs 092 to 094). Limits are the same for all parts unless a cell says
-otherwise. Every figure is of revision B, the released layout with the
-ECO; the rows at the end give the ECO's own figures.
+runs 103 to 106). Limits are the same for all parts unless a cell says
+otherwise. The released parts' figures are of revision B, the released
+layout with the ECO, and equal those of release 1.5; the ECO rows of
+release 1.5 are in its commit's README.
 
-| Target | Limit | 1.06 GHz part | 1.20 GHz grade | Compact part | Runs |
-|---|---|---|---|---|---|
-| Die area and aspect | 33,330.2 um2 at 1.3 (frozen); compact at most 26,664 um2, 1.3 to 1.7 | 33,330.2 um2, 1.300 | the same | **26,641.6 um2, 1.627** | 092, 093, 094 |
-| Core clock `clk`, setup at SS | 943 ps (grade 833 ps) | +11.9 ps | +19.3 ps | +25.7 ps | 092, 093, 094 |
-| AXI clock `aclk` | 1886 ps (grade 1666 ps) | met | met | met | 092, 093, 094 |
-| Setup at TT and FF | met | +105.3, +154.4 ps | +98.0, +134.2 ps | +106.6, +150.0 ps | 092, 093, 094 |
-| Hold at SS, TT and FF | met | +17.7, +11.5, +7.3 ps | +26.6, +19.5, +6.6 ps | +22.5, +11.2, +6.8 ps | 092, 093, 094 |
-| Scan shift at 200 MHz, setup at SS | met | +530.4 ps | +529.7 ps | +568.4 ps | 092, 093, 094 |
-| Port skew at the port registers, `clk` | 47.15 ps (grade 41.65 ps) | 31.1 ps | 19.6 ps | 25.9 ps | 092, 093, 094 |
-| Own `clk` skew at SS | at most 60 ps | 59.0 ps | 47.3 ps | 57.0 ps | 092, 093, 094 |
-| Mean latencies of `clk` and `aclk` at SS | within 10 ps | -9.4 ps | -3.2 ps | -6.8 ps | 092, 093, 094 |
-| Port figures of the views | within budget | worst margin 7.5 ps (`fill_req_ready` setup, as released); read address setup 390.1 ps | worst 28.8 ps; read address 199.6 ps | worst 27.5 ps; read address 424.6 ps | 092, 093, 094 |
-| Workload power at SS | at most 40.0 mW (grade 45.0 mW) | 38.80 mW | 41.70 mW | 39.48 mW | 092, 093, 094 |
-| Static IR drop, SRAMs at 2 mW | at most 3% per rail | 0.89% VDD, 0.98% VSS | 0.99%, 1.06% | 1.14%, 1.02% | 092, 093, 094 |
-| Latency, 8x8 resident | at most 22 cycles | 19 cycles | 19 cycles | 19 cycles | 092, 093, 094 (bench) |
-| Interval, 8x8 and 16x16 streams | at most 8 and 32 cycles | 8.00 and 32.00 | the same | the same | 092, 093, 094 (bench) |
-| Placed cells | at most 58,000 | 28,015 | 29,838 | 28,653 | 092, 093, 094 |
-| Cell area, utilization after routing | | 4,339.8 um2, 53.2% | 4,438.8 um2, 53.5% | 4,351.4 um2, 67.0% | 092, 093, 094 |
-| SLVT share of all cells | at most 25% | 0% | 0% | 0% | 092, 093, 094 |
-| Outline and pins | frozen | the release's, 0 changes | the same | the same | 092, 093, 094 |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | 092, 093, 094 |
-| Full scan | every flip-flop | 5,911 in 8 chains, spares on none | the same | the same | 092, 093, 094 |
-| Slice displacement after routing | at most 2 um | 0 um (1,856) | 0 um | 0 um (2,880 with the write registers) | 092, 093, 094 |
-| Write registers outside their channel | compact: none | 300 and 312 (report only) | 288 and 302 (report only) | 0 and 0; longest write net 86.8 um | 092, 093, 094 |
-| Texel cache port registers | at the south edge | all 560 within 17.8 um | the same | the same | 092, 093, 094 |
-| Reset pins reach only their synchronizer's first stage | in functional mode | 1 endpoint each | the same | the same | 092, 093, 094 |
-| Spare cells | 1% to 2% of cells | 456, 1.63%; 439 free | 456, 1.53%; 439 free | 336, 1.17%; 319 free | 092, 093, 094 |
-| Global routing before detailed routing, at 0.05 (the release's) | no overflow | 0 edges | **3 edges (missed)** | **23 edges (missed)** | 092, 093, 094 |
-| Global routing at 0.10 (reported, release 1.4) | | 20 edges | 8 edges | 34 edges | 083, 084, 082 |
-| Router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | 092, 093, 094 |
-| `ID` at 0x024 | 0xB0000101, every state | read by 7 of 12 bench runs, and at gate level | the same | the same | 092, 093, 094 |
-| ECO: cells added, removed, resized, moved | none (frozen base layers) | 0 | 0 | 0 | 092, 093, 094 |
-| ECO: spares wired | | 6 NOR2, 4 NAND2, 5 XOR2, 2 BUF | the same | the same | 092, 093, 094 |
-| ECO: nets rerouted (sign-off), longest new net | | 59, 80.4 um | 47, 79.8 um | 66, 114.9 um | 092, 093, 094 |
-| ECO: setup and hold at the rewired inputs, SS | met | +342.7, +105.9 ps | +217.2, +91.1 ps | +404.7, +108.9 ps | 092, 093, 094 |
-| ECO: setup and hold at the rewired inputs, FF | met | +625.8, +40.1 ps | +515.8, +33.0 ps | +644.9, +31.4 ps | 092, 093, 094 |
-| ECO: views against the release's | LEF equal; figures within 0.5 ps or named | LEF equal; read address up to 90.0 ps, others up to 3.9 ps | up to 120.5 ps, 4.6 ps | up to 203.7 ps, 6.4 ps | 092, 093, 094 |
-| ECO: equivalence with the new RTL's netlist, and with the RTL | proved | 139 s and 382 s (run alone) | 272 s and 1,079 s | 262 s and 953 s | 092, 093, 094 |
+| Target | Limit | 1.06 GHz part | 1.20 GHz grade | Compact part | Deep-buffer part | Runs |
+|---|---|---|---|---|---|---|
+| Die area and aspect | 33,330.2 um2 at 1.3 (frozen); compact at most 26,664 um2, 1.3 to 1.7; deep at most 60,000 um2 at 1.3 | 33,330.2 um2, 1.300 | the same | 26,641.6 um2, 1.627 | 55,177.7 um2, 1.300 | 104, 105, 106, 103 |
+| Core clock `clk`, setup at SS | 943 ps (grade 833 ps) | +11.9 ps | +19.3 ps | +25.7 ps | +25.5 ps | 104, 105, 106, 103 |
+| AXI clock `aclk` | 1886 ps (grade 1666 ps) | met | met | met | met | 104, 105, 106, 103 |
+| Setup at TT and FF | met | +105.3, +154.4 ps | +98.0, +134.2 ps | +106.6, +150.0 ps | +117.1, +164.3 ps | 104, 105, 106, 103 |
+| Hold at SS, TT and FF | met | +17.7, +11.5, +7.3 ps | +26.6, +19.5, +6.6 ps | +22.5, +11.2, +6.8 ps | +23.7, +14.8, +6.9 ps | 104, 105, 106, 103 |
+| Scan shift at 200 MHz, setup at SS | met | +530.4 ps | +529.7 ps | +568.4 ps | +449.0 ps | 104, 105, 106, 103 |
+| Port skew at the port registers, `clk` (sign-off) | 47.15 ps (grade 41.65 ps) | 31.1 ps | 25.8 ps | 27.2 ps | 37.4 ps | 104, 105, 106, 103 |
+| Own `clk` skew at SS | at most 60 ps | 59.0 ps | 47.3 ps | 57.0 ps | 57.1 ps | 104, 105, 106, 103 |
+| Mean latencies of `clk` and `aclk` at SS | within 10 ps | -9.4 ps | -3.2 ps | -6.8 ps | -8.5 ps | 104, 105, 106, 103 |
+| Port figures of the views | within budget | worst margin 7.5 ps (`fill_req_ready` setup); read address setup 390.1 ps | worst 28.8 ps; read address 199.6 ps | worst 27.5 ps; read address 424.6 ps | worst 4.2 ps (`fill_rsp_valid` setup); 6.9 ps (`fill_req_ready`) | 104, 105, 106, 103 |
+| Workload power at SS | at most 40.0 mW (grade 45.0 mW, deep 42.0 mW) | 38.80 mW | 41.70 mW | 39.48 mW | 40.28 mW | 104, 105, 106, 103 |
+| Static IR drop, SRAMs at 2 mW | at most 3% per rail | 0.89% VDD, 0.98% VSS | 0.99%, 1.06% | 1.14%, 1.02% | 0.63%, 0.73% | 104, 105, 106, 103 |
+| Latency, 8x8 resident | at most 22 cycles | 19 cycles | 19 cycles | 19 cycles | 19 cycles | 104, 105, 106, 103 (bench) |
+| Interval, 8x8 and 16x16 streams | at most 8 and 32 cycles | 8.00 and 32.00 | the same | the same | the same | 104, 105, 106, 103 (bench) |
+| Interval, 8x8 and 16x16 interleaved streams | deep: at most 8 and 32 cycles | 16.00 and 64.00 (simulator only) | the same RTL | the same RTL | 8.00 and 32.00 | 103 (bench), `make sim TEST=deep_interleaved` |
+| Footprints resident in each buffer | | 2 | 2 | 2 | 16 | 103 (bench) |
+| Placed cells | at most 58,000 | 28,015 | 29,838 | 28,653 | 38,544 | 104, 105, 106, 103 |
+| Cell area, utilization after routing | | 4,339.8 um2, 53.2% | 4,438.8 um2, 53.5% | 4,351.4 um2, 67.0% | 5,646.2 um2, 53.0% | 104, 105, 106, 103 |
+| SLVT share of all cells | at most 25% | 0% | 0% | 0% | 0% | 104, 105, 106, 103 |
+| Outline and pins | frozen | the release's, 0 changes | the same | the same | release 1.6's, new | 104, 105, 106, 103 |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | 104, 105, 106, 103 |
+| Full scan | every flip-flop | 5,911 in 8 chains, spares on none | the same | the same | 7,391 in 8 chains, spares on none | 104, 105, 106, 103 |
+| Slice displacement after routing | at most 2 um | 0 um (1,856) | 0 um | 0 um (2,880 with the write registers) | 0 um (2,880 with the write registers) | 104, 105, 106, 103 |
+| Write registers outside their channel | compact and deep: none | 300 and 312 (report only) | 288 and 302 (report only) | 0 and 0; longest write net 86.8 um | 0 and 0; longest write net 71.6 um | 104, 105, 106, 103 |
+| Texel cache port registers | at the south edge | all 560 within 17.8 um | the same | the same | the same | 104, 105, 106, 103 |
+| Reset pins reach only their synchronizer's first stage | in functional mode | 1 endpoint each | the same | the same | the same | 104, 105, 106, 103 |
+| Spare cells | 1% to 2% of cells | 456, 1.63%; 439 free | 456, 1.53%; 439 free | 336, 1.17%; 319 free | 756, 1.96%; all free | 104, 105, 106, 103 |
+| Global routing before detailed routing, at 0.05 (the flow's) | no overflow | 0 edges | **3 edges (missed)** | **23 edges (missed)** | 0 edges | 104, 105, 106, 103 |
+| Global routing at 0.10 (reported) | | 20 edges | 8 edges | 34 edges | 3 edges | 083, 084, 082, 103 |
+| Router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 104, 105, 106, 103 |
+| `ID` at 0x024 | released 0xB0000101, deep 0xB0010100, every state | read by 7 of 12 bench runs, and at gate level | the same | the same | the same | 104, 105, 106, 103 |
+| Equivalence of this tree's released setting with revision B's RTL | proved | `make equiv-revision-b`: PASS | the same netlist | the same netlist | | 102 |
+| Coverage and mutants of the bench | | lines and branches 100%; mutants 93.3% | the same | the same | lines and branches 100%; mutants 93.3% (28 of 30) | 104, 105, 106, 103 |
 
 Open and unchecked items:
 
+- The deep part's views fit every port budget with the least margin of
+  the four parts: +4.2 ps on `fill_rsp_valid` setup and +6.9 ps on
+  `fill_req_ready` at SS (run 103). Its capture registers' clock branch
+  runs along the south edge on long wires and is 44 ps later against the
+  mean latency at FF than at SS, so the input paths need hold delay at FF;
+  the flow takes out the hold cells that FF does not need, keeping 6 ps of
+  hold by its own extraction (run 102). Sign-off's hold at FF is +6.9 ps.
+- The deep part's global route has no overflow at 0.05, but the figure is
+  sensitive: the same floorplan with a 25-ps port margin in the layout's
+  constraints left 2 edges (run 102), and the candidate next to it 9 (run
+  101). The candidates' first pass ran with a hook fault that reported the
+  first route's count where the second route left none (fixed, run 101);
+  candidates E and F were measured only in that pass, and the write bands'
+  use was not measured beyond the write registers' places.
+- Two mutants of the deep part's draw survive (run 103): the lost reset of
+  the target buffer's internal read-valid flag, as in the released parts,
+  and bit 57 of the reset value of the reference buffer's second read
+  register, which loads with the first read after reset before any stage
+  uses it. Both are reasoned unobservable at the ports, not proved.
+- The deep part's allocation pointers after a full clear are not visible
+  at the ports: that the AXI reset keeps them and the core reset zeroes
+  them is held only in the bench's model. The bench counts a command as
+  queued from its acceptance to its result, which is stricter than the
+  RTL's four-entry queue.
+- The interleaved figures of the released parts (16.00 and 64.00 cycles)
+  come from the simulator alone (`make sim TEST=deep_interleaved`): the
+  released design file's twelve bench runs are full and unchanged.
+- Once, while the deep tests were written, the simulator reported an
+  unknown test for `make sim PART=deep TEST=deep`; twelve later runs did
+  not repeat it, and the cause was not found.
+- The deep part's whole sign-off peaked at 9.9 GB in its largest process;
+  with the 1.06 GHz part's sign-off beside it the machine used at most
+  39.2 of 47 GB (runs 103 and 104). The release ran at most two whole
+  sign-offs side by side.
 - The views of revision B move against the releases' (runs 092 to 094):
   the read address's setup by up to 90.0, 120.5 and 203.7 ps at SS and its
   hold by up to 38.7 and 67.6 ps in the 1.06 GHz part and the grade, as
@@ -180,15 +218,13 @@ Open and unchecked items:
   SIGNOFF PARTIAL, 22 passed, without the function group, as in release
   1.4). A spare flip-flop that an ECO takes into use stays off the scan chains;
   the ECO stage cannot restitch a chain.
-- Run 092's first sign-off step ended with the routing check killed for
-  memory beside the two other sign-offs, and was run again alone.
 - The hand-over of a fill's error to a command that hits the footprint in
   the cycle the fill completes is reached by no bench run. `make formal`
   proves it unreachable on the fill sequencer alone, with two of the
   sequencer's own checks assumed; these are checked in every bench run but
   not proved at the block level.
-- One mutant of sign-off's draw survives: the lost reset of the target
-  buffer's internal read-valid flag. It gates only the read registers'
+- In the released parts one mutant of sign-off's draw survives: the lost
+  reset of the target buffer's internal read-valid flag. It gates only the read registers'
   clock gate, which is open during reset anyway, and every legal reset
   clears what it could load, so no port shows it. This is reasoned, not
   proved.
@@ -223,6 +259,7 @@ sign-off and must be installed.
 | `make gating-proof`, `make gating-check` | proofs and a checker in every bench run that the gated SRAM reads and writes lose no data |
 | `make activity`, `make power` | workload counts of SRAM clocks and register loads, and sign-off's power check by unit |
 | `make synth`, `make equiv` | synthesis, and its proof against the RTL |
+| `make equiv-revision-b` | the released setting's netlist proved equal to revision B's RTL from the release 1.5 commit, and the proof against release 1.4's RTL seen to fail |
 | `make floorplan`, `make place`, `make grt`, `make final` | layout through the floorplan, detailed placement, global routing or the final GDS |
 | `make congestion-map` | picture of the global route's track use |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, slice script and report, read back by `make views-check` |
@@ -234,7 +271,7 @@ sign-off and must be installed.
 | `make eco-endpoints` | sign-off's slack at the rewired data inputs, from a whole sign-off run |
 | `make eco-test` | the earlier ECO test case, in the base folder with the release commit's scripts |
 | `make check-selftest` | each own layout and view check run on a broken copy, where it must fail |
-| `make signoff` | clean build of revision B (base, synthesis, ECO, views), the own checks, and the full sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | clean build of revision B (base, synthesis, ECO, views), or of the deep part's layout with `PART=deep`, the own checks, and the full sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make grt-check` | the global route's edges over capacity at the flow's reserves |
 | `make grade-design`, `make grade-check` | write the grade's design file from `design.json`, or check it |
 | `make write-registers` | each footprint's write registers outside its channel and its longest write net |
@@ -242,11 +279,16 @@ sign-off and must be installed.
 
 Every target builds the 1.06 GHz part; with `GRADE=fast` it builds the
 1.20 GHz grade instead, into `build/baeza_bms_fast`, against
-`signoff/baeza_bms_fast.toml`, and with `PART=compact` the compact part,
-into `build/baeza_bms_compact`, against `signoff/baeza_bms_compact.toml`.
-Their flow settings are in `flow/grades/fast.mk` and
-`flow/parts/compact.mk`. `make signoff` of either runs `make grt-check`
-on the base layout but goes on past its known miss.
+`signoff/baeza_bms_fast.toml`, with `PART=compact` the compact part, into
+`build/baeza_bms_compact`, against `signoff/baeza_bms_compact.toml`, and
+with `PART=deep` the deep-buffer part, into `build/baeza_bms_deep`, against
+`signoff/baeza_bms_deep.toml`, from its design file
+`designs/baeza_bms_deep.json`. Their flow settings are in
+`flow/grades/fast.mk`, `flow/parts/compact.mk` and `flow/parts/deep.mk`.
+`make signoff` of the grade or the compact part runs `make grt-check` on
+the base layout but goes on past its known miss; `make signoff PART=deep`
+builds the layout from this tree, matches it to the release 1.6 digest and
+stops on any global-route overflow.
 
 The test command is `.ci/run`, which runs `make ci` on this RTL, all
 layers (revision B's sign-off needs the base layouts, which CI does not
@@ -256,10 +298,12 @@ macro and supply checks, the reset reach check on the synthesized netlist,
 the equivalence proof and sign-off's early run on the placed design, then
 the 1.20 GHz grade's synthesis, equivalence proof and flow through global
 placement with sign-off's lock, design and early checks of its
-configuration, the check that its design file matches its generator, and
-the compact part's synthesis (compared with the 1.06 GHz part's netlist)
-and flow through global placement with sign-off's lock, design and early
-checks of its configuration.
+configuration, the check that its design file matches its generator, the
+compact part's synthesis (compared with the 1.06 GHz part's netlist) and
+flow through global placement with sign-off's lock, design and early
+checks of its configuration, and the deep-buffer part's synthesis,
+equivalence proof and flow through global placement with sign-off's lock,
+design and early checks of its configuration.
 
 ## Documents
 
