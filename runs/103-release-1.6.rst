@@ -88,9 +88,29 @@ runs 105 and 106.
 3 Release bars
 ==============
 
-@108@
+Runs 108 to 111 applied sign-off's release bars (``--release``) to the
+builds of runs 103 to 106, in the same clones checked out at the release
+commit e4a269c, which adds the records of runs 103 to 107 and the deep
+part's figures to ``runs/signoff.csv``. Nothing was open, and each
+passed; the record check, N/A in the ``--record`` runs, counts here.
+
+.. code-block:: text
+
+   run  part             build of  verdict                 time     beside
+   108  deep-buffer      103       SIGNOFF PASS, 29        34:15    109
+   109  1.06 GHz         104       SIGNOFF PASS, 30        28:47    108
+   110  1.20 GHz grade   105       SIGNOFF PASS, 30        32:34    109, 111 and CI
+   111  compact          106       SIGNOFF PASS, 30        28:23    110 and CI
+
+The largest process of run 108 peaked at 9.4 GB; the machine peaked at
+40.7 GB with runs 110 and 111 and CI side by side.
 
 4 CI
 ====
 
-@112@
+Run 112 was ``.ci/run`` in a clean clone of the release commit e4a269c
+with an empty ``HOME``, beside runs 110 and 111: passed in 34 min 56 s.
+Besides the released parts' steps it synthesized the deep part, proved its
+netlist equal to its RTL and placed it through global placement, with
+sign-off's lock, design and early checks (``make ci-grade PART=deep``
+took 4 min 32 s of it in a trial before the release).

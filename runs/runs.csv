@@ -115,3 +115,8 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 105,2026-12-21,4824637,sign-off (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"make signoff GRADE=fast --record in a clean clone: base from 02d55ce (digest PASS), revision B: SIGNOFF PASS (29), 43 min 11 s beside run 106"
 106,2026-12-21,4824637,sign-off (compact),25.7,0,n/a,6.8,23,0,4351.4,28653,"make signoff PART=compact --record in a clean clone: base from 8357f35 (digest PASS), revision B: SIGNOFF PASS (29), 39 min 35 s beside run 105"
 107,2026-12-21,17e5c77,rebuild (four parts),n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,"clean clones: make base PART=deep from 4824637 matched the release 1.6 digest (8 min 23 s); make base eco eco-digest of the released parts matched their release and 1.5 digests, wiring included (10 min 24 s, 13 min 58 s, 5 min 48 s)"
+108,2026-12-21,e4a269c,sign-off --release (deep),25.5,0,n/a,6.9,0,0,5646.2,38544,"signoff --release on run 103's build: SIGNOFF PASS (29), nothing open, 34 min 15 s beside run 109"
+109,2026-12-21,e4a269c,sign-off --release (1.06 GHz),11.9,0,n/a,7.3,0,0,4339.8,28015,"signoff --release on run 104's build: SIGNOFF PASS (30), nothing open, 28 min 47 s beside run 108"
+110,2026-12-21,e4a269c,sign-off --release (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"signoff --release on run 105's build: SIGNOFF PASS (30), nothing open, 32 min 34 s beside runs 109 and 111 and CI"
+111,2026-12-21,e4a269c,sign-off --release (compact),25.7,0,n/a,6.8,23,0,4351.4,28653,"signoff --release on run 106's build: SIGNOFF PASS (30), nothing open, 28 min 23 s beside run 110 and CI"
+112,2026-12-21,e4a269c,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run in a clean clone of release 1.6 with an empty HOME, beside runs 110 and 111: passed in 34 min 56 s"

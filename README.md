@@ -28,7 +28,8 @@ GHz part's release layout (run 054, rebuilt byte for byte since)
 [doc/images/layout.png](doc/images/layout.png), the 1.20 GHz grade's (run
 063) [doc/images/layout_fast.png](doc/images/layout_fast.png).*
 
-**Status: Release 1.6.** Runs 103 to 106 were `make signoff --record`
+**Status: Release 1.6**, commit e4a269c, which names the release (the
+repository carries no tags). Runs 103 to 106 were `make signoff --record`
 of the deep-buffer part, the 1.06 GHz part, the 1.20 GHz grade and the
 compact part, each in a clean clone of commit 4824637 with an empty
 `HOME`, two side by side. The deep part's run built its layout from that
@@ -38,7 +39,12 @@ the own checks and self-tests and the whole sign-off, the function group
 included, and passed (SIGNOFF PASS: 28 checks for the deep part, 29 for
 each released part). Run 107 rebuilt each part in a clean clone of
 17e5c77 and matched its release digest, and each released part's ECO its
-release 1.5 digest, wiring included. Release 1.5 is commit
+release 1.5 digest, wiring included. Runs 108 to 111 applied sign-off's
+release bars to the builds of runs 103 to 106 at the release commit, with
+nothing open, and passed (29 checks for the deep part, 30 for each
+released part). CI passed in a clean clone of the release commit with an
+empty `HOME` (`.ci/run`, 34 min 56 s beside two of those runs; run 112).
+The commits after e4a269c change only records and documents. Release 1.5 is commit
 d8bc445, release 1.4 is commit 8357f35, release 1.3 is commit 02d55ce,
 release 1.2 is commit 2177107, release 1.1 is commit b552e79 and release
 1.0 is commit 72dbc56.
