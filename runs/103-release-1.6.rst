@@ -4,7 +4,7 @@
 .. ============================================================================
 
 =====================================================
-Runs 103 to 112: four parts signed off, release 1.6
+Runs 103 to 113: four parts signed off, release 1.6
 =====================================================
 
 Every sign-off run here was ``make signoff`` with ``SIGNOFF_ARGS=--record``
@@ -113,4 +113,8 @@ with an empty ``HOME``, beside runs 110 and 111: passed in 34 min 56 s.
 Besides the released parts' steps it synthesized the deep part, proved its
 netlist equal to its RTL and placed it through global placement, with
 sign-off's lock, design and early checks (``make ci-grade PART=deep``
-took 4 min 32 s of it in a trial before the release).
+took 4 min 32 s of it in a trial before the release). Run 113 was
+``.ci/run`` alone in a clean clone of ff6a681, which adds only the records
+of runs 108 to 112: passed in 22 min 33 s, against 12 min 8 s for release
+1.5's CI (run 099). The deep part's steps account for about 4.5 min of
+the difference; the rest was not traced.

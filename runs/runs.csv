@@ -120,3 +120,4 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 110,2026-12-21,e4a269c,sign-off --release (1.20 GHz grade),19.3,0,n/a,6.6,3,0,4438.8,29838,"signoff --release on run 105's build: SIGNOFF PASS (30), nothing open, 32 min 34 s beside runs 109 and 111 and CI"
 111,2026-12-21,e4a269c,sign-off --release (compact),25.7,0,n/a,6.8,23,0,4351.4,28653,"signoff --release on run 106's build: SIGNOFF PASS (30), nothing open, 28 min 23 s beside run 110 and CI"
 112,2026-12-21,e4a269c,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run in a clean clone of release 1.6 with an empty HOME, beside runs 110 and 111: passed in 34 min 56 s"
+113,2026-12-21,ff6a681,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run alone in a clean clone of ff6a681 (records after release 1.6) with an empty HOME: passed in 22 min 33 s"

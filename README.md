@@ -43,7 +43,8 @@ release 1.5 digest, wiring included. Runs 108 to 111 applied sign-off's
 release bars to the builds of runs 103 to 106 at the release commit, with
 nothing open, and passed (29 checks for the deep part, 30 for each
 released part). CI passed in a clean clone of the release commit with an
-empty `HOME` (`.ci/run`, 34 min 56 s beside two of those runs; run 112).
+empty `HOME` (`.ci/run`, 34 min 56 s beside two of those runs, run 112),
+and again alone in a clean clone of ff6a681 in 22 min 33 s (run 113).
 The commits after e4a269c change only records and documents. Release 1.5 is commit
 d8bc445, release 1.4 is commit 8357f35, release 1.3 is commit 02d55ce,
 release 1.2 is commit 2177107, release 1.1 is commit b552e79 and release
