@@ -22,6 +22,7 @@ include mk/synth.mk
 include mk/flow.mk
 include mk/checks.mk
 include mk/eco.mk
+include mk/bench.mk
 
 .PHONY: FORCE all help model bench sim reset-x ci signoff clean
 

@@ -16,6 +16,7 @@
     "rtl/bms_compare_ctrl.sv",
     "rtl/bms_result.sv",
     "rtl/bms_counters.sv",
+    "rtl/bms_metal_revision.sv",
     "rtl/bms_axi_regs.sv",
     "rtl/baeza_bms.sv"
   ],

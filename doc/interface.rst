@@ -320,9 +320,9 @@ The table gives the ``ID`` value of each part.
 =====================  ==========  ==========  ============  ==============
 Part                   ``ID``      Block code  RTL revision  Metal revision
 =====================  ==========  ==========  ============  ==============
-``baeza_bms``          0xB0000101  0xB000      0x01          0x01
-``baeza_bms_fast``     0xB0000101  0xB000      0x01          0x01
-``baeza_bms_compact``  0xB0000101  0xB000      0x01          0x01
+``baeza_bms``          0xB0000200  0xB000      0x02          0x00
+``baeza_bms_fast``     0xB0000200  0xB000      0x02          0x00
+``baeza_bms_compact``  0xB0000200  0xB000      0x02          0x00
 ``baeza_bms_deep``     0xB0010100  0xB001      0x01          0x00
 =====================  ==========  ==========  ============  ==============
 
@@ -339,15 +339,20 @@ response.
 The block code names the design: 0xB000 for the released parts, which
 share one function, and 0xB001 for the deep-buffer part. The RTL revision
 names the RTL from which a part's base layers were built, counted from 0x01
-within one block code, and the metal revision counts the metal-only changes
-on those base layers, each setting the next bit from bit 0 upward (0x01,
-0x03, 0x07 and so on). Revision A of the released parts, releases 1.0 to
-1.4, was built from RTL revision 0x01 and has no ``ID`` register: it reads 0
-at 0x024, as at any address not listed. Revision B is revision A's base
-layers with the first metal change. A new set of base layers takes the next
-RTL revision of its block code and metal revision 0x00. The deep-buffer
-part is the first set of base layers of block code 0xB001, so it reads RTL
-revision 0x01 and metal revision 0x00.
+within one block code. The metal revision counts the metal-only changes on
+those base layers. An all-layer build from new RTL takes the next RTL
+revision of its block code and sets the metal revision to 0x00. A metal
+change leaves the RTL revision as it is and sets the next bit of the metal
+revision from bit 0 upward (0x01, 0x03, 0x07 and so on).
+
+Revision A of the released parts, releases 1.0 to 1.4, was built from RTL
+revision 0x01 and has no ``ID`` register: it reads 0 at 0x024, as at any
+address not listed. Revision B, releases 1.5 and 1.6, is revision A's base
+layers with the first metal change and reads 0xB0000101. Revision C is an
+all-layer build of the released parts from RTL revision 0x02, which reads
+0xB0000200 as the table gives. The deep-buffer part is the first set of
+base layers of block code 0xB001, so it reads RTL revision 0x01 and metal
+revision 0x00.
 
 The AXI channels behave as follows.
 

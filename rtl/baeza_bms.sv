@@ -81,8 +81,13 @@ module baeza_bms #(
   localparam int          FOOTPRINT_SLOTS = 1;
   localparam int          ADDRESS_BITS    = 6;
   localparam logic [15:0] BLOCK_CODE      = 16'hB000;
-  localparam logic [7:0]  RTL_REVISION    = 8'h01;
-  localparam logic [7:0]  METAL_REVISION  = 8'h01;
+  localparam logic [7:0]  RTL_REVISION    = 8'h02;
+  // A metal change's design file gives the metal revision that it sets
+`ifdef BMS_METAL_REVISION
+  localparam logic [7:0]  METAL_REVISION  = `BMS_METAL_REVISION;
+`else
+  localparam logic [7:0]  METAL_REVISION  = 8'h00;
+`endif
 `endif
   localparam int LANES = 4 * T;
 

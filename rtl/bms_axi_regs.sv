@@ -207,10 +207,29 @@ module bms_axi_regs #(
       RESULT_COUNT: read_value = result_count;
       FILL_COUNT:   read_value = request_count;
       HIT_COUNT:    read_value = hit_count;
+`ifdef BMS_DEEP_BUFFER
       ID:           read_value = {BLOCK_CODE, RTL_REVISION, METAL_REVISION};
+`else
+      ID:           read_value = {BLOCK_CODE, RTL_REVISION, 8'h00};
+`endif
       default:      read_value = 32'd0;
     endcase
   end
+
+`ifndef BMS_DEEP_BUFFER
+  // Metal revision field, ORed into the ID read from kept cells
+  logic       id_select;
+  logic [7:0] metal_revision;
+
+  assign id_select = (read_word == ID);
+
+  bms_metal_revision #(
+    .VALUE (METAL_REVISION)
+  ) u_metal_revision (
+    .id_select (id_select),
+    .revision  (metal_revision)
+  );
+`endif
 
   bms_clock_gate u_rdata_gate (
     .clk         (aclk),
@@ -223,7 +242,11 @@ module bms_axi_regs #(
     if (!rst_n) begin
       rdata_q <= '0;
     end else begin
+`ifdef BMS_DEEP_BUFFER
       rdata_q <= read_value;
+`else
+      rdata_q <= read_value | {24'd0, metal_revision};
+`endif
     end
   end
 

@@ -238,6 +238,7 @@ module baeza_bms_tb;
 
   task automatic fatal(string message);
     fail(message);
+    report_id_reads();
     $display("BENCH FAIL");
     $finish;
   endtask
@@ -777,6 +778,8 @@ module baeza_bms_tb;
   logic [31:0] read_expect = '0;
   logic [11:0] read_address = '0;
   logic [31:0] last_read_data = '0;
+  int          id_reads_checked = 0;
+  int          id_reads_wrong = 0;
   logic [1:0]  last_bresp = '0;
   longint      last_aw_fire_cycle = -100;
   longint      last_w_fire_cycle = -100;
@@ -883,7 +886,13 @@ module baeza_bms_tb;
     last_read_data = data;
     case (read_check)
       READ_EXACT: begin
-        if (data !== read_expect) begin
+        if (read_address[11:2] == REG_ID[11:2]) begin
+          id_reads_checked++;
+          if (data !== read_expect) begin
+            id_reads_wrong++;
+            fail($sformatf("ID read at 0x%03h returned 0x%08h, expected 0x%08h", read_address, data, read_expect));
+          end
+        end else if (data !== read_expect) begin
           fail($sformatf("AXI read of 0x%03h returned 0x%08h, expected 0x%08h", read_address, data, read_expect));
         end
       end
@@ -895,6 +904,12 @@ module baeza_bms_tb;
       end
       default: ;
     endcase
+  endfunction
+
+  // Every completed read of ID is counted, so a run that never reads it
+  // can be told from one that reads the expected value.
+  function automatic void report_id_reads();
+    $display("ID reads: %0d checked, %0d wrong", id_reads_checked, id_reads_wrong);
   endfunction
 
   // ==========================================================================
@@ -1932,6 +1947,7 @@ module baeza_bms_tb;
       $display("%0d allocations into a slot used before, %0d of them while a queued command still had to read the old footprint",
                slot_replacements, replacements_while_read);
     end
+    report_id_reads();
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) $display("BENCH PASS");
     else                  $display("BENCH FAIL");

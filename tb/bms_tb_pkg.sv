@@ -14,6 +14,14 @@ package bms_tb_pkg;
   // ==========================================================================
   // Part
   // ==========================================================================
+  // A metal change's design file sets the released parts' metal revision
+  // for the RTL and the bench alike.
+`ifdef BMS_METAL_REVISION
+  localparam logic [7:0]  METAL_REVISION = `BMS_METAL_REVISION;
+`else
+  localparam logic [7:0]  METAL_REVISION = 8'h00;
+`endif
+
   // BMS_TB_HALF_SLOTS gives the model fewer slots a half than the part, so
   // that the bench's check of slot reuse can be seen to fire.
 `ifdef BMS_TB_DEEP_BUFFER
@@ -25,7 +33,7 @@ package bms_tb_pkg;
   localparam logic [31:0] ID_VALUE   = 32'hB001_0100;
 `else
   localparam int          HALF_SLOTS = 1;
-  localparam logic [31:0] ID_VALUE   = 32'hB000_0101;
+  localparam logic [31:0] ID_VALUE   = 32'hB000_0200 | {24'd0, METAL_REVISION};
 `endif
   localparam int          BUFFER_SLOTS = 2 * HALF_SLOTS;
   localparam bit          DEEP_PART    = HALF_SLOTS > 1;

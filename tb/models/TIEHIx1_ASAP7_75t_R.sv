@@ -1,0 +1,12 @@
+// ============================================================================
+// TIEHIx1_ASAP7_75t_R.sv
+// Behavioural tie cell for the project's own simulations
+// ============================================================================
+
+module TIEHIx1_ASAP7_75t_R (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule

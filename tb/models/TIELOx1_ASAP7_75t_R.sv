@@ -1,0 +1,12 @@
+// ============================================================================
+// TIELOx1_ASAP7_75t_R.sv
+// Behavioural tie cell for the project's own simulations
+// ============================================================================
+
+module TIELOx1_ASAP7_75t_R (
+  output logic L
+);
+
+  assign L = 1'b0;
+
+endmodule
