@@ -23,6 +23,7 @@ include mk/flow.mk
 include mk/checks.mk
 include mk/eco.mk
 include mk/bench.mk
+include mk/scanfunc.mk
 
 .PHONY: FORCE all help model bench sim reset-x ci signoff clean
 

@@ -289,6 +289,32 @@ cannot be told apart from a return for a new request.
 
 In test mode (``scan_mode`` = 1) the reset pins act directly on the logic.
 
+5.1 Leaving test mode
+---------------------
+
+In test mode the two flip-flops of each reset synchronizer are scan cells
+and hold chain data, so the block returns to functional operation by the
+sequence below, with both clocks running.
+
+1. Assert ``rst_n`` and ``aresetn`` while ``scan_en`` is still 1. The
+   handshake outputs and ``irq`` go to 0 at once.
+2. Set ``scan_en`` to 0 at the next ``clk`` edge or later, so that no edge
+   runs the logic from the chain contents out of reset.
+3. Hold both pins low for at least two rising edges of each pin's clock
+   with ``scan_en`` at 0, so that each synchronizer holds the low level.
+4. Set ``scan_mode`` to 0. The change is asynchronous, and it is safe only
+   here, because the reset of each domain then comes from a pin and a
+   synchronizer that are both low.
+5. Switch the clocks to their functional rates, and hold both pins low for
+   at least two more rising edges of each clock.
+6. Release the pins as for any reset (interface specification, section 8).
+
+The SoC must ignore every output of the block from the start of test mode
+until step 1. The SRAM contents are undefined after a scan test, and the
+reset clears every footprint tag, so no test data is used afterwards.
+``make scan-func`` runs this sequence on each part's routed netlist after a
+shift through every chain, and then the bench's functional tests.
+
 6 Port budgets
 ==============
 
