@@ -75,12 +75,13 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # The reset bypass stays as written, with no consensus term
 set_dont_touch [get_cells -hierarchical {*u_mode_inverter *u_bypass}]
 
-# The metal revision field's tie cells, gates and ID decode net stay, so that
-# a metal-only change can move a gate input from tie-low to tie-high
+# The metal revision field's tie cells, gates, ID decode net and tie-low
+# nets stay, so that a metal-only change can move a gate input from tie-low
+# to tie-high. The unloaded tie-high nets keep no name.
 set metal_revision_cells [get_cells -hierarchical -quiet *u_metal_revision*]
 if {[llength $metal_revision_cells] > 0} {
   set_dont_touch $metal_revision_cells
-  set_dont_touch [get_nets -hierarchical {*id_select *u_metal_revision*tie_low *u_metal_revision*tie_high}]
+  set_dont_touch [get_nets -hierarchical {*id_select *u_metal_revision*tie_low}]
 }
 
 # ============================================================================
