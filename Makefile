@@ -188,27 +188,7 @@ formal:
 # CI and sign-off
 # ============================================================================
 
-ci: model reset-x formal checks grade-check
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) flow-ci
-	$(MAKE) reset-reach REACH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
-	$(MAKE) equiv
-	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early
-	$(MAKE) ci-grade GRADE=fast
-	$(MAKE) ci-grade PART=compact
-	$(MAKE) ci-grade PART=deep
-
-# The other parts' layouts through global placement, with sign-off's design
-# and early checks of their configurations, and the netlist proof of the
-# grade and the deep part. The compact part's synthesis has the 1.06 GHz
-# part's inputs, and its netlist must equal that part's, which is proved
-# above.
-.PHONY: ci-grade
-ci-grade:
-	$(MAKE) flow-ci
-	$(if $(filter compact,$(PART)),cmp build/$(TOP)/synth/$(TOP).v $(GRADE_BUILD)/synth/$(TOP).v,$(MAKE) equiv)
-	$(SIGNOFF) --only lock,design --out $(GRADE_SIGNOFF)/ci
-	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(GRADE_SIGNOFF)/early
+include mk/ci.mk
 
 # Revision B from a clean build: the released layout from its release
 # commit, synthesis of this RTL, the ECO with its views, the project's own
