@@ -24,6 +24,7 @@ include mk/checks.mk
 include mk/eco.mk
 include mk/bench.mk
 include mk/scanfunc.mk
+include mk/revb.mk
 
 .PHONY: FORCE all help model bench sim reset-x ci signoff clean
 
@@ -50,10 +51,10 @@ help:
 	@echo "activity   workload counts of SRAM accesses and register loads"
 	@echo "power      sign-off's power check, by unit and cell class"
 	@echo "signoff    clean rebuild to GDS and the full sign-off"
-	@echo "base       the part's released layout, rebuilt from its release commit"
-	@echo "eco        revision B: the metal-only ECO of the base layout on its spares"
-	@echo "eco-views  views of the ECO'd layout, compared with the base layout's"
-	@echo "eco-checks  the own route checks on the ECO'd layout"
+	@echo "revb       revision B: release 1.5's base and metal-only ECO, rebuilt from its commits, with its digests and checks"
+	@echo "eco        a metal-only change of revision C's release layout (by default bit 0 of the metal revision)"
+	@echo "eco-views  views of the changed layout, compared with the start layout's"
+	@echo "eco-checks  the own route checks on the changed layout"
 
 # ============================================================================
 # Model and cases

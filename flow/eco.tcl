@@ -38,6 +38,8 @@ set start_wires [wire_state $block]
 #   connect ROLE/PIN PIN nearest      or onto its copy nearest the spare
 #   move    PIN ROLE/PIN              cell inputs on PIN's net onto the spare output
 #   rewire  PIN ROLE/PIN              that one cell input onto the spare output
+#   reconnect PIN INSTANCE/PIN        that one cell input onto the net of a
+#                                     placed cell's output, with no spare
 set statements {}
 set stream [open $::env(ECO_CHANGES)]
 set number 0
@@ -79,8 +81,13 @@ proc centre { inst } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Names may be given as the RTL writes them, with the brackets of a
+# generate index unescaped
 proc find_instance { block name where } {
   set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
   if { $inst eq "NULL" } {
     error "eco: $where: no instance $name"
   }
@@ -332,6 +339,23 @@ foreach statement $statements {
       }
       set old [$iterm getNet]
       set net [pin_net $block $target]
+      connect_pin $iterm $net
+      note "pin    [pin_name $iterm] from [expr {$old eq "NULL" ? "-" : [$old getName]}] to [$net getName]"
+    }
+    reconnect {
+      set iterm [find_pin $block $first $where]
+      set target [find_pin $block $second $where]
+      if { [is_taken_spare_pin $iterm] || [spare_kind [[$iterm getInst] getName]] ne "" || ![$iterm isInputSignal] } {
+        error "eco: $where: $first is not an input of a placed cell"
+      }
+      if { [spare_kind [[$target getInst] getName]] ne "" || ![$target isOutputSignal] } {
+        error "eco: $where: $second is not an output of a placed cell"
+      }
+      set old [$iterm getNet]
+      set net [pin_net $block $target]
+      if { $old eq $net } {
+        error "eco: $where: $first is already on [$net getName]"
+      }
       connect_pin $iterm $net
       note "pin    [pin_name $iterm] from [expr {$old eq "NULL" ? "-" : [$old getName]}] to [$net getName]"
     }

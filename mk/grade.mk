@@ -44,6 +44,13 @@ else
 $(error GRADE is empty for the 1.06 GHz part or fast for the 1.20 GHz grade, not '$(GRADE)')
 endif
 
+# The release digest of the layout that this tree builds: revision C of the
+# released parts, and the deep-buffer part of release 1.6
+GRADE_LAYOUT_DIGEST := signoff/frozen/$(GRADE_NAME)_$(if $(filter deep,$(PART)),1.6,1.7).digest
+
+# The abstract LEF of the part's release, which a respin keeps
+GRADE_RELEASED_LEF := signoff/frozen/$(if $(PART),baeza_bms_$(PART)_$(if $(filter deep,$(PART)),1.6,1.4),baeza_bms_1.2).lef
+
 # The part's SRAM
 GRADE_SRAM := $(if $(filter deep,$(PART)),fakeram7_256x256,fakeram7_64x256)
 
@@ -77,3 +84,11 @@ grade-design:
 grade-check:
 	$(foreach entry,$(GRADE_FILES), \
 	  python3 scripts/grade_design.py --check --period-ns $(lastword $(subst :, ,$(entry))) $(firstword $(subst :, ,$(entry)));)
+	$(METAL_DESIGN_CHECK) designs/baeza_bms_metal.json
+
+# The metal change's design file is design.json with the metal revision's
+# define, which the ECO's equivalence takes as its RTL
+METAL_DESIGN_CHECK = python3 -c 'import json, sys; \
+  metal = json.load(open(sys.argv[1])); defines = metal.pop("defines", None); \
+  sys.exit(0 if metal == json.load(open("design.json")) and defines == {"BMS_METAL_REVISION": 1} \
+           else f"grade-check: {sys.argv[1]} is not design.json with BMS_METAL_REVISION 1")'
