@@ -25,7 +25,7 @@ if { [info exists ::env(FLOW_SPEF)] } {
 # Limits: skew among the flip-flops of a clock, and the gap between the mean
 # latencies of clocks that are timed against each other
 set skew_max 60.0
-set balance_max 30.0
+set balance_max 10.0
 set lines {}
 set failures 0
 set means {}

@@ -72,7 +72,14 @@ export SOUTH_BAND_SHARE     = 0.40
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL   = M5
 
+# Revision C keeps the pins of the part's release, layer, shape and place
+export PINS_DEF            ?= $(PROJECT_ROOT)/signoff/frozen/baeza_bms_1.1.def
+
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/outline.tcl
+
+# The metal revision field's cells and decode net are kept for metal changes
+export KEEP_CELL_PATTERNS  ?= u_axi_regs.u_metal_revision.*
+export KEEP_NET_PATTERNS   ?= u_axi_regs.id_select u_axi_regs.u_metal_revision.*.tie_*
 export FOOTPRINT_TCL        = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_PLACE_HALO     = 0 0
@@ -104,10 +111,15 @@ export SLICE_READ_GAP        = 0.54
 export SLICE_ROTATE_GAP      = 0.54
 export SLICE_ROTATE_SPAN     = 1.5
 
-# Write registers are left to the placer here; the compact part places them
-# in their own channel (flow/parts/compact.mk), with this gap beside each
-export WRITE_REGISTER_PLACE ?= 0
+# Each footprint's write registers stand in bit order in its own channel
+# beside the wd_in pins that they drive, with this gap beside each
+export WRITE_REGISTER_PLACE  = 1
 export SLICE_WRITE_GAP       = 0.54
+
+# The accumulators stand below the SRAMs' pin bands in the middle column, so
+# that the result stage's sums cross the reference inner SRAMs away from
+# the read pins
+export ACCUMULATOR_BELOW_PINS = 1
 
 # The texel cache port's registers are held in a band along the south
 # edge, 2 um inside the 20 um that the port check allows.
@@ -150,6 +162,13 @@ export CLOCK_BALANCE_ADD_CELLS ?= BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_
 export CLOCK_BALANCE_FAST_CELL ?= BUFx2_ASAP7_75t_R
 export RESET_DELAY_CELLS       = 3
 
+# A whole delay cell before a port register's gate overshoots the mean
+# latency by up to 35 ps, more than the branch was ahead, so the gates keep
+# the latency nearest the mean, and a late aclk is trimmed by faster chain
+# cells
+export PORT_GATE_AIM           = nearest
+export CLOCK_BALANCE_FINE      = 1
+
 # Port budgets count from the built tree, so the SDC is read again after
 # the tree and timing is repaired there instead of in the stock step.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -176,6 +195,13 @@ export ROUTE_ARGS             = -congestion_iterations 100 -congestion_report_it
 export GLOBAL_ROUTE_ARGS      = $(ROUTE_ARGS)
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_report.tcl
 
+# The released outlines leave a few gcell edges one track over at the
+# reference inner SRAMs' read pin faces, where every M4 track carries a read
+# pin's escape and M6 carries the rotated data across the SRAM (plan,
+# section 13.4). Detailed routing goes on, and make grt-check reports the
+# miss.
+export GRT_OVERFLOW_LIMIT    ?= 40
+
 # The stock repair after global routing resizes every cell for setup and
 # then buffers over a thousand hold ends, and its incremental reroute
 # leaves the read bands over capacity. Timing is repaired after the tree
@@ -195,8 +221,11 @@ export ROUTED_CLOCK_SKEW      = 40
 export ROUTED_CLOCK_BALANCE_TCL = $(FLOW_SCRIPTS)/routed_clock_balance.tcl
 export ROUTED_CLEANUP_TCL     = $(FLOW_SCRIPTS)/routed_cleanup.tcl
 
-# Hold buffers of the repair after the tree become delay cells in place
+# Hold buffers of the repair after the tree become delay cells in place,
+# but for the last buffer on a net into an SRAM pin, which a delay cell
+# drives too slowly across the channel
 export ROUTED_HOLD_CELLS_TCL  = $(FLOW_SCRIPTS)/routed_hold_cells.tcl
+export HOLD_CELLS_KEEP_AT_MACROS = 1
 
 # ============================================================================
 # Reports

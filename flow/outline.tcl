@@ -3,6 +3,10 @@
 # Die and core sized from the netlist's cell area
 # ============================================================================
 
+if { [env_var_exists_and_non_empty KEEP_CELL_PATTERNS] } {
+  source [file join [file dirname [info script]] keep_cells.tcl]
+}
+
 if { [env_var_exists_and_non_empty DIE_AREA] || [env_var_exists_and_non_empty CORE_AREA] } {
   puts "Outline frozen: die $::env(DIE_AREA), core $::env(CORE_AREA)"
   return

@@ -3,6 +3,12 @@
 # Port pins by edge, in bus order
 # ============================================================================
 
+# A respin keeps the released pins
+if { [info exists ::env(PINS_DEF)] && $::env(PINS_DEF) ne "" } {
+  source [file join [file dirname [info script]] pins_from_def.tcl]
+  return
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

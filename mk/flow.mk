@@ -161,9 +161,9 @@ grt-check:
 	fi
 
 # Write registers of each footprint buffer outside its own channel, and
-# the longest write net. The parts that place them by script allow none
-# outside; the others, whose placer places them, are reported only.
-WRITE_REGISTER_LIMIT = $(if $(filter compact deep,$(PART)),--max-outside 0,--report-only)
+# the longest write net. Every part places them by script and allows none
+# outside.
+WRITE_REGISTER_LIMIT = --max-outside 0
 
 write-registers:
 	python3 scripts/write_registers.py --vars $(FLOW_VARS).sh $(WRITE_REGISTER_LIMIT) \

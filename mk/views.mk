@@ -40,7 +40,7 @@ views: $(VIEWS_FINAL) slice-report
 	  baeza_bms_ss.spef baeza_bms_ff.spef func.sdc shift.sdc baeza_bms_views.sdc \
 	  slice_place.tcl port_band.tcl slice_sites.tsv slice_report.txt
 	$(MAKE) --no-print-directory views-check
-	$(if $(or $(VARIANT),$(VIEWS_NO_COMPARE)),,$(MAKE) --no-print-directory views-compare)
+	$(if $(VIEWS_NO_COMPARE),,$(MAKE) --no-print-directory views-lef)
 
 # ============================================================================
 # Read-back
@@ -81,7 +81,15 @@ views-check:
 	  --module $(TOP) --config $(GRADE_CONFIG) --sram $(GRADE_SRAM) \
 	  --kit-libraries $(FLOW_HOME)/platforms/asap7/lib --report $(VIEWS_CHECK)/timing.txt
 
-# Port timing of the views against release 1.1's, which the SoC holds
+# The abstract LEF must equal the part's released one, pin for pin
+.PHONY: views-lef
+views-lef:
+	mkdir -p $(VIEWS_CHECK)
+	python3 scripts/compare_lef.py --released $(GRADE_RELEASED_LEF) --lef $(VIEWS_DIR)/baeza_bms.lef \
+	  --report $(VIEWS_CHECK)/lef.txt | tail -n 3
+
+# Port timing of the views against release 1.1's, which the SoC holds. A
+# respin moves it, so this lists the moves and is not part of the views.
 PORT_TIMING_TABLE     := signoff/frozen/port_timing_1.1.tsv
 PORT_TIMING_TOLERANCE := 5.0
 
@@ -134,8 +142,13 @@ views-selftest:
 	  --netlist $(VIEWS_DIR)/baeza_bms.v --module $(TOP) --config $(GRADE_CONFIG) --sram $(GRADE_SRAM) \
 	  --kit-libraries $(FLOW_HOME)/platforms/asap7/lib > $(VIEWS_SELFTEST)/budget.txt
 	grep -qE '^FAIL ss: .* misses its budget by [0-9.]+ ps at cmd_valid$$' $(VIEWS_SELFTEST)/budget.txt
+	python3 scripts/compare_lef.py --released $(GRADE_RELEASED_LEF) --lef $(VIEWS_DIR)/baeza_bms.lef \
+	  --move-pin fill_req_ready 0.144 $(VIEWS_SELFTEST)/moved_pin.lef
+	! python3 scripts/compare_lef.py --released $(GRADE_RELEASED_LEF) --lef $(VIEWS_SELFTEST)/moved_pin.lef \
+	  > $(VIEWS_SELFTEST)/lef.txt
+	grep -q '^FAIL pin fill_req_ready has ' $(VIEWS_SELFTEST)/lef.txt
 	$(if $(VARIANT),,$(MAKE) --no-print-directory views-compare-selftest)
-	@echo "views-selftest: the pin, arc, budget and port timing read-back failed on each broken view"
+	@echo "views-selftest: the pin, arc, budget, LEF and port timing read-back failed on each broken view"
 
 # The comparison with release 1.1's port table, which holds the 1.06 GHz
 # part only, on a table with one figure made 20 ps better

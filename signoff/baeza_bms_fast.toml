@@ -17,8 +17,8 @@ build = "build/baeza_bms_fast"
 
 [files]
 synth = "$build/synth/baeza_bms.v"
-def   = "$build/eco/results/6_final.def"
-gds   = "$build/eco/results/6_final.gds"
+def   = "$build/flow/results/6_final.def"
+gds   = "$build/flow/results/6_final.gds"
 
 [[macro]]
 name  = "fakeram7_64x256"
@@ -61,8 +61,8 @@ what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "byte addresses are word-aligned and every writable field lies in byte 0, as the register map specifies"
 
-# The base layers, pins and outline of the released layout
+# The pins and outline of the released layout
 [frozen]
-start  = "$build/base/build/baeza_bms_fast/flow/results/6_final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-reason = "revision B is a metal-only ECO of release 1.3, whose layout make rebuilds from its commit and matches to its digest: spares are rewired and their nets routed, no cell is added, moved or resized"
+start  = "signoff/frozen/baeza_bms_1.1.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "revision C is an all-layer respin in the outline and pins of release 1.3, whose pins-and-outline DEF the flow places them from, so that the SoC's floorplans and the abstract LEF stay as released"

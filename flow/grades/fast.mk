@@ -11,13 +11,3 @@
 # functional SDC), as at 833 ps its functional budget would leave the clock
 # gates' SE pins 100 to 190 ps short, which no mode asks for
 export SCAN_ENABLE_INPUT_PS = 0
-
-# ============================================================================
-# Global routing
-# ============================================================================
-
-# The grade's global route overflows by a few edges at the inner faces of
-# the reference SRAMs; detailed routing goes on, and make grt-check reports
-# the miss
-export GRT_OVERFLOW_LIMIT = 40
-

@@ -16,6 +16,7 @@
 export DIE_AREA         = 0 0 208.170 127.980
 export CORE_AREA        = 2.160 2.160 206.010 125.820
 export OUTLINE_LIMITS   = $(PROJECT_ROOT)/signoff/baeza_bms_compact.limits.toml
+export PINS_DEF         = $(PROJECT_ROOT)/signoff/frozen/baeza_bms_compact_1.4.def
 
 # The SRAMs take 49.4% of the core, so the cells start at 64.6% and the
 # tree and repairs take the utilization near 67%
@@ -31,35 +32,5 @@ export UTILIZATION_MAX  = 0.75
 export CHANNEL_WIDTH_SHARE = 26.4
 export MIDDLE_WIDTH_SHARE  = 18.0
 
-# ============================================================================
-# Placement
-# ============================================================================
-
-# Each footprint's write registers stand in its own channel beside the
-# wd_in pins that they drive
-export WRITE_REGISTER_PLACE = 1
-
-# The accumulators stand below the SRAMs' pin bands in the middle column, so
-# that the result stage's 128 sums cross the reference half-1 SRAMs away
-# from the read pins' escapes
-export ACCUMULATOR_BELOW_PINS = 1
-
-# ============================================================================
-# Clock tree
-# ============================================================================
-
-# The tree is about 25 ps shallower than the 1.06 GHz part's, and a whole
-# delay cell (about 40 ps) before a port register's gate or on aclk
-# overshoots the mean latency that it aims at: the gates keep the latency
-# nearest the mean, and a late aclk is trimmed by faster chain cells
-export PORT_GATE_AIM       = nearest
-export CLOCK_BALANCE_FINE  = 1
-
-# ============================================================================
-# Global routing
-# ============================================================================
-
-# The route may go on with gcell edges over at the reference channel's read
-# band and inner face, from a few to about 25 by the draw (run 073);
-# make grt-check reports them
-export GRT_OVERFLOW_LIMIT = 40
+# Write registers, accumulators, port gates and global routing take the
+# released parts' settings (flow/config.mk).

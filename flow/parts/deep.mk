@@ -18,6 +18,9 @@ export OUTLINE_LIMITS = $(PROJECT_ROOT)/signoff/baeza_bms_deep.limits.toml
 export DIE_AREA  = 0 0 267.840 206.010
 export CORE_AREA = 2.160 2.160 265.680 203.850
 
+# Its pins are placed by script, as at its release
+export PINS_DEF  =
+
 # ============================================================================
 # Columns
 # ============================================================================
@@ -71,6 +74,12 @@ export SLICE_READ_GAP = 1.62
 # the 46-um channel, which a delay cell does at 0.326 ns against the 0.32-ns
 # slew limit, so those buffers stay buffers
 export HOLD_CELLS_KEEP_AT_MACROS = 1
+
+# Its global route has no edge over capacity, and the flow stops on one
+export GRT_OVERFLOW_LIMIT = 0
+
+# Its port gates aim at the mean latency from below, as at its release
+export PORT_GATE_AIM =
 
 # A late aclk is trimmed by faster chain cells, about 8 ps each, where one
 # whole delay cell (about 36 ps) is more than twice the gap
