@@ -122,3 +122,37 @@ equiv-revision-b-selftest: $(SYNTH_NETLIST)
 	$(call rev_bad,equal,REV_SET_ID=$(REVC_ID) REV_BASE_ID=$(REVB_ID),expected to differ but equal: $(REV_POINT)[0] $(REV_POINT)[8] $(REV_POINT)[9])
 	$(call rev_bad,no_answer,REV_BASE_ID=$(REVB_ID) REV_BUDGET=1,gave no answer)
 	@echo "equiv-revision-b-selftest: PASS, every bad base failed the check"
+
+# ============================================================================
+# Mutant of the ID decode
+# ============================================================================
+
+# The mutant draw's ID decode stuck at 0 survives the bench, as every gate
+# that the decode feeds takes a tie-low input while the metal revision is
+# 0x00. The netlist must therefore equal the mutated RTL at every output
+# and SRAM pin. With metal revision 0x01 the same mutant must differ at
+# s_axi_rdata[0] alone, which shows that the proof sees the decode.
+MUTANT_ID_WORK := $(GRADE_BUILD)/mutant_id_select
+MUTANT_ID_SED  := 's/assign id_select = (read_word == ID);/assign id_select = 1'"'"'b0;/'
+
+.PHONY: equiv-mutant-id-select
+equiv-mutant-id-select: $(SYNTH_NETLIST)
+	$(if $(RTL_DEFINES),$(error $@: the deep part has no metal revision cells))
+	rm -rf $(MUTANT_ID_WORK)
+	mkdir -p $(MUTANT_ID_WORK)
+	cp -r rtl $(MUTANT_ID_WORK)/
+	sed -i $(MUTANT_ID_SED) $(MUTANT_ID_WORK)/rtl/bms_axi_regs.sv
+	test $$(diff rtl/bms_axi_regs.sv $(MUTANT_ID_WORK)/rtl/bms_axi_regs.sv | grep -c '^>') -eq 1
+	$(EQUIV_RUN) --top $(TOP) --netlist $(SYNTH_NETLIST) --work $(MUTANT_ID_WORK)/equiv \
+	  --clock clk --clock aclk --budget $(EQUIV_BUDGET_S) --threads $(SYNTH_THREADS) \
+	  $(addprefix $(MUTANT_ID_WORK)/,$(RTL_FILES)) > $(MUTANT_ID_WORK)/equiv.log 2>&1 \
+	  || { grep -E 'Verdict|^equiv' $(MUTANT_ID_WORK)/equiv.log || tail -n 5 $(MUTANT_ID_WORK)/equiv.log; exit 1; }
+	grep -E 'Verdict|^equiv' $(MUTANT_ID_WORK)/equiv.log
+	$(MAKE) --no-print-directory eco-synth
+	$(EQUIV_RUN) --top $(TOP) --netlist $(ECO_SYNTH_DIR)/$(TOP).v --work $(MUTANT_ID_WORK)/equiv_metal \
+	  --clock clk --clock aclk --budget $(EQUIV_BUDGET_S) --threads $(SYNTH_THREADS) \
+	  --define BMS_METAL_REVISION=1 --expect-differ 's_axi_rdata[0]' \
+	  $(addprefix $(MUTANT_ID_WORK)/,$(RTL_FILES)) > $(MUTANT_ID_WORK)/equiv_metal.log 2>&1 \
+	  || { grep -E 'Verdict|^equiv' $(MUTANT_ID_WORK)/equiv_metal.log || tail -n 5 $(MUTANT_ID_WORK)/equiv_metal.log; exit 1; }
+	grep -E 'Verdict|^equiv' $(MUTANT_ID_WORK)/equiv_metal.log
+	@echo "equiv-mutant-id-select: PASS, the mutant equals the netlist at metal revision 0x00 and differs at s_axi_rdata[0] alone at 0x01"
