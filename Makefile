@@ -25,6 +25,7 @@ include mk/eco.mk
 include mk/bench.mk
 include mk/scanfunc.mk
 include mk/revb.mk
+include mk/mutants.mk
 
 .PHONY: FORCE all help model bench sim reset-x ci signoff clean
 
@@ -59,6 +60,8 @@ help:
 	@echo "bench-revision-b-selftest  every bench run that reads ID fails on revision B's RTL"
 	@echo "equiv-revision-b  the netlist against revision B's RTL: equal with revision C's ID, and differing in ID's bits only"
 	@echo "views-lef  the abstract LEF against the part's released LEF"
+	@echo "mutant-proofs  proofs that the surviving mutants of the footprint buffer are unobservable at the ports"
+	@echo "equiv-mutant-id-select  proof that the ID decode's surviving mutant is unobservable at metal revision 0x00"
 
 # ============================================================================
 # Model and cases
