@@ -800,3 +800,83 @@ tool. The table lists each finding with its outcome.
        LEF, and the clock plan names the longer branches.
      - The floorplan check and the clock report's skew at SS (runs 102
        and 103).
+
+9 Review of revision C's plan
+=============================
+
+Plan section 13 was given, with the requirements and the rest of the
+plan, to one reviewer that had no part in it, hunting faults in ordinary
+operation, at errors and mode changes, and against the budgets. Each
+finding was checked against the plan, and the plan was corrected. The
+table lists each finding with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covering test or run
+   * - 68
+     - With no ``[frozen]`` table, only the die-area goal and CI's pin-side
+       check hold the respun pins. A grade setting that slides
+       ``fill_req_ready`` a few um along the south edge passes every check,
+       and the new LEF no longer matches the SoC's floorplan of the
+       released part.
+     - high
+     - Fixed. The flow places the pins from each part's released
+       pins-and-outline DEF and stops on any pin that lands elsewhere, each
+       sign-off configuration keeps ``pins``, ``pin_order`` and ``outline``
+       in a ``[frozen]`` table against that DEF, and the views' check
+       compares the abstract LEF with the released one.
+     - Sign-off's ``frozen`` check of each revision C part (runs 119 to 121); the
+       LEF comparison in ``make views``; both seen to fail on a LEF and a
+       DEF with ``fill_req_ready`` moved by 0.144 um (run 117).
+   * - 69
+     - Once ``make eco`` starts from revision C, revision B's change
+       description lands on a database that already holds ``ID``, ORing
+       0xB0000101's one-bits into 0xB0000200, and revision B's ECO netlist
+       no longer matches the tree's RTL.
+     - medium
+     - Fixed. Revision B keeps its own targets and folders, with its base
+       and its change taken from its release commits, and ``make eco``
+       belongs to revision C. Revision B is rebuilt to its release 1.5
+       digests at release 1.7.
+     - Revision B's rebuild matching its digests, wiring included
+       (runs 118 and 127); the metal change on a revision C layout (run 118).
+   * - 70
+     - The proof that must fail against revision B's RTL as released also
+       "fails" when that RTL is missing, when the prover stops on a parse
+       error or a time limit, or when an unrelated bit differs.
+     - medium
+     - Fixed. The proof must complete and name the differing points, which
+       must be exactly ``s_axi_rdata[0]``, ``[8]`` and ``[9]``; any other
+       outcome fails.
+     - ``make equiv-revision-b`` with both proofs, and ``make
+       equiv-revision-b-selftest``, which fails the check on a missing
+       commit, an unchanged patch, two wrong IDs, an RTL already at
+       revision C and a 1-s budget (run 118).
+   * - 71
+     - CI takes 22.5 minutes. Adding the deep setting's bench, mutants and
+       coverage, even with four flows overlapped perfectly, fits 20 minutes
+       only if the bench part is at most 8.2 minutes.
+     - medium
+     - Fixed. Each CI step was measured at release 1.6 (run 114), the plan
+       gives the budget (section 13.7), and both settings' bench and mutant
+       runs go side by side with the flows at pinned thread counts.
+     - ``.ci/run`` alone in a clean clone, with each step's time recorded
+       (runs 118 and 128).
+   * - 72
+     - Synthesis folds a constant metal revision field of 0x00 into the
+       read multiplexer, so the first metal change on revision C must
+       rebuild the 0x024 decode from spares, as revision B needed 17.
+     - low
+     - Fixed. Each metal revision bit has its own tie-low and tie-high
+       cells and an AND gate with the kept ID decode, which synthesis and
+       the layout flow keep, so that a metal change moves one connection.
+     - Sign-off's equivalence of revision C (runs 119 to 121); the
+       scripted change of bit 0 on a revision C layout, checked by its
+       ``[frozen]`` ``base_layers`` and its equivalence with the bit set
+       (run 118).

@@ -693,10 +693,12 @@ its logic hold, and, for a register, a spare flip-flop whose clock can
 take a leaf of the ``clk`` tree. A change on ``aclk`` takes a leaf of that
 tree. A new register is not on a scan chain unless the fix restitches one.
 
-``make signoff`` rebuilds the part's released layout from its release
-commit and matches its digest, wires the spares as the mapping says,
-routes again only the nets whose pins changed, and writes a variant with
-its final report, SPEF at each corner, GDS and views. Sign-off judges the
+``make eco`` starts from the part's released layout, rebuilt by ``make
+signoff`` and matched to its release digest, wires the spares as the
+mapping says, routes again only the nets whose pins changed, and writes a
+variant with its final report, SPEF at each corner, GDS and views. On
+revision C a change of the metal revision field needs no spare: it moves
+one gate input from its tie-low to its tie-high cell (section 15.2). Sign-off judges the
 variant in full: the bench and gate-level simulation of the changed
 function, the equivalence of the variant's netlist with the changed RTL's,
 and the frozen check against the released layout, so the base layers, the
@@ -1375,12 +1377,12 @@ case runs on it as on the other parts (run 088).
 13 Revision B
 =============
 
-Every part is now revision B: the layout of its release (1.2, 1.3 or 1.4)
-with the ``ID`` register added in metal. Function, pins, outline, LEF,
-clocks, resets and port budgets are unchanged, and so is every other
-register. The parts keep their names and build folders; ``make signoff``
-builds revision B, and ``make base`` the released revision A layout that
-it starts from.
+Revision B of each released part is the layout of its release (1.2, 1.3
+or 1.4) with the ``ID`` register added in metal. Function, pins, outline,
+LEF, clocks, resets and port budgets are unchanged, and so is every other
+register. ``make revb`` rebuilds it from the release 1.5 commit's own
+scripts into ``build/<part>_revb``, base layout included (section 15
+gives revision C, which ``make signoff`` builds from release 1.7 on).
 
 13.1 Reading the revision
 -------------------------
@@ -1512,22 +1514,22 @@ than the released parts hold, each against its own targets.
      - 208.170 x 160.110 um, 33,330.2 um\ :sup:`2`
      - 267.840 x 206.010 um, 55,177.7 um\ :sup:`2`
    * - Workload power at SS
-     - 38.80 mW (limit 40.0)
+     - 39.58 mW (limit 40.0), revision C
      - 40.28 mW (limit 42.0)
    * - Static drop inside the block, VDD and VSS
-     - 0.89% and 0.98%
+     - 0.92% and 1.03%, revision C
      - 0.63% and 0.73%
    * - Worst port margin at SS
-     - 7.5 ps (``fill_req_ready`` setup)
+     - 27.2 ps (``fill_req_ready`` setup), revision C
      - 4.2 ps (``fill_rsp_valid`` setup)
    * - ``ID`` at 0x024
-     - 0xB0000101
+     - 0xB0000200 (revision C)
      - 0xB0010100
    * - Views
      - ``build/baeza_bms/views``
      - ``build/baeza_bms_deep/views``
    * - ECO start digest
-     - ``baeza_bms_1.2.digest`` (revision B: ``baeza_bms_1.5.digest``)
+     - ``baeza_bms_1.7.digest`` (revision C)
      - ``baeza_bms_deep_1.6.digest``
 
 An SoC that streams commands on one or two references at a time gains
@@ -1789,3 +1791,128 @@ sites: 63 groups, 756 spare cells (1.96% of the placed cells). ``make
 eco PART=deep`` starts from the part's release digest,
 ``signoff/frozen/baeza_bms_deep_1.6.digest``, and the pins and outline of
 the release are in ``signoff/frozen/baeza_bms_deep_1.6.def``.
+
+15 Revision C
+=============
+
+Revision C is the all-layer respin of the 1.06 GHz part, the 1.20 GHz
+grade and the compact part for the SoC's next tape-out, which takes an
+all-layer mask set. Each part keeps its function, outline, pins, pin order
+and abstract LEF, its clocks, resets and port budgets, and every register
+but the value of ``ID``. The deep-buffer part is not respun: it keeps its
+release 1.6 layout and views.
+
+15.1 What the SoC takes
+-----------------------
+
+The table lists each view of a revision C part against revision B's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Revision C
+   * - LEF
+     - the released LEF, pin for pin; the SoC's floorplans stay
+   * - Liberty, SS and FF
+     - new, from the new layout (section 15.3)
+   * - Netlist
+     - new, with full scan in 8 chains and new spare groups, all free
+   * - SPEF, SS and FF
+     - new
+   * - GDS
+     - new, all layers
+   * - SDC
+     - unchanged (``func.sdc``, ``shift.sdc``)
+
+Order revision C of the part that the SoC used before: the 1.06 GHz part,
+the grade for a 1.20 GHz texture clock, or the compact part where the die
+area of the released part does not fit. Revision B stays buildable (``make
+revb``) for wafers that were held before the first metal, and is the part
+for a metal-only change on revision B's base layers.
+
+15.2 Reading the revision
+-------------------------
+
+``ID`` at 0x024 reads 0xB0000200 in the three revision C parts: block code
+0xB000, RTL revision 0x02, metal revision 0x00. Revision B read 0xB0000101
+and revision A 0. The deep-buffer part reads 0xB0010100. A metal-only
+change on revision C's base layers sets the next metal revision bit
+(0xB0000201, then 0xB0000203) by moving one gate input from its tie-low
+to its tie-high cell, with no spare (plan, section 13.2). Software that
+needs a fix of a later revision tests for it by these fields.
+
+15.3 Port timing of the views
+-----------------------------
+
+The views are new, and every port figure moves against revision B's.
+The table gives the worst margin of each part's views against the port
+budgets of section 6 (``make views-check``), and the largest changes of
+the 1.06 GHz part's figures at SS against its revision B views (run 119
+against run 118's rebuild of revision B). Every figure stays within its
+budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.06 GHz part
+     - 1.20 GHz grade
+     - Compact part
+   * - Worst margin, SS or FF
+     - +23.5 ps (``s_axi_arvalid`` hold, FF)
+     - +22.5 ps (``fill_rsp_data[434]`` setup, SS)
+     - +25.8 ps (``s_axi_awvalid`` hold, FF)
+   * - Worst margin of revision B
+     - +7.5 ps (``fill_req_ready`` setup)
+     - +28.8 ps
+     - +27.5 ps
+   * - ``fill_req_ready`` setup margin at SS
+     - +27.2 ps
+     - +30.1 ps
+     - +32.2 ps
+   * - Read address setup margin at SS
+     - +554.0 ps (B: +390.1)
+     - +353.9 ps (B: +199.6)
+     - +537.9 ps (B: +424.6)
+
+Against revision B's views at SS, the 1.06 GHz part's largest changes are
+an input hold 55.7 ps later (``fill_rsp_data[31]``), an output setup 77.3
+ps later (``s_axi_rdata[1]``) and an input setup 46.6 ps later
+(``cmd_data[86]``); the SoC must time its paths to the block with the new
+Liberty views. The read address's paths no longer pass revision B's
+decode of spares, so its setup margin grows in every part.
+
+15.4 Timing, power and drop
+---------------------------
+
+Sign-off's figures of each part are in the README and in
+``runs/signoff.csv`` (runs 119 to 121). The table gives them against
+revision B's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.06 GHz part
+     - 1.20 GHz grade
+     - Compact part
+   * - Setup at SS, hold at FF
+     - +15.7, +5.6 ps (B: +11.9, +7.3)
+     - +17.0, +8.0 ps (B: +19.3, +6.6)
+     - +29.8, +4.3 ps (B: +25.7, +6.8)
+   * - Workload power at SS
+     - 39.58 mW (B: 38.80; limit 40.0)
+     - 42.57 mW (B: 41.70; limit 45.0)
+     - 39.62 mW (B: 39.48; limit 40.0)
+   * - Static drop, VDD and VSS
+     - 0.92%, 1.03%
+     - 1.08%, 1.13%
+     - 0.94%, 1.10%
+
+The power rises in the logic class, and leaves the 1.06 GHz and compact
+parts 0.42 and 0.38 mW under their limits; the SoC's budget should take
+revision C's figures.

@@ -1356,7 +1356,8 @@ needs a free XOR2 near the register and one more load on a net that is
 driven by a buffer (section 11.4). The RTL of this repository describes
 revision B's function, so an all-layer build of it would claim metal
 revision 0x01 without a metal change: a respin must set the RTL revision to
-0x02 and the metal revision to 0x00 in the same change. Revision A reads 0
+0x02 and the metal revision to 0x00 in the same change. Revision C does so
+(section 13.2). Revision A reads 0
 at 0x024, as at any address not listed, which is how software tells it
 from revision B.
 
@@ -2041,7 +2042,9 @@ the defines from the design file, and the flow takes the SRAM master and
 its LEF from the part's settings (``flow/parts/deep.mk``). The released
 parts' RTL setting synthesizes to a netlist that the equivalence proof
 finds equal to revision B's RTL from the release 1.5 commit (``make
-equiv-revision-b``), so their sign-off from this tree still holds.
+equiv-revision-b``), so their sign-off from this tree still holds. From
+release 1.7 the released setting reads revision C's ``ID``, and section
+13.9 gives the build.
 
 12.7 Final figures
 ------------------
@@ -2125,3 +2128,456 @@ The return nets came out as planned: the capture registers stand between
 the channels' centre lines (x 58.5 to 209.3 um), and the return's paths
 into the write registers are not among sign-off's five worst at SS. The power
 estimate of section 12.3 (40.5 to 41 mW) was 0.2 to 0.7 mW high.
+
+13 Revision C: an all-layer respin of the released parts
+=========================================================
+
+The SoC's next tape-out takes an all-layer mask set of the block, so the
+1.06 GHz part, the 1.20 GHz grade and the compact part are laid out anew
+from this tree's RTL as revision C. Revision B's ``ID`` register is part of
+the RTL, and only the value that it reads changes. Each part keeps its
+outline, its pins and their order, and so its abstract LEF, while its
+netlist, Liberty views, SPEF and GDS are new. The deep-buffer part keeps
+its RTL, its ``ID`` value of 0xB0010100 and its release 1.6 layout.
+
+13.1 What changes
+-----------------
+
+The table lists what revision C changes against revision B, and what it
+keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Revision B
+     - Revision C
+   * - Function, register map, cycle counts
+     - one footprint a half, latency 19 cycles, 8x8 every 8 cycles
+     - the same
+   * - ``ID``
+     - 0xB0000101 (RTL revision 0x01, metal revision 0x01)
+     - 0xB0000200 (RTL revision 0x02, metal revision 0x00)
+   * - Base layers
+     - releases 1.2, 1.3 and 1.4, with 17 spares rewired
+     - new, from this tree
+   * - Outline, pins, pin order, abstract LEF
+     - as released
+     - the same, placed from the release's pins-and-outline DEF
+   * - Netlist, Liberty, SPEF, GDS
+     - as of release 1.5
+     - new
+   * - Spare groups
+     - 439 free in the 1.06 GHz part and the grade, 319 in the compact part
+     - full groups again, all free
+13.2 Metal revision cells
+-------------------------
+
+The block code and the RTL revision are constants of the RTL, which
+synthesis folds into the read multiplexer. The eight bits of the metal
+revision field are built of cells instead (``rtl/bms_metal_revision.sv``),
+so that a metal-only change can set one without a spare. Each bit has a
+tie-low cell, a tie-high cell and an AND gate. The gate's A input is the
+ID read decode ``u_axi_regs.id_select`` (word 0x009 of ``s_axi_araddr``),
+its B input is the tie-low cell's net, and its output is ORed into the
+read data register's input for that bit, which loads 0 in reset as before.
+
+The table names the cells and nets of bit N (N from 0 to 7), each under
+``u_axi_regs.u_metal_revision.g_bit[N]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Instance or net
+     - Cell
+     - Connection
+   * - ``u_tie_low``
+     - TIELOx1
+     - drives the net ``tie_low``
+   * - ``u_tie_high``
+     - TIEHIx1
+     - drives a net of its own with no load
+   * - ``u_gate``
+     - AND2x2
+     - A from ``u_axi_regs.id_select``, B from ``tie_low``, Y to the
+       read data input of bit N
+   * - ``u_axi_regs.id_select``
+     - net
+     - the ID read decode, driving the eight gates' A inputs
+
+Synthesis keeps the 24 cells and the decode net as written, and the
+layout flow marks them so that no tie repair, sizing or buffering touches
+them (``flow/keep_cells.tcl``). Without that, the flow's tie repair
+replaced each tie-low cell with one of its own and removed the unloaded
+tie-high cells. A metal change that sets bit N moves the B input of
+``g_bit[N].u_gate`` from the net ``tie_low`` to the net of
+``g_bit[N].u_tie_high``, and routes the two nets again; no cell is added,
+moved or resized, and the decode needs no spare. The metal revision then
+reads the next thermometer value (interface specification, section 7).
+13.3 Revision B's global route again
+------------------------------------
+
+The global-route hook that the deep part's floorplans found faulty (section
+12.4) also ran when revision B's base layouts were made. Each base was
+built again from its release commit, and its global routing stage was run
+with the fixed hook, then routed again at the 0.10 reserve from its clock
+tree stage (run 115). The table gives the edges over capacity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Part
+     - Released at 0.05
+     - First route at 0.05
+     - Fixed hook at 0.05
+     - At 0.10
+   * - 1.06 GHz
+     - 0
+     - 0
+     - 0
+     - 20
+   * - 1.20 GHz grade
+     - 3
+     - 3
+     - 3
+     - 8
+   * - Compact
+     - 23
+     - 24
+     - 23
+     - 34
+
+The released counts were those of the second route, not the first: the
+second route of the grade and of the compact part overflows too, so the
+stale markers added nothing to its report, and the 1.06 GHz part's first
+route had no overflow to leave markers.
+13.4 Floorplans
+---------------
+
+Each part keeps its outline, its column order and its SRAM places, which
+the floorplan check compares with the release's pins-and-outline DEF, and
+takes its pins from that DEF (``flow/pins_from_def.tcl``), so that every
+pin keeps its layer, shape and place. The methods of the compact and deep
+parts were tried one at a time on the 1.06 GHz part through global
+placement and global routing, with the tree's netlist and 4 threads (run
+116). Candidate A is the tree's released flow with the released pins, and
+each later candidate names its change from B. The revision B row is the
+base layout of release 1.2 measured the same way (run 115). Overflow
+counts the edges over capacity at the flow's 0.05 reserve and at 0.10,
+placed setup is the worst ``clk`` slack at SS with ideal clocks, read-band
+use is cell area over band area in the reference channel, the middle
+column and the target channel, and the write-register columns give the
+registers outside their channel and the longest write net at the clock tree
+stage, for the reference and target buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 9 11 16 10 9
+
+   * - Cand.
+     - Change
+     - 0.05
+     - 0.10
+     - Setup (ps)
+     - Read band (%)
+     - Write regs out / longest (um)
+     - Wire (mm)
+   * - B rev.
+     - release 1.2's base layout
+     - 0
+     - 20
+     - -2.5
+     - 71.5/60.4/67.8
+     - 300, 312 / 155.0, 209.1
+     - 497.1
+   * - A
+     - tree's flow, released pins
+     - 11
+     - 10
+     - -7.8
+     - 71.4/61.4/68.5
+     - 291, 273 / 158.7, 190.0
+     - 499.3
+   * - B
+     - A, write registers in bit order in their channels, accumulators
+       below the pin bands
+     - 9
+     - 7
+     - +18.7
+     - 67.4/57.6/67.6
+     - 0, 0 / 28.7, 28.5
+     - 531.1
+   * - C
+     - B, read column gap 1.08 um
+     - 10
+     - 6
+     - +2.6
+     - 68.7/58.3/66.7
+     - 0, 0 / 28.8, 30.6
+     - 488.5
+   * - D
+     - B, rotate column 2.0 times the read band
+     - 11
+     - 15
+     - +4.9
+     - 63.3/55.7/64.7
+     - 0, 0 / 28.1, 27.5
+     - 520.6
+   * - E
+     - B, placement density 0.45
+     - 21
+     - 6
+     - -6.7
+     - 63.7/48.2/65.1
+     - 0, 0 / 30.4, 38.1
+     - 535.0
+   * - F
+     - D and C together
+     - 17
+     - 8
+     - +41.5
+     - 64.8/54.4/64.7
+     - 0, 0 / 29.8, 28.3
+     - 493.1
+   * - G
+     - B, rotate column 1.75 times the read band
+     - 18
+     - 14
+     - +8.8
+     - 66.3/55.1/66.6
+     - 0, 0 / 34.6, 29.0
+     - 514.7
+
+The compact part keeps its released settings with the released pins (its
+candidate c A). A wider read gap and a taller rotate column (c B, c C)
+left 13 and 15 edges against c A's 10 (run 116), and the compact part's
+channels have no room for the deep part's lower density, at 67% after
+routing.
+
+The edges that remain stand in one gcell column at the west face of the
+reference inner SRAMs, over the read band, in every candidate but D and F.
+There each SRAM's 256 read pins stand one to an M4 track, so the two
+SRAMs' 512 escapes fill the band's M4 tracks and a fifth of them climb to
+M6, the one horizontal layer over the SRAM, which also carries the
+reference gather's 256 rotated outputs to the lanes in the middle column
+and the grid's M6 pairs. A taller rotate column (D, G) moved some of the
+crossing wires off the face but crowded the channel; a wider read gap (C)
+and a lower density (E) did not change the face. Taking the M6 pairs out
+of the pin bands, tried in runs 052 and 074, cut the edges but reached 0
+in no draw and took the compact part's drop to 2.48% of 3%, so the
+released grid stays. Candidate B is kept for the 1.06 GHz part and the
+grade, with the fewest edges (9 at 0.05) and the best placed setup of the
+candidates that meet the write-register target. No candidate of any part
+reached 0 edges at 0.05, the own target, which revision B's 1.06 GHz base
+met; the miss is listed with its figure in each part.
+
+The grade takes the 1.06 GHz part's floorplan and settings whole. Its only
+own setting is the scan enable's timing (``flow/grades/fast.mk``), for
+the reason that section 9.3 gives; no path report of revision C gave a
+reason for another.
+13.5 Closure
+------------
+
+Each part was built to GDS with its kept floorplan and checked (run 117).
+Two settings changed on the way, both taken from the compact part. The
+result port's two clock gates each took one whole delay cell, which put
+290 flip-flops 35 ps past the mean latency and the ``clk`` skew at 63.4 ps
+(68.7 ps in the grade); the gates now keep the latency nearest the mean,
+and a late ``aclk`` is trimmed by faster chain cells, which took the skew
+to 34.5 and 49.4 ps and the gap between the clocks' means to -2.9 and
+-3.4 ps. The own clock check held that gap to 30 ps where the target is
+10 ps, and now holds 10 ps. The repairs after placement answer a small
+change with a different draw: moving the eight tie-high cells beside their
+gates cost the grade 10.2 ps of setup and changed the edge counts at 0.05
+by up to 25 (run 117), so the tie-high cells stay where the placer puts
+them, and a metal change of one bit routes one net of up to about 50 um.
+The final figures are in section 13.8.
+
+13.6 Revision B stays buildable
+-------------------------------
+
+Revision B has targets and build folders of its own (``mk/revb.mk``).
+``make revb`` takes the release 1.5 commit's tree from this repository's
+history into ``build/<part>_revb/src`` and runs that tree's own make
+there, with none of this make's variables: the base layout from the part's
+release commit (release 1.2, 1.3 or 1.4), revision B's change from its own
+description and RTL, and the release 1.5 digests, wiring included. No
+script of this tree takes part, so a later change to the flow cannot move
+revision B. ``make eco`` and ``signoff/baeza_bms_eco.toml`` belong to
+revision C: the change starts from revision C's release layout, which must
+match its release 1.7 digest. Revision B's whole sign-off against its own
+RTL is not repeated, because its inputs are those of release 1.6's sign-off
+runs (104 to 106).
+
+13.7 CI budget
+--------------
+
+At release 1.6 CI took 25.3 minutes alone, every step in sequence (run
+114). The four early runs took 8.6 minutes, the released setting's bench,
+mutants and coverage 5.9, the four placements 5.9 and the proofs and
+checks the rest. The deep setting's bench, mutants and coverage take about
+as long as the released setting's, so in sequence CI would take about 31
+minutes. CI now runs six lanes side by side (``mk/ci.mk``): each RTL
+setting's bench, mutants and coverage, two layout lanes at 4 threads, and
+two lanes of proofs, checks and early runs, with each part's proof and
+early run after its placement. The longest lane is a bench lane of about
+6 minutes alone, and the layout and check lanes take 7 to 9 minutes of
+work each, so the budget is 10 minutes on an idle machine, half the
+20-minute aim. At 15 cores the lanes use about 16 threads at their peak, and
+the machine's memory peaked at 29.7 of 47 GB while both bench builds
+compiled, beside other runs. CI prints each step's start, end and
+minutes.
+
+13.8 Final figures
+------------------
+
+Each part passed its whole sign-off from a clean clone of commit 316941c
+(runs 119 to 121, ``make signoff --record``). The table gives revision C's
+figures, with revision B's (runs 104 to 106) after the slash.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Figure
+     - Limit or aim
+     - 1.06 GHz part
+     - 1.20 GHz grade
+     - Compact part
+   * - Setup at SS, ``func``
+     - met; aim revision B's
+     - +15.7 / +11.9 ps
+     - +17.0 / +19.3 ps
+     - +29.8 / +25.7 ps
+   * - Setup at TT and FF
+     - met
+     - +101.2, +145.4 ps
+     - +96.3, +131.8 ps
+     - +114.3, +154.8 ps
+   * - Hold at SS, TT and FF
+     - met; aim revision B's at FF
+     - +24.0, +11.4, +5.6 / +7.3 ps
+     - +21.4, +13.5, +8.0 / +6.6 ps
+     - +16.4, +8.5, +4.3 / +6.8 ps
+   * - Shift setup at SS
+     - met
+     - +521.2 ps
+     - +529.1 ps
+     - +580.4 ps
+   * - Workload power at SS
+     - 40.0, 45.0, 40.0 mW; aim revision B's
+     - 39.58 / 38.80 mW
+     - 42.57 / 41.70 mW
+     - 39.62 / 39.48 mW
+   * - Static drop, VDD and VSS
+     - at most 3%
+     - 0.92%, 1.03%
+     - 1.08%, 1.13%
+     - 0.94%, 1.10%
+   * - Placed cells, cell area, utilization
+     -
+     - 29,085; 4,407.2 um\ :sup:`2`; 53.4%
+     - 28,637; 4,384.1 um\ :sup:`2`; 53.3%
+     - 29,057; 4,385.3 um\ :sup:`2`; 67.1%
+   * - Own ``clk`` skew at SS and FF
+     - at most 60 ps
+     - 34.5, 20.5 ps
+     - 49.4, 39.8 ps
+     - 40.4, 37.7 ps
+   * - Mean ``clk`` minus ``aclk`` at SS and FF
+     - within 10 ps
+     - -2.9, +5.1 ps
+     - -3.4, +6.8 ps
+     - -3.9, +2.5 ps
+   * - Port skew at the port registers (sign-off)
+     - 47.15 ps (grade 41.65 ps)
+     - 18.9 ps
+     - 25.1 ps
+     - 20.6 ps
+   * - Global route, edges at 0.05 and 0.10
+     - none at 0.05; aim none at 0.10
+     - 11, 36 / 0, 20
+     - 14, 10 / 3, 8
+     - 10, 8 / 23, 34
+   * - Write registers outside their channel, longest write net
+     - none
+     - 0, 0; 77.2 um / 300, 312; 249 um
+     - 0, 0; 71.6 um / 288, 302
+     - 0, 0; 75.0 um / 0, 0; 86.8 um
+   * - Slices after routing
+     - within 2 um, in bit order
+     - 2,880 at 0.000 um, 0 breaks
+     - the same
+     - the same
+   * - Spare cells
+     - 1% to 2%, all free
+     - 456, 1.57%, all free / 439 free
+     - 456, 1.59%, all free / 439 free
+     - 336, 1.16%, all free / 319 free
+   * - Worst port margin of the views
+     - within budget
+     - +23.5 ps (``s_axi_arvalid`` hold, FF) / +7.5 ps
+     - +22.5 ps (``fill_rsp_data`` setup, SS) / +28.8 ps
+     - +25.8 ps (``s_axi_awvalid`` hold, FF) / +27.5 ps
+   * - DRC, router markers, LVS, frozen pins and outline
+     - none; clean; unchanged
+     - 0, 0; passed; 0 changes
+     - the same
+     - the same
+
+Where revision C ends worse than revision B, the causes are these. The
+edges at 0.05 stand at the reference inner SRAMs' read pin face (section
+13.4), and their count moves with the draw of the repairs. The power rises
+in the logic class, 5.56 mW in the 1.06 GHz part against 4.83 mW at
+release 1.1, while the SRAMs, flip-flops and clock are within 0.05 mW of
+release 1.1's. Revision C has about 20 mm more wire (440 against 420 mm)
+and 67 um\ :sup:`2` more cell area; the hold buffers kept at the SRAM
+pins are not the cause (run 123a), and the rest was not traced. The
+grade's setup at SS and the hold at FF of the 1.06 GHz and compact parts
+are the draw's worst paths after the routed repair, each within its limit.
+A hold margin of 10 ps in the routed repair took the 1.06 GHz part's hold
+at FF to +7.6 ps at no cost in setup or power (run 123b); it came after
+the release runs and is left for a later respin. Fewer than three
+attempts were made on each of these aims.
+
+13.9 Four parts from one checkout
+---------------------------------
+
+The table gives what ``make signoff`` builds for each part from release
+1.7 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Part
+     - Make variable
+     - Design file and sign-off configuration
+     - Layout of ``make signoff``
+   * - 1.06 GHz
+     - none
+     - ``design.json``, ``signoff/baeza_bms.toml``
+     - revision C, built from this tree and matched to its release 1.7
+       digest
+   * - 1.20 GHz grade
+     - ``GRADE=fast``
+     - ``designs/baeza_bms_fast.json``, ``signoff/baeza_bms_fast.toml``
+     - revision C, the same way
+   * - Compact
+     - ``PART=compact``
+     - ``design.json``, ``signoff/baeza_bms_compact.toml``
+     - revision C, the same way
+   * - Deep-buffer
+     - ``PART=deep``
+     - ``designs/baeza_bms_deep.json``, ``signoff/baeza_bms_deep.toml``
+     - built from this tree and matched to its release 1.6 digest
+
+Revision B of the three released parts is built by ``make revb`` with the
+same make variables, in ``build/<part>_revb`` (section 13.6). The released
+setting's netlist is proved equal to revision B's RTL with its ``ID``
+fields set to revision C's values, and different from revision B's RTL as
+released in exactly ``s_axi_rdata[0]``, ``[8]`` and ``[9]`` (``make
+equiv-revision-b``).

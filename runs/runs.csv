@@ -121,3 +121,13 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 111,2026-12-21,e4a269c,sign-off --release (compact),25.7,0,n/a,6.8,23,0,4351.4,28653,"signoff --release on run 106's build: SIGNOFF PASS (30), nothing open, 28 min 23 s beside run 110 and CI"
 112,2026-12-21,e4a269c,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run in a clean clone of release 1.6 with an empty HOME, beside runs 110 and 111: passed in 34 min 56 s"
 113,2026-12-21,ff6a681,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run alone in a clean clone of ff6a681 (records after release 1.6) with an empty HOME: passed in 22 min 33 s"
+114,2026-12-21,0a17422,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run alone in a clean clone of release 1.6 with each line time-stamped: passed in 25 min 17 s; step times in the record"
+115,2026-12-21,"2177107, 02d55ce, 8357f35",global route (revision B),-2.5,n/a,n/a,n/a,0,n/a,n/a,n/a,"revision B's bases routed again with the fixed hook: 0, 3 and 23 edges at 0.05 (the released counts), 20, 8 and 34 at 0.10; setup is placed, 1.06 GHz part"
+116,2026-12-21,44f55cb+,global route (candidates),18.7,0,n/a,n/a,9,n/a,n/a,n/a,"revision C floorplan candidates A to G and c A to c C; B kept (9 edges at 0.05, placed setup +18.7 ps), c A for the compact part (10)"
+117,2026-12-21,316941c,final (closure),20.8,0,110.5,8.2,11,0,n/a,n/a,"closure builds of the three parts; port gates nearest the mean fixed the clk skew (63.4 to 34.5 ps); a compact build passed the whole sign-off; frozen failed on a moved pin"
+118,2026-12-21,e1674e0 to 4685eaa,tests and proofs,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"bench against revision B, two proofs against revision B's RTL, mutant proofs, scan-then-functional runs, make revb (digests matched), the metal change with its frozen and equivalence checks, CI in lanes (11.1 min under load)"
+119,2026-12-21,316941c,sign-off (1.06 GHz),15.7,0,n/a,5.6,11,0,4407.2,29085,"make signoff --record, revision C: SIGNOFF PASS (29), 47 min 5 s beside run 120"
+120,2026-12-21,316941c,sign-off (1.20 GHz grade),17.0,0,n/a,8.0,14,0,4384.1,28637,"make signoff --record, revision C: SIGNOFF PASS (29), 45 min 27 s beside run 119"
+121,2026-12-21,316941c,sign-off (compact),29.8,0,n/a,4.3,10,0,4385.3,29057,"make signoff --record, revision C: SIGNOFF PASS (29), 1 h 13 min 30 s, its sign-off step held for 31 min"
+122,2026-12-21,316941c,sign-off (deep),25.5,0,n/a,6.9,0,0,5646.2,38544,"make signoff PART=deep --record: SIGNOFF PASS (28), layout matched the release 1.6 digest, 1 h 5 min 37 s"
+123,2026-12-21,316941c,final + slack/power (attempts),15.7,0,n/a,7.6,n/a,n/a,n/a,n/a,"1.06 GHz attempts: delay cells at SRAM pins (no change, 39.578 mW), hold margin 10 ps (+7.6 ps at FF, same setup and power); not released"

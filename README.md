@@ -9,232 +9,212 @@ GHz part, the 1.20 GHz grade in the same outline and the compact part at
 1.06 GHz in 80% of the die area, each with eight 64x256 SRAMs and two
 footprints resident in each buffer, and the deep-buffer part at 1.06 GHz,
 with eight 256x256 SRAMs and sixteen footprints resident in each buffer.
-The three released parts are revision B, with a read-only `ID` register at
-0x024 (0xB0000101); the deep-buffer part reads 0xB0010100 there.
+The three released parts are revision C, an all-layer respin in their
+released outlines and pins, and read 0xB0000200 in the `ID` register at
+0x024; the deep-buffer part keeps its release 1.6 layout and reads
+0xB0010100.
 
-![Layout of the deep-buffer part](doc/images/layout_deep.png)
+![Layout of the 1.06 GHz part, revision C](doc/images/layout.png)
 
-*Routed layout of the deep-buffer part, run 103: 267.840 x 206.010 um,
-reference buffer on the west, target buffer on the east, each 256x256 SRAM
-column an even SRAM above a flipped odd one with the read pins of both at
+*Routed layout of the 1.06 GHz part's revision C, run 119: 208.170 x
+160.110 um, the released outline and pins. The reference buffer's columns
+stand on the west and the target buffer's on the east, each an even
+64x256 SRAM above a flipped odd one with the read pins of both at
 mid-height. Each channel holds its read and rotate registers in the read
-band and its write registers in bit order in the write bands above and
-below it; lanes, adder trees and the accumulators (below the pin bands)
-stand in the middle column, and the texel cache port registers along the
-south edge between the channels' centre lines. The compact part's
-revision B layout (run 094) is
-[doc/images/layout_compact.png](doc/images/layout_compact.png), the 1.06
-GHz part's release layout (run 054, rebuilt byte for byte since)
-[doc/images/layout.png](doc/images/layout.png), the 1.20 GHz grade's (run
-063) [doc/images/layout_fast.png](doc/images/layout_fast.png).*
+band and its write registers in bit order beside the `wd_in` pins above
+and below it; lanes, adder trees and the accumulators (below the pin
+bands) stand in the middle column, the texel cache port registers along
+the south edge. The grade's revision C (run 120) is
+[doc/images/layout_fast.png](doc/images/layout_fast.png), the compact
+part's (run 121) [doc/images/layout_compact.png](doc/images/layout_compact.png),
+the deep-buffer part's (run 103)
+[doc/images/layout_deep.png](doc/images/layout_deep.png).*
 
-**Status: Release 1.6**, commit e4a269c, which names the release (the
-repository carries no tags). Runs 103 to 106 were `make signoff --record`
-of the deep-buffer part, the 1.06 GHz part, the 1.20 GHz grade and the
-compact part, each in a clean clone of commit 4824637 with an empty
-`HOME`, two side by side. The deep part's run built its layout from that
-commit's tree; each released part's rebuilt its released layout from its release
-commit, matched the release digest and applied revision B's ECO. Each ran
-the own checks and self-tests and the whole sign-off, the function group
-included, and passed (SIGNOFF PASS: 28 checks for the deep part, 29 for
-each released part). Run 107 rebuilt each part in a clean clone of
-17e5c77 and matched its release digest, and each released part's ECO its
-release 1.5 digest, wiring included. Runs 108 to 111 applied sign-off's
-release bars to the builds of runs 103 to 106 at the release commit, with
-nothing open, and passed (29 checks for the deep part, 30 for each
-released part). CI passed in a clean clone of the release commit with an
-empty `HOME` (`.ci/run`, 34 min 56 s beside two of those runs, run 112),
-and again alone in a clean clone of ff6a681 in 22 min 33 s (run 113).
-The commits after e4a269c change only records and documents. Release 1.5 is commit
-d8bc445, release 1.4 is commit 8357f35, release 1.3 is commit 02d55ce,
-release 1.2 is commit 2177107, release 1.1 is commit b552e79 and release
-1.0 is commit 72dbc56.
+**Status: Release 1.7**, the commit whose message begins "Release 1.7" (the
+repository carries no tags). Runs 119 to 122 were `make signoff
+--record` of the 1.06 GHz part, the 1.20 GHz grade, the compact part and
+the deep-buffer part, each in a clean clone of commit 316941c with an
+empty `HOME`, at most two sign-off steps at once. Each built its layout
+from that tree, ran the own checks and self-tests and the whole sign-off,
+the function group included, and passed (SIGNOFF PASS: 29 checks for each
+released part and 28 for the deep part, whose layout matched its release
+1.6 digest). The release bars, the rebuild and CI of the release commit are runs 124
+to 128, recorded after it. Release 1.6 is commit e4a269c, release
+1.5 is commit d8bc445, release 1.4 is commit 8357f35, release 1.3 is
+commit 02d55ce, release 1.2 is commit 2177107, release 1.1 is commit
+b552e79 and release 1.0 is commit 72dbc56.
 
 `make` builds the 1.06 GHz part, `make GRADE=fast` the 1.20 GHz grade,
 `make PART=compact` the compact part and `make PART=deep` the deep-buffer
 part, each in its own build folder and against its own sign-off
 configuration (`signoff/baeza_bms.toml`, `signoff/baeza_bms_fast.toml`,
 `signoff/baeza_bms_compact.toml`, `signoff/baeza_bms_deep.toml`). `make
-signoff` of a released part builds revision B: `make base` rebuilds the
-part's released layout from the sources of its release commit (release
-1.2, 1.3 or 1.4), which it takes from this repository's history with `git
-archive`, so a clone needs that history (a shallow clone fails with a
-message naming the missing commit). `make signoff PART=deep` builds the
-deep part from this tree and matches its layout to the release 1.6
-digest; `make base PART=deep` rebuilds it from its release commit, as for
-the others. `make final` builds an all-layer layout of this RTL, which
-`make ci` takes through placement as the start of any later respin.
+signoff` builds each part's layout from this tree and matches it to its
+release digest (release 1.7 for revision C, 1.6 for the deep part). `make
+revb` rebuilds revision B of a released part with release 1.5's own
+scripts into `build/<part>_revb`, from the release commits in this
+repository's history, so it needs a clone with that history. `make eco`
+starts a metal-only change from revision C's release layout.
 
-Release 1.6 adds the deep-buffer part; the three released parts keep their
-revision B layouts:
+Release 1.7 respins the three released parts; the deep-buffer part is
+unchanged:
 
-- Its function: eight footprint slots of 32 words in each half, sixteen
-  tags in each buffer whose lookup sees every tag written by the commands
-  ahead, allocation into the half that the command ahead does not read by
-  a per-half pointer in allocation order, replacement while a command ahead
-  still reads the old data, and every tag clear in every slot (interface
-  specification, sections 4.4, 5, 7, 8 and 9; plan section 12).
-- One RTL: the define `BMS_DEEP_BUFFER` in the part's design file selects
-  eight slots a half, the 256-word SRAM wrapper and the `ID` fields. At the
-  released setting the synthesized netlist is proved equal to revision B's
-  RTL from the release 1.5 commit (`make equiv-revision-b`).
-- Bench tests of the deep part from its specification, each seen to fail
-  on the released RTL (`make bench-deep-selftest`), the two interleaved
-  figures, coverage, mutants and gate-level simulation of its netlist.
-- Its floorplan, chosen from seven candidates at global route (run 101),
-  with each footprint's write registers in bit order in its own channel,
-  and its closure (run 102): a global-route hook fault fixed, and surplus
-  hold cells taken off the input ports' paths on the routed database.
-- Its views, spare groups, pins-and-outline DEF and release digest, so that
-  `make eco PART=deep` starts from the release layout.
-- `make ci` also synthesizes the deep part, proves its netlist equal to its
-  RTL and places it through global placement, with sign-off's lock, design
-  and early checks.
+- Revision C's RTL: `ID` reads 0xB0000200 in the released setting (RTL
+  revision 0x02, metal revision 0x00). Each metal revision bit comes from a
+  tie-low cell through an AND gate with the ID read decode, beside a
+  tie-high cell of its own, and synthesis and the layout flow keep all 24
+  cells and the decode net, so that a metal change moves one gate input
+  and takes no spare (plan, section 13.2; interface specification, section
+  7). The deep part's synthesized netlist is byte for byte release 1.6's.
+- New layouts of the three released parts in their released outlines,
+  with every pin placed from the release's pins-and-outline DEF. Each
+  part's write registers stand in bit order in their own channel, the
+  accumulators below the pin bands, the hold buffers at the SRAM pins stay
+  buffers, and the port registers' clock gates keep the latency nearest
+  the mean (plan, sections 13.4 and 13.5; runs 116 and 117).
+- Each sign-off configuration keeps pins, pin order and outline against
+  the release's DEF in `[frozen]`, and `make views` compares the abstract
+  LEF with the released one, pin for pin. Both failed on a pin moved
+  0.144 um (run 117).
+- Revision B keeps targets and folders of its own (`make revb`, built by
+  release 1.5's own scripts), and `make eco` starts from revision C, with
+  a scripted change of metal revision bit 0 and its own sign-off
+  configuration (`signoff/baeza_bms_eco.toml`; run 118).
+- `make equiv-revision-b` proves the netlist equal to revision B's RTL with
+  revision C's `ID`, and different from it as released in exactly
+  `s_axi_rdata[0]`, `[8]` and `[9]`; its self-test fails it on a missing
+  base, a wrong `ID`, an unchanged patch and no answer.
+- The bench expects the new `ID`, and every run that reads it fails on
+  revision B's RTL (`make bench-revision-b-selftest`, 7 of 12).
+- The three surviving mutants are proved unobservable at the ports (`make
+  mutant-proofs`, `make equiv-mutant-id-select`), each proof seen to fail
+  on a bad input.
+- `make scan-func` shifts every chain of a routed netlist, leaves test mode
+  by the sequence of the integration notes (section 5.1) and runs
+  functional tests to correct results; `make signoff` runs it with its
+  self-test, in which a broken chain fails.
+- CI runs both settings' bench, mutants and coverage and every part's
+  synthesis and placement side by side, with each step timed.
+- The own clock check holds the mean latencies of `clk` and `aclk` to 10
+  ps, the target, where it allowed 30 ps, and every part fails on a write
+  register outside its channel.
 
 ## Targets and results
 
 Each figure names the run that made it; runs are listed in `runs/`, and
 sign-off's figures are in `runs/signoff.csv` (written with `--record` by
-runs 103 to 106). Limits are the same for all parts unless a cell says
-otherwise. The released parts' figures are of revision B, the released
-layout with the ECO, and equal those of release 1.5; the ECO rows of
-release 1.5 are in its commit's README.
+runs 119 to 122). Limits are the same for all parts unless a cell says
+otherwise. The released parts' figures are of revision C.
 
 | Target | Limit | 1.06 GHz part | 1.20 GHz grade | Compact part | Deep-buffer part | Runs |
 |---|---|---|---|---|---|---|
-| Die area and aspect | 33,330.2 um2 at 1.3 (frozen); compact at most 26,664 um2, 1.3 to 1.7; deep at most 60,000 um2 at 1.3 | 33,330.2 um2, 1.300 | the same | 26,641.6 um2, 1.627 | 55,177.7 um2, 1.300 | 104, 105, 106, 103 |
-| Core clock `clk`, setup at SS | 943 ps (grade 833 ps) | +11.9 ps | +19.3 ps | +25.7 ps | +25.5 ps | 104, 105, 106, 103 |
-| AXI clock `aclk` | 1886 ps (grade 1666 ps) | met | met | met | met | 104, 105, 106, 103 |
-| Setup at TT and FF | met | +105.3, +154.4 ps | +98.0, +134.2 ps | +106.6, +150.0 ps | +117.1, +164.3 ps | 104, 105, 106, 103 |
-| Hold at SS, TT and FF | met | +17.7, +11.5, +7.3 ps | +26.6, +19.5, +6.6 ps | +22.5, +11.2, +6.8 ps | +23.7, +14.8, +6.9 ps | 104, 105, 106, 103 |
-| Scan shift at 200 MHz, setup at SS | met | +530.4 ps | +529.7 ps | +568.4 ps | +449.0 ps | 104, 105, 106, 103 |
-| Port skew at the port registers, `clk` (sign-off) | 47.15 ps (grade 41.65 ps) | 31.1 ps | 25.8 ps | 27.2 ps | 37.4 ps | 104, 105, 106, 103 |
-| Own `clk` skew at SS | at most 60 ps | 59.0 ps | 47.3 ps | 57.0 ps | 57.1 ps | 104, 105, 106, 103 |
-| Mean latencies of `clk` and `aclk` at SS | within 10 ps | -9.4 ps | -3.2 ps | -6.8 ps | -8.5 ps | 104, 105, 106, 103 |
-| Port figures of the views | within budget | worst margin 7.5 ps (`fill_req_ready` setup); read address setup 390.1 ps | worst 28.8 ps; read address 199.6 ps | worst 27.5 ps; read address 424.6 ps | worst 4.2 ps (`fill_rsp_valid` setup); 6.9 ps (`fill_req_ready`) | 104, 105, 106, 103 |
-| Workload power at SS | at most 40.0 mW (grade 45.0 mW, deep 42.0 mW) | 38.80 mW | 41.70 mW | 39.48 mW | 40.28 mW | 104, 105, 106, 103 |
-| Static IR drop, SRAMs at 2 mW | at most 3% per rail | 0.89% VDD, 0.98% VSS | 0.99%, 1.06% | 1.14%, 1.02% | 0.63%, 0.73% | 104, 105, 106, 103 |
-| Latency, 8x8 resident | at most 22 cycles | 19 cycles | 19 cycles | 19 cycles | 19 cycles | 104, 105, 106, 103 (bench) |
-| Interval, 8x8 and 16x16 streams | at most 8 and 32 cycles | 8.00 and 32.00 | the same | the same | the same | 104, 105, 106, 103 (bench) |
-| Interval, 8x8 and 16x16 interleaved streams | deep: at most 8 and 32 cycles | 16.00 and 64.00 (simulator only) | the same RTL | the same RTL | 8.00 and 32.00 | 103 (bench), `make sim TEST=deep_interleaved` |
-| Footprints resident in each buffer | | 2 | 2 | 2 | 16 | 103 (bench) |
-| Placed cells | at most 58,000 | 28,015 | 29,838 | 28,653 | 38,544 | 104, 105, 106, 103 |
-| Cell area, utilization after routing | | 4,339.8 um2, 53.2% | 4,438.8 um2, 53.5% | 4,351.4 um2, 67.0% | 5,646.2 um2, 53.0% | 104, 105, 106, 103 |
-| SLVT share of all cells | at most 25% | 0% | 0% | 0% | 0% | 104, 105, 106, 103 |
-| Outline and pins | frozen | the release's, 0 changes | the same | the same | release 1.6's, new | 104, 105, 106, 103 |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | 104, 105, 106, 103 |
-| Full scan | every flip-flop | 5,911 in 8 chains, spares on none | the same | the same | 7,391 in 8 chains, spares on none | 104, 105, 106, 103 |
-| Slice displacement after routing | at most 2 um | 0 um (1,856) | 0 um | 0 um (2,880 with the write registers) | 0 um (2,880 with the write registers) | 104, 105, 106, 103 |
-| Write registers outside their channel | compact and deep: none | 300 and 312 (report only) | 288 and 302 (report only) | 0 and 0; longest write net 86.8 um | 0 and 0; longest write net 71.6 um | 104, 105, 106, 103 |
-| Texel cache port registers | at the south edge | all 560 within 17.8 um | the same | the same | the same | 104, 105, 106, 103 |
-| Reset pins reach only their synchronizer's first stage | in functional mode | 1 endpoint each | the same | the same | the same | 104, 105, 106, 103 |
-| Spare cells | 1% to 2% of cells | 456, 1.63%; 439 free | 456, 1.53%; 439 free | 336, 1.17%; 319 free | 756, 1.96%; all free | 104, 105, 106, 103 |
-| Global routing before detailed routing, at 0.05 (the flow's) | no overflow | 0 edges | **3 edges (missed)** | **23 edges (missed)** | 0 edges | 104, 105, 106, 103 |
-| Global routing at 0.10 (reported) | | 20 edges | 8 edges | 34 edges | 3 edges | 083, 084, 082, 103 |
-| Router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 104, 105, 106, 103 |
-| `ID` at 0x024 | released 0xB0000101, deep 0xB0010100, every state | read by 7 of 12 bench runs, and at gate level | the same | the same | the same | 104, 105, 106, 103 |
-| Equivalence of this tree's released setting with revision B's RTL | proved | `make equiv-revision-b`: PASS | the same netlist | the same netlist | | 102 |
-| Coverage and mutants of the bench | | lines and branches 100%; mutants 93.3% | the same | the same | lines and branches 100%; mutants 93.3% (28 of 30) | 104, 105, 106, 103 |
+| Die area and aspect | 33,330.2 um2 at 1.3 (frozen); compact at most 26,664 um2, 1.3 to 1.7; deep at most 60,000 um2 at 1.3 | 33,330.2 um2, 1.300 | the same | 26,641.6 um2, 1.627 | 55,177.7 um2, 1.300 | 119 to 122 |
+| Core clock `clk`, setup at SS | 943 ps (grade 833 ps) | +15.7 ps | +17.0 ps | +29.8 ps | +25.5 ps | 119 to 122 |
+| AXI clock `aclk` | 1886 ps (grade 1666 ps) | met | met | met | met | 119 to 122 |
+| Setup at TT and FF | met | +101.2, +145.4 ps | +96.3, +131.8 ps | +114.3, +154.8 ps | +117.1, +164.3 ps | 119 to 122 |
+| Hold at SS, TT and FF | met | +24.0, +11.4, +5.6 ps | +21.4, +13.5, +8.0 ps | +16.4, +8.5, +4.3 ps | +23.7, +14.8, +6.9 ps | 119 to 122 |
+| Scan shift at 200 MHz, setup at SS | met | +521.2 ps | +529.1 ps | +580.4 ps | +449.0 ps | 119 to 122 |
+| Port skew at the port registers, `clk` (sign-off) | 47.15 ps (grade 41.65 ps) | 18.9 ps | 25.1 ps | 20.6 ps | 37.4 ps | 119 to 122 |
+| Own `clk` skew at SS | at most 60 ps | 34.5 ps | 49.4 ps | 40.4 ps | 57.1 ps | 119 to 122 |
+| Mean latencies of `clk` and `aclk` at SS and FF | within 10 ps | -2.9, +5.1 ps | -3.4, +6.8 ps | -3.9, +2.5 ps | -8.5, +8.8 ps | 119 to 122 |
+| Port figures of the views | within budget | worst margin 23.5 ps (`s_axi_arvalid` hold, FF); read address setup 554.0 ps | worst 22.5 ps (`fill_rsp_data` setup, SS) | worst 25.8 ps (`s_axi_awvalid` hold, FF) | worst 4.2 ps (`fill_rsp_valid` setup) | 119 to 122 |
+| Abstract LEF | the released LEF | equal, 933 pins | equal | equal | equal to release 1.6's | 119 to 122 |
+| Workload power at SS | at most 40.0 mW (grade 45.0 mW, deep 42.0 mW) | 39.58 mW | 42.57 mW | 39.62 mW | 40.28 mW | 119 to 122 |
+| Static IR drop, SRAMs at 2 mW | at most 3% per rail | 0.92% VDD, 1.03% VSS | 1.08%, 1.13% | 0.94%, 1.10% | 0.63%, 0.73% | 119 to 122 |
+| Latency, 8x8 resident | at most 22 cycles | 19 cycles | 19 cycles | 19 cycles | 19 cycles | 119 to 122 (bench) |
+| Interval, 8x8 and 16x16 streams | at most 8 and 32 cycles | 8.00 and 32.00 | the same | the same | the same | 119 to 122 (bench) |
+| Interval, 8x8 and 16x16 interleaved streams | deep: at most 8 and 32 cycles | 16.00 and 64.00 (simulator only) | the same RTL | the same RTL | 8.00 and 32.00 | 122 (bench), `make sim TEST=deep_interleaved` |
+| Footprints resident in each buffer | | 2 | 2 | 2 | 16 | 122 (bench) |
+| Placed cells | at most 58,000 | 29,085 | 28,637 | 29,057 | 38,544 | 119 to 122 |
+| Cell area, utilization after routing | | 4,407.2 um2, 53.4% | 4,384.1 um2, 53.3% | 4,385.3 um2, 67.1% | 5,646.2 um2, 53.0% | 119 to 122 |
+| SLVT share of all cells | at most 25% | 0% | 0% | 0% | 0% | 119 to 122 |
+| Outline, pins and pin order | frozen | the release's, 0 changes (sign-off `frozen`) | the same | the same | release 1.6's | 119 to 122 |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | 119 to 122 |
+| Full scan | every flip-flop | 5,911 in 8 chains, spares on none | the same | the same | 7,391 in 8 chains, spares on none | 119 to 122 |
+| Scan shift, then functional operation | every chain, then correct results | `make scan-func`: 8 chains, 4 tests | the same | the same | the same | 119 to 122 |
+| Slice displacement after routing | at most 2 um | 0 um (2,880 with the write registers) | the same | the same | the same | 119 to 122 |
+| Write registers outside their channel | none | 0 and 0; longest write net 77.2 um | 0 and 0; 71.6 um | 0 and 0; 75.0 um | 0 and 0; 71.6 um | 119 to 122 |
+| Texel cache port registers | at the south edge | all 560 within 17.8 um | the same | the same | the same | 119 to 122 |
+| Reset pins reach only their synchronizer's first stage | in functional mode | 1 endpoint each | the same | the same | the same | 119 to 122 |
+| Spare cells | 1% to 2% of cells, all free | 456, 1.57% | 456, 1.59% | 336, 1.16% | 756, 1.96% | 119 to 122 |
+| Global routing before detailed routing, at 0.05 (the flow's) | no overflow | **11 edges (missed)** | **14 edges (missed)** | **10 edges (missed)** | 0 edges | 119 to 122 |
+| Global routing at 0.10 (reported) | | 36 edges | 10 edges | 8 edges | 3 edges | 119 to 122 |
+| Router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 119 to 122 |
+| `ID` at 0x024 | revision C 0xB0000200, deep 0xB0010100, every state | read by 7 of 12 bench runs, and at gate level; each fails on revision B's RTL | the same | the same | the same | 118 to 122 |
+| Equivalence with revision B's RTL | equal with revision C's `ID`; differing in `ID`'s bits alone | `make equiv-revision-b`: PASS | the same netlist | the same netlist | | 118 |
+| Coverage and mutants of the bench | | lines and branches 100%; mutants 93.3%; the 3 survivors proved unobservable | the same | the same | lines and branches 100%; mutants 93.3% (28 of 30); both survivors proved unobservable | 118 to 122 |
+
+The table gives each released part's revision C against its revision B
+(runs 104 to 106), with the aims of plan section 13.
+
+| Figure | 1.06 GHz C / B | Grade C / B | Compact C / B |
+|---|---|---|---|
+| Setup at SS, TT, FF | +15.7, +101.2, +145.4 / +11.9, +105.3, +154.4 ps | +17.0, +96.3, +131.8 / **+19.3**, +98.0, +134.2 ps | +29.8, +114.3, +154.8 / +25.7, +106.6, +150.0 ps |
+| Hold at SS, TT, FF | +24.0, +11.4, +5.6 / +17.7, +11.5, **+7.3** ps | +21.4, +13.5, +8.0 / +26.6, +19.5, +6.6 ps | +16.4, +8.5, +4.3 / +22.5, +11.2, **+6.8** ps |
+| Shift setup at SS | +521.2 / +530.4 ps | +529.1 / +529.7 ps | +580.4 / +568.4 ps |
+| Workload power | 39.58 / **38.80** mW | 42.57 / **41.70** mW | 39.62 / **39.48** mW |
+| Drop, VDD and VSS | 0.92%, 1.03% / 0.89%, 0.98% | 1.08%, 1.13% / 0.99%, 1.06% | 0.94%, 1.10% / 1.14%, 1.02% |
+| Placed cells, cell area | 29,085, 4,407.2 / 28,015, 4,339.8 um2 | 28,637, 4,384.1 / 29,838, 4,438.8 um2 | 29,057, 4,385.3 / 28,653, 4,351.4 um2 |
+| Edges at 0.05 and 0.10 | 11, 36 / **0, 20** | 14, 10 / **3, 8** | 10, 8 / 23, 34 |
+| Write registers outside, longest write net | 0, 0, 77.2 um / 300, 312, 249 um | 0, 0, 71.6 um / 288, 302 | 0, 0, 75.0 um / 0, 0, 86.8 um |
+| Spares, free | 456, all / 439 of 456 | 456, all / 439 of 456 | 336, all / 319 of 336 |
+| Worst port margin of the views | 23.5 / 7.5 ps | 22.5 / 28.8 ps | 25.8 / 27.5 ps |
+
+A bold figure is revision B's where revision C is worse; plan section 13.8
+gives the causes.
 
 Open and unchecked items:
 
+- Global routing at the flow's 0.05 reserve leaves 11, 14 and 10 gcell
+  edges one track over in the 1.06 GHz part, the grade and the compact part
+  (runs 119 to 121), an own target missed in each; revision B had 0, 3
+  and 23. The edges stand at the west face of the reference inner SRAMs
+  over the read band, where each of the two SRAMs' 512 read pins takes one
+  M4 track and M6 carries the reference gather's 256 rotated outputs
+  across the SRAM beside the grid's M6 pairs. Seven floorplan candidates
+  left 9 to 21 edges (run 116), and one floorplan gave 10 to 35 by the
+  draw of the repairs (run 117). Detailed routing ends with no marker in
+  every part. At 0.10 the parts leave 36, 10 and 8 edges (revision
+  B: 20, 8 and 34). The misses stand in `signoff/pending`.
+- Revision C is worse than revision B on some of the aims of plan section
+  13: the grade's setup at SS is +17.0 ps against +19.3 ps, the 1.06 GHz
+  part's hold at FF +5.6 ps against +7.3 ps and the compact part's +4.3 ps
+  against +6.8 ps, and the workload power is 39.58, 42.57 and 39.62 mW
+  against 38.80, 41.70 and 39.48 mW, every one within its limit. The
+  power rises in the logic class (5.56 mW in the 1.06 GHz part against
+  4.83 mW at release 1.1); the hold buffers kept at the SRAM pins are not
+  the cause (run 123a), and the rest was not traced beyond 20 mm more wire.
+  A 10-ps hold margin in the routed repair took the 1.06 GHz part's hold
+  at FF to +7.6 ps at no cost (run 123b), after the release runs, so it is
+  not in this release. Fewer than three attempts were made on each of
+  these aims.
+- A metal change of a revision C bit routes one net from the tie-high cell,
+  which the placer leaves up to about 50 um from its gate; placing the
+  cells beside their gates changed the draw of the repairs (run 117).
+- The scan-then-functional run shifts at the bench's functional clocks,
+  not at the 200 MHz of shift mode, with no delays, and no wrong test-mode
+  exit sequence was found that fails it in a zero-delay run.
+- Revision B's whole sign-off against its own RTL is not repeated: its
+  inputs are those of release 1.6's runs 104 to 106. Only its rebuild to
+  the release 1.5 digests is (run 127).
 - The deep part's views fit every port budget with the least margin of
   the four parts: +4.2 ps on `fill_rsp_valid` setup and +6.9 ps on
-  `fill_req_ready` at SS (run 103). Its capture registers' clock branch
-  runs along the south edge on long wires and is 44 ps later against the
-  mean latency at FF than at SS, so the input paths need hold delay at FF;
-  the flow takes out the hold cells that FF does not need, keeping 6 ps of
-  hold by its own extraction (run 102). Sign-off's hold at FF is +6.9 ps.
-- The deep part's global route has no overflow at 0.05, but the figure is
-  sensitive: the same floorplan with a 25-ps port margin in the layout's
-  constraints left 2 edges (run 102), and the candidate next to it 9 (run
-  101). The candidates' first pass ran with a hook fault that reported the
-  first route's count where the second route left none (fixed, run 101);
-  candidates E and F were measured only in that pass, and the write bands'
-  use was not measured beyond the write registers' places.
-- Two mutants of the deep part's draw survive (run 103): the lost reset of
-  the target buffer's internal read-valid flag, as in the released parts,
-  and bit 57 of the reset value of the reference buffer's second read
-  register, which loads with the first read after reset before any stage
-  uses it. Both are reasoned unobservable at the ports, not proved.
+  `fill_req_ready` at SS (run 103).
 - The deep part's allocation pointers after a full clear are not visible
   at the ports: that the AXI reset keeps them and the core reset zeroes
-  them is held only in the bench's model. The bench counts a command as
-  queued from its acceptance to its result, which is stricter than the
-  RTL's four-entry queue.
+  them is held only in the bench's model.
 - The interleaved figures of the released parts (16.00 and 64.00 cycles)
-  come from the simulator alone (`make sim TEST=deep_interleaved`): the
-  released design file's twelve bench runs are full and unchanged.
+  come from the simulator alone (`make sim TEST=deep_interleaved`).
 - Once, while the deep tests were written, the simulator reported an
-  unknown test for `make sim PART=deep TEST=deep`; twelve later runs did
-  not repeat it, and the cause was not found.
-- The deep part's whole sign-off peaked at 9.9 GB in its largest process;
-  with the 1.06 GHz part's sign-off beside it the machine used at most
-  39.2 of 47 GB (runs 103 and 104). The release ran at most two whole
-  sign-offs side by side.
-- The views of revision B move against the releases' (runs 092 to 094):
-  the read address's setup by up to 90.0, 120.5 and 203.7 ps at SS and its
-  hold by up to 38.7 and 67.6 ps in the 1.06 GHz part and the grade, as
-  its paths now pass the ID decode, which bypasses the released hold
-  buffers; every other AXI figure and `irq` by up to 3.9, 4.6 and 6.4 ps,
-  by the coupling of the new wires and the reset tap's stub. All stay
-  within budget, and the SoC must take the new Liberty views. Every figure
-  that moves by more than 0.5 ps is listed in the views' read-back.
-- The compact part's global route leaves 23 gcell edges one track over at
-  the 0.05 reserve (24 after the first route), at the reference channel's
-  read band and the reference half-1 SRAMs' inner face, where the read
-  pins' escapes and the nets to the middle column share M6. Twenty
-  candidates (run 073) ranged from 1 to over 100 edges, and one placement
-  at three densities from 2 to 24, so no floorplan reached 0; detailed
-  routing then ends with no marker and sign-off passes, and `make
-  grt-check PART=compact` fails as a missed own target. Keeping M6 out of
-  the pin bands took about ten edges off but raised the static drop to
-  2.48% of the 3% (run 075), so the released power grid stays. Revision B
-  routes its own nets incrementally on that layout.
-- The 1.20 GHz grade's global route leaves 3 gcell edges one track over at
-  the 0.05 reserve, at the reference SRAMs' inner face; six changes with a
-  measured cause did not take it to 0 (run 062).
-- The released parts' placer puts about 300 of each buffer's write
-  registers outside its channel, about 110 to 150 of them in the other
-  buffer's, and their write nets run up to 249 um (`make write-registers`,
-  report only there). Only the compact part places them by script; the
-  released parts' layouts are frozen.
-- The compact part's setup margin at SS is +25.7 ps, its workload power
-  0.52 mW under the limit, its own `clk` skew 3.0 ps under 60 ps and its
-  hold at FF +6.8 ps (+7.0 ps in release 1.4; the new wires' coupling).
-  The longest write net of the reference buffer is 86.8 um though every
-  write register is in its channel; the cause was not traced.
-- Global routing at the plan's reserve of 0.10 was missed by every part
-  (figures above; 17 edges for release 1.1's database in run 045).
-- Setup at SS of the 1.06 GHz part has 11.9 ps of margin, on
-  `fill_req_ready` into the fill request port stage, against release 1.0's
-  27.4 ps; its clocking stays as released (run 050). Hold at FF is +7.3 ps
-  there, +6.6 ps in the grade and +6.8 ps in the compact part.
-- Revision B builds only in a clone with the history of the release
-  commits 2177107, 02d55ce and 8357f35. This repository's RTL describes
-  revision B, so an all-layer build of it reads metal revision 0x01 with
-  no metal change: a respin must set the `ID` fields to RTL revision 0x02
-  and metal revision 0x00 first (plan, section 11.1).
-- The ECO mapping places spares by distance alone; in the compact part
-  the decode spreads over six groups and its longest net is 114.9 um, with
-  at least +404.7 ps of setup at SS at the rewired inputs. The reset tap
-  adds a 12.9 um stub to the compact part's AXI reset net.
-- The earlier ECO test case (release 1.1's RTL with a change to the
-  command queue's ready) now runs only in the base folder with the release
-  commit's own scripts (`make eco-test`, run 100 on the 1.06 GHz part:
-  SIGNOFF PARTIAL, 22 passed, without the function group, as in release
-  1.4). A spare flip-flop that an ECO takes into use stays off the scan chains;
-  the ECO stage cannot restitch a chain.
+  unknown test for `make sim PART=deep TEST=deep`; later runs did not
+  repeat it, and the cause was not found.
 - The hand-over of a fill's error to a command that hits the footprint in
   the cycle the fill completes is reached by no bench run. `make formal`
   proves it unreachable on the fill sequencer alone, with two of the
-  sequencer's own checks assumed; these are checked in every bench run but
-  not proved at the block level.
-- In the released parts one mutant of sign-off's draw survives: the lost
-  reset of the target buffer's internal read-valid flag. It gates only the read registers'
-  clock gate, which is open during reset anyway, and every legal reset
-  clears what it could load, so no port shows it. This is reasoned, not
-  proved.
+  sequencer's own checks assumed.
+- The mutant proofs assume resets held for at least two edges and
+  `scan_en` at 0 with `scan_mode` constant; a change of mode mid-run is not
+  covered by them.
 - Under Verilator every reset pin change placed exactly at a clock edge was
   taken at that edge; only the four-state simulator exercised the case in
   which the synchronizer samples it one edge later.
@@ -243,8 +223,10 @@ Open and unchecked items:
 - The gated SRAM reads and writes are checked against a shadow of the SRAM
   contents in all 12 bench runs (`make gating-check`); the proof (`make
   gating-proof`) assumes that no fill writes into a half that the running
-  command reads, which only the bench runs check. No run shifts scan chains
-  and then returns to functional operation.
+  command reads, which only the bench runs check.
+- The earlier ECO test case (release 1.1's RTL) now runs only in revision
+  B's folder with release 1.5's scripts (`make revb-eco-test`). A spare
+  flip-flop that an ECO takes into use stays off the scan chains.
 - Flat timing across a hierarchy does not apply: the block is one flat
   level.
 
@@ -261,28 +243,28 @@ sign-off and must be installed.
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make sim TEST=random SEED=2` | one bench run in the simulator |
 | `make bench-deep-selftest` | the deep-buffer part's bench tests on the released RTL, where each must fail, and the bench's and the RTL's slot checks on broken inputs |
+| `make bench-revision-b-selftest` | every bench run that reads `ID` must fail on revision B's RTL |
 | `make reset-x` | four-state check that no control output is unknown after reset |
 | `make formal` | proof that no lookup takes a failed fill's error (fill sequencer alone) |
 | `make gating-proof`, `make gating-check` | proofs and a checker in every bench run that the gated SRAM reads and writes lose no data |
+| `make mutant-proofs`, `make mutant-proofs-selftest` | proofs that the footprint buffer's surviving mutants are unobservable at the ports, and each miter failing on a bad input |
 | `make activity`, `make power` | workload counts of SRAM clocks and register loads, and sign-off's power check by unit |
 | `make synth`, `make equiv` | synthesis, and its proof against the RTL |
-| `make equiv-revision-b` | the released setting's netlist proved equal to revision B's RTL from the release 1.5 commit, and the proof against release 1.4's RTL seen to fail |
+| `make equiv-revision-b`, `make equiv-revision-b-selftest` | the released setting's netlist equal to revision B's RTL with revision C's `ID`, and different from it as released in exactly `s_axi_rdata[0]`, `[8]` and `[9]`; the check failing on bad bases |
+| `make equiv-mutant-id-select` | the ID decode's surviving mutant equal to the netlist at metal revision 0x00, and different at 0x01 |
 | `make floorplan`, `make place`, `make grt`, `make final` | layout through the floorplan, detailed placement, global routing or the final GDS |
-| `make congestion-map` | picture of the global route's track use |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, slice script and report, read back by `make views-check` |
+| `make grt-report`, `make congestion-map` | a floorplan judged at global route (placed setup, overflow at 0.10, read-band use, write registers), and a picture of the global route's track use |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, slice script and report, read back by `make views-check`, and the LEF compared with the released one (`make views-lef`) |
 | `make route-checks` | slice report, scan shift, VT share, utilization, clock report, read-band use, reset reach, port registers, spare groups, write registers |
+| `make scan-func`, `make scan-func-selftest` | every scan chain of the routed netlist shifted, test mode left by the integration notes' sequence and the bench's functional tests run; the same with a chain broken, which must fail |
 | `make spare-check`, `make spare-report`, `make spare-map` | the spare groups' check, their count, area and leakage, and their map |
-| `make views-compare` | the views' port timing against release 1.1's table (an all-layer build of the 1.06 GHz part) |
-| `make base` | the part's released layout, rebuilt from its release commit in the history and matched to its release digest, with its views |
-| `make eco`, `make eco-views`, `make eco-checks` | revision B: the change of `eco/id_register.eco` mapped onto the base layout's spares and routed, its views compared with the base's, and the own route checks with the ECO's timing |
-| `make eco-endpoints` | sign-off's slack at the rewired data inputs, from a whole sign-off run |
-| `make eco-test` | the earlier ECO test case, in the base folder with the release commit's scripts |
 | `make check-selftest` | each own layout and view check run on a broken copy, where it must fail |
-| `make signoff` | clean build of revision B (base, synthesis, ECO, views), or of the deep part's layout with `PART=deep`, the own checks, and the full sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | clean build of the part's layout from this tree, its views, the own checks and self-tests, and the full sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make grt-check` | the global route's edges over capacity at the flow's reserves |
-| `make grade-design`, `make grade-check` | write the grade's design file from `design.json`, or check it |
 | `make write-registers` | each footprint's write registers outside its channel and its longest write net |
-| `make grt-report` | a floorplan judged at global route: placed setup, overflow at 0.10, read-band use, write registers |
+| `make revb` | revision B of a released part rebuilt by release 1.5's own scripts: base from its release commit, metal-only change, digests and checks |
+| `make eco`, `make eco-views`, `make eco-checks`, `make eco-synth` | a metal-only change of revision C's release layout (by default metal revision bit 0), its views and checks, and the RTL with the bit set for its sign-off configuration `signoff/baeza_bms_eco.toml` |
+| `make grade-design`, `make grade-check` | write the grade's design file from `design.json`, or check it and the metal change's design file |
 
 Every target builds the 1.06 GHz part; with `GRADE=fast` it builds the
 1.20 GHz grade instead, into `build/baeza_bms_fast`, against
@@ -290,32 +272,29 @@ Every target builds the 1.06 GHz part; with `GRADE=fast` it builds the
 `build/baeza_bms_compact`, against `signoff/baeza_bms_compact.toml`, and
 with `PART=deep` the deep-buffer part, into `build/baeza_bms_deep`, against
 `signoff/baeza_bms_deep.toml`, from its design file
-`designs/baeza_bms_deep.json`. Their flow settings are in
+`designs/baeza_bms_deep.json`. Their flow settings are in `flow/config.mk`,
 `flow/grades/fast.mk`, `flow/parts/compact.mk` and `flow/parts/deep.mk`.
-`make signoff` of the grade or the compact part runs `make grt-check` on
-the base layout but goes on past its known miss; `make signoff PART=deep`
-builds the layout from this tree, matches it to the release 1.6 digest and
-stops on any global-route overflow.
+`make signoff` of a released part runs `make grt-check` but goes on past
+its listed miss; `make signoff PART=deep` stops on any global-route
+overflow.
 
-The test command is `.ci/run`, which runs `make ci` on this RTL, all
-layers (revision B's sign-off needs the base layouts, which CI does not
-build): the model, the reset check, the hand-over proof, the gating proofs and checker, sign-off's lock, design, bench, mutant and
-coverage checks, the flow through global placement with its constraint,
-macro and supply checks, the reset reach check on the synthesized netlist,
-the equivalence proof and sign-off's early run on the placed design, then
-the 1.20 GHz grade's synthesis, equivalence proof and flow through global
-placement with sign-off's lock, design and early checks of its
-configuration, the check that its design file matches its generator, the
-compact part's synthesis (compared with the 1.06 GHz part's netlist) and
-flow through global placement with sign-off's lock, design and early
-checks of its configuration, and the deep-buffer part's synthesis,
-equivalence proof and flow through global placement with sign-off's lock,
-design and early checks of its configuration.
+The test command is `.ci/run`, which runs `make ci`: six lanes side by
+side, with each step's log in `build/ci` and its start, end and minutes in
+`build/ci/times.txt`. Two lanes run sign-off's lock, design, bench, mutant
+and coverage checks of the released and the deep setting; two lanes
+synthesize the four parts and place them through global placement with
+their constraint, macro and supply checks; and two lanes run the model,
+the reset check, the hand-over proof, the gating proofs and checker, the
+design files' checks, the reset reach check, each part's equivalence proof
+(the compact part's netlist compared with the 1.06 GHz part's) and
+sign-off's lock, design and early checks of each part on its placed
+design.
 
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the block's specification, floorplan and
-  clocking.
+  clocking; section 13 is revision C.
 - [doc/interface.rst](doc/interface.rst): ports, registers and behaviour.
-- [doc/integration.rst](doc/integration.rst): datasheet for the SoC team.
+- [doc/integration.rst](doc/integration.rst): datasheet for the SoC team;
+  section 15 is revision C.
 - [doc/design_review.rst](doc/design_review.rst): review findings and fixes.
