@@ -845,7 +845,7 @@ table lists each finding with its outcome.
        belongs to revision C. Revision B is rebuilt to its release 1.5
        digests at release 1.7.
      - Revision B's rebuild matching its digests, wiring included
-       (runs 118 and 127); the metal change on a revision C layout (run 118).
+       (runs 118 and 128); the metal change on a revision C layout (run 118).
    * - 70
      - The proof that must fail against revision B's RTL as released also
        "fails" when that RTL is missing, when the prover stops on a parse
@@ -867,7 +867,7 @@ table lists each finding with its outcome.
        gives the budget (section 13.7), and both settings' bench and mutant
        runs go side by side with the flows at pinned thread counts.
      - ``.ci/run`` alone in a clean clone, with each step's time recorded
-       (runs 118 and 128).
+       (runs 118 and 129).
    * - 72
      - Synthesis folds a constant metal revision field of 0x00 into the
        read multiplexer, so the first metal change on revision C must

@@ -2426,7 +2426,9 @@ two lanes of proofs, checks and early runs, with each part's proof and
 early run after its placement. The longest lane is a bench lane of about
 6 minutes alone, and the layout and check lanes take 7 to 9 minutes of
 work each, so the budget is 10 minutes on an idle machine, half the
-20-minute aim. At 15 cores the lanes use about 16 threads at their peak, and
+20-minute aim. Alone in a clean clone of the release commit, CI took 6
+min 57 s, the two bench lanes the longest at 6.3 and 6.6 minutes (run
+129). At 15 cores the lanes use about 16 threads at their peak, and
 the machine's memory peaked at 29.7 of 47 GB while both bench builds
 compiled, beside other runs. CI prints each step's start, end and
 minutes.

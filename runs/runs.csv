@@ -131,3 +131,9 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 121,2026-12-21,316941c,sign-off (compact),29.8,0,n/a,4.3,10,0,4385.3,29057,"make signoff --record, revision C: SIGNOFF PASS (29), 1 h 13 min 30 s, its sign-off step held for 31 min"
 122,2026-12-21,316941c,sign-off (deep),25.5,0,n/a,6.9,0,0,5646.2,38544,"make signoff PART=deep --record: SIGNOFF PASS (28), layout matched the release 1.6 digest, 1 h 5 min 37 s"
 123,2026-12-21,316941c,final + slack/power (attempts),15.7,0,n/a,7.6,n/a,n/a,n/a,n/a,"1.06 GHz attempts: delay cells at SRAM pins (no change, 39.578 mW), hold margin 10 ps (+7.6 ps at FF, same setup and power); not released"
+124,2026-12-21,c7dd119,sign-off --release (1.06 GHz),15.7,0,n/a,5.6,11,0,4407.2,29085,"signoff --release on run 119's build: SIGNOFF PASS (30), 31 min 55 s beside run 125"
+125,2026-12-21,c7dd119,sign-off --release (1.20 GHz grade),17.0,0,n/a,8.0,14,0,4384.1,28637,"signoff --release on run 120's build: SIGNOFF PASS (30), 30 min 53 s beside run 124"
+126,2026-12-21,c7dd119,sign-off --release (compact),29.8,0,n/a,4.3,10,0,4385.3,29057,"signoff --release on run 121's build: SIGNOFF PASS (30), 26 min 5 s beside run 127"
+127,2026-12-21,c7dd119,sign-off --release (deep),25.5,0,n/a,6.9,0,0,5646.2,38544,"signoff --release on run 122's build: SIGNOFF PASS (29), 30 min 45 s beside run 126"
+128,2026-12-21,c7dd119,rebuilds,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make final layout-digest of the four parts (all matched their release digests) and make revb of the three released parts (1.2/1.3/1.4 and 1.5 digests matched, wiring included)"
+129,2026-12-21,c7dd119,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run alone in a clean clone of release 1.7 with an empty HOME: passed in 6 min 57 s, 26 steps in six lanes"

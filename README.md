@@ -30,16 +30,24 @@ part's (run 121) [doc/images/layout_compact.png](doc/images/layout_compact.png),
 the deep-buffer part's (run 103)
 [doc/images/layout_deep.png](doc/images/layout_deep.png).*
 
-**Status: Release 1.7**, the commit whose message begins "Release 1.7" (the
-repository carries no tags). Runs 119 to 122 were `make signoff
---record` of the 1.06 GHz part, the 1.20 GHz grade, the compact part and
-the deep-buffer part, each in a clean clone of commit 316941c with an
-empty `HOME`, at most two sign-off steps at once. Each built its layout
-from that tree, ran the own checks and self-tests and the whole sign-off,
-the function group included, and passed (SIGNOFF PASS: 29 checks for each
+**Status: Release 1.7**, commit c7dd119, which names the release (the
+repository carries no tags). Runs 119 to 122 were `make signoff --record`
+of the 1.06 GHz part, the 1.20 GHz grade, the compact part and the
+deep-buffer part, each in a clean clone of commit 316941c with an empty
+`HOME`, at most two sign-off steps at once. Each built its layout from
+that tree, ran the own checks and self-tests and the whole sign-off, the
+function group included, and passed (SIGNOFF PASS: 29 checks for each
 released part and 28 for the deep part, whose layout matched its release
-1.6 digest). The release bars, the rebuild and CI of the release commit are runs 124
-to 128, recorded after it. Release 1.6 is commit e4a269c, release
+1.6 digest). Runs 124 to 127 applied sign-off's release bars to those
+builds at the release commit and passed (30 checks for each released
+part and 29 for the deep part), with no sign-off item open; the three
+rows of `signoff/pending` are the project's own global-route misses. Run 128 rebuilt each
+part in a clean clone of the release commit and matched its release
+digest, and rebuilt revision B of each released part (`make revb`) to its
+release 1.2, 1.3 or 1.4 base digest and its release 1.5 digest, wiring
+included. CI passed alone in a clean clone of the release commit in 6 min
+57 s (run 129). The commits after c7dd119 change only records and
+documents. Release 1.6 is commit e4a269c, release
 1.5 is commit d8bc445, release 1.4 is commit 8357f35, release 1.3 is
 commit 02d55ce, release 1.2 is commit 2177107, release 1.1 is commit
 b552e79 and release 1.0 is commit 72dbc56.
@@ -196,7 +204,7 @@ Open and unchecked items:
   exit sequence was found that fails it in a zero-delay run.
 - Revision B's whole sign-off against its own RTL is not repeated: its
   inputs are those of release 1.6's runs 104 to 106. Only its rebuild to
-  the release 1.5 digests is (run 127).
+  the release 1.5 digests is (run 128).
 - The deep part's views fit every port budget with the least margin of
   the four parts: +4.2 ps on `fill_rsp_valid` setup and +6.9 ps on
   `fill_req_ready` at SS (run 103).
