@@ -15,9 +15,10 @@ instantiates it four times, once per texture unit. Each copy is identical and
 needs its own clocks, resets, texel cache port, command source and AXI4-Lite
 slot. The block comes in four parts: the 1.06 GHz part, the 1.20 GHz grade
 (section 11), the compact part (section 12) and the deep-buffer part
-(section 14). The first three are revision B, which software tells from
-revision A by the ``ID`` register (section 13); the deep-buffer part
-reads an ``ID`` of its own. The table lists what each instance must be
+(section 14). The first three are revision C, an all-layer respin in
+their released outlines and pins (section 15), which software tells from
+revisions A and B by the ``ID`` register; the deep-buffer part reads an
+``ID`` of its own. The table lists what each instance must be
 given.
 
 .. list-table::
@@ -686,7 +687,8 @@ The SoC team states the behaviour that it wants as a change to the
 interface specification, and the parts to which it applies. The block team
 changes the RTL and the bench, and describes the new logic once, as
 inputs, gates of spare kinds and, for a constant, the bits that take a
-gate each (``eco/id_register.eco`` is revision B's). A script maps that
+gate each (``eco/id_register.eco`` at the release 1.5 commit is revision
+B's). A script maps that
 description onto each part's nearest free spares. A change fits in metal
 when it needs no new port, no more spares of a kind than the groups near
 its logic hold, and, for a register, a spare flip-flop whose clock can

@@ -1611,7 +1611,9 @@ base layout's final DEF (base layers, pins, their order and the outline).
 A clone without that history cannot build revision B, and ``make base``
 stops with a message that names the missing commit. The release commits
 also keep the earlier ECO test case, which ``make eco-test`` runs in the
-base folder.
+base folder. From release 1.7 revision B has targets of its own, which run
+release 1.5's scripts whole (``make revb``, section 13.6), and ``make
+signoff`` builds revision C.
 
 11.6 Final figures
 ------------------
