@@ -845,7 +845,7 @@ table lists each finding with its outcome.
        belongs to revision C. Revision B is rebuilt to its release 1.5
        digests at release 1.7.
      - Revision B's rebuild matching its digests, wiring included
-       (runs 118 and 128); the metal change on a revision C layout (run 118).
+       (runs 118 and 128); the metal change on revision C layouts (runs 118 and 130).
    * - 70
      - The proof that must fail against revision B's RTL as released also
        "fails" when that RTL is missing, when the prover stops on a parse
@@ -879,4 +879,4 @@ table lists each finding with its outcome.
      - Sign-off's equivalence of revision C (runs 119 to 121); the
        scripted change of bit 0 on a revision C layout, checked by its
        ``[frozen]`` ``base_layers`` and its equivalence with the bit set
-       (run 118).
+       (runs 118 and 130).

@@ -137,3 +137,4 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 127,2026-12-21,c7dd119,sign-off --release (deep),25.5,0,n/a,6.9,0,0,5646.2,38544,"signoff --release on run 122's build: SIGNOFF PASS (29), 30 min 45 s beside run 126"
 128,2026-12-21,c7dd119,rebuilds,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make final layout-digest of the four parts (all matched their release digests) and make revb of the three released parts (1.2/1.3/1.4 and 1.5 digests matched, wiring included)"
 129,2026-12-21,c7dd119,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run alone in a clean clone of release 1.7 with an empty HOME: passed in 6 min 57 s, 26 steps in six lanes"
+130,2026-12-21,c7dd119,metal change (1.06 GHz),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make eco of metal revision bit 0 on the release 1.7 layout: frozen (base_layers, pins, pin_order, outline: 0 changes; 2 nets rerouted), equiv and rtl passed"

@@ -87,7 +87,8 @@ unchanged:
 - Revision B keeps targets and folders of its own (`make revb`, built by
   release 1.5's own scripts), and `make eco` starts from revision C, with
   a scripted change of metal revision bit 0 and its own sign-off
-  configuration (`signoff/baeza_bms_eco.toml`; run 118).
+  configuration (`signoff/baeza_bms_eco.toml`), which passed its frozen
+  and equivalence checks on the 1.06 GHz part's release layout (run 130).
 - `make equiv-revision-b` proves the netlist equal to revision B's RTL with
   revision C's `ID`, and different from it as released in exactly
   `s_axi_rdata[0]`, `[8]` and `[9]`; its self-test fails it on a missing
