@@ -202,6 +202,32 @@ def find_differences(args, work, job):
     print("equiv: PASS, the designs differ at exactly the expected points")
 
 
+def check_refuted(args, work, code, report):
+    """Pass only if the proof fails at one of the expected points.
+
+    eqcheck stops at its first difference, so a run names one point.
+    """
+    expected = " ".join(args.expect_fail)
+    where = f"(see {work}/eqcheck.out)"
+    if code == 0:
+        sys.exit(f"equiv: FAIL, the proof passed where it must fail at {expected} {where}")
+    if code == 2:
+        sys.exit(f"equiv: FAIL, eqcheck gave no answer (exit 2) where it must fail at {expected} {where}")
+    if code != 1 or report is None:
+        sys.exit(f"equiv: FAIL, eqcheck exit {code}, so nothing was compared {where}")
+
+    comparison = report.get("comparison") or {}
+    points = sorted({item["golden"] for item in comparison.get("differences", [])})
+    if report.get("verdict") != "NOT-EQUIVALENT" or comparison.get("difference_kind") != "refuted" or not points:
+        sys.exit(f"equiv: FAIL, verdict {report.get('verdict')} names no refuted point {where}")
+    verb = "differs" if len(points) == 1 else "differ"
+    print(f"equiv: {' '.join(points)} {verb} ({wall_time(report):.1f} s)")
+    unexpected = [point for point in points if point not in args.expect_fail]
+    if unexpected:
+        sys.exit(f"equiv: FAIL, the proof fails at {' '.join(unexpected)}, not at {expected} {where}")
+    print(f"equiv: PASS, the proof fails at the expected point {' '.join(points)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove a netlist equal to the RTL with eqcheck.")
     parser.add_argument("--top", required=True)
@@ -214,10 +240,14 @@ def main():
     parser.add_argument("--define", action="append", default=[], help="RTL define, NAME=VALUE")
     parser.add_argument("--expect-differ", action="append", default=[], metavar="PORT[BIT]",
                         help="output bit that must differ; the proof then passes only if exactly these do")
+    parser.add_argument("--expect-fail", action="append", default=[], metavar="POINT",
+                        help="point at which one run of the proof must fail; it then passes only if it fails there")
     parser.add_argument("--budget", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
+    if args.expect_fail and args.expect_differ:
+        sys.exit("equiv: --expect-fail and --expect-differ exclude each other")
 
     libraries = os.environ.get("SYNTH_LIBS", "").split()
     if not libraries:
@@ -279,6 +309,9 @@ def main():
 
     code, report = prove(work, job)
     print(verdict_line(work))
+    if args.expect_fail:
+        check_refuted(args, work, code, report)
+        return
 
     # Only 0 is a proof; 2 is no answer
     if code != 0:

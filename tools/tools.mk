@@ -49,6 +49,9 @@ EQUIV_BUDGET_S := 1800
 PNR_CMD := laypnr
 PNR_EXE := $(shell command -v $(PNR_CMD))
 
+# The placer's option that takes the flow's PLACE_DRAW
+export PLACE_DRAW_OPTION := -random_seed
+
 # Settings of the timing repairs, sourced by the flow's repair steps
 export REPAIR_SETTINGS_TCL := $(abspath tools/repair_settings.tcl)
 
