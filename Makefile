@@ -214,11 +214,21 @@ signoff:
 	$(MAKE) route-checks check-selftest reset-x model
 	$(MAKE) scan-func scan-func-selftest
 	$(SIGNOFF) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF)/full
+	$(MAKE) --no-print-directory drop-share
 
 # The layout against the part's release digest, where it has one
 .PHONY: layout-digest
 layout-digest:
 	$(if $(wildcard $(GRADE_LAYOUT_DIGEST)),python3 scripts/layout_digest.py check $(FLOW_RESULTS)/6_final.def $(GRADE_LAYOUT_DIGEST),@echo "layout-digest: $(GRADE_LAYOUT_DIGEST) not written yet")
+
+# Each rail's static drop in a sign-off report against the block's share,
+# which sign-off's own limit of 3% does not hold
+DROP_SHARE_REPORT ?= $(GRADE_SIGNOFF)/full/report.json
+DROP_SHARE_RUN = python3 scripts/drop_share.py $(addprefix --share ,$(GRADE_DROP_SHARE))
+
+.PHONY: drop-share
+drop-share:
+	$(DROP_SHARE_RUN) $(DROP_SHARE_REPORT)
 
 clean:
 	rm -rf build/$(TOP) build/$(TOP)_fast build/$(TOP)_compact build/$(TOP)_deep build/model build/reset_x build/signoff
@@ -320,4 +330,63 @@ check-selftest:
 	! $(MAKE) --no-print-directory grt-check FLOW_REPORTS=$(abspath $(SELFTEST)/grt) > $(SELFTEST)/grt.txt 2>&1
 	grep -q '^grt-check: FAIL gcell edges over capacity: 3' $(SELFTEST)/grt.txt
 	$(MAKE) --no-print-directory views-selftest
+	$(MAKE) --no-print-directory drop-share-selftest
 	@echo "check-selftest: every own check failed on its broken input"
+
+# The drop share check on copies of a small sign-off report. A copy with
+# every rail at its share must pass. One rail 0.001% above it, the last
+# rail's item taken out, an ir check that failed or did not run, a drop that
+# cannot be read and a missing report must each fail with their own message.
+DROP_SHARE_FIXTURE  ?= tests/cases/drop_share/report.json
+DROP_SHARE_SELFTEST  = $(SELFTEST)/drop_share
+DROP_SHARE_FIRST     = $(firstword $(subst :, ,$(firstword $(GRADE_DROP_SHARE))))
+DROP_SHARE_LAST      = $(firstword $(subst :, ,$(lastword $(GRADE_DROP_SHARE))))
+
+# The fixture with every rail at its share, and rail $(1) raised by $(2)
+# hundred-thousandths of a percent, as sign-off would print it
+DROP_SHARE_COPY = ($$shares | split(" ") | map(split(":") | {key: ("drop/" + .[0]), value: .[1]}) | from_entries) as $$share \
+  | .checks.ir.items |= map(.name as $$name | if $$share[$$name] == null then . \
+      elif $$name == "drop/" + $$rail then .text |= sub("^[^ ]+"; ((($$share[$$name] | tonumber) * 100000 | round) + $$raise) / 100000 | tostring) \
+      else .text |= sub("^[^ ]+"; $$share[$$name]) end) \
+  | .checks.ir.figures.ir_drop_pct.value = ([.checks.ir.items[] | select(.name | startswith("drop/")) | .text | split(" ")[0] | tonumber] | max) \
+  | .figures.ir_drop_pct = .checks.ir.figures.ir_drop_pct.value
+drop_share_copy = jq --arg shares '$(GRADE_DROP_SHARE)' --arg rail '$(1)' --argjson raise $(2) '$(DROP_SHARE_COPY)' $(DROP_SHARE_FIXTURE)
+
+.PHONY: drop-share-selftest
+drop-share-selftest:
+	rm -rf $(DROP_SHARE_SELFTEST)
+	mkdir -p $(DROP_SHARE_SELFTEST)
+	$(call drop_share_copy,,0) > $(DROP_SHARE_SELFTEST)/at_share.json
+	$(DROP_SHARE_RUN) $(DROP_SHARE_SELFTEST)/at_share.json > $(DROP_SHARE_SELFTEST)/at_share.txt
+	grep -q '^drop_share: PASS .* least margin 0.00000%$$' $(DROP_SHARE_SELFTEST)/at_share.txt
+
+	$(call drop_share_copy,$(DROP_SHARE_FIRST),100) > $(DROP_SHARE_SELFTEST)/over.json
+	! $(DROP_SHARE_RUN) $(DROP_SHARE_SELFTEST)/over.json > $(DROP_SHARE_SELFTEST)/over.txt
+	grep -q '^drop_share: FAIL $(DROP_SHARE_FIRST) 0.00100% above its share$$' $(DROP_SHARE_SELFTEST)/over.txt
+
+	jq 'del(.checks.ir.items[] | select(.name == "drop/$(DROP_SHARE_LAST)"))' \
+	  $(DROP_SHARE_SELFTEST)/at_share.json > $(DROP_SHARE_SELFTEST)/missing.json
+	! $(DROP_SHARE_RUN) $(DROP_SHARE_SELFTEST)/missing.json > $(DROP_SHARE_SELFTEST)/missing.txt
+	grep -q '^drop_share: FAIL no drop/$(DROP_SHARE_LAST) in the ir check of ' $(DROP_SHARE_SELFTEST)/missing.txt
+
+	jq '.checks.ir.status = "fail" | .checks.ir.items[0].status = "fail" | .verdict = "FAIL"' \
+	  $(DROP_SHARE_SELFTEST)/at_share.json > $(DROP_SHARE_SELFTEST)/ir_failed.json
+	! $(DROP_SHARE_RUN) $(DROP_SHARE_SELFTEST)/ir_failed.json > $(DROP_SHARE_SELFTEST)/ir_failed.txt
+	grep -q '^drop_share: FAIL the ir check of .* did not pass (fail)$$' $(DROP_SHARE_SELFTEST)/ir_failed.txt
+
+	jq 'del(.checks.ir) | .not_run += ["ir"]' $(DROP_SHARE_SELFTEST)/at_share.json > $(DROP_SHARE_SELFTEST)/ir_not_run.json
+	! $(DROP_SHARE_RUN) $(DROP_SHARE_SELFTEST)/ir_not_run.json > $(DROP_SHARE_SELFTEST)/ir_not_run.txt
+	grep -q '^drop_share: FAIL .* has no ir check (not run)$$' $(DROP_SHARE_SELFTEST)/ir_not_run.txt
+
+	jq '(.checks.ir.items[] | select(.name == "drop/$(DROP_SHARE_FIRST)") | .text) = "no value was measured (got None)"' \
+	  $(DROP_SHARE_SELFTEST)/at_share.json > $(DROP_SHARE_SELFTEST)/unread.json
+	! $(DROP_SHARE_RUN) $(DROP_SHARE_SELFTEST)/unread.json > $(DROP_SHARE_SELFTEST)/unread.txt
+	grep -q '^drop_share: FAIL cannot read a drop from drop/$(DROP_SHARE_FIRST): ' $(DROP_SHARE_SELFTEST)/unread.txt
+
+	! $(DROP_SHARE_RUN) $(DROP_SHARE_SELFTEST)/absent.json > $(DROP_SHARE_SELFTEST)/absent.txt
+	grep -q '^drop_share: FAIL cannot read .*absent.json: No such file or directory$$' $(DROP_SHARE_SELFTEST)/absent.txt
+
+	@for case in at_share over missing ir_failed ir_not_run unread absent; do \
+	  echo "drop-share-selftest: $$case: $$(tail -n 1 $(DROP_SHARE_SELFTEST)/$$case.txt)"; \
+	done
+	@echo "drop-share-selftest: PASS at the share, and every broken copy failed"

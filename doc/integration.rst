@@ -1976,9 +1976,11 @@ revision bit, as section 15.2 describes.
 
 Each part's static drop stays within the block's share that the
 integration notes published at the part's first release, so the share
-left to the SoC's grid is unchanged. The table gives release 1.8's drop,
-measured by sign-off with ideal supplies on the M9 pins at SS with each
-SRAM at 2 mW, against that share and release 1.7's drop.
+left to the SoC's grid is unchanged. ``make drop-share`` holds each rail's
+drop in sign-off's report to that share after every sign-off run of
+``make signoff`` and ``make eco-signoff``. The table gives release 1.8's
+drop, measured by sign-off with ideal supplies on the M9 pins at SS with
+each SRAM at 2 mW, against that share and release 1.7's drop.
 
 .. list-table::
    :header-rows: 1

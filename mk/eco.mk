@@ -148,6 +148,25 @@ eco-endpoints:
 	  --report $(ECO_BUILD)/reports/eco_endpoints.txt
 
 # ============================================================================
+# Sign-off of the change
+# ============================================================================
+
+# The change's own configuration judges the changed layout, after make eco
+# and make eco-synth, and its drop is then held to the part's share.
+# ECO_SIGNOFF_ARGS=--only ... leaves the ir check out, and the drop check
+# then fails.
+ECO_CONFIG       ?= signoff/$(GRADE_NAME)_eco.toml
+ECO_SIGNOFF      ?= $(GRADE_SIGNOFF)/eco
+ECO_SIGNOFF_ARGS ?=
+
+.PHONY: eco-signoff
+eco-signoff:
+	@test -f $(ECO_CONFIG) || { echo "eco-signoff: FAIL no sign-off configuration $(ECO_CONFIG) for a change of this part"; exit 1; }
+	signoff run $(ECO_CONFIG) -D build=$(GRADE_BUILD) -D start=$(ECO_START)/6_final.def \
+	  $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF)
+	$(MAKE) --no-print-directory drop-share DROP_SHARE_REPORT=$(ECO_SIGNOFF)/report.json
+
+# ============================================================================
 # RTL of the change
 # ============================================================================
 

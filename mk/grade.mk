@@ -57,6 +57,16 @@ GRADE_METAL_REVISION := $(if $(filter deep,$(PART)),,1)
 # The part's SRAM
 GRADE_SRAM := $(if $(filter deep,$(PART)),fakeram7_256x256,fakeram7_64x256)
 
+# The block's share of the static drop per rail, in percent of the supply,
+# as the integration notes published it at the part's first release
+# (section 16.3, and section 14.4 for the deep-buffer part). The SoC sizes
+# its grid for the rest of the 3%.
+DROP_SHARE_baeza_bms         := VDD:0.89 VSS:0.98
+DROP_SHARE_baeza_bms_fast    := VDD:0.99 VSS:1.06
+DROP_SHARE_baeza_bms_compact := VDD:1.14 VSS:1.02
+DROP_SHARE_baeza_bms_deep    := VDD:0.63 VSS:0.73
+GRADE_DROP_SHARE := $(DROP_SHARE_$(GRADE_NAME))
+
 # The part's short name: empty for the 1.06 GHz part, else fast or compact
 VARIANT := $(GRADE)$(PART)
 

@@ -122,7 +122,7 @@ otherwise. The released parts' figures are of release 1.8.
 | Abstract LEF | the released LEF | equal, 933 pins | equal | equal | equal to release 1.6's | 136 to 139 |
 | Workload power at SS | at most 40.0 mW (grade 45.0 mW, deep 42.0 mW) | 39.45 mW | 42.67 mW | 39.60 mW | 40.28 mW | 136 to 139 |
 | Static IR drop, SRAMs at 2 mW | at most 3% per rail | 0.82% VDD, 0.75% VSS | 0.94%, 0.84% | 0.78%, 0.81% | 0.63%, 0.73% | 136 to 139 |
-| Drop within the block's share (integration notes, section 16.3) | 0.89%, 0.98%; grade 0.99%, 1.06%; compact 1.14%, 1.02% | within | within | within | | 136 to 138 |
+| Drop within the block's share (`make drop-share`, integration notes, section 16.3) | 0.89%, 0.98%; grade 0.99%, 1.06%; compact 1.14%, 1.02% | within | within | within | | 136 to 138 |
 | Latency, 8x8 resident | at most 22 cycles | 19 cycles | 19 cycles | 19 cycles | 19 cycles | 136 to 139 (bench) |
 | Interval, 8x8 and 16x16 streams | at most 8 and 32 cycles | 8.00 and 32.00 | the same | the same | the same | 136 to 139 (bench) |
 | Interval, 8x8 and 16x16 interleaved streams | deep: at most 8 and 32 cycles | 16.00 and 64.00 (simulator only) | the same RTL | the same RTL | 8.00 and 32.00 | 122 (bench), `make sim TEST=deep_interleaved` |
@@ -268,6 +268,7 @@ sign-off and must be installed.
 | `make spare-check`, `make spare-report`, `make spare-map` | the spare groups' check, their count, area and leakage, and their map |
 | `make check-selftest` | each own layout and view check run on a broken copy, where it must fail |
 | `make signoff` | clean build of the part's layout from this tree, its views, the own checks and self-tests, and the full sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make drop-share`, `make drop-share-selftest`, `make eco-signoff` | each rail's static drop in sign-off's report against the part's share of it, which `make signoff` runs after sign-off; the same check on broken copies of a small report; the metal change's own sign-off, followed by the drop check |
 | `make grt-check` | the global route's edges over capacity at the flow's reserves |
 | `make write-registers` | each footprint's write registers outside its channel and its longest write net |
 | `make tie-cells` | each metal revision tie cell within 5 um of its bit's AND gate |
