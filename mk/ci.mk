@@ -11,21 +11,27 @@ CI_TIMES := $(CI_DIR)/times.txt
 # builds spend most of their time compiling one large file), two layout
 # lanes at four threads, and two lanes of mostly single-threaded checks,
 # which also take the parts' proofs and early runs. Order-only
-# prerequisites keep each lane in sequence.
+# prerequisites keep each lane in sequence. The compact part's proof runs in
+# its layout lane, after its placement.
 CI_LANES   := 6
 CI_THREADS := 4
 
-.PHONY: ci ci-times ci-steps ci-grade ci-netlist ci-signoff ci-early
+.PHONY: ci ci-times ci-steps ci-grade ci-netlist ci-compare ci-signoff ci-early
 
 # ============================================================================
 # One part
 # ============================================================================
 
-# A part's netlist check. The compact part's synthesis has the 1.06 GHz
-# part's inputs, so its netlist must equal that part's, which the proof
-# covers.
+# A part's netlist check: the netlist of its global placement against the
+# RTL. The proof of the synthesized netlist is left to make equiv, because
+# the placed netlist is built from it.
 ci-netlist:
-	$(if $(filter compact,$(PART)),cmp build/$(TOP)/synth/$(TOP).v $(SYNTH_NETLIST),$(MAKE) equiv)
+	$(MAKE) equiv-placed
+
+# The compact part's synthesis has the 1.06 GHz part's inputs, so its
+# netlist must equal that part's byte for byte.
+ci-compare:
+	cmp build/$(TOP)/synth/$(TOP).v $(SYNTH_NETLIST)
 
 # Sign-off's function checks for each RTL setting, and the design checks
 # alone for the parts that share the released setting's RTL
@@ -44,6 +50,7 @@ ci-early:
 # Every check of one part in sequence, for use by hand
 ci-grade:
 	$(MAKE) flow-ci
+	$(if $(filter compact,$(PART)),$(MAKE) ci-compare)
 	$(MAKE) ci-netlist
 	$(MAKE) ci-signoff
 	$(MAKE) ci-early
@@ -80,8 +87,8 @@ CI_MAKE_DEEP    = $(CI_MAKE) GRADE= PART=deep
 
 CI_STEPS := ci/bench ci/bench-deep \
   ci/model ci/reset-x ci/formal ci/checks ci/grade-check ci/reset-reach ci/equiv ci/early \
-  ci/design-fast ci/design-compact ci/equiv-deep ci/early-deep \
-  ci/synth ci/place ci/synth-compact ci/compare-compact ci/place-compact ci/early-compact \
+  ci/design-fast ci/design-compact ci/equiv-selftest ci/equiv-deep ci/early-deep \
+  ci/synth ci/place ci/synth-compact ci/compare-compact ci/place-compact ci/equiv-compact ci/early-compact \
   ci/synth-deep ci/place-deep ci/synth-fast ci/place-fast ci/equiv-fast ci/early-fast
 
 .PHONY: $(CI_STEPS)
@@ -95,8 +102,8 @@ ci/bench:
 ci/bench-deep:
 	$(call ci_step,$(CI_MAKE_DEEP) ci-signoff)
 
-# Model, proofs and checks, then the 1.06 GHz part's netlist and early
-# checks
+# Model, proofs and checks, then the 1.06 GHz part's placed netlist and
+# early checks
 ci/model:
 	$(call ci_step,$(CI_MAKE_MAIN) model)
 
@@ -115,28 +122,33 @@ ci/grade-check: | ci/checks
 ci/reset-reach: ci/place | ci/grade-check
 	$(call ci_step,$(CI_MAKE_MAIN) reset-reach REACH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v)
 
-ci/equiv: ci/synth | ci/reset-reach
+ci/equiv: ci/place | ci/reset-reach
 	$(call ci_step,$(CI_MAKE_MAIN) ci-netlist)
 
 ci/early: ci/place | ci/equiv
 	$(call ci_step,$(CI_MAKE_MAIN) ci-early)
 
-# Design checks of the grade and the compact part, then the deep part's
-# proof and early checks
+# Design checks of the grade and the compact part, the self-test of the
+# placed netlist's proof on the 1.06 GHz part, then the deep part's placed
+# netlist and early checks
 ci/design-fast:
 	$(call ci_step,$(CI_MAKE_FAST) ci-signoff)
 
 ci/design-compact: | ci/design-fast
 	$(call ci_step,$(CI_MAKE_COMPACT) ci-signoff)
 
-ci/equiv-deep: ci/synth-deep ci/place-deep | ci/design-compact
+ci/equiv-selftest: ci/place | ci/design-compact
+	$(call ci_step,$(CI_MAKE_MAIN) equiv-placed-selftest)
+
+ci/equiv-deep: ci/place-deep | ci/equiv-selftest
 	$(call ci_step,$(CI_MAKE_DEEP) ci-netlist)
 
 ci/early-deep: ci/place-deep | ci/equiv-deep
 	$(call ci_step,$(CI_MAKE_DEEP) ci-early)
 
-# Layout of the 1.06 GHz part, then the compact part, whose netlist is
-# compared with the 1.06 GHz part's
+# Layout of the 1.06 GHz part, then the compact part, whose synthesized
+# netlist is compared with the 1.06 GHz part's and whose placed netlist is
+# proved
 ci/synth:
 	$(call ci_step,$(CI_MAKE_MAIN) synth)
 
@@ -147,16 +159,19 @@ ci/synth-compact: | ci/place
 	$(call ci_step,$(CI_MAKE_COMPACT) synth)
 
 ci/compare-compact: ci/synth ci/synth-compact
-	$(call ci_step,$(CI_MAKE_COMPACT) ci-netlist)
+	$(call ci_step,$(CI_MAKE_COMPACT) ci-compare)
 
 ci/place-compact: ci/synth-compact | ci/compare-compact
 	$(call ci_step,$(CI_MAKE_COMPACT) flow-ci)
 
-ci/early-compact: ci/place-compact
+ci/equiv-compact: ci/place-compact
+	$(call ci_step,$(CI_MAKE_COMPACT) ci-netlist)
+
+ci/early-compact: ci/place-compact | ci/equiv-compact
 	$(call ci_step,$(CI_MAKE_COMPACT) ci-early)
 
-# Layout of the deep-buffer part, then the grade with its proof and early
-# checks
+# Layout of the deep-buffer part, then the grade with its placed netlist
+# and early checks
 ci/synth-deep:
 	$(call ci_step,$(CI_MAKE_DEEP) synth)
 
@@ -169,7 +184,7 @@ ci/synth-fast: | ci/place-deep
 ci/place-fast: ci/synth-fast
 	$(call ci_step,$(CI_MAKE_FAST) flow-ci)
 
-ci/equiv-fast: ci/synth-fast | ci/place-fast
+ci/equiv-fast: ci/place-fast
 	$(call ci_step,$(CI_MAKE_FAST) ci-netlist)
 
 ci/early-fast: ci/place-fast | ci/equiv-fast

@@ -261,6 +261,54 @@ flow-ci: $(FLOW_RESULTS)/1_2_yosys.v
 	$(call flow_check,3_3_place_gp,global_place)
 	$(call flow_outputs,3_3_place_gp,global_place,M4 M5,0)
 
+# Placed netlist against the RTL in functional mode. The RTL ties scan_out
+# low where the netlist drives it from the chains, so it is taken off both
+# sides, and scan_en is held low.
+PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
+PLACED_EQUIV   := $(FLOW_WORK)/equiv_placed
+
+define placed_proof
+	$(EQUIV_RUN) --top $(TOP) --netlist $(1) --work $(2) --clock clk --clock aclk \
+	  --hold scan_en=0 --remove-port scan_out \
+	  $(foreach define,$(RTL_DEFINES),--define $(define)) \
+	  --budget $(EQUIV_BUDGET_S) --threads $(SYNTH_THREADS) $(3) $(RTL_FILES)
+endef
+
+# Netlist of the placed database, written to the given file
+define placed_write
+	@test -f $(FLOW_RESULTS)/3_3_place_gp.odb || { echo "$@: FAIL, no $(FLOW_RESULTS)/3_3_place_gp.odb (make flow-ci)"; exit 1; }
+	FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_VERILOG=$(1) \
+	  $(PNR_EXE) -no_init -exit scripts/write_netlist.tcl > $(1).log 2>&1 || { tail -n 20 $(1).log; exit 1; }
+endef
+
+.PHONY: equiv-placed equiv-placed-selftest
+
+equiv-placed:
+	$(call placed_write,$(PLACED_NETLIST))
+	$(call placed_proof,$(PLACED_NETLIST),$(PLACED_EQUIV))
+
+# Broken copies of the placed netlist, one fault each. The proof of each
+# must fail at the output bit that the broken flop drives. The netlist is
+# written again into the self-test's own folder, so that CI can run the
+# self-test beside the proof.
+PLACED_SELFTEST := $(FLOW_WORK)/equiv_placed_selftest
+
+define placed_bad
+	python3 scripts/break_netlist.py --case $(1) $(2) $(PLACED_SELFTEST)/placed.v $(PLACED_SELFTEST)/$(1).v
+	$(call placed_proof,$(PLACED_SELFTEST)/$(1).v,$(PLACED_SELFTEST)/$(1),--expect-fail '$(3)') \
+	  > $(PLACED_SELFTEST)/$(1).log 2>&1 || { tail -n 5 $(PLACED_SELFTEST)/$(1).log; exit 1; }
+	grep '^equiv: ' $(PLACED_SELFTEST)/$(1).log
+endef
+
+equiv-placed-selftest:
+	rm -rf $(PLACED_SELFTEST)
+	mkdir -p $(PLACED_SELFTEST)
+	$(call placed_write,$(PLACED_SELFTEST)/placed.v)
+	$(call placed_bad,d_wrong,--register 'u_result.out_tag_q[3]' --other 'u_result.out_tag_q[4]',res_tag[3])
+	$(call placed_bad,se_high,--register 'u_axi_regs.rdata_q[4]',s_axi_rdata[4])
+	$(call placed_bad,se_wrong,--register 'u_result.out_sum_q[70]' --net scan_mode,res_sum[70])
+	@echo "equiv-placed-selftest: PASS, the proof failed on every broken netlist at its expected point"
+
 # A new netlist or SDC starts the flow again from the top
 FLOW_STAMP := $(FLOW_WORK).inputs
 

@@ -258,6 +258,7 @@ sign-off and must be installed.
 | `make mutant-proofs`, `make mutant-proofs-selftest` | proofs that the footprint buffer's surviving mutants are unobservable at the ports, and each miter failing on a bad input |
 | `make activity`, `make power` | workload counts of SRAM clocks and register loads, and sign-off's power check by unit |
 | `make synth`, `make equiv` | synthesis, and its proof against the RTL |
+| `make equiv-placed`, `make equiv-placed-selftest` | the netlist of the global placement, with its scan chains, proved against the RTL with `scan_en` low and `scan_out` left out; the proof failing on copies with one flop's D or scan enable miswired |
 | `make equiv-revision-b`, `make equiv-revision-b-selftest` | the released setting's netlist equal to revision B's RTL with revision C's `ID`, and different from it as released in exactly `s_axi_rdata[0]`, `[8]` and `[9]`; the check failing on bad bases |
 | `make equiv-mutant-id-select` | the ID decode's surviving mutant equal to the netlist at metal revision 0x00, and different at 0x01 |
 | `make floorplan`, `make place`, `make grt`, `make final` | layout through the floorplan, detailed placement, global routing or the final GDS |
@@ -296,10 +297,11 @@ and coverage checks of the released and the deep setting; two lanes
 synthesize the four parts and place them through global placement with
 their constraint, macro and supply checks; and two lanes run the model,
 the reset check, the hand-over proof, the gating proofs and checker, the
-design files' checks, the reset reach check, each part's equivalence proof
-(the compact part's netlist compared with the 1.06 GHz part's) and
+design files' checks, the reset reach check, the proof of each part's
+placed netlist against the RTL with its self-test on the 1.06 GHz part, and
 sign-off's lock, design and early checks of each part on its placed
-design.
+design. The compact part's synthesized netlist must also equal the
+1.06 GHz part's, and its proof runs in the layout lane.
 
 ## Documents
 
