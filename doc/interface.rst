@@ -125,9 +125,9 @@ Bits       Field                  Meaning
 =========  =====================  ===========================================
 
 A command with a reserved bit set is a format error. It is accepted, makes no
-fill request, leaves the footprint tags alone, and returns a result in its
-place in the order with ``res_error`` set, ``res_sum`` zero and its tag. It
-sets the format error bit of ``STATUS``.
+fill request, leaves the footprint tags alone and counts no hit. It returns a
+result in its place in the order with ``res_error`` set, ``res_sum`` zero and
+its tag, and sets the format error bit of ``STATUS``.
 
 The reference surface and the target surface of a command are the values of
 ``REF_SURFACE`` and ``TGT_SURFACE`` that stand just before the ``clk`` edge
@@ -185,9 +185,10 @@ and within a row from pair k = 0. The request for row r and pair k carries
 * ``fill_req_x``: 8·g0 + 16k modulo 2\ :sup:`16`,
 * ``fill_req_y``: y + r modulo 2\ :sup:`16`.
 
-A command's requests start as soon as it has been accepted, before the
-commands ahead of it have finished, and there is no limit on the number of
-requests outstanding.
+A command's requests follow every request of the commands accepted before
+it. They start as soon as the command has been accepted, before the commands
+ahead of it have finished, and there is no limit on the number of requests
+outstanding.
 
 4.3 Returns
 -----------
@@ -202,7 +203,8 @@ of its footprint as failed (section 6).
 
 After ``rst_n`` is asserted, the cache must drop every request that it has
 not yet returned, including those made at E1 and E2 (section 8 and the
-integration notes).
+integration notes). The cache may withdraw a return from the assertion of
+``rst_n``. Returns taken at E1 and E2 are dropped.
 
 4.4 Deep-buffer part
 --------------------
@@ -232,26 +234,27 @@ these clears acts on all sixteen tags of a buffer (a failed fill on the tag
 of its own slot) at the same edges as on the two tags of the released
 parts, and sections 8 and 9 apply to every slot.
 
-A later command can replace a slot that an earlier command still has to
-read. The return for that half waits (``fill_rsp_ready`` low) until every
-earlier command has issued its last read of the half, whatever the slot, so
-the earlier command reads the old footprint and the later command the new
-one. A slot is never allocated again while the command that filled it is
-still queued, because eight allocations into a half take eight commands and
-at most four commands are queued. A command that finds a slot whose fill is
-in flight is resident, reads the slot after that fill and carries that
-fill's error (section 6), in every slot.
+A later command can replace a slot that an earlier command still has to read.
+The return for that half waits (``fill_rsp_ready`` low) until every earlier
+command has issued its last read of the half, whatever the slot, so the
+earlier command reads the old footprint and the later command the new one. A
+slot is never allocated again while the command that filled it is still
+queued, because eight allocations into a half take eight commands and at most
+four commands are queued (accepted and not yet past their last read). A
+command that finds a slot whose fill is in flight is resident, reads the slot
+after that fill and carries that fill's error (section 6), in every slot.
 
 5 Timing of a command
 =====================
 
-In every part, an 8x8 command with both footprints resident accepted into
-an idle block raises ``res_valid`` 19 cycles after the cycle of its
-handshake (bound 22). With the reference resident, a stream of 8x8 commands
-produces one result every 8 cycles, and a stream of 16x16 commands one every
-32 cycles, provided that ``res_ready`` stays 1 and the cache accepts every
-request and returns one word a cycle with a hit latency of at most 12
-cycles. A command of width 8 compares one row a cycle and one of width 16
+In every part, an 8x8 command with both footprints resident accepted into an
+idle block raises ``res_valid`` 19 cycles after the cycle of its handshake
+(bound 22). With the reference resident, a stream of 8x8 commands produces one
+result every 8 cycles, and a stream of 16x16 commands one every 32 cycles,
+provided that ``res_ready`` stays 1 and the cache accepts every request and
+returns one word a cycle with a hit latency of at most 12 cycles (each return
+offered for a handshake at most 12 ``clk`` edges after its request's
+handshake). A command of width 8 compares one row a cycle and one of width 16
 one row every two cycles.
 
 An interleaved stream takes sixteen references in turn (command n uses
@@ -273,17 +276,19 @@ footprints for each, so they run at about 16 cycles an 8x8 and 64 cycles a
 A command ends with ``res_error`` set and ``res_sum`` zero when it has a
 format error, or when any return of the fill that delivered one of its two
 footprints had ``fill_rsp_error`` set. That includes a command that found the
-footprint resident while its fill was still in flight. The tag of a failed
-footprint is cleared when the failed return is captured, so a later command
-fetches that footprint again. The error bit of ``STATUS`` is set once for each
-failed return.
+footprint resident while its fill was still in flight. A failed fill clears
+its own tag when the failed return is captured, so a later command fetches
+that footprint again, and it clears no tag once a later allocation has
+replaced that tag. The error bit of ``STATUS`` is set once for each failed
+return.
 
 7 Registers
 ===========
 
 The AXI4-Lite slave decodes byte addresses 11:2 and ignores bits 1:0. Every
-register is 32 bits. Reads of an address not listed return 0 and writes to it
-are ignored; every response is OKAY. The table lists the registers.
+register is 32 bits. Bits outside a register's fields read 0 and ignore
+writes. Reads of an address not listed return 0 and writes to it are ignored;
+every response is OKAY. The table lists the registers.
 
 =======  ================  ======  ============  ============================================
 Offset   Name              Access  Reset         Fields
@@ -380,9 +385,10 @@ Event                  Edge
 ``HIT_COUNT``          one edge after the command handshake
 ``FORMAT_ERROR``       the command handshake edge
 ``FILL_ERROR``         one edge after the failed return's handshake
-Clear from AXI         one ``clk`` edge after the write handshake edge; an event
-                       at that edge wins over ``CLEAR_COUNTERS`` and the
-                       ``STATUS`` clear
+Clear from AXI         one ``clk`` edge after the write handshake edge. At that
+                       edge a counter is cleared and counts the events of that
+                       edge (``HIT_COUNT`` can then read 2), and a ``STATUS``
+                       bit set by an event stays set
 =====================  ===========================================================
 
 8 Clocks and resets
@@ -465,7 +471,8 @@ has to read (deep-buffer part)                        earlier command reads the 
                                                       in the row above.
 Allocation into a slot whose fill is in flight or     Never. A slot is allocated again only after eight
 whose filling command is queued (deep-buffer part)    more allocations into its half, and at most four
-                                                      commands are queued.
+                                                      commands are queued (accepted and not yet past
+                                                      their last read).
 Two fills in flight for one half (deep-buffer part)   They write different slots, since the pointer has
                                                       advanced between them. Their returns are written in
                                                       request order, each after every earlier command's
@@ -487,8 +494,9 @@ flight                                                fill has completed and car
                                                       any.
 AXI write and read of one register in one cycle       The read returns the value before the write.
 AXI clear of a ``STATUS`` bit against a new error     The error wins: the bit stays set.
-Counter read while it counts                          The read returns the count at the ``clk`` edge one
-                                                      cycle before the read handshake edge.
+Counter or ``STATUS`` read while it changes           The read returns the value as updated at the ``clk``
+                                                      edge one cycle before the read handshake edge, that
+                                                      is, after that edge's update and not before it.
 Surface write against a queued command                Queued commands keep the surfaces they latched. The
                                                       tags of that buffer are cleared, so a command
                                                       accepted after the write response fetches again.
