@@ -40,6 +40,7 @@ help:
 	@echo "sim        one bench run in the simulator (TEST=, SEED=)"
 	@echo "bench-deep-selftest  deep-buffer tests fail on the released RTL; bench and RTL checks fire on broken inputs"
 	@echo "reset-x    four-state check of control outputs after reset"
+	@echo "reset-hold  the AXI reset's response enable against legal and late-sampled pulses"
 	@echo "formal     proof that no lookup takes a failed fill's error"
 	@echo "gating-proof  proofs that gated SRAM reads feed only used texels"
 	@echo "gating-check  checker of gated SRAM reads and writes in every bench run"
@@ -146,6 +147,29 @@ reset-x:
 	! grep -q "^RESET X CHECK PASS" build/reset_x/broken.log
 	@echo "reset-x: PASS (and the broken check failed as intended)"
 
+# The AXI reset's response enable against legal pin pulses, with each first
+# stage also sampling one edge late. The enable taken from the pin alone
+# must fail, and a pulse that no edge of aclk sees must trip the check of
+# the timing exception on the enable's second synchronizer.
+RESET_HOLD     := build/reset_hold
+RESET_HOLD_SIM  = $(SIM_RUN) $(SIM_MODELS) $(1) tests/reset_hold/bms_reset_hold_tb.sv --top bms_reset_hold_tb --seed 1
+
+.PHONY: reset-hold
+reset-hold:
+	rm -rf $(RESET_HOLD)
+	mkdir -p $(RESET_HOLD)/pin_only
+	$(call RESET_HOLD_SIM,rtl/bms_reset_sync.sv) > $(RESET_HOLD)/run.log 2>&1
+	grep '^RESET HOLD PASS' $(RESET_HOLD)/run.log
+	sed 's/rst_in_n & sample_or_test & rst_out_n/rst_in_n \& rst_out_n/' rtl/bms_reset_sync.sv \
+	  > $(RESET_HOLD)/pin_only/bms_reset_sync.sv
+	! cmp -s rtl/bms_reset_sync.sv $(RESET_HOLD)/pin_only/bms_reset_sync.sv
+	$(call RESET_HOLD_SIM,$(RESET_HOLD)/pin_only/bms_reset_sync.sv) > $(RESET_HOLD)/pin_only.log 2>&1 || true
+	grep '^RESET HOLD FAIL' $(RESET_HOLD)/pin_only.log
+	! $(call RESET_HOLD_SIM,rtl/bms_reset_sync.sv) +short_pulse > $(RESET_HOLD)/short_pulse.log 2>&1
+	line=$$(grep -n 'assert ($$isunknown(sample2_after_edge_n)' rtl/bms_reset_sync.sv | cut -d: -f1); \
+	  grep -q "bms_reset_sync.sv:$$line:" $(RESET_HOLD)/short_pulse.log
+	@echo "reset-hold: PASS (the enable from the pin alone failed, and the short pulse tripped the check)"
+
 # Counts of what the workload's SRAM edges and register loads carry, from
 # a monitor bound in beside the bench
 .PHONY: activity
@@ -211,7 +235,7 @@ signoff:
 	$(MAKE) final views
 	$(MAKE) layout-digest
 	$(MAKE) grt-check
-	$(MAKE) route-checks check-selftest reset-x model
+	$(MAKE) route-checks check-selftest reset-x reset-hold model
 	$(MAKE) scan-func scan-func-selftest
 	$(SIGNOFF) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF)/full
 	$(MAKE) --no-print-directory drop-share

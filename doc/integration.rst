@@ -263,9 +263,13 @@ average. Section 7 counts this in.
 passes a two-stage synchronizer inside the block in both directions, so the
 block enters reset at the second rising edge of its clock after the pin is
 sampled low and leaves it likewise. Until then its ports go on completing
-transfers, which the reset then drops. The SoC must hold each pin low for at
-least two rising edges of its clock, with the clock running. The table
-gives the resulting minimum pulse.
+transfers, which the reset then drops. ``s_axi_rvalid`` and ``s_axi_bvalid``
+are the exception: they fall with ``aresetn`` at once and stay 0 until the
+block leaves reset, as the AXI standard's reset rule asks, so no read data
+or write response is taken after the pin falls (interface specification,
+section 8). The SoC must hold each pin low for at least two rising edges of
+its clock, with the clock running, and keep ``clk`` running while
+``aresetn`` is low. The table gives the resulting minimum pulse.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +285,11 @@ gives the resulting minimum pulse.
      - ``aclk``
      - two periods, 3772 ps
 
-Each pin reaches only the first flip-flop of its synchronizer, within one
-period of its clock (943 ps and 1886 ps, with no hold relation).
+``rst_n`` reaches only the first flip-flop of its synchronizer. ``aresetn``
+reaches the first flip-flop of its synchronizer on ``aclk``, the first of a
+second synchronizer on ``clk`` and, through one gate each, ``s_axi_rvalid``
+and ``s_axi_bvalid``. Every path from a pin is bounded by one period of its
+clock (943 ps and 1886 ps, with no hold relation).
 
 When ``rst_n`` is asserted, the texel cache must drop every fill request of
 this block that it has not yet returned, including those that it accepts

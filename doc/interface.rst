@@ -101,7 +101,8 @@ Port                   Dir    Width  Clock   Description
 
 Every valid/ready channel follows the same rules. A transfer takes place at
 a rising clock edge at which valid and ready are both 1. Once valid is 1 it
-stays 1, with its payload unchanged, until the transfer. Ready may rise and
+stays 1, with its payload unchanged, until the transfer or a reset of its
+domain (section 8, and section 4.3 for the texel cache). Ready may rise and
 fall at any time and may wait for valid. In the RTL ``scan_out`` is tied to
 0; the chains are stitched after placement.
 
@@ -325,10 +326,10 @@ The table gives the ``ID`` value of each part.
 =====================  ==========  ==========  ============  ==============
 Part                   ``ID``      Block code  RTL revision  Metal revision
 =====================  ==========  ==========  ============  ==============
-``baeza_bms``          0xB0000200  0xB000      0x02          0x00
-``baeza_bms_fast``     0xB0000200  0xB000      0x02          0x00
-``baeza_bms_compact``  0xB0000200  0xB000      0x02          0x00
-``baeza_bms_deep``     0xB0010100  0xB001      0x01          0x00
+``baeza_bms``          0xB0000300  0xB000      0x03          0x00
+``baeza_bms_fast``     0xB0000300  0xB000      0x03          0x00
+``baeza_bms_compact``  0xB0000300  0xB000      0x03          0x00
+``baeza_bms_deep``     0xB0010200  0xB001      0x02          0x00
 =====================  ==========  ==========  ============  ==============
 
 ``ID`` is a constant of each part, which writes cannot change. A read of
@@ -336,9 +337,9 @@ Part                   ``ID``      Block code  RTL revision  Metal revision
 reset, when accepted at the first ``aclk`` edge that may carry a transfer
 after ``aresetn`` is released (R3 in section 8, with the data one edge
 later), while ``rst_n`` alone holds the core in reset, and while commands,
-fills and results are in flight. No read completes at E3 to R2 of
-``aresetn``, and ``s_axi_rdata`` is 0 from E3 until the first read after
-R2, as for every register. Writes to 0x024 are ignored and get the OKAY
+fills and results are in flight. No read completes from the fall of
+``aresetn`` through R2, and ``s_axi_rdata`` is 0 from E3 until the first
+read after R2, as for every register. Writes to 0x024 are ignored and get the OKAY
 response.
 
 The block code names the design: 0xB000 for the released parts, which
@@ -354,10 +355,12 @@ Revision A of the released parts, releases 1.0 to 1.4, was built from RTL
 revision 0x01 and has no ``ID`` register: it reads 0 at 0x024, as at any
 address not listed. Revision B, releases 1.5 and 1.6, is revision A's base
 layers with the first metal change and reads 0xB0000101. Revision C is an
-all-layer build of the released parts from RTL revision 0x02, which reads
-0xB0000200 as the table gives. The deep-buffer part is the first set of
-base layers of block code 0xB001, so it reads RTL revision 0x01 and metal
-revision 0x00.
+all-layer build of the released parts from RTL revision 0x02, releases
+1.7 and 1.8, and reads 0xB0000200. Revision D is an all-layer build from
+RTL revision 0x03, release 1.9, and reads 0xB0000300 as the table gives.
+The deep-buffer part's first base layers, release 1.6, read 0xB0010100, and
+its second, built from RTL revision 0x02 in release 1.9, read
+0xB0010200.
 
 The AXI channels behave as follows.
 
@@ -409,10 +412,19 @@ each fall one edge later than the first edge at which the pin has changed.
 ==============================  ==============================================
 Edge                            Effect
 ==============================  ==============================================
-E1 and E2                       Transfers still complete at these edges.
-E2 to R2                        The domain's ready and valid outputs are 0
-                                from just after E2 until just after R2, so no
-                                transfer completes at E3 to R2.
+Fall of ``aresetn``             ``s_axi_rvalid`` and ``s_axi_bvalid`` fall
+                                with the pin, with no clock edge, and stay 0
+                                until just after R2, as the AXI standard's
+                                reset rule asks (AMBA AXI and ACE Protocol
+                                Specification, section A3.1.2). A read beat
+                                or write response held then is dropped.
+E1 and E2                       Transfers still complete at these edges, but
+                                for read data and write responses, which end
+                                at the fall of ``aresetn``.
+E2 to R2                        The domain's other ready and valid outputs
+                                and ``irq`` are 0 from just after E2 until
+                                just after R2, so no transfer completes at E3
+                                to R2. ``irq`` falls just after E2.
 E3 to R2, edges included        Every register of the domain is loaded with
                                 its reset value, so a transfer made at E1 or
                                 E2 is dropped.
@@ -420,12 +432,16 @@ R3                              The first edge that may carry a transfer.
 ==============================  ==============================================
 
 A reset pin must stay low for at least two rising edges of its clock, and the
-clock must run while it is low.
+clock must run while it is low. ``clk`` must also run while ``aresetn`` is
+low, because the enable of ``s_axi_rvalid`` and ``s_axi_bvalid`` samples the
+pin on ``clk`` too. It keeps them at 0 from the pin's rise until E2 when the
+pin is low for only two edges and E1 falls one edge late.
 
 In test mode (``scan_mode`` at 1, ``scan_en`` at 0 for capture) the
 synchronizers are bypassed and each reset pin acts on its domain directly.
-The domain is in reset while its pin is 0, and its ports may complete a
-transfer at the first rising edge of its clock at which the pin is 1.
+The domain is in reset while its pin is 0, ``s_axi_rvalid`` and
+``s_axi_bvalid`` are 0 while ``aresetn`` is 0, and the ports may complete a
+transfer at the first rising edge of the domain's clock at which the pin is 1.
 
 The table lists what each reset alone does.
 
@@ -439,10 +455,13 @@ Reset                Effect
                      (``IRQ_ENABLE``, surfaces) keep their values and the AXI port
                      goes on answering.
 ``aresetn`` alone    Returns ``IRQ_ENABLE`` and the surface registers to their reset
-                     values, clears every footprint tag, holds every ``s_axi_*`` ready
-                     and valid output at 0 and ``irq`` at 0. Commands, fills and
-                     results go on, and commands accepted meanwhile use the reset
-                     surfaces. The allocation pointers keep their values and go on
+                     values, clears every footprint tag, holds ``s_axi_rvalid`` and
+                     ``s_axi_bvalid`` at 0 from the pin's fall and the other
+                     ``s_axi_*`` ready and valid outputs and ``irq`` at 0 from just
+                     after E2 (table above). Commands, fills and
+                     results go on. Commands whose C+1 (section 4.1) is after
+                     ``aclk`` edge E3 use the reset surfaces. The allocation
+                     pointers keep their values and go on
                      advancing. The tags are cleared at every ``clk`` edge from
                      the one after ``aclk`` edge E2 through ``aclk`` edge R2, so
                      no footprint fetched then stays resident. ``STATUS`` and

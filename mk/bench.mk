@@ -4,8 +4,10 @@
 # ============================================================================
 
 # Revision B's RTL reads an older ID, so every released bench run that
-# reads ID must end BENCH FAIL on it with wrong ID reads. A run may pass
-# there only if it read no ID at all, and it is then listed. The RTL and
+# reads ID must end BENCH FAIL on it with wrong ID reads. A run may end
+# otherwise only if it read no ID at all, and it is then listed: with BENCH
+# PASS, or with BENCH FAIL on the AXI reset rule for RVALID and BVALID
+# alone, which revision B's RTL also breaks. The RTL and
 # its file list come from the release 1.5 commit, or from the tree named
 # by BENCH_REVB_TREE (the current tree must make this target fail).
 BENCH_REVB         := build/bench_revb
@@ -57,6 +59,9 @@ endif
 	    echo "reads ID   $$name: BENCH FAIL, $$wrong of $$checked ID reads wrong, first $$(grep -m1 -o 'ID read at .*' $$log || echo 'not printed')"; \
 	  elif [ "$$verdict" = "BENCH PASS" ] && [ "$$checked" = "0" ]; then \
 	    echo "no ID read $$name: BENCH PASS"; \
+	  elif [ "$$verdict" = "BENCH FAIL" ] && [ "$$checked" = "0" ] && grep -q '^ERROR: .*AXI reset: s_axi_rvalid' $$log \
+	       && ! grep '^ERROR: ' $$log | grep -vq 'AXI reset: s_axi_rvalid'; then \
+	    echo "no ID read $$name: BENCH FAIL on the AXI reset rule alone"; \
 	  else \
 	    echo "FAIL       $$name: $$verdict with $$checked ID reads, $$wrong wrong"; \
 	  fi; \

@@ -86,7 +86,7 @@ CI_MAKE_COMPACT = $(CI_MAKE) GRADE= PART=compact
 CI_MAKE_DEEP    = $(CI_MAKE) GRADE= PART=deep
 
 CI_STEPS := ci/bench ci/bench-deep \
-  ci/model ci/reset-x ci/formal ci/checks ci/grade-check ci/reset-reach ci/equiv ci/early \
+  ci/model ci/reset-x ci/reset-hold ci/formal ci/checks ci/grade-check ci/reset-reach ci/equiv ci/early \
   ci/design-fast ci/design-compact ci/equiv-selftest ci/equiv-deep ci/early-deep \
   ci/synth ci/place ci/synth-compact ci/compare-compact ci/place-compact ci/equiv-compact ci/early-compact \
   ci/synth-deep ci/place-deep ci/synth-fast ci/place-fast ci/equiv-fast ci/early-fast
@@ -110,7 +110,10 @@ ci/model:
 ci/reset-x: | ci/model
 	$(call ci_step,$(CI_MAKE_MAIN) reset-x)
 
-ci/formal: | ci/reset-x
+ci/reset-hold: | ci/reset-x
+	$(call ci_step,$(CI_MAKE_MAIN) reset-hold)
+
+ci/formal: | ci/reset-hold
 	$(call ci_step,$(CI_MAKE_MAIN) formal)
 
 ci/checks: | ci/formal

@@ -75,13 +75,13 @@ module baeza_bms #(
   localparam int          FOOTPRINT_SLOTS = 8;
   localparam int          ADDRESS_BITS    = 8;
   localparam logic [15:0] BLOCK_CODE      = 16'hB001;
-  localparam logic [7:0]  RTL_REVISION    = 8'h01;
+  localparam logic [7:0]  RTL_REVISION    = 8'h02;
   localparam logic [7:0]  METAL_REVISION  = 8'h00;
 `else
   localparam int          FOOTPRINT_SLOTS = 1;
   localparam int          ADDRESS_BITS    = 6;
   localparam logic [15:0] BLOCK_CODE      = 16'hB000;
-  localparam logic [7:0]  RTL_REVISION    = 8'h02;
+  localparam logic [7:0]  RTL_REVISION    = 8'h03;
   // A metal change's design file gives the metal revision that it sets
 `ifdef BMS_METAL_REVISION
   localparam logic [7:0]  METAL_REVISION  = `BMS_METAL_REVISION;
@@ -97,19 +97,28 @@ module baeza_bms #(
 
   logic core_rst_n;
   logic axi_rst_n;
+  logic axi_response_enable;
 
   bms_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_rst_n)
+    .clk             (clk),
+    .sample_clk      (clk),
+    .rst_in_n        (rst_n),
+    .scan_mode       (scan_mode),
+    .rst_out_n       (core_rst_n),
+    .response_enable ()
   );
 
-  bms_reset_sync u_axi_reset (
-    .clk       (aclk),
-    .rst_in_n  (aresetn),
-    .scan_mode (scan_mode),
-    .rst_out_n (axi_rst_n)
+  // The AXI reset also gives RVALID and BVALID their enable, which samples
+  // the pin on clk as well
+  bms_reset_sync #(
+    .RESPONSE_ENABLE (1'b1)
+  ) u_axi_reset (
+    .clk             (aclk),
+    .sample_clk      (clk),
+    .rst_in_n        (aresetn),
+    .scan_mode       (scan_mode),
+    .rst_out_n       (axi_rst_n),
+    .response_enable (axi_response_enable)
   );
 
   // Scan chains are stitched after placement.
@@ -240,6 +249,7 @@ module baeza_bms #(
   ) u_axi_regs (
     .aclk                (aclk),
     .rst_n               (axi_rst_n),
+    .response_enable     (axi_response_enable),
     .scan_en             (scan_en),
     .s_axi_awvalid       (s_axi_awvalid),
     .s_axi_awready       (s_axi_awready),

@@ -10,6 +10,7 @@ module bms_axi_regs #(
 ) (
   input  logic         aclk,
   input  logic         rst_n,
+  input  logic         response_enable,
   input  logic         scan_en,
 
   // AXI4-Lite
@@ -84,10 +85,13 @@ module bms_axi_regs #(
 
   assign s_axi_awready = write_ready_q & rst_n;
   assign s_axi_wready = write_ready_q & rst_n;
-  assign s_axi_bvalid = bvalid_q & rst_n;
+  // The AXI standard's reset rule: RVALID and BVALID are 0 from the moment
+  // aresetn falls, so they take the response enable, which follows the pin.
+  // The readies and irq keep the synchronized reset.
+  assign s_axi_bvalid = bvalid_q & response_enable;
   assign s_axi_bresp = 2'b00;
   assign s_axi_arready = arready_q & rst_n;
-  assign s_axi_rvalid = rvalid_q & rst_n;
+  assign s_axi_rvalid = rvalid_q & response_enable;
   assign s_axi_rdata = rdata_q;
   assign s_axi_rresp = 2'b00;
   assign irq = irq_q & rst_n;

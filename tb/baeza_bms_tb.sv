@@ -1043,6 +1043,8 @@ module baeza_bms_tb;
   bit           previous_rvalid = 0;
   bit           previous_r_fire = 0;
   logic [31:0]  previous_rdata = '0;
+  bit           axi_responses_cut = 0;
+  int           axi_cut_edges = 0;
 
   function automatic void sample_core();
     cmd_fire     = 0;
@@ -1244,6 +1246,8 @@ module baeza_bms_tb;
   endfunction
 
   function automatic void sample_axi();
+    bit responses_free;
+    bit responses_open;
     aw_fire = 0;
     w_fire  = 0;
     b_fire  = 0;
@@ -1273,6 +1277,7 @@ module baeza_bms_tb;
       previous_b_fire    = 0;
       previous_rvalid    = 0;
       previous_r_fire    = 0;
+      axi_responses_cut  = 0;
       return;
     end
 
@@ -1295,21 +1300,38 @@ module baeza_bms_tb;
       axi_edge_transfers[3] += int'(r_fire);
     end
 
+    // RVALID and BVALID are 0 from the fall of aresetn, so a held beat or
+    // response is dropped and no r or b transfer completes at E1 or E2. At
+    // an edge that the pin falls exactly on, either level may be seen. A
+    // read or write in flight then ends without its transfer, and one
+    // accepted at E1 ends at E2.
+    responses_free = (aresetn_change_time == $realtime && aresetn_before === 1'b1);
+    responses_open = !axi_responses_cut && !responses_free;
+    if (axi_responses_cut && !responses_free) begin
+      axi_cut_edges++;
+      read_outstanding  = 0;
+      write_outstanding = 0;
+      if ({s_axi_rvalid, s_axi_bvalid} !== 2'b00) begin
+        fail($sformatf("AXI reset: s_axi_rvalid %b s_axi_bvalid %b at aclk edge %0d after aresetn fell, before E3; both must be 0 from the fall of the pin, so no r or b transfer completes at E1 or E2",
+                       s_axi_rvalid, s_axi_bvalid, axi_cut_edges));
+      end
+    end
+
     // Write channel rules
     if (s_axi_awready !== s_axi_wready) fail("s_axi_awready and s_axi_wready differ");
     if (s_axi_awready === 1'b1 && !(s_axi_awvalid && s_axi_wvalid)) fail("s_axi_awready is 1 without both write valids");
     if (s_axi_awready === 1'b1 && s_axi_bvalid === 1'b1) fail("write accepted while a write response is pending");
     if (s_axi_awready === 1'b1 && write_outstanding) fail("second write accepted before the first response");
-    if (expect_bvalid && s_axi_bvalid !== 1'b1) fail("write response did not follow in the cycle after the write handshake");
-    if (previous_bvalid && !previous_b_fire && s_axi_bvalid !== 1'b1) fail("s_axi_bvalid fell before its handshake");
+    if (responses_open && expect_bvalid && s_axi_bvalid !== 1'b1) fail("write response did not follow in the cycle after the write handshake");
+    if (responses_open && previous_bvalid && !previous_b_fire && s_axi_bvalid !== 1'b1) fail("s_axi_bvalid fell before its handshake");
     if (s_axi_bvalid === 1'b1 && !write_outstanding) fail("s_axi_bvalid without an accepted write");
     if (s_axi_bvalid === 1'b1 && s_axi_bresp !== 2'b00) fail($sformatf("s_axi_bresp is %b", s_axi_bresp));
 
     // Read channel rules
     if (ar_fire && s_axi_rvalid === 1'b1) fail("read accepted while read data is pending");
     if (ar_fire && read_outstanding && !r_fire) fail("second read accepted before the first data transfer");
-    if (expect_rvalid && s_axi_rvalid !== 1'b1) fail("read data did not follow in the cycle after the read handshake");
-    if (previous_rvalid && !previous_r_fire) begin
+    if (responses_open && expect_rvalid && s_axi_rvalid !== 1'b1) fail("read data did not follow in the cycle after the read handshake");
+    if (responses_open && previous_rvalid && !previous_r_fire) begin
       if (s_axi_rvalid !== 1'b1) fail("s_axi_rvalid fell before its handshake");
       else if (s_axi_rdata !== previous_rdata) fail("s_axi_rdata changed while waiting for s_axi_rready");
     end
@@ -1467,6 +1489,8 @@ module baeza_bms_tb;
 
   always @(negedge aresetn) begin : axi_reset_assertion
     axi_reset_count++;
+    axi_responses_cut = 1;
+    axi_cut_edges     = 0;
     if (clear_counters_pending) fail("bench timing: aresetn asserted during a CLEAR_COUNTERS write");
     if (test_mode) begin
       #0.001;
@@ -1489,6 +1513,16 @@ module baeza_bms_tb;
     if (axi_in_reset() && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq} !== 6'b000000) begin
       fail($sformatf("AXI outputs not 0 after E2 of an AXI reset: awready %b wready %b bvalid %b arready %b rvalid %b irq %b",
                      s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq));
+    end
+  end
+
+  // RVALID and BVALID fall with aresetn, with no clock edge, and stay 0
+  // while it is low, in test mode too
+  always @(aresetn or s_axi_rvalid or s_axi_bvalid) begin : axi_response_reset_check
+    #0.001;
+    if (aresetn === 1'b0 && {s_axi_rvalid, s_axi_bvalid} !== 2'b00) begin
+      fail($sformatf("AXI reset: s_axi_rvalid %b s_axi_bvalid %b with aresetn 0, %0d ps after it fell; both must be 0 from the fall of the pin until it rises",
+                     s_axi_rvalid, s_axi_bvalid, longint'(($realtime - aresetn_change_time) * 1000.0)));
     end
   end
 
@@ -1924,12 +1958,17 @@ module baeza_bms_tb;
       "review_cases": review_cases();
       "axi":         test_axi();
       "reset_core":  test_reset_core();
-      "reset_axi":   test_reset_axi();
+      "reset_axi": begin
+        test_reset_axi();
+        test_reset_axi_hold();
+      end
       "resets": begin
         test_reset_core();
         test_reset_axi();
+        test_reset_axi_hold();
       end
       "reset_edges": test_reset_edges();
+      "reset_axi_hold": test_reset_axi_hold();
       "deep":        test_deep("");
       default: begin
         if (test_name.len() > 5 && test_name.substr(0, 4) == "deep_") test_deep(test_name.substr(5, test_name.len() - 1));

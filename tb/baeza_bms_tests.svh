@@ -2185,7 +2185,8 @@
       if (s_axi_rvalid !== 1'b1) fail("reset_edges: no read data held");
     end
 
-    // Transfer at E1 or E2
+    // Transfer at E1 or E2 for aw/w and ar. For b and r the bench's ready
+    // comes in time for that edge, and the held valid must already be 0.
     lead = edge_index - ((channel == 0) ? 2 : 1);
     if (lead <= 0) release_axi_side(channel);
     if (lead < 0) astep();
@@ -2197,7 +2198,14 @@
     while (cycle < first_edge + 3) step();
     $display("aresetn fell %0d%% into an aclk cycle, %s released for E%0d: transfers at E1 %b and E2 %b (r b ar aw/w)",
              int'(fraction * 100.0), names[channel], edge_index, axi_reset_fires[0], axi_reset_fires[1]);
-    if (axi_reset_fires[edge_index - 1][channel] !== 1'b1) begin
+    if (channel >= 2) begin
+      for (int e = 0; e < 2; e++) begin
+        if (axi_reset_fires[e][channel] !== 1'b0) begin
+          fail($sformatf("AXI %s transfer held before an AXI reset and released for E%0d completed at E%0d; s_axi_%svalid must be 0 from the fall of aresetn",
+                         names[channel], edge_index, e + 1, names[channel]));
+        end
+      end
+    end else if (axi_reset_fires[edge_index - 1][channel] !== 1'b1) begin
       fail($sformatf("AXI %s transfer released for E%0d of an AXI reset did not complete there", names[channel], edge_index));
     end
 
@@ -2425,4 +2433,329 @@
     axi_reset_phase(0.85, 0.3, 0);
     axi_reset_phase(0.0, 0.0, 1, 0);
     axi_reset_phase(0.0, 0.0, 1, 1);
+  endtask
+
+  // ==========================================================================
+  // reset_axi_hold
+  // ==========================================================================
+  // Each case holds a read beat of ID and the write response of an
+  // IRQ_ENABLE write, then lowers aresetn and gives both readies, so that
+  // a beat or response still shown would transfer at the next aclk edge.
+  // FORMAT_ERROR stays set, so the held write puts irq at 1, which tells
+  // the bench's model at which edge a pin that fell exactly at an edge was
+  // taken.
+  localparam int HOLD_OFFSET    = 0;
+  localparam int HOLD_EDGE      = 1;
+  localparam int HOLD_EDGE_LATE = 2;
+  localparam int HOLD_PULSE     = 3;
+  localparam int HOLD_TEST_MODE = 4;
+
+  bit      hold_watching = 0;
+  int      hold_samples = 0;
+  int      hold_violations = 0;
+  realtime hold_fall_time = 0.0;
+  longint  hold_first_edge = -1;
+  longint  hold_release_edge = -1;
+  string   hold_where = "";
+
+  function automatic string hold_edge_name(longint edge_cycle);
+    string name;
+    if (edge_cycle < 0) return "none";
+    if (test_mode && hold_release_edge >= 0 && edge_cycle >= hold_release_edge) begin
+      return $sformatf("aclk edge %0d with aresetn at 1", (edge_cycle - hold_release_edge) / 2 + 1);
+    end
+    if (hold_release_edge >= 0 && edge_cycle >= hold_release_edge) begin
+      name = $sformatf("R%0d", (edge_cycle - hold_release_edge) / 2 + 1);
+      if (edge_cycle - hold_first_edge == 2) name = {"E2 and ", name};
+    end else if (hold_first_edge >= 0 && edge_cycle >= hold_first_edge) begin
+      name = $sformatf("E%0d", (edge_cycle - hold_first_edge) / 2 + 1);
+    end else begin
+      name = "the last edge before E1";
+    end
+    return name;
+  endfunction
+
+  // RVALID and BVALID are sampled every picosecond from 1 ps after the fall
+  // until the aclk edge R3, or in test mode until the pin rises. The
+  // instants of clk edges are left to the monitor, which samples there
+  // before the registers move.
+  task automatic hold_watch();
+    bit     seen_quiet;
+    longint last_aclk_edge;
+    seen_quiet = 0;
+    if ($realtime == hold_fall_time) #0.001;
+    while (hold_watching) begin
+      if (test_mode ? aresetn === 1'b1 : seen_quiet && !axi_quiet) break;
+      if (axi_quiet) seen_quiet = 1;
+      if ($realtime != clk_edge_time) begin
+        hold_samples++;
+        if ({s_axi_rvalid, s_axi_bvalid} !== 2'b00) begin
+          hold_violations++;
+          last_aclk_edge = (aclk === 1'b1) ? cycle : cycle - 1;
+          if (hold_violations == 1) begin
+            fail($sformatf("reset_axi_hold, %s: s_axi_rvalid %b s_axi_bvalid %b %0d ps after aresetn fell, after aclk edge %s, aresetn %b; both must be 0 from the fall of aresetn, and stay 0 through R2 until a new read or write",
+                           hold_where, s_axi_rvalid, s_axi_bvalid, longint'(($realtime - hold_fall_time) * 1000.0),
+                           hold_edge_name(last_aclk_edge), aresetn));
+          end
+        end
+      end
+      #0.001;
+    end
+    hold_watching = 0;
+  endtask
+
+  task automatic hold_check_edge(input bit releasing, input int kind, input longint fall_edge,
+                                 inout int r_count, inout int b_count,
+                                 inout longint r_edge, inout longint b_edge, inout logic [31:0] value);
+    // E1 of a fall exactly at an edge, once the model has decided it
+    if (kind != HOLD_OFFSET && kind != HOLD_TEST_MODE && cycle == fall_edge + 4) hold_first_edge = fall_edge + 2 * axi_edge_lag;
+    if (r_fire) begin
+      r_count++;
+      r_edge = cycle;
+      value  = last_read_data;
+      if (!releasing) fail($sformatf("reset_axi_hold, %s: read data transfer at aclk edge %s; the beat held when aresetn fell must be dropped",
+                                     hold_where, hold_edge_name(cycle)));
+    end
+    if (b_fire) begin
+      b_count++;
+      b_edge = cycle;
+      if (!releasing) fail($sformatf("reset_axi_hold, %s: write response transfer at aclk edge %s; the response held when aresetn fell must be dropped",
+                                     hold_where, hold_edge_name(cycle)));
+    end
+  endtask
+
+  task automatic axi_hold_case(input int kind, input int offset_ps, input bit busy);
+    longint      fall_edge;
+    longint      release_edge;
+    longint      ar_edge;
+    longint      aw_edge;
+    longint      r_edge;
+    longint      b_edge;
+    int          r_count;
+    int          b_count;
+    int          waited;
+    logic [31:0] value;
+    realtime     fall_at;
+    real         release_fraction;
+    string       where;
+    case (kind)
+      HOLD_OFFSET:    where = $sformatf("aresetn fell %0d ps after an aclk rising edge", offset_ps);
+      HOLD_EDGE:      where = "aresetn fell exactly at an aclk rising edge";
+      HOLD_EDGE_LATE: where = "aresetn fell exactly at an aclk rising edge, after the synchronizer sampled";
+      HOLD_PULSE:     where = "aresetn low at two aclk edges, sampled one edge late";
+      default:        where = $sformatf("test mode, aresetn fell %0d ps after an aclk rising edge", offset_ps);
+    endcase
+    where            = {where, choose(busy, ", core busy", ", core idle")};
+    hold_where       = where;
+    release_fraction = busy ? 0.3 : 0.6;
+
+    // TGT_SURFACE away from its reset value, read back at R3
+    write_register(REG_TGT_SURFACE, 32'h37);
+    if (kind == HOLD_TEST_MODE) begin
+      wait_idle();
+      scan_en   = 1'b0;
+      scan_mode = 1'b1;
+      test_mode = 1;
+      step(4);
+    end
+    if (busy) begin
+      for (int i = 0; i < 5; i++) send(fresh_command(16, 16, i % 2));
+      wait_accepted();
+    end else begin
+      wait_idle();
+    end
+
+    // Write response and read beat held
+    align_aclk();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = REG_IRQ_ENABLE;
+    s_axi_wvalid  = 1'b1;
+    s_axi_wdata   = 32'h2;
+    s_axi_wstrb   = 4'hF;
+    s_axi_bready  = 1'b0;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = REG_ID;
+    s_axi_rready  = 1'b0;
+    waited = 0;
+    while (!(s_axi_bvalid === 1'b1 && s_axi_rvalid === 1'b1)) begin
+      astep();
+      if (aw_fire) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+      end
+      if (ar_fire) s_axi_arvalid = 1'b0;
+      waited++;
+      if (waited > 20) fatal($sformatf("reset_axi_hold, %s: no write response and read beat held", where));
+    end
+    astep(2);
+    if (irq !== 1'b1) fail($sformatf("reset_axi_hold, %s: bench timing: irq not 1 with FORMAT_ERROR enabled before the reset", where));
+    if (s_axi_rdata !== ID_VALUE) fail($sformatf("reset_axi_hold, %s: held beat carries 0x%08h, not ID", where, s_axi_rdata));
+    if (busy && expected_results.size() < 2) fail($sformatf("reset_axi_hold, %s: bench timing: the core was not busy when aresetn fell", where));
+    if (!busy && !bench_idle()) fail($sformatf("reset_axi_hold, %s: bench timing: the core was not idle when aresetn fell", where));
+
+    // Fall
+    hold_first_edge   = -1;
+    hold_release_edge = -1;
+    if (kind == HOLD_OFFSET || kind == HOLD_TEST_MODE) begin
+      fall_at = aclk_edge_time + real'(offset_ps) / 1000.0;
+      if (fall_at <= $realtime) fall_at = fall_at + 2.0 * period_ns;
+      #(fall_at - $realtime);
+      set_axi_reset(1'b0);
+      fall_edge       = (aclk === 1'b1) ? cycle + 2 : cycle + 1;
+      hold_first_edge = fall_edge;
+    end else begin
+      // The zero delay puts the fall after the synchronizer has sampled
+      // this edge. A nonblocking assignment does not in every simulator.
+      @(posedge aclk);
+      if (kind != HOLD_EDGE) #0;
+      set_axi_reset(1'b0);
+      fall_edge       = cycle;
+      hold_first_edge = fall_edge;
+    end
+    // Readies with the pin, or 1 ps after a fall at an edge, so that they
+    // never change at an edge themselves
+    hold_fall_time = $realtime;
+    if (kind != HOLD_OFFSET && kind != HOLD_TEST_MODE) #0.001;
+    s_axi_rready    = 1'b1;
+    s_axi_bready    = 1'b1;
+    hold_samples    = 0;
+    hold_violations = 0;
+    hold_watching   = 1;
+    fork
+      hold_watch();
+    join_none
+    r_count = 0;
+    b_count = 0;
+    r_edge  = -1;
+    b_edge  = -1;
+    ar_edge = -1;
+    aw_edge = -1;
+    value   = '0;
+
+    // Low for five aclk edges, or for two with the pin sampled late
+    for (int t = 0; t < ((kind == HOLD_PULSE) ? 1 : 5); t++) begin
+      astep();
+      hold_check_edge(0, kind, fall_edge, r_count, b_count, r_edge, b_edge, value);
+    end
+    if (kind == HOLD_TEST_MODE) begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr  = REG_TGT_SURFACE;
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr  = REG_IRQ_ENABLE;
+      s_axi_wvalid  = 1'b1;
+      s_axi_wdata   = 32'h2;
+      s_axi_wstrb   = 4'hF;
+    end
+    axi_reset_pin(1'b1, release_fraction, release_edge);
+    hold_release_edge = release_edge;
+
+    // Access from R1 on, accepted at R3 (test mode: at the first edge with
+    // the pin at 1)
+    for (int t = 0; t < 10; t++) begin
+      astep();
+      hold_check_edge(ar_edge >= 0 || test_mode, kind, fall_edge, r_count, b_count, r_edge, b_edge, value);
+      if (ar_fire && ar_edge < 0) begin
+        ar_edge       = cycle;
+        s_axi_arvalid = 1'b0;
+      end
+      if (aw_fire && aw_edge < 0) begin
+        aw_edge       = cycle;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+      end
+      if (!test_mode && cycle == release_edge) begin
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr  = REG_TGT_SURFACE;
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr  = REG_IRQ_ENABLE;
+        s_axi_wvalid  = 1'b1;
+        s_axi_wdata   = 32'h2;
+        s_axi_wstrb   = 4'hF;
+      end
+    end
+    axi_drop_write();
+    axi_drop_read();
+    if (hold_watching) begin
+      hold_watching = 0;
+      fail($sformatf("reset_axi_hold, %s: bench: the watch of RVALID and BVALID did not end at R3", where));
+    end
+
+    // Results
+    if (kind == HOLD_EDGE || kind == HOLD_EDGE_LATE || kind == HOLD_PULSE) begin
+      $display("reset_axi_hold, %s: taken at %s, E1 at clk edge %0d, R1 at %0d",
+               where, choose(axi_edge_lag == 0, "that edge", "the next aclk edge"), hold_first_edge, release_edge);
+    end
+    if (kind == HOLD_PULSE && axi_edge_lag != 1) begin
+      fail($sformatf("reset_axi_hold, %s: bench timing: the synchronizer took the fall at its own edge, so the late-sampled case did not run", where));
+    end
+    if (kind == HOLD_PULSE && release_edge != hold_first_edge + 2) begin
+      fail($sformatf("reset_axi_hold, %s: bench timing: R1 at clk edge %0d, planned at E2 %0d", where, release_edge, hold_first_edge + 2));
+    end
+    $display("reset_axi_hold, %s: %0d samples of RVALID and BVALID at 1-ps steps from the fall to %s, %0d not 0; read accepted at %s, data at %s, write accepted at %s, response at %s",
+             where, hold_samples, choose(test_mode, "the rise of the pin", "R3"), hold_violations,
+             hold_edge_name(ar_edge), hold_edge_name(r_edge), hold_edge_name(aw_edge), hold_edge_name(b_edge));
+    if (hold_samples < 2 * period_ps) fail($sformatf("reset_axi_hold, %s: bench: only %0d samples of RVALID and BVALID in the reset", where, hold_samples));
+    if (r_count != 1 || b_count != 1) begin
+      fail($sformatf("reset_axi_hold, %s: %0d read data and %0d write response transfers from the fall on, expected one each for the access after the release; the held beat and response must be dropped",
+                     where, r_count, b_count));
+    end
+    if (test_mode) begin
+      if (ar_edge != release_edge) fail($sformatf("reset_axi_hold, %s: read waiting across the release not accepted at the first aclk edge with aresetn at 1", where));
+      if (aw_edge < 0 || b_edge < 0) fail($sformatf("reset_axi_hold, %s: write waiting across the release did not complete", where));
+    end else begin
+      if (ar_edge != release_edge + 4) fail($sformatf("reset_axi_hold, %s: read waiting across the release accepted at %s, not R3", where, hold_edge_name(ar_edge)));
+      if (aw_edge != release_edge + 6) fail($sformatf("reset_axi_hold, %s: write waiting across the release accepted at %s, not R4", where, hold_edge_name(aw_edge)));
+    end
+    if (r_edge != ar_edge + 2 || value !== 32'h01) begin
+      fail($sformatf("reset_axi_hold, %s: read of TGT_SURFACE after the release returned 0x%08h at %s, expected its reset value 0x01 at the edge after its handshake",
+                     where, value, hold_edge_name(r_edge)));
+    end
+    if (b_edge != aw_edge + 2) fail($sformatf("reset_axi_hold, %s: write response after the release at %s, not the edge after its handshake", where, hold_edge_name(b_edge)));
+    expect_register(REG_IRQ_ENABLE, 32'h2, $sformatf("reset_axi_hold, %s: IRQ_ENABLE written after the release", where));
+    expect_register(REG_ID, ID_VALUE, $sformatf("reset_axi_hold, %s: ID after the release", where));
+    check_irq(1'b1, $sformatf("reset_axi_hold, %s: FORMAT_ERROR enabled after the release", where));
+    wait_idle();
+    check_status(STATUS_FORMAT_ERROR, where);
+    check_counters(where);
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Back to functional mode through a reset of both domains
+    if (kind == HOLD_TEST_MODE) begin
+      #0.1;
+      set_core_reset(1'b0);
+      set_axi_reset(1'b0);
+      step(2);
+      scan_mode = 1'b0;
+      test_mode = 0;
+      step(6);
+      set_core_reset(1'b1);
+      set_axi_reset(1'b1);
+      step(10);
+    end
+  endtask
+
+  task automatic test_reset_axi_hold();
+    command_t format;
+    watchdog_limit    = 40000;
+    cache_latency_min = 6;
+    cache_latency_max = 6;
+
+    format = fresh_command(8, 4, 0);
+    format.reserved = 10'h020;
+    send(format);
+    wait_idle();
+
+    axi_hold_case(HOLD_OFFSET, 1, 1);
+    axi_hold_case(HOLD_OFFSET, 2 * period_ps - 1, 0);
+    axi_hold_case(HOLD_OFFSET, period_ps, 1);
+    axi_hold_case(HOLD_OFFSET, period_ps / 2, 0);
+    axi_hold_case(HOLD_OFFSET, 3 * period_ps / 2 + 7, 1);
+    axi_hold_case(HOLD_EDGE, 0, 1);
+    axi_hold_case(HOLD_EDGE_LATE, 0, 0);
+    axi_hold_case(HOLD_PULSE, 0, 1);
+    axi_hold_case(HOLD_PULSE, 0, 0);
+    axi_hold_case(HOLD_TEST_MODE, 3 * period_ps / 4, 0);
+    write_register(REG_TGT_SURFACE, 32'h01);
+    send(fresh_command(8, 8, 1));
+    wait_idle();
   endtask

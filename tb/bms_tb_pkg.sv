@@ -30,10 +30,10 @@ package bms_tb_pkg;
 `else
   localparam int          HALF_SLOTS = 8;
 `endif
-  localparam logic [31:0] ID_VALUE   = 32'hB001_0100;
+  localparam logic [31:0] ID_VALUE   = 32'hB001_0200;
 `else
   localparam int          HALF_SLOTS = 1;
-  localparam logic [31:0] ID_VALUE   = 32'hB000_0200 | {24'd0, METAL_REVISION};
+  localparam logic [31:0] ID_VALUE   = 32'hB000_0300 | {24'd0, METAL_REVISION};
 `endif
   localparam int          BUFFER_SLOTS = 2 * HALF_SLOTS;
   localparam bit          DEEP_PART    = HALF_SLOTS > 1;
