@@ -92,11 +92,12 @@ export GRID_TRIM_TCL        = $(FLOW_SCRIPTS)/grid_trim.tcl
 # The clock gates at the SRAM faces drew the drop over each part's share
 # through M6 and M5 from M7 straps 21.6 um apart, and M6 across the
 # reference buffer's inner SRAMs is full over the read band, where the
-# grid's straps take a fifth of its tracks (plan, section 14.3). The part
-# settings give the cut's margin past the faces.
+# grid's straps take a fifth of its tracks (plan, section 14.3). The cut
+# reaches 1.5 um past each face, since a strap end in the gcell at the face
+# still takes its tracks (plan, section 15.4).
 export PDN_M7_PITCH        ?= 10.80
 export GRID_M6_CLEAR       ?= u_ref_buffer.u_half1_*.u_ram
-export GRID_M6_CLEAR_MARGIN ?= 0
+export GRID_M6_CLEAR_MARGIN ?= 1.5
 
 # Scan flops are swapped in once the netlist is in the floorplan.
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -149,9 +150,6 @@ export SCAN_STITCH_TCL       = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # 5 um that make tie-cells allows, so that a metal change routes no long net
 export TIE_CELL_PLACE        = 1
 export TIE_CELLS_TCL         = $(FLOW_SCRIPTS)/tie_cells.tcl
-# Draw 1 routed with no edge over at 0.05 and meets the clock check;
-# draw 0 did too, but left clk's mean latency 11.1 ps after aclk's at FF
-# (run 135)
 export TIE_CELL_DRAW        ?= 1
 
 # Spare groups go into free sites of the routed and repaired design, ahead
@@ -218,6 +216,14 @@ export ROUTING_RESERVE_SLICE  = 1.0
 export ROUTE_ARGS             = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export GLOBAL_ROUTE_ARGS      = $(ROUTE_ARGS)
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_report.tcl
+
+# Each part's layout is a draw of global placement (the placer's start,
+# PLACE_DRAW, empty for its own) and of the tie cells' places
+# (TIE_CELL_DRAW), which routed with no edge over at 0.05 (run 147). Of
+# seven placement draws of revision D here, three had none, and of 24 tie
+# cell draws at the placer's own start, none.
+export PLACE_DRAW            ?= 2
+export GLOBAL_PLACEMENT_ARGS  = $(if $(PLACE_DRAW),$(PLACE_DRAW_OPTION) $(PLACE_DRAW))
 
 # The line of M6 across the reference inner SRAMs is near capacity, and a
 # draw of the repairs can leave a few gcell edges one track over there

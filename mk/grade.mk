@@ -44,9 +44,9 @@ else
 $(error GRADE is empty for the 1.06 GHz part or fast for the 1.20 GHz grade, not '$(GRADE)')
 endif
 
-# The release digest of the layout that this tree builds: release 1.8 of
-# revision C, and the deep-buffer part of release 1.6
-GRADE_LAYOUT_DIGEST := signoff/frozen/$(GRADE_NAME)_$(if $(filter deep,$(PART)),1.6,1.8).digest
+# The release digest of the layout that this tree builds: release 1.9, of
+# revision D and of the deep-buffer part's second base layers
+GRADE_LAYOUT_DIGEST := signoff/frozen/$(GRADE_NAME)_1.9.digest
 
 # The abstract LEF of the part's release, which a respin keeps
 GRADE_RELEASED_LEF := signoff/frozen/$(if $(PART),baeza_bms_$(PART)_$(if $(filter deep,$(PART)),1.6,1.4),baeza_bms_1.2).lef

@@ -9,7 +9,7 @@ design  = "design.json"
 # aclk is clk divided by two at the SoC, in phase, so the two are one domain
 related_clocks = [["clk", "aclk"]]
 
-# Revision C, laid out anew in the released outline and pins.
+# Revision D, laid out anew in the released outline and pins.
 # -D build=... judges another build with these limits.
 [vars]
 build = "build/baeza_bms"
@@ -63,4 +63,4 @@ reason = "byte addresses are word-aligned and every writable field lies in byte 
 [frozen]
 start  = "signoff/frozen/baeza_bms_1.1.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "revision C is an all-layer respin in the outline and pins of release 1.2, whose pins-and-outline DEF the flow places them from, so that the SoC's floorplans and the abstract LEF stay as released"
+reason = "revision D is an all-layer respin in the outline and pins of release 1.2, whose pins-and-outline DEF the flow places them from, so that the SoC's floorplans and the abstract LEF stay as released"

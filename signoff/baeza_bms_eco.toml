@@ -1,6 +1,6 @@
 # ============================================================================
 # baeza_bms_eco.toml
-# Sign-off of a metal-only change of revision C
+# Sign-off of a metal-only change of revision D
 # ============================================================================
 
 include = "signoff/baeza_bms.limits.toml"
@@ -9,7 +9,7 @@ design  = "designs/baeza_bms_metal.json"
 # aclk is clk divided by two at the SoC, in phase, so the two are one domain
 related_clocks = [["clk", "aclk"]]
 
-# The change that make eco writes on the released revision C layout, and
+# The change that make eco writes on the released revision D layout, and
 # the RTL with its metal revision, which make eco-synth synthesizes.
 # -D build=... -D start=... judge another build and start with these limits.
 [vars]
@@ -61,8 +61,8 @@ what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "byte addresses are word-aligned and every writable field lies in byte 0, as the register map specifies"
 
-# The base layers, pins and outline of the revision C layout
+# The base layers, pins and outline of the revision D layout
 [frozen]
 start  = "$start"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only change of the released revision C layout: a gate input of the metal revision field moves from its tie-low cell to its tie-high cell, and no cell is added, moved or resized"
+reason = "a metal-only change of the released revision D layout: a gate input of the metal revision field moves from its tie-low cell to its tie-high cell, and no cell is added, moved or resized"

@@ -65,4 +65,4 @@ reason = "byte addresses are word-aligned and every writable field lies in byte 
 [frozen]
 start  = "signoff/frozen/baeza_bms_1.1.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "revision C is an all-layer respin in the outline and pins of release 1.3, whose pins-and-outline DEF the flow places them from, so that the SoC's floorplans and the abstract LEF stay as released"
+reason = "revision D is an all-layer respin in the outline and pins of release 1.3, whose pins-and-outline DEF the flow places them from, so that the SoC's floorplans and the abstract LEF stay as released"

@@ -23,7 +23,7 @@ export ROUTED_HOLD_MARGIN = 8
 # Global routing
 # ============================================================================
 
-# Of twelve draws of the repairs, two routed with no edge over at 0.05, and
-# this one left the fewest at 0.10 (run 135)
-export TIE_CELL_DRAW = 8
-export GRID_M6_CLEAR_MARGIN = 1.5
+# Of six tie cell draws at the placer's own start, two routed with no edge
+# over at 0.05, and this one met the hold aim at FF (run 147)
+export PLACE_DRAW =
+export TIE_CELL_DRAW = 5

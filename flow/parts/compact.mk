@@ -46,7 +46,7 @@ export ROUTED_HOLD_MARGIN = 11
 # Global routing
 # ============================================================================
 
-# Of twelve draws of the repairs, this one alone routed with no edge over
-# at 0.05 (run 135)
+# The draw of release 1.8, at the placer's own start, routed with no edge
+# over at 0.05 again (run 147)
+export PLACE_DRAW =
 export TIE_CELL_DRAW = 9
-export GRID_M6_CLEAR_MARGIN = 1.5
