@@ -148,27 +148,30 @@ reset-x:
 	@echo "reset-x: PASS (and the broken check failed as intended)"
 
 # The AXI reset's response enable against legal pin pulses, with each first
-# stage also sampling one edge late. The enable taken from the pin alone
-# must fail, and a pulse that no edge of aclk sees must trip the check of
-# the timing exception on the enable's second synchronizer.
+# stage also sampling one edge late. Two broken copies must fail: the enable
+# taken from the pin and the synchronized reset alone, and the second
+# synchronizer's first stage moved onto aclk.
 RESET_HOLD     := build/reset_hold
 RESET_HOLD_SIM  = $(SIM_RUN) $(SIM_MODELS) $(1) tests/reset_hold/bms_reset_hold_tb.sv --top bms_reset_hold_tb --seed 1
+
+# Broken copy $(1) of the synchronizer from sed script $(2), which must fail
+define reset_hold_bad
+	mkdir -p $(RESET_HOLD)/$(1)
+	sed $(2) rtl/bms_reset_sync.sv > $(RESET_HOLD)/$(1)/bms_reset_sync.sv
+	! cmp -s rtl/bms_reset_sync.sv $(RESET_HOLD)/$(1)/bms_reset_sync.sv
+	$(call RESET_HOLD_SIM,$(RESET_HOLD)/$(1)/bms_reset_sync.sv) > $(RESET_HOLD)/$(1).log 2>&1 || true
+	grep '^RESET HOLD FAIL' $(RESET_HOLD)/$(1).log
+endef
 
 .PHONY: reset-hold
 reset-hold:
 	rm -rf $(RESET_HOLD)
-	mkdir -p $(RESET_HOLD)/pin_only
+	mkdir -p $(RESET_HOLD)
 	$(call RESET_HOLD_SIM,rtl/bms_reset_sync.sv) > $(RESET_HOLD)/run.log 2>&1
 	grep '^RESET HOLD PASS' $(RESET_HOLD)/run.log
-	sed 's/rst_in_n & sample_or_test & rst_out_n/rst_in_n \& rst_out_n/' rtl/bms_reset_sync.sv \
-	  > $(RESET_HOLD)/pin_only/bms_reset_sync.sv
-	! cmp -s rtl/bms_reset_sync.sv $(RESET_HOLD)/pin_only/bms_reset_sync.sv
-	$(call RESET_HOLD_SIM,$(RESET_HOLD)/pin_only/bms_reset_sync.sv) > $(RESET_HOLD)/pin_only.log 2>&1 || true
-	grep '^RESET HOLD FAIL' $(RESET_HOLD)/pin_only.log
-	! $(call RESET_HOLD_SIM,rtl/bms_reset_sync.sv) +short_pulse > $(RESET_HOLD)/short_pulse.log 2>&1
-	line=$$(grep -n 'assert ($$isunknown(sample2_after_edge_n)' rtl/bms_reset_sync.sv | cut -d: -f1); \
-	  grep -q "bms_reset_sync.sv:$$line:" $(RESET_HOLD)/short_pulse.log
-	@echo "reset-hold: PASS (the enable from the pin alone failed, and the short pulse tripped the check)"
+	$(call reset_hold_bad,pin_only,'s/rst_in_n & sample_or_test & rst_out_n/rst_in_n \& rst_out_n/')
+	$(call reset_hold_bad,first_on_aclk,'s/always_ff @(posedge sample_clk)/always_ff @(posedge clk)/')
+	@echo "reset-hold: PASS (the enable from the pin alone and the first stage on aclk both failed)"
 
 # Counts of what the workload's SRAM edges and register loads carry, from
 # a monitor bound in beside the bench

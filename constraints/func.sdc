@@ -150,14 +150,3 @@ set_input_delay {*}$axi_edge 0 [get_ports aresetn]
 set_max_delay $aclk_period -ignore_clock_latency -from [get_ports aresetn]
 # An asynchronous pin has no hold relation to aclk
 set_false_path -hold -from [get_ports aresetn]
-
-# aresetn also reaches s_axi_rvalid and s_axi_bvalid through their enable,
-# which the bound above covers. The enable's second synchronizer runs on
-# clk, and its last stage changes only while the pin or the AXI
-# synchronizer holds the enable at 0, which every bench run asserts. A
-# change at a clk edge between aclk edges therefore never reaches the
-# ports, and its paths are timed from the aclk edge before it.
-set response_stage [get_cells u_axi_reset.g_response.sample2_n*]
-set response_ports [get_ports {s_axi_rvalid s_axi_bvalid}]
-set_multicycle_path -setup 2 -start -from $response_stage -to $response_ports
-set_multicycle_path -hold  1 -start -from $response_stage -to $response_ports

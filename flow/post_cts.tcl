@@ -246,11 +246,12 @@ puts "post_cts: $gate_delays delay cells before gates of port registers"
 # The flow repairs in functional mode, where that input has no hold check,
 # so the D pin gets a fixed delay here, kept from later repair. The
 # functional bound on the reset inputs has over 800 ps to spare.
+# aresetn's second synchronizer, on clk, is timed alike.
 set reset_pins {}
-foreach domain {core axi} {
-  set first_stage [get_cells -quiet "u_${domain}_reset.stage1_n*"]
+foreach pattern {u_core_reset.stage1_n* u_axi_reset.stage1_n* u_axi_reset.g_response.sample1_n*} {
+  set first_stage [get_cells -quiet $pattern]
   if { [llength $first_stage] != 1 } {
-    error "post_cts: expected one first stage in u_${domain}_reset, found [llength $first_stage]"
+    error "post_cts: expected one first stage $pattern, found [llength $first_stage]"
   }
   lappend reset_pins [get_full_name [get_pins -of_objects $first_stage -filter "name == D"]]
 }

@@ -47,15 +47,14 @@ module bms_reset_sync #(
   // Response enable
   // Outputs that the standard holds low during reset take this enable. It
   // is 0 from the moment the pin falls, with no clock edge, until rst_out_n
-  // rises. The pin covers its own low time. A second synchronizer on
-  // sample_clk, at twice the rate of clk and in phase with it, covers the
-  // time from the pin's rise to the fall of rst_out_n, which a pin held
-  // low for two edges and sampled one edge late leaves open: a pin low at
-  // two edges of clk is low at a third edge of sample_clk between them, so
-  // sample2_n has fallen before the pin rises, and it rises no earlier
-  // than the edge of clk at which rst_out_n falls. sample2_n therefore
-  // changes only while the pin or rst_out_n holds the enable at 0, which
-  // the constraints rely on. In test mode the pin alone acts.
+  // rises. The pin covers its own low time. A second synchronizer covers
+  // the time from the pin's rise to the fall of rst_out_n, which a pin held
+  // low for two edges and sampled one edge late leaves open. Its first
+  // stage samples on sample_clk, at twice the rate of clk and in phase with
+  // it, so a pin low at two edges of clk is caught at the edge of
+  // sample_clk between them, and sample2_n has fallen at the second edge
+  // of clk, before the pin can rise. It rises no earlier than the edge of
+  // clk at which rst_out_n falls. In test mode the pin alone acts.
   if (RESPONSE_ENABLE) begin : g_response
     logic sample1_n;
     logic sample2_n;
@@ -63,26 +62,14 @@ module bms_reset_sync #(
 
     always_ff @(posedge sample_clk) begin
       sample1_n <= rst_in_n;
+    end
+
+    always_ff @(posedge clk) begin
       sample2_n <= sample1_n;
     end
 
     assign sample_or_test = sample2_n | scan_mode;
     assign response_enable = rst_in_n & sample_or_test & rst_out_n;
-
-    // Check of the timing exception on sample2_n: a change at an edge of
-    // sample_clk between edges of clk must find the pin or rst_out_n at 0
-    // at the next edge of clk.
-    logic sample2_after_edge_n;
-
-    always_ff @(negedge clk) begin
-      sample2_after_edge_n <= sample2_n;
-    end
-
-    always_ff @(posedge clk) begin
-      if (!scan_mode) begin
-        assert ($isunknown(sample2_after_edge_n) || sample2_n == sample2_after_edge_n || !rst_in_n || !rst_out_n);
-      end
-    end
   end else begin : g_no_response
     assign response_enable = rst_out_n;
   end

@@ -17,7 +17,6 @@ module bms_reset_hold_tb;
   int unsigned failures = 0;
   int          offsets[6] = '{1, 100, 499, 501, 1000, 1999};
   int unsigned pulses = 0;
-  bit          short_pulse;
 
   bms_reset_sync #(
     .RESPONSE_ENABLE (1'b1)
@@ -101,7 +100,6 @@ module bms_reset_hold_tb;
   endtask
 
   initial begin
-    short_pulse = $test$plusargs("short_pulse");
     aresetn = 1'b0;
     repeat (4) @(posedge aclk);
     aresetn = 1'b1;
@@ -116,15 +114,6 @@ module bms_reset_hold_tb;
         pulse(offsets[i], 2, 1100, late[0], late[1]);
         pulse(offsets[i], 3, 1, late[0], late[1]);
       end
-    end
-
-    // A pulse that no edge of aclk sees, which the specification forbids
-    // and the check of the timing exception must report
-    if (short_pulse) begin
-      @(posedge aclk);
-      #0.6 aresetn = 1'b0;
-      #0.8 aresetn = 1'b1;
-      repeat (4) @(posedge aclk);
     end
 
     if (failures == 0) $display("RESET HOLD PASS: %0d pulses", pulses);
