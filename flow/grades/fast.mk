@@ -23,7 +23,9 @@ export ROUTED_HOLD_MARGIN = 8
 # Global routing
 # ============================================================================
 
-# Of six tie cell draws at the placer's own start, two routed with no edge
-# over at 0.05, and this one met the hold aim at FF (run 147)
-export PLACE_DRAW =
+# Of ten placement draws at tie cell draw 5 and seven tie cell draws at the
+# placer's own start, two routed with no edge over at 0.05, and this one
+# had the better setup and hold (run 147)
+export PLACE_DRAW = 6
 export TIE_CELL_DRAW = 5
+export GRT_OVERFLOW_LIMIT = 0

@@ -46,7 +46,8 @@ export ROUTED_HOLD_MARGIN = 11
 # Global routing
 # ============================================================================
 
-# The draw of release 1.8, at the placer's own start, routed with no edge
-# over at 0.05 again (run 147)
-export PLACE_DRAW =
+# Of nine placement draws at tie cell draw 9, this one alone routed with no
+# edge over at 0.05 (run 147)
+export PLACE_DRAW = 7
 export TIE_CELL_DRAW = 9
+export GRT_OVERFLOW_LIMIT = 0
