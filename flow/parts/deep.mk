@@ -82,11 +82,13 @@ export TIE_CELL_PLACE = 0
 # M7 every 21.6 um left release 1.6's drop 0.0014% over its share on VSS.
 # At 10.8 um both buffers' channels overflowed at the read band, so the M6
 # straps over both buffers' inner SRAMs are cut there as in the released
-# parts. Of ten placement draws none routed with no edge over at 0.05, and
-# this one leaves one, which signoff/pending lists (run 147).
+# parts. Of nine placement draws none routed with no edge over at 0.05.
+# This one leaves one, which signoff/pending lists, and its views fit the
+# port budgets, which draws 4 and 7, also with one, missed by 9.6 and 6.1
+# ps at the fill return's inputs (run 147).
 export PDN_M7_PITCH = 10.80
 export GRID_M6_CLEAR = u_*_buffer.u_half1_*.u_ram
-export PLACE_DRAW = 4
+export PLACE_DRAW = 8
 export GRT_OVERFLOW_LIMIT = 1
 
 # Its port gates aim at the mean latency from below, as at its release
