@@ -37,6 +37,9 @@ repair_routed_timing \
 if { [info exists ::env(ROUTED_PORT_TRIM_TCL)] } {
   source $::env(ROUTED_PORT_TRIM_TCL)
 }
+if { [info exists ::env(ROUTED_RESET_DELAY_TCL)] } {
+  source $::env(ROUTED_RESET_DELAY_TCL)
+}
 
 # Buffers and inverters that the repairs left without a load
 source $::env(ROUTED_CLEANUP_TCL)
