@@ -23,9 +23,15 @@ export ROUTED_HOLD_MARGIN = 8
 # Global routing
 # ============================================================================
 
-# Of ten placement draws at tie cell draw 5 and seven tie cell draws at the
+# Of ten placement draws at tie cell draw 5 and nine tie cell draws at the
 # placer's own start, two routed with no edge over at 0.05, and this one
 # had the better setup and hold (run 147)
 export PLACE_DRAW = 6
 export TIE_CELL_DRAW = 5
 export GRT_OVERFLOW_LIMIT = 0
+
+# Its shift-mode hold from aresetn into the response enable's first stage
+# on clk fell 3.9 ps short at FF with the tree step's delay cells, which
+# are swapped for hold cells of the same footprint on the routed design
+export ROUTED_RESET_DELAY_TCL  = $(FLOW_SCRIPTS)/routed_reset_delay.tcl
+export ROUTED_RESET_DELAY_CELL = HB4xp67_ASAP7_75t_R

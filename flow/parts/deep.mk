@@ -108,3 +108,9 @@ export ROUTED_PORT_TRIM_TCL   = $(FLOW_SCRIPTS)/routed_port_trim.tcl
 export PORT_TRIM_SETUP        = 45
 export PORT_TRIM_HOLD_MARGIN  = 6
 export PORT_TRIM_PASSES       = 3
+
+# Its shift-mode hold from aresetn into the response enable's first stage
+# on clk fell 17.0 ps short at FF with the tree step's delay cells, which
+# are swapped for hold cells of the same footprint on the routed design
+export ROUTED_RESET_DELAY_TCL  = $(FLOW_SCRIPTS)/routed_reset_delay.tcl
+export ROUTED_RESET_DELAY_CELL = HB4xp67_ASAP7_75t_R
