@@ -28,23 +28,23 @@ baeza_bms_compact,bench_match_interval_16x16,32
 baeza_bms_compact,bench_match_interval_8x8,8
 baeza_bms_compact,bench_match_interval_mixed,32
 baeza_bms_compact,bench_texels_per_pass,8
-baeza_bms_compact,cell_area_um2,4379.23
+baeza_bms_compact,cell_area_um2,4364.42
 baeza_bms_compact,compact_die_area,26641.6
 baeza_bms_compact,core_area_um2,25208.1
 baeza_bms_compact,die_area_um2,26641.6
-baeza_bms_compact,excepted_endpoints,8
+baeza_bms_compact,excepted_endpoints,14
 baeza_bms_compact,exceptions,8
-baeza_bms_compact,hold_slack_ns,0.009043
+baeza_bms_compact,hold_slack_ns,0.01007
 baeza_bms_compact,interval_16x16_at_8_texels,32
 baeza_bms_compact,interval_8x8_at_8_texels,8
 baeza_bms_compact,max_delays_ns,2.829
 baeza_bms_compact,outline_aspect,1.62658
 baeza_bms_compact,period_ns,0.943
-baeza_bms_compact,power_mw,39.6025
-baeza_bms_compact,setup_slack_ns,0.018509
-baeza_bms_compact,synth_cells,22316
-baeza_bms_compact,timed_endpoints,28622
-baeza_bms_compact,wire_length_um,452542
+baeza_bms_compact,power_mw,39.5596
+baeza_bms_compact,setup_slack_ns,0.027572
+baeza_bms_compact,synth_cells,22265
+baeza_bms_compact,timed_endpoints,28630
+baeza_bms_compact,wire_length_um,443792
 baeza_bms_deep,bench_cycles,3813
 baeza_bms_deep,bench_latency_8x8,19
 baeza_bms_deep,bench_match_interval_16x16,32
