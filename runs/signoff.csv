@@ -78,20 +78,20 @@ baeza_bms_fast,bench_match_interval_16x16,32
 baeza_bms_fast,bench_match_interval_8x8,8
 baeza_bms_fast,bench_match_interval_mixed,32
 baeza_bms_fast,bench_texels_per_pass,8
-baeza_bms_fast,cell_area_um2,4436.49
+baeza_bms_fast,cell_area_um2,4374.16
 baeza_bms_fast,core_area_um2,31757.8
 baeza_bms_fast,die_area_um2,33330.1
-baeza_bms_fast,excepted_endpoints,8
+baeza_bms_fast,excepted_endpoints,14
 baeza_bms_fast,exceptions,8
 baeza_bms_fast,frozen_die_area,33330.1
-baeza_bms_fast,hold_slack_ns,0.008322
+baeza_bms_fast,hold_slack_ns,0.007157
 baeza_bms_fast,interval_16x16_at_8_texels,32
 baeza_bms_fast,interval_8x8_at_8_texels,8
 baeza_bms_fast,max_delays_ns,2.499
 baeza_bms_fast,outline_aspect,1.30017
 baeza_bms_fast,period_ns,0.833
-baeza_bms_fast,power_mw,42.6701
-baeza_bms_fast,setup_slack_ns,0.022521
-baeza_bms_fast,synth_cells,22621
-baeza_bms_fast,timed_endpoints,28622
-baeza_bms_fast,wire_length_um,442583
+baeza_bms_fast,power_mw,42.3863
+baeza_bms_fast,setup_slack_ns,0.014873
+baeza_bms_fast,synth_cells,22462
+baeza_bms_fast,timed_endpoints,28630
+baeza_bms_fast,wire_length_um,446790
