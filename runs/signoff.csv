@@ -53,13 +53,13 @@ baeza_bms_deep,bench_match_interval_8x8,8
 baeza_bms_deep,bench_match_interval_8x8_interleaved,8
 baeza_bms_deep,bench_match_interval_mixed,32
 baeza_bms_deep,bench_texels_per_pass,8
-baeza_bms_deep,cell_area_um2,5646.22
+baeza_bms_deep,cell_area_um2,5550.42
 baeza_bms_deep,core_area_um2,53149.3
 baeza_bms_deep,deep_die_area,55177.7
 baeza_bms_deep,die_area_um2,55177.7
-baeza_bms_deep,excepted_endpoints,8
+baeza_bms_deep,excepted_endpoints,14
 baeza_bms_deep,exceptions,8
-baeza_bms_deep,hold_slack_ns,0.006936
+baeza_bms_deep,hold_slack_ns,0.005924
 baeza_bms_deep,interleaved_16x16_at_8_texels,32
 baeza_bms_deep,interleaved_8x8_at_8_texels,8
 baeza_bms_deep,interval_16x16_at_8_texels,32
@@ -67,11 +67,11 @@ baeza_bms_deep,interval_8x8_at_8_texels,8
 baeza_bms_deep,max_delays_ns,2.829
 baeza_bms_deep,outline_aspect,1.30013
 baeza_bms_deep,period_ns,0.943
-baeza_bms_deep,power_mw,40.2789
-baeza_bms_deep,setup_slack_ns,0.025537
-baeza_bms_deep,synth_cells,26454
-baeza_bms_deep,timed_endpoints,34648
-baeza_bms_deep,wire_length_um,569165
+baeza_bms_deep,power_mw,39.9831
+baeza_bms_deep,setup_slack_ns,0.021501
+baeza_bms_deep,synth_cells,26244
+baeza_bms_deep,timed_endpoints,34656
+baeza_bms_deep,wire_length_um,562204
 baeza_bms_fast,bench_cycles,3813
 baeza_bms_fast,bench_latency_8x8,19
 baeza_bms_fast,bench_match_interval_16x16,32
