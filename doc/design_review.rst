@@ -1013,3 +1013,102 @@ each finding with its outcome.
      - Fixed. Both cells of each bit are found by instance name and placed
        beside the bit's AND gate.
      - ``make tie-cells`` and its self-test; run 145's new wire.
+
+11 Review of the AXI reset and revision D
+=========================================
+
+The AXI port's reset was read against the AXI standard's reset rule, and
+the checks of release 1.8 against the integration notes and the
+requirements. Each finding was checked on the RTL, the bench or the
+records, and the table lists each with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covering test or run
+   * - 84
+     - ``s_axi_rvalid`` and ``s_axi_bvalid`` stay 1 for up to two
+       ``aclk`` edges after ``aresetn`` falls, because they are masked
+       only by the synchronized reset, and interface section 8 lets
+       transfers complete at E1 and E2. The AXI standard asks both to be
+       low during reset, and with a two-edge pulse sampled late a master
+       out of reset can take them at E2.
+     - high
+     - Fixed in revision D. Both take a response enable that follows the
+       pin at once (plan, section 15.2). ``ID`` reads 0xB0000300 and
+       0xB0010200.
+     - The bench's ``reset_axi_hold`` test, the monitor's rule on every
+       run and ``reset_edges``, each failing on revision C's RTL; ``make
+       reset-hold``; runs 148 to 151.
+   * - 85
+     - An enable from the pin and the synchronized reset alone leaves both
+       valids at 1 from the pin's rise to E2 when a two-edge pulse is
+       sampled one edge late.
+     - high
+     - Fixed. A second synchronizer of the pin, sampling first on ``clk``,
+       holds the enable at 0 over that time.
+     - ``make reset-hold``: such an enable fails 30 of 96 legal pulses.
+   * - 86
+     - An enable from the first flip-flop of the ``aclk`` synchronizer
+       breaks sign-off's synchronizer rule, as that flip-flop then feeds
+       logic. A second synchronizer wholly on ``clk`` passes the rule, but
+       its last stage reaches the ports in half an ``aclk`` period, an
+       exception that the Liberty views cannot carry.
+     - medium
+     - Fixed. The second synchronizer's first stage samples on ``clk`` and
+       its last stage is on ``aclk``, so the enable's paths are ordinary
+       ``aclk`` paths with no exception.
+     - Sign-off's ``crossings`` on each form and the views' port check of
+       the second (run 147); ``make reset-hold``, in which the first stage
+       moved onto ``aclk`` fails 15 of 96 pulses.
+   * - 87
+     - The drop share that the integration notes publish to the SoC is
+       held by no check, and release 1.7 exceeded it in five of six rails
+       while passing sign-off's 3%.
+     - high
+     - Fixed. ``make drop-share`` fails a rail above its share in ``make
+       signoff`` and after the metal change's sign-off, with a self-test.
+     - ``make drop-share`` in runs 148 to 151; its self-test in ``make
+       check-selftest``.
+   * - 88
+     - Release 1.6's deep part is 0.0014% over its published VSS share
+       (0.73143% against 0.73%), which the new check finds.
+     - low
+     - Fixed in release 1.9, whose deep part has M7 every 10.8 um.
+     - Run 149.
+   * - 89
+     - CI proves the synthesized netlist, not the last netlist of its
+       flow, which swaps every flip-flop for a scan cell and stitches the
+       chains, so a wrong D or scan-enable connection would pass.
+     - high
+     - Fixed. CI proves each part's placed netlist against the RTL with
+       ``scan_en`` at 0, and a self-test must fail on three broken copies.
+     - ``make equiv-placed`` and ``make equiv-placed-selftest`` in CI.
+   * - 90
+     - Ten points of the interface specification left a verifier to guess:
+       the order of requests between commands, a clear against a count at
+       one edge, a ``STATUS`` read against an event, hits of a format
+       error, bits outside the fields, the surfaces of commands near an
+       AXI reset, the hit latency, the tag that a failed fill clears, which
+       commands the queue of four counts, and returns at ``rst_n``.
+     - low
+     - Fixed in the specification; the design already did what it now
+       says.
+     - The bench as it stands.
+   * - 91
+     - The new netlist left every draw of the 1.06 GHz part and the deep
+       part over capacity at 0.05 in the gcell column at an SRAM face, and
+       the flow's second route after the repairs was worse than the
+       repairs' own in 23 of 24 draws of one part.
+     - medium
+     - Open. The grade and the compact part have draws with none; the
+       1.06 GHz part goes on with 6 edges and the deep part with 1, each
+       with free tracks and listed in ``signoff/pending``, and detailed
+       routing leaves no marker. The line at the faces stays at capacity.
+     - Run 147; ``make grt-check`` and ``make grt-listed`` in runs 148 to
+       151.

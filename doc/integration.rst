@@ -15,11 +15,11 @@ instantiates it four times, once per texture unit. Each copy is identical and
 needs its own clocks, resets, texel cache port, command source and AXI4-Lite
 slot. The block comes in four parts: the 1.06 GHz part, the 1.20 GHz grade
 (section 11), the compact part (section 12) and the deep-buffer part
-(section 14). The first three are revision C, an all-layer respin in
-their released outlines and pins (section 15), laid out again for release
-1.8 (section 16), which software tells from
-revisions A and B by the ``ID`` register; the deep-buffer part reads an
-``ID`` of its own. The table lists what each instance must be
+(section 14). The first three are revision D, an all-layer respin in
+their released outlines and pins with the AXI reset repaired (section
+17), which software tells from revisions A to C by the ``ID`` register;
+the deep-buffer part, laid out again from the same RTL, reads an ``ID`` of
+its own. The table lists what each instance must be
 given.
 
 .. list-table::
@@ -2051,3 +2051,130 @@ Sign-off's figures of each part are in the README and in
 
 The port figures of the views move against release 1.7's, and the SoC
 must time its paths to the block with the new Liberty views.
+
+17 Release 1.9: revision D
+==========================
+
+Release 1.9 repairs the AXI reset in all four parts (section 5). The RTL
+changes, so each part is laid out again in its released outline and pins,
+and ``ID`` takes the next RTL revision. Release 1.9 replaces release 1.8
+of the three released parts and release 1.6 of the deep-buffer part.
+
+17.1 What the SoC takes
+-----------------------
+
+The table lists each view of a release 1.9 part against the release it
+replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.9
+   * - LEF
+     - the part's released LEF, pin for pin; floorplans stay
+   * - Liberty, SS and FF
+     - new, from the new layout
+   * - Netlist
+     - new, with full scan in 8 chains and full spare groups, all free
+   * - SPEF, SS and FF
+     - new
+   * - GDS
+     - new, all layers
+   * - SDC
+     - unchanged (``func.sdc``, ``shift.sdc``); the repair needs no timing
+       exception
+
+The SoC's reset sequences stay as they are, with one addition: ``clk``
+must run while ``aresetn`` is low, as the enable of ``s_axi_rvalid`` and
+``s_axi_bvalid`` samples the pin on ``clk``. A master that leaves reset
+with the block sees no read data or write response of a transfer that the
+reset dropped, whatever the pin's timing against ``aclk``.
+
+A chip takes all of a part's views from one release. A metal-only change
+starts from the layout of the release that the chip took: ``make eco``
+starts from release 1.9's layout.
+
+17.2 Reading the revision
+-------------------------
+
+The released parts read 0xB0000300 (RTL revision 0x03) and the deep-buffer
+part 0xB0010200 (RTL revision 0x02), each with metal revision 0x00
+(interface specification, section 7). Software that must tell revision D
+from revision C reads bits 15:8.
+
+17.3 Drop and the share left to the SoC
+---------------------------------------
+
+Each part's static drop stays within the block's share that the
+integration notes published at the part's first release (sections 14.4
+and 16.3), which ``make drop-share`` checked after each release run. The
+table gives release 1.9's drop, measured by sign-off with ideal supplies
+on the M9 pins at SS with each SRAM at 2 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Part
+     - VDD, share
+     - VSS, share
+     - Run
+   * - 1.06 GHz
+     - 0.81%, 0.89%
+     - 0.80%, 0.98%
+     - 148
+   * - Grade
+     - 0.90%, 0.99%
+     - 0.82%, 1.06%
+     - 150
+   * - Compact
+     - 0.82%, 1.14%
+     - 0.82%, 1.02%
+     - 151
+   * - Deep-buffer
+     - 0.57%, 0.63%
+     - 0.61%, 0.73%
+     - 149
+
+Release 1.6's deep part drew 0.73143% on VSS, 0.0014% over its share; a
+chip that keeps release 1.6's views must leave its grid that much less.
+
+17.4 Timing and power
+---------------------
+
+Sign-off's figures of each part are in the README and in
+``runs/signoff.csv``. The table gives them against the release that each
+part replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 1.06 GHz part
+     - 1.20 GHz grade
+     - Compact part
+     - Deep-buffer part
+   * - Setup at SS, hold at FF
+     - +25.3, +8.0 ps (1.8: +28.7, +15.2)
+     - +14.9, +7.2 ps (1.8: +22.5, +8.3)
+     - +27.6, +10.1 ps (1.8: +18.5, +9.0)
+     - +21.5, +5.9 ps (1.6: +25.5, +6.9)
+   * - Workload power at SS
+     - 39.38 mW (limit 40.0)
+     - 42.39 mW (limit 45.0)
+     - 39.56 mW (limit 40.0)
+     - 39.98 mW (limit 42.0)
+   * - Worst port margin of the views
+     - 34.0 ps
+     - 15.8 ps
+     - 28.6 ps
+     - 7.1 ps
+
+The port figures of the views move against the releases they replace, and
+the SoC must time its paths to the block with the new Liberty views. In
+the deep-buffer part the mean latency of ``clk`` stands 24.8 ps after that
+of ``aclk`` at FF (5.6 ps at SS), which its views carry; the block's own
+target of 10 ps is missed there.

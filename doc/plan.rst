@@ -2173,6 +2173,7 @@ keeps.
    * - Spare groups
      - 439 free in the 1.06 GHz part and the grade, 319 in the compact part
      - full groups again, all free
+
 13.2 Metal revision cells
 -------------------------
 
@@ -2921,3 +2922,201 @@ of each part's release 1.8 sign-off, against release 1.7's (run 133).
      - ``cmd_data[65]`` at input delay 0, no hold buffer
 
 Run 136 lists the five worst of each.
+
+15 Revision D: the AXI reset repair
+===================================
+
+Revision D repairs the AXI reset of all four parts. A held read beat or
+write response stayed valid for up to two ``aclk`` edges after
+``aresetn`` fell, against the AXI standard's reset rule (AMBA AXI and ACE
+Protocol Specification, section A3.1.2), and with a two-edge pulse sampled
+one edge late a master already out of reset could take it. The RTL
+changes, so every part is laid out again in release 1.9, in its released
+outline and pins, and ``ID`` takes the next RTL revision.
+
+15.1 What changes
+-----------------
+
+The table lists what release 1.9 changes against release 1.8 (released
+parts) and release 1.6 (deep-buffer part).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Before
+     - Release 1.9
+   * - RTL
+     - ``s_axi_rvalid`` and ``s_axi_bvalid`` masked by the synchronized
+       ``aresetn``
+     - masked from the pin's fall by a response enable (section 15.2)
+   * - ``ID``
+     - 0xB0000200, deep part 0xB0010100
+     - 0xB0000300, deep part 0xB0010200
+   * - Outline, pins, pin order, abstract LEF
+     - as released
+     - the same
+   * - Power grid
+     - released parts as release 1.8; deep part M7 every 21.6 um
+     - the released parts' M6 cut reaches 1.5 um past the SRAM faces in
+       every part; the deep part takes M7 every 10.8 um and the cut over
+       both buffers' inner SRAMs
+   * - Layout draw
+     - tie cell draws 1, 8 and 9 at the placer's own start
+     - placement draws 1, 6, 7 and 4 of the four parts, with tie cell
+       draws 1, 5 and 9 (section 15.4)
+   * - Global route at 0.05
+     - no edge over in any part
+     - none in the grade and the compact part; 6 edges in the 1.06 GHz
+       part and 1 in the deep part, with free tracks, which the flow lets
+       through and ``signoff/pending`` lists
+   * - Own checks
+     -
+     - the drop against the published share (``make drop-share``), the
+       response enable (``make reset-hold``), and in CI the proof of the
+       placed netlist (``make equiv-placed``)
+   * - Netlist, Liberty, SPEF, GDS
+     - release 1.8's and 1.6's
+     - new in all four parts
+
+15.2 The response enable
+------------------------
+
+``s_axi_rvalid`` and ``s_axi_bvalid`` take an enable from the AXI reset
+synchronizer, which is the AND of three terms:
+
+- the pin, which holds it at 0 while the pin is low, with no clock edge;
+- the synchronized reset, from just after E2 until just after R2;
+- the last stage of a second two-flop synchronizer of the pin on ``clk``.
+
+The third term covers the time from the pin's rise to E2. Its first stage
+samples on ``clk`` and its second on ``aclk``. A pin that is low at two
+``aclk`` edges is low at the ``clk`` edge between them, so the second
+stage has fallen at the second of those edges, before the pin can rise,
+and it rises no earlier than the ``aclk`` edge at which the synchronized
+reset falls. The enable therefore changes only at ``aclk`` edges or with
+the pin, and its paths to the ports are ordinary ``aclk`` paths, with no
+timing exception. Every other output, the tag clears, the enables of the
+clock gates and every D input stay behind the synchronized reset, and in
+test mode the pin alone acts.
+
+Taking the third term from the first flip-flop of the ``aclk``
+synchronizer closes the same gap, but that flip-flop then feeds logic,
+which sign-off's synchronizer rule refuses. Both stages on ``clk`` pass
+that rule but give the last stage half an ``aclk`` period to the ports,
+which the views cannot carry as an exception (run 147). The reset reach
+check allows ``aresetn`` exactly its two first stages and the two ports,
+and the pin's own path to the ports stays within the one-period bound of
+every path from ``aresetn``.
+
+The bench's ``reset_axi_hold`` test holds a beat and a response and lowers
+the pin at ten points of a cycle, with the core busy and idle, and samples
+both valids every picosecond from the fall. ``make reset-hold`` runs the
+synchronizer alone against 96 legal pulses with each first stage also
+sampling one edge late, where an enable from the pin and the synchronized
+reset alone fails 30 of them and one whose first stage samples on ``aclk``
+fails 15.
+
+15.3 Checks added
+-----------------
+
+The integration notes publish each part's share of the static drop, from
+which the SoC sizes its grid, while sign-off holds the block only to 3% per
+rail. ``make drop-share`` reads each rail's drop from sign-off's report and
+fails above the share, in ``make signoff`` and after the metal change's
+sign-off. Release 1.6's deep part was 0.0014% over its VSS share (0.73143%
+against 0.73%), so release 1.9 gives it the released parts' M7 pitch.
+
+CI proved the synthesized netlist, while its flow then swaps every
+flip-flop for a scan cell and stitches the chains. It now proves the
+netlist of each part's global placement against the RTL, with ``scan_en``
+held at 0 and the scan outputs taken off, and a self-test breaks a D pin
+and two scan enables in copies that must each fail at the bit that the
+flip-flop drives.
+
+15.4 Layouts
+------------
+
+The new netlist moved every part's global route, and the revised enable
+(section 15.2) moved it again. Every edge over at 0.05 stood in the gcell
+column at an SRAM face in the read band, where the line of M6 across the
+reference inner SRAMs stands at capacity (section 14.2), with free tracks.
+A draw of global placement moves the route further than a draw of the tie
+cells, so each part was drawn over 9 to 11 placement draws, and each
+part's settings name its draws (run 147).
+
+- The cut of the grid's M6 straps reaches 1.5 um past the SRAM faces in
+  every released part, since a strap end in the gcell at the face still
+  takes its tracks and the 1.06 GHz part's edges stood in that gcell.
+- The grade takes placement draw 6 and the compact part placement draw 7,
+  the only draws of each with no edge over at 0.05 besides the grade's tie
+  cell draw 1.
+- The 1.06 GHz part had 6 to 20 edges over in eleven draws and the deep
+  part 1 to 22 in nine. They take the draws with the fewest, 6 and 1, and
+  the flow lets those through to detailed routing, which left no marker.
+  ``make signoff`` goes on past ``make grt-check`` only where
+  ``signoff/pending`` lists the part's miss with its count.
+- The deep part takes M7 every 10.8 um for its drop share. That
+  overflowed both buffers' channels at the read band (13 edges), and the
+  M6 cut over both buffers' inner SRAMs took it to a few.
+
+No setting takes the line below capacity, so the count at 0.05 is a
+property of the draw. The flow routes again after the repairs and keeps
+the second route, which had more edges than the repairs' own route in 23
+of 24 draws of one part; keeping the better of the two was not tried.
+
+15.5 Final figures
+------------------
+
+Each part passed its whole sign-off from a clean clone (runs 148 to 151,
+``make signoff --record``, the deep part's own checks aside), and then
+sign-off's release bars on the same builds (runs 152 to 155). The table
+gives release 1.9's figures against the release that each part replaces,
+with the aims of section 14.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Figure
+     - 1.06 GHz part
+     - 1.20 GHz grade
+     - Compact part
+     - Deep-buffer part
+   * - Setup at SS, ``func``
+     - +25.3 ps (1.8: +28.7)
+     - +14.9 ps (1.8: +22.5; aim +19.3, missed)
+     - +27.6 ps (1.8: +18.5; aim +29.8, missed)
+     - +21.5 ps (1.6: +25.5)
+   * - Hold at FF, ``func``
+     - +8.0 ps (1.8: +15.2)
+     - +7.2 ps (1.8: +8.3; aim +8.0, missed)
+     - +10.1 ps (1.8: +9.0)
+     - +5.9 ps (1.6: +6.9)
+   * - Workload power
+     - 39.38 mW (1.8: 39.45)
+     - 42.39 mW (1.8: 42.67)
+     - 39.56 mW (1.8: 39.60)
+     - 39.98 mW (1.6: 40.28)
+   * - Drop, VDD and VSS
+     - 0.81%, 0.80%
+     - 0.90%, 0.82%
+     - 0.82%, 0.82%
+     - 0.57%, 0.61%
+   * - Edges at 0.05
+     - 6, with free tracks
+     - 0
+     - 0
+     - 1, with free tracks
+
+The worst setup paths run from the texel cache port into the request
+port registers (``fill_req_ready``, 1.06 GHz and compact parts) and into
+the fill capture (``fill_rsp_data[445]``, grade), as in release 1.8. The
+worst hold at FF is a scan hop in the grade and the compact part, and in
+the 1.06 GHz part the AXI domain's target surface into the command queue,
+which carries the 25 ps allowed between the two clocks. The grade loses 7.6 ps of setup
+against release 1.8 on its draw, which the flow's own report of the
+routed candidate put at +21.1 ps. The deep part's mean latencies stand
+24.8 ps apart at FF, which the routed balance, made at SS alone, does not
+see.

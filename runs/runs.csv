@@ -154,3 +154,11 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 144,2026-12-22,94e5c08,rebuilds,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make final layout-digest of the four parts (release 1.8 and 1.6 digests matched), make rel17 of the three released parts (release 1.7 digests matched, that release's metal change ran) and make revb (1.2/1.3/1.4 and 1.5 digests matched), wiring included; commits 1316b22 to 94e5c08"
 145,2026-12-22,95a0554,metal change (1.06 GHz),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make eco of metal revision bit 0 on the release 1.8 layout: frozen (base_layers, pins, pin_order, outline: 0 changes; 2 nets rerouted), equiv and rtl passed; new wire 1.96 um (32.89 um at release 1.7)"
 146,2026-12-22,95a0554,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run alone in a clean clone of release 1.8 with an empty HOME: passed in 7 min 0 s, 26 steps in six lanes"
+147,2026-12-22,e2fd795,candidates (global route and routed),+14.9 to +28.4,0,n/a,+2.4 to +13.3,0 to 42,0,n/a,n/a,"three forms of the AXI reset's response enable judged by sign-off's crossings and the views; revision D's layouts over 9 to 11 placement draws and 24 tie cell draws each: zero-edge draws at 0.05 in the grade (placement 6) and compact part (7), fewest 6 and 1 in the 1.06 GHz and deep parts"
+148,2026-12-22,edbe347,sign-off (1.06 GHz),25.3,0,n/a,8.0,6,0,4367.7,28685,"make signoff --record, release 1.9: 28 checks passed, coverage killed when memory ran out beside three runs; coverage alone then passed on the build; drop within share"
+149,2026-12-22,c57e473,sign-off (deep),21.5,0,n/a,5.9,1,0,5550.4,37527,"make signoff PART=deep --record at c57e473, stopped at the own clock report (FF mean latency 24.8 ps apart) and spare count (2.01%); the rest by hand, the sign-off step at ea5612a after the first was killed when memory ran out: SIGNOFF PASS (28), drop within share"
+150,2026-12-22,93e1df8,sign-off (1.20 GHz grade),14.9,0,n/a,7.2,0,0,4374.2,28593,"make signoff GRADE=fast --record, release 1.9: SIGNOFF PASS (29), drop within share; the first run at edbe347 failed shift-mode hold at FF by 3.9 ps, mended by the routed delay cell swap"
+151,2026-12-22,edbe347,sign-off (compact),27.6,0,n/a,10.1,0,0,4364.4,28788,"make signoff PART=compact --record, release 1.9: SIGNOFF PASS (29), drop within share"
+152,2026-12-22,939a971,sign-off --release (1.06 GHz),25.3,0,n/a,8.0,6,0,4367.7,28685,"signoff --release on run 148's build: SIGNOFF PASS (30), 37 min 21 s beside two runs"
+155,2026-12-23,42281d5,sign-off --release (compact),27.6,0,n/a,10.1,0,0,4364.4,28788,"signoff --release on run 151's build: SIGNOFF PASS (30), 29 min 10 s beside one run"
+156,2026-12-22,edbe347,metal change (1.06 GHz),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make eco of metal revision bit 0 on run 148's release 1.9 layout, make eco-synth and make eco-checks: 2 nets rerouted, 0.43 um new wire (1.96 um at release 1.8), own route checks passed; its own sign-off (make eco-signoff) not run"

@@ -46,7 +46,7 @@ export ROUTED_HOLD_MARGIN = 11
 # Global routing
 # ============================================================================
 
-# Of nine placement draws at tie cell draw 9, this one alone routed with no
+# Of ten placement draws at tie cell draw 9, this one alone routed with no
 # edge over at 0.05 (run 147)
 export PLACE_DRAW = 7
 export TIE_CELL_DRAW = 9
