@@ -3070,8 +3070,10 @@ of 24 draws of one part; keeping the better of the two was not tried.
 ------------------
 
 Each part passed its whole sign-off from a clean clone (runs 148 to 151,
-``make signoff --record``, the deep part's own checks aside), and then
-sign-off's release bars on the same builds (runs 152 to 155). The table
+``make signoff --record``, the deep part's own checks aside). The 1.06 GHz
+part and the compact part then passed sign-off's release bars on the same
+builds (runs 152 and 155); the grade's and the deep part's release runs
+were killed when memory ran out and are open. The table
 gives release 1.9's figures against the release that each part replaces,
 with the aims of section 14.5.
 

@@ -16,7 +16,8 @@ ran the own checks and their self-tests, the four-state reset check, the
 response enable's check, the model, the scan-then-functional run and its
 self-test, then the whole sign-off and the drop check against the part's
 share. Runs 152 to 155 applied sign-off's release bars (``--release``) to
-those builds at a later commit, which added the recorded figures.
+those builds at a later commit, which added the recorded figures; runs 153
+and 154 were killed when memory ran out.
 
 1 What happened
 ===============
@@ -61,8 +62,8 @@ The table gives each run's end, verdict, wall time and main figures
    150  1.20 GHz grade   93e1df8  23:55  SIGNOFF PASS, 29        52:00    +14.9     +7.2     42.39     0.904% / 0.822%   0
    151  compact          edbe347  23:27  SIGNOFF PASS, 29        73:07    +27.6     +10.1    39.56     0.824% / 0.822%   0
    152  1.06 GHz         939a971  23:50  SIGNOFF PASS, 30        37:21    release bars on run 148's build
-   153  deep-buffer      @153@
-   154  1.20 GHz grade   @154@
+   153  deep-buffer      7685e2c  00:36  killed (memory)         6:34     12 checks passed before the kill
+   154  1.20 GHz grade   299d5b2  00:37  killed (memory)         7:14     13 checks passed before the kill
    155  compact          42281d5  00:26  SIGNOFF PASS, 30        29:10    release bars on run 151's build
 
 Runs 150 and 151 include the time that the hold script kept their
@@ -120,6 +121,10 @@ checks passed on it, tie cells within 1.76 um.
 
 - The deep part's own clock report and spare count miss their targets
   (above); its layout was not drawn again for them.
+- The release bars of the grade and the deep part (runs 154 and 153):
+  both runs were killed by the kernel when memory ran out with the two
+  running at once (``Out of memory: Killed process ... (python3)``), and
+  were not run again.
 - The 0.10 reserve was not measured on the release 1.9 layouts.
 - The metal change's own sign-off (``make eco-signoff``) was not run; the
   metal change of bit 0 was built on run 148's layout and passed its own

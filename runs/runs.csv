@@ -162,3 +162,5 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 152,2026-12-22,939a971,sign-off --release (1.06 GHz),25.3,0,n/a,8.0,6,0,4367.7,28685,"signoff --release on run 148's build: SIGNOFF PASS (30), 37 min 21 s beside two runs"
 155,2026-12-23,42281d5,sign-off --release (compact),27.6,0,n/a,10.1,0,0,4364.4,28788,"signoff --release on run 151's build: SIGNOFF PASS (30), 29 min 10 s beside one run"
 156,2026-12-22,edbe347,metal change (1.06 GHz),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make eco of metal revision bit 0 on run 148's release 1.9 layout, make eco-synth and make eco-checks: 2 nets rerouted, 0.43 um new wire (1.96 um at release 1.8), own route checks passed; its own sign-off (make eco-signoff) not run"
+153,2026-12-23,7685e2c,sign-off --release (deep),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"signoff --release on run 149's build: killed by the kernel when memory ran out beside run 154, after 6 min 34 s and 12 passed checks; not run again"
+154,2026-12-23,299d5b2,sign-off --release (1.20 GHz grade),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"signoff --release on run 150's build: killed by the kernel when memory ran out beside run 153, after 7 min 14 s and 13 passed checks; not run again"
