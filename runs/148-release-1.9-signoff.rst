@@ -116,6 +116,16 @@ The metal change of bit 0 on run 148's layout (run 156, ``make eco``,
 with 0.43 um of new wire (1.96 um at release 1.8), and the own route
 checks passed on it, tie cells within 1.76 um.
 
+CI (run 157) passed alone in a clean clone of commit 8fcfcb5 with an
+empty ``HOME``, 29 steps in six lanes in 8 min 18 s, the placed netlists'
+proofs and the response enable's check among them::
+
+   equiv-selftest: equiv-placed-selftest: PASS, the proof failed on every broken netlist at its expected point
+   CI: 29 steps, 0 failed, 8.28 minutes in all
+
+An earlier CI run at edbe347, beside four other runs, lost its two bench
+lanes when the compiler was killed for memory; every other step passed.
+
 4 Not done
 ==========
 

@@ -164,3 +164,4 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 156,2026-12-22,edbe347,metal change (1.06 GHz),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make eco of metal revision bit 0 on run 148's release 1.9 layout, make eco-synth and make eco-checks: 2 nets rerouted, 0.43 um new wire (1.96 um at release 1.8), own route checks passed; its own sign-off (make eco-signoff) not run"
 153,2026-12-23,7685e2c,sign-off --release (deep),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"signoff --release on run 149's build: killed by the kernel when memory ran out beside run 154, after 6 min 34 s and 12 passed checks; not run again"
 154,2026-12-23,299d5b2,sign-off --release (1.20 GHz grade),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"signoff --release on run 150's build: killed by the kernel when memory ran out beside run 153, after 7 min 14 s and 13 passed checks; not run again"
+157,2026-12-23,8fcfcb5,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run alone in a clean clone with an empty HOME: passed in 8 min 18 s, 29 steps in six lanes; an earlier run at edbe347 beside four other runs lost its two bench lanes when memory ran out"
