@@ -237,21 +237,12 @@ signoff:
 	rm -rf $(GRADE_BUILD)
 	$(MAKE) final views
 	$(MAKE) layout-digest
-	$(MAKE) grt-check || $(MAKE) grt-listed
+	$(MAKE) grt-check
+	$(MAKE) grt-reserve
 	$(MAKE) route-checks check-selftest reset-x reset-hold model
 	$(MAKE) scan-func scan-func-selftest
 	$(SIGNOFF) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF)/full
 	$(MAKE) --no-print-directory drop-share
-
-# Edges over at 0.05 that the part's flow settings let through to detailed
-# routing go on only as the miss that signoff/pending lists, with its count
-.PHONY: grt-listed
-grt-listed:
-	@count=$$(sed -n 's/^gcell edges over capacity: \([0-9]*\)$$/\1/p' $(FLOW_REPORTS)/grt_overflow.txt 2>/dev/null); \
-	test -n "$$count" || { echo "grt-listed: FAIL no count in $(FLOW_REPORTS)/grt_overflow.txt"; exit 1; }; \
-	grep -qE "^aim-grt-0.05-$(GRADE_NAME) +$$count gcell edges over at 0.05" signoff/pending \
-	  || { echo "grt-listed: FAIL $$count gcell edges over at 0.05, which signoff/pending does not list for $(GRADE_NAME)"; exit 1; }; \
-	echo "grt-listed: $$count gcell edges over at 0.05, the miss that signoff/pending lists for $(GRADE_NAME)"
 
 # The layout against the part's release digest, where it has one
 .PHONY: layout-digest
@@ -366,8 +357,6 @@ check-selftest:
 	echo "gcell edges over capacity: 3" > $(SELFTEST)/grt/grt_overflow.txt
 	! $(MAKE) --no-print-directory grt-check FLOW_REPORTS=$(abspath $(SELFTEST)/grt) > $(SELFTEST)/grt.txt 2>&1
 	grep -q '^grt-check: FAIL gcell edges over capacity: 3' $(SELFTEST)/grt.txt
-	! $(MAKE) --no-print-directory grt-listed FLOW_REPORTS=$(abspath $(SELFTEST)/grt) > $(SELFTEST)/grt_listed.txt 2>&1
-	grep -q '^grt-listed: FAIL 3 gcell edges over at 0.05, which signoff/pending does not list' $(SELFTEST)/grt_listed.txt
 	$(MAKE) --no-print-directory views-selftest
 	$(MAKE) --no-print-directory drop-share-selftest
 	@echo "check-selftest: every own check failed on its broken input"

@@ -224,12 +224,17 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_report.tcl
 export PLACE_DRAW            ?= 1
 export GLOBAL_PLACEMENT_ARGS  = $(if $(PLACE_DRAW),$(PLACE_DRAW_OPTION) $(PLACE_DRAW))
 
-# The line of M6 across the reference inner SRAMs is at capacity, and each
-# draw leaves a few gcell edges over the 0.05 reserve there, with free
-# tracks (plan, section 15.4). The flow stops on more than the part's
-# limit. Of eleven placement draws of this part none had none, and this
-# one had the fewest, 6, which signoff/pending lists.
-export GRT_OVERFLOW_LIMIT    ?= 6
+# The line of M6 across the reference inner SRAMs' read band is at
+# capacity (plan, section 15.4). In the gcell column at their pin face,
+# a third of the M6 wires were hops from wires to the face's pins that ran
+# up or down over the SRAM just inside the face. Those wires keep to the
+# channel over the read band (GRT_FACE_KEEPOUT, global_route_layers.tcl).
+# At placement draw 1, 2 um left 3 edges over at 0.05 and 4 um none; 4 um
+# left 1 and 24 at draws 2 and 3, whose edges stood in the channel and at
+# the target buffer's face (run 158). The flow stops on any edge over.
+export GRT_FACE_KEEPOUT      ?= 4.0
+export GRT_FACE_SRAMS        ?= u_ref_buffer.u_half1_*.u_ram
+export GRT_OVERFLOW_LIMIT     = 0
 
 # The stock repair after global routing resizes every cell for setup and
 # then buffers over a thousand hold ends, and its incremental reroute

@@ -7,7 +7,7 @@
 # Stage
 # ============================================================================
 
-# The stage starts from the part's release 1.9 layout as released, which
+# The stage starts from the part's released layout (GRADE_LAYOUT_RELEASE), which
 # make final builds in the part's folder, and writes a flow variant of its
 # own. The change is a list in the stage's own statements, by default the
 # metal revision's bit 0. A change described in logic is mapped onto the
@@ -23,7 +23,7 @@ ECO_SPACING       ?= *2
 # A metal-only change starts from the released layout itself, so the start
 # must have the released cells, places, fill, pins and outline. Until the
 # part has its release digest, ECO_UNRELEASED=1 takes the start as built.
-ECO_RELEASE_DIGEST ?= signoff/frozen/$(GRADE_NAME)_1.9.digest
+ECO_RELEASE_DIGEST ?= $(GRADE_LAYOUT_DIGEST)
 ECO_UNRELEASED     ?=
 
 # Files of the base build that the variant takes over unchanged

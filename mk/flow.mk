@@ -114,6 +114,20 @@ grt-report: flow-vars
 	@cat $(FLOW_REPORTS)/read_band_cts.txt
 	@grep -E "^(ref|tgt|write_registers)" $(FLOW_REPORTS)/write_registers_cts.txt
 
+# Gcell edges over capacity when the layers above M2 keep the plan's reserve
+# of 0.10 instead of the flow's 0.05, routed once from the tree's database
+# with the flow's layers and keep-outs. The plan aims at none; the count is
+# a figure, and the target fails only when it cannot be read.
+.PHONY: grt-reserve
+grt-reserve: flow-vars
+	FLOW_VARS=$(FLOW_VARS).tcl FLOW_ODB=$(FLOW_RESULTS)/4_cts.odb GRT_RESERVE=$(GRT_PLAN_RESERVE) \
+	  FLOW_REPORT=$(FLOW_REPORTS)/grt_reserve.txt \
+	  $(PNR_EXE) -threads $(FLOW_THREADS) -no_init -exit flow/grt_reserve.tcl > $(FLOW_REPORTS)/grt_reserve.log 2>&1 \
+	  || { tail -20 $(FLOW_REPORTS)/grt_reserve.log; exit 1; }
+	@count=$$(sed -n 's/^gcell edges over capacity at reserve $(GRT_PLAN_RESERVE): \([0-9]*\)$$/\1/p' $(FLOW_REPORTS)/grt_reserve.txt); \
+	  test -n "$$count" || { echo "grt-reserve: FAIL no count in $(FLOW_REPORTS)/grt_reserve.txt"; exit 1; }; \
+	  echo "grt-reserve: $$count gcell edges over capacity at $(GRT_PLAN_RESERVE) (the plan's aim is none)"
+
 # Track use of the global route, with the edges that overflow
 congestion-map:
 	python3 scripts/congestion_map.py --guide $(FLOW_RESULTS)/route.guide \

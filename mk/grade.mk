@@ -44,9 +44,16 @@ else
 $(error GRADE is empty for the 1.06 GHz part or fast for the 1.20 GHz grade, not '$(GRADE)')
 endif
 
-# The release digest of the layout that this tree builds: release 1.9, of
-# revision D and of the deep-buffer part's second base layers
-GRADE_LAYOUT_DIGEST := signoff/frozen/$(GRADE_NAME)_1.9.digest
+# The release of the layout that this tree builds, with its digest: release
+# 1.10's new layouts of the 1.06 GHz part and the deep-buffer part, and
+# release 1.9's layouts of the grade and the compact part, which release
+# 1.10 keeps. All four are of revision D.
+GRADE_LAYOUT_RELEASE_baeza_bms         := 1.10
+GRADE_LAYOUT_RELEASE_baeza_bms_fast    := 1.9
+GRADE_LAYOUT_RELEASE_baeza_bms_compact := 1.9
+GRADE_LAYOUT_RELEASE_baeza_bms_deep    := 1.10
+GRADE_LAYOUT_RELEASE := $(GRADE_LAYOUT_RELEASE_$(GRADE_NAME))
+GRADE_LAYOUT_DIGEST  := signoff/frozen/$(GRADE_NAME)_$(GRADE_LAYOUT_RELEASE).digest
 
 # The abstract LEF of the part's release, which a respin keeps
 GRADE_RELEASED_LEF := signoff/frozen/$(if $(PART),baeza_bms_$(PART)_$(if $(filter deep,$(PART)),1.6,1.4),baeza_bms_1.2).lef

@@ -28,7 +28,10 @@ export ROUTED_HOLD_MARGIN = 8
 # had the better setup and hold (run 147)
 export PLACE_DRAW = 6
 export TIE_CELL_DRAW = 5
-export GRT_OVERFLOW_LIMIT = 0
+
+# Release 1.9's layout of the grade routed with no edge over without
+# the keep-out at the pin faces (flow/config.mk), and release 1.10 keeps it
+export GRT_FACE_KEEPOUT =
 
 # Its shift-mode hold from aresetn into the response enable's first stage
 # on clk fell 3.9 ps short at FF with the tree step's delay cells, which

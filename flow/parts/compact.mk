@@ -50,4 +50,7 @@ export ROUTED_HOLD_MARGIN = 11
 # edge over at 0.05 (run 147)
 export PLACE_DRAW = 7
 export TIE_CELL_DRAW = 9
-export GRT_OVERFLOW_LIMIT = 0
+
+# Release 1.9's layout of the compact part routed with no edge over without
+# the keep-out at the pin faces (flow/config.mk), and release 1.10 keeps it
+export GRT_FACE_KEEPOUT =
