@@ -180,6 +180,9 @@ export SRAM_CLOCK_ADVANCE      = 60
 export CLOCK_BALANCE_TOLERANCE = 10
 export CLOCK_BALANCE_MAX_CELLS = 12
 export CLOCK_DELAY_CELL        = BUFx4_ASAP7_75t_R
+# The aclk root's chain (post_cts.tcl), which a part may build of cells
+# that scale between the corners more like the clk tree
+export ACLK_DELAY_CELL         = $(CLOCK_DELAY_CELL)
 export CLOCK_BALANCE_ADD_CELLS ?= BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R $(CLOCK_DELAY_CELL)
 export CLOCK_BALANCE_FAST_CELL ?= BUFx2_ASAP7_75t_R
 export RESET_DELAY_CELLS       = 3

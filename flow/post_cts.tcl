@@ -142,7 +142,7 @@ while { $clk_latency - $aclk_latency > $::env(CLOCK_BALANCE_TOLERANCE) } {
     error [format "aclk is still %.1f ps ahead of clk after %d delay cells" \
       [expr { $clk_latency - $aclk_latency }] $delays]
   }
-  insert_buffer -net aclk -buffer_cell $::env(CLOCK_DELAY_CELL) \
+  insert_buffer -net aclk -buffer_cell $::env(ACLK_DELAY_CELL) \
     -buffer_name aclk_delay_$delays -net_name aclk_delay_$delays
   incr delays
   estimate_parasitics -placement

@@ -55,6 +55,12 @@ foreach inst [$block getInsts] {
 }
 set chain [lsort -integer -decreasing -index 0 $chain]
 
+# A part may judge the clocks at both corners instead (CLOCK_BALANCE_CORNERS)
+if { [info exists ::env(CLOCK_BALANCE_CORNERS)] && $::env(CLOCK_BALANCE_CORNERS) } {
+  source [file join [file dirname [info script]] routed_clock_balance_corners.tcl]
+  return
+}
+
 set clk_latency [routed_mean_latency clk]
 set aclk_latency [routed_mean_latency aclk]
 puts [format "routed_clock_balance: mean latency clk %.1f ps, aclk %.1f ps, %d delay cells on aclk" \

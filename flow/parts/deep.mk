@@ -79,24 +79,40 @@ export HOLD_CELLS_KEEP_AT_MACROS = 1
 export ROUTED_HOLD_MARGIN = 8
 export TIE_CELL_PLACE = 0
 
-# M7 every 21.6 um left release 1.6's drop 0.0014% over its share on VSS.
-# At 10.8 um both buffers' channels overflowed at the read band, so the M6
-# straps over both buffers' inner SRAMs are cut there as in the released
-# parts. Of nine placement draws none routed with no edge over at 0.05.
-# This one leaves one, which signoff/pending lists, and its views fit the
-# port budgets, which draws 4 and 7, also with one, missed by 9.6 and 6.1
-# ps at the fill return's inputs (run 147).
+# M7 every 21.6 um left release 1.6's drop 0.0014% over its VSS share, so
+# M7 stands every 10.8 um. The M6 straps over both buffers' inner SRAMs are
+# cut at the read band as in the released parts. Its edges over at 0.05
+# stand in the channels' read columns, not at the SRAM faces, and the
+# keep-out at the faces left 2 at draw 8 (run 158), so it is off here.
 export PDN_M7_PITCH = 10.80
 export GRID_M6_CLEAR = u_*_buffer.u_half1_*.u_ram
+export GRT_FACE_KEEPOUT =
 export PLACE_DRAW = 8
-export GRT_OVERFLOW_LIMIT = 1
 
 # Its port gates aim at the mean latency from below, as at its release
 export PORT_GATE_AIM =
 
-# A late aclk is trimmed by faster chain cells, about 8 ps each, where one
-# whole delay cell (about 36 ps) is more than twice the gap
-export CLOCK_BALANCE_FINE = 1
+# The clk tree spans the deep part's larger die on long wires, whose delay
+# scales less from SS to FF than the cells of aclk's chain, so a balance at
+# SS alone left clk 24.8 ps after aclk at FF (run 149). The chain is built
+# of LVT buffers, whose delay scales from SS to FF as 1.73 against RVT's
+# 1.85 (BUFx4 at 20 ps and 11.5 fF), nearer to the tree's, and the routed
+# balance judges each change by the larger gap of the two corners. The
+# clock report reads FF's late arrival, which the SDC's derates put at
+# 1.05 / 0.95 of the early arrival that the balance reads. At placement
+# draw 8 the balance took 2 of 11 chain cells out, and the clock report
+# read clk 3.1 ps before aclk at SS and 5.3 ps after it at FF (run 158).
+export ACLK_DELAY_CELL         = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_FAST_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_BALANCE_ADD_CELLS = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_CORNERS   = 1
+export CLOCK_BALANCE_FF_SCALE  = 1.1053
+
+# Spare groups at the released parts' 28-um pitch came to 2.01% of the deep
+# layout's 37,527 cells (run 149), over the own target of 1% to 2%. At 32
+# um a side 54 groups hold 648 spare cells, 1.71% of 37,830 at placement
+# draw 8 (run 158).
+export SPARE_PITCH = 32.0
 
 # The port registers' clock branches run along the edges on long wires, so
 # at FF they come about 40 ps later against the mean latency than at SS, and
