@@ -5,23 +5,23 @@ baeza_bms,bench_match_interval_16x16,32
 baeza_bms,bench_match_interval_8x8,8
 baeza_bms,bench_match_interval_mixed,32
 baeza_bms,bench_texels_per_pass,8
-baeza_bms,cell_area_um2,4367.66
+baeza_bms,cell_area_um2,4374.51
 baeza_bms,core_area_um2,31757.8
 baeza_bms,die_area_um2,33330.1
 baeza_bms,excepted_endpoints,14
 baeza_bms,exceptions,8
 baeza_bms,frozen_die_area,33330.1
-baeza_bms,hold_slack_ns,0.00801
+baeza_bms,hold_slack_ns,0.00949
 baeza_bms,interval_16x16_at_8_texels,32
 baeza_bms,interval_8x8_at_8_texels,8
 baeza_bms,max_delays_ns,2.829
 baeza_bms,outline_aspect,1.30017
 baeza_bms,period_ns,0.943
-baeza_bms,power_mw,39.3787
-baeza_bms,setup_slack_ns,0.025255
+baeza_bms,power_mw,39.5043
+baeza_bms,setup_slack_ns,0.018293
 baeza_bms,synth_cells,22265
 baeza_bms,timed_endpoints,28630
-baeza_bms,wire_length_um,438593
+baeza_bms,wire_length_um,442490
 baeza_bms_compact,bench_cycles,3813
 baeza_bms_compact,bench_latency_8x8,19
 baeza_bms_compact,bench_match_interval_16x16,32
