@@ -81,13 +81,23 @@ export TIE_CELL_PLACE = 0
 
 # M7 every 21.6 um left release 1.6's drop 0.0014% over its VSS share, so
 # M7 stands every 10.8 um. The M6 straps over both buffers' inner SRAMs are
-# cut at the read band as in the released parts. Its edges over at 0.05
-# stand in the channels' read columns, not at the SRAM faces, and the
-# keep-out at the faces left 2 at draw 8 (run 158), so it is off here.
+# cut at the read band as in the released parts.
+#
+# Its edges over at 0.05 stand in the channels' read columns, where each
+# register's bank select takes two SRAMs from each side, and not at the
+# SRAM faces. Three attempts at that line left edges over: the keep-out at
+# the faces (2 at draw 8), the M6 straps cut 28 um into the channels over
+# the read and rotate columns (3), and M2 counted over the slice columns
+# at a reserve of 0.8 (132). Eight placement draws of this setting left 1
+# to 15; draws 2, 3 and 4 (1, 2 and 2 edges) missed setup at the fill port
+# or the views' port budgets (run 158). This draw passes every other check
+# with 6, which signoff/pending lists, and the flow goes on with them, so
+# make signoff stops at grt-check and the part is not signed off.
 export PDN_M7_PITCH = 10.80
 export GRID_M6_CLEAR = u_*_buffer.u_half1_*.u_ram
 export GRT_FACE_KEEPOUT =
 export PLACE_DRAW = 8
+export GRT_OVERFLOW_LIMIT = 6
 
 # Its port gates aim at the mean latency from below, as at its release
 export PORT_GATE_AIM =
