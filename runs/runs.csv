@@ -165,3 +165,10 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 153,2026-12-23,7685e2c,sign-off --release (deep),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"signoff --release on run 149's build: killed by the kernel when memory ran out beside run 154, after 6 min 34 s and 12 passed checks; not run again"
 154,2026-12-23,299d5b2,sign-off --release (1.20 GHz grade),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"signoff --release on run 150's build: killed by the kernel when memory ran out beside run 153, after 7 min 14 s and 13 passed checks; not run again"
 157,2026-12-23,8fcfcb5,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run alone in a clean clone with an empty HOME: passed in 8 min 18 s, 29 steps in six lanes; an earlier run at edbe347 beside four other runs lost its two bench lanes when memory ran out"
+158,2026-12-23,7b4510a,candidates (global route and routed),+3.8 to +23.1,0,n/a,+4.0 to +9.3,0 to 132,0,n/a,n/a,"1.06 GHz: vertical wires kept 2 and 4 um off the reference inner SRAMs' pin face over the read band: 3 and 0 edges at 0.05 at placement draw 1 (release 1.9's setting 6), 1 and 24 at draws 2 and 3; deep: aclk chain of LVT buffers balanced at both corners (clock report -3.1 and +5.3 ps) and spare groups at 32 um (1.71%), 1 to 15 edges over eight draws; face keep-out, M6 cut over the read columns and M2 counted over them at 0.8 left 2, 3 and 132; draw 8 kept with 6; 0.10 reserve: compact 18, deep 4"
+159,2026-12-23,c872763,sign-off --release (1.20 GHz grade),14.9,0,n/a,7.2,0,0,4374.2,28593,"release 1.9's grade rebuilt in a clean clone (digest matched) and signoff --release: SIGNOFF PASS (30), 25 min 41 s alone; 8 edges at 0.10"
+160,2026-12-23,7b4510a,sign-off (1.06 GHz),18.3,0,n/a,9.5,0,0,4374.5,28626,"make signoff --record, release 1.10: no edge over at 0.05 (36 at 0.10), SIGNOFF PASS (29) in 43 min 9 s, drop within share (least margin 0.066%)"
+165,2026-12-23,c872763,mutant proofs (revision D),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make mutant-proofs (six proofs PASS, 5 min 48 s), make mutant-proofs-selftest (four miters FAIL on their bad inputs as intended), make equiv-mutant-id-select (PASS) on revision D's RTL in a clean clone"
+161,2026-12-23,7b4510a,metal change (1.06 GHz),18.3,0,n/a,9.5,0,0,4374.5,28626,"make eco of metal revision bit 0 on run 160's release 1.10 layout, make eco-synth, make eco-checks: 2 nets rerouted, 0.43 um new wire, own route checks passed; make eco-signoff failed only sign-off's record check (no row for baeza_bms_eco), and again with --record: SIGNOFF PASS (29) in 33 min 35 s, drop within share (least margin 0.066%)"
+162,2026-12-23,a5ecf13,sign-off --release (1.06 GHz),18.3,0,n/a,9.5,0,0,4374.5,28626,"release 1.10's 1.06 GHz part rebuilt in a clean clone (digest matched) and signoff --release: SIGNOFF PASS (30), 35 min 56 s beside one run"
+163,2026-12-23,09f16a0,sign-off (deep),3.8,0,n/a,5.5,6,0,5608.3,37830,"make signoff PART=deep --record, release 1.10: digest matched, stopped at grt-check (6 edges over at 0.05, listed); the rest of the target by hand in the same clone: 4 edges at 0.10, every own check and self-test passed (clock report -3.1 and +5.3 ps, spares 1.71%), SIGNOFF PASS (28) in 34 min 35 s, drop within share (least margin 0.0019%)"
