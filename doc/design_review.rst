@@ -1106,9 +1106,40 @@ records, and the table lists each with its outcome.
        the flow's second route after the repairs was worse than the
        repairs' own in 23 of 24 draws of one part.
      - medium
-     - Open. The grade and the compact part have draws with none; the
-       1.06 GHz part goes on with 6 edges and the deep part with 1, each
-       with free tracks and listed in ``signoff/pending``, and detailed
-       routing leaves no marker. The line at the faces stays at capacity.
-     - Run 147; ``make grt-check`` and ``make grt-listed`` in runs 148 to
-       151.
+     - Fixed in the 1.06 GHz part at release 1.10, whose global route keeps
+       vertical wires off the reference inner SRAMs' pin face over the read
+       band (plan, section 16.1); open in the deep part, whose edges stand
+       in the read columns (row 94).
+     - Runs 147 and 158; ``make grt-check`` in runs 160 and 163.
+   * - 92
+     - Release 1.9's deep part missed the own clock target (``clk`` 24.8
+       ps after ``aclk`` at FF) and the spare count (2.01%), so its ``make
+       signoff`` stopped at the clock report.
+     - high
+     - Fixed in release 1.10: an ``aclk`` chain of LVT buffers balanced
+       at both corners, and spare groups 32 um apart (plan, section 16.2).
+     - Run 158; the clock report and spare check in run 163.
+   * - 93
+     - ``make signoff`` let a global route with edges over at 0.05 through
+       where ``signoff/pending`` listed its count, and the 0.10 reserve was
+       not measured.
+     - medium
+     - Fixed: any edge over stops ``make signoff`` (``make grt-check``),
+       and ``make grt-reserve`` reports the 0.10 reserve in it.
+     - Runs 160 and 163.
+   * - 94
+     - The deep part's global route stays over capacity at 0.05 in the
+       channels' read columns, where each register's bank select takes
+       read bits from the SRAMs on both sides.
+     - high
+     - Open after three attempts and eight draws (6 edges at the chosen
+       draw); the part is not signed off. A fix would change the slice
+       placement of the selects.
+     - Run 158; ``signoff/pending``.
+   * - 95
+     - The grade's and the deep part's release bars, the metal change's own
+       sign-off, and the surviving mutants' proofs on revision D's RTL were
+       not run at release 1.9.
+     - medium
+     - Run at release 1.10 (runs 159, 161, 162, 164 and 165).
+     - Those runs.

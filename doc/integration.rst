@@ -19,8 +19,9 @@ slot. The block comes in four parts: the 1.06 GHz part, the 1.20 GHz grade
 their released outlines and pins with the AXI reset repaired (section
 17), which software tells from revisions A to C by the ``ID`` register;
 the deep-buffer part, laid out again from the same RTL, reads an ``ID`` of
-its own. The table lists what each instance must be
-given.
+its own. Release 1.10 lays the 1.06 GHz part and the deep-buffer part out
+again from that RTL (section 18). The table lists what each instance must
+be given.
 
 .. list-table::
    :header-rows: 1
@@ -2093,8 +2094,7 @@ with the block sees no read data or write response of a transfer that the
 reset dropped, whatever the pin's timing against ``aclk``.
 
 A chip takes all of a part's views from one release. A metal-only change
-starts from the layout of the release that the chip took: ``make eco``
-starts from release 1.9's layout.
+starts from the layout of the release that the chip took (section 18.1).
 
 17.2 Reading the revision
 -------------------------
@@ -2178,3 +2178,119 @@ the SoC must time its paths to the block with the new Liberty views. In
 the deep-buffer part the mean latency of ``clk`` stands 24.8 ps after that
 of ``aclk`` at FF (5.6 ps at SS), which its views carry; the block's own
 target of 10 ps is missed there.
+
+18 Release 1.10: new layouts of the 1.06 GHz and deep-buffer parts
+===================================================================
+
+Release 1.10 lays the 1.06 GHz part and the deep-buffer part out again
+from revision D's RTL, to meet own targets that release 1.9 missed there
+(plan, section 16). The grade and the compact part keep release 1.9's
+layouts and views, which release 1.10 carries unchanged.
+
+18.1 What the SoC takes
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View
+     - 1.06 GHz and deep-buffer parts
+     - Grade and compact part
+   * - LEF
+     - the part's released LEF, pin for pin
+     - unchanged
+   * - Liberty, SS and FF
+     - new, from the new layout
+     - release 1.9's
+   * - Netlist
+     - new, with full scan in 8 chains and full spare groups, all free
+     - release 1.9's
+   * - SPEF, SS and FF
+     - new
+     - release 1.9's
+   * - GDS
+     - new, all layers
+     - release 1.9's
+   * - SDC
+     - unchanged
+     - unchanged
+
+``ID`` does not change: the RTL is revision D's, and a new layout of
+unchanged RTL keeps it (section 16.2). Release 1.9's and release 1.10's
+layouts of the 1.06 GHz and deep-buffer parts are told apart by their
+release digests only, so a chip takes all of a part's views from one
+release. A metal-only change starts from the layout of the release that
+the chip took: ``make eco`` starts from each part's release 1.10 layout,
+which for the grade and the compact part is release 1.9's.
+
+The deep-buffer part's global route has 6 gcell edges over capacity at the
+flow's own reserve, an own target of the block that it misses; detailed
+routing and sign-off's routing and DRC checks are clean. Its mean
+latencies of ``clk`` and ``aclk`` now stand within the block's 10 ps at SS
+and FF.
+
+18.2 Drop and the share left to the SoC
+---------------------------------------
+
+Each part's static drop stays within the block's share (sections 14.4
+and 16.3), which ``make drop-share`` checked after each sign-off run. The
+table gives release 1.10's drop, measured by sign-off with ideal supplies
+on the M9 pins at SS with each SRAM at 2 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Part
+     - VDD, share
+     - VSS, share
+     - Run
+   * - 1.06 GHz
+     - 0.82%, 0.89%
+     - 0.80%, 0.98%
+     - 160
+   * - Grade (release 1.9's layout)
+     - 0.90%, 0.99%
+     - 0.82%, 1.06%
+     - 150
+   * - Compact (release 1.9's layout)
+     - 0.82%, 1.14%
+     - 0.82%, 1.02%
+     - 151
+   * - Deep-buffer
+     - 0.63%, 0.63%
+     - 0.64%, 0.73%
+     - 163
+
+18.3 Timing and power
+---------------------
+
+Sign-off's figures of each part are in the README and in
+``runs/signoff.csv``. The table gives those of the two new layouts against
+release 1.9's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 1.06 GHz part
+     - Deep-buffer part
+   * - Setup at SS, hold at FF
+     - +18.3, +9.5 ps (1.9: +25.3, +8.0)
+     - +3.8, +5.5 ps (1.9: +21.5, +5.9)
+   * - Workload power at SS
+     - 39.50 mW (limit 40.0; 1.9: 39.38)
+     - 40.13 mW (limit 42.0; 1.9: 39.98)
+   * - Worst port margin of the views
+     - 26.1 ps (1.9: 34.0)
+     - 3.9 ps (1.9: 7.1)
+   * - Mean latency of ``clk`` minus ``aclk``, SS and FF
+     - -9.2, +1.0 ps (1.9: -4.2, +2.8)
+     - -3.1, +5.3 ps (1.9: +5.6, +24.8)
+
+The port figures of the views move against release 1.9, and the SoC must
+time its paths to the block with the new Liberty views. The deep-buffer
+part's fill return inputs keep the least margin of any part, 3.9 ps at
+``fill_rsp_data[485]`` at SS.

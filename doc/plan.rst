@@ -3053,18 +3053,15 @@ part's settings name its draws (run 147).
   the only draws of each with no edge over at 0.05 besides the grade's tie
   cell draw 1.
 - The 1.06 GHz part had 6 to 20 edges over in eleven draws and the deep
-  part 1 to 22 in nine. They take the draws with the fewest, 6 and 1, and
-  the flow lets those through to detailed routing, which left no marker.
-  ``make signoff`` goes on past ``make grt-check`` only where
-  ``signoff/pending`` lists the part's miss with its count.
+  part 1 to 22 in nine. Release 1.9 took the draws with the fewest, 6 and
+  1, and let them through to detailed routing; release 1.10 lays both
+  parts out again (section 16).
 - The deep part takes M7 every 10.8 um for its drop share. That
   overflowed both buffers' channels at the read band (13 edges), and the
   M6 cut over both buffers' inner SRAMs took it to a few.
 
-No setting takes the line below capacity, so the count at 0.05 is a
-property of the draw. The flow routes again after the repairs and keeps
-the second route, which had more edges than the repairs' own route in 23
-of 24 draws of one part; keeping the better of the two was not tried.
+No setting of release 1.9 took the line below capacity, so its count at
+0.05 was a property of the draw.
 
 15.5 Final figures
 ------------------
@@ -3122,3 +3119,114 @@ against release 1.8 on its draw, which the flow's own report of the
 routed candidate put at +21.1 ps. The deep part's mean latencies stand
 24.8 ps apart at FF, which the routed balance, made at SS alone, does not
 see.
+
+16 Release 1.10: the 1.06 GHz part's and the deep part's layouts
+=================================================================
+
+Release 1.9 left own targets missed that release 1.8 met: gcell edges over
+capacity at the flow's 0.05 reserve in the 1.06 GHz part (6) and the deep
+part (1), which the flow let through, and in the deep part the mean
+latencies of ``clk`` and ``aclk`` 24.8 ps apart at FF and 2.01% of its
+cells in spare groups. Release 1.10 lays those two parts out again from
+the same RTL, so ``ID`` stays 0xB0000300 and 0xB0010200, with the released
+outlines, pins and abstract LEFs. The grade and the compact part keep
+release 1.9's layouts, which meet every own target, and take release
+1.9's digests into release 1.10. The flow stops on any edge over at 0.05
+again, and ``make signoff`` with it (``make grt-check``).
+
+16.1 The 1.06 GHz part: wires kept off the pin face
+---------------------------------------------------
+
+All six of release 1.9's edges stood in the gcell column that holds the
+reference inner SRAMs' west face, where the SRAM takes M2 and M4 and M6
+is the only horizontal layer (8 tracks a gcell against 9 wires). A third
+of the M6 wires through that column were not the rotated outputs that
+cross the SRAM but hops of wires to the face's own pins, which ran up or
+down on M5 just inside the face and stepped across on M6 into the pin's
+gcell. Global routing keeps M5 and M7 off a strip 4 um inside the face
+over the read band (``GRT_FACE_KEEPOUT``), so those wires run in the
+channel and reach their pins on M4 from the west; at 2 um three edges
+were left. Placement draw 1 then routes with no edge over at the flow's
+first route; draws 2 and 3 left 1 and 24, with draw 3's in the channel and
+at the target buffer's face, so the count still moves with the draw.
+
+16.2 The deep part: clocks at both corners, spares, read columns
+-----------------------------------------------------------------
+
+The routed balance of ``aclk`` against ``clk`` trimmed the chain of
+delay cells on ``aclk``'s root at SS alone. The ``clk`` tree spans the
+deep part's larger die on long wires, whose delay scales less from SS to
+FF than the chain's cells, so ``aclk`` came out earlier at FF. The chain
+is built of LVT buffers, which scale from SS to FF as 1.73 against RVT's
+1.85 (BUFx4 at 20 ps and 11.5 fF), and the balance judges each change by
+the larger of the two corners' gaps, reading FF from the early arrivals
+with the SDC's derates. At the chosen draw the two corners' gaps came to
+within 6.5 ps of each other, against 19.2 ps at release 1.9.
+
+The spare groups stand 32 um apart instead of 28, which puts 1.71% of the
+cells in them, within the own target of 1% to 2%.
+
+The deep part's edges over at 0.05 stand in the channels' read columns,
+not at the SRAM faces: each read register's bank select takes two SRAMs'
+read bits from each side, so one side's bits cross the column wherever the
+selects stand, and at the read band the column carries about 12 wires a
+gcell row on M4 and M6 against 15 to 20 tracks, over capacity at a few
+rows. The face keep-out, the M6 straps cut over the read and rotate
+columns, and M2 counted over the slice columns at a reserve of 0.8 (the
+detailed router carries 3.4 M2 wires a gcell row across them) left 2, 3
+and 132 edges; eight placement draws left 1 to 15, and those with 1 and 2
+missed setup at the fill port or the views' port budgets. The part goes
+on with the 6 edges of draw 8, which passes every other check, so it is
+not signed off (``signoff/pending``). A fix at the cause would move the
+bank selects and the read registers of each side apart, which is a change
+of the slice placement that release 1.10 does not make.
+
+16.3 Final figures
+------------------
+
+The 1.06 GHz part passed its whole sign-off from a clean clone (run 160)
+and the release bars on the same layout (run 162); its metal change of bit
+0 passed its own sign-off (run 161). The deep part's ``make signoff``
+stopped at ``make grt-check``, and the rest of it passed by hand in the
+same clone (run 163). The table gives release 1.10's figures against
+release 1.9's, with the aims of section 14.5 for the 1.06 GHz part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - 1.06 GHz part
+     - Deep-buffer part
+   * - Setup at SS, ``func``
+     - +18.3 ps (1.9: +25.3; aim +15.7)
+     - +3.8 ps (1.9: +21.5)
+   * - Hold at FF, ``func``
+     - +9.5 ps (1.9: +8.0; aim +7.3)
+     - +5.5 ps (1.9: +5.9)
+   * - Workload power
+     - 39.50 mW (1.9: 39.38; aim 38.80, missed)
+     - 40.13 mW (1.9: 39.98; limit 42.0)
+   * - Drop, VDD and VSS
+     - 0.82%, 0.80% (share 0.89%, 0.98%)
+     - 0.63%, 0.64% (share 0.63%, 0.73%)
+   * - Mean latency of ``clk`` minus ``aclk``, SS and FF
+     - -9.2, +1.0 ps
+     - -3.1, +5.3 ps (1.9: +5.6, +24.8)
+   * - Spare cells
+     - 456, 1.59%
+     - 648, 1.71% (1.9: 756, 2.01%)
+   * - Edges at 0.05 and 0.10
+     - 0 and 36 (1.9: 6, not measured)
+     - 6 and 4 (1.9: 1, not measured), missed
+   * - Worst port margin of the views
+     - 26.1 ps (1.9: 34.0)
+     - 3.9 ps (1.9: 7.1)
+
+The 1.06 GHz part's worst setup path runs from ``fill_req_ready`` into the
+request port registers, as at release 1.9, and its worst hold at FF is a
+scan hop in the adder tree. The deep part's worst setup and hold paths are
+both the fill return's inputs into the capture registers (``fill_rsp_data``),
+whose branch of the tree comes later against the views' balanced latency
+at FF than at SS, so their input paths carry hold cells that cost setup at
+SS; its drop on VDD stands at its share within 0.0019%.

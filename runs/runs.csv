@@ -172,3 +172,6 @@ run,date,commit,stage,clk_wns_ps,clk_tns_ps,aclk_wns_ps,hold_wns_ps,overflow,drc
 161,2026-12-23,7b4510a,metal change (1.06 GHz),18.3,0,n/a,9.5,0,0,4374.5,28626,"make eco of metal revision bit 0 on run 160's release 1.10 layout, make eco-synth, make eco-checks: 2 nets rerouted, 0.43 um new wire, own route checks passed; make eco-signoff failed only sign-off's record check (no row for baeza_bms_eco), and again with --record: SIGNOFF PASS (29) in 33 min 35 s, drop within share (least margin 0.066%)"
 162,2026-12-23,a5ecf13,sign-off --release (1.06 GHz),18.3,0,n/a,9.5,0,0,4374.5,28626,"release 1.10's 1.06 GHz part rebuilt in a clean clone (digest matched) and signoff --release: SIGNOFF PASS (30), 35 min 56 s beside one run"
 163,2026-12-23,09f16a0,sign-off (deep),3.8,0,n/a,5.5,6,0,5608.3,37830,"make signoff PART=deep --record, release 1.10: digest matched, stopped at grt-check (6 edges over at 0.05, listed); the rest of the target by hand in the same clone: 4 edges at 0.10, every own check and self-test passed (clock report -3.1 and +5.3 ps, spares 1.71%), SIGNOFF PASS (28) in 34 min 35 s, drop within share (least margin 0.0019%)"
+166,2026-12-23,e43f7b5,CI,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run in a clean clone with an empty HOME, beside the deep part's release build: passed in 9 min 40 s, 29 steps in six lanes"
+167,2026-12-23,e43f7b5,rebuild (grade and compact),n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,"make final and make layout-digest of the grade and the compact part in clean clones of the release commit: both match their release 1.9 digests, wiring included"
+164,2026-12-23,e43f7b5,sign-off --release (deep),3.8,0,n/a,5.5,6,0,5608.3,37830,"release 1.10's deep part rebuilt in a clean clone (digest matched) and signoff --release: SIGNOFF PASS (29), 22 min 21 s beside CI and two rebuilds; the part's own global-route target (6 edges at 0.05) stays missed"
